@@ -1,0 +1,324 @@
+Sorrento-XTC specification
+==========================
+
+Sorrento-XTC cancels neighbour crosstalk and ghost targets in the eight-channel
+receiver of an industrial lidar scanner. It takes one 12-bit correlator sample
+per channel per cycle, subtracts from each channel a scaled replica of each of
+its two neighbours, and delivers eight 16-bit cleaned samples per cycle to the
+detector. The leakage coefficients adapt once per shot by normalised LMS.
+
+The block is built in IHP SG13G2 as a top level, ``sorrento_xtc``, and one
+hardened partition, ``xtc_partition``, placed four times as ``u_part0`` to
+``u_part3``. Partition k serves channels 2k and 2k+1. Ports and registers are
+listed in the interface description (doc/interface.rst). The floorplan,
+clocking and budgets are in the implementation plan (doc/plan.rst).
+
+This document fixes every width, rounding and saturation. The reference model
+in model/ is bit-exact and cycle-exact to it at the top-level ports.
+
+Clocks and resets
+-----------------
+
+=============  ===========  ==============================================
+Clock          Period       Domain
+=============  ===========  ==============================================
+``clk``        7.5 ns       samples, cancellation, statistics, update engine
+``ring_clk``   40 ns        configuration ring, staging registers
+=============  ===========  ==============================================
+
+The two clocks are asynchronous. Every level has its own reset synchroniser
+for each domain, fed by the raw ports ``rst_n`` (core) and ``ring_rst_n``
+(ring). Both resets are active low, asserted asynchronously and released on the
+second rising edge of their own clock after the port rises. In this document
+that edge is the release edge. Registers sampled at or before the release edge
+stay in reset, so the first edge that accepts an input is the one after it.
+``test_mode`` bypasses every reset synchroniser.
+
+Each domain's reset is also synchronised into the other domain by a reset
+synchroniser of the same kind (asserted asynchronously, released on the second
+edge of the other clock). This is how a reset of one domain alone drops a
+pending commit (see Configuration commit).
+
+Every flip-flop has an asynchronous reset. The SRAMs are not reset.
+
+Minimum reset length. ``rst_n`` must be held low for at least two ``clk``
+cycles (15 ns) and ``ring_rst_n`` for at least two ``ring_clk`` cycles
+(80 ns). Because assertion is asynchronous, every register of the domain, its
+synchronisers and the cross-domain synchroniser in the other domain are
+cleared as soon as the port falls. The length only guards the cell's minimum
+pulse width with margin.
+
+Sample stream
+-------------
+
+Channels form a chain 0 to 7. Channel c has a low neighbour c-1 and a high
+neighbour c+1. Channel 0 has no low neighbour and channel 7 no high one. Their
+missing neighbour streams are zero.
+
+``corr_data`` carries channel c in bits 12c+11 to 12c, as a two's-complement
+12-bit sample x. The top's input register stores zero for every channel in a
+cycle where ``corr_valid`` is low, so a sample whose valid is low enters every
+window as zero.
+
+Every sample is cleaned, in a shot or not. ``det_data`` carries channel c in
+bits 16c+15 to 16c. ``det_valid`` is ``corr_valid`` delayed by the latency.
+``det_first`` marks bin 0 of an accepted shot. In a cycle where ``det_valid``
+is low, ``det_data`` and ``det_first`` are zero.
+
+Latency
+-------
+
+A sample taken from ``corr_data`` at rising edge n passes 17 registers. Its
+cleaned sample appears on ``det_data`` just after edge n+16, and the detector
+takes it at edge n+17. The latency is 17 cycles. It is the same for every channel and for every value of
+``NUM_LAGS``.
+
+=================================================  =========
+Stage                                              Registers
+=================================================  =========
+Top input register                                 1
+Partition input register (``smp_``)                1
+Lookahead window, 8 bins and 2 exchange cycles     10
+Lag select and replica sum                         1
+Multiply                                           2
+Subtract, round, saturate (``cln_`` register)      1
+Top output register                                1
+Total                                              17
+=================================================  =========
+
+The figure ``latency_cycles`` of the workload run is this number as measured
+at the ports. The figure ``bins_per_cycle`` is the number of valid cleaned
+bins of a shot divided by the number of cycles from its ``det_first`` to its
+last bin, inclusive.
+
+Replica
+-------
+
+A partition holds four pairs, indexed p = 2h + s, where h selects the channel
+(2k+h) and s the side (0 low neighbour, 1 high neighbour). The global pair
+index is q = 4k + p.
+
+Each pair has ``NUM_LAGS`` lag slots. Slot i has a lag ``lag_i`` in -8 to +8
+and an enable ``en_i``. For bin n of the channel,
+
+    y_p(n) = sum over i < NUM_LAGS with en_i = 1 of x_nbr(n + lag_i)
+
+where x_nbr is the neighbour's valid-qualified sample stream, whatever shot
+the samples belong to. Slots may repeat a lag, which then counts twice. The
+replica is held as a signed 15-bit value (at most 6 x 2,048 in magnitude).
+
+``NUM_LAGS`` is a parameter of ``xtc_partition``, 2 to 6, set once at RTL
+freeze from the cell count. It changes neither throughput nor latency.
+
+Cancellation
+------------
+
+Coefficients are signed 12-bit values in units of 2^-11 (range -1 to
+1 - 2^-11). For a bin n in zone z of a shot, pair p uses
+
+    c_p = 0 if cancellation is off for p or the shot is a zero-coefficient shot
+    c_p = C[p][z] otherwise
+
+where C is the partition's coefficient memory. A sample that is not in a shot
+uses c_p = 0 for both pairs.
+
+For channel 2k+h with pairs a = 2h (low) and b = 2h + 1 (high),
+
+    acc     = c_a * y_a(n) + c_b * y_b(n)            (signed, 28 bits)
+    sub     = (acc + 64) >>> 7                       (round half up)
+    cleaned = sat16(16 * x(n) - sub)
+
+where >>> is an arithmetic shift right and sat16 clamps to -32,768 .. 32,767.
+
+Shot framing
+------------
+
+A shot is framed by ``strobe_shot``. The top keeps three states.
+
+===========  =================================================================
+State        Meaning
+===========  =================================================================
+Idle         No shot armed or running
+Armed        A strobe was accepted, waiting for the first valid sample
+Running      Bins 0 to 1,023 of the shot are arriving
+===========  =================================================================
+
+A strobe sampled at edge t in the idle state is accepted when no shot has
+started since reset, or when t+1 is at least 1,100 edges after the edge of
+the last bin 0. Bin 0 is then the first sample with ``corr_valid`` high at an
+edge t+1 or later. ``strobe_adapt``, sampled with the accepted strobe, is the
+shot's adaptation flag. A strobe sampled while armed re-arms the shot and
+replaces the flag. It is not an error.
+
+Bin i of the shot is the sample at edge t0+i, for i = 0 to 1,023, where t0 is
+the edge of bin 0. The zone of bin i is i / 16 (64 zones of 16 bins).
+
+Error cases, each counted in the top node's status (see the interface):
+
+=====================  ========================================================
+Case                   Outcome
+=====================  ========================================================
+Valid gap (short shot) ``corr_valid`` low at bin i, 1 <= i <= 1,023. The shot
+                       ends there as cut short. Later samples are outside any
+                       shot. The shot's statistics never update a coefficient.
+Long shot              ``corr_valid`` still high at edge t0+1,024. The shot is
+                       complete. The extra samples are outside any shot.
+                       Counted once per shot.
+Strobe inside a shot   A strobe sampled at the edge of bin 0 or any later bin
+                       of a running shot is ignored. The shot goes on.
+Shots too close        A strobe in the idle state that fails the 1,100-edge
+                       spacing rule is ignored.
+=====================  ========================================================
+
+A zero-coefficient shot is one whose bin 0 is sampled at an edge up to 256
+edges after the core release edge, that is, while the partitions still clear
+their coefficient memories. It is cancelled with c = 0 throughout and never
+updates a coefficient. It is counted as an ordinary shot.
+
+Zone statistics
+---------------
+
+For every bin of a shot and every pair p, with r the channel's cleaned sample
+and y the pair's replica,
+
+    r8 = r >>> 9                     (range -64 .. 63)
+    y8 = sat8(y >>> 5)               (clamped to -128 .. 127)
+
+and over the 16 bins of zone z
+
+    P[p][z] = sum of r8 * y8         (signed, 20 bits)
+    E[p][z] = sum of y8 * y8         (unsigned, 19 bits)
+
+Both are taken at the same scale (1/32 of a sample), so P/E estimates the
+residual leakage in coefficient units.
+
+Shot k writes {P, E} of every pair and zone to accumulator bank k mod 2, where
+k counts the shots that the partition has started since its reset. A bank
+holds a complete shot only when the shot that wrote it ran through bin 1,023
+and was not a zero-coefficient shot. After a core reset neither bank is
+complete.
+
+Coefficient update
+------------------
+
+In shot k+1, each time a partition fetches coefficient C[p][z] for use, it
+reads {P, E} of (p, z) from bank k mod 2 and sends a readback to the update
+engine at the top. The engine returns one coefficient write for every
+readback, in the same order, and the partition writes it to C[p][z]. The
+write always lands after the fetch of (p, z) for shot k+1 and before its
+fetch for shot k+2. So the statistics of shot k act from shot k+2 on,
+exactly.
+
+The engine computes, for global pair q,
+
+    m  = position of the highest set bit of E
+    e  = m + 1 if m >= 1 and bit m-1 of E is set, else m
+    s  = step_q + e
+    d  = (P * 2^11 + 2^(s-1)) >>> s                  (round half up)
+    c' = sat12(c + d)                                (-2,048 .. 2,047)
+
+where c is the coefficient that the partition fetched. The write carries c'
+when every condition below holds, and c unchanged otherwise.
+
+* E is not zero.
+* The adaptation enable of pair q is set.
+* Cancellation was on for the pair in shot k.
+* ``strobe_adapt`` was high for shot k.
+* Bank k mod 2 holds a complete shot.
+
+``step_q`` and the adaptation enable are the top's active values when the
+engine handles the readback, which are those of shot k+1. The step code is
+4 bits and never below 1: a written 0 is stored as 1, so the effective step
+lies between 0.75 and 1.5 times 2^-step and stays below 1, where the two-shot
+loop c(k+2) = c(k+1) + mu (c* - c(k)) is stable.
+
+A shot fetches the coefficients of zone 0 when its bin 0 enters the
+partition and those of zone z+1 when its bin 16z enters, for z up to 62,
+whether cancellation is on or off. A shot cut short at bin i (the first bin
+with valid low) has therefore fetched, and sends readbacks for, zones 0 to
+min(63, (i-1)/16 + 1). A zero-coefficient shot fetches nothing and sends no
+readback. Readbacks go in fetch order, pairs 0 to 3 within a zone.
+
+Coefficient memory after reset
+------------------------------
+
+After a core reset every partition writes zero to all 256 coefficient words,
+one per cycle, in the 256 cycles after the release edge. Fetches and writes
+from the engine wait until it has finished.
+
+Configuration
+-------------
+
+Lags, lag enables and cancel enables of each partition's four pairs live in
+that partition's ring node. Step codes and adaptation enables of all sixteen
+pairs live in the top's ring node. Each node has ring-domain staging
+registers, written by ring frames, and core-domain active registers, which
+the datapath uses. Both reset to the defaults of the register map, which
+leave every lag slot and every enable off and every step code at 4.
+
+Configuration commit
+--------------------
+
+A change takes effect in every node at one shot.
+
+1. A commit frame travels the whole ring. Each partition node that it passes
+   locks its staging registers and raises its request level. The top node
+   does the same when the frame returns to it.
+2. The top synchronises its request into the core domain (two flip-flops).
+   The apply shot is the first shot whose bin 0 is sampled at least 16 edges
+   after the edge at which the synchronised request is first high. The top
+   copies its staging registers into its active registers at that bin 0 and
+   marks the shot with ``smp_apply`` beside ``smp_first``.
+3. A partition copies its staging registers into its active registers when it
+   sees ``smp_first`` with ``smp_apply`` while its own synchronised request is
+   high and its acknowledge is low. The copy acts from bin 0 of that shot.
+4. Each node that copied raises its acknowledge level. Its ring side, seeing
+   the synchronised acknowledge, drops the request and unlocks. The core side,
+   seeing the request low, drops the acknowledge.
+
+A node accepts a commit only when its request and its synchronised
+acknowledge are both low and its core domain is out of reset as seen from the
+ring domain. Otherwise it refuses the commit, sets the refused flag of the
+frame and counts it. While locked, a node refuses writes and counts them.
+Reads are always served.
+
+Resets and the commit protocol:
+
+======================  =======================================================
+Event                   Outcome
+======================  =======================================================
+Ring reset alone        Staging registers return to defaults. Requests, locks
+                        and refused counts clear. The active configuration is
+                        kept. The core side sees the ring reset and drops its
+                        acknowledge and any armed apply, so a pending commit
+                        is dropped.
+Core reset alone        Active registers return to defaults until the next
+                        commit. Staging registers are kept. The ring side sees
+                        the core reset, drops its request and unlocks, so a
+                        pending commit is dropped. Commits are refused while
+                        the core is in reset as seen from the ring.
+Both                    Everything returns to defaults.
+======================  =======================================================
+
+Status crossing
+---------------
+
+The top node's status counters (shots, framing errors) live in the core
+domain. A four-phase handshake copies a snapshot of them into ring-domain
+registers continuously, so a read returns values no older than 16
+``ring_clk`` cycles. After either reset the ring copy reads zero until the
+first snapshot arrives.
+
+Verification timing
+-------------------
+
+The model and the testbench use these exact relations.
+
+* Ring bytes pass six registers: the top's entry stage, ``u_part0`` to
+  ``u_part3`` and the top's return stage. A byte sampled on ``ring_in`` at
+  ring edge m appears on ``ring_out`` after ring edge m+5.
+* The request of ``u_part<k>`` rises at ring edge m+1+k and the top's at
+  ring edge m+5, where m is the edge that sampled the commit header.
+* A level that changes at an edge of one clock is first seen by the other
+  domain's synchroniser at its first rising edge strictly later, and is
+  visible at the synchroniser's output after its second such edge.
