@@ -1,0 +1,654 @@
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from xtc_arith import (APPLY_EDGES, CLEAR_CYCLES, DEFAULT_NUM_LAGS, LATENCY,  # noqa: E402
+                       NUM_CHANNELS, NUM_PAIRS, NUM_PARTITIONS, NUM_ZONES, SHOT_BINS,
+                       SHOT_SPACING, cleaned_sample, fetched_zones, pack_readback,
+                       replica8, residual8, update_coefficient)
+from xtc_ring import PartitionConfig, RingNode, TopConfig, snapshot_address  # noqa: E402
+from xtc_stimulus import (CMD_COMMIT, CMD_READ, CMD_WRITE, RING_PERIOD_PS,  # noqa: E402
+                          TOP, ZERO_SAMPLES, Clocks)
+
+NODES = (0, 1, 2, 3, TOP)
+STAGE_NODES = (TOP, 0, 1, 2, 3, TOP)
+RETURN_STAGE = 5
+SNAPSHOT_WINDOW_PS = 24 * RING_PERIOD_PS
+
+# counter slots: shots by bin 0, shots by accepted strobe, cut short, long,
+# strobes inside a shot, strobes refused for spacing
+STARTED, ACCEPTED, CUT, LONG, INSIDE, SPACING = range(6)
+
+
+class AmbiguityError(Exception):
+    pass
+
+
+@dataclass(frozen=True)
+class Timing:
+    # edges the specification leaves open: the acknowledge after bin 0 and
+    # the reaction to a synchronised level
+    top_ack_delay: int = 0
+    part_ack_delay: int = 2
+    ring_drop_delay: int = 1
+    core_drop_delay: int = 1
+    ack_sync_cleared: bool = True
+
+
+NOMINAL = Timing()
+EARLY = Timing(0, 1, 1, 1, True)
+LATE = Timing(2, 3, 2, 2, False)
+
+
+def zone_table():
+    return [[0] * NUM_ZONES for _ in range(NUM_PAIRS)]
+
+
+@dataclass
+class Shot:
+    t0: int
+    index: int
+    adapt: int
+    zero_coef: bool
+    apply: bool
+    lags: list
+    cancel: list
+    step: list
+    adapt_enable: list
+    coef: list
+    copied: tuple = ()
+    power: list = field(default_factory=zone_table)
+    energy: list = field(default_factory=zone_table)
+    end: str = None
+    cut_bin: int = None
+    long: bool = False
+    readbacks: list = field(default_factory=list)
+
+    @property
+    def complete(self):
+        return self.end == "complete" and not self.zero_coef
+
+
+@dataclass
+class RingByte:
+    value: int
+    check: int = 1
+    whole: str = "ok"
+    patch: int = None
+    position: int = 0
+    frame: dict = None
+
+
+@dataclass
+class Before:
+    # ring state as it stood before the edge being processed
+    request: dict
+    synced_ack: dict
+    state: dict
+    core_seen: int
+
+
+@dataclass
+class Trace:
+    core: list
+    ring: list
+    shots: list
+    commits: list
+    counters: list
+    coefficients: list
+
+
+class Simulator:
+    def __init__(self, stimulus, num_lags=DEFAULT_NUM_LAGS, timing=NOMINAL):
+        self.stim = stimulus
+        self.num_lags = num_lags
+        self.timing = timing
+        self.clocks = Clocks(stimulus.ring_start_ps, stimulus.period_ps)
+        self.nc = stimulus.core_cycles
+        self.nr = stimulus.ring_cycles
+        self._reset_views()
+
+    # resets as each domain sees them
+
+    def _effective_reset(self, levels):
+        levels = list(levels)
+        if self.stim.random_start:
+            # the state before the first reset is unknown, so the model holds it in reset
+            first = levels.index(0) if 0 in levels else len(levels)
+            levels[:first] = [0] * first
+        return levels
+
+    def _reset_views(self):
+        clocks = self.clocks
+        self.rst_n = self._effective_reset(self.stim.rst_n)
+        self.ring_rst_n = self._effective_reset(self.stim.ring_rst_n)
+
+        # a register works on an edge when its synchroniser saw the port high
+        # on that edge and the two before
+        def own(levels):
+            return [int(all(levels[j] if j >= 0 else 0 for j in (i - 2, i - 1, i)))
+                    for i in range(len(levels))]
+
+        def high_between(levels, line_of, start_ps, stop_ps):
+            first, last = line_of(start_ps), min(line_of(stop_ps), len(levels) - 1)
+            return first >= 0 and all(levels[first:last + 1])
+
+        self.core_op = own(self.rst_n)
+        self.ring_op = own(self.ring_rst_n)
+        self.ring_seen = [int(high_between(self.ring_rst_n, clocks.ring_line_holding,
+                                           clocks.core_edge(n - 2), clocks.core_edge(n)))
+                          for n in range(self.nc)]
+        self.core_seen = [int(high_between(self.rst_n, clocks.core_line_holding,
+                                           clocks.ring_edge(m - 2), clocks.ring_edge(m)))
+                          for m in range(self.nr)]
+        self.first_core_release = self.core_op.index(1) - 1 if 1 in self.core_op else self.nc
+        self.first_ring_release = self.ring_op.index(1) - 1 if 1 in self.ring_op else self.nr
+
+    def _events(self):
+        clocks = self.clocks
+        events = [(clocks.core_edge(n), 2, n) for n in range(self.nc)]
+        events += [(clocks.ring_edge(m), 3, m) for m in range(self.nr)]
+        for n in range(1, self.nc):
+            if self.rst_n[n - 1] and not self.rst_n[n]:
+                events.append((clocks.core_input(n), 0, n))
+        for m in range(1, self.nr):
+            if self.ring_rst_n[m - 1] and not self.ring_rst_n[m]:
+                events.append((clocks.ring_input(m), 1, m))
+        events.sort()
+        return events
+
+    def run(self):
+        nc, nr = self.nc, self.nr
+        self.ack = {node: 0 for node in NODES}
+        self.request_level = {node: 0 for node in NODES}
+        self.ring_nodes = {node: RingNode(node, self.num_lags) for node in NODES}
+        self.state = "idle"
+        self.count_history = [(-1, ((0,) * 5, (0,) * 5))]
+        self._reset_core()
+        self.core_in_reset = True
+        self.release = -1
+        self.stages = [None] * 6
+        self.ring_in_reset = True
+
+        self.x = [ZERO_SAMPLES] * nc
+        self.v = [0] * nc
+        self.last_reset = [0] * nc
+        self.shot_at = [None] * nc
+        self.core_out = [None] * nc
+        self.ring_out = [None] * nr
+        self.patches = []
+        self.shots = []
+        self.commits = []
+        self.coefficient_log = []
+
+        for time_ps, kind, index in self._events():
+            if kind == 2:
+                self._core_edge(index, time_ps)
+            elif kind == 3:
+                self._ring_edge(index)
+            else:
+                self._port_falls(time_ps, kind)
+
+        self._resolve_snapshots()
+        self._open_idle_ring_data()
+        if self.stim.random_start:
+            for n in range(min(self.first_core_release + 1, nc)):
+                self.core_out[n] = (0,) + self.core_out[n][1:]
+            for m in range(min(self.first_ring_release + 1, nr)):
+                self.ring_out[m] = (0,) + self.ring_out[m][1:]
+        return Trace(self.core_out, self.ring_out, self.shots, self.commits,
+                     self.count_history, self.coefficient_log)
+
+    def _port_falls(self, time_ps, kind):
+        # either reset port falling clears requests and acknowledges at once,
+        # through its own synchroniser or the one in the other domain
+        for node in NODES:
+            ring = self.ring_nodes[node]
+            ring.request = 0
+            if kind == 0 and self.timing.ack_sync_cleared:
+                ring.sync = [0, 0, 0]
+            self.request_level[node] = 0
+            self.ack[node] = 0
+            self.ack_at[node] = None
+        self.since = None
+        if kind == 0:
+            self.counts = [0] * 6
+            self._record_counts(time_ps)
+
+    # core domain
+
+    def _reset_core(self):
+        if self.state == "running":
+            self.shot.end = "reset"
+        self.state = "idle"
+        self.armed_adapt = 0
+        self.shot = None
+        self.bank_shot = None
+        self.epoch_last = None
+        self.copied = ()
+        self.last_t0 = None
+        self.shot_count = 0
+        self.long_check = None
+        self.counts = [0] * 6
+        self.part_active = [PartitionConfig(self.num_lags) for _ in range(NUM_PARTITIONS)]
+        self.top_active = TopConfig()
+        self.coef = zone_table()
+        self._clear_handshake_core()
+
+    def _clear_handshake_core(self):
+        self.core_sync = {node: [0, 0, 0] for node in NODES}
+        self.ack_at = {node: None for node in NODES}
+        for node in NODES:
+            self.ack[node] = 0
+        self.since = None
+
+    def _record_counts(self, time_ps):
+        counts = self.counts
+        rest = tuple(counts[CUT:])
+        entry = ((counts[STARTED],) + rest, (counts[ACCEPTED],) + rest)
+        if self.count_history[-1][1] != entry:
+            self.count_history.append((time_ps, entry))
+
+    def _core_edge(self, n, time_ps):
+        if not self.core_op[n]:
+            if not self.core_in_reset:
+                self._reset_core()
+                self.core_in_reset = True
+                self._record_counts(time_ps)
+            self.release = n
+            self.last_reset[n] = n
+            self.core_out[n] = (1, 0, 0, ZERO_SAMPLES)
+            return
+        self.core_in_reset = False
+        self.last_reset[n] = self.last_reset[n - 1] if n else -1
+        ring_seen = self.ring_seen[n]
+        if not ring_seen:
+            self._clear_handshake_core()
+
+        valid = self.stim.valid[n]
+        self.x[n] = self.stim.data[n] if valid else ZERO_SAMPLES
+        self.v[n] = valid
+
+        self.copied = ()
+        started = self._framing(n, self.stim.strobe[n], self.stim.adapt[n], valid)
+        if ring_seen:
+            self._handshake_core(n, started is not None)
+        if started is not None:
+            self._start_shot(n, started)
+        self._record_counts(time_ps)
+        self._emit(n)
+
+    def _framing(self, n, strobe, adapt, valid):
+        # returns the adaptation flag of a shot whose bin 0 is this edge
+        counts = self.counts
+        if self.long_check is not None and self.long_check[0] == n:
+            if valid:
+                counts[LONG] += 1
+                self.long_check[1].long = True
+            self.long_check = None
+
+        if self.state == "running":
+            shot = self.shot
+            bin_index = n - shot.t0
+            if valid:
+                self.shot_at[n] = (shot, bin_index)
+                counts[INSIDE] += strobe
+                if bin_index == SHOT_BINS - 1:
+                    self._end_shot(shot, "complete", None)
+                    self.state = "idle"
+                    self.long_check = (n + 1, shot)
+            else:
+                if strobe:
+                    # inside the shot or refused for spacing: the counters could go either way
+                    raise AmbiguityError("strobe on the edge that cuts shot %d short" % shot.t0)
+                counts[CUT] += 1
+                self._end_shot(shot, "cut", bin_index)
+                self.state = "idle"
+            return None
+
+        if self.state == "armed":
+            if valid:
+                counts[INSIDE] += strobe
+                self.state = "running"
+                return self.armed_adapt
+            if strobe:
+                self.armed_adapt = adapt
+            return None
+
+        if strobe:
+            if self.last_t0 is None or n + 1 - self.last_t0 >= SHOT_SPACING:
+                self.state = "armed"
+                self.armed_adapt = adapt
+                counts[ACCEPTED] += 1
+            else:
+                counts[SPACING] += 1
+        return None
+
+    def _handshake_core(self, n, bin_zero):
+        timing = self.timing
+        sync = self.core_sync
+        ack = self.ack
+        if bin_zero:
+            top_free = not ack[TOP] and self.ack_at[TOP] is None
+            if self.since is not None and n - self.since >= APPLY_EDGES and top_free:
+                copied = [TOP]
+                self.top_active = self.ring_nodes[TOP].staging.copy()
+                self.ack_at[TOP] = n + timing.top_ack_delay
+                for k in range(NUM_PARTITIONS):
+                    if sync[k][1] and not ack[k] and self.ack_at[k] is None:
+                        self.part_active[k] = self.ring_nodes[k].staging.copy()
+                        self.ack_at[k] = n + timing.part_ack_delay
+                        copied.append(k)
+                self.copied = tuple(copied)
+
+        for node in NODES:
+            chain = sync[node]
+            if ack[node] and not chain[timing.core_drop_delay] and self.ack_at[node] is None:
+                ack[node] = 0
+            chain[2], chain[1], chain[0] = chain[1], chain[0], self.request_level[node]
+        if sync[TOP][1]:
+            if self.since is None:
+                self.since = n
+        else:
+            self.since = None
+        for node in NODES:
+            if self.ack_at[node] == n:
+                ack[node] = 1
+                self.ack_at[node] = None
+
+    def _start_shot(self, n, adapt):
+        zero_coef = n - self.release <= CLEAR_CYCLES
+        lags = []
+        cancel = []
+        for config in self.part_active:
+            for p in range(4):
+                lags.append(config.lags(p))
+                cancel.append(config.cancel_on(p))
+        shot = Shot(t0=n, index=self.shot_count, adapt=adapt, zero_coef=zero_coef,
+                    apply=bool(self.copied), lags=lags, cancel=cancel,
+                    step=list(self.top_active.step), adapt_enable=list(self.top_active.adapt),
+                    coef=None if zero_coef else [list(row) for row in self.coef],
+                    copied=self.copied)
+        self.shot = shot
+        self.bank_shot = self.epoch_last
+        self.epoch_last = shot
+        self.shots.append(shot)
+        self.shot_count += 1
+        self.last_t0 = n
+        self.counts[STARTED] += 1
+        self.shot_at[n] = (shot, 0)
+        if self.copied:
+            self.commits.append(("apply", n, self.copied))
+
+    def _end_shot(self, shot, end, cut_bin):
+        # the engine writes back every coefficient the shot fetched, from the
+        # bank of the shot before it
+        shot.end = end
+        shot.cut_bin = cut_bin
+        if shot.zero_coef:
+            return
+        bank = self.bank_shot
+        for z in range(fetched_zones(cut_bin)):
+            for q in range(NUM_PAIRS):
+                c = shot.coef[q][z]
+                if bank is None:
+                    power = energy = cancel_on = shot_adapt = complete = 0
+                else:
+                    power, energy = bank.power[q][z], bank.energy[q][z]
+                    cancel_on, shot_adapt, complete = bank.cancel[q], bank.adapt, bank.complete
+                new = update_coefficient(c, power, energy, shot.step[q], shot.adapt_enable[q],
+                                         cancel_on, shot_adapt, complete)
+                word = pack_readback(power, energy, c, q % 4, cancel_on, complete)
+                shot.readbacks.append((q // 4, q % 4, z, word, new))
+                self.coef[q][z] = new
+        shot.readbacks.sort(key=lambda item: (item[0], item[2], item[1]))
+        self.coefficient_log.append((shot.t0, [list(row) for row in self.coef]))
+
+    def _emit(self, n):
+        e = n - (LATENCY - 1)
+        if e < 0 or self.last_reset[n] >= e or not self.v[e]:
+            self.core_out[n] = (1, 0, 0, ZERO_SAMPLES)
+            return
+        x = self.x[e]
+        located = self.shot_at[e]
+        if located is None:
+            self.core_out[n] = (1, 1, 0, tuple(16 * value for value in x))
+            return
+
+        shot, bin_index = located
+        zone = bin_index >> 4
+        # a reset empties the window, so older samples count as zero
+        floor = self.last_reset[e]
+        window = [self.x[f] if f > floor and f >= 0 else ZERO_SAMPLES for f in range(e - 8, e + 9)]
+        cleaned = []
+        for channel in range(NUM_CHANNELS):
+            replicas = []
+            coefs = []
+            for side, neighbour in ((0, channel - 1), (1, channel + 1)):
+                q = 2 * channel + side
+                y = 0
+                if 0 <= neighbour < NUM_CHANNELS:
+                    for lag in shot.lags[q]:
+                        y += window[lag + 8][neighbour]
+                replicas.append(y)
+                use = not shot.zero_coef and shot.cancel[q]
+                coefs.append(shot.coef[q][zone] if use else 0)
+            r = cleaned_sample(x[channel], coefs[0], replicas[0], coefs[1], replicas[1])
+            cleaned.append(r)
+            r8 = residual8(r)
+            for side in (0, 1):
+                q = 2 * channel + side
+                y8 = replica8(replicas[side])
+                shot.power[q][zone] += r8 * y8
+                shot.energy[q][zone] += y8 * y8
+        self.core_out[n] = (1, 1, int(bin_index == 0), tuple(cleaned))
+
+    # ring domain
+
+    def _ring_edge(self, m):
+        nodes = self.ring_nodes
+        if not self.ring_op[m]:
+            if not self.ring_in_reset:
+                for node in NODES:
+                    nodes[node].reset()
+                    self.request_level[node] = 0
+                self.stages = [None] * 6
+                self.ring_in_reset = True
+            self.ring_out[m] = (1, 0, 0)
+            return
+        self.ring_in_reset = False
+        timing = self.timing
+        core_seen = self.core_seen[m]
+        before = Before({node: nodes[node].request for node in NODES},
+                        {node: nodes[node].synced_ack for node in NODES},
+                        {node: nodes[node].state() for node in NODES}, core_seen)
+
+        for node in NODES:
+            ring = nodes[node]
+            if not core_seen:
+                ring.request = 0
+                if timing.ack_sync_cleared:
+                    ring.sync = [0, 0, 0]
+                    continue
+            elif ring.request and ring.sync[timing.ring_drop_delay]:
+                ring.request = 0
+            ring.sync = [self.ack[node], ring.sync[0], ring.sync[1]]
+
+        self.lock_watch = []
+        self.volatile_reads = []
+        old = self.stages
+        new = [None] * 6
+        for s in range(5, -1, -1):
+            incoming = old[s - 1] if s else self._ring_input(m)
+            new[s] = self._stage(s, m, incoming, old[s], before)
+        self.stages = new
+
+        for node in NODES:
+            self.request_level[node] = nodes[node].request
+        for node, locked in self.lock_watch:
+            if nodes[node].request != locked:
+                raise AmbiguityError("lock of node %s changes under a write at ring edge %d"
+                                     % (node, m))
+        # a read on the edge its register changes may return either value
+        for node, byte in self.volatile_reads:
+            if nodes[node].state() != before.state[node]:
+                byte.check = 0
+
+        out = new[RETURN_STAGE]
+        if out is None:
+            self.ring_out[m] = (1, 0, 0)
+        else:
+            self.ring_out[m] = (out.check, 1, out.value)
+            if out.patch is not None:
+                self.patches[out.patch][0] = m
+
+    def _ring_input(self, m):
+        if not self.stim.ring_valid[m]:
+            return None
+        # a frame that a ring reset meets before all of it has left is not judged
+        whole = "ok"
+        if not all(self.ring_op[j] for j in range(m, min(m + 8, self.nr))):
+            whole = "reset"
+        return RingByte(self.stim.ring_data[m], whole=whole)
+
+    def _frame_follows(self, m):
+        return all(j < self.nr and self.stim.ring_valid[j] and self.ring_op[j]
+                   for j in (m + 1, m + 2))
+
+    def _stage(self, s, m, incoming, own, before):
+        if incoming is None:
+            return None
+        byte = RingByte(incoming.value, incoming.check, incoming.whole, incoming.patch)
+        if own is not None and own.position < 2:
+            byte.position = own.position + 1
+            byte.frame = own.frame
+        if byte.position == 0:
+            self._header(s, m, byte, before)
+        elif byte.position == 1:
+            byte.frame["address"] = byte.value
+        elif byte.frame["served"]:
+            self._data(s, m, byte, before)
+        return byte
+
+    def _header(self, s, m, byte, before):
+        node = STAGE_NODES[s]
+        ring = self.ring_nodes[node]
+        if s == 0:
+            if byte.whole == "ok" and not self._frame_follows(m):
+                byte.whole = "cut"
+            if byte.whole != "ok":
+                byte.check = 0
+        command = byte.value >> 6
+        hop = (byte.value >> 3) & 7
+        byte.frame = {"command": command, "served": False, "locked": 0, "address": None}
+        if command == CMD_COMMIT and s > 0:
+            if byte.whole == "cut":
+                raise AmbiguityError("commit frame cut short at ring edge %d" % m)
+            byte.value |= self._commit(node, m, before, s == RETURN_STAGE)
+        elif command in (CMD_WRITE, CMD_READ) and hop == 0 and s < RETURN_STAGE:
+            byte.frame["served"] = True
+            if command == CMD_WRITE and before.request[node]:
+                if byte.whole == "cut":
+                    raise AmbiguityError("cut write refused at ring edge %d" % m)
+                byte.frame["locked"] = 1
+                ring.refused += 1
+                byte.value |= 2
+            else:
+                byte.value |= 4
+            if command == CMD_WRITE:
+                self.lock_watch.append((node, byte.frame["locked"]))
+        if s < RETURN_STAGE:
+            byte.value = (byte.value & 0xC7) | ((hop - 1) & 7) << 3
+
+    def _data(self, s, m, byte, before):
+        node = STAGE_NODES[s]
+        ring = self.ring_nodes[node]
+        frame = byte.frame
+        address = frame["address"]
+        if frame["command"] == CMD_WRITE:
+            if before.request[node] != frame["locked"]:
+                raise AmbiguityError("lock of node %s changes under a write at ring edge %d"
+                                     % (node, m))
+            self.lock_watch.append((node, frame["locked"]))
+            if not frame["locked"]:
+                ring.staging.write(address, byte.value)
+        elif snapshot_address(node, address):
+            byte.patch = len(self.patches)
+            self.patches.append([None, self.clocks.ring_edge(m), address])
+            byte.value = 0
+        else:
+            byte.value = ring.read(address, before.state[node])
+            if ring.volatile(address):
+                self.volatile_reads.append((node, byte))
+
+    def _commit(self, node, m, before, final):
+        ring = self.ring_nodes[node]
+        if not before.request[node] and not before.synced_ack[node] and before.core_seen:
+            ring.request = 1
+            self.commits.append(("accept", m, node))
+            return 4 if final else 0
+        ring.refused += 1
+        self.commits.append(("refuse", m, node))
+        return 2
+
+    # outputs left open
+
+    def _open_idle_ring_data(self):
+        # ring_out_data while valid is low is open once a byte has left after a
+        # reset, since a stage may hold its last byte
+        passed = False
+        for m in range(self.nr):
+            check, valid, value = self.ring_out[m]
+            if not self.ring_op[m]:
+                passed = False
+            elif valid:
+                passed = True
+            elif passed:
+                self.ring_out[m] = (0, valid, value)
+
+    def _resolve_snapshots(self):
+        # a counter read is judged only when the counters and both resets have
+        # been still for longer than the snapshot can be old
+        clocks = self.clocks
+        changes = [time_ps for time_ps, _ in self.count_history[1:]]
+        changes += [clocks.core_input(n) for n in range(1, self.nc)
+                    if self.rst_n[n] != self.rst_n[n - 1]]
+        changes += [clocks.ring_input(m) for m in range(1, self.nr)
+                    if self.ring_rst_n[m] != self.ring_rst_n[m - 1]]
+        for line, read_ps, address in self.patches:
+            if line is None:
+                continue
+            start, stop = read_ps - SNAPSHOT_WINDOW_PS, read_ps + RING_PERIOD_PS
+            stable = not any(start <= t <= stop for t in changes)
+            entry = self.count_history[0][1]
+            for time_ps, value in self.count_history:
+                if time_ps <= read_ps:
+                    entry = value
+            by_start, by_accept = entry
+            index = address - 0x20
+            check = int(stable and by_start[index] == by_accept[index]
+                        and line > self.first_ring_release)
+            self.ring_out[line] = (check, 1, by_start[index] & 0xFF)
+
+
+def simulate(stimulus, num_lags=DEFAULT_NUM_LAGS, timing=NOMINAL):
+    return Simulator(stimulus, num_lags, timing).run()
+
+
+def merge(lines_by_run):
+    # the nominal value, judged only where every reading gives the same
+    merged = []
+    for lines in zip(*lines_by_run):
+        first = lines[0]
+        agree = all(line[1:] == first[1:] and line[0] for line in lines)
+        merged.append((int(agree),) + first[1:])
+    return merged
+
+
+def expected(stimulus, num_lags=DEFAULT_NUM_LAGS):
+    runs = [simulate(stimulus, num_lags, timing) for timing in (NOMINAL, EARLY, LATE)]
+    core = merge([run.core for run in runs])
+    ring = merge([run.ring for run in runs])
+    return core, ring, runs[0]
