@@ -11,7 +11,7 @@ LATENCY = 17
 LAG_MIN = -8
 LAG_MAX = 8
 DEFAULT_STEP = 4
-DEFAULT_NUM_LAGS = 4
+DEFAULT_NUM_LAGS = 6
 
 
 def saturate(value, bits):

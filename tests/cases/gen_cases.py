@@ -1,0 +1,973 @@
+#!/usr/bin/env python3
+import argparse
+import random
+import sys
+from dataclasses import replace
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+from xtc_arith import NUM_CHANNELS, NUM_ZONES, SHOT_BINS, SHOT_SPACING  # noqa: E402
+from xtc_model import Simulator, expected  # noqa: E402
+from xtc_stimulus import (CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE, TOP,  # noqa: E402
+                          Builder)
+
+CASES_DIR = Path(__file__).resolve().parent
+CASES = {}
+
+
+def case(function):
+    CASES[function.__name__] = function
+    return function
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, text):
+    if not condition:
+        raise CaseError(text)
+
+
+# stimulus pieces
+
+def start(core_cycles, ring_start_ps, random_start=False):
+    builder = Builder(core_cycles, ring_start_ps, random_start=random_start)
+    if not random_start:
+        builder.core_reset(0, 4)
+        builder.ring_reset(0, 2)
+    return builder
+
+
+def pulse_code(rng):
+    return sorted([0] + rng.sample(range(1, 8), 2))
+
+
+def own_stream(rng, code, length, targets, low=500, high=1700):
+    # correlator output of a few returns: a peak at each range and sidelobes
+    # where the code's pulses coincide
+    stream = [0] * length
+    for _ in range(targets):
+        where = rng.randrange(16, length - 16)
+        height = rng.randint(low, high)
+        stream[where] += height
+        for first in code:
+            for second in code:
+                if first != second:
+                    stream[where + first - second] += height // (2 * len(code))
+    return stream
+
+
+def code_lags(aggressor, victim, count):
+    # differences at which two codes line up, most frequent first
+    tally = {}
+    for a in aggressor:
+        for b in victim:
+            tally[a - b] = tally.get(a - b, 0) + 1
+    ordered = sorted(tally, key=lambda d: (-tally[d], abs(d), d))
+    return [d for d in ordered if -8 <= d <= 8][:count]
+
+
+def clip12(value):
+    return max(-2048, min(2047, value))
+
+
+def mixed_rows(streams, leaks, lags, pad=8):
+    # streams hold pad samples on either side; row n mixes in each neighbour
+    # at the pair's lags, scaled by its leakage
+    length = len(streams[0]) - 2 * pad
+    rows = []
+    for n in range(length):
+        row = []
+        for channel in range(NUM_CHANNELS):
+            value = streams[channel][n + pad]
+            for side, neighbour in ((0, channel - 1), (1, channel + 1)):
+                q = 2 * channel + side
+                if 0 <= neighbour < NUM_CHANNELS and leaks.get(q):
+                    total = sum(streams[neighbour][n + pad + lag] for lag in lags[q])
+                    value += int(round(leaks[q] * total))
+            row.append(clip12(value))
+        rows.append(row)
+    return rows
+
+
+def after_ring(builder, line, extra=0):
+    # first clk edge after ring edge `line`, plus extra
+    return builder.clocks.core_edge_after(builder.clocks.ring_edge(line)) + extra
+
+
+def after_core(builder, edge, extra=0):
+    # first ring edge after clk edge `edge`, plus extra
+    return builder.clocks.ring_edge_after(builder.clocks.core_edge(edge)) + extra
+
+
+def apply_shot(builder, header, margin=4):
+    return builder.clocks.apply_edge(header) + 16 + margin
+
+
+def leakage_plan(rng, codes):
+    # one direction of leakage across each channel boundary, so that no
+    # replica carries the victim's own returns
+    lags = {}
+    leaks = {}
+    for channel in range(NUM_CHANNELS):
+        for side, neighbour in ((0, channel - 1), (1, channel + 1)):
+            if 0 <= neighbour < NUM_CHANNELS:
+                q = 2 * channel + side
+                lags[q] = code_lags(codes[neighbour], codes[channel], rng.choice((1, 2, 3)))
+    for boundary in range(NUM_CHANNELS - 1):
+        victim = boundary + rng.randrange(2)
+        q = 2 * victim + (1 if victim == boundary else 0)
+        leaks[q] = rng.choice((0.03, 0.05, 0.08, 0.12, 0.16, 0.2))
+    return lags, leaks
+
+
+class Scene:
+    # pulse codes, lags and leakage of one case, and the shots drawn from them
+    def __init__(self, rng):
+        self.rng = rng
+        self.codes = [pulse_code(rng) for _ in range(NUM_CHANNELS)]
+        self.lags, self.leaks = leakage_plan(rng, self.codes)
+
+    def rows(self, bins=SHOT_BINS, targets=(10, 16)):
+        length = max(bins, 48) + 16
+        streams = [own_stream(self.rng, self.codes[c], length, self.rng.randint(*targets))
+                   for c in range(NUM_CHANNELS)]
+        return mixed_rows(streams, self.leaks, self.lags)[:bins]
+
+    def shot(self, builder, t0, adapt=1, bins=SHOT_BINS):
+        builder.shot_strobe(t0 - 1, adapt)
+        builder.samples(t0, self.rows(bins))
+
+
+def ring_free(builder, line, length=3):
+    if line < 0 or line + length > builder.ring_cycles:
+        return False
+    return not any(builder.ring_valid[line - 1:line + length + 1])
+
+
+def poll(builder, first, last, reads, spacing=9):
+    # reads in turn, one frame every `spacing` ring lines where the ring is free
+    line = first
+    turn = 0
+    placed = []
+    while line + 3 <= last:
+        if ring_free(builder, line):
+            node, address = reads[turn % len(reads)]
+            builder.read(line, node, address)
+            placed.append(line)
+            turn += 1
+            line += spacing
+        else:
+            line += 1
+    return placed
+
+
+STATUS_READS = [(0, 0x23), (TOP, 0x26), (TOP, 0x20), (2, 0x22), (3, 0x23), (TOP, 0x25),
+                (TOP, 0x21), (1, 0x23), (TOP, 0x24)]
+
+
+def commit_headers_checked(ring, builder):
+    # every commit header that enters the ring leaves it checked
+    lines = []
+    m = 0
+    while m < builder.ring_cycles:
+        if builder.ring_valid[m]:
+            if builder.ring_data[m] >> 6 == CMD_COMMIT:
+                lines.append(m)
+            m += 3
+        else:
+            m += 1
+    return lines, [line for line in lines if line + 5 < len(ring) and not ring[line + 5][0]]
+
+
+# cases
+
+@case
+def workload():
+    rng = random.Random(101)
+    shots = 8
+    scene = Scene(rng)
+    first = 1000
+    cycles = first + SHOT_SPACING * shots + 40
+    builder = start(cycles, 20625)
+    line, header = builder.configure(4, lags=scene.lags, cancel=list(scene.leaks),
+                                     adapt={q: 2 for q in range(16)})
+    require(apply_shot(builder, header) <= first, "workload configuration runs past its first shot")
+    for k in range(shots):
+        scene.shot(builder, first + SHOT_SPACING * k)
+    poll(builder, line + 20, builder.ring_cycles - 8, STATUS_READS, spacing=40)
+
+    def verify(trace, core, ring):
+        require(len(trace.shots) == shots, "workload shot count")
+        require(trace.shots[0].apply and trace.shots[0].copied == (TOP, 0, 1, 2, 3),
+                "workload configuration applies at the first shot")
+        for q, leak in scene.leaks.items():
+            last = [c for c in trace.shots[-1].coef[q] if c]
+            require(len(last) > 32, "pair %d hardly moves" % q)
+            mean = sum(last) / len(last)
+            require(0 < mean < 3 * leak * 2048, "pair %d strays from its leakage" % q)
+        require(all(line[0] for line in core), "workload leaves clk cycles unchecked")
+    return builder, verify
+
+
+@case
+def reset_core():
+    rng = random.Random(202)
+    scene = Scene(rng)
+    first = 1000
+    reset_bin = 520
+    cycles = first + 4 * SHOT_SPACING + 2 * SHOT_SPACING + 64
+    builder = start(cycles, 21875)
+    line, header = builder.configure(4, lags=scene.lags, cancel=list(scene.leaks),
+                                     adapt={q: 1 for q in range(16)})
+    require(apply_shot(builder, header) <= first, "reset_core configuration is late")
+    for k in range(4):
+        scene.shot(builder, first + SHOT_SPACING * k)
+
+    # a commit that would apply at the fifth shot, pending when the core resets
+    fourth_shot = first + 3 * SHOT_SPACING
+    line = after_core(builder, fourth_shot + 40)
+    line = builder.write(line, 0, 0x20, 0xF)
+    line = builder.write(line, TOP, 0, 0x83)
+    pending = line
+    line = builder.commit(line)
+    status = poll(builder, line, line + 40, [(0, 0x23), (TOP, 0x26)], spacing=4)
+
+    reset_at = fourth_shot + reset_bin
+    builder.core_reset(reset_at, 40)
+    accepted = reset_at + 40 + 2
+    seen = Simulator(builder.build()).core_seen
+    refused = next(m for m in range(after_core(builder, reset_at - 20), builder.ring_cycles)
+                   if not any(seen[m + 1:m + 6]))
+    require(ring_free(builder, refused), "reset_core ring busy at the refused commit")
+    builder.commit(refused)
+    poll(builder, refused + 3, refused + 60, STATUS_READS, spacing=4)
+
+    # a shot strobed on the first accepted edge, then the staging committed again
+    builder.shot_strobe(accepted, 1)
+    builder.samples(accepted + 1, scene.rows())
+    line = max(after_core(builder, accepted + 200), refused + 64)
+    line = poll(builder, line, line + 12, [(0, 0x20), (TOP, 0)], spacing=3)[-1] + 3
+    recommit = line
+    line = builder.commit(line)
+    fifth = accepted + 1 + SHOT_SPACING
+    scene.shot(builder, fifth)
+    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def verify(trace, core, ring):
+        shots = trace.shots
+        require(len(shots) == 6, "reset_core shot count")
+        require(shots[3].end == "reset", "the fourth shot is cut by the reset")
+        zero = shots[4]
+        require(zero.t0 == accepted + 1 and zero.zero_coef, "shot after the reset is zero-coefficient")
+        require(not zero.apply and zero.cancel == [0] * 16, "active registers return to defaults")
+        require(shots[5].apply and shots[5].cancel[:4] == [1] * 4 and shots[5].step[0] == 3,
+                "the staging kept over the reset applies again")
+        require(all(c == 0 for row in shots[5].coef for c in row), "coefficients cleared")
+        require(any(shots[3].coef[q][z] for q in scene.leaks for z in range(NUM_ZONES)),
+                "coefficients had moved before the reset")
+        commits = [(kind, node) for kind, m, node in trace.commits if kind != "apply" and m >= refused]
+        require(commits[:5] == [("refuse", node) for node in (0, 1, 2, 3, TOP)],
+                "commit refused while the core is in reset")
+        require(ring[pending + 5][0] and ring[recommit + 5][0] and ring[refused + 5][0],
+                "commit headers checked")
+        require(any(ring[line + 7][0] for line in status), "status reads checked")
+    return builder, verify
+
+
+@case
+def reset_ring():
+    rng = random.Random(303)
+    scene = Scene(rng)
+    first = 1000
+    cycles = first + 5 * SHOT_SPACING + 64
+    builder = start(cycles, 23125)
+    line, header = builder.configure(4, lags=scene.lags, cancel=list(scene.leaks),
+                                     adapt={q: 1 for q in range(16)})
+    require(apply_shot(builder, header) <= first, "reset_ring configuration is late")
+    for k in range(5):
+        scene.shot(builder, first + SHOT_SPACING * k)
+
+    # pending commit of cancellation off, with traffic in flight at the reset
+    third_shot = first + 2 * SHOT_SPACING
+    line = after_core(builder, third_shot + SHOT_SPACING - 400)
+    for partition in range(4):
+        line = builder.write(line, partition, 0x20, 0x0)
+    pending = line
+    line = builder.commit(line)
+    line = builder.read(line, 1, 0x23)
+    refused_write = line
+    line = builder.write(line, 2, 0x20, 0xF)
+    for node, address in ((TOP, 0x26), (0, 0x23), (TOP, 0x25), (1, 0x08)):
+        line = builder.read(line, node, address)
+    # the reset meets the last two reads in flight, and bytes offered during
+    # it are dropped
+    reset_line = line - 4
+    builder.ring_reset(reset_line, 3)
+    builder.ring_bytes(reset_line, [0x55] * 3)
+    resumed = reset_line + 3 + 2
+    line = builder.write(resumed, TOP, 5, 0x82)
+    checks = []
+    for node, address in ((TOP, 5), (TOP, 6), (0, 0x20), (2, 0x22), (1, 0x23), (TOP, 0x26),
+                          (TOP, 0x25), (3, 0x08)):
+        checks.append((line, node, address))
+        line = builder.read(line, node, address)
+    poll(builder, line + 5, after_core(builder, third_shot + 2 * SHOT_SPACING - 750), STATUS_READS,
+         spacing=20)
+
+    # a fresh commit after the reset applies at the fifth shot
+    line = after_core(builder, third_shot + 2 * SHOT_SPACING - 700)
+    line, header = builder.configure(line, lags={q: [0] for q in range(16)},
+                                     cancel=list(scene.leaks)[:3])
+    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def verify(trace, core, ring):
+        shots = trace.shots
+        require(len(shots) == 5, "reset_ring shot count")
+        require(shots[0].apply and not shots[3].apply and shots[4].apply, "apply shots")
+        require(shots[3].cancel == shots[2].cancel and any(shots[3].cancel),
+                "the active configuration survives the ring reset")
+        require(shots[4].lags == [(0,)] * 16, "the commit after the reset applies")
+        require(ring[pending + 5][0] and ring[pending + 5][2] & 4, "pending commit accepted")
+        require(ring[refused_write + 5][0] and ring[refused_write + 5][2] & 2, "write refused")
+        require(ring[resumed + 5][0] and ring[resumed + 5][2] & 4,
+                "frame on the first accepted ring edge")
+        values = [ring[m + 7] for m, _, _ in checks]
+        require(all(check for check, _, _ in values), "reads after the ring reset checked")
+        require([value for _, _, value in values] == [0x82, 0x04, 0, 0, 0, 0, 0, 0],
+                "ring reset returns staging and counts to defaults")
+    return builder, verify
+
+
+@case
+def reset_min():
+    rng = random.Random(404)
+    builder = Builder(11000, 24375, random_start=True)
+    clocks = builder.clocks
+    # both resets together at their minimum length, from a random start
+    builder.core_reset(40, 2)
+    ring_first = clocks.ring_line_holding(clocks.core_input(40)) + 1
+    builder.ring_reset(ring_first - 1, 2)
+    line = ring_first + 5
+    line = builder.write(line, 1, 0x08, 0x81)
+    line = builder.read(line, 1, 0x08)
+    line = builder.commit(line)
+    edge = apply_shot(builder, line - 3)
+    builder.shot_strobe(edge, 1)
+    builder.samples(edge + 1, [[rng.randint(-2048, 2047) for _ in range(8)] for _ in range(40)])
+
+    # core reset alone, ring reset alone, both together, each with traffic
+    core_alone = edge + 120
+    builder.samples(core_alone - 10, [[rng.randint(-300, 300) for _ in range(8)] for _ in range(30)])
+    builder.core_reset(core_alone, 2)
+    line = after_core(builder, core_alone) - 4
+    line = builder.read(line, TOP, 0x26)
+    line = builder.read(line + 1, 0, 0x23)
+    ring_alone = line + 3
+    line = builder.read(ring_alone - 2, 2, 0x21)
+    builder.ring_reset(ring_alone, 2)
+    line = builder.read(ring_alone + 4, 2, 0x21)
+    line = builder.read(line, 1, 0x08)
+    both = after_ring(builder, line + 6)
+    builder.samples(both - 10, [[rng.randint(-300, 300) for _ in range(8)] for _ in range(30)])
+    builder.core_reset(both, 2)
+    builder.ring_reset(clocks.ring_line_holding(clocks.core_input(both)), 2)
+    line = after_core(builder, both) + 4
+    line = builder.read(line, 1, 0x08)
+    line = builder.read(line, TOP, 0x26)
+
+    # a core reset in every clk cycle of a commit transfer
+    sweep = []
+    offset = -10
+    while offset <= 60:
+        line += 2
+        header = line
+        line = builder.commit(line)
+        apply_edge = clocks.apply_edge(header)
+        t0 = apply_edge + 16
+        builder.shot_strobe(t0 - 1, 1)
+        builder.samples(t0, [[rng.randint(-64, 64) for _ in range(8)] for _ in range(6)])
+        reset_at = apply_edge + offset
+        require(reset_at > after_ring(builder, line), "sweep reset comes before its commit frame")
+        builder.core_reset(reset_at, 2)
+        sweep.append((header, apply_edge, reset_at, t0))
+        line = after_core(builder, reset_at + 3) + 3
+        line = builder.read(line, TOP, 0x26)
+        line = builder.read(line, 2, 0x23)
+        offset += 1
+    end = after_ring(builder, line) + 40
+    require(end < builder.core_cycles, "reset_min runs out of cycles")
+    builder.truncate(end)
+
+    def verify(trace, core, ring):
+        lines, unchecked = commit_headers_checked(ring, builder)
+        require(len(lines) == len(sweep) + 1, "reset_min commit count")
+        require(not unchecked, "reset_min leaves commit headers unchecked: %s" % unchecked)
+        applied = {shot.t0 for shot in trace.shots if shot.apply}
+        clocks = builder.clocks
+        for header, apply_edge, reset_at, t0 in sweep:
+            # the top refuses when rst_n falls before its return stage holds the header
+            refused = clocks.core_input(reset_at) < clocks.ring_edge(header + 5)
+            require(ring[header + 5][2] & 6 == (2 if refused else 4),
+                    "commit at ring line %d outcome" % header)
+            # the commit applies only when its bin 0 is taken before the reset
+            require((t0 in applied) == (reset_at > t0),
+                    "commit at ring line %d with the reset on edge %d" % (header, reset_at))
+        require(sum(1 for line in core if line[0] and line[1]) > 100, "reset_min checks samples")
+    return builder, verify
+
+
+@case
+def framing():
+    rng = random.Random(505)
+    scene = Scene(rng)
+    first = 1000
+    cycles = first + 7 * SHOT_SPACING + 600
+    builder = start(cycles, 25625)
+    line, header = builder.configure(4, lags=scene.lags, cancel=list(scene.leaks),
+                                     adapt={q: 1 for q in range(16)})
+    require(apply_shot(builder, header) <= first, "framing configuration is late")
+    garbage = [[rng.randint(-2048, 2047) for _ in range(8)] for _ in range(first)]
+    builder.invalid(0, first - 1, garbage)
+
+    edges = []
+    t0 = first
+    scene.shot(builder, t0)
+    edges.append(t0)
+    # strobe while armed replaces the flag; a strobe on bin 0 is ignored
+    t0 += SHOT_SPACING + 5
+    builder.shot_strobe(t0 - 6, 0)
+    builder.invalid(t0 - 5, 5, garbage[:5])
+    builder.shot_strobe(t0 - 3, 1)
+    builder.shot_strobe(t0, 0)
+    builder.samples(t0, scene.rows())
+    builder.shot_strobe(t0 + 300, 0)
+    edges.append(t0)
+    # valid gap at bin 500, samples after it lie outside any shot
+    t0 += SHOT_SPACING
+    rows = scene.rows()
+    rows[500] = None
+    builder.shot_strobe(t0 - 1, 1)
+    builder.samples(t0, rows)
+    builder.shot_strobe(t0 + 700, 1)
+    edges.append(t0)
+    # at the minimum spacing again, a long shot
+    t0 += SHOT_SPACING
+    builder.shot_strobe(t0 - 1, 1)
+    builder.samples(t0, scene.rows(SHOT_BINS + 40))
+    builder.shot_strobe(t0 + SHOT_BINS + 10, 1)
+    builder.shot_strobe(t0 + SHOT_SPACING - 2, 1)
+    edges.append(t0)
+    # one edge too early is refused, the next strobe on time is taken
+    t0 += SHOT_SPACING + 1
+    builder.shot_strobe(t0 - 1, 1)
+    builder.samples(t0, scene.rows())
+    edges.append(t0)
+    # a shot whose valid drops at bin 1 and one whose valid drops at bin 1023
+    t0 += SHOT_SPACING
+    builder.shot_strobe(t0 - 1, 1)
+    builder.samples(t0, scene.rows(1))
+    edges.append(t0)
+    t0 += SHOT_SPACING
+    builder.shot_strobe(t0 - 1, 1)
+    builder.samples(t0, scene.rows(SHOT_BINS - 1))
+    edges.append(t0)
+    builder.samples(t0 + SHOT_BINS, scene.rows(30))
+    settle = after_core(builder, t0 + SHOT_BINS + 30) + 30
+    reads = []
+    line = settle
+    for address in range(0x20, 0x25):
+        reads.append(line)
+        line = builder.read(line, TOP, address)
+    poll(builder, header + 10, settle - 30, STATUS_READS[2:], spacing=12)
+    builder.truncate(after_ring(builder, line + 10))
+
+    def verify(trace, core, ring):
+        shots = trace.shots
+        require([s.t0 for s in shots] == edges, "framing bin 0 edges %s" % [s.t0 for s in shots])
+        require(shots[1].adapt == 1, "re-armed flag")
+        require(shots[2].end == "cut" and shots[2].cut_bin == 500, "valid gap")
+        require(shots[3].long and shots[3].end == "complete", "long shot")
+        require(shots[5].cut_bin == 1 and shots[6].cut_bin == SHOT_BINS - 1, "short shots")
+        values = [ring[m + 7] for m in reads]
+        require(all(check for check, _, _ in values), "counter reads checked")
+        counts = [value for _, _, value in values]
+        require(counts == [7, 3, 1, 2, 3], "counters read %s" % counts)
+        require(all(line[0] for line in core), "framing leaves clk cycles unchecked")
+    return builder, verify
+
+
+@case
+def commit_sweep():
+    rng = random.Random(606)
+    scene = Scene(rng)
+    victims = sorted(scene.leaks)
+    first = 1000
+    offsets = [-3, -2, -1, 0, 1, 2, 3]
+    shots = 2 + len(offsets) + sum(1 for j in offsets if j < 0)
+    cycles = first + SHOT_SPACING * shots + 80
+    builder = start(cycles, 26875)
+    line, header = builder.configure(4, lags=scene.lags, cancel=victims,
+                                     adapt={q: 2 for q in range(16)})
+    require(apply_shot(builder, header) <= first, "commit_sweep configuration is late")
+    edges = [first, first + SHOT_SPACING]
+    for t0 in edges:
+        scene.shot(builder, t0)
+
+    # each commit toggles the cancellation of half the victims, moves one
+    # victim's lags and changes step codes, so its shot shows where it applied
+    plan = []
+    cancel = set(victims)
+    for index, offset in enumerate(offsets):
+        previous = edges[-1]
+        line = after_core(builder, previous + 150)
+        flipped = victims[index % 2::2]
+        cancel ^= set(flipped)
+        for partition in range(4):
+            mask = sum(1 << (q % 4) for q in cancel if q // 4 == partition)
+            line = builder.write(line, partition, 0x20, mask)
+        moved = victims[index % len(victims)]
+        partition, pair = divmod(moved, 4)
+        lags = scene.lags[moved]
+        shifted = [max(-8, min(8, lag + (1 if index % 2 else -1))) for lag in lags]
+        for slot, lag in enumerate(shifted):
+            line = builder.write(line, partition, 8 * pair + slot, 0x80 | (lag & 0x1F))
+        scene.lags[moved] = shifted
+        step = 1 + index % 3
+        for q in victims:
+            line = builder.write(line, TOP, q, 0x80 | step)
+        # the commit goes as late as the shot allows
+        header = line
+        while builder.clocks.apply_edge(header) + 16 + offset < previous + SHOT_SPACING:
+            header += 1
+        builder.commit(header)
+        t0 = builder.clocks.apply_edge(header) + 16 + offset
+        require(t0 >= previous + SHOT_SPACING, "sweep shot too close")
+        scene.shot(builder, t0)
+        edges.append(t0)
+        applied = t0
+        if offset < 0:
+            applied = t0 + SHOT_SPACING
+            scene.shot(builder, applied)
+            edges.append(applied)
+        plan.append((offset, header, t0, applied, set(cancel), moved, tuple(shifted), step))
+    poll(builder, after_core(builder, edges[-1] + 100), builder.ring_cycles - 8,
+         STATUS_READS, spacing=30)
+
+    def verify(trace, core, ring):
+        by_t0 = {shot.t0: shot for shot in trace.shots}
+        require(sorted(by_t0) == edges, "commit_sweep bin 0 edges")
+        for offset, header, t0, applied, cancel_set, moved, shifted, step in plan:
+            shot = by_t0[applied]
+            require(shot.apply and shot.copied == (TOP, 0, 1, 2, 3),
+                    "offset %d applies at edge %d" % (offset, applied))
+            if applied != t0:
+                require(not by_t0[t0].apply, "offset %d applies too early" % offset)
+            require(shot.cancel == [int(q in cancel_set) for q in range(16)],
+                    "offset %d cancel enables" % offset)
+            require(shot.lags[moved] == shifted and shot.step[victims[0]] == step,
+                    "offset %d lags and steps" % offset)
+            require(any(shot.coef[q][z] for q in victims for z in range(NUM_ZONES)),
+                    "offset %d shot has coefficients to show" % offset)
+        require(all(line[0] for line in core), "commit_sweep leaves clk cycles unchecked")
+    return builder, verify
+
+
+@case
+def cancel_off_adapt():
+    rng = random.Random(707)
+    scene = Scene(rng)
+    first = 1000
+    shots = 7
+    cycles = first + SHOT_SPACING * shots + 40
+    builder = start(cycles, 20625)
+    line, header = builder.configure(4, lags=scene.lags, adapt={q: 1 for q in range(16)})
+    require(apply_shot(builder, header) <= first, "cancel_off_adapt configuration is late")
+    edges = [first + SHOT_SPACING * k for k in range(shots)]
+    for t0 in edges:
+        scene.shot(builder, t0)
+    # cancellation on from the last shot shows the coefficients it inherits
+    line = after_core(builder, edges[-2] + 200)
+    line, header = builder.configure(line, cancel=list(range(16)))
+    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def verify(trace, core, ring):
+        shots_seen = trace.shots
+        require([s.t0 for s in shots_seen] == edges, "cancel_off_adapt shots")
+        require(shots_seen[-1].apply and shots_seen[-1].cancel == [1] * 16, "cancellation turns on")
+        for shot in shots_seen:
+            require(all(c == 0 for row in shot.coef for c in row), "a coefficient moved")
+        moving = [r for shot in shots_seen[1:] for r in shot.readbacks
+                  if (r[3] & 0xFFFFF) and (r[3] >> 20) & 0x7FFFF]
+        require(len(moving) > 100, "statistics that would move the coefficients")
+    return builder, verify
+
+
+@case
+def step_zero():
+    rng = random.Random(808)
+    scene = Scene(rng)
+    victims = sorted(scene.leaks)
+    first = 1500
+    shots = 5
+    cycles = first + SHOT_SPACING * shots + 40
+    builder = start(cycles, 21875)
+    line, header = builder.configure(4, lags=scene.lags, cancel=victims, commit=False)
+    reads = []
+    for q in range(16):
+        line = builder.write(line, TOP, q, 0x80 if q in victims else 0x00)
+        reads.append(line)
+        line = builder.read(line, TOP, q)
+    header = line
+    line = builder.commit(line)
+    require(apply_shot(builder, header) <= first, "step_zero configuration is late")
+    edges = [first + SHOT_SPACING * k for k in range(shots)]
+    for t0 in edges:
+        scene.shot(builder, t0)
+    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def step_one():
+        stimulus = builder.build()
+        data = list(stimulus.ring_data)
+        for line in reads:
+            data[line - 1] |= 0x01
+        return replace(stimulus, ring_data=data)
+
+    def verify(trace, core, ring):
+        values = [ring[m + 7] for m in reads]
+        require(all(check for check, _, _ in values), "step reads checked")
+        require([value for _, _, value in values] == [0x81 if q in victims else 0x01
+                                                       for q in range(16)], "step code 0 reads 1")
+        require(all(trace.shots[-1].step[q] == 1 for q in range(16)), "active step 1")
+        moved = [q for q in victims if any(trace.shots[-1].coef[q])]
+        require(moved == victims, "every victim adapts")
+        reference = expected(step_one())[2]
+        require([s.coef for s in reference.shots] == [s.coef for s in trace.shots],
+                "step code 0 adapts exactly as step code 1")
+    return builder, verify
+
+
+@case
+def lag_edges():
+    rng = random.Random(909)
+    slots = {
+        1: [-8, 8, -8, 8], 2: [8, 8, 8, 8], 3: [-8, -8, -8, -8], 4: [0, 0, -8, 8],
+        5: [12, -13, 3, -3], 6: [-8, -7, 7, 8], 7: [1, 1, 1, -8], 8: [8, -8, 0, 0],
+        9: [2, -2, 2, -2], 10: [-8, -8, 8, 8], 11: [5, -6, 8, -8], 12: [8, 0, 8, 0],
+        13: [-1, -1, -8, -8], 14: [6, 7, 8, -8],
+    }
+    lags = {q: [max(-8, min(8, lag)) for lag in values] for q, values in slots.items()}
+    victims = [1, 4, 5, 8, 9, 12, 14]
+    leaks = {q: 0.04 for q in victims}
+    codes = [pulse_code(rng) for _ in range(NUM_CHANNELS)]
+    first = 1200
+    shots = 4
+    margin = 12
+    cycles = first + SHOT_SPACING * shots + 80
+    builder = start(cycles, 23125)
+    line = 4
+    for q, values in slots.items():
+        partition, pair = divmod(q, 4)
+        for slot, lag in enumerate(values):
+            line = builder.write(line, partition, 8 * pair + slot, 0x80 | (lag & 0x1F))
+    line, header = builder.configure(line, cancel=victims, adapt={q: 1 for q in victims})
+    reads = []
+    for q in (5, 6):
+        partition, pair = divmod(q, 4)
+        for slot in range(8):
+            reads.append((line, q, slot))
+            line = builder.read(line, partition, 8 * pair + slot)
+    require(apply_shot(builder, header) <= first - margin, "lag_edges configuration is late")
+    edges = [first + SHOT_SPACING * k for k in range(shots)]
+    for t0 in edges:
+        length = SHOT_BINS + 2 * margin + 16
+        streams = [own_stream(rng, codes[c], length, rng.randint(14, 20))
+                   for c in range(NUM_CHANNELS)]
+        builder.samples(t0 - margin, mixed_rows(streams, leaks, lags))
+        builder.shot_strobe(t0 - 1, 1)
+    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def verify(trace, core, ring):
+        shots_seen = trace.shots
+        require([s.t0 for s in shots_seen] == edges, "lag_edges shots")
+        for q, values in lags.items():
+            require(shots_seen[0].lags[q] == tuple(values), "pair %d lags" % q)
+        values = [ring[m + 7] for m, _, _ in reads]
+        require(all(check for check, _, _ in values), "slot reads checked")
+        expected_values = [0x80 | (lags[q][slot] & 0x1F) if slot < 4 else 0 for _, q, slot in reads]
+        require([value for _, _, value in values] == expected_values, "slot read values")
+        require(all(any(shots_seen[-1].coef[q]) for q in victims), "victims adapt")
+        require(all(s.long for s in shots_seen), "samples run past every shot")
+    return builder, verify
+
+
+@case
+def saturation():
+    rng = random.Random(1010)
+    first = 1000
+    shots = 5
+    cycles = first + SHOT_SPACING * shots + 40
+    builder = start(cycles, 24375)
+    lags = {5: [0], 8: [0], 10: [0, 0, 0, 0], 3: [1]}
+    line, header = builder.configure(4, lags=lags, cancel=[5, 8, 10, 3],
+                                     adapt={5: 1, 8: 1, 10: 1, 3: 1})
+    require(apply_shot(builder, header) <= first, "saturation configuration is late")
+    edges = [first + SHOT_SPACING * k for k in range(shots)]
+    for k, t0 in enumerate(edges):
+        rows = []
+        for n in range(SHOT_BINS):
+            row = [0] * NUM_CHANNELS
+            if n % 4 == 0:
+                # channel 3 leaks into channel 2 at +1.3 and into 4 at -1.3;
+                # channel 4 reaches channel 5 through four equal slots
+                source = rng.choice((-1, 1)) * rng.randint(900, 1500)
+                row[3] = source
+                row[2] = clip12(int(1.3 * source))
+                row[4] = clip12(int(-1.3 * source))
+                row[5] = clip12(int(0.5 * row[4]))
+                row[1] = rng.randint(-2048, 2047)
+            if k == shots - 1 and n % 4 == 2:
+                # against saturated coefficients, drive the output to its limits
+                sign = rng.choice((-1, 1))
+                row[3] = -2047 * sign
+                row[2] = 2047 * sign
+                row[4] = -2047 * sign
+                row[5] = rng.randint(-2048, 2047)
+            rows.append(row)
+        builder.shot_strobe(t0 - 1, 1)
+        builder.samples(t0, rows)
+    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def verify(trace, core, ring):
+        last = trace.shots[-1]
+        require(sum(1 for c in last.coef[5] if c == 2047) > 32, "coefficient saturates high")
+        require(sum(1 for c in last.coef[8] if c == -2048) > 32, "coefficient saturates low")
+        samples = [line[3] for line in core if line[1]]
+        require(any(32767 in row for row in samples), "cleaned output saturates high")
+        shot_lines = [n for n in range(last.t0 + 16, last.t0 + SHOT_BINS + 16)]
+        low = [n for n in shot_lines if -32768 in core[n][3]
+               and builder.data[n - 16][core[n][3].index(-32768)] != -2048]
+        require(low, "cleaned output saturates low")
+        require(any(abs(builder.data[n][4]) * 4 >= 4096 for n in range(last.t0, last.t0 + 64)),
+                "replica beyond the y8 range")
+    return builder, verify
+
+
+@case
+def edge_channels():
+    rng = random.Random(1111)
+    codes = [pulse_code(rng) for _ in range(NUM_CHANNELS)]
+    lags = {q: [0, 1, -1] for q in range(16)}
+    leaks = {1: 0.15, 14: 0.12}
+    first = 1400
+    shots = 4
+    cycles = first + SHOT_SPACING * shots + 40
+    builder = start(cycles, 25625)
+    line, header = builder.configure(4, lags=lags, cancel=[0, 1, 14, 15],
+                                     adapt={q: 2 for q in range(16)})
+    require(apply_shot(builder, header) <= first, "edge_channels configuration is late")
+    edges = [first + SHOT_SPACING * k for k in range(shots)]
+    for t0 in edges:
+        streams = [own_stream(rng, codes[c], SHOT_BINS + 16, rng.randint(20, 30), 800, 2000)
+                   for c in range(NUM_CHANNELS)]
+        builder.shot_strobe(t0 - 1, 1)
+        builder.samples(t0, mixed_rows(streams, leaks, lags))
+    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def verify(trace, core, ring):
+        for shot in trace.shots:
+            require(not any(shot.coef[0]) and not any(shot.coef[15]), "outer pairs moved")
+        require(any(trace.shots[-1].coef[1]) and any(trace.shots[-1].coef[14]),
+                "inner pairs of the edge channels adapt")
+        for shot in trace.shots[1:]:
+            for partition, pair, zone, word, new in shot.readbacks:
+                if 4 * partition + pair in (0, 15):
+                    require((word >> 20) & 0x7FFFF == 0, "outer pair energy")
+    return builder, verify
+
+
+@case
+def ring_regs():
+    rng = random.Random(1212)
+    builder = start(6400, 26875)
+    reads = []
+    line = 4
+
+    def read(node, address):
+        nonlocal line
+        reads.append((line, node, address))
+        line = builder.read(line, node, address)
+
+    # defaults
+    for address in (0x00, 0x07, 0x20, 0x21, 0x22, 0x23, 0x24, 0xFF):
+        read(0, address)
+    for address in (0x00, 0x0F, 0x20, 0x24, 0x25, 0x26, 0x27, 0xFF):
+        read(TOP, address)
+
+    # hop counts no node serves, a frame of no command, the reserved bit
+    for command, hop, low in ((CMD_WRITE, 6, 1), (CMD_READ, 7, 0), (CMD_NONE, 0, 1),
+                              (CMD_NONE, 3, 0), (CMD_WRITE, 1, 1), (CMD_READ, 4, 1)):
+        line = builder.frame(line, command, hop, 0x20, 0x3C, low_bits=low)
+    read(0, 0x20)
+    read(3, 0x20)
+    # a write cut short after its address byte is acted on by no node
+    builder.ring_bytes(line, [CMD_WRITE << 6 | 2 << 3, 0x20])
+    line += 3
+    read(1, 0x20)
+
+    # locked: writes and a second commit are refused and counted, reads served
+    line = builder.write(line, 1, 0x20, 0x9)
+    commit = line
+    line = builder.commit(line)
+    second = line
+    line = builder.commit(line)
+    refused = []
+    for node in (0, 1, 2, 3, TOP):
+        refused.append(line)
+        line = builder.write(line, node, 0x20 if node != TOP else 3, 0x01)
+    for node in (1, TOP):
+        read(node, 0x20 if node != TOP else 3)
+    for node in (0, 1, 2, 3):
+        read(node, 0x23)
+        read(node, 0x22)
+    read(TOP, 0x26)
+    read(TOP, 0x25)
+
+    # the shot that unlocks the commit, and a second one, feed the counters
+    unlock = after_ring(builder, line, 20)
+    builder.shot_strobe(unlock, 1)
+    builder.samples(unlock + 1, [[rng.randint(-2048, 2047) for _ in range(8)] for _ in range(40)])
+    builder.shot_strobe(unlock + 10, 1)
+    second_shot = unlock + 1 + SHOT_SPACING
+    builder.shot_strobe(unlock + 500, 1)
+    builder.shot_strobe(second_shot - 1, 0)
+    builder.samples(second_shot, [[rng.randint(-2048, 2047) for _ in range(8)]
+                                  for _ in range(SHOT_BINS + 3)])
+    line = max(line, after_core(builder, unlock + 200))
+    for node in (0, 1, 2, 3):
+        read(node, 0x23)
+    read(TOP, 0x26)
+    after = []
+    for node in (0, 1, 2, 3, TOP):
+        after.append(line)
+        line = builder.write(line, node, 0x20 if node != TOP else 3, 0x02)
+    for node in (0, 1, 2, 3):
+        read(node, 0x22)
+        read(node, 0x20)
+    read(TOP, 0x25)
+    read(TOP, 3)
+
+    # every register of every node written and read back
+    for partition in range(4):
+        full = partition in (0, 3)
+        for pair in range(4):
+            for slot in range(8 if full else 4):
+                line = builder.write(line, partition, 8 * pair + slot, rng.randrange(256))
+        line = builder.write(line, partition, 0x20, 0x10 | partition + 5)
+        if full:
+            line = builder.write(line, partition, 0x21, 0x07)
+        for address in list(range(0x20)) + [0x20, 0x21, 0x28, 0x80]:
+            if not full and address < 0x20 and address % 8 >= 4:
+                continue
+            read(partition, address)
+    for q in range(16):
+        line = builder.write(line, TOP, q, rng.randrange(256) & 0x8F | (0x70 if q % 3 else 0))
+    for q in range(16):
+        read(TOP, q)
+
+    line = max(line, after_core(builder, second_shot + SHOT_BINS + 3) + 30)
+    counters = []
+    for address in range(0x20, 0x27):
+        counters.append(line)
+        read(TOP, address)
+    builder.truncate(after_ring(builder, line + 10))
+
+    def verify(trace, core, ring):
+        for start_line, node, address in reads:
+            require(ring[start_line + 5][0] and ring[start_line + 7][0],
+                    "read of node %s address %02x at ring line %d unchecked"
+                    % (node, address, start_line))
+        require(ring[commit + 5][2] & 6 == 4, "commit accepted")
+        require(ring[second + 5][2] & 6 == 2, "second commit refused")
+        require(all(ring[m + 5][2] & 6 == 2 for m in refused), "locked writes refused")
+        require(all(ring[m + 5][2] & 6 == 4 for m in after), "writes after the unlock")
+        values = [ring[m + 7][2] for m in counters]
+        require(values[:5] == [2, 1, 1, 1, 1], "status counters %s" % values)
+        require(len(trace.shots) == 2 and trace.shots[0].apply, "ring_regs shots")
+    return builder, verify
+
+
+# file writing
+
+def core_word(stimulus, n):
+    word = (stimulus.rst_n[n] << 99 | stimulus.strobe[n] << 98 | stimulus.adapt[n] << 97
+            | stimulus.valid[n] << 96)
+    for channel, value in enumerate(stimulus.data[n]):
+        word |= (value & 0xFFF) << (12 * channel)
+    return word
+
+
+def expect_word(line):
+    check, valid, first, data = line
+    word = check << 130 | valid << 129 | first << 128
+    for channel, value in enumerate(data):
+        word |= (value & 0xFFFF) << (16 * channel)
+    return word
+
+
+def case_files(stimulus, core, ring):
+    flags = int(stimulus.random_start)
+    meta = [stimulus.core_cycles, stimulus.ring_cycles, stimulus.ring_start_ps, flags]
+    files = {
+        "meta.hex": ["%08x" % value for value in meta],
+        "core.hex": ["%025x" % core_word(stimulus, n) for n in range(stimulus.core_cycles)],
+        "ring.hex": ["%03x" % (stimulus.ring_rst_n[m] << 9 | stimulus.ring_valid[m] << 8
+                               | stimulus.ring_data[m]) for m in range(stimulus.ring_cycles)],
+        "expect.hex": ["%034x" % expect_word(line) for line in core],
+        "ring_expect.hex": ["%03x" % (check << 9 | valid << 8 | value)
+                            for check, valid, value in ring],
+    }
+    return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes the bench cases from the model.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in place instead of writing them")
+    args = parser.parse_args()
+    unknown = [name for name in args.names if name not in CASES]
+    if unknown:
+        parser.error("no case named %s" % ", ".join(unknown))
+    total = 0
+    stale = []
+    for name in args.names or list(CASES):
+        builder, verify = CASES[name]()
+        stimulus = builder.build()
+        core, ring, trace = expected(stimulus)
+        verify(trace, core, ring)
+        folder = CASES_DIR / name
+        for filename, text in case_files(stimulus, core, ring).items():
+            path = folder / filename
+            if args.check:
+                if not path.is_file() or path.read_text() != text:
+                    stale.append(str(path.relative_to(ROOT)))
+            else:
+                folder.mkdir(exist_ok=True)
+                path.write_text(text)
+        core_open = sum(1 for line in core if not line[0])
+        ring_open = sum(1 for line in ring if not line[0])
+        total += stimulus.core_cycles
+        print("%-16s %6d clk %5d ring, unchecked %d clk %d ring"
+              % (name, stimulus.core_cycles, stimulus.ring_cycles, core_open, ring_open))
+    print("total %d clk cycles" % total)
+    if stale:
+        print("out of date: %s" % ", ".join(stale))
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
