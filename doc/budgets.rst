@@ -1,0 +1,138 @@
+Partition port budgets
+======================
+
+The partition ``xtc_partition`` is placed four times, every copy in R0 with
+the same pin edges and the same timing views, so one set of port budgets
+serves all four positions. Each budget is written for the route of the
+position that is farthest from the partition's pins. Every partition port
+is registered at the partition edge, so the partition needs little time of
+its own and the top, which carries the long routes, gets most of the
+period.
+
+A budget is the external delay at the partition pin. It counts from the
+mean clock arrival at the partition's registers, as the constraints set it
+with ``at_mean_arrival``. The top's clock tree is balanced so that its port
+registers and the partitions' registers see the clock within the skew given
+below.
+
+Budgets
+-------
+
+Delays are in ns. Inputs are driven by ``sg13g2_buf_4``, outputs carry a
+load of 10 fF. The minimum delay of every port is 0.0 ns.
+
+=====================================  ========  =====  =========  ======
+Ports                                  Clock     Way    Max delay  Share
+=====================================  ========  =====  =========  ======
+``smp_valid``, ``smp_first``,          clk       in     5.5        1.775
+``smp_apply``, ``smp_data``
+``nbr_in_lo``, ``nbr_in_hi``           clk       in     5.5        1.775
+``nbr_out_lo``, ``nbr_out_hi``         clk       out    5.5        1.775
+``cln_valid``, ``cln_first``,          clk       out    5.5        1.775
+``cln_data``
+``rb_valid``, ``rb_data``              clk       out    5.5        1.775
+``cw_valid``, ``cw_data``              clk       in     5.5        1.775
+``ring_in_valid``, ``ring_in_data``    ring_clk  in     22.0       16.8
+``ring_out_valid``, ``ring_out_data``  ring_clk  out    22.0       16.8
+``scan_en``, ``test_mode``,            clk       in     40% of     57%
+``scan_in[0]``                                          period
+``scan_in[1]``                         ring_clk  in     40%        57%
+``scan_out[0]``                        clk       out    40%        57%
+``scan_out[1]``                        ring_clk  out    40%        57%
+=====================================  ========  =====  =========  ======
+
+The share is the time left to the partition between the pin and its own
+register: the period less the setup uncertainty (3% of the period) and the
+budget. Scan shift runs both clocks at 40 ns and keeps the same budgets in
+ns, which then leave more room.
+
+Figures
+-------
+
+The budgets rest on these slow-corner figures (1.08 V, 125 C).
+
+=================================================  ==========
+Item                                               Value
+=================================================  ==========
+Register clock to output                           0.35 ns
+Buffer with a short wire                           0.20 ns
+Register setup, with the scan multiplexer          0.40 ns
+Repeated Metal3 or Metal4 wire                     0.57 ns/mm
+Clock skew between a top and a partition register  0.15 ns
+Late derate on cells and wires                     5%
+Setup uncertainty, clk and ring_clk                0.225 ns, 1.2 ns
+=================================================  ==========
+
+The wire figure is the plan's repeated wire, which covers 3.5 mm in about
+2 ns. The skew is 2% of the core period.
+
+Core clock interfaces
+---------------------
+
+The longest routes follow the floorplan of the implementation plan. The
+input bus reaches ``u_part2`` and ``u_part3`` over about 2.7 mm. The
+exchange between ``u_part0`` and ``u_part1`` runs about 2 mm with a station
+in channel c01, so one leg is at most about 1.5 mm. The cleaned samples of
+``u_part0`` run about 1.5 mm to the south strip. The readback and
+coefficient write buses reach ``u_part3`` through c23, the south strip and
+the east strip, which is taken as 2.7 mm.
+
+The top's need is the time from its register to the partition pin (inputs)
+or from the pin to its register (outputs), derated and with the skew added.
+The partition's need is an input buffer and the register setup (0.63 ns
+derated), or the register's clock to output and an output buffer
+(0.58 ns derated).
+
+==================  ==========  ===========  ========  =========
+Interface           Route       Top's need   Budget    Top spare
+==================  ==========  ===========  ========  =========
+``smp_`` in         2.7 mm      2.35 ns      5.5 ns    3.15 ns
+``cw_`` in          2.7 mm      2.35 ns      5.5 ns    3.15 ns
+``nbr_in_`` in      1.5 mm      1.63 ns      5.5 ns    3.87 ns
+``rb_`` out         2.7 mm      2.19 ns      5.5 ns    3.31 ns
+``nbr_out_`` out    1.5 mm      1.47 ns      5.5 ns    4.03 ns
+``cln_`` out        1.5 mm      1.47 ns      5.5 ns    4.03 ns
+==================  ==========  ===========  ========  =========
+
+The partition keeps 1.775 ns against its need of at most 0.63 ns, so about
+1.1 ns is spare on its side. The top's side keeps at least 3.15 ns spare,
+because its routes may detour round the SRAM strips, which block Metal1 to
+Metal4. The worst whole path, the input bus to ``u_part3``, needs
+2.35 + 0.63 + 0.225 = 3.2 ns of the 7.5 ns period, far inside the 5% of the
+period (0.375 ns) that every bus must keep in hand.
+
+Configuration ring
+------------------
+
+The ring links the partitions to each other directly, ``u_part<k>``'s east
+pins to ``u_part<k+1>``'s west pins, with no top register between them. The
+longest link, from ``u_part3`` back to the top region, is about 2.7 mm
+(1.62 ns derated). On a direct link the sender's output budget must cover
+the wire and the receiver's share, and the receiver's input budget the
+sender's share and the wire. With 22 ns each way and a share of
+40 - 1.2 - 22 = 16.8 ns, both come to 18.4 ns, below the 22 ns budget.
+
+Test ports
+----------
+
+The scan chains run from the top's ports to the partitions' pins with no
+register between them. The partition's scan and test budgets are 40% of
+the clock period and the top's own are 20%, so in scan shift the top keeps
+16 - 8 = 8 ns for a route of at most 1.62 ns.
+
+Resets and clock crossings
+--------------------------
+
+The resets are asserted asynchronously and released through each level's
+own synchronisers, so their assertion paths are bounded rather than timed
+to a clock. The partition bounds the path from its ``rst_n`` and
+``ring_rst_n`` pins at 5.0 ns and the top bounds the path from its ports,
+the route to the partition pins included, at 7.5 ns. The whole path to the
+farthest register is then at most 12.5 ns, within the minimum reset length
+of two core cycles (15 ns).
+
+Paths between ``clk`` and ``ring_clk`` end in a two-flop synchroniser or in
+data that is held while its qualifier passes one. They are bounded at one
+core period (7.5 ns), with the clock latency left out, and carry no hold
+check. Held data then settles before the first edge at which the
+synchronised qualifier can take it.
