@@ -1,0 +1,96 @@
+# kit
+set kit_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
+set tech_lef $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set corner_suffix(slow) slow_1p08V_125C
+set sram_corner_suffix(slow) slow_1p08V_125C
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# timing
+set ocv_derate 0.05
+set setup_uncertainty_share 0.03
+set hold_uncertainty 0.05
+
+# The partition's timing model turns the recovery checks of its raw reset
+# pins into setup arcs, which only the set_max_delay on the reset ports
+# bounds, and the constraint check counts such pins as unconstrained. Both
+# edges were seen bounded by that max delay.
+set constrained_by_max_delay(sorrento_xtc) {u_part*/rst_n u_part*/ring_rst_n}
+
+# scan
+set scan_swap {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set scan_chains(xtc_partition) {
+  clk      scan_in[0] scan_out[0]
+  ring_clk scan_in[1] scan_out[1]
+}
+set scan_chains(sorrento_xtc) {
+  clk      scan_in[8] scan_out[8]
+  ring_clk scan_in[9] scan_out[9]
+}
+# a chain must not end on the first stage of a synchroniser
+set scan_no_chain_end {*stage1*}
+set scan_band 30.0
+
+# partition floorplan
+set partition_utilization 0.52
+set partition_utilization_tolerance 0.01
+set partition_aspect 0.9
+set core_margin 7.56
+set sram_halo 15.0
+# the two accumulator banks are told apart by instance name, bank 0 first
+set sram_bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set sram_coef_master RM_IHPSG13_1P_256x16_c2_bm_bist
+set partition_pins(west) {smp_* nbr_in_lo* nbr_out_lo* ring_in_* clk rst_n ring_clk ring_rst_n scan_en test_mode scan_in*}
+set partition_pins(east) {nbr_in_hi* nbr_out_hi* rb_* cw_* ring_out_* scan_out*}
+set partition_pins(south) {cln_*}
+set partition_pins(north) {}
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set partition_signal_layers Metal1-Metal5
+set partition_top_layer Metal5
+
+# power grid, both levels
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch_target 75.6
+set mesh_layer Metal5
+set mesh_width 1.6
+set mesh_rails 12
+set sram_mesh_width 1.6
+set sram_mesh_pitch 20.0
+set supply_nets {VDD VSS}
+
+# top floorplan
+set west_strip 80.0
+set south_strip 60.0
+set channel_width 40.0
+set top_core_margin 3.78
+set channel_max 40.0
+set partition_instances {u_part0 u_part1 u_part2 u_part3}
+set partition_halo 2.0
+set strip_registers {west u_input_regs.* south u_output_regs.*}
+set top_pins(west) {corr_*}
+set top_pins(south) {det_*}
+set top_pins(notch) {strobe_*}
+set top_pins(ring) {ring_in_* ring_out_*}
+set top_pins(north) {clk rst_n ring_clk ring_rst_n scan_en test_mode scan_in* scan_out*}
+set top_signal_layers Metal1-TopMetal1
+set top_top_layer TopMetal1
+set channel_pair_width 2.2
+set channel_pair_gap 6.0
+
+# placement
+set place_density 0.60
+set place_seed 1
