@@ -1,0 +1,130 @@
+Sorrento-XTC design review
+==========================
+
+The plan was reviewed from the requirements and the plan alone, for faults in
+normal operation, at limits, errors and mode changes, and against the area,
+routing, timing and power budgets. Each finding is listed with the case that
+fails, its severity, the fix that the plan and specification now carry, and
+the test or run that covers it. Findings 11 onwards were raised while the
+specification was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 28 22 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The three SRAMs in one row need 2 x 596.48 + 236.8 = 1,430 um, longer
+       than either edge of a 1,010 by 905 um partition. Turned R90, each
+       macro's pins face the next macro.
+     - high
+     - Bank 0 and the coefficient SRAM (833 um) along the north edge with
+       pins south; bank 1 at the east end of the south edge, mirrored, pins
+       north.
+     - floorplan check in CI (macro orientation and pin side); partition
+       placement with no macro overlap
+     - open until the floorplan check lands
+   * - 2
+     - With W = 3,150 um the notch began at x = 2,100, the west side of c23,
+       so c23 touched the top region at one point and the input bus, readback
+       and ring to ``u_part3`` had no path.
+     - high
+     - W set so that the notch starts at or east of c23's east side; the
+       difference is an east strip.
+     - floorplan check (outline against channel positions); top global route
+       with no overflow
+     - open
+   * - 3
+     - ``u_part1`` needs its two exchange groups on adjacent edges and
+       ``u_part2`` on opposite edges; R0, MX, MY and R180 keep both relations,
+       so no single pin set serves both.
+     - high
+     - All copies in R0 with fixed pin edges (west ``smp_``, ``nbr_*_lo``,
+       ``ring_in_``; east ``nbr_*_hi``, ``rb_``, ``cw_``, ``ring_out_``;
+       south ``cln_``), routes derived from them.
+     - floorplan check (orientation and pin edges); bus plan against the
+       routed top
+     - open
+   * - 4
+     - Only Metal2 and Metal4 run along a vertical 40 um channel: about 100
+       usable tracks, not 150; c23 was loaded with 154 signals.
+     - medium
+     - Capacities of about 100 (vertical) and 125 (horizontal); ``rb_`` has
+       16 data bits and ``cw_`` 12.
+     - bus plan track counts; top global route with no overflow
+     - open
+   * - 5
+     - TopMetal1 is upright, so partition straps continue only across
+       horizontal gaps; cells in the west strip, c12 and c23 had no grid.
+     - medium
+     - TopMetal1 pair along the west strip, c12, c23 and the east strip,
+       joined by Metal5.
+     - grid and unconnected-supply checks at the top, in CI and sign-off
+     - open
+   * - 6
+     - With toggles, a ring reset after one commit made the core see a new
+       commit and copy reset defaults, while after two commits it did
+       nothing.
+     - high
+     - Four-phase level handshake; each reset synchronised into the other
+       domain clears its side and drops a pending commit; ring reset keeps
+       the active configuration; core reset sets defaults until the next
+       commit; commit refused while the core is in reset.
+     - bench runs reset_core, reset_ring and reset_min
+     - open until the bench passes
+   * - 7
+     - Nodes saw the commit over 4 ring cycles plus their synchronisers; a
+       shot boundary inside that window applied new lags to two partitions a
+       shot before the other two.
+     - medium
+     - One commit point in the top's core domain, marked with ``smp_apply``
+       beside ``smp_first``.
+     - bench run commit_sweep against the model
+     - open until the bench passes
+   * - 8
+     - c(k+2) = c(k+1) + mu (c* - c(k)) is stable only for mu < 1; step 0
+       with E = 256 gives mu = 1 and a coefficient that oscillates.
+     - medium
+     - Step code clamped to at least 1; rounding of E to a power of two
+       stated as an integer rule.
+     - model test of convergence at step 1; bench run step_zero
+     - open until the bench passes
+   * - 9
+     - With cancellation off the residual holds the whole leakage and the
+       coefficient grows by mu c* every shot, to full scale in about 160
+       shots.
+     - medium
+     - No update for a pair whose cancellation was off in the shot; the flag
+       travels in the readback.
+     - bench run cancel_off_adapt; model test
+     - open until the bench passes
+   * - 10
+     - SRAM clock-to-output at the slow corner is about 5.5 ns of the 7.5 ns
+       period, before OCV and uncertainty.
+     - medium
+     - Every SRAM output is registered inside its wrapper before any logic.
+     - placed timing at the slow corner, SRAM read paths in runs/
+     - open
+   * - 11
+     - Four readbacks of four beats each fill the 16-bit readback bus
+       completely in every 16-cycle zone, so a fifth beat per update would
+       let the queue grow without bound.
+     - medium
+     - Readback fixed at four beats; the partition never has more than four
+       readbacks per 16 cycles; queues sized by the schedule.
+     - bench run workload (sustained at the minimum spacing)
+     - open until the bench passes
+   * - 12
+     - A coefficient write carries no address, so a lost or extra write
+       would shift every later write to the wrong word.
+     - medium
+     - Exactly one write per readback, in order; the partition keeps the
+       readback addresses in a FIFO; both ends are cleared by the same core
+       reset and leave it on the same edge.
+     - bench runs workload and reset_core
+     - open until the bench passes

@@ -1,0 +1,169 @@
+Sorrento-XTC implementation plan
+================================
+
+The block is split into a top level, ``sorrento_xtc``, and one hardened
+partition, ``xtc_partition``, placed four times. The partition carries all
+per-channel work: windows, replicas, multipliers, zone statistics and the
+three SRAMs. The top carries what is shared: input distribution, the
+neighbour exchange, the output strip, shot control, the update engine and the
+ring controller. The function is defined in the specification
+(doc/specification.rst) and the ports in the interface description
+(doc/interface.rst).
+
+Levels
+------
+
+===============  ==========  =========  =====================  ====================================
+Level            Module      Instances  Own cells, estimate    Memories
+===============  ==========  =========  =====================  ====================================
+Top              sorrento_xtc   1       10,000                 none
+Partition        xtc_partition  4       18,000 each            2 x RM_IHPSG13_1P_256x48_c2_bm_bist,
+                                                               1 x RM_IHPSG13_1P_256x16_c2_bm_bist
+===============  ==========  =========  =====================  ====================================
+
+The measured counts of each synthesis are kept in runs/ (Synthesis record).
+
+Clocking
+--------
+
+==============  ==========  ============  ====================================
+Clock           Functional  Scan shift    Uncertainty (hold, setup)
+==============  ==========  ============  ====================================
+``clk``         7.5 ns      40 ns         50 ps, 3% of the period
+``ring_clk``    40 ns       40 ns         50 ps, 3% of the period
+==============  ==========  ============  ====================================
+
+The sign-off modes are ``func`` and ``shift``. Every flip-flop is a scan
+flip-flop after the scan swap, which follows the floorplan. Chains stay within
+one clock domain and are stitched by placement: two in each partition (core
+and ring) and two in the top, ten in all at the top's ports. Clock gates are
+the kit's scan-enabled latch gate, sg13g2_slgcp_1, behind a wrapper, with its
+test enable on ``scan_en``. ``test_mode`` bypasses the reset synchronisers.
+
+Each level has four reset synchronisers: each reset into its own domain and
+into the other one. The partitions take the raw reset ports, so every level
+releases on the same edge.
+
+The only paths between ``clk`` and ``ring_clk`` are two-flop synchronisers
+on request, acknowledge and reset levels, and held staging or status data
+that a synchronised request qualifies. These paths are bounded with a
+maximum delay of one ``clk`` period and have no hold check.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W by H, and a notch W/3 wide and
+H/2 high is cut from its northeast corner for the laser-trigger timing block.
+
+::
+
+    +---+-----------+----------------------+. . . . . . . . . . . . .
+    | w |  u_part0  |      top region      |          notch          .
+    | e |   (NW)    |                      |     (laser timing)      .
+    | s +--- c01 ---+----+-----------+-----+-------------+-------+ . .
+    | t |  u_part1  |c12 |  u_part2  | c23 |   u_part3   | east  |
+    |   |   (SW)    |    |   (SM)    |     |    (SE)     | strip |
+    +---+-----------+----+-----------+-----+-------------+-------+
+                     south strip along the whole south edge
+
+The partitions are placed in R0, so every copy has the same pin edges, the
+same timing views and the same budgets. The west strip (80 um) holds the
+input registers beside the correlator pins and the south strip (60 um) the
+output registers beside the detector pins. The channels c01, c12 and c23 are
+at most 40 um wide and hold the exchange stations and repeaters. The top
+region, east of ``u_part0``, holds the update engine, the ring node, the
+strobe registers and the readback queues. It borders the notch's west edge,
+where the strobes enter, and the north end of the west arm, where the ring,
+clocks and resets enter.
+
+The notch must start at or east of the east side of c23, so that c23 opens
+into the top region. W is therefore set by 2W/3 being at least the x of that
+side, and the difference becomes an east strip beside ``u_part3``. Likewise
+H/2 must be at least the south strip plus a partition. The floorplan script
+derives W and H from the partition outline by these two rules.
+
+Partition
+^^^^^^^^^
+
+The partition outline is a rectangle at 52% utilization: the standard-cell
+area after the scan swap plus the three SRAMs' area, divided by 0.52. The
+SRAMs cannot stand in one row (2 x 596.48 + 236.8 = 1,430 um). Bank 0 and the
+coefficient SRAM (833 um together) stand along the north edge with their pins
+facing south. Bank 1 stands at the east end of the south edge, mirrored so
+that its pins face north. They keep their native orientation otherwise,
+because their supply pins run upright on Metal4 and the grid crosses them on
+Metal5.
+
+Pins sit on fixed edges of the partition's frame.
+
+=======  ==========================================================
+Edge     Pins
+=======  ==========================================================
+west     ``smp_``, ``nbr_in_lo``, ``nbr_out_lo``, ``ring_in_``,
+         clock, resets, ``scan_en``, ``test_mode``, ``scan_in``
+east     ``nbr_in_hi``, ``nbr_out_hi``, ``rb_``, ``cw_``,
+         ``ring_out_``, ``scan_out``
+south    ``cln_``, west of the south SRAM
+north    none (SRAMs)
+=======  ==========================================================
+
+No top signal crosses a partition, and no partition has feedthrough ports.
+
+Bus routes
+----------
+
+Each bus takes one cycle unless a station is named. Stations are added to all
+branches of a bus together, so every partition keeps the same latency. Two
+cycles of the latency requirement (19) are held in reserve for one station on
+the input bus and one on the output bus.
+
+===============================  ==========================================  ======================
+Bus                              Route                                       Stations
+===============================  ==========================================  ======================
+Input to ``u_part0``,            west strip, straight east                   none
+``u_part1``
+Input to ``u_part2``,            west strip, south strip, north in c12 and   none, about 2.7 mm
+``u_part3``                      c23
+Exchange 1-2, 2-3                across c12 and c23                          one, in the channel
+Exchange 0-1                     ``u_part0`` east edge, top region, c01,     one, in c01, about 2 mm
+                                 west strip, ``u_part1`` west edge
+Output                           ``u_part1`` to ``u_part3`` straight south;  none, about 1.5 mm for
+                                 ``u_part0`` through c01 and the west strip  ``u_part0``
+Readback, coefficient writes     top region to the east edges: directly to   as the bus plan needs
+                                 ``u_part0``, through c12 and c23 to
+                                 ``u_part1`` and ``u_part2``, through c23,
+                                 the south strip and the east strip to
+                                 ``u_part3``
+Ring                             top region, ``u_part0`` to ``u_part3`` in   none (40 ns)
+                                 turn, back to the top region
+===============================  ==========================================  ======================
+
+A repeated Metal3 or Metal4 wire at the slow corner covers 3.5 mm in about
+2 ns, so cycle counts are set by routing capacity and repeater sites. Along a
+40 um channel only two layers run lengthwise: about 100 signals fit a
+vertical channel and 125 a horizontal one once power straps are taken out.
+The readback bus is 16 bits and the coefficient-write bus 12 bits for this
+reason.
+
+Layers and power
+----------------
+
+Partitions route signals on Metal1 to Metal5. Their grid is Metal5 straps,
+with a macro grid over the SRAMs crossing their Metal4 supply pins, and
+upright TopMetal1 straps running edge to edge, which are the partition's
+supply pins. The top routes signals on Metal1 to TopMetal1 outside the
+partitions. Its TopMetal1 straps continue the partitions' straps across c01,
+the south strip and the top region, a TopMetal1 pair runs the length of the
+west strip, c12, c23 and the east strip, and Metal5 straps join them.
+TopMetal2 is the chip grid and is not used by the block.
+
+Static IR drop is limited to 3% per rail in total: 2.0% inside a partition
+from its TopMetal1 pins and 1.0% in the top from the chip grid to the
+partitions' pins.
+
+Budgets
+-------
+
+The partition's port budgets, one set for all four positions, are derived in
+the budgets document (doc/budgets.rst). The top's port budgets are the
+specification's.
