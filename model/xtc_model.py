@@ -179,6 +179,7 @@ class Simulator:
         self.core_out = [None] * nc
         self.ring_out = [None] * nr
         self.patches = []
+        self.cut_locks = {node: [] for node in NODES}
         self.shots = []
         self.commits = []
         self.coefficient_log = []
@@ -333,11 +334,13 @@ class Simulator:
         if bin_zero:
             top_free = not ack[TOP] and self.ack_at[TOP] is None
             if self.since is not None and n - self.since >= APPLY_EDGES and top_free:
+                self._check_cut_lock(TOP, n)
                 copied = [TOP]
                 self.top_active = self.ring_nodes[TOP].staging.copy()
                 self.ack_at[TOP] = n + timing.top_ack_delay
                 for k in range(NUM_PARTITIONS):
                     if sync[k][1] and not ack[k] and self.ack_at[k] is None:
+                        self._check_cut_lock(k, n)
                         self.part_active[k] = self.ring_nodes[k].staging.copy()
                         self.ack_at[k] = n + timing.part_ack_delay
                         copied.append(k)
@@ -454,6 +457,7 @@ class Simulator:
                 for node in NODES:
                     nodes[node].reset()
                     self.request_level[node] = 0
+                    self._end_cut_lock(node, m)
                 self.stages = [None] * 6
                 self.ring_in_reset = True
             self.ring_out[m] = (1, 0, 0)
@@ -519,6 +523,10 @@ class Simulator:
 
     def _stage(self, s, m, incoming, own, before):
         if incoming is None:
+            # valid low after a header or address byte cuts the frame short
+            if own is not None and own.position < 2 and own.frame.get("cut_lock"):
+                self.ring_nodes[STAGE_NODES[s]].request = 0
+                self._end_cut_lock(STAGE_NODES[s], m)
             return None
         byte = RingByte(incoming.value, incoming.check, incoming.whole, incoming.patch)
         if own is not None and own.position < 2:
@@ -544,9 +552,10 @@ class Simulator:
         hop = (byte.value >> 3) & 7
         byte.frame = {"command": command, "served": False, "locked": 0, "address": None}
         if command == CMD_COMMIT and s > 0:
-            if byte.whole == "cut":
-                raise AmbiguityError("commit frame cut short at ring edge %d" % m)
-            byte.value |= self._commit(node, m, before, s == RETURN_STAGE)
+            cut = byte.whole == "cut"
+            flags = self._commit(node, m, before, s == RETURN_STAGE, cut)
+            byte.value |= flags
+            byte.frame["cut_lock"] = cut and not flags & 2
         elif command in (CMD_WRITE, CMD_READ) and hop == 0 and s < RETURN_STAGE:
             byte.frame["served"] = True
             if command == CMD_WRITE and before.request[node]:
@@ -583,15 +592,37 @@ class Simulator:
             if ring.volatile(address):
                 self.volatile_reads.append((node, byte))
 
-    def _commit(self, node, m, before, final):
+    def _commit(self, node, m, before, final, cut=False):
+        # a commit frame cut short is acted on by no node, but its header has
+        # left before the cut is seen, so the node locks until the cut passes
         ring = self.ring_nodes[node]
         if not before.request[node] and not before.synced_ack[node] and before.core_seen:
             ring.request = 1
-            self.commits.append(("accept", m, node))
+            if cut:
+                self.cut_locks[node].append([self.clocks.ring_edge(m), None])
+                self.commits.append(("cut", m, node))
+            else:
+                self.commits.append(("accept", m, node))
             return 4 if final else 0
-        ring.refused += 1
-        self.commits.append(("refuse", m, node))
+        if not cut:
+            ring.refused += 1
+            self.commits.append(("refuse", m, node))
         return 2
+
+    def _end_cut_lock(self, node, m):
+        locks = self.cut_locks[node]
+        if locks and locks[-1][1] is None:
+            locks[-1][1] = self.clocks.ring_edge(m)
+
+    def _check_cut_lock(self, node, n):
+        # the lock of a cut commit frame must not meet an apply: seen through
+        # the synchroniser it would make the node copy
+        now = self.clocks.core_edge(n)
+        margin = 4 * self.clocks.period_ps
+        for start, end in self.cut_locks[node]:
+            if start < now and (end is None or now < end + margin):
+                raise AmbiguityError("a commit frame cut short locks node %s at the apply on "
+                                     "clk edge %d" % (node, n))
 
     # outputs left open
 

@@ -2,7 +2,7 @@ import unittest
 
 import support
 from xtc_arith import SHOT_SPACING
-from xtc_model import AmbiguityError, expected, simulate
+from xtc_model import AmbiguityError, Simulator, expected, simulate
 from xtc_stimulus import CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE, RING_PERIOD_PS, TOP
 
 
@@ -78,11 +78,53 @@ class Frames(unittest.TestCase):
         trace = simulate(builder.build())
         self.assertEqual([out(trace, start + 2)[1] for start in starts], [0x8F, 0x0A, 0x01, 0x81])
 
-    def test_cut_commit_is_refused_by_the_model(self):
+    def test_cut_commit_acts_on_no_node(self):
+        # cut after the address byte and after the header, then one whole
+        # commit while locked, cut and whole, then the shot that unlocks
+        builder = support.new_builder(2600)
+        builder.ring_bytes(4, [CMD_COMMIT << 6, 0])
+        builder.ring_bytes(7, [CMD_COMMIT << 6])
+        line = 9
+        reads = []
+        for node in (0, 1, 2, 3, TOP):
+            for address in ((0x23, 0x22) if node != TOP else (0x26, 0x25)):
+                reads.append(line)
+                line = builder.read(line, node, address)
+        whole = line
+        line = builder.commit(line)
+        builder.ring_bytes(line, [CMD_COMMIT << 6, 0])
+        line += 3
+        refused = line
+        line = builder.commit(line)
+        counts = []
+        for node in (0, 1, 2, 3, TOP):
+            counts.append(line)
+            line = builder.read(line, node, 0x22 if node != TOP else 0x25)
+        strobe = builder.clocks.core_edge_after(builder.clocks.ring_edge(line)) + 4
+        builder.shot_strobe(strobe, 1)
+        builder.samples(strobe + 1, [[0] * 8] * 4)
+        core, ring, trace = expected(builder.build())
+        self.assertEqual([ring[start + 7] for start in reads], [(1, 1, 0)] * 10)
+        self.assertEqual(ring[whole + 5], (1, 1, CMD_COMMIT << 6 | 3 << 3 | 4))
+        self.assertEqual(ring[refused + 5], (1, 1, CMD_COMMIT << 6 | 3 << 3 | 2))
+        self.assertEqual([ring[start + 7][2] for start in counts], [1] * 5)
+        self.assertTrue(all(ring[start + 7][0] for start in counts))
+        cuts = sorted((m, node) for kind, m, node in trace.commits if kind == "cut")
+        self.assertEqual(cuts, [(5, 0), (6, 1), (7, 2), (8, 0), (8, 3),
+                                (9, 1), (9, TOP), (10, 2), (11, 3), (12, TOP)])
+        self.assertEqual(trace.shots[0].copied, (TOP, 0, 1, 2, 3))
+
+    def test_cut_commit_lock_at_an_apply_is_refused_by_the_model(self):
         builder = support.new_builder(300)
         builder.ring_bytes(4, [CMD_COMMIT << 6, 0])
+        simulator = Simulator(builder.build())
+        simulator.run()
+        lock = builder.clocks.core_edge_after(builder.clocks.ring_edge(6))
+        for node in (0, 1, 2, 3, TOP):
+            self.assertEqual(len(simulator.cut_locks[node]), 1)
         with self.assertRaises(AmbiguityError):
-            simulate(builder.build())
+            simulator._check_cut_lock(1, lock)
+        simulator._check_cut_lock(1, lock + 40)
 
     def test_write_under_a_changing_lock_is_refused_by_the_model(self):
         # the top's lock rises at the return stage on the edge the entry

@@ -8,7 +8,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from xtc_arith import NUM_CHANNELS, NUM_ZONES, SHOT_BINS, SHOT_SPACING  # noqa: E402
+from xtc_arith import (DEFAULT_NUM_LAGS as NUM_LAGS, LAG_MAX, LAG_MIN, NUM_CHANNELS,  # noqa: E402
+                       NUM_ZONES, SHOT_BINS, SHOT_SPACING, pair_neighbour)
 from xtc_model import Simulator, expected  # noqa: E402
 from xtc_stimulus import (CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE, TOP,  # noqa: E402
                           Builder)
@@ -90,6 +91,19 @@ def mixed_rows(streams, leaks, lags, pad=8):
                     value += int(round(leaks[q] * total))
             row.append(clip12(value))
         rows.append(row)
+    return rows
+
+
+def burst_rows(rng, length):
+    # noise over much of the sample range, and in every zone a burst of one
+    # sign on one channel, so that six slots carry a replica past either y8
+    # limit
+    rows = [[rng.randint(-700, 700) for _ in range(NUM_CHANNELS)] for _ in range(length)]
+    for start in range(0, length, 16):
+        channel = rng.randrange(NUM_CHANNELS)
+        sign = rng.choice((-1, 1))
+        for n in range(start + rng.randrange(4), min(length, start + rng.randrange(10, 16))):
+            rows[n][channel] = sign * rng.randint(1400, 2047)
     return rows
 
 
@@ -304,11 +318,11 @@ def reset_ring():
     for node, address in ((TOP, 0x26), (0, 0x23), (TOP, 0x25), (1, 0x08)):
         line = builder.read(line, node, address)
     # the reset meets the last two reads in flight, and bytes offered during
-    # it are dropped
+    # it, up to and including its release edge, are dropped
     reset_line = line - 4
     builder.ring_reset(reset_line, 3)
-    builder.ring_bytes(reset_line, [0x55] * 3)
     resumed = reset_line + 3 + 2
+    builder.ring_bytes(reset_line, [0x55] * (resumed - reset_line))
     line = builder.write(resumed, TOP, 5, 0x82)
     checks = []
     for node, address in ((TOP, 5), (TOP, 6), (0, 0x20), (2, 0x22), (1, 0x23), (TOP, 0x26),
@@ -379,25 +393,30 @@ def reset_min():
     line = builder.read(line, 1, 0x08)
     line = builder.read(line, TOP, 0x26)
 
-    # a core reset in every clk cycle of a commit transfer
+    # a core reset in every clk cycle of a commit transfer, from the header's
+    # first ring edge on, so that each node in turn is the first to refuse
     sweep = []
-    offset = -10
+    offset = -32
     while offset <= 60:
-        line += 2
-        header = line
-        line = builder.commit(line)
+        header = line + 2
         apply_edge = clocks.apply_edge(header)
+        reset_at = apply_edge + offset
+        offset += 1
+        if clocks.core_input(reset_at) < clocks.ring_edge(header):
+            continue
+        line = builder.commit(header)
         t0 = apply_edge + 16
         builder.shot_strobe(t0 - 1, 1)
         builder.samples(t0, [[rng.randint(-64, 64) for _ in range(8)] for _ in range(6)])
-        reset_at = apply_edge + offset
-        require(reset_at > after_ring(builder, line), "sweep reset comes before its commit frame")
         builder.core_reset(reset_at, 2)
         sweep.append((header, apply_edge, reset_at, t0))
-        line = after_core(builder, reset_at + 3) + 3
+        line = max(line, after_core(builder, reset_at + 3) + 3)
         line = builder.read(line, TOP, 0x26)
         line = builder.read(line, 2, 0x23)
-        offset += 1
+    counts = []
+    for node in (0, 1, 2, 3, TOP):
+        counts.append(line)
+        line = builder.read(line, node, 0x22 if node != TOP else 0x25)
     end = after_ring(builder, line) + 40
     require(end < builder.core_cycles, "reset_min runs out of cycles")
     builder.truncate(end)
@@ -408,7 +427,18 @@ def reset_min():
         require(not unchecked, "reset_min leaves commit headers unchecked: %s" % unchecked)
         applied = {shot.t0 for shot in trace.shots if shot.apply}
         clocks = builder.clocks
+        kinds = {(m, node): kind for kind, m, node in trace.commits}
+        first_refusals = set()
         for header, apply_edge, reset_at, t0 in sweep:
+            passes = [(header + 1 + node, node) for node in range(4)] + [(header + 5, TOP)]
+            refusing = [node for m, node in passes if kinds.get((m, node)) == "refuse"]
+            if refusing:
+                first_refusals.add(refusing[0])
+            if reset_at <= after_ring(builder, header + 3):
+                # a short reset under the frame leaves the nodes after it free to accept
+                require((t0 in applied) == (kinds[header + 5, TOP] == "accept"),
+                        "commit at ring line %d with the reset on edge %d" % (header, reset_at))
+                continue
             # the top refuses when rst_n falls before its return stage holds the header
             refused = clocks.core_input(reset_at) < clocks.ring_edge(header + 5)
             require(ring[header + 5][2] & 6 == (2 if refused else 4),
@@ -416,6 +446,8 @@ def reset_min():
             # the commit applies only when its bin 0 is taken before the reset
             require((t0 in applied) == (reset_at > t0),
                     "commit at ring line %d with the reset on edge %d" % (header, reset_at))
+        require(first_refusals == {0, 1, 2, 3, TOP}, "nodes first to refuse %s" % first_refusals)
+        require(all(ring[m + 7][:2] == (1, 1) for m in counts), "refused counts checked")
         require(sum(1 for line in core if line[0] and line[1]) > 100, "reset_min checks samples")
     return builder, verify
 
@@ -483,11 +515,23 @@ def framing():
         reads.append(line)
         line = builder.read(line, TOP, address)
     poll(builder, header + 10, settle - 30, STATUS_READS[2:], spacing=12)
+
+    # a long core reset clears the counters, and the ring copy reads zero
+    # while it lasts
+    held = after_ring(builder, line + 2)
+    line = after_core(builder, held) + 26
+    cleared = []
+    for address in range(0x20, 0x25):
+        cleared.append(line)
+        line = builder.read(line, TOP, address)
+    release = after_ring(builder, line + 2)
+    builder.core_reset(held, release - held)
     builder.truncate(after_ring(builder, line + 10))
 
     def verify(trace, core, ring):
         shots = trace.shots
         require([s.t0 for s in shots] == edges, "framing bin 0 edges %s" % [s.t0 for s in shots])
+        require([ring[m + 7] for m in cleared] == [(1, 1, 0)] * 5, "counters read during the reset")
         require(shots[1].adapt == 1, "re-armed flag")
         require(shots[2].end == "cut" and shots[2].cut_bin == 500, "valid gap")
         require(shots[3].long and shots[3].end == "complete", "long shot")
@@ -666,7 +710,8 @@ def lag_edges():
     first = 1200
     shots = 4
     margin = 12
-    cycles = first + SHOT_SPACING * shots + 80
+    configs = LAG_MAX - LAG_MIN + 1
+    cycles = first + SHOT_SPACING * shots + 1800 * (configs + 1)
     builder = start(cycles, 23125)
     line = 4
     for q, values in slots.items():
@@ -688,7 +733,26 @@ def lag_edges():
                    for c in range(NUM_CHANNELS)]
         builder.samples(t0 - margin, mixed_rows(streams, leaks, lags))
         builder.shot_strobe(t0 - 1, 1)
-    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    # then every slot of every pair, with cancellation and adaptation on
+    # everywhere. Each commit moves every slot on by one lag, so each slot
+    # takes all 17 lags in turn and no two slots of a pair share one.
+    sweep = []
+    line = after_core(builder, edges[-1] + 20)
+    for config in range(configs):
+        slot_lags = {q: [(config + 3 * slot + 5 * q) % configs + LAG_MIN
+                         for slot in range(NUM_LAGS)] for q in range(16)}
+        line, header = builder.configure(line, lags=slot_lags,
+                                         cancel=range(16) if config == 0 else (),
+                                         adapt={q: 1 for q in range(16)} if config == 0 else None)
+        t0 = max(edges[-1] + SHOT_SPACING, apply_shot(builder, header))
+        builder.samples(t0 - margin, burst_rows(rng, SHOT_BINS + 2 * margin + 16))
+        builder.shot_strobe(t0 - 1, 1)
+        edges.append(t0)
+        sweep.append(slot_lags)
+        line = after_core(builder, t0 + 40)
+    builder.truncate(edges[-1] + SHOT_BINS + 2 * margin + 40)
+    poll(builder, reads[-1][0] + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
 
     def verify(trace, core, ring):
         shots_seen = trace.shots
@@ -699,8 +763,26 @@ def lag_edges():
         require(all(check for check, _, _ in values), "slot reads checked")
         expected_values = [0x80 | (lags[q][slot] & 0x1F) if slot < 4 else 0 for _, q, slot in reads]
         require([value for _, _, value in values] == expected_values, "slot read values")
-        require(all(any(shots_seen[-1].coef[q]) for q in victims), "victims adapt")
+        require(all(any(shots_seen[shots - 1].coef[q]) for q in victims), "victims adapt")
         require(all(s.long for s in shots_seen), "samples run past every shot")
+        taken = {(q, slot): set() for q in range(16) for slot in range(NUM_LAGS)}
+        for shot, slot_lags in zip(shots_seen[shots:], sweep):
+            require(shot.apply and shot.cancel == [1] * 16, "sweep shot at %d applies" % shot.t0)
+            require(shot.lags == [tuple(slot_lags[q]) for q in range(16)],
+                    "sweep shot at %d lags" % shot.t0)
+            for (q, slot), seen in taken.items():
+                seen.add(slot_lags[q][slot])
+        require(all(len(seen) == configs for seen in taken.values()), "every slot takes every lag")
+        inner = range(1, 15)
+        require(all(sum(1 for shot in shots_seen[shots + 2:] if any(shot.coef[q])) > configs // 2
+                    for q in inner), "inner pairs cancel with coefficients")
+        for q in inner:
+            neighbour = pair_neighbour(q)
+            replicas = [sum(builder.data[n + lag][neighbour] for lag in slot_lags[q])
+                        for t0, slot_lags in zip(edges[shots:], sweep)
+                        for n in range(t0, t0 + SHOT_BINS)]
+            require(min(replicas) < -4096 and max(replicas) >= 4096 + 32,
+                    "pair %d replica passes both y8 limits" % q)
     return builder, verify
 
 
@@ -818,12 +900,29 @@ def ring_regs():
     line += 3
     read(1, 0x20)
 
+    # nor is a commit cut short after its address byte or its header: every
+    # node is unlocked again once the frame has passed
+    cut_commits = [line]
+    builder.ring_bytes(line, [CMD_COMMIT << 6, 0])
+    line += 3
+    cut_commits.append(line)
+    builder.ring_bytes(line, [CMD_COMMIT << 6])
+    line += 2
+    unlocked = len(reads)
+    for node in (0, 1, 2, 3):
+        read(node, 0x23)
+    read(TOP, 0x26)
+
     # locked: writes and a second commit are refused and counted, reads served
     line = builder.write(line, 1, 0x20, 0x9)
     commit = line
     line = builder.commit(line)
     second = line
     line = builder.commit(line)
+    # a commit cut short while locked is neither taken nor counted
+    cut_commits.append(line)
+    builder.ring_bytes(line, [CMD_COMMIT << 6, 0])
+    line += 3
     refused = []
     for node in (0, 1, 2, 3, TOP):
         refused.append(line)
@@ -890,7 +989,15 @@ def ring_regs():
             require(ring[start_line + 5][0] and ring[start_line + 7][0],
                     "read of node %s address %02x at ring line %d unchecked"
                     % (node, address, start_line))
+        require(all(ring[start + 7][2] == 0 for start, _, _ in reads[unlocked:unlocked + 5]),
+                "nodes unlocked after the cut commits")
+        cuts = [(m, node) for kind, m, node in trace.commits if kind == "cut"]
+        require(len(cuts) == 10 and all(m < cut_commits[2] for m, _ in cuts),
+                "cut commits lock every node and only while unlocked")
         require(ring[commit + 5][2] & 6 == 4, "commit accepted")
+        passes = {(cut_commits[2] + 1 + node, node) for node in range(4)} | {(cut_commits[2] + 5, TOP)}
+        require(not any((m, node) in passes for _, m, node in trace.commits),
+                "the cut commit while locked is not counted")
         require(ring[second + 5][2] & 6 == 2, "second commit refused")
         require(all(ring[m + 5][2] & 6 == 2 for m in refused), "locked writes refused")
         require(all(ring[m + 5][2] & 6 == 4 for m in after), "writes after the unlock")
