@@ -267,11 +267,15 @@ A change takes effect in every node at one shot.
 2. The top synchronises its request into the core domain (two flip-flops).
    The apply shot is the first shot whose bin 0 is sampled at least 16 edges
    after the edge at which the synchronised request is first high. The top
-   copies its staging registers into its active registers at that bin 0 and
-   marks the shot with ``smp_apply`` beside ``smp_first``.
-3. A partition copies its staging registers into its active registers when it
-   sees ``smp_first`` with ``smp_apply`` while its own synchronised request is
-   high and its acknowledge is low. The copy acts from bin 0 of that shot.
+   marks that shot with ``smp_apply`` beside ``smp_first``.
+3. Every node, the top included, copies its staging registers into its
+   active registers at edge t0+2, where t0 is the edge that sampled the apply
+   shot's bin 0, if at that edge its own synchronised request is high, its
+   acknowledge is low and its core domain does not see a ring reset. The
+   copy acts from bin 0 of that shot. All nodes test the same conditions at
+   the same edge, so a ring reset that asserts before edge t0+2 drops the
+   commit in every node and one that asserts later leaves it applied in
+   every node.
 4. Each node that copied raises its acknowledge level. Its ring side, seeing
    the synchronised acknowledge, drops the request and unlocks. The core side,
    seeing the request low, drops the acknowledge.
