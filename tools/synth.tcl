@@ -1,6 +1,7 @@
 lassign $argv level out_dir
 set overrides [lrange $argv 2 end]
 set kit [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
 set corner slow_1p08V_125C
 set srams {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 set block_lef [expr {[info exists ::env(BLOCK_LEF)] ? $::env(BLOCK_LEF) : ""}]
@@ -14,7 +15,7 @@ read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
 foreach sram $srams {
   read_liberty $kit/sg13g2_sram/lib/${sram}_$corner.lib
 }
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach sram $srams {
   read_lef $kit/sg13g2_sram/lef/$sram.lef
