@@ -4,6 +4,7 @@ SHELL := /bin/bash
 # folders
 SYNTH_DIR := build/synth
 STAMPS := build/stamps
+CHECKS := build/checks
 SIGNOFF_CI := build/signoff_ci
 INPUT_HASH := scripts/input_hash
 
@@ -22,24 +23,25 @@ TOP_SDC := $(SYNTH_DIR)/sorrento_xtc/sorrento_xtc.sdc
 PART_OUT := build/partition
 TOP_OUT := build/top
 
-# The layout's own rules make the partition's netlist and DEF after global
-# placement. The top's early check reads its synthesised netlist until the
-# top is placed, and the top is synthesised with the partition as a black
-# box until TOP_BLOCK_LEF and TOP_BLOCK_LIB name the partition's views.
+# The top is synthesised and placed against the partition's placed views.
+# Empty TOP_BLOCK_LEF and TOP_BLOCK_LIB keep the partition a black box with
+# the ports of its RTL in synthesis. The early checks read each level after
+# global placement, once its scan chains are stitched.
 PART_PLACED_NETLIST ?= $(PART_OUT)/xtc_partition_place_global.v
 PART_PLACED_DEF ?= $(PART_OUT)/2_place_global.def
-TOP_EARLY ?= $(TOP_NETLIST)
-TOP_BLOCK_LEF ?=
-TOP_BLOCK_LIB ?=
-FLOORPLAN_CHECK ?= floorplan-check
+TOP_BLOCK_LEF ?= $(PART_OUT)/xtc_partition.lef
+TOP_BLOCK_LIB ?= $(PART_OUT)/xtc_partition.slow.lib
+TOP_EARLY ?= $(TOP_OUT)/2_place_global.def
 
 SIGNOFF_VERSION := $(shell signoff --version 2>&1 | head -1)
+PYTHON_VERSION := $(shell python3 --version 2>&1)
+SIGNOFF_CHECKS := lock,design,bench,mutants
 
-.PHONY: all synth equivalence early ci signoff-ci FORCE
+.PHONY: all synth equivalence early ci signoff-ci model-tests case-check FORCE
 all: synth
 
 include tools/tools.mk
--include flow/layout.mk
+include flow/layout.mk
 
 synth: $(SYNTH_DIR)/xtc_partition/done $(SYNTH_DIR)/sorrento_xtc/done
 
@@ -49,13 +51,25 @@ early: $(SIGNOFF_CI)/xtc_partition.early.done $(SIGNOFF_CI)/sorrento_xtc.early.d
 
 signoff-ci: $(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done
 
-ci: signoff-ci synth $(PART_PLACED_NETLIST) equivalence early $(FLOORPLAN_CHECK)
+model-tests: $(CHECKS)/model-tests.done
+
+case-check: $(CHECKS)/case-check.done
+
+# The sign-off runs come last, so that a failing bench or mutant run stops
+# CI only after the flow's own steps have run.
+ci: model-tests case-check synth equivalence floorplan-check layout-check layout-timing early signoff-ci
 
 # stage inputs, by content
+$(STAMPS)/model-tests: FORCE
+	@$(INPUT_HASH) $@ "$(PYTHON_VERSION)" model
+
+$(STAMPS)/case-check: FORCE
+	@$(INPUT_HASH) $@ "$(PYTHON_VERSION)" model tests/cases
+
 $(STAMPS)/synth-xtc_partition: FORCE
 	@$(INPUT_HASH) $@ "$(SYNTH_VERSION)" $(RTL_COMMON) $(RTL_PARTITION) $(SDC_PARTITION) $(SYNTH_SCRIPT)
 
-$(STAMPS)/synth-sorrento_xtc: FORCE
+$(STAMPS)/synth-sorrento_xtc: $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB) FORCE
 	@$(INPUT_HASH) $@ "$(SYNTH_VERSION) $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB)" $(RTL_COMMON) $(RTL_PARTITION) $(RTL_TOP) \
 	  $(SDC_TOP) $(SYNTH_SCRIPT) $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB)
 
@@ -64,22 +78,37 @@ $(STAMPS)/equiv-xtc_partition: $(PART_PLACED_NETLIST) $(SYNTH_DIR)/xtc_partition
 	  $(RTL_COMMON) $(RTL_PARTITION) $(EQUIV_SCRIPT)
 
 $(STAMPS)/signoff-xtc_partition $(STAMPS)/signoff-sorrento_xtc: FORCE
-	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION)" design.json designs rtl tb tests/cases signoff
+	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_CHECKS)" design.json designs rtl tb tests/cases model signoff \
+	  constraints flow/settings.tcl
 
 $(STAMPS)/early-xtc_partition: $(PART_PLACED_DEF) FORCE
 	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION)" $(PART_PLACED_DEF) $(SDC_PARTITION) designs signoff
 
-$(STAMPS)/early-sorrento_xtc: $(TOP_EARLY) FORCE
-	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION)" $(TOP_EARLY) $(SDC_TOP) design.json signoff \
-	  $(wildcard $(PART_OUT)/xtc_partition.lef $(PART_OUT)/xtc_partition.*.lib)
+$(STAMPS)/early-sorrento_xtc: $(TOP_EARLY) $(PART_VIEWS) FORCE
+	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION)" $(TOP_EARLY) $(PART_VIEWS) $(SDC_TOP) design.json signoff
 
-$(TOP_NETLIST): $(SYNTH_DIR)/sorrento_xtc/done
+$(TOP_NETLIST) $(TOP_SDC): $(SYNTH_DIR)/sorrento_xtc/done
 
 $(PART_NETLIST) $(PART_SDC): $(SYNTH_DIR)/xtc_partition/done
 
+# model and bench cases
+# The unit test runner passes when it finds no test at all, so the log
+# must also show that some ran.
+$(CHECKS)/model-tests.done: $(STAMPS)/model-tests
+	@mkdir -p $(@D)
+	python3 -m unittest discover -s model/tests > $(CHECKS)/model-tests.log 2>&1 || { tail -30 $(CHECKS)/model-tests.log; exit 1; }
+	grep -E '^Ran [1-9][0-9]* tests? ' $(CHECKS)/model-tests.log
+	touch $@
+
+$(CHECKS)/case-check.done: $(STAMPS)/case-check
+	@mkdir -p $(@D)
+	python3 tests/cases/gen_cases.py --check > $(CHECKS)/case-check.log 2>&1 || { tail -30 $(CHECKS)/case-check.log; exit 1; }
+	grep '^total ' $(CHECKS)/case-check.log
+	touch $@
+
 # sign-off checks of CI
 $(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done: $(SIGNOFF_CI)/%.done: $(STAMPS)/signoff-%
-	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_CI)/$*
+	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out $(SIGNOFF_CI)/$*
 	touch $@
 
 $(SIGNOFF_CI)/xtc_partition.early.done: $(STAMPS)/early-xtc_partition

@@ -8,12 +8,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# Metal5 straps lie centred over rails of their own net (even rails VSS, odd
-# rails VDD), so the stacks from the rails up to TopMetal1 never cross a
-# strap of the other net. The grid builder takes offsets to strap centres.
-set mesh_pitch [expr {$mesh_rails * $row_height}]
-set mesh_offset [expr {2 * $row_height}]
-set mesh_spacing [expr {5 * $row_height - $mesh_width}]
 set strap_offset [expr {$strap_pitch / 4}]
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer

@@ -19,6 +19,22 @@ repair_design
 repair_timing -setup
 
 # legalisation
+# Repair buffers join no placement group, and the legaliser moves every cell
+# that is no member out of a strip, at times by hundreds of um. Each such
+# cell that lies in a strip joins that strip's group first.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  foreach box [$region getBoundaries] {
+    foreach inst [$block getInsts] {
+      lassign [$inst getLocation] x y
+      if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]
+            && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+      }
+    }
+  }
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name [report_file 3_place_detail_placement.rpt]

@@ -28,7 +28,12 @@ proc scan_swap {} {
     # shift data comes from the enable until the chains are stitched
     [$scan_inst findITerm SCE] connect $enable
     [$scan_inst findITerm SCD] connect $enable
+    # the new flop stays in the old one's placement group, such as a strip
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
+    if {$group ne "NULL"} {
+      $group addInst $scan_inst
+    }
     $scan_inst rename $old_name
     incr swapped
   }

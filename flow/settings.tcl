@@ -1,11 +1,18 @@
 # kit
 set kit_root [expr {[info exists ::env(PDK_ROOT)] ? $::env(PDK_ROOT) : "/opt/pdk"}]/ihp-sg13g2/libs.ref
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/ihp-sg13g2
-set tech_lef $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The sign-off reads every DEF with the platform's technology LEF, whose
+# generated via rules are named apart from the kit's (viagen56 for
+# viaTop1Array), so the layout is built with that LEF alone.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set sram_masters {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
 set corner_suffix(slow) slow_1p08V_125C
+set corner_suffix(typ) typ_1p20V_25C
+set corner_suffix(fast) fast_1p32V_m40C
 set sram_corner_suffix(slow) slow_1p08V_125C
+set sram_corner_suffix(typ) typ_1p20V_25C
+set sram_corner_suffix(fast) fast_1p32V_m55C
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -68,6 +75,12 @@ set strap_pitch_target 75.6
 set mesh_layer Metal5
 set mesh_width 1.6
 set mesh_rails 12
+# Metal5 straps lie centred over rails of their own net (even rails VSS, odd
+# rails VDD), so the stacks from the rails up to TopMetal1 never cross a
+# strap of the other net. The grid builder takes offsets to strap centres.
+set mesh_pitch [expr {$mesh_rails * $row_height}]
+set mesh_offset [expr {2 * $row_height}]
+set mesh_spacing [expr {5 * $row_height - $mesh_width}]
 set sram_mesh_width 1.6
 set sram_mesh_pitch 20.0
 set supply_nets {VDD VSS}

@@ -126,8 +126,12 @@ set_io_pin_constraint -pin_names [port_names $top_pins(ring)] \
   -region top:[format %.2f $region_x]-[format %.2f $notch_x]
 
 # The strobes enter on the notch's west edge, beside the top region. They
-# are placed by hand because the pin placer keeps to the outer edges.
-set strobe_y [round_down [expr {($notch_y + $height) / 2}] 0.42]
+# are placed by hand because the pin placer keeps to the outer edges, and
+# halfway between two Metal5 mesh straps, because the grid builder leaves
+# out a strap that would pass over a pin (PDN-0179).
+set mesh_band [expr {floor((($notch_y + $height) / 2 - $margin_y) / $mesh_pitch)}]
+set strobe_y [round_down [expr {$margin_y + $mesh_band * $mesh_pitch + $mesh_offset \
+  + ($mesh_spacing + $mesh_width + $mesh_pitch) / 2}] 0.42]
 foreach name [port_names $top_pins(notch)] {
   place_pin -pin_name $name -layer $pin_layer_horizontal \
     -location [list [expr {$notch_x - 0.36}] $strobe_y] -pin_size {0.72 0.2}

@@ -34,9 +34,6 @@ set top_strap_offset [expr {fmod($west + [lindex $pin_columns(VDD) 0] - $margin_
 set top_strap_spacing [expr {[lindex $pin_columns(VSS) 0] - [lindex $pin_columns(VDD) 0] - $strap_width}]
 
 # core grid
-set mesh_pitch [expr {$mesh_rails * $row_height}]
-set mesh_offset [expr {2 * $row_height}]
-set mesh_spacing [expr {5 * $row_height - $mesh_width}]
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $top_strap_pitch \

@@ -27,6 +27,15 @@ One to one               no answer, unmatched          not reached
 After both resets        equal                         691 of 691
 =======================  ============================  ===================
 
+At NUM_LAGS = 6
+---------------
+
+The same check ran again on 2026-12-22 on the partition's netlist after
+global placement at ``NUM_LAGS`` = 6 (commit ``3e7c21e``, RTL digest
+``8ce7171efe00``), with all 2913 flops swapped for scan flops and both
+chains stitched. The two designs were found equal, in about 20 s from the
+writing of the job to the verdict.
+
 Not checked
 -----------
 

@@ -1,0 +1,50 @@
+Runs
+====
+
+This folder holds the records of the runs that decided something about
+the design or the flow, and the table of all runs below. Every run is at
+the slow corner (1.08 V, 125 C) and on 8 threads. Results themselves stay
+under ``build/``.
+
+In the table, WNS, TNS and hold are the setup and hold figures of the
+flow's own report at the stage reached, with ideal clocks and the
+functional constraints with ``scan_en`` and ``test_mode`` free. Synthesis
+rows give the slack of the synthesis estimate instead. Overflow is that of
+global placement, and area is the outline's (the cell area for synthesis).
+Utilization counts cells and macros against the outline. No run has
+reached routing yet, so no DRC count is given.
+
+====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
+Run   Date        Commit or RTL   Level              Stage reached    WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC  Area (um2)    Utilization
+====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
+S1    2026-12-22  ffb36e8d0b16    ``xtc_partition``  synthesis        +0.02      n/a        n/a        n/a       n/a  256,691       n/a
+S1    2026-12-22  ffb36e8d0b16    ``sorrento_xtc``   synthesis        +1.45      n/a        n/a        n/a       n/a  86,203        n/a
+P1    2026-12-22  ``7449c93``     ``xtc_partition``  detailed         0.901      0          -0.270     n/a       n/a  901,079       53.3%
+                                                     placement
+S2    2026-12-22  8ce7171efe00    ``xtc_partition``  synthesis        +0.01      n/a        n/a        n/a       n/a  283,333       n/a
+S2    2026-12-22  8ce7171efe00    ``sorrento_xtc``   synthesis        +0.71      n/a        n/a        n/a       n/a  86,286        n/a
+P2    2026-12-22  ``3e7c21e``     ``xtc_partition``  detailed         0.954      0          -0.281     0.0998    n/a  954,786       53.8%
+                                                     placement
+P2    2026-12-22  ``3e7c21e``     ``sorrento_xtc``   floorplan,       n/a        n/a        n/a        n/a       n/a  5,512,220     n/a
+                                                     grid failed
+P3    2026-12-22  8ce7171efe00    ``sorrento_xtc``   detailed         -1.252     -5.536     0.305      0.1026    n/a  5,512,220     71.6%
+                                                     placement
+P4    2026-12-22  8ce7171efe00    ``sorrento_xtc``   detailed         -2.698     -71.973    0.252      0.0978    n/a  5,512,220     71.5%
+                                                     placement
+P5    2026-12-22  8ce7171efe00    ``xtc_partition``  detailed         0.954      0          -0.281     0.0998    n/a  954,786       53.8%
+                                                     placement
+P5    2026-12-22  8ce7171efe00    ``sorrento_xtc``   detailed         1.001      0          0.247      0.0978    n/a  5,512,220     71.5%
+                                                     placement
+====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
+
+S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
+(Synthesis record). P1 is the first placement, at ``NUM_LAGS`` = 4, with
+the flow of commit ``7449c93``. Its overflow and the top's figures were
+not kept. P2 is the flow of commit ``3e7c21e`` at ``NUM_LAGS`` = 6, whose
+partition DEF the early sign-off check could not read (Technology LEF of
+the layout) and whose top grid failed (Strobe pins and the top grid). P3
+and P4 are the two faults of the top's strips, and P5 the flow after both
+were mended (Strip registers at the top). P5's figures in each sign-off
+mode, and its worst paths, are in the placement record (Placement of both
+levels at NUM_LAGS = 6). The runs of CI from a clean checkout are
+recorded under CI from a clean checkout.

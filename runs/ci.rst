@@ -1,0 +1,65 @@
+CI from a clean checkout
+========================
+
+``make ci`` was run on 2026-12-22 through the CI entry script in a fresh
+clone of commit ``3e7c21e``, with the flow changes named in Placement of
+both levels at NUM_LAGS = 6, an empty build folder and an empty home
+folder. CI runs, in this order:
+
+1. the model's unit tests and the check that the bench cases match the
+   model,
+2. synthesis of the partition, its layout through detailed placement and
+   its four views, then synthesis of the top against those views,
+3. the equivalence check of the partition's netlist after global
+   placement,
+4. the top's layout through detailed placement, the floorplan checks of
+   both levels, and placed timing in func and shift,
+5. the early sign-off checks of both levels' DEFs after global placement,
+6. the sign-off checks lock, design, bench and mutants of both levels.
+
+Results
+-------
+
+=========================  =============  ================
+Steps                      Wall time      Result
+=========================  =============  ================
+1 to 5                     about 60 s     pass
+6, partition               about 110 s    mutants fail
+6, top                     about 215 s    mutants fail
+All, from an empty build   about 6.5 min  fails at mutants
+=========================  =============  ================
+
+Every step up to the sign-off runs passed. The mutant check failed at both
+levels, the partition's bench catching 25 of 30 mutants (83.3%) and the
+top's 23 of 30 (76.7%), where 85% is the bar. These are the bench's
+figures, not the flow's. Make stops at the first failure, so the top's run
+was timed by a second call with ``make -k ci``, which redid nothing but
+the two sign-off runs.
+
+Stages go by content
+--------------------
+
+Each stage has a stamp or key, a digest of the contents of its inputs and
+of the tool versions, which changes only when they do. In the clone:
+
+* with the date of every source file set anew, a second call ran no stage
+  (the floorplan checks, which are cheap, always run),
+* a changed line in the timing script redid only the four timing runs, and
+  a changed line in a model test only the model's tests and the case check.
+
+Failures
+--------
+
+Each step was made to fail once in the clone: synthesis, the layout and the
+equivalence check each with its tool missing from the path, the unit tests
+with their folder empty (the runner itself passes when it finds no test,
+so CI also requires its count of tests), and the case check with a changed
+case file. Each stopped CI with an error. A missing input of a stage stops
+the digest itself.
+
+Not checked
+-----------
+
+CI does not judge placed slack against a floor, and runs no clock tree or
+routing. The lock check found no locked copy beside the clone and was not
+applicable there. In the project's own folder it passes.
