@@ -4,8 +4,8 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from xtc_arith import (APPLY_EDGES, CLEAR_CYCLES, DEFAULT_NUM_LAGS, LATENCY,  # noqa: E402
-                       NUM_CHANNELS, NUM_PAIRS, NUM_PARTITIONS, NUM_ZONES, SHOT_BINS,
+from xtc_arith import (APPLY_EDGES, CLEAR_CYCLES, COPY_EDGES, DEFAULT_NUM_LAGS,  # noqa: E402
+                       LATENCY, NUM_CHANNELS, NUM_PAIRS, NUM_PARTITIONS, NUM_ZONES, SHOT_BINS,
                        SHOT_SPACING, cleaned_sample, fetched_zones, pack_readback,
                        replica8, residual8, update_coefficient)
 from xtc_ring import PartitionConfig, RingNode, TopConfig, snapshot_address  # noqa: E402
@@ -28,18 +28,18 @@ class AmbiguityError(Exception):
 
 @dataclass(frozen=True)
 class Timing:
-    # edges the specification leaves open: the acknowledge after bin 0 and
+    # edges the specification leaves open: the acknowledge after the copy and
     # the reaction to a synchronised level
     top_ack_delay: int = 0
-    part_ack_delay: int = 2
+    part_ack_delay: int = 0
     ring_drop_delay: int = 1
     core_drop_delay: int = 1
     ack_sync_cleared: bool = True
 
 
 NOMINAL = Timing()
-EARLY = Timing(0, 1, 1, 1, True)
-LATE = Timing(2, 3, 2, 2, False)
+DELAYED = Timing(1, 1, 1, 1, True)
+LATE = Timing(2, 2, 2, 2, False)
 
 
 def zone_table():
@@ -52,12 +52,13 @@ class Shot:
     index: int
     adapt: int
     zero_coef: bool
-    apply: bool
-    lags: list
-    cancel: list
-    step: list
-    adapt_enable: list
     coef: list
+    lags: list = None
+    cancel: list = None
+    step: list = None
+    adapt_enable: list = None
+    marked: bool = False
+    apply: bool = False
     copied: tuple = ()
     power: list = field(default_factory=zone_table)
     energy: list = field(default_factory=zone_table)
@@ -166,6 +167,10 @@ class Simulator:
         self.ring_nodes = {node: RingNode(node, self.num_lags) for node in NODES}
         self.state = "idle"
         self.count_history = [(-1, ((0,) * 5, (0,) * 5))]
+        self.pending = None
+        self.shots = []
+        self.commits = []
+        self.coefficient_log = []
         self._reset_core()
         self.core_in_reset = True
         self.release = -1
@@ -180,9 +185,6 @@ class Simulator:
         self.ring_out = [None] * nr
         self.patches = []
         self.cut_locks = {node: [] for node in NODES}
-        self.shots = []
-        self.commits = []
-        self.coefficient_log = []
 
         for time_ps, kind, index in self._events():
             if kind == 2:
@@ -221,6 +223,7 @@ class Simulator:
     # core domain
 
     def _reset_core(self):
+        self._drop_apply()
         if self.state == "running":
             self.shot.end = "reset"
         self.state = "idle"
@@ -228,7 +231,6 @@ class Simulator:
         self.shot = None
         self.bank_shot = None
         self.epoch_last = None
-        self.copied = ()
         self.last_t0 = None
         self.shot_count = 0
         self.long_check = None
@@ -239,6 +241,7 @@ class Simulator:
         self._clear_handshake_core()
 
     def _clear_handshake_core(self):
+        self._drop_apply()
         self.core_sync = {node: [0, 0, 0] for node in NODES}
         self.ack_at = {node: None for node in NODES}
         for node in NODES:
@@ -272,12 +275,10 @@ class Simulator:
         self.x[n] = self.stim.data[n] if valid else ZERO_SAMPLES
         self.v[n] = valid
 
-        self.copied = ()
         started = self._framing(n, self.stim.strobe[n], self.stim.adapt[n], valid)
+        shot = None if started is None else self._start_shot(n, started)
         if ring_seen:
-            self._handshake_core(n, started is not None)
-        if started is not None:
-            self._start_shot(n, started)
+            self._handshake_core(n, shot)
         self._record_counts(time_ps)
         self._emit(n)
 
@@ -327,24 +328,15 @@ class Simulator:
                 counts[SPACING] += 1
         return None
 
-    def _handshake_core(self, n, bin_zero):
+    def _handshake_core(self, n, shot):
         timing = self.timing
         sync = self.core_sync
         ack = self.ack
-        if bin_zero:
-            top_free = not ack[TOP] and self.ack_at[TOP] is None
-            if self.since is not None and n - self.since >= APPLY_EDGES and top_free:
-                self._check_cut_lock(TOP, n)
-                copied = [TOP]
-                self.top_active = self.ring_nodes[TOP].staging.copy()
-                self.ack_at[TOP] = n + timing.top_ack_delay
-                for k in range(NUM_PARTITIONS):
-                    if sync[k][1] and not ack[k] and self.ack_at[k] is None:
-                        self._check_cut_lock(k, n)
-                        self.part_active[k] = self.ring_nodes[k].staging.copy()
-                        self.ack_at[k] = n + timing.part_ack_delay
-                        copied.append(k)
-                self.copied = tuple(copied)
+        if self.pending is not None and self.pending[0] == n:
+            self._copy(n)
+        if shot is not None and self.since is not None and n - self.since >= APPLY_EDGES:
+            shot.marked = True
+            self.pending = (n + COPY_EDGES, shot)
 
         for node in NODES:
             chain = sync[node]
@@ -361,19 +353,51 @@ class Simulator:
                 ack[node] = 1
                 self.ack_at[node] = None
 
+    def _copy(self, n):
+        # every node tests its own request and acknowledge on this edge. A ring
+        # reset seen here has already cleared the handshake and the apply.
+        timing = self.timing
+        shot = self.pending[1]
+        self.pending = None
+        copied = []
+        for node in (TOP,) + tuple(range(NUM_PARTITIONS)):
+            if self.core_sync[node][1] and not self.ack[node] and self.ack_at[node] is None:
+                self._check_cut_lock(node, n)
+                staging = self.ring_nodes[node].staging.copy()
+                if node == TOP:
+                    self.top_active = staging
+                    self.ack_at[node] = n + timing.top_ack_delay
+                else:
+                    self.part_active[node] = staging
+                    self.ack_at[node] = n + timing.part_ack_delay
+                copied.append(node)
+        if copied:
+            shot.apply = True
+            shot.copied = tuple(copied)
+            self._take_config(shot)
+            self.commits.append(("apply", shot.t0, shot.copied))
+        if shot.end is not None:
+            self._write_back(shot)
+
+    def _drop_apply(self):
+        if self.pending is not None:
+            shot = self.pending[1]
+            self.pending = None
+            if shot.end not in (None, "reset"):
+                self._write_back(shot)
+
+    def _take_config(self, shot):
+        # the copy acts from bin 0 of the apply shot
+        shot.lags = [config.lags(p) for config in self.part_active for p in range(4)]
+        shot.cancel = [config.cancel_on(p) for config in self.part_active for p in range(4)]
+        shot.step = list(self.top_active.step)
+        shot.adapt_enable = list(self.top_active.adapt)
+
     def _start_shot(self, n, adapt):
         zero_coef = n - self.release <= CLEAR_CYCLES
-        lags = []
-        cancel = []
-        for config in self.part_active:
-            for p in range(4):
-                lags.append(config.lags(p))
-                cancel.append(config.cancel_on(p))
         shot = Shot(t0=n, index=self.shot_count, adapt=adapt, zero_coef=zero_coef,
-                    apply=bool(self.copied), lags=lags, cancel=cancel,
-                    step=list(self.top_active.step), adapt_enable=list(self.top_active.adapt),
-                    coef=None if zero_coef else [list(row) for row in self.coef],
-                    copied=self.copied)
+                    coef=None if zero_coef else [list(row) for row in self.coef])
+        self._take_config(shot)
         self.shot = shot
         self.bank_shot = self.epoch_last
         self.epoch_last = shot
@@ -382,18 +406,22 @@ class Simulator:
         self.last_t0 = n
         self.counts[STARTED] += 1
         self.shot_at[n] = (shot, 0)
-        if self.copied:
-            self.commits.append(("apply", n, self.copied))
+        return shot
 
     def _end_shot(self, shot, end, cut_bin):
-        # the engine writes back every coefficient the shot fetched, from the
-        # bank of the shot before it
         shot.end = end
         shot.cut_bin = cut_bin
+        # a shot cut before its copy edge waits for the step codes it applies
+        if self.pending is None or self.pending[1] is not shot:
+            self._write_back(shot)
+
+    def _write_back(self, shot):
+        # the engine writes back every coefficient the shot fetched, from the
+        # bank of the shot before it
         if shot.zero_coef:
             return
         bank = self.bank_shot
-        for z in range(fetched_zones(cut_bin)):
+        for z in range(fetched_zones(shot.cut_bin)):
             for q in range(NUM_PAIRS):
                 c = shot.coef[q][z]
                 if bank is None:
@@ -679,7 +707,7 @@ def merge(lines_by_run):
 
 
 def expected(stimulus, num_lags=DEFAULT_NUM_LAGS):
-    runs = [simulate(stimulus, num_lags, timing) for timing in (NOMINAL, EARLY, LATE)]
+    runs = [simulate(stimulus, num_lags, timing) for timing in (NOMINAL, DELAYED, LATE)]
     core = merge([run.core for run in runs])
     ring = merge([run.ring for run in runs])
     return core, ring, runs[0]

@@ -2,7 +2,7 @@ import random
 import unittest
 
 import support
-from xtc_arith import NUM_ZONES, SHOT_BINS, SHOT_SPACING, unpack_readback
+from xtc_arith import NUM_ZONES, SHOT_BINS, SHOT_SPACING, unpack_readback, update_coefficient
 from xtc_model import simulate
 from xtc_stimulus import TOP
 
@@ -93,6 +93,36 @@ class Convergence(unittest.TestCase):
         damped = max(abs(a - b) for a, b in zip(shots_seen[3].coef[PAIR], shots_seen[4].coef[PAIR]))
         self.assertGreater(early, 100)
         self.assertLess(damped, 16)
+
+    def test_shot_cut_before_its_copy_edge_takes_the_committed_step(self):
+        # the apply shot ends at bin 1, an edge before the copy, and its
+        # writes still use the step committed for it
+        rng = random.Random(12)
+        first = 400
+        builder = support.new_builder(first + SHOT_SPACING * 3 + 32)
+        line, header = support.configure(builder, 4, lags={PAIR: [0]}, cancel=[PAIR],
+                                         adapt={PAIR: 1})
+        source = support.sparse_code(rng)
+        rows = support.leakage_rows(source, 2, 3, 0.3)
+        for k in range(3):
+            t0 = first + SHOT_SPACING * k
+            builder.shot_strobe(t0 - 1, 1)
+            builder.samples(t0, rows if k < 2 else rows[:1])
+        late = builder.clocks.ring_edge_after(builder.clocks.core_edge(first + SHOT_SPACING + 100))
+        builder.commit(builder.write(late, TOP, PAIR, 0x88))
+        trace = simulate(builder.build())
+        cut = trace.shots[2]
+        self.assertEqual((cut.apply, cut.cut_bin, cut.step[PAIR]), (True, 1, 8))
+        damped = 0
+        for partition, pair, zone, word, new in cut.readbacks:
+            if 4 * partition + pair != PAIR:
+                continue
+            fields = unpack_readback(word)
+            arguments = (fields["power"], fields["energy"])
+            flags = (1, fields["cancel_on"], 1, fields["complete"])
+            self.assertEqual(new, update_coefficient(fields["coefficient"], *arguments, 8, *flags))
+            damped += new != update_coefficient(fields["coefficient"], *arguments, 1, *flags)
+        self.assertGreater(damped, 0)
 
     def test_statistics_act_two_shots_later(self):
         def rows_for(k, source):

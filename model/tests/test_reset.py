@@ -1,7 +1,7 @@
 import unittest
 
 import support
-from xtc_arith import SHOT_SPACING
+from xtc_arith import COPY_EDGES, SHOT_SPACING
 from xtc_model import Simulator, simulate
 from xtc_stimulus import CMD_COMMIT, CMD_WRITE, TOP
 
@@ -168,6 +168,34 @@ class RingReset(unittest.TestCase):
         self.assertTrue(applied.apply)
         self.assertFalse(later.apply)
         self.assertEqual((later.cancel[5], later.lags[5], later.step[5]), (1, (2,), 3))
+
+    def test_commit_point_is_the_copy_edge(self):
+        # the ring reset keeps its ring line while the apply shot moves past it
+        outcomes = set()
+        for shift in range(-6, 4):
+            builder = support.new_builder(1400)
+            line, header = support.configure(builder, 4, lags={5: [2], 9: [-1]}, cancel=[5, 9],
+                                             adapt={5: 3})
+            clocks = builder.clocks
+            start = support.first_shot_edge(builder, header)
+            reset_line = clocks.ring_edge_after(clocks.core_edge(start + 40))
+            builder.ring_reset(reset_line, 2)
+            falls = clocks.ring_input(reset_line)
+            t0 = clocks.core_edge_after(falls) + shift - COPY_EDGES
+            builder.shot_strobe(t0 - 1, 1)
+            builder.samples(t0, [ROW] * 8)
+            trace = simulate(builder.build())
+            shot, = trace.shots
+            marked = clocks.core_edge(t0) < falls
+            applied = clocks.core_edge(t0 + COPY_EDGES) < falls
+            self.assertEqual(shot.marked, marked, shift)
+            self.assertEqual(shot.apply, applied, shift)
+            self.assertEqual(shot.copied, (TOP, 0, 1, 2, 3) if applied else (), shift)
+            expected = ((2,), (-1,), 1, 3) if applied else ((), (), 0, 4)
+            self.assertEqual((shot.lags[5], shot.lags[9], shot.cancel[9], shot.step[5]), expected,
+                             shift)
+            outcomes.add((marked, applied))
+        self.assertEqual(outcomes, {(True, True), (True, False), (False, False)})
 
 
 if __name__ == "__main__":

@@ -8,11 +8,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from xtc_arith import (DEFAULT_NUM_LAGS as NUM_LAGS, LAG_MAX, LAG_MIN, NUM_CHANNELS,  # noqa: E402
-                       NUM_ZONES, SHOT_BINS, SHOT_SPACING, pair_neighbour)
+from xtc_arith import (COPY_EDGES, DEFAULT_NUM_LAGS as NUM_LAGS, LAG_MAX, LAG_MIN,  # noqa: E402
+                       LATENCY, NUM_CHANNELS, NUM_ZONES, SHOT_BINS, SHOT_SPACING,
+                       pair_neighbour)
 from xtc_model import Simulator, expected  # noqa: E402
-from xtc_stimulus import (CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE, TOP,  # noqa: E402
-                          Builder)
+from xtc_stimulus import (CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE, RING_PERIOD_PS,  # noqa: E402
+                          TOP, Builder)
 
 CASES_DIR = Path(__file__).resolve().parent
 CASES = {}
@@ -297,8 +298,11 @@ def reset_ring():
     rng = random.Random(303)
     scene = Scene(rng)
     first = 1000
-    cycles = first + 5 * SHOT_SPACING + 64
+    # ring resets at 0.625 + 2.5k ns from the copy edge of an apply shot
+    offsets = [-1, 0, -6, 1, -3, 3, -7]
+    cycles = first + (5 + len(offsets)) * SHOT_SPACING + 16 * len(offsets) + 64
     builder = start(cycles, 23125)
+    clocks = builder.clocks
     line, header = builder.configure(4, lags=scene.lags, cancel=list(scene.leaks),
                                      adapt={q: 1 for q in range(16)})
     require(apply_shot(builder, header) <= first, "reset_ring configuration is late")
@@ -336,11 +340,67 @@ def reset_ring():
     line = after_core(builder, third_shot + 2 * SHOT_SPACING - 700)
     line, header = builder.configure(line, lags={q: [0] for q in range(16)},
                                      cancel=list(scene.leaks)[:3])
-    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+    fifth_shot = first + 4 * SHOT_SPACING
+    sweep_start = after_core(builder, fifth_shot + 100)
+    poll(builder, line + 10, sweep_start - 4, STATUS_READS, spacing=30)
+
+    # ring input changes lie 2.5 ns apart in clk phase, so the resets nearest
+    # the copy edge fall 1.875 ns before it and 0.625 ns after it. The two
+    # configurations alternate, so that a commit always changes the victims'
+    # lags, which show in its own shot, and their step codes, which show in
+    # the next one.
+    victims = sorted(scene.leaks)
+    shifted = {q: [max(LAG_MIN, min(LAG_MAX, lag + 2)) for lag in scene.lags[q]] for q in victims}
+    configs = [({q: scene.lags[q] for q in victims}, 1), (shifted, 6)]
+    active = None
+    sweep = []
+    line = sweep_start
+    t0 = fifth_shot + SHOT_SPACING
+    for offset in offsets:
+        gap_ps = 625 + 2500 * offset
+        chosen = 1 if active == 0 else 0
+        lags, code = configs[chosen]
+        line, _ = builder.configure(line, lags=lags, cancel=victims,
+                                    adapt={q: code for q in victims}, commit=False)
+        for partition in range(4):
+            if not any(q // 4 == partition for q in victims):
+                line = builder.write(line, partition, 0x20, 0)
+        staged = line
+        line = builder.read(line, TOP, victims[0])
+        header = line
+        line = builder.commit(line)
+        t0 = max(t0, apply_shot(builder, header))
+        while (clocks.core_edge(t0 + COPY_EDGES) + gap_ps - clocks.ring_input(0)) % RING_PERIOD_PS:
+            t0 += 1
+        reset_line = (clocks.core_edge(t0 + COPY_EDGES) + gap_ps - clocks.ring_input(0)) // RING_PERIOD_PS
+        require(line + 8 <= reset_line, "reset_ring commit meets its reset")
+        builder.ring_reset(reset_line, 2)
+        scene.shot(builder, t0)
+        applied = gap_ps > 0
+        if applied:
+            active = chosen
+        line = reset_line + 4
+        for node, address in ((TOP, 0x26), (0, 0x23), (3, 0x20)):
+            line = builder.read(line, node, address)
+        sweep.append((gap_ps, t0, header, reset_line, staged, chosen, applied))
+        # without this reset, as in the check below, the nodes must have
+        # unlocked before the next writes
+        line += 12
+        t0 += SHOT_SPACING
+    end = sweep[-1][1] + SHOT_BINS + 40
+    require(end <= cycles, "reset_ring runs out of cycles")
+    builder.truncate(end)
+    poll(builder, line, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def differing(stimulus, core, first_edges):
+        # det lines of the shots at first_edges that the changed stimulus moves
+        other = Simulator(stimulus).run().core
+        return [sum(1 for n in range(edge + LATENCY - 1, edge + LATENCY - 1 + SHOT_BINS)
+                    if other[n][1:] != core[n][1:]) for edge in first_edges]
 
     def verify(trace, core, ring):
         shots = trace.shots
-        require(len(shots) == 5, "reset_ring shot count")
+        require(len(shots) == 5 + len(offsets), "reset_ring shot count")
         require(shots[0].apply and not shots[3].apply and shots[4].apply, "apply shots")
         require(shots[3].cancel == shots[2].cancel and any(shots[3].cancel),
                 "the active configuration survives the ring reset")
@@ -353,6 +413,45 @@ def reset_ring():
         require(all(check for check, _, _ in values), "reads after the ring reset checked")
         require([value for _, _, value in values] == [0x82, 0x04, 0, 0, 0, 0, 0, 0],
                 "ring reset returns staging and counts to defaults")
+        require(all(line[0] for line in core), "reset_ring leaves clk cycles unchecked")
+
+        stimulus = builder.build()
+        by_t0 = {shot.t0: shot for shot in shots}
+        edges = [t0 for _, t0, _, _, _, _, _ in sweep]
+        for index, (gap_ps, t0, header, reset_line, staged, chosen, applied) in enumerate(sweep):
+            shot = by_t0.get(t0)
+            require(shot is not None, "reset_ring shot at edge %d" % t0)
+            where = "ring reset %+d ps from edge %d" % (gap_ps, t0 + COPY_EDGES)
+            lags, code = configs[chosen]
+            require(ring[staged + 7] == (1, 1, 0x80 | code), "%s: staged step code" % where)
+            require([ring[reset_line + 4 + 3 * k + 7] for k in range(3)] == [(1, 1, 0)] * 3,
+                    "%s: nodes unlocked and staging cleared" % where)
+            require(shot.marked == (gap_ps > -COPY_EDGES * builder.clocks.period_ps),
+                    "%s: apply mark" % where)
+            require(shot.apply == applied and shot.copied == ((TOP, 0, 1, 2, 3) if applied else ()),
+                    "%s: commit %s in every node" % (where, "applied" if applied else "dropped"))
+            before = shots[shots.index(shot) - 1]
+            if applied:
+                require(all(shot.lags[q] == tuple(lags[q]) and shot.step[q] == code
+                            for q in victims), "%s: committed configuration" % where)
+            else:
+                require((shot.lags, shot.cancel, shot.step, shot.adapt_enable)
+                        == (before.lags, before.cancel, before.step, before.adapt_enable),
+                        "%s: configuration kept" % where)
+
+            # the other outcome of the same commit must show at the ports
+            if applied:
+                data = list(stimulus.ring_data)
+                data[header] &= 0x3F
+                variant = replace(stimulus, ring_data=data)
+            else:
+                levels = list(stimulus.ring_rst_n)
+                levels[reset_line:reset_line + 2] = [1, 1]
+                variant = replace(stimulus, ring_rst_n=levels)
+            changed = differing(variant, core, edges[index:index + 2])
+            require(changed[0] > 0, "%s: the lags do not show" % where)
+            if len(changed) > 1 and sweep[index + 1][-1]:
+                require(changed[1] > 0, "%s: the step codes do not show" % where)
     return builder, verify
 
 
@@ -443,8 +542,8 @@ def reset_min():
             refused = clocks.core_input(reset_at) < clocks.ring_edge(header + 5)
             require(ring[header + 5][2] & 6 == (2 if refused else 4),
                     "commit at ring line %d outcome" % header)
-            # the commit applies only when its bin 0 is taken before the reset
-            require((t0 in applied) == (reset_at > t0),
+            # the commit applies only when the reset comes after its copy edge
+            require((t0 in applied) == (reset_at > t0 + COPY_EDGES),
                     "commit at ring line %d with the reset on edge %d" % (header, reset_at))
         require(first_refusals == {0, 1, 2, 3, TOP}, "nodes first to refuse %s" % first_refusals)
         require(all(ring[m + 7][:2] == (1, 1) for m in counts), "refused counts checked")
