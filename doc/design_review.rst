@@ -28,7 +28,7 @@ specification was written.
        north.
      - floorplan check in CI (macro orientation and pin side); partition
        placement with no macro overlap
-     - open until the floorplan check lands
+     - done: the floorplan check passes on the placed partition
    * - 2
      - With W = 3,150 um the notch began at x = 2,100, the west side of c23,
        so c23 touched the top region at one point and the input bus, readback
@@ -38,7 +38,7 @@ specification was written.
        difference is an east strip.
      - floorplan check (outline against channel positions); top global route
        with no overflow
-     - open
+     - floorplan check passes (notch east of c23); top global route not run yet
    * - 3
      - ``u_part1`` needs its two exchange groups on adjacent edges and
        ``u_part2`` on opposite edges; R0, MX, MY and R180 keep both relations,
@@ -49,7 +49,7 @@ specification was written.
        south ``cln_``), routes derived from them.
      - floorplan check (orientation and pin edges); bus plan against the
        routed top
-     - open
+     - floorplan check passes (R0, pin edges); bus plan not written yet
    * - 4
      - Only Metal2 and Metal4 run along a vertical 40 um channel: about 100
        usable tracks, not 150; c23 was loaded with 154 signals.
@@ -57,7 +57,7 @@ specification was written.
      - Capacities of about 100 (vertical) and 125 (horizontal); ``rb_`` has
        16 data bits and ``cw_`` 12.
      - bus plan track counts; top global route with no overflow
-     - open
+     - open: bus plan and top global route not run yet
    * - 5
      - TopMetal1 is upright, so partition straps continue only across
        horizontal gaps; cells in the west strip, c12 and c23 had no grid.
@@ -65,7 +65,7 @@ specification was written.
      - TopMetal1 pair along the west strip, c12, c23 and the east strip,
        joined by Metal5.
      - grid and unconnected-supply checks at the top, in CI and sign-off
-     - open
+     - supply connection check at placement passes at both levels; not yet at routing
    * - 6
      - With toggles, a ring reset after one commit made the core see a new
        commit and copy reset defaults, while after two commits it did
@@ -76,7 +76,7 @@ specification was written.
        the active configuration; core reset sets defaults until the next
        commit; commit refused while the core is in reset.
      - bench runs reset_core, reset_ring and reset_min
-     - open until the bench passes
+     - done: reset_core, reset_ring and reset_min pass
    * - 7
      - Nodes saw the commit over 4 ring cycles plus their synchronisers; a
        shot boundary inside that window applied new lags to two partitions a
@@ -84,8 +84,8 @@ specification was written.
      - medium
      - One commit point in the top's core domain, marked with ``smp_apply``
        beside ``smp_first``.
-     - bench run commit_sweep against the model
-     - open until the bench passes
+     - bench runs commit_sweep and reset_ring against the model
+     - done: commit_sweep and reset_ring pass
    * - 8
      - c(k+2) = c(k+1) + mu (c* - c(k)) is stable only for mu < 1; step 0
        with E = 256 gives mu = 1 and a coefficient that oscillates.
@@ -93,7 +93,7 @@ specification was written.
      - Step code clamped to at least 1; rounding of E to a power of two
        stated as an integer rule.
      - model test of convergence at step 1; bench run step_zero
-     - open until the bench passes
+     - done: model test and step_zero pass
    * - 9
      - With cancellation off the residual holds the whole leakage and the
        coefficient grows by mu c* every shot, to full scale in about 160
@@ -102,14 +102,14 @@ specification was written.
      - No update for a pair whose cancellation was off in the shot; the flag
        travels in the readback.
      - bench run cancel_off_adapt; model test
-     - open until the bench passes
+     - done: cancel_off_adapt and model test pass
    * - 10
      - SRAM clock-to-output at the slow corner is about 5.5 ns of the 7.5 ns
        period, before OCV and uncertainty.
      - medium
      - Every SRAM output is registered inside its wrapper before any logic.
      - placed timing at the slow corner, SRAM read paths in runs/
-     - open
+     - placed timing met; routed SRAM read paths not reported yet
    * - 11
      - Four readbacks of four beats each fill the 16-bit readback bus
        completely in every 16-cycle zone, so a fifth beat per update would
@@ -118,7 +118,7 @@ specification was written.
      - Readback fixed at four beats; the partition never has more than four
        readbacks per 16 cycles; queues sized by the schedule.
      - bench run workload (sustained at the minimum spacing)
-     - open until the bench passes
+     - done: workload passes
    * - 12
      - A coefficient write carries no address, so a lost or extra write
        would shift every later write to the wrong word.
@@ -127,4 +127,14 @@ specification was written.
        readback addresses in a FIFO; both ends are cleared by the same core
        reset and leave it on the same edge.
      - bench runs workload and reset_core
-     - open until the bench passes
+     - done: workload and reset_core pass
+   * - 13
+     - Where a neighbour carries only noise in a zone, y8 = y >>> 5 is -1 for
+       every small negative replica while E stays tiny, so the channel's own
+       returns give large and wrong updates.
+     - medium
+     - None yet. The workload case uses noise-free neighbours. A floor on E
+       below which no update is made, or y8 rounded to nearest, would remove
+       it; either changes the specification's update rule.
+     - found with the reference model; no test yet
+     - open

@@ -35,6 +35,10 @@ P5    2026-12-22  8ce7171efe00    ``xtc_partition``  detailed         0.954     
                                                      placement
 P5    2026-12-22  8ce7171efe00    ``sorrento_xtc``   detailed         1.001      0          0.247      0.0978    n/a  5,512,220     71.5%
                                                      placement
+P6    2026-12-23  ``41e4db8``     ``xtc_partition``  detailed         0.954      0          -0.281     n/a       n/a  954,786       53.8%
+                                                     placement
+P6    2026-12-23  ``41e4db8``     ``sorrento_xtc``   detailed         0.811      0          0.308      n/a       n/a  5,512,220     71.5%
+                                                     placement
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -47,4 +51,10 @@ and P4 are the two faults of the top's strips, and P5 the flow after both
 were mended (Strip registers at the top). P5's figures in each sign-off
 mode, and its worst paths, are in the placement record (Placement of both
 levels at NUM_LAGS = 6). The runs of CI from a clean checkout are
-recorded under CI from a clean checkout.
+recorded under CI from a clean checkout. P6 is ``make ci`` in the working
+build at commit ``41e4db8``, after the top's commit copy moved to the
+partitions' edge (one more register in ``xtc_commit_ctrl``). Its figures
+are the sign-off modes' readings: partition func 0.954 ns and shift
+2.097 ns, top func 0.811 ns and shift 2.318 ns, the top's worst path still
+from the ``corr_valid`` pin into ``u_shot_ctrl.adapt_armed``. Its overflow
+was not recorded.
