@@ -35,7 +35,7 @@ TOP_EARLY ?= $(TOP_OUT)/2_place_global.def
 
 SIGNOFF_VERSION := $(shell signoff --version 2>&1 | head -1)
 PYTHON_VERSION := $(shell python3 --version 2>&1)
-SIGNOFF_CHECKS := lock,design,bench,mutants
+SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: all synth equivalence early ci signoff-ci model-tests case-check FORCE
 all: synth
