@@ -43,6 +43,7 @@ all: synth
 include tools/tools.mk
 include flow/layout.mk
 include tools/xprop.mk
+include tools/scan.mk
 
 synth: $(SYNTH_DIR)/xtc_partition/done $(SYNTH_DIR)/sorrento_xtc/done
 
@@ -58,7 +59,7 @@ case-check: $(CHECKS)/case-check.done
 
 # The sign-off runs come last, so that a failing bench or mutant run stops
 # CI only after the flow's own steps have run.
-ci: model-tests case-check xprop synth equivalence floorplan-check layout-check layout-timing early signoff-ci
+ci: model-tests case-check xprop synth equivalence floorplan-check layout-check layout-timing scan-shift early signoff-ci
 
 # stage inputs, by content
 $(STAMPS)/model-tests: FORCE
