@@ -42,6 +42,7 @@ all: synth
 
 include tools/tools.mk
 include flow/layout.mk
+include flow/route.mk
 include tools/xprop.mk
 include tools/scan.mk
 

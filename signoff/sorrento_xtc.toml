@@ -14,9 +14,9 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "xtc_partition"
-lef = "build/partition/xtc_partition.lef"
+lef = "build/partition/final/xtc_partition.lef"
 gds = "build/partition/6_final.gds"
-lib = { slow = "build/partition/xtc_partition.slow.lib", typical = "build/partition/xtc_partition.typ.lib", fast = "build/partition/xtc_partition.fast.lib" }
+lib = { slow = "build/partition/final/xtc_partition.slow.lib", typical = "build/partition/final/xtc_partition.typ.lib", fast = "build/partition/final/xtc_partition.fast.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,133 @@
+source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+set design $::env(DESIGN)
+read_corners $route_corners [env_or BLOCKS ""]
+read_db [stage_path 4_cts odb]
+set_wire_values
+read_constraints_after_tree $::env(SDC) {estimate_parasitics -placement}
+set_routing_layers -signal [signal_layers $design]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# block diodes
+# The partition's abstract in the top's database carries no antenna areas,
+# so a long wire into one of its inputs, or out of one of its outputs into a
+# gate, can break the rule in the layout while the antenna check passes.
+# Each such input and gate gets a diode beside it.
+if {$design ne "xtc_partition" && $block_input_diodes} {
+  set diode_master [[ord::get_db] findMaster $diode_cell]
+  set diodes 0
+  foreach name $partition_instances {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set targets {}
+      if {[$iterm isInputSignal]} {
+        lappend targets $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        set diode [odb::dbInst_create $block $diode_master ${name}_diode_$diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+      }
+    }
+  }
+  global_connect
+  join_strip_groups
+  detailed_placement
+  puts "block diodes: $diodes"
+}
+
+# layers
+set routing_range [split [signal_layers $design] -]
+set routing_layers {}
+set inside 0
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  if {[$layer getName] eq [lindex $routing_range 0]} {
+    set inside 1
+  }
+  if {$inside} {
+    lappend routing_layers [$layer getName]
+  }
+  if {[$layer getName] eq [lindex $routing_range 1]} {
+    set inside 0
+  }
+}
+foreach {layer adjustment} $route_adjustments {
+  if {$layer in $routing_layers} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# global route
+utl::teeStringBegin
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file [report_file 5_1_global_route_congestion.rpt] -verbose
+set route_log [utl::teeStringEnd]
+set overflow ""
+foreach line [split $route_log "\n"] {
+  if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
+    set overflow $total
+  }
+}
+if {$overflow eq ""} {
+  flow_fail "the global route printed no congestion table"
+}
+estimate_parasitics -global_routing
+report_corners 5_1_global_route_first
+
+# repair
+global_route -start_incremental
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_timing -setup -setup_margin $setup_margin
+pad_sram_hold $sram_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+pad_sram_hold 0.0
+join_strip_groups
+detailed_placement
+
+# The congestion report is written anew after the incremental route, with
+# one entry for each gcell edge over its adjusted capacity, and not at all
+# where there is none.
+file delete [report_file 5_1_global_route_congestion.rpt]
+global_route -end_incremental
+set final_overflow 0
+if {[file exists [report_file 5_1_global_route_congestion.rpt]]} {
+  set handle [open [report_file 5_1_global_route_congestion.rpt]]
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $handle]] {
+    incr final_overflow $tracks
+  }
+  close $handle
+}
+
+# antennas
+repair_antennas $diode_cell -ratio_margin $antenna_margin
+set antennas [check_antennas -report_file [report_file 5_1_global_route_antenna.rpt]]
+global_connect
+
+# checks
+check_placement -verbose -report_file_name [report_file 5_1_global_route_placement.rpt]
+check_supply placed
+check_scan_chains $design
+
+estimate_parasitics -global_routing
+report_corners 5_1_global_route
+report_area 5_1_global_route
+report_line 5_1_global_route route "overflow_first $overflow overflow $final_overflow antennas $antennas"
+save_stage 5_1_global_route

@@ -1,0 +1,126 @@
+# PNR (the router's command line, ending in -exit), THREADS and PNR_VERSION
+# come from tools/tools.mk, INPUT_HASH from the Makefile, and PART_OUT,
+# TOP_OUT, PART_SDC and TOP_SDC from the Makefile or flow/layout.mk, which
+# also build each level's 3_place_detail.odb. PYTHON_EXE names a Python with
+# KLayout's module.
+
+PYTHON_EXE ?= python3
+ROUTE_HOOKS ?= tools/hooks/route.tcl
+ROUTE_RECORD ?= $(TOP_OUT)/route_record.txt
+ROUTE_COMMON := flow/settings.tcl flow/common.tcl flow/checks.tcl flow/scan.tcl \
+  flow/route_settings.tcl flow/route_common.tcl $(wildcard $(ROUTE_HOOKS))
+ROUTE_SETTINGS = $(THREADS) $(PNR_VERSION)
+VIEW_CORNERS := slow typ fast
+
+PART_FINAL := $(PART_OUT)/final
+PART_FINAL_LEF := $(PART_FINAL)/xtc_partition.lef
+PART_FINAL_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PART_FINAL)/xtc_partition.$(corner).lib)
+PART_ROUTE_ENV = DESIGN=xtc_partition SDC=$(PART_SDC) OUT_DIR=$(PART_OUT) ROUTE_HOOKS=$(ROUTE_HOOKS)
+TOP_ROUTE_ENV = DESIGN=sorrento_xtc SDC=$(TOP_SDC) OUT_DIR=$(TOP_OUT) ROUTE_HOOKS=$(ROUTE_HOOKS) \
+  BLOCKS="$(PART_FINAL_LEF) $(PART_FINAL)/xtc_partition.slow.lib" BLOCK_GDS=xtc_partition=$(PART_OUT)/6_final.gds
+
+# route_run: log, environment, script
+define route_run
+	@mkdir -p $(dir $(1))
+	@echo "route: $(notdir $(basename $(1)))"
+	@start=$$(date +%s); \
+	if env $(2) $(PNR) -threads $(THREADS) $(3) < /dev/null > $(1) 2>&1 && [ -s $@ ]; then \
+	  echo "route: $(notdir $(basename $(1))) done in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 $(1); rm -f $@; echo "route: $(notdir $(basename $(1))) failed, see $(1)"; exit 1; \
+	fi
+endef
+
+# A stage's key is a hash of its inputs and of the key before it, as in
+# the placement stages.
+define route_key
+	@sh $(INPUT_HASH) $@ "$(ROUTE_SETTINGS)" $(1)
+endef
+
+.PHONY: route-keys
+route-keys:
+
+# partition
+$(PART_OUT)/4_cts.key: route-keys $(PART_OUT)/3_place_detail.odb
+	$(call route_key,$(PART_OUT)/3_place_detail.odb $(PART_SDC) $(ROUTE_COMMON) flow/mesh_openings.tcl flow/cts.tcl)
+$(PART_OUT)/5_1_global_route.key: route-keys $(PART_OUT)/4_cts.key
+	$(call route_key,$(PART_OUT)/4_cts.key $(ROUTE_COMMON) flow/global_route.tcl)
+$(PART_OUT)/5_2_route.key: route-keys $(PART_OUT)/5_1_global_route.key
+	$(call route_key,$(PART_OUT)/5_1_global_route.key $(ROUTE_COMMON) flow/route.tcl)
+$(PART_OUT)/6_final.key: route-keys $(PART_OUT)/5_2_route.key
+	$(call route_key,$(PART_OUT)/5_2_route.key $(ROUTE_COMMON) flow/finish.tcl)
+$(PART_OUT)/7_views.key: route-keys $(PART_OUT)/6_final.key
+	$(call route_key,$(PART_OUT)/6_final.key $(ROUTE_COMMON) flow/final_views.tcl)
+
+$(PART_OUT)/4_cts.odb: $(PART_OUT)/4_cts.key
+	$(call route_run,$(PART_OUT)/4_cts.log,$(PART_ROUTE_ENV),flow/cts.tcl)
+$(PART_OUT)/5_1_global_route.odb: $(PART_OUT)/5_1_global_route.key | $(PART_OUT)/4_cts.odb
+	$(call route_run,$(PART_OUT)/5_1_global_route.log,$(PART_ROUTE_ENV),flow/global_route.tcl)
+$(PART_OUT)/5_2_route.odb: $(PART_OUT)/5_2_route.key | $(PART_OUT)/5_1_global_route.odb
+	$(call route_run,$(PART_OUT)/5_2_route.log,$(PART_ROUTE_ENV),flow/route.tcl)
+$(PART_OUT)/6_final.odb: $(PART_OUT)/6_final.key | $(PART_OUT)/5_2_route.odb
+	$(call route_run,$(PART_OUT)/6_final.log,$(PART_ROUTE_ENV),flow/finish.tcl)
+$(PART_OUT)/6_final.gds: $(PART_OUT)/6_final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py @$(PART_OUT)/6_final.gds_args > $(PART_OUT)/6_final_gds.log 2>&1 \
+	  || { tail -5 $(PART_OUT)/6_final_gds.log; rm -f $@; exit 1; }
+$(PART_FINAL_LEF): $(PART_OUT)/7_views.key | $(PART_OUT)/6_final.odb
+	$(call route_run,$(PART_OUT)/7_view_lef.log,$(PART_ROUTE_ENV) VIEW=lef VIEW_DIR=$(PART_FINAL),flow/final_views.tcl)
+$(PART_FINAL_LIBS): $(PART_FINAL)/xtc_partition.%.lib: $(PART_OUT)/7_views.key | $(PART_OUT)/6_final.odb
+	$(call route_run,$(PART_OUT)/7_view_$*.log,$(PART_ROUTE_ENV) VIEW=$* VIEW_DIR=$(PART_FINAL),flow/final_views.tcl)
+
+# written beside the final database
+$(PART_OUT)/6_final.def $(PART_OUT)/6_final.v $(PART_OUT)/6_final.sdc: $(PART_OUT)/6_final.odb ;
+
+.PHONY: partition-cts partition-global-route partition-route partition-final partition-views
+partition-cts: $(PART_OUT)/4_cts.odb
+partition-global-route: $(PART_OUT)/5_1_global_route.odb
+partition-route: $(PART_OUT)/5_2_route.odb
+partition-final: $(PART_OUT)/6_final.odb $(PART_OUT)/6_final.gds
+partition-views: $(PART_FINAL_LEF) $(PART_FINAL_LIBS)
+
+# top
+$(TOP_OUT)/4_cts.key: route-keys $(TOP_OUT)/3_place_detail.odb $(PART_OUT)/7_views.key
+	$(call route_key,$(TOP_OUT)/3_place_detail.odb $(PART_OUT)/7_views.key $(TOP_SDC) $(ROUTE_COMMON) \
+	  flow/mesh_openings.tcl flow/cts.tcl)
+$(TOP_OUT)/5_1_global_route.key: route-keys $(TOP_OUT)/4_cts.key
+	$(call route_key,$(TOP_OUT)/4_cts.key $(ROUTE_COMMON) flow/global_route.tcl)
+$(TOP_OUT)/5_2_route.key: route-keys $(TOP_OUT)/5_1_global_route.key
+	$(call route_key,$(TOP_OUT)/5_1_global_route.key $(ROUTE_COMMON) flow/route.tcl)
+$(TOP_OUT)/6_final.key: route-keys $(TOP_OUT)/5_2_route.key
+	$(call route_key,$(TOP_OUT)/5_2_route.key $(ROUTE_COMMON) flow/finish.tcl)
+
+$(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_cts.key | $(PART_FINAL_LEF) $(PART_FINAL_LIBS)
+	$(call route_run,$(TOP_OUT)/4_cts.log,$(TOP_ROUTE_ENV),flow/cts.tcl)
+$(TOP_OUT)/5_1_global_route.odb: $(TOP_OUT)/5_1_global_route.key | $(TOP_OUT)/4_cts.odb
+	$(call route_run,$(TOP_OUT)/5_1_global_route.log,$(TOP_ROUTE_ENV),flow/global_route.tcl)
+$(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_2_route.key | $(TOP_OUT)/5_1_global_route.odb
+	$(call route_run,$(TOP_OUT)/5_2_route.log,$(TOP_ROUTE_ENV),flow/route.tcl)
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.key | $(TOP_OUT)/5_2_route.odb $(PART_OUT)/6_final.gds
+	$(call route_run,$(TOP_OUT)/6_final.log,$(TOP_ROUTE_ENV),flow/finish.tcl)
+$(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(PART_OUT)/6_final.gds scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py @$(TOP_OUT)/6_final.gds_args > $(TOP_OUT)/6_final_gds.log 2>&1 \
+	  || { tail -5 $(TOP_OUT)/6_final_gds.log; rm -f $@; exit 1; }
+
+$(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.sdc: $(TOP_OUT)/6_final.odb ;
+
+.PHONY: top-cts top-global-route top-route top-final
+top-cts: $(TOP_OUT)/4_cts.odb
+top-global-route: $(TOP_OUT)/5_1_global_route.odb
+top-route: $(TOP_OUT)/5_2_route.odb
+top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds
+
+# one line a stage and corner, for the run record
+ROUTE_STAGES := 4_cts 5_1_global_route 5_2_route 6_final
+
+.PHONY: route route-record
+route-record:
+	@for folder in $(PART_OUT) $(TOP_OUT); do \
+	  for stage in $(ROUTE_STAGES); do \
+	    cat $$folder/reports/$${stage}_timing.txt $$folder/reports/$${stage}_area.txt \
+	      $$folder/reports/$${stage}_route.txt $$folder/reports/$${stage}_checks.txt 2>/dev/null \
+	      | grep -E "^$${stage} " | sed "s|^|$$(basename $$folder) |"; \
+	  done; \
+	done > $(ROUTE_RECORD)
+	@cat $(ROUTE_RECORD)
+
+route: partition-final partition-views top-final route-record

@@ -1,0 +1,55 @@
+# corners
+set route_corners {slow fast}
+set view_corners {slow typ fast}
+
+# grid
+set mesh_via_pitch 20.0
+set mesh_via_cuts 5
+
+# clock tree
+# The kit's fanout limit of 8 binds the tree too, so no cluster of sinks is
+# larger, and the root is repeated at the given distance.
+set fanout_limit 8
+set cts_cluster_size $fanout_limit
+set cts_buffer_distance 160
+set cts_options {}
+set sram_clock_pin A_CLK
+set sram_clock clk
+set clock_root_buffer sg13g2_buf_8
+
+# repair
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# so slew and load limits are kept with a margin in percent.
+set limit_margin 20
+set setup_margin 0.0
+set hold_margin 0.08
+# Hold into the kit's SRAMs needs 0.1 ns more margin than other paths, so
+# the paths into them are padded by that much.
+set sram_hold_margin 0.1
+
+# global route
+# Crowding Metal2 slows the detailed router most, so it keeps the largest
+# share of its tracks back.
+set route_adjustments {
+  Metal1 0.5
+  Metal2 0.65
+  Metal3 0.5
+  Metal4 0.15
+  Metal5 0.15
+  TopMetal1 0.15
+}
+set congestion_iterations 100
+set diode_cell sg13g2_antennanp
+set antenna_margin 30
+set block_input_diodes 1
+
+# detailed route
+set route_iterations 64
+
+# finish
+# Decap cells beside some wires break Metal1 spacing once routed, so only
+# plain fill goes in after the route.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $platform_dir/rcx_patterns.rules
+# The SRAM layouts hold placeholder cells that have no shapes.
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
