@@ -1,0 +1,90 @@
+# PIN, THREADS and the level folders PART_OUT and TOP_OUT come from the
+# Makefile and tools/tools.mk; the defaults below serve a run on its own.
+
+PIN ?= taskset -c 0-7
+THREADS ?= 8
+PART_OUT ?= build/partition
+TOP_OUT ?= build/top
+STA ?= sta
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+FLAT_DIR ?= build/flat
+FLAT_PART_DIR ?= $(PART_OUT)
+FLAT_TOP_DIR ?= $(TOP_OUT)
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+FLAT_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
+FLAT_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
+FLAT_TECH_LEF ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+FLAT_PART_LEF ?= $(firstword $(wildcard $(FLAT_PART_DIR)/final/xtc_partition.lef $(FLAT_PART_DIR)/xtc_partition.lef))
+
+# top: routed views, or the placed top with estimated parasitics until then
+ifneq ($(wildcard $(FLAT_TOP_DIR)/6_final.v),)
+FLAT_TOP_NETLIST := $(FLAT_TOP_DIR)/6_final.v
+flat_top_spef = $(FLAT_TOP_DIR)/6_final.$(1).spef
+FLAT_TOP_DEF := $(FLAT_TOP_DIR)/6_final.def
+FLAT_TOP_INPUTS :=
+FLAT_NOTE := top and partition extracted from their routed layouts
+else
+FLAT_TOP_NETLIST := $(FLAT_DIR)/placed/sorrento_xtc.v
+flat_top_spef = $(FLAT_DIR)/placed/sorrento_xtc.spef
+FLAT_TOP_DEF := $(FLAT_TOP_DIR)/3_place_detail.def
+FLAT_TOP_INPUTS := $(FLAT_TOP_NETLIST) $(FLAT_DIR)/placed/sorrento_xtc.spef
+FLAT_NOTE := top estimated from its detailed placement, without a clock tree, partition extracted from its routed layout
+endif
+
+$(FLAT_DIR)/placed/sorrento_xtc.spef $(FLAT_DIR)/placed/sorrento_xtc.v &: $(FLAT_TOP_DIR)/3_place_detail.def
+	@mkdir -p $(@D)
+	env STAGE=estimate DEF=$< BLOCK_LEF=$(FLAT_PART_LEF) OUT_DIR=$(@D) \
+	  $(PIN) $(OPENROAD) -no_splash -exit scripts/flat_timing.tcl < /dev/null > $(FLAT_DIR)/placed.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/placed.log; exit 1; }
+
+# one session for each mode and corner
+# A session that misses still leaves its summary, so that every session
+# runs and the verdict is taken over all four.
+$(FLAT_SUMMARIES): $(FLAT_DIR)/%/summary.txt: $(FLAT_TOP_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@rm -f $@
+	@env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(@D) THREADS=$(THREADS) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_top_spef,$(word 2,$(subst _, ,$*))) \
+	  PART_NETLIST=$(FLAT_PART_DIR)/6_final.v PART_SPEF=$(FLAT_PART_DIR)/6_final.$(word 2,$(subst _, ,$*)).spef \
+	  PARASITICS_NOTE="$(FLAT_NOTE)" \
+	  $(PIN) $(STA) -no_splash -exit scripts/flat_timing.tcl < /dev/null > $(FLAT_DIR)/$*.log 2>&1; \
+	if [ ! -s $@ ]; then \
+	  echo "FAIL flat timing $(subst _, ,$*): the session stopped, see $(FLAT_DIR)/$*.log" > $@; \
+	  grep -h 'FLAT FAIL' $(FLAT_DIR)/$*.log >> $@; \
+	fi
+
+.PHONY: flat-timing bus-plan bus-plan-bad-input
+flat-timing: $(FLAT_SUMMARIES)
+	@cat $(FLAT_SUMMARIES) > $(FLAT_DIR)/flat_timing.txt
+	@grep -h -E '^(setup wns|PASS|FAIL|FLAT FAIL)' $(FLAT_SUMMARIES)
+	@grep 'MISSED' $(FLAT_SUMMARIES) | sed 's|^$(FLAT_DIR)/\([a-z]*\)_\([a-z]*\)/summary.txt:|\1 \2|' || true
+	@! grep -q -E '^(FAIL|FLAT FAIL)' $(FLAT_SUMMARIES)
+
+# bus plan
+BUS_PLAN_ARGS = --def $(FLAT_TOP_DEF) --lef $(FLAT_TECH_LEF) \
+  --lef $(FLAT_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef --lef $(FLAT_PART_LEF) \
+  --settings flow/settings.tcl $(addprefix --route-settings ,$(wildcard flow/route_settings.tcl)) \
+  --sdc constraints/sorrento_xtc.func.sdc --sdc constraints/sorrento_xtc.sdc
+
+bus-plan: $(FLAT_DIR)/func_slow/summary.txt
+	$(PYTHON) scripts/bus_plan_check.py $(BUS_PLAN_ARGS) --slack $(FLAT_DIR)/func_slow/net_slack.tsv \
+	  --report $(FLAT_DIR)/bus_plan.txt > $(FLAT_DIR)/bus_plan.log 2>&1 \
+	  || { if grep -q '^FAIL' $(FLAT_DIR)/bus_plan.log; then sed -n '/^buses/,/^$$/p;/^FAIL/,$$p' $(FLAT_DIR)/bus_plan.log; \
+	       else tail -5 $(FLAT_DIR)/bus_plan.log; fi; exit 1; }
+	@sed -n '/^buses/,/^$$/p;/^PASS/p' $(FLAT_DIR)/bus_plan.txt
+
+# The check must refuse a layout whose buses keep too little slack: here
+# every setup slack of the flat timing is lowered by 5 ns.
+bus-plan-bad-input: $(FLAT_DIR)/func_slow/summary.txt
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR > 1 && $$2 != "none" { $$2 = $$2 - 5.0 } { print }' \
+	  $(FLAT_DIR)/func_slow/net_slack.tsv > $(FLAT_DIR)/net_slack_lowered.tsv
+	if $(PYTHON) scripts/bus_plan_check.py $(BUS_PLAN_ARGS) --slack $(FLAT_DIR)/net_slack_lowered.tsv \
+	    --report $(FLAT_DIR)/bus_plan_lowered.txt > /dev/null 2>&1; then \
+	  echo "bus plan check passed on lowered slack"; exit 1; fi
+	@grep -c 'slack .* under' $(FLAT_DIR)/bus_plan_lowered.txt | sed 's/$$/ slack faults found on lowered slack, as expected/'
+
+FORCE:
