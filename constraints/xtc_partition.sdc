@@ -15,17 +15,21 @@ set_timing_derate -late -net_delay 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# A top register may be clocked up to 0.1 ns before the partition's mean
+# arrival, so a core-clock input may change that long before the edge.
+set early_input -0.1
+
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # samples from the top
 set_input_delay {*}$core_clock -max 5.5 [get_ports {smp_valid smp_first smp_apply smp_data[*]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {smp_valid smp_first smp_apply smp_data[*]}]
+set_input_delay {*}$core_clock -min $early_input [get_ports {smp_valid smp_first smp_apply smp_data[*]}]
 
 # neighbour exchange
 set_input_delay {*}$core_clock -max 5.5 [get_ports {nbr_in_lo[*] nbr_in_hi[*]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {nbr_in_lo[*] nbr_in_hi[*]}]
+set_input_delay {*}$core_clock -min $early_input [get_ports {nbr_in_lo[*] nbr_in_hi[*]}]
 set_output_delay {*}$core_clock -max 5.5 [get_ports {nbr_out_lo[*] nbr_out_hi[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {nbr_out_lo[*] nbr_out_hi[*]}]
 
@@ -37,7 +41,7 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {cln_valid cln_first cln_dat
 set_output_delay {*}$core_clock -max 5.5 [get_ports {rb_valid rb_data[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {rb_valid rb_data[*]}]
 set_input_delay {*}$core_clock -max 5.5 [get_ports {cw_valid cw_data[*]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {cw_valid cw_data[*]}]
+set_input_delay {*}$core_clock -min $early_input [get_ports {cw_valid cw_data[*]}]
 
 # configuration ring
 set_input_delay {*}$ring_clock -max 22.0 [get_ports {ring_in_valid ring_in_data[*]}]
@@ -46,13 +50,14 @@ set_output_delay {*}$ring_clock -max 22.0 [get_ports {ring_out_valid ring_out_da
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # test controls and scan chains, chain 0 on clk and chain 1 on ring_clk
-set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports {scan_en test_mode scan_in[0]}]
-set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode scan_in[0]}]
-set_input_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] [get_ports {scan_in[1]}]
+set test_share 0.7333
+set_input_delay {*}$core_clock -max [expr {$test_share * $core_period}] [get_ports {scan_en test_mode scan_in[0]}]
+set_input_delay {*}$core_clock -min $early_input [get_ports {scan_en test_mode scan_in[0]}]
+set_input_delay {*}$ring_clock -max [expr {$test_share * $ring_period}] [get_ports {scan_in[1]}]
 set_input_delay {*}$ring_clock -min 0.0 [get_ports {scan_in[1]}]
-set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$core_clock -max [expr {$test_share * $core_period}] [get_ports {scan_out[0]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0]}]
-set_output_delay {*}$ring_clock -max [expr {0.4 * $ring_period}] [get_ports {scan_out[1]}]
+set_output_delay {*}$ring_clock -max [expr {$test_share * $ring_period}] [get_ports {scan_out[1]}]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[1]}]
 
 # clock domain crossings

@@ -19,7 +19,11 @@ Budgets
 -------
 
 Delays are in ns. Inputs are driven by ``sg13g2_buf_4``, outputs carry a
-load of 10 fF. The minimum delay of every port is 0.0 ns.
+load of 10 fF. The minimum delay of every core-clock input is -0.1 ns,
+because a top register may be clocked up to 0.1 ns before the partition's
+mean arrival, and of every other port 0.0 ns. Flat timing of the first
+routed design found the exchange input of ``u_part1`` changing 5 ps before
+the edge at the fast corner, which a minimum of 0.0 ns did not allow.
 
 =====================================  ========  =====  =========  ======
 Ports                                  Clock     Way    Max delay  Share
@@ -34,11 +38,11 @@ Ports                                  Clock     Way    Max delay  Share
 ``cw_valid``, ``cw_data``              clk       in     5.5        1.775
 ``ring_in_valid``, ``ring_in_data``    ring_clk  in     22.0       16.8
 ``ring_out_valid``, ``ring_out_data``  ring_clk  out    22.0       16.8
-``scan_en``, ``test_mode``,            clk       in     40% of     57%
+``scan_en``, ``test_mode``,            clk       in     73.33% of  24%
 ``scan_in[0]``                                          period
-``scan_in[1]``                         ring_clk  in     40%        57%
-``scan_out[0]``                        clk       out    40%        57%
-``scan_out[1]``                        ring_clk  out    40%        57%
+``scan_in[1]``                         ring_clk  in     73.33%     24%
+``scan_out[0]``                        clk       out    73.33%     24%
+``scan_out[1]``                        ring_clk  out    73.33%     24%
 =====================================  ========  =====  =========  ======
 
 The share is the time left to the partition between the pin and its own
@@ -116,9 +120,13 @@ Test ports
 ----------
 
 The scan chains run from the top's ports to the partitions' pins with no
-register between them. The partition's scan and test budgets are 40% of
-the clock period and the top's own are 20%, so in scan shift the top keeps
-16 - 8 = 8 ns for a route of at most 1.62 ns.
+register between them. The partition's scan and test budgets are 73.33% of
+the clock period, which is 5.5 ns in functional mode like the data ports,
+and the top's own are 20%. In functional mode the chains are still timed,
+so the route from a top port to the farthest partition pin must fit in
+5.5 - 1.5 = 4.0 ns. A budget of 40% (3.0 ns) left 1.5 ns for that route and
+was missed in flat timing (4.03 ns at ``u_part3``'s ``scan_in[0]``). In scan
+shift the top keeps 29.3 - 8 = 21.3 ns for the same route.
 
 Resets and clock crossings
 --------------------------
