@@ -118,7 +118,24 @@ foreach {strip pattern} $strip_registers {
 
 # pins
 set region_x [expr {$part_x(u_part0) + $partition_width}]
-set_io_pin_constraint -pin_names [port_names $top_pins(west)] -region left:*
+# Correlator pins sit beside the partitions that take them. Channels 4 to 7
+# enter at the south end of the west edge, so that their bus to u_part2 and
+# u_part3 runs through the south strip into c12 and c23 as planned; left to
+# the pin placer, they spread along the whole edge and crowded c01.
+set upper_band [expr {$part_y(u_part1) + 0.45 * $partition_height}]
+proc channel_bits {first last} {
+  set names {}
+  for {set bit [expr {12 * $first}]} {$bit < 12 * ($last + 1)} {incr bit} {
+    lappend names "corr_data\[$bit\]"
+  }
+  return $names
+}
+set_io_pin_constraint -pin_names [channel_bits 0 1] \
+  -region left:[format %.2f $part_y(u_part0)]-[format %.2f [expr {$part_y(u_part0) + $partition_height}]]
+set_io_pin_constraint -pin_names [concat [channel_bits 2 3] corr_valid] \
+  -region left:[format %.2f $upper_band]-[format %.2f [expr {$part_y(u_part1) + $partition_height}]]
+set_io_pin_constraint -pin_names [channel_bits 4 7] \
+  -region left:[format %.2f $part_y(u_part1)]-[format %.2f $upper_band]
 set_io_pin_constraint -pin_names [port_names $top_pins(south)] -region bottom:*
 set_io_pin_constraint -pin_names [port_names $top_pins(north)] \
   -region top:[format %.2f $west]-[format %.2f $region_x]
