@@ -43,8 +43,10 @@ all: synth
 include tools/tools.mk
 include flow/layout.mk
 include flow/route.mk
+include flow/handoff.mk
 include tools/xprop.mk
 include tools/scan.mk
+-include scripts/flat.mk
 
 synth: $(SYNTH_DIR)/xtc_partition/done $(SYNTH_DIR)/sorrento_xtc/done
 
@@ -61,6 +63,36 @@ case-check: $(CHECKS)/case-check.done
 # The sign-off runs come last, so that a failing bench or mutant run stops
 # CI only after the flow's own steps have run.
 ci: model-tests case-check xprop synth equivalence floorplan-check layout-check layout-timing scan-shift early signoff-ci
+
+# hand-off views of both levels
+.PHONY: handoff signoff
+handoff: $(HANDOFF_FILES)
+
+# whole sign-off
+# Both levels are built to GDS first, and the partition's run comes ahead
+# of the top's, whose check of the levels reads it. The project's own checks
+# run in a new make, whose fragments then pick the routed netlists, and a
+# failed run stops none of them. The verdict is taken over all at the end.
+SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_OUT)/6_final.gds $(PART_FINAL_LEF) \
+  $(PART_FINAL_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds
+SIGNOFF_LEVELS := xtc_partition sorrento_xtc
+SIGNOFF_SCRIPTS := scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-timing bus-plan)
+# Naming make through a variable of its own keeps make -n from starting
+# the sign-off runs, which it would do for a recipe line that names it.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+
+signoff: $(SIGNOFF_INPUTS)
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "signoff: $$level"; \
+	  $(PIN) signoff run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	  echo "signoff: $$check"; \
+	  $(SIGNOFF_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: $(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS) passed"
 
 # stage inputs, by content
 $(STAMPS)/model-tests: FORCE

@@ -1,0 +1,269 @@
+Sorrento-XTC integration notes
+==============================
+
+Sorrento-XTC is delivered as one hard macro, ``sorrento_xtc``, which holds
+the four copies of the partition ``xtc_partition``. The chip places only the
+top level. The partition's own views come with it, for flat timing and
+simulation of the whole block and for checks of a single copy.
+
+``make handoff`` builds both levels to GDS where needed and copies their
+views into ``build/handoff/sorrento_xtc/`` and ``build/handoff/xtc_partition/``.
+A folder is written again only when the content of one of its sources has
+changed. Each folder lists the SHA-256 sum of every file in
+``sha256sums.txt``.
+
+Hand-off files
+--------------
+
+Every file name starts with the level's name (``LEVEL``).
+
+=======================  ======================================================
+File                     Contents
+=======================  ======================================================
+``LEVEL.gds``            Final layout with fill. The top's file holds the
+                         partition's cell once, placed four times.
+``LEVEL.lef``            Abstract with the outline, the signal and supply
+                         pins and the obstructions.
+``LEVEL.slow.lib``,      Timing model of one corner, with the level's clock
+``LEVEL.typ.lib``,       tree in every arc.
+``LEVEL.fast.lib``
+``LEVEL.v``              Final netlist. The top's netlist instantiates
+                         ``xtc_partition``, whose module is the partition's
+                         netlist. Supplies are not ports.
+``LEVEL.slow.spef``,     Parasitics extracted from the final layout.
+``LEVEL.typ.spef``,
+``LEVEL.fast.spef``
+``LEVEL.func.sdc``,      Committed constraints of each sign-off mode.
+``LEVEL.shift.sdc``
+=======================  ======================================================
+
+The corners are those of the kit's libraries.
+
+======  ===============  ===============
+Corner  Cells            SRAMs
+======  ===============  ===============
+slow    1.08 V, 125 C    1.08 V, 125 C
+typ     1.20 V, 25 C     1.20 V, 25 C
+fast    1.32 V, -40 C    1.32 V, -55 C
+======  ===============  ===============
+
+Each timing model is written from the final layout in a session of its
+own, with only its corner's libraries and parasitics loaded, because with
+several corners loaded a fast model takes the slow clock-to-output times.
+The top's models read the partition's models of the same corner. Clocks
+are propagated. The constraints are read without their ``set_driving_cell``
+lines, since the model would count the port driver into every arc and the
+chip would add its own driver again. The router warns that a model leaves
+out path exceptions with ``-through`` or ``-to``. Here those are the
+bounds between ``clk`` and ``ring_clk``, so a model is tighter than the
+constraints on any port path that crosses between the clocks.
+
+The platform's extraction rules hold one model, so the three SPEF files of
+a level are equal. They are named by corner so that a timer can load one
+for each corner.
+
+The constraints are the committed files of each mode with their common
+part in line, as synthesis hands them to the layout. They still source the
+sign-off command's SDC procedures, which place the port delays at the mean
+clock arrival of the level's registers. To time operation with the
+``func`` file, set ``hold_test_inputs`` to 1 before reading it, as the
+sign-off does, so that ``scan_en`` and ``test_mode`` are held low. Left
+unset, both stay free, as in the layout flow.
+
+Outline and pins
+----------------
+
+The top's outline is an L in a bounding box of 3352.32 by 1973.16 um. A
+notch of 1117.44 by 986.58 um is cut from its northeast corner (from x
+2234.88 um and y 986.58 um) for the laser-trigger timing block. The
+abstract obstructs Metal1 to TopMetal1 over the L only and gives the same
+polygon on the overlap layer as the footprint, so the notch and all of
+TopMetal2 stay free for the chip. The abstract writer blocks the whole
+bounding box on every layer, TopMetal2 included, so the flow writes the
+obstructions again from the die outline.
+
+Signal pins are 0.72 um deep from the edge and of the layer's minimum
+width. Their exact places are in the LEF.
+
+=================  ===================================  ======  ================================
+Edge               Extent (um)                          Layer   Ports
+=================  ===================================  ======  ================================
+West               x 0, whole edge                      Metal3  ``corr_valid``, ``corr_data``
+South              y 0, whole edge                      Metal2  ``det_valid``, ``det_first``,
+                                                                ``det_data``
+Notch, west edge   x 2234.88, y 1494.68 to 1496.56      Metal3  ``strobe_adapt``,
+                                                                ``strobe_shot``
+North, west arm    y 1973.16, x 80.16 to 1115.36        Metal2  ``clk``, ``rst_n``,
+                                                                ``ring_clk``, ``ring_rst_n``,
+                                                                ``scan_en``, ``test_mode``,
+                                                                ``scan_in``, ``scan_out``
+North, top region  y 1973.16, x 1115.36 to 2234.88      Metal2  ``ring_in_valid``,
+                                                                ``ring_in_data``,
+                                                                ``ring_out_valid``,
+                                                                ``ring_out_data``
+=================  ===================================  ======  ================================
+
+The two strobe pins are placed by hand halfway between two Metal5 mesh
+straps and end on the notch edge. The router's checker counts each of them
+as a short 2 nm wide against the space outside the die. The sign-off's
+routing check passes them. A pin pulled in far enough for the checker
+(0.21 um, the Metal3 spacing) would leave the edge, so the chip's wire must
+meet each strobe pin on Metal3 from the notch.
+
+The partition's pins and their edges are listed in the interface
+description (Sorrento-XTC interface, Partition ports). They lie on Metal3
+on the west and east edges and on Metal2 on the south edge.
+
+Supplies
+--------
+
+Both levels have one supply, VDD, and one ground, VSS. The supply pins of
+each level are upright TopMetal1 straps 2.2 um wide. Neither level draws
+anything on TopMetal2, which is the chip grid's.
+
+Inside the partition, Metal1 rails join Metal5 straps, which also cross the
+SRAMs' Metal4 supply pins, and the Metal5 straps join the TopMetal1 straps.
+The TopMetal1 straps run from edge to edge.
+
+=============  ======  ===================================  ============
+Level          Net     Straps, x of the centres (um)        Length (um)
+=============  ======  ===================================  ============
+xtc_partition  VDD     14, at 26.88 + 76.8 k                922.32
+xtc_partition  VSS     13, at 65.28 + 76.8 k                922.32
+=============  ======  ===================================  ============
+
+The top's TopMetal1 straps continue the partitions' columns, 76.8 um apart,
+across the south strip, c01, the north strip and the top region. Each of
+the west strip, c12, c23 and the east strip has straps of both nets along
+its length. Metal5 straps join them to the rails of the top's rows. The
+pins of the top are the straps below. The short pieces that carry each
+strap on to a partition's edge, where the two abut, are wires and not
+pins.
+
+======================  =====================  ====  ====
+Run                     y (um)                 VDD   VSS
+======================  =====================  ====  ====
+South strip             3.15 to 57.50          42    39
+c01                     985.95 to 1017.45      14    13
+North strip             1946.07 to 1970.01     14    13
+Top region              985.95 to 1970.01      14    13
+West strip, c12, c23    3.15 to 1970.01        4     4
+East strip              3.15 to 984.94         2     2
+======================  =====================  ====  ====
+
+The partitions take their supply from the top's straps at their north and
+south edges. The IR-drop limit is split between the levels in the
+implementation plan (Sorrento-XTC implementation plan, Layers and power).
+
+The chip grid is assumed to run TopMetal2 straps east-west at a pitch of
+100 um for each net, and to land on every TopMetal1 pin of the top that it
+crosses. The runs in c01 and in the north strip are 31.5 and 24 um long,
+so a regular pitch can miss them, and the chip grid must put one strap of
+each net over the south strip, over c01 and over the north strip.
+
+Neither sign-off configuration names power sources, so the sign-off feeds
+each level over its TopMetal1 supply pins along their whole length. These
+are the partition's 27 straps and, at the top, the pins of the table
+above. The assumed grid lands on each of these pins, so it differs from
+the sign-off only by the strap between two landings. At the partition's
+20 mW in the sign-off workload (typical corner), a top strap that carries
+half of a partition strap's current (about 0.6 mA) drops at most 0.6 mV
+(0.05% of 1.2 V) over the 100 um to its nearest landing.
+
+Clock insertion delays
+----------------------
+
+The timing models carry the clock tree of each level as its earliest and
+latest arrival at a register (``min_clock_tree_path`` and
+``max_clock_tree_path`` on each clock pin). The figures below are the
+rising edge at an input transition of 0.0966 ns, the tables' fourth point,
+read from the views of the layout of commit ``b7ed5bb``. A new layout
+changes them, so the views themselves are the reference.
+
+=============  ============  ============  ============  ============
+Level          Clock         slow (ns)     typ (ns)      fast (ns)
+=============  ============  ============  ============  ============
+sorrento_xtc   ``clk``       1.61 to 1.93  1.07 to 1.27  0.73 to 0.87
+sorrento_xtc   ``ring_clk``  1.31 to 1.51  0.86 to 0.99  0.59 to 0.69
+xtc_partition  ``clk``       0.74 to 0.85  0.50 to 0.56  0.35 to 0.39
+xtc_partition  ``ring_clk``  0.46 to 0.50  0.31 to 0.34  0.22 to 0.24
+=============  ============  ============  ============  ============
+
+The top's port delays count from the mean clock arrival at its registers,
+not from the clock port, so a chip register that drives or samples the
+block must be clocked about one insertion delay after the block's clock
+port. A chip clock tree that takes the insertion delay from the models
+balances them so.
+
+Resets and test mode
+--------------------
+
+Both resets are raw, active-low ports. Each level has its own reset
+synchronisers, so the chip needs no synchroniser of its own in front of
+the ports.
+
+==============  ==============================  =========================================
+Port            In operation                    In scan test
+==============  ==============================  =========================================
+``rst_n``       low for at least 15 ns (two     held high while shifting
+                ``clk`` cycles), asserted at
+                any time
+``ring_rst_n``  low for at least 80 ns (two     held high while shifting
+                ``ring_clk`` cycles), asserted
+                at any time
+``test_mode``   low, static                     high, which bypasses every reset
+                                                synchroniser
+``scan_en``     low                             high to shift, which also opens every
+                                                clock gate
+==============  ==============================  =========================================
+
+A reset takes effect at once when its port falls and is released on the
+second rising edge of its own clock after the port rises. Each reset is
+also synchronised into the other clock's domain, so a reset of one domain
+alone drops a pending commit (Sorrento-XTC specification, Clocks and
+resets). The assertion paths are not timed to a clock. The top bounds them
+at 7.5 ns from its ports, the partition at 5.0 ns from its pins, and
+neither has a hold check.
+
+Scan shift runs both clocks at 40 ns. The ten chains keep to one clock
+each and are mapped to ``scan_in`` and ``scan_out`` as the interface
+description gives (Sorrento-XTC interface, Top-level ports). Chain k (0 to
+3) is ``u_part<k>``'s core chain, chain 4 + k its ring chain, chain 8 the
+top's core chain and chain 9 the top's ring chain.
+
+Port budgets
+------------
+
+The top's input and output delays are the block's requirements, which the
+top's locked sign-off limits hold.
+
+=====================================  ========  ==================
+Ports                                  Clock     Delay
+=====================================  ========  ==================
+``corr_valid``, ``corr_data``          clk       4.1 ns in
+``strobe_shot``, ``strobe_adapt``      clk       3.4 ns in
+``det_valid``, ``det_first``,          clk       3.0 ns out
+``det_data``
+``ring_in_valid``, ``ring_in_data``    ring_clk  18 ns in
+``ring_out_valid``, ``ring_out_data``  ring_clk  18 ns out
+``scan_en``, ``test_mode``             clk       20% of the period
+``scan_in``, ``scan_out``              chain's   20% of the period
+                                       clock
+=====================================  ========  ==================
+
+The minimum delay of every top port is 0. Inputs are driven by
+``sg13g2_buf_4`` and outputs carry 20 fF.
+
+The partition's budgets, one set for all four positions, are derived in
+the partition budgets document (Partition port budgets, Budgets), and the
+partition's sign-off configuration holds its layout to them. Flat timing
+of the whole block checks them in each position on the routed design
+(Sorrento-XTC bus plan, Checks).
+
+Not covered
+-----------
+
+The hand-off holds no chip grid and no check of the block against one.
+The top's models time the partitions through their models, so paths inside
+a partition are left out, and only flat timing covers them. The views of
+the top have not been read back into a chip.
