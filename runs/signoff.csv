@@ -1,16 +1,16 @@
 name,figure,value
 xtc_partition,bench_bins_per_cycle,1
 xtc_partition,bench_latency_cycles,17
-xtc_partition,cell_area_um2,356513
+xtc_partition,cell_area_um2,373095
 xtc_partition,core_area_um2,924909
 xtc_partition,die_area_um2,954786
 xtc_partition,excepted_endpoints,6530
 xtc_partition,exceptions,9
-xtc_partition,hold_slack_ns,0.089774
+xtc_partition,hold_slack_ns,0.067977
 xtc_partition,max_delays_ns,12.5
 xtc_partition,period_ns,7.5
-xtc_partition,power_mw,19.9903
-xtc_partition,setup_slack_ns,0.713926
-xtc_partition,synth_cells,17459
+xtc_partition,power_mw,20.0978
+xtc_partition,setup_slack_ns,0.156266
+xtc_partition,synth_cells,17427
 xtc_partition,timed_endpoints,17962
-xtc_partition,wire_length_um,980684
+xtc_partition,wire_length_um,1.01762e+06
