@@ -1,4 +1,19 @@
 name,figure,value
+sorrento_xtc,bench_bins_per_cycle,1
+sorrento_xtc,bench_latency_cycles,17
+sorrento_xtc,cell_area_um2,137853
+sorrento_xtc,core_area_um2,6.57422e+06
+sorrento_xtc,die_area_um2,6.61466e+06
+sorrento_xtc,excepted_endpoints,3506
+sorrento_xtc,exceptions,9
+sorrento_xtc,hold_slack_ns,0.084591
+sorrento_xtc,max_delays_ns,7.5
+sorrento_xtc,period_ns,7.5
+sorrento_xtc,power_mw,88.8538
+sorrento_xtc,setup_slack_ns,0.911316
+sorrento_xtc,synth_cells,3363
+sorrento_xtc,timed_endpoints,9122
+sorrento_xtc,wire_length_um,966662
 xtc_partition,bench_bins_per_cycle,1
 xtc_partition,bench_latency_cycles,17
 xtc_partition,cell_area_um2,373095
