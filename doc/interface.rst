@@ -48,7 +48,8 @@ Port                   Dir    Width  Clock         Edge   Function
 =====================  =====  =====  ============  =====  ====================================
 ``smp_valid``          in     1      ``clk``       west   sample valid
 ``smp_first``          in     1      ``clk``       west   bin 0 of an accepted shot
-``smp_apply``          in     1      ``clk``       west   this shot applies a commit
+``smp_apply``          in     1      ``clk``       west   with ``smp_first``: this shot applies a
+                                                          commit; without it: abort
 ``smp_data``           in     24     ``clk``       west   channel 2k in 11:0, 2k+1 in 23:12
 ``nbr_in_lo``          in     12     ``clk``       west   channel 2k-1 from the station
 ``nbr_out_lo``         out    12     ``clk``       west   channel 2k to the lower partition
@@ -142,9 +143,11 @@ addresses the top node and hop 1 + k addresses ``u_part<k>``.
   and sets done, or sets refused while locked.
 * Read: the node replaces the data byte with the register's value and sets
   done.
-* Commit: each partition node accepts or refuses it as it passes. The top's
-  entry stage forwards it, and its return stage accepts or refuses it for
-  the top node and then sets done if it accepted.
+* Commit: each partition node accepts or refuses it as it passes, and
+  passes it on untouched once the refused flag is set. The top's entry stage
+  forwards it, and its return stage accepts or refuses it for the top node
+  and then sets done if it accepted. A commit that returns with done clear
+  was not applied anywhere, and the top aborts it.
 
 Every byte spends one ``ring_clk`` cycle in each of the six stages, so a byte
 on ``ring_in`` at edge m leaves on ``ring_out`` after edge m+5.
@@ -175,18 +178,22 @@ Top node registers
 Address      Access  Contents
 ===========  ======  ====================================================
 q (0-15)     R/W     global pair q: bit 7 adaptation enable, bits 3:0
-                     step code; a written code 0 is stored as 1
+                     step code; a written code 0 or 1 is stored as 2
+0x10         R/W     energy floor ``energy_min``: no update where E is
+                     below 16 times this value
 0x20         R       accepted shots, modulo 256
 0x21         R       shots cut short by a valid gap, modulo 256
 0x22         R       long shots, modulo 256
 0x23         R       strobes inside a shot, modulo 256
 0x24         R       strobes refused for spacing, modulo 256
 0x25         R       refused count of the top node, modulo 256
-0x26         R       bit 0 locked, bit 1 synchronised acknowledge
+0x26         R       bit 0 locked, bit 1 synchronised acknowledge, bit 2
+                     abort pending, bit 3 the request is an abort
 other        R       zero
 ===========  ======  ====================================================
 
-Defaults: every pair 0x04 (adaptation off, step 4). Registers 0x20 to 0x24
+Defaults: every pair 0x04 (adaptation off, step 4), energy floor 0x04.
+Registers 0x20 to 0x24
 are the ring copy of the core-domain counters (see Status crossing in the
 specification).
 
@@ -207,9 +214,17 @@ Bank write and readback                    Never the same bank: shot k writes ba
                                            while shot k+1's readbacks read the other.
 Ring write and a pending commit            The write is refused, counted, and the frame's
                                            refused flag is set. Staging is unchanged.
-Commit and a pending commit                The later commit is refused and counted.
+Commit and a pending commit                The later commit is refused and counted
+                                           by the first node that is still locked,
+                                           passed on by the rest, and aborted.
 Commit and a core reset                    Refused while the ring side sees the core in
-                                           reset; a pending commit is dropped.
+                                           reset; a pending commit is dropped; a
+                                           commit in transit during the reset is
+                                           refused by the top and aborted.
+Apply and a ring reset                     Decided once, by the top, at the apply
+                                           shot's bin 0; every node copies or none
+                                           does. Staging keeps its values for three
+                                           ``ring_clk`` edges after the reset asserts.
 Strobe and a running shot                  The strobe is ignored and counted; the shot
                                            goes on.
 Strobe and an armed shot                   The shot is re-armed with the new adaptation

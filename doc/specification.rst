@@ -39,14 +39,24 @@ synchroniser of the same kind (asserted asynchronously, released on the second
 edge of the other clock). This is how a reset of one domain alone drops a
 pending commit (see Configuration commit).
 
-Every flip-flop has an asynchronous reset. The SRAMs are not reset.
+Every flip-flop has an asynchronous reset, with two exceptions per node: the
+staging registers of the configuration ring are reset by a delayed ring reset
+(see below), and the three flip-flops that delay it have no reset. The SRAMs
+are not reset.
+
+The staging registers must not change while a commit may still be copying
+them. Their reset therefore asserts at the third rising edge of ``ring_clk``
+after ``ring_rst_n`` falls, that is, at least 80 ns later, and releases with
+the ring domain's own reset. Every other ring-domain register is cleared as
+soon as the port falls.
 
 Minimum reset length. ``rst_n`` must be held low for at least two ``clk``
-cycles (15 ns) and ``ring_rst_n`` for at least two ``ring_clk`` cycles
-(80 ns). Because assertion is asynchronous, every register of the domain, its
-synchronisers and the cross-domain synchroniser in the other domain are
-cleared as soon as the port falls. The length only guards the cell's minimum
-pulse width with margin.
+cycles (15 ns) and ``ring_rst_n`` for at least four ``ring_clk`` cycles
+(160 ns), which covers the three edges of the delayed staging reset with
+margin. ``ring_clk`` must run during a ring reset. Because assertion is
+asynchronous, every other register of the domain, its synchronisers and the
+cross-domain synchroniser in the other domain are cleared as soon as the port
+falls.
 
 Sample stream
 -------------
@@ -181,8 +191,8 @@ Zone statistics
 For every bin of a shot and every pair p, with r the channel's cleaned sample
 and y the pair's replica,
 
-    r8 = r >>> 9                     (range -64 .. 63)
-    y8 = sat8(y >>> 5)               (clamped to -128 .. 127)
+    r8 = sat7((r + 256) >>> 9)       (clamped to -64 .. 63)
+    y8 = sat8((y + 16) >>> 5)        (clamped to -128 .. 127)
 
 and over the 16 bins of zone z
 
@@ -190,7 +200,8 @@ and over the 16 bins of zone z
     E[p][z] = sum of y8 * y8         (unsigned, 19 bits)
 
 Both are taken at the same scale (1/32 of a sample), so P/E estimates the
-residual leakage in coefficient units.
+residual leakage in coefficient units. Both scalings round to nearest, half
+up, so a replica or residual within half a step of zero counts as zero.
 
 Shot k writes {P, E} of every pair and zone to accumulator bank k mod 2, where
 k counts the shots that the partition has started since its reset. A bank
@@ -220,17 +231,29 @@ The engine computes, for global pair q,
 where c is the coefficient that the partition fetched. The write carries c'
 when every condition below holds, and c unchanged otherwise.
 
-* E is not zero.
+* E is not zero and not below 16 times the energy floor ``energy_min``
+  (the top node's register 0x10, default 4, so E of at least 64).
 * The adaptation enable of pair q is set.
 * Cancellation was on for the pair in shot k.
 * ``strobe_adapt`` was high for shot k.
 * Bank k mod 2 holds a complete shot.
 
-``step_q`` and the adaptation enable are the top's active values when the
-engine handles the readback, which are those of shot k+1. The step code is
-4 bits and never below 1: a written 0 is stored as 1, so the effective step
-lies between 0.75 and 1.5 times 2^-step and stays below 1, where the two-shot
-loop c(k+2) = c(k+1) + mu (c* - c(k)) is stable.
+``step_q``, the adaptation enable and ``energy_min`` are the top's active
+values when the engine handles the readback, which are those of shot k+1.
+
+The step code is 4 bits and never below 2: a written 0 or 1 is stored as 2.
+The effective step of one pair lies between 0.75 and 1.5 times 2^-step, so
+it is at most 0.375. The two pairs of a channel adapt from one residual, so
+where their replicas are correlated they act as one loop whose step is up to
+the sum of the two, at most 0.75. The two-shot loop
+c(k+2) = c(k+1) + mu (c* - c(k)) is stable for mu below 1, so the channel
+converges for any correlation between its neighbours. At a step code of 1
+and identical neighbour returns it would diverge (mu up to 1.5).
+
+The energy floor keeps quantisation noise from moving a coefficient. A
+replica of one step in one bin (E = 1) against a strong own target would
+otherwise drive the coefficient to full scale in one update. Writing 0 to
+``energy_min`` leaves only the rule that E is not zero.
 
 A shot fetches the coefficients of zone 0 when its bin 0 enters the
 partition and those of zone z+1 when its bin 16z enters, for z up to 62,
@@ -238,6 +261,11 @@ whether cancellation is on or off. A shot cut short at bin i (the first bin
 with valid low) has therefore fetched, and sends readbacks for, zones 0 to
 min(63, (i-1)/16 + 1). A zero-coefficient shot fetches nothing and sends no
 readback. Readbacks go in fetch order, pairs 0 to 3 within a zone.
+
+The zones that shot k+1 does not fetch get no update from shot k, and shot
+k+2 overwrites their statistics. Bin 0 of accepted shots are at least 1,100
+edges apart and a shot is never restarted, so every write that a shot's
+readbacks cause has landed before the next shot fetches its address.
 
 Coefficient memory after reset
 ------------------------------
@@ -254,53 +282,85 @@ that partition's ring node. Step codes and adaptation enables of all sixteen
 pairs live in the top's ring node. Each node has ring-domain staging
 registers, written by ring frames, and core-domain active registers, which
 the datapath uses. Both reset to the defaults of the register map, which
-leave every lag slot and every enable off and every step code at 4.
+leave every lag slot and every enable off, every step code at 4 and the
+energy floor at 4.
 
 Configuration commit
 --------------------
 
-A change takes effect in every node at one shot.
+A change takes effect in every node at one shot, or in none.
 
-1. A commit frame travels the whole ring. Each partition node that it passes
-   locks its staging registers and raises its request level. The top node
-   does the same when the frame returns to it.
-2. The top synchronises its request into the core domain (two flip-flops).
+1. A commit frame travels the whole ring. A partition node accepts it when
+   the frame's refused flag is still clear, its own request and synchronised
+   acknowledge are low and its core domain is out of reset as seen from the
+   ring domain. Accepting locks its staging registers and raises its request
+   level. A node that cannot accept sets the refused flag and counts it. A
+   node that receives the frame with the refused flag already set passes it
+   on, and neither locks nor counts.
+2. The top's return stage accepts the frame when its refused flag is clear,
+   no abort is pending, and its own request and synchronised acknowledge
+   were low and its core domain out of reset, as seen from the ring domain,
+   at that edge and at each of the four edges before it. Those are the edges
+   at which the partitions took the frame, so a partition that accepted it
+   cannot have been released or reset since. Otherwise the top sets the
+   refused flag, counts it, and marks an abort pending.
+3. The top synchronises its request into the core domain (two flip-flops).
    The apply shot is the first shot whose bin 0 is sampled at least 16 edges
    after the edge at which the synchronised request is first high. The top
-   marks that shot with ``smp_apply`` beside ``smp_first``.
-3. Every node, the top included, copies its staging registers into its
-   active registers at edge t0+2, where t0 is the edge that sampled the apply
-   shot's bin 0, if at that edge its own synchronised request is high, its
-   acknowledge is low and its core domain does not see a ring reset. The
-   copy acts from bin 0 of that shot. All nodes test the same conditions at
-   the same edge, so a ring reset that asserts before edge t0+2 drops the
-   commit in every node and one that asserts later leaves it applied in
-   every node.
-4. Each node that copied raises its acknowledge level. Its ring side, seeing
-   the synchronised acknowledge, drops the request and unlocks. The core side,
-   seeing the request low, drops the acknowledge.
+   marks that shot with ``smp_apply`` beside ``smp_first``, provided that
+   the synchronised request has stayed high after every edge up to t0-2,
+   where t0 is the edge that samples the shot's bin 0. This is the only
+   point at which the commit is decided.
+4. Every node, the top included, copies its staging registers into its
+   active registers at edge t0+2. The copy has no condition of its own, and
+   it acts from bin 0 of the apply shot.
+5. At the copy edge each node raises its acknowledge if its own
+   synchronised request is high. Its ring side, seeing the synchronised
+   acknowledge, drops the request and unlocks. The core side, seeing the
+   request low, drops the acknowledge.
 
-A node accepts a commit only when its request and its synchronised
-acknowledge are both low and its core domain is out of reset as seen from the
-ring domain. Otherwise it refuses the commit, sets the refused flag of the
-frame and counts it. While locked, a node refuses writes and counts them.
-Reads are always served.
+An abort releases the nodes that accepted a commit that the top refused.
+When an abort is pending and the top's request and synchronised
+acknowledge are low, the top's ring side clears the pending mark and raises
+its request marked as an abort. The abort is marked at the first edge t
+that is at least 16 edges after the synchronised request is first high and
+samples no bin 0, on the same condition as an apply. The partitions see
+``smp_apply`` high with ``smp_first`` low one edge later. At edge t+2 every
+node whose synchronised request is high raises its acknowledge without
+copying, and the handshake completes as after an apply. A commit frame that
+the top refuses while an abort is in progress marks another abort, which
+follows once the first has completed.
+
+A node accepts nothing while its request or its synchronised acknowledge
+is high. While locked, a node refuses writes and counts them. Reads are
+always served. A commit frame cut short takes back the requests of the
+nodes that accepted it, and is neither applied nor aborted.
 
 Resets and the commit protocol:
 
 ======================  =======================================================
 Event                   Outcome
 ======================  =======================================================
-Ring reset alone        Staging registers return to defaults. Requests, locks
-                        and refused counts clear. The active configuration is
-                        kept. The core side sees the ring reset and drops its
-                        acknowledge and any armed apply, so a pending commit
-                        is dropped.
+Ring reset alone        Requests, locks, the abort marks and refused counts
+                        clear at once. The staging registers return to their
+                        defaults at the third ``ring_clk`` edge after
+                        assertion. The core side sees the request fall
+                        through its synchroniser and drops its acknowledge
+                        and any armed apply or abort. A commit whose apply
+                        shot the top marked before its synchronised request
+                        fell is applied in every node, since the copy edge
+                        comes at most five ``clk`` cycles (37.5 ns) after the
+                        ring reset asserts, before the staging registers
+                        change. Otherwise the commit is dropped in every
+                        node, and the active configuration is kept.
 Core reset alone        Active registers return to defaults until the next
-                        commit. Staging registers are kept. The ring side sees
-                        the core reset, drops its request and unlocks, so a
-                        pending commit is dropped. Commits are refused while
-                        the core is in reset as seen from the ring.
+                        commit. Staging registers are kept. The ring side
+                        sees the core reset, drops its request and unlocks,
+                        and the top's pending abort clears, so a pending
+                        commit is dropped. Commits are refused while the
+                        core is in reset as seen from the ring, and a commit
+                        frame that was in transit during a core reset is
+                        refused by the top and aborted.
 Both                    Everything returns to defaults.
 ======================  =======================================================
 
@@ -322,7 +382,11 @@ The model and the testbench use these exact relations.
   ``u_part3`` and the top's return stage. A byte sampled on ``ring_in`` at
   ring edge m appears on ``ring_out`` after ring edge m+5.
 * The request of ``u_part<k>`` rises at ring edge m+1+k and the top's at
-  ring edge m+5, where m is the edge that sampled the commit header.
+  ring edge m+5, where m is the edge that sampled the commit header. An
+  abort request rises at the first ring edge after m+5 at which the top's
+  request and synchronised acknowledge are low.
+* A ring reset is seen by a core-domain synchroniser like a level that
+  changed at the instant the port fell.
 * A level that changes at an edge of one clock is first seen by the other
   domain's synchroniser at its first rising edge strictly later, and is
   visible at the synchroniser's output after its second such edge.
