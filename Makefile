@@ -64,6 +64,12 @@ case-check: $(CHECKS)/case-check.done
 # CI only after the flow's own steps have run.
 ci: model-tests case-check xprop synth equivalence floorplan-check layout-check layout-timing scan-shift early signoff-ci
 
+# feed points of the static IR drop, against the routed layouts
+.PHONY: power-sources
+power-sources: $(PART_OUT)/6_final.def $(TOP_OUT)/6_final.def
+	python3 scripts/power_sources.py xtc_partition $(PART_OUT)/6_final.def signoff/xtc_partition.toml --check
+	python3 scripts/power_sources.py sorrento_xtc $(TOP_OUT)/6_final.def signoff/sorrento_xtc.toml --check
+
 # hand-off views of both levels
 .PHONY: handoff signoff
 handoff: $(HANDOFF_FILES)
@@ -76,7 +82,7 @@ handoff: $(HANDOFF_FILES)
 SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_OUT)/6_final.gds $(PART_FINAL_LEF) \
   $(PART_FINAL_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds
 SIGNOFF_LEVELS := xtc_partition sorrento_xtc
-SIGNOFF_SCRIPTS := scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-timing bus-plan)
+SIGNOFF_SCRIPTS := power-sources scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-timing bus-plan)
 # Naming make through a variable of its own keeps make -n from starting
 # the sign-off runs, which it would do for a recipe line that names it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
