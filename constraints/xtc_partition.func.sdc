@@ -10,3 +10,12 @@ if {[info exists hold_test_inputs] && $hold_test_inputs} {
 }
 
 source [file join [file dirname [info script]] xtc_partition.sdc]
+
+# static test input in the flow's view
+if {!([info exists hold_test_inputs] && $hold_test_inputs)} {
+  # test_mode only changes while both clocks are stopped. Launched as a
+  # core-clock input, its paths into the ring domain would get the crossing
+  # bound of one core period less its 5.5 ns budget, so they get the ring
+  # period instead. Sign-off holds test_mode constant in both modes.
+  set_max_delay -ignore_clock_latency 40.0 -from [get_ports test_mode] -to [get_clocks ring_clk]
+}

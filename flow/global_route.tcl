@@ -69,9 +69,36 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
     set inside 0
   }
 }
+if {$design ne "xtc_partition"} {
+  set route_adjustments $top_route_adjustments
+}
 foreach {layer adjustment} $route_adjustments {
   if {$layer in $routing_layers} {
     set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# notch floor
+# The notch floor lies one core margin above u_part3, and that gap is the
+# shortest way from the top region to u_part3's east edge, with room for a
+# dozen wires. Left open, the router crowds the readback and coefficient
+# buses into it and does not converge, so it is closed to signals and
+# those buses take c23, the south strip and the east strip as planned. The
+# blockage serves the global router only and is taken out again before the
+# database is saved, because supply wires of the grid cross that gap.
+set notch_blockages {}
+if {$design ne "xtc_partition"} {
+  set die [$block getDieArea]
+  set notch_floor [expr {([$die yMin] + [$die yMax]) / 2}]
+  foreach name $partition_instances {
+    set box [[$block findInst $name] getBBox]
+    if {[$box yMax] < $notch_floor && [$box xMax] > 2 * [$die xMax] / 3} {
+      foreach layer_name $routing_layers {
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        lappend notch_blockages [odb::dbObstruction_create $block $layer [$box xMin] [$box yMax] [$die xMax] $notch_floor]
+      }
+      puts "notch floor: closed above $name, [ord::dbu_to_microns [expr {$notch_floor - [$box yMax]}]] um"
+    }
   }
 }
 
@@ -125,6 +152,10 @@ global_connect
 check_placement -verbose -report_file_name [report_file 5_1_global_route_placement.rpt]
 check_supply placed
 check_scan_chains $design
+
+foreach blockage $notch_blockages {
+  odb::dbObstruction_destroy $blockage
+}
 
 estimate_parasitics -global_routing
 report_corners 5_1_global_route

@@ -38,6 +38,18 @@ set route_adjustments {
   Metal5 0.15
   TopMetal1 0.15
 }
+# The top's capacity lies in its strips and channels. With the partition's
+# shares it ended with about 1,000 tracks of overflow at the c01 mouth and
+# the north end of c23, so it keeps less of Metal2 and Metal3 back. Its
+# detailed route stays clean.
+set top_route_adjustments {
+  Metal1 0.5
+  Metal2 0.5
+  Metal3 0.35
+  Metal4 0.15
+  Metal5 0.15
+  TopMetal1 0.15
+}
 set congestion_iterations 100
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
