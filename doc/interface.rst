@@ -216,7 +216,9 @@ Ring write and a pending commit            The write is refused, counted, and th
                                            refused flag is set. Staging is unchanged.
 Commit and a pending commit                The later commit is refused and counted
                                            by the first node that is still locked,
-                                           passed on by the rest, and aborted.
+                                           passed on by the later partitions,
+                                           refused and counted by the top, and
+                                           aborted.
 Commit and a core reset                    Refused while the ring side sees the core in
                                            reset; a pending commit is dropped; a
                                            commit in transit during the reset is

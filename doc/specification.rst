@@ -295,8 +295,9 @@ A change takes effect in every node at one shot, or in none.
    acknowledge are low and its core domain is out of reset as seen from the
    ring domain. Accepting locks its staging registers and raises its request
    level. A node that cannot accept sets the refused flag and counts it. A
-   node that receives the frame with the refused flag already set passes it
-   on, and neither locks nor counts.
+   partition node that receives the frame with the refused flag already set
+   forwards it like any other frame (its hop count decremented), and
+   neither locks nor counts.
 2. The top's return stage accepts the frame when its refused flag is clear,
    no abort is pending, and its own request and synchronised acknowledge
    were low and its core domain out of reset, as seen from the ring domain,
@@ -331,10 +332,12 @@ copying, and the handshake completes as after an apply. A commit frame that
 the top refuses while an abort is in progress marks another abort, which
 follows once the first has completed.
 
-A node accepts nothing while its request or its synchronised acknowledge
-is high. While locked, a node refuses writes and counts them. Reads are
-always served. A commit frame cut short takes back the requests of the
-nodes that accepted it, and is neither applied nor aborted.
+A node accepts no commit while its request or its synchronised
+acknowledge is high. While locked, a node refuses writes and counts them.
+Reads are always served. A commit frame cut short takes back the requests
+of the nodes that accepted it and is never applied. If the top refused its
+header, the abort that this marked goes ahead all the same, and releases
+nothing.
 
 Resets and the commit protocol:
 
@@ -347,8 +350,8 @@ Ring reset alone        Requests, locks, the abort marks and refused counts
                         assertion. The core side sees the request fall
                         through its synchroniser and drops its acknowledge
                         and any armed apply or abort. A commit whose apply
-                        shot the top marked before its synchronised request
-                        fell is applied in every node, since the copy edge
+                        shot the top marked under step 3 is applied in
+                        every node, since the copy edge
                         comes at most five ``clk`` cycles (37.5 ns) after the
                         ring reset asserts, before the staging registers
                         change. Otherwise the commit is dropped in every
@@ -360,7 +363,8 @@ Core reset alone        Active registers return to defaults until the next
                         commit is dropped. Commits are refused while the
                         core is in reset as seen from the ring, and a commit
                         frame that was in transit during a core reset is
-                        refused by the top and aborted.
+                        refused by the top, and aborted if the top's ring
+                        side sees the core out of reset when it returns.
 Both                    Everything returns to defaults.
 ======================  =======================================================
 

@@ -12,6 +12,8 @@ LATENCY = 17
 LAG_MIN = -8
 LAG_MAX = 8
 DEFAULT_STEP = 4
+MIN_STEP = 2
+DEFAULT_ENERGY_MIN = 4
 DEFAULT_NUM_LAGS = 6
 
 
@@ -50,11 +52,11 @@ def cleaned_sample(x, c_low, y_low, c_high, y_high):
 
 
 def residual8(cleaned):
-    return cleaned >> 9
+    return saturate((cleaned + 256) >> 9, 7)
 
 
 def replica8(replica):
-    return saturate(replica >> 5, 8)
+    return saturate((replica + 16) >> 5, 8)
 
 
 def energy_exponent(energy):
@@ -70,13 +72,14 @@ def nlms_delta(power, energy, step):
 
 
 def stored_step(code):
-    code &= 0xF
-    return code if code else 1
+    return max(MIN_STEP, code & 0xF)
 
 
-def update_coefficient(coefficient, power, energy, step, adapt_enable,
+def update_coefficient(coefficient, power, energy, step, energy_min, adapt_enable,
                        cancel_on, shot_adapt, complete):
-    if energy == 0 or not (adapt_enable and cancel_on and shot_adapt and complete):
+    if energy == 0 or energy < 16 * energy_min:
+        return coefficient
+    if not (adapt_enable and cancel_on and shot_adapt and complete):
         return coefficient
     return saturate(coefficient + nlms_delta(power, energy, step), 12)
 

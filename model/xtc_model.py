@@ -9,13 +9,14 @@ from xtc_arith import (APPLY_EDGES, CLEAR_CYCLES, COPY_EDGES, DEFAULT_NUM_LAGS, 
                        SHOT_SPACING, cleaned_sample, fetched_zones, pack_readback,
                        replica8, residual8, update_coefficient)
 from xtc_ring import PartitionConfig, RingNode, TopConfig, snapshot_address  # noqa: E402
-from xtc_stimulus import (CMD_COMMIT, CMD_READ, CMD_WRITE, RING_PERIOD_PS,  # noqa: E402
-                          TOP, ZERO_SAMPLES, Clocks)
+from xtc_stimulus import (CMD_COMMIT, CMD_READ, CMD_WRITE, MIN_RING_RESET,  # noqa: E402
+                          RING_PERIOD_PS, TOP, ZERO_SAMPLES, Clocks)
 
 NODES = (0, 1, 2, 3, TOP)
 STAGE_NODES = (TOP, 0, 1, 2, 3, TOP)
 RETURN_STAGE = 5
 SNAPSHOT_WINDOW_PS = 24 * RING_PERIOD_PS
+STAGING_RESET_EDGE = 2
 
 # counter slots: shots by bin 0, shots by accepted strobe, cut short, long,
 # strobes inside a shot, strobes refused for spacing
@@ -28,18 +29,20 @@ class AmbiguityError(Exception):
 
 @dataclass(frozen=True)
 class Timing:
-    # edges the specification leaves open: the acknowledge after the copy and
-    # the reaction to a synchronised level
+    # edges the specification leaves open: the acknowledge after the copy,
+    # the reaction to a synchronised level, and whether the top's refusal on
+    # a ring edge that sees the core in reset still marks an abort
     top_ack_delay: int = 0
     part_ack_delay: int = 0
     ring_drop_delay: int = 1
     core_drop_delay: int = 1
     ack_sync_cleared: bool = True
+    abort_mark_wins: bool = False
 
 
 NOMINAL = Timing()
 DELAYED = Timing(1, 1, 1, 1, True)
-LATE = Timing(2, 2, 2, 2, False)
+LATE = Timing(2, 2, 2, 2, False, True)
 
 
 def zone_table():
@@ -57,6 +60,7 @@ class Shot:
     cancel: list = None
     step: list = None
     adapt_enable: list = None
+    energy_min: int = None
     marked: bool = False
     apply: bool = False
     copied: tuple = ()
@@ -89,6 +93,7 @@ class Before:
     synced_ack: dict
     state: dict
     core_seen: int
+    abort_pending: int
 
 
 @dataclass
@@ -138,14 +143,20 @@ class Simulator:
 
         self.core_op = own(self.rst_n)
         self.ring_op = own(self.ring_rst_n)
-        self.ring_seen = [int(high_between(self.ring_rst_n, clocks.ring_line_holding,
-                                           clocks.core_edge(n - 2), clocks.core_edge(n)))
-                          for n in range(self.nc)]
         self.core_seen = [int(high_between(self.rst_n, clocks.core_line_holding,
                                            clocks.ring_edge(m - 2), clocks.ring_edge(m)))
                           for m in range(self.nr)]
         self.first_core_release = self.core_op.index(1) - 1 if 1 in self.core_op else self.nc
         self.first_ring_release = self.ring_op.index(1) - 1 if 1 in self.ring_op else self.nr
+
+        # the delayed staging reset needs the port low for three ring edges
+        levels = self.stim.ring_rst_n
+        for m in range(1, self.nr):
+            if levels[m - 1] and not levels[m]:
+                rise = levels.index(1, m) if 1 in levels[m:] else self.nr
+                if rise < min(m + MIN_RING_RESET, self.nr):
+                    raise ValueError("ring reset at ring line %d lasts %d cycles, below %d"
+                                     % (m, rise - m, MIN_RING_RESET))
 
     def _events(self):
         clocks = self.clocks
@@ -165,6 +176,8 @@ class Simulator:
         self.ack = {node: 0 for node in NODES}
         self.request_level = {node: 0 for node in NODES}
         self.ring_nodes = {node: RingNode(node, self.num_lags) for node in NODES}
+        self.top_free = {}
+        self.staging_reset_line = None
         self.state = "idle"
         self.count_history = [(-1, ((0,) * 5, (0,) * 5))]
         self.pending = None
@@ -192,7 +205,7 @@ class Simulator:
             elif kind == 3:
                 self._ring_edge(index)
             else:
-                self._port_falls(time_ps, kind)
+                self._port_falls(time_ps, kind, index)
 
         self._resolve_snapshots()
         self._open_idle_ring_data()
@@ -204,21 +217,28 @@ class Simulator:
         return Trace(self.core_out, self.ring_out, self.shots, self.commits,
                      self.count_history, self.coefficient_log)
 
-    def _port_falls(self, time_ps, kind):
-        # either reset port falling clears requests and acknowledges at once,
-        # through its own synchroniser or the one in the other domain
+    def _port_falls(self, time_ps, kind, index):
+        # either reset port falling drops every request at once, through the
+        # ring domain's own reset or its view of the core reset. The core side
+        # of a ring reset only sees the requests fall.
         for node in NODES:
             ring = self.ring_nodes[node]
             ring.request = 0
-            if kind == 0 and self.timing.ack_sync_cleared:
-                ring.sync = [0, 0, 0]
+            ring.abort = 0
+            ring.abort_pending = 0
             self.request_level[node] = 0
-            self.ack[node] = 0
-            self.ack_at[node] = None
-        self.since = None
+            if kind == 0:
+                if self.timing.ack_sync_cleared:
+                    ring.sync = [0, 0, 0]
+                self.ack[node] = 0
+                self.ack_at[node] = None
         if kind == 0:
+            self.since = None
+            self.since_history = [None, None]
             self.counts = [0] * 6
             self._record_counts(time_ps)
+        else:
+            self.staging_reset_line = index + STAGING_RESET_EDGE
 
     # core domain
 
@@ -247,6 +267,9 @@ class Simulator:
         for node in NODES:
             self.ack[node] = 0
         self.since = None
+        self.since_history = [None, None]
+        self.request_kind = None
+        self.marked_run = None
 
     def _record_counts(self, time_ps):
         counts = self.counts
@@ -267,9 +290,6 @@ class Simulator:
             return
         self.core_in_reset = False
         self.last_reset[n] = self.last_reset[n - 1] if n else -1
-        ring_seen = self.ring_seen[n]
-        if not ring_seen:
-            self._clear_handshake_core()
 
         valid = self.stim.valid[n]
         self.x[n] = self.stim.data[n] if valid else ZERO_SAMPLES
@@ -277,8 +297,7 @@ class Simulator:
 
         started = self._framing(n, self.stim.strobe[n], self.stim.adapt[n], valid)
         shot = None if started is None else self._start_shot(n, started)
-        if ring_seen:
-            self._handshake_core(n, shot)
+        self._handshake_core(n, shot)
         self._record_counts(time_ps)
         self._emit(n)
 
@@ -334,9 +353,17 @@ class Simulator:
         ack = self.ack
         if self.pending is not None and self.pending[0] == n:
             self._copy(n)
-        if shot is not None and self.since is not None and n - self.since >= APPLY_EDGES:
-            shot.marked = True
-            self.pending = (n + COPY_EDGES, shot)
+
+        # the decision takes the synchronised request as it stood after edge n-2
+        since = self.since_history[0]
+        if since is not None and n - since >= APPLY_EDGES and self.marked_run != since:
+            if self.request_kind == "abort" and shot is None:
+                self.marked_run = since
+                self.pending = (n + COPY_EDGES, None)
+            elif self.request_kind == "apply" and shot is not None:
+                self.marked_run = since
+                shot.marked = True
+                self.pending = (n + COPY_EDGES, shot)
 
         for node in NODES:
             chain = sync[node]
@@ -346,36 +373,38 @@ class Simulator:
         if sync[TOP][1]:
             if self.since is None:
                 self.since = n
+                self.request_kind = "abort" if self.ring_nodes[TOP].abort else "apply"
         else:
             self.since = None
+        self.since_history = [self.since_history[1], self.since]
         for node in NODES:
             if self.ack_at[node] == n:
                 ack[node] = 1
                 self.ack_at[node] = None
 
     def _copy(self, n):
-        # every node tests its own request and acknowledge on this edge. A ring
-        # reset seen here has already cleared the handshake and the apply.
+        # every node copies without a condition of its own, and acknowledges
+        # when its synchronised request is high; an abort only acknowledges
         timing = self.timing
         shot = self.pending[1]
         self.pending = None
-        copied = []
+        acknowledged = []
         for node in (TOP,) + tuple(range(NUM_PARTITIONS)):
-            if self.core_sync[node][1] and not self.ack[node] and self.ack_at[node] is None:
-                self._check_cut_lock(node, n)
-                staging = self.ring_nodes[node].staging.copy()
-                if node == TOP:
-                    self.top_active = staging
-                    self.ack_at[node] = n + timing.top_ack_delay
-                else:
-                    self.part_active[node] = staging
-                    self.ack_at[node] = n + timing.part_ack_delay
-                copied.append(node)
-        if copied:
-            shot.apply = True
-            shot.copied = tuple(copied)
-            self._take_config(shot)
-            self.commits.append(("apply", shot.t0, shot.copied))
+            self._check_cut_lock(node, n)
+            if self.core_sync[node][1]:
+                delay = timing.top_ack_delay if node == TOP else timing.part_ack_delay
+                self.ack_at[node] = n + delay
+                acknowledged.append(node)
+        if shot is None:
+            self.commits.append(("abort", n - COPY_EDGES, tuple(acknowledged)))
+            return
+        for node in range(NUM_PARTITIONS):
+            self.part_active[node] = self.ring_nodes[node].staging.copy()
+        self.top_active = self.ring_nodes[TOP].staging.copy()
+        shot.apply = True
+        shot.copied = (TOP,) + tuple(range(NUM_PARTITIONS))
+        self._take_config(shot)
+        self.commits.append(("apply", shot.t0, tuple(acknowledged)))
         if shot.end is not None:
             self._write_back(shot)
 
@@ -383,7 +412,7 @@ class Simulator:
         if self.pending is not None:
             shot = self.pending[1]
             self.pending = None
-            if shot.end not in (None, "reset"):
+            if shot is not None and shot.end not in (None, "reset"):
                 self._write_back(shot)
 
     def _take_config(self, shot):
@@ -392,6 +421,7 @@ class Simulator:
         shot.cancel = [config.cancel_on(p) for config in self.part_active for p in range(4)]
         shot.step = list(self.top_active.step)
         shot.adapt_enable = list(self.top_active.adapt)
+        shot.energy_min = self.top_active.energy_min
 
     def _start_shot(self, n, adapt):
         zero_coef = n - self.release <= CLEAR_CYCLES
@@ -429,8 +459,8 @@ class Simulator:
                 else:
                     power, energy = bank.power[q][z], bank.energy[q][z]
                     cancel_on, shot_adapt, complete = bank.cancel[q], bank.adapt, bank.complete
-                new = update_coefficient(c, power, energy, shot.step[q], shot.adapt_enable[q],
-                                         cancel_on, shot_adapt, complete)
+                new = update_coefficient(c, power, energy, shot.step[q], shot.energy_min,
+                                         shot.adapt_enable[q], cancel_on, shot_adapt, complete)
                 word = pack_readback(power, energy, c, q % 4, cancel_on, complete)
                 shot.readbacks.append((q // 4, q % 4, z, word, new))
                 self.coef[q][z] = new
@@ -488,25 +518,43 @@ class Simulator:
                     self._end_cut_lock(node, m)
                 self.stages = [None] * 6
                 self.ring_in_reset = True
+            # staging takes the reset late, so that a copy under way still reads it
+            if self.staging_reset_line == m:
+                for node in NODES:
+                    nodes[node].reset_staging()
+                self.commits.append(("staging_reset", m, None))
             self.ring_out[m] = (1, 0, 0)
             return
         self.ring_in_reset = False
         timing = self.timing
         core_seen = self.core_seen[m]
+        top = nodes[TOP]
         before = Before({node: nodes[node].request for node in NODES},
                         {node: nodes[node].synced_ack for node in NODES},
-                        {node: nodes[node].state() for node in NODES}, core_seen)
+                        {node: nodes[node].state() for node in NODES}, core_seen,
+                        top.abort_pending)
+        self.top_free[m] = not top.request and not top.synced_ack and core_seen
 
         for node in NODES:
             ring = nodes[node]
             if not core_seen:
                 ring.request = 0
+                ring.abort = 0
+                ring.abort_pending = 0
                 if timing.ack_sync_cleared:
                     ring.sync = [0, 0, 0]
                     continue
             elif ring.request and ring.sync[timing.ring_drop_delay]:
                 ring.request = 0
+                ring.abort = 0
             ring.sync = [self.ack[node], ring.sync[0], ring.sync[1]]
+
+        # the abort request waits for the top's own handshake to finish
+        if before.abort_pending and self.top_free[m]:
+            top.abort_pending = 0
+            top.request = 1
+            top.abort = 1
+            self.commits.append(("abort_request", m, TOP))
 
         self.lock_watch = []
         self.volatile_reads = []
@@ -581,9 +629,12 @@ class Simulator:
         byte.frame = {"command": command, "served": False, "locked": 0, "address": None}
         if command == CMD_COMMIT and s > 0:
             cut = byte.whole == "cut"
-            flags = self._commit(node, m, before, s == RETURN_STAGE, cut)
-            byte.value |= flags
-            byte.frame["cut_lock"] = cut and not flags & 2
+            accepted = self._commit(node, m, before, s == RETURN_STAGE, cut, byte.value & 2)
+            if accepted:
+                byte.value |= 4 if s == RETURN_STAGE else 0
+            elif accepted is not None:
+                byte.value |= 2
+            byte.frame["cut_lock"] = cut and accepted
         elif command in (CMD_WRITE, CMD_READ) and hop == 0 and s < RETURN_STAGE:
             byte.frame["served"] = True
             if command == CMD_WRITE and before.request[node]:
@@ -620,22 +671,41 @@ class Simulator:
             if ring.volatile(address):
                 self.volatile_reads.append((node, byte))
 
-    def _commit(self, node, m, before, final, cut=False):
-        # a commit frame cut short is acted on by no node, but its header has
-        # left before the cut is seen, so the node locks until the cut passes
+    def _commit(self, node, m, before, final, cut, refused):
+        # gives True when the node takes the frame, False when it refuses it
+        # and None when it passes it on. A commit frame cut short is applied
+        # by no node, but its header has left before the cut is seen, so the
+        # node locks until the cut passes.
         ring = self.ring_nodes[node]
-        if not before.request[node] and not before.synced_ack[node] and before.core_seen:
+        if final:
+            # the top also looks back over the edges at which the partitions
+            # took the frame
+            window = range(m - 4, m + 1)
+            free = (not refused and not before.abort_pending
+                    and all(self.top_free.get(j, False) for j in window))
+        elif refused:
+            self.commits.append(("pass", m, node))
+            return None
+        else:
+            free = not before.request[node] and not before.synced_ack[node] and before.core_seen
+        if free:
             ring.request = 1
             if cut:
                 self.cut_locks[node].append([self.clocks.ring_edge(m), None])
                 self.commits.append(("cut", m, node))
             else:
                 self.commits.append(("accept", m, node))
-            return 4 if final else 0
+            return True
         if not cut:
             ring.refused += 1
             self.commits.append(("refuse", m, node))
-        return 2
+        elif final:
+            self.commits.append(("cut_refuse", m, node))
+        # the top marks the abort at the header, before a cut can be seen, so
+        # a refused frame that is cut short later is still aborted
+        if final and (before.core_seen or self.timing.abort_mark_wins):
+            ring.abort_pending = 1
+        return False
 
     def _end_cut_lock(self, node, m):
         locks = self.cut_locks[node]

@@ -5,6 +5,9 @@ from xtc_arith import NUM_CHANNELS
 CLK_PERIOD_PS = 7500
 RING_PERIOD_PS = 40000
 
+MIN_RING_RESET = 4
+ENERGY_MIN_ADDRESS = 0x10
+
 CMD_NONE = 0
 CMD_WRITE = 1
 CMD_READ = 2
@@ -127,6 +130,8 @@ class Builder:
             self.rst_n[n] = 0
 
     def ring_reset(self, start, length):
+        if length < MIN_RING_RESET:
+            raise ValueError("a ring reset lasts at least %d ring cycles" % MIN_RING_RESET)
         for m in range(start, start + length):
             self.ring_rst_n[m] = 0
 
@@ -172,7 +177,7 @@ class Builder:
     def commit(self, start):
         return self.frame(start, CMD_COMMIT, 0, 0, 0)
 
-    def configure(self, start, lags=None, cancel=(), adapt=None, commit=True):
+    def configure(self, start, lags=None, cancel=(), adapt=None, commit=True, energy_min=None):
         # lags {q: [lag, ...]} fill slots from 0, cancel lists the pairs with
         # cancellation on, adapt {q: step code} sets adaptation on; returns the
         # next free ring line and the line of the commit header
@@ -187,6 +192,8 @@ class Builder:
                 line = self.write(line, partition, 0x20, mask)
         for q, step in sorted((adapt or {}).items()):
             line = self.write(line, TOP, q, 0x80 | step)
+        if energy_min is not None:
+            line = self.write(line, TOP, ENERGY_MIN_ADDRESS, energy_min)
         header = line
         if commit:
             line = self.commit(line)

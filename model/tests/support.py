@@ -9,17 +9,20 @@ from xtc_stimulus import Builder  # noqa: E402
 
 RING_START_PS = 20625
 RESET_LINES = 4
+RING_RESET_LINES = 4
+# first ring line after the ring release edge
+FIRST_LINE = RING_RESET_LINES + 2
 
 
 def new_builder(core_cycles, ring_start_ps=RING_START_PS):
     builder = Builder(core_cycles, ring_start_ps)
     builder.core_reset(0, RESET_LINES)
-    builder.ring_reset(0, 2)
+    builder.ring_reset(0, RING_RESET_LINES)
     return builder
 
 
-def configure(builder, start, lags=None, cancel=(), adapt=None, commit=True):
-    return builder.configure(start, lags, cancel, adapt, commit)
+def configure(builder, start, lags=None, cancel=(), adapt=None, commit=True, energy_min=None):
+    return builder.configure(start, lags, cancel, adapt, commit, energy_min)
 
 
 def sparse_code(rng, length=SHOT_BINS, per_zone=2, low=600, high=1900):
@@ -57,7 +60,7 @@ def leakage_case(shots, step, leak, seed=1, lag=0, cancel=True, shot_adapt=1, pa
     builder = new_builder(cycles)
     lags = {q: [lag] for q in pairs}
     lags.update(extra_lags or {})
-    line, header = configure(builder, 4, lags=lags, cancel=pairs if cancel else (),
+    line, header = configure(builder, FIRST_LINE, lags=lags, cancel=pairs if cancel else (),
                              adapt={q: step for q in pairs})
     first = max(first, first_shot_edge(builder, header))
     edges = strobe_edges or [first + SHOT_SPACING * k for k in range(shots)]

@@ -2,7 +2,8 @@ import random
 import unittest
 
 import support
-from xtc_arith import NUM_ZONES, SHOT_BINS, SHOT_SPACING, unpack_readback, update_coefficient
+from xtc_arith import (DEFAULT_ENERGY_MIN, NUM_ZONES, SHOT_BINS, SHOT_SPACING, cleaned_sample,
+                       replica8, residual8, unpack_readback, update_coefficient)
 from xtc_model import simulate
 from xtc_stimulus import TOP
 
@@ -18,8 +19,8 @@ def trajectory(trace, q=PAIR, zone=0):
 
 
 class Convergence(unittest.TestCase):
-    def test_step_one_reaches_leakage(self):
-        stimulus, _ = support.leakage_case(16, 1, 0.2, seed=3)
+    def test_step_two_reaches_leakage(self):
+        stimulus, _ = support.leakage_case(16, 2, 0.2, seed=3)
         trace = simulate(stimulus)
         target = 0.2 * 2048
         errors = [mean_error(shot, target) for shot in trace.shots]
@@ -29,7 +30,7 @@ class Convergence(unittest.TestCase):
 
     def test_converges_at_nonzero_lags(self):
         for lag in (3, -5):
-            stimulus, _ = support.leakage_case(14, 1, 0.2, seed=3, lag=lag)
+            stimulus, _ = support.leakage_case(14, 2, 0.2, seed=3, lag=lag)
             trace = simulate(stimulus)
             self.assertLess(mean_error(trace.shots[-1], 0.2 * 2048), 0.15 * 0.2 * 2048, lag)
 
@@ -44,8 +45,8 @@ class Convergence(unittest.TestCase):
         for zone in range(NUM_ZONES):
             self.assertLessEqual(max(trajectory(trace, zone=zone)), target + 40)
 
-    def test_step_one_is_stable_against_two_shot_delay(self):
-        stimulus, _ = support.leakage_case(22, 1, 0.6, seed=5)
+    def test_step_two_is_stable_against_two_shot_delay(self):
+        stimulus, _ = support.leakage_case(22, 2, 0.6, seed=5)
         trace = simulate(stimulus)
         target = 0.6 * 2048
         errors = [mean_error(shot, target) for shot in trace.shots]
@@ -54,16 +55,17 @@ class Convergence(unittest.TestCase):
             path = trajectory(trace, zone=zone)
             self.assertEqual(path[:2], [0, 0])
             self.assertLess(max(abs(c - target) for c in path[2:]), target)
-            # the step applied in shot k+2 answers the error of shot k
+            # the step applied in shot k+2 answers the error of shot k, with
+            # mu between 0.75 and 1.5 times 2^-2
             for k in range(len(path) - 2):
                 error = target - path[k]
                 if abs(error) > 0.3 * target:
                     ratio = (path[k + 2] - path[k + 1]) / error
-                    self.assertTrue(0.3 < ratio < 0.8, (zone, k, ratio))
+                    self.assertTrue(0.15 < ratio < 0.45, (zone, k, ratio))
 
     def test_coefficient_saturates(self):
         for leak, limit in ((1.3, 2047), (-1.3, -2048)):
-            stimulus, _ = support.leakage_case(6, 1, leak, seed=11)
+            stimulus, _ = support.leakage_case(8, 2, leak, seed=11)
             trace = simulate(stimulus)
             last = trace.shots[-1].coef[PAIR]
             self.assertGreater(sum(1 for c in last if c == limit), 48, leak)
@@ -75,8 +77,8 @@ class Convergence(unittest.TestCase):
         shots = 5
         first = 400
         builder = support.new_builder(first + SHOT_SPACING * shots + 32)
-        line, header = support.configure(builder, 4, lags={PAIR: [0]}, cancel=[PAIR],
-                                         adapt={PAIR: 1})
+        line, header = support.configure(builder, support.FIRST_LINE, lags={PAIR: [0]},
+                                         cancel=[PAIR], adapt={PAIR: 2})
         source = support.sparse_code(rng)
         for k in range(shots):
             t0 = first + SHOT_SPACING * k
@@ -88,7 +90,7 @@ class Convergence(unittest.TestCase):
         trace = simulate(builder.build())
         shots_seen = trace.shots
         self.assertTrue(shots_seen[3].apply)
-        self.assertEqual((shots_seen[2].step[PAIR], shots_seen[3].step[PAIR]), (1, 8))
+        self.assertEqual((shots_seen[2].step[PAIR], shots_seen[3].step[PAIR]), (2, 8))
         early = max(abs(a - b) for a, b in zip(shots_seen[2].coef[PAIR], shots_seen[3].coef[PAIR]))
         damped = max(abs(a - b) for a, b in zip(shots_seen[3].coef[PAIR], shots_seen[4].coef[PAIR]))
         self.assertGreater(early, 100)
@@ -100,8 +102,8 @@ class Convergence(unittest.TestCase):
         rng = random.Random(12)
         first = 400
         builder = support.new_builder(first + SHOT_SPACING * 3 + 32)
-        line, header = support.configure(builder, 4, lags={PAIR: [0]}, cancel=[PAIR],
-                                         adapt={PAIR: 1})
+        line, header = support.configure(builder, support.FIRST_LINE, lags={PAIR: [0]},
+                                         cancel=[PAIR], adapt={PAIR: 2})
         source = support.sparse_code(rng)
         rows = support.leakage_rows(source, 2, 3, 0.3)
         for k in range(3):
@@ -119,9 +121,9 @@ class Convergence(unittest.TestCase):
                 continue
             fields = unpack_readback(word)
             arguments = (fields["power"], fields["energy"])
-            flags = (1, fields["cancel_on"], 1, fields["complete"])
+            flags = (cut.energy_min, 1, fields["cancel_on"], 1, fields["complete"])
             self.assertEqual(new, update_coefficient(fields["coefficient"], *arguments, 8, *flags))
-            damped += new != update_coefficient(fields["coefficient"], *arguments, 1, *flags)
+            damped += new != update_coefficient(fields["coefficient"], *arguments, 2, *flags)
         self.assertGreater(damped, 0)
 
     def test_statistics_act_two_shots_later(self):
@@ -137,14 +139,83 @@ class Convergence(unittest.TestCase):
         self.assertNotEqual(base.shots[5].coef[PAIR], trial.shots[5].coef[PAIR])
 
 
+class JointPairs(unittest.TestCase):
+    # channel 3 sits between channels 2 and 4, which carry the same echo, so
+    # pairs 6 and 7 see identical replicas and adapt as one loop on c6 + c7.
+    LEAK = 0.3
+    SHOTS = 12
+
+    def rows(self, seed=1):
+        rng = random.Random(seed)
+        rows = [[0] * 8 for _ in range(SHOT_BINS)]
+        for zone in range(NUM_ZONES):
+            for offset in rng.sample(range(16), 4):
+                echo = rng.choice((-1, 1)) * rng.randint(900, 1500)
+                row = rows[16 * zone + offset]
+                row[2] = row[4] = echo
+                row[3] = round(2 * self.LEAK * echo)
+        return rows
+
+    def zone_path(self, rows, zone, step):
+        # the update rule applied by hand with the two-shot delay: shot k+1
+        # fetches c(k+1) and writes c(k+1) + d(shot k)
+        path = [(0, 0), (0, 0)]
+        for k in range(1, self.SHOTS - 1):
+            used = path[k - 1]
+            power, energy = [0, 0], [0, 0]
+            for row in rows[16 * zone:16 * zone + 16]:
+                r8 = residual8(cleaned_sample(row[3], used[0], row[2], used[1], row[4]))
+                for side, replica in enumerate((row[2], row[4])):
+                    y8 = replica8(replica)
+                    power[side] += r8 * y8
+                    energy[side] += y8 * y8
+            path.append(tuple(update_coefficient(path[k][side], power[side], energy[side], step,
+                                                 DEFAULT_ENERGY_MIN, 1, 1, 1, 1)
+                              for side in (0, 1)))
+        return path
+
+    def test_identical_neighbours_diverge_at_step_one_and_converge_at_two(self):
+        rows = self.rows()
+        builder = support.new_builder(400 + SHOT_SPACING * self.SHOTS + 32)
+        line, header = support.configure(builder, support.FIRST_LINE, lags={6: [0], 7: [0]},
+                                         cancel=[6, 7], adapt={6: 1, 7: 1})
+        first = support.first_shot_edge(builder, header)
+        for k in range(self.SHOTS):
+            builder.shot_strobe(first + SHOT_SPACING * k - 1, 1)
+            builder.samples(first + SHOT_SPACING * k, rows)
+        trace = simulate(builder.build())
+        self.assertEqual(len(trace.shots), self.SHOTS)
+        self.assertEqual(trace.shots[-1].step[6:8], [2, 2])
+
+        target = round(2 * self.LEAK * 2048)
+        errors = {1: [0] * self.SHOTS, 2: [0] * self.SHOTS}
+        railed = 0
+        for zone in range(NUM_ZONES):
+            seen = [(shot.coef[6][zone], shot.coef[7][zone]) for shot in trace.shots]
+            self.assertEqual(seen, self.zone_path(rows, zone, 2), zone)
+            for step in (1, 2):
+                path = self.zone_path(rows, zone, step)
+                for k, (low, high) in enumerate(path):
+                    errors[step][k] += abs(low + high - target) / NUM_ZONES
+            railed += any(c in (-2048, 2047) for pair in self.zone_path(rows, zone, 1)
+                          for c in pair)
+
+        # written 1, stored 2: the summed error falls below a tenth
+        self.assertLess(max(errors[2][-3:]), 0.1 * target)
+        # at step 1 it grows past its start, into the rails in many zones
+        self.assertGreater(max(errors[1][-4:]), 1.4 * target)
+        self.assertGreater(railed, NUM_ZONES // 4)
+
+
 class Blocking(unittest.TestCase):
     def test_edge_channel_outer_pairs_never_move(self):
         rng = random.Random(7)
         cycles = 400 + SHOT_SPACING * 6
         builder = support.new_builder(cycles)
         every = range(16)
-        line, header = support.configure(builder, 4, lags={q: [0, 1] for q in every},
-                                         cancel=every, adapt={q: 1 for q in every})
+        line, header = support.configure(builder, support.FIRST_LINE,
+                                         lags={q: [0, 1] for q in every}, cancel=every,
+                                         adapt={q: 1 for q in every})
         first = support.first_shot_edge(builder, header)
         codes = [support.sparse_code(rng) for _ in range(8)]
         for k in range(5):
@@ -168,6 +239,55 @@ class Blocking(unittest.TestCase):
                 if q in (0, 15):
                     self.assertEqual(unpack_readback(word)["energy"], 0)
 
+    def floor_case(self, energy_min, zone=5):
+        # in one zone, three victims with a strong own target: pair 5 against
+        # a replica of one step (E = 1), pair 9 at E = 64 and pair 13 at E = 63
+        builder = support.new_builder(400 + 3 * SHOT_SPACING + 32)
+        every = (5, 9, 13)
+        line, header = support.configure(builder, support.FIRST_LINE, lags={q: [0] for q in every},
+                                         cancel=every, adapt={q: 2 for q in every},
+                                         energy_min=energy_min)
+        rows = [[0] * 8 for _ in range(SHOT_BINS)]
+        base = 16 * zone
+        rows[base + 3][2:4] = [2000, 40]
+        rows[base + 7][4:6] = [1500, 256]
+        rows[base + 9][6] = 1800
+        for offset, replica in enumerate((224, 96, 64, 32)):
+            rows[base + 9 + offset][7] = replica
+        first = support.first_shot_edge(builder, header)
+        for k in range(3):
+            builder.shot_strobe(first + SHOT_SPACING * k - 1, 1)
+            builder.samples(first + SHOT_SPACING * k, rows)
+        return simulate(builder.build())
+
+    def test_energy_floor_blocks_a_one_step_replica(self):
+        zone = 5
+        floor = self.floor_case(None)
+        bare = self.floor_case(0)
+        self.assertEqual((floor.shots[-1].energy_min, bare.shots[-1].energy_min), (4, 0))
+        stats = {}
+        for partition, pair, where, word, new in floor.shots[1].readbacks:
+            if where == zone:
+                fields = unpack_readback(word)
+                stats[4 * partition + pair] = (fields["power"], fields["energy"])
+        self.assertEqual(stats[5], (63, 1))
+        self.assertEqual([stats[q][1] for q in (9, 13)], [64, 63])
+
+        # with the default floor only E = 64 moves its coefficient
+        last = floor.shots[-1]
+        self.assertEqual([last.coef[q][zone] for q in (5, 13)], [0, 0])
+        self.assertNotEqual(last.coef[9][zone], 0)
+        # a floor of zero lets the single step drive pair 5 to full scale
+        last = bare.shots[-1]
+        self.assertEqual(last.coef[5][zone], 2047)
+        self.assertNotEqual(last.coef[13][zone], 0)
+        # as the truncating scalings did: r8 = 32000 >>> 9, y8 = 40 >>> 5
+        self.assertEqual((32000 >> 9, 40 >> 5), (62, 1))
+        self.assertEqual(update_coefficient(0, 62, 1, 2, 0, 1, 1, 1, 1), 2047)
+        for shot in floor.shots + bare.shots:
+            self.assertTrue(all(c == 0 for q in range(16) for z, c in enumerate(shot.coef[q])
+                                if z != zone), "only the loaded zone moves")
+
     def test_cancel_off_never_moves(self):
         stimulus, _ = support.leakage_case(8, 1, 0.2, cancel=False)
         trace = simulate(stimulus)
@@ -182,21 +302,25 @@ class Blocking(unittest.TestCase):
         trace = simulate(stimulus)
         self.assertTrue(all(c == 0 for shot in trace.shots for c in shot.coef[PAIR]))
 
-    def test_step_code_zero_adapts_as_one(self):
-        one, _ = support.leakage_case(6, 1, 0.2, seed=4)
-        zero, _ = support.leakage_case(6, 0, 0.2, seed=4)
-        first = simulate(one)
-        second = simulate(zero)
-        self.assertEqual([s.coef for s in first.shots], [s.coef for s in second.shots])
-        self.assertTrue(any(c != 0 for c in second.shots[-1].coef[PAIR]))
-        self.assertEqual(second.shots[-1].step[PAIR], 1)
+    def test_step_codes_zero_and_one_adapt_as_two(self):
+        traces = [simulate(support.leakage_case(6, code, 0.2, seed=4)[0]) for code in (2, 1, 0)]
+        paths = [[s.coef for s in trace.shots] for trace in traces]
+        self.assertEqual(paths[1], paths[0])
+        self.assertEqual(paths[2], paths[0])
+        self.assertTrue(any(c != 0 for c in traces[2].shots[-1].coef[PAIR]))
+        self.assertEqual([trace.shots[-1].step[PAIR] for trace in traces], [2, 2, 2])
 
-    def test_step_code_zero_reads_back_one(self):
+    def test_step_codes_zero_and_one_read_back_two(self):
         builder = support.new_builder(600)
-        line = builder.write(4, TOP, PAIR, 0x80)
-        line = builder.read(line, TOP, PAIR)
+        line = support.FIRST_LINE
+        reads = []
+        for value in (0x80, 0x01, 0x81, 0x03):
+            line = builder.write(line, TOP, PAIR, value)
+            reads.append(line)
+            line = builder.read(line, TOP, PAIR)
         trace = simulate(builder.build())
-        self.assertEqual(trace.ring[line - 1 + 5][1:], (1, 0x81))
+        self.assertEqual([trace.ring[start + 7][1:] for start in reads],
+                         [(1, 0x82), (1, 0x02), (1, 0x82), (1, 0x03)])
 
 
 class ShotKinds(unittest.TestCase):
@@ -204,8 +328,8 @@ class ShotKinds(unittest.TestCase):
         rng = random.Random(9)
         cycles = first + SHOT_SPACING * 4 + 32
         builder = support.new_builder(cycles)
-        line, header = support.configure(builder, 4, lags={PAIR: [0]}, cancel=[PAIR],
-                                         adapt={PAIR: 1})
+        line, header = support.configure(builder, support.FIRST_LINE, lags={PAIR: [0]},
+                                         cancel=[PAIR], adapt={PAIR: 1})
         self.assertLess(builder.clocks.apply_edge(header) + 16, first)
         source = support.sparse_code(rng)
         for k in range(4):

@@ -1,9 +1,11 @@
 import unittest
 
 import support  # noqa: F401
-from xtc_arith import (cleaned_sample, clamp_lag, energy_exponent, fetched_zones, nlms_delta,
-                       pack_readback, readback_beats, replica8, residual8, stored_step,
-                       unpack_readback, update_coefficient)
+from xtc_arith import (DEFAULT_ENERGY_MIN, cleaned_sample, clamp_lag, energy_exponent,
+                       fetched_zones, nlms_delta, pack_readback, readback_beats, replica8,
+                       residual8, stored_step, unpack_readback, update_coefficient)
+
+FLOOR = DEFAULT_ENERGY_MIN
 
 
 class EnergyExponent(unittest.TestCase):
@@ -48,9 +50,10 @@ class Rounding(unittest.TestCase):
 
 class Saturation(unittest.TestCase):
     def test_coefficient(self):
-        self.assertEqual(update_coefficient(2000, 1000, 16, 1, 1, 1, 1, 1), 2047)
-        self.assertEqual(update_coefficient(-2000, -1000, 16, 1, 1, 1, 1, 1), -2048)
-        self.assertEqual(update_coefficient(100, 16, 16, 1, 1, 1, 1, 1), 1124)
+        self.assertEqual(update_coefficient(2000, 4000, 64, 2, FLOOR, 1, 1, 1, 1), 2047)
+        self.assertEqual(update_coefficient(-2000, -4000, 64, 2, FLOOR, 1, 1, 1, 1), -2048)
+        # 64 x 2^11 / 2^(2 + 6)
+        self.assertEqual(update_coefficient(100, 64, 64, 2, FLOOR, 1, 1, 1, 1), 612)
 
     def test_cleaned(self):
         self.assertEqual(cleaned_sample(2047, -2048, 8192, 0, 0), 32767)
@@ -72,24 +75,37 @@ class Saturation(unittest.TestCase):
         self.assertEqual(replica8(8192), 127)
         self.assertEqual(replica8(-8192), -128)
         self.assertEqual(replica8(4095), 127)
-        self.assertEqual(replica8(4064), 127)
-        self.assertEqual(replica8(4063), 126)
-        self.assertEqual(replica8(-4096), -128)
-        self.assertEqual(replica8(-4097), -128)
-        self.assertEqual(replica8(-33), -2)
-        self.assertEqual(replica8(31), 0)
+        self.assertEqual(replica8(4048), 127)
+        self.assertEqual(replica8(4047), 126)
+        self.assertEqual(replica8(-4080), -127)
+        self.assertEqual(replica8(-4081), -128)
+        self.assertEqual(replica8(-33), -1)
+        self.assertEqual(replica8(31), 1)
+
+    def test_replica8_rounds_half_up(self):
+        for replica, expected in ((15, 0), (16, 1), (47, 1), (48, 2), (-16, 0), (-17, -1),
+                                  (-48, -1), (-49, -2), (0, 0)):
+            with self.subTest(replica=replica):
+                self.assertEqual(replica8(replica), expected)
 
     def test_residual8(self):
         self.assertEqual(residual8(32767), 63)
+        self.assertEqual(residual8(32511), 63)
         self.assertEqual(residual8(-32768), -64)
-        self.assertEqual(residual8(-1), -1)
-        self.assertEqual(residual8(511), 0)
+        self.assertEqual(residual8(-1), 0)
+        self.assertEqual(residual8(511), 1)
+
+    def test_residual8_rounds_half_up(self):
+        for cleaned, expected in ((255, 0), (256, 1), (767, 1), (768, 2), (-256, 0), (-257, -1),
+                                  (-32512, -63), (-32513, -64)):
+            with self.subTest(cleaned=cleaned):
+                self.assertEqual(residual8(cleaned), expected)
 
 
 class Conditions(unittest.TestCase):
     def test_each_condition_blocks(self):
-        base = dict(coefficient=10, power=500, energy=64, step=2, adapt_enable=1,
-                    cancel_on=1, shot_adapt=1, complete=1)
+        base = dict(coefficient=10, power=500, energy=64, step=2, energy_min=FLOOR,
+                    adapt_enable=1, cancel_on=1, shot_adapt=1, complete=1)
         moved = update_coefficient(**base)
         self.assertNotEqual(moved, 10)
         for name in ("adapt_enable", "cancel_on", "shot_adapt", "complete"):
@@ -97,9 +113,24 @@ class Conditions(unittest.TestCase):
                 self.assertEqual(update_coefficient(**dict(base, **{name: 0})), 10)
         self.assertEqual(update_coefficient(**dict(base, energy=0)), 10)
 
-    def test_step_code_zero_is_one(self):
-        self.assertEqual(stored_step(0), 1)
-        self.assertEqual(stored_step(0x80), 1)
+    def test_energy_floor(self):
+        base = dict(coefficient=10, power=40, energy=64, step=2, energy_min=FLOOR,
+                    adapt_enable=1, cancel_on=1, shot_adapt=1, complete=1)
+        self.assertEqual(update_coefficient(**dict(base, energy=63)), 10)
+        self.assertNotEqual(update_coefficient(**base), 10)
+        self.assertEqual(update_coefficient(**dict(base, energy=16 * 255 - 1, energy_min=255)), 10)
+        self.assertNotEqual(update_coefficient(**dict(base, energy=16 * 255, energy_min=255)), 10)
+        # a floor of zero leaves only E = 0 blocked
+        self.assertEqual(update_coefficient(**dict(base, energy=0, energy_min=0)), 10)
+        self.assertEqual(update_coefficient(**dict(base, power=63, energy=1, energy_min=0)), 2047)
+
+    def test_step_code_at_least_two(self):
+        self.assertEqual(stored_step(0), 2)
+        self.assertEqual(stored_step(1), 2)
+        self.assertEqual(stored_step(0x80), 2)
+        self.assertEqual(stored_step(0x81), 2)
+        self.assertEqual(stored_step(0x82), 2)
+        self.assertEqual(stored_step(0x83), 3)
         self.assertEqual(stored_step(0x8F), 15)
 
 

@@ -3,8 +3,8 @@ import unittest
 
 import support
 from xtc_arith import SHOT_BINS, SHOT_SPACING
-from xtc_model import AmbiguityError, simulate
-from xtc_stimulus import Builder
+from xtc_model import AmbiguityError, expected, simulate
+from xtc_stimulus import TOP, Builder
 
 ROW = [5, -7, 100, -2048, 2047, 0, 1, -1]
 
@@ -16,7 +16,7 @@ class Stimulus(unittest.TestCase):
         Builder(10, support.RING_START_PS)
 
     def test_samples_are_twelve_bits(self):
-        builder = support.new_builder(10)
+        builder = support.new_builder(40)
         with self.assertRaises(ValueError):
             builder.samples(5, [[2048] + [0] * 7])
 
@@ -49,7 +49,8 @@ class Cleaning(unittest.TestCase):
         shots = 5
         first = 400
         builder = support.new_builder(first + SHOT_SPACING * shots + 32)
-        line, header = support.configure(builder, 4, lags={5: [2]}, cancel=[5], adapt={5: 1})
+        line, header = support.configure(builder, support.FIRST_LINE, lags={5: [2]}, cancel=[5],
+                                         adapt={5: 1})
         source = support.sparse_code(rng)
         for k in range(shots):
             t0 = first + SHOT_SPACING * k
@@ -157,6 +158,60 @@ class Framing(unittest.TestCase):
         t0 = edges[3]
         for n in range(t0 + SHOT_BINS, t0 + SHOT_BINS + 20):
             self.assertEqual(trace.core[n + 16][3], tuple(16 * v for v in stimulus.data[n]))
+
+
+    def test_short_shot_then_strobes_too_close(self):
+        # a complete shot, then one cut short at bin 320 with a strobe at its
+        # bin 12; after the cut, samples run on and strobe 12 edges after
+        # their first one and twice more, all within 1,100 edges of bin 0
+        cut_bin = 320
+        rng = random.Random(21)
+        source = support.sparse_code(rng)
+        rows = support.leakage_rows(source, 2, 3, 0.3)
+        builder = support.new_builder(400 + 6 * SHOT_SPACING)
+        line, header = support.configure(builder, support.FIRST_LINE, lags={5: [0]}, cancel=[5],
+                                         adapt={5: 2})
+        first = support.first_shot_edge(builder, header)
+        edges = [first, first + SHOT_SPACING]
+        for t0 in edges:
+            builder.shot_strobe(t0 - 1, 1)
+            builder.samples(t0, rows)
+        short = edges[1]
+        builder.invalid(short + cut_bin, 10)
+        resumed = short + cut_bin + 10
+        strobes = [resumed + 12, short + 1000, short + SHOT_SPACING - 2]
+        for edge in [short + 12] + strobes:
+            builder.shot_strobe(edge, 1)
+        for k in range(2, 5):
+            edges.append(first + SHOT_SPACING * k)
+            builder.shot_strobe(edges[-1] - 1, 1)
+            builder.samples(edges[-1], rows)
+        line = builder.clocks.ring_edge_after(builder.clocks.core_edge(edges[-1] + SHOT_BINS)) + 30
+        reads = []
+        for address in range(0x20, 0x25):
+            reads.append(line)
+            line = builder.read(line, TOP, address)
+        core, ring, trace = expected(builder.build())
+
+        shots = trace.shots
+        self.assertEqual([shot.t0 for shot in shots], edges)
+        self.assertEqual((shots[1].end, shots[1].cut_bin), ("cut", cut_bin))
+        # accepted, cut short, long, inside a shot, refused for spacing
+        self.assertEqual([ring[start + 7] for start in reads],
+                         [(1, 1, 5), (1, 1, 1), (1, 1, 0), (1, 1, 1), (1, 1, len(strobes))])
+        for n in range(resumed, short + SHOT_BINS):
+            self.assertEqual(core[n + 16][1:], (1, 0, tuple(16 * v for v in rows[n - short])))
+
+        # the cut shot fetched zones 0 to 20, which alone take the complete
+        # shot's statistics; its own statistics move nothing
+        fetched = sorted({zone for _, _, zone, _, _ in shots[1].readbacks})
+        self.assertEqual(fetched, list(range(21)))
+        moved = shots[2].coef[5]
+        self.assertTrue(all(moved[zone] != 0 for zone in range(21)))
+        self.assertTrue(all(moved[zone] == 0 for zone in range(21, 64)))
+        self.assertEqual(shots[3].coef, shots[2].coef)
+        self.assertTrue(all(shots[4].coef[5][zone] != 0 for zone in range(64)))
+        self.assertTrue(all(shots[4].coef[5][zone] != shots[3].coef[5][zone] for zone in range(21)))
 
 
 if __name__ == "__main__":

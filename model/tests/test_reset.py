@@ -1,9 +1,10 @@
 import unittest
+from dataclasses import replace
 
 import support
-from xtc_arith import COPY_EDGES, SHOT_SPACING
-from xtc_model import Simulator, simulate
-from xtc_stimulus import CMD_COMMIT, CMD_WRITE, TOP
+from xtc_arith import APPLY_EDGES, COPY_EDGES, SHOT_SPACING
+from xtc_model import LATE, NOMINAL, Simulator, simulate
+from xtc_stimulus import CMD_COMMIT, CMD_WRITE, RING_PERIOD_PS, TOP
 
 ROW = [3, 1, -4, 1, 5, -9, 2, 6]
 
@@ -34,29 +35,40 @@ class Release(unittest.TestCase):
         self.assertTrue(trace.shots[0].zero_coef)
 
     def test_ring_release_edges(self):
+        # four lines low: ring edges 10 to 15 are held, 15 being the release edge
         builder = support.new_builder(300)
-        builder.ring_reset(10, 2)
-        builder.write(14, 0, 0x20, 0x5)
-        builder.read(17, 0, 0x20)
+        builder.ring_reset(10, 4)
+        builder.write(16, 0, 0x20, 0x5)
+        builder.read(19, 0, 0x20)
         trace = simulate(builder.build())
-        self.assertTrue(all(line == (1, 0, 0) for line in trace.ring[10:14]))
-        self.assertEqual(out(trace, 14), (1, CMD_WRITE << 6 | 4 << 3 | 4))
-        self.assertEqual(out(trace, 19), (1, 0x5))
+        self.assertTrue(all(line == (1, 0, 0) for line in trace.ring[10:16]))
+        self.assertEqual(out(trace, 16), (1, CMD_WRITE << 6 | 4 << 3 | 4))
+        self.assertEqual(out(trace, 21), (1, 0x5))
 
     def test_frame_on_release_edge_is_lost(self):
         builder = support.new_builder(300)
-        builder.ring_reset(10, 2)
-        builder.write(13, 0, 0x20, 0x5)
-        builder.read(20, 0, 0x20)
+        builder.ring_reset(10, 4)
+        builder.write(15, 0, 0x20, 0x5)
+        builder.read(22, 0, 0x20)
         trace = simulate(builder.build())
-        self.assertEqual(out(trace, 22), (1, 0))
+        self.assertEqual(out(trace, 24), (1, 0))
+
+    def test_ring_reset_below_four_cycles_is_refused(self):
+        builder = support.new_builder(300)
+        with self.assertRaises(ValueError):
+            builder.ring_reset(10, 3)
+        stimulus = builder.build()
+        levels = list(stimulus.ring_rst_n)
+        levels[10:13] = [0, 0, 0]
+        with self.assertRaises(ValueError):
+            simulate(replace(stimulus, ring_rst_n=levels))
 
 
 class CoreReset(unittest.TestCase):
     def test_drops_pending_commit_and_refuses_while_in_reset(self):
         cycles = 1600 + SHOT_SPACING
         builder = support.new_builder(cycles)
-        line = builder.write(4, 0, 0x20, 0xF)
+        line = builder.write(support.FIRST_LINE, 0, 0x20, 0xF)
         line = builder.commit(line)
         builder.core_reset(300, 40)
         views = Simulator(builder.build())
@@ -86,16 +98,105 @@ class CoreReset(unittest.TestCase):
         self.assertEqual(out(trace, status + 2), (1, 1))
         self.assertEqual(out(trace, refused), (1, CMD_COMMIT << 6 | 3 << 3 | 2))
         self.assertEqual(out(trace, accepted), (1, CMD_COMMIT << 6 | 3 << 3 | 4))
-        self.assertEqual([out(trace, start + 2)[1] for start in reads], [1] * 5)
+        # u_part0 refuses the commit and the rest pass it on to the top
+        self.assertEqual([out(trace, start + 2)[1] for start in reads], [1, 0, 0, 0, 1])
         self.assertEqual(out(trace, kept + 2), (1, 0xF))
         self.assertEqual(trace.shots[0].cancel[:4], [1] * 4)
         self.assertTrue(trace.shots[0].apply)
+
+    def test_commit_in_transit_acts_everywhere_or_nowhere(self):
+        # a core reset of two clk cycles meets a commit frame at each point of
+        # its passage. The commit acts in all five nodes or in none, no node
+        # stays locked, and the next commit applies everywhere.
+        config = dict(lags={1: [1], 6: [2], 10: [-1], 15: [3]}, cancel=[1, 6, 10, 15],
+                      adapt={6: 3}, energy_min=5)
+        next_config = dict(lags={1: [-1], 6: [0], 10: [2], 15: [-2]}, cancel=[1, 6, 10, 15],
+                           adapt={6: 6}, energy_min=8)
+        defaults = dict(lags={}, cancel=[], adapt={}, energy_min=4)
+        first_refusals = set()
+        outcomes = set()
+        for offset in range(-10, 44):
+            builder = support.new_builder(3400)
+            clocks = builder.clocks
+            line, header = support.configure(builder, support.FIRST_LINE, **config)
+            reset_at = clocks.core_edge_after(clocks.ring_edge(header)) + offset
+            builder.core_reset(reset_at, 2)
+            shot1 = max(clocks.apply_edge(header), reset_at) + 100
+            builder.shot_strobe(shot1 - 1, 1)
+            builder.samples(shot1, [ROW] * 8)
+            line = clocks.ring_edge_after(clocks.core_edge(shot1 + 60))
+            status = []
+            for node in (0, 1, 2, 3, TOP):
+                status.append(line)
+                line = builder.read(line, node, 0x26 if node == TOP else 0x23)
+            line, next_header = support.configure(builder, line, **next_config)
+            shot2 = max(clocks.apply_edge(next_header) + APPLY_EDGES + 4, shot1 + SHOT_SPACING)
+            builder.shot_strobe(shot2 - 1, 1)
+            builder.samples(shot2, [ROW] * 8)
+            trace = simulate(builder.build())
+
+            first, second = trace.shots
+            taken = {node: kind for kind, m, node in trace.commits
+                     if header < m <= header + 5 and kind in ("accept", "refuse", "pass")}
+            refusing = [node for node in (0, 1, 2, 3, TOP) if taken.get(node) == "refuse"]
+            if refusing:
+                first_refusals.add(refusing[0])
+            top_took = taken.get(TOP) == "accept"
+            outcomes.add((top_took, first.apply))
+            self.assertEqual(first.copied, (TOP, 0, 1, 2, 3) if first.apply else (), offset)
+            if first.apply:
+                self.assertTrue(top_took, offset)
+            self.assert_config(first, config if first.apply else defaults, offset)
+            self.assertEqual([out(trace, start + 2)[1] for start in status], [0] * 5, offset)
+            self.assertEqual(out(trace, next_header)[1] & 6, 4, offset)
+            self.assertTrue(second.apply, offset)
+            self.assert_config(second, next_config, offset)
+        self.assertEqual(first_refusals, {0, 1, 2, 3, TOP})
+        self.assertEqual(outcomes, {(True, True), (True, False), (False, False)})
+
+    def test_top_aborts_only_when_its_return_edge_sees_the_core(self):
+        # a core reset in the top's look-back refuses the frame there. The
+        # refusal marks an abort only when the return edge sees the core out
+        # of reset, nominally. The late reading also aborts when the next edge
+        # is the first to see it again.
+        results = {NOMINAL: set(), LATE: set()}
+        for offset in range(-4, 44):
+            builder = support.new_builder(1400)
+            clocks = builder.clocks
+            header = support.FIRST_LINE
+            builder.commit(header)
+            reset_at = clocks.core_edge_after(clocks.ring_edge(header)) + offset
+            builder.core_reset(reset_at, 2)
+            for timing in (NOMINAL, LATE):
+                simulator = Simulator(builder.build(), timing=timing)
+                trace = simulator.run()
+                top = [kind for kind, m, node in trace.commits if node == TOP and m == header + 5]
+                if top != ["refuse"]:
+                    continue
+                seen = simulator.core_seen[header + 5]
+                after = simulator.core_seen[header + 6]
+                aborts = [entry for entry in trace.commits if entry[0] == "abort"]
+                if timing is NOMINAL:
+                    self.assertEqual(len(aborts), seen, offset)
+                else:
+                    self.assertEqual(len(aborts), int(seen or after), offset)
+                    self.assertTrue(all(entry[2] == (TOP,) for entry in aborts), offset)
+                results[timing].add((seen, after, len(aborts)))
+        self.assertEqual(results[NOMINAL], {(0, 0, 0), (0, 1, 0), (1, 1, 1)})
+        self.assertEqual(results[LATE], {(0, 0, 0), (0, 1, 1), (1, 1, 1)})
+
+    def assert_config(self, shot, config, where):
+        self.assertEqual(shot.lags, [tuple(config["lags"].get(q, ())) for q in range(16)], where)
+        self.assertEqual(shot.cancel, [int(q in config["cancel"]) for q in range(16)], where)
+        self.assertEqual(shot.step, [config["adapt"].get(q, 4) for q in range(16)], where)
+        self.assertEqual(shot.adapt_enable, [int(q in config["adapt"]) for q in range(16)], where)
+        self.assertEqual(shot.energy_min, config["energy_min"], where)
 
     def test_lock_drops_as_the_port_falls(self):
         # the first ring edge after rst_n falls already sees the node unlocked
         for kind in ("read", "write"):
             builder = support.new_builder(900)
-            builder.commit(4)
+            builder.commit(support.FIRST_LINE)
             reset_line = 400
             builder.core_reset(reset_line, 20)
             edge = builder.clocks.ring_edge_after(builder.clocks.core_input(reset_line))
@@ -111,7 +212,8 @@ class CoreReset(unittest.TestCase):
     def test_active_returns_to_defaults(self):
         cycles = 1400 + 2 * SHOT_SPACING
         builder = support.new_builder(cycles)
-        line, header = support.configure(builder, 4, lags={5: [1]}, cancel=[5], adapt={5: 3})
+        line, header = support.configure(builder, support.FIRST_LINE, lags={5: [1]}, cancel=[5],
+                                         adapt={5: 3})
         first = support.first_shot_edge(builder, header)
         builder.shot_strobe(first - 1, 1)
         builder.samples(first, [ROW] * 8)
@@ -140,7 +242,8 @@ class RingReset(unittest.TestCase):
     def test_keeps_active_and_drops_pending(self):
         cycles = 1800 + 2 * SHOT_SPACING
         builder = support.new_builder(cycles)
-        line, header = support.configure(builder, 4, lags={5: [2]}, cancel=[5], adapt={5: 3})
+        line, header = support.configure(builder, support.FIRST_LINE, lags={5: [2]}, cancel=[5],
+                                         adapt={5: 3})
         first = support.first_shot_edge(builder, header)
         builder.shot_strobe(first - 1, 1)
         builder.samples(first, [ROW] * 8)
@@ -150,8 +253,8 @@ class RingReset(unittest.TestCase):
         line = builder.commit(line)
         refused = line
         line = builder.write(line, 1, 0x20, 0xF)
-        builder.ring_reset(line + 8, 2)
-        line += 12
+        builder.ring_reset(line + 8, 4)
+        line += 14
         reads = []
         for node, address in ((1, 0x20), (1, 0x08), (1, 0x22), (1, 0x23), (TOP, 0x26),
                               (TOP, 5)):
@@ -169,33 +272,75 @@ class RingReset(unittest.TestCase):
         self.assertFalse(later.apply)
         self.assertEqual((later.cancel[5], later.lags[5], later.step[5]), (1, (2,), 3))
 
-    def test_commit_point_is_the_copy_edge(self):
-        # the ring reset keeps its ring line while the apply shot moves past it
-        outcomes = set()
-        for shift in range(-6, 4):
-            builder = support.new_builder(1400)
-            line, header = support.configure(builder, 4, lags={5: [2], 9: [-1]}, cancel=[5, 9],
-                                             adapt={5: 3})
+    def test_commit_all_or_none_around_the_apply_shot(self):
+        # a ring reset falls at 2.5 ns steps from 4.6 clk cycles before the
+        # apply shot's bin 0 to 2.75 after it, past the copy edge. The commit
+        # holds when the fall comes after edge t0-3, whose request the
+        # decision at t0 still takes.
+        first_config = dict(lags={1: [1], 5: [2], 9: [-1], 13: [3]}, cancel=[1, 5, 9, 13],
+                            adapt={5: 3}, energy_min=6)
+        second_config = dict(lags={1: [-2], 5: [4], 9: [0, 1], 13: [-3]}, cancel=[1, 5, 9, 13],
+                             adapt={5: 7, 9: 2}, energy_min=9)
+        outcomes = {}
+        for step in range(-14, 9):
+            gap_ps = 625 + 2500 * step
+            builder = support.new_builder(5200)
             clocks = builder.clocks
-            start = support.first_shot_edge(builder, header)
-            reset_line = clocks.ring_edge_after(clocks.core_edge(start + 40))
-            builder.ring_reset(reset_line, 2)
-            falls = clocks.ring_input(reset_line)
-            t0 = clocks.core_edge_after(falls) + shift - COPY_EDGES
+            line, header = support.configure(builder, support.FIRST_LINE, **first_config)
+            shot0 = support.first_shot_edge(builder, header)
+            builder.shot_strobe(shot0 - 1, 1)
+            builder.samples(shot0, [ROW] * 8)
+
+            line = clocks.ring_edge_after(clocks.core_edge(shot0 + 100))
+            line, header = support.configure(builder, line, **second_config)
+            t0 = max(clocks.apply_edge(header) + APPLY_EDGES, shot0 + SHOT_SPACING)
+            while (clocks.core_edge(t0) + gap_ps - clocks.ring_input(0)) % RING_PERIOD_PS:
+                t0 += 1
+            reset_line = (clocks.core_edge(t0) + gap_ps - clocks.ring_input(0)) // RING_PERIOD_PS
+            self.assertGreater(reset_line, header + 8)
+            builder.ring_reset(reset_line, 4)
             builder.shot_strobe(t0 - 1, 1)
             builder.samples(t0, [ROW] * 8)
+            reads = []
+            line = reset_line + 6
+            for node, address in ((1, 0x08), (TOP, 0x10), (TOP, 0x26), (2, 0x23)):
+                reads.append(line)
+                line = builder.read(line, node, address)
+            builder.shot_strobe(t0 + SHOT_SPACING - 1, 1)
+            builder.samples(t0 + SHOT_SPACING, [ROW] * 8)
             trace = simulate(builder.build())
-            shot, = trace.shots
-            marked = clocks.core_edge(t0) < falls
-            applied = clocks.core_edge(t0 + COPY_EDGES) < falls
-            self.assertEqual(shot.marked, marked, shift)
-            self.assertEqual(shot.apply, applied, shift)
-            self.assertEqual(shot.copied, (TOP, 0, 1, 2, 3) if applied else (), shift)
-            expected = ((2,), (-1,), 1, 3) if applied else ((), (), 0, 4)
-            self.assertEqual((shot.lags[5], shot.lags[9], shot.cancel[9], shot.step[5]), expected,
-                             shift)
-            outcomes.add((marked, applied))
-        self.assertEqual(outcomes, {(True, True), (True, False), (False, False)})
+
+            falls = clocks.ring_input(reset_line)
+            self.assertEqual(falls - clocks.core_edge(t0), gap_ps)
+            first, shot, later = trace.shots
+            applied = falls > clocks.core_edge(t0 - 3)
+            self.assertEqual((shot.marked, shot.apply), (applied, applied), step)
+            self.assertEqual(shot.copied, (TOP, 0, 1, 2, 3) if applied else (), step)
+
+            # the whole of one configuration or of the other, never defaults
+            config = second_config if applied else first_config
+            for seen in (shot, later):
+                self.assertEqual(seen.lags, [tuple(config["lags"].get(q, ())) for q in range(16)],
+                                 step)
+                self.assertEqual(seen.cancel, [int(q in config["cancel"]) for q in range(16)],
+                                 step)
+                self.assertEqual(seen.step, [config["adapt"].get(q, 4) for q in range(16)], step)
+                self.assertEqual(seen.adapt_enable, [int(q in config["adapt"]) for q in range(16)],
+                                 step)
+                self.assertEqual(seen.energy_min, config["energy_min"], step)
+
+            # staging did return to defaults, three ring edges after the fall,
+            # and more than 40 ns after any copy
+            self.assertEqual([out(trace, start + 2)[1] for start in reads], [0, 4, 0, 0])
+            staging_resets = [m for kind, m, _ in trace.commits if kind == "staging_reset"]
+            self.assertEqual(staging_resets, [reset_line + 2])
+            if applied:
+                margin = clocks.ring_edge(reset_line + 2) - clocks.core_edge(t0 + COPY_EDGES)
+                self.assertGreater(margin, 40000, step)
+            outcomes[gap_ps] = applied
+        self.assertEqual(sorted(gap for gap, applied in outcomes.items() if not applied)[-1],
+                         -24375)
+        self.assertEqual(sorted(gap for gap, applied in outcomes.items() if applied)[0], -21875)
 
 
 if __name__ == "__main__":

@@ -17,6 +17,9 @@ from xtc_stimulus import (CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE, RING_PERIOD
 
 CASES_DIR = Path(__file__).resolve().parent
 CASES = {}
+RING_RESET_LINES = 4
+# first ring line after the release edge of the opening ring reset
+FIRST_LINE = RING_RESET_LINES + 2
 
 
 def case(function):
@@ -39,7 +42,7 @@ def start(core_cycles, ring_start_ps, random_start=False):
     builder = Builder(core_cycles, ring_start_ps, random_start=random_start)
     if not random_start:
         builder.core_reset(0, 4)
-        builder.ring_reset(0, 2)
+        builder.ring_reset(0, RING_RESET_LINES)
     return builder
 
 
@@ -208,7 +211,7 @@ def workload():
     first = 1000
     cycles = first + SHOT_SPACING * shots + 40
     builder = start(cycles, 20625)
-    line, header = builder.configure(4, lags=scene.lags, cancel=list(scene.leaks),
+    line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=list(scene.leaks),
                                      adapt={q: 2 for q in range(16)})
     require(apply_shot(builder, header) <= first, "workload configuration runs past its first shot")
     for k in range(shots):
@@ -236,7 +239,7 @@ def reset_core():
     reset_bin = 520
     cycles = first + 4 * SHOT_SPACING + 2 * SHOT_SPACING + 64
     builder = start(cycles, 21875)
-    line, header = builder.configure(4, lags=scene.lags, cancel=list(scene.leaks),
+    line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=list(scene.leaks),
                                      adapt={q: 1 for q in range(16)})
     require(apply_shot(builder, header) <= first, "reset_core configuration is late")
     for k in range(4):
@@ -284,9 +287,10 @@ def reset_core():
         require(all(c == 0 for row in shots[5].coef for c in row), "coefficients cleared")
         require(any(shots[3].coef[q][z] for q in scene.leaks for z in range(NUM_ZONES)),
                 "coefficients had moved before the reset")
-        commits = [(kind, node) for kind, m, node in trace.commits if kind != "apply" and m >= refused]
-        require(commits[:5] == [("refuse", node) for node in (0, 1, 2, 3, TOP)],
-                "commit refused while the core is in reset")
+        commits = [(kind, node) for kind, m, node in trace.commits
+                   if kind in ("accept", "refuse", "pass") and m >= refused]
+        require(commits[:5] == [("refuse", 0), ("pass", 1), ("pass", 2), ("pass", 3),
+                                ("refuse", TOP)], "commit refused while the core is in reset")
         require(ring[pending + 5][0] and ring[recommit + 5][0] and ring[refused + 5][0],
                 "commit headers checked")
         require(any(ring[line + 7][0] for line in status), "status reads checked")
@@ -298,15 +302,13 @@ def reset_ring():
     rng = random.Random(303)
     scene = Scene(rng)
     first = 1000
-    # ring resets at 0.625 + 2.5k ns from the copy edge of an apply shot
-    offsets = [-1, 0, -6, 1, -3, 3, -7]
-    cycles = first + (5 + len(offsets)) * SHOT_SPACING + 16 * len(offsets) + 64
+    shots = 5
+    cycles = first + shots * SHOT_SPACING + 40
     builder = start(cycles, 23125)
-    clocks = builder.clocks
-    line, header = builder.configure(4, lags=scene.lags, cancel=list(scene.leaks),
+    line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=list(scene.leaks),
                                      adapt={q: 1 for q in range(16)})
     require(apply_shot(builder, header) <= first, "reset_ring configuration is late")
-    for k in range(5):
+    for k in range(shots):
         scene.shot(builder, first + SHOT_SPACING * k)
 
     # pending commit of cancellation off, with traffic in flight at the reset
@@ -324,13 +326,13 @@ def reset_ring():
     # the reset meets the last two reads in flight, and bytes offered during
     # it, up to and including its release edge, are dropped
     reset_line = line - 4
-    builder.ring_reset(reset_line, 3)
-    resumed = reset_line + 3 + 2
+    builder.ring_reset(reset_line, RING_RESET_LINES)
+    resumed = reset_line + RING_RESET_LINES + 2
     builder.ring_bytes(reset_line, [0x55] * (resumed - reset_line))
     line = builder.write(resumed, TOP, 5, 0x82)
     checks = []
     for node, address in ((TOP, 5), (TOP, 6), (0, 0x20), (2, 0x22), (1, 0x23), (TOP, 0x26),
-                          (TOP, 0x25), (3, 0x08)):
+                          (TOP, 0x25), (3, 0x08), (TOP, 0x10)):
         checks.append((line, node, address))
         line = builder.read(line, node, address)
     poll(builder, line + 5, after_core(builder, third_shot + 2 * SHOT_SPACING - 750), STATUS_READS,
@@ -340,131 +342,38 @@ def reset_ring():
     line = after_core(builder, third_shot + 2 * SHOT_SPACING - 700)
     line, header = builder.configure(line, lags={q: [0] for q in range(16)},
                                      cancel=list(scene.leaks)[:3])
-    fifth_shot = first + 4 * SHOT_SPACING
-    sweep_start = after_core(builder, fifth_shot + 100)
-    poll(builder, line + 10, sweep_start - 4, STATUS_READS, spacing=30)
-
-    # ring input changes lie 2.5 ns apart in clk phase, so the resets nearest
-    # the copy edge fall 1.875 ns before it and 0.625 ns after it. The two
-    # configurations alternate, so that a commit always changes the victims'
-    # lags, which show in its own shot, and their step codes, which show in
-    # the next one.
-    victims = sorted(scene.leaks)
-    shifted = {q: [max(LAG_MIN, min(LAG_MAX, lag + 2)) for lag in scene.lags[q]] for q in victims}
-    configs = [({q: scene.lags[q] for q in victims}, 1), (shifted, 6)]
-    active = None
-    sweep = []
-    line = sweep_start
-    t0 = fifth_shot + SHOT_SPACING
-    for offset in offsets:
-        gap_ps = 625 + 2500 * offset
-        chosen = 1 if active == 0 else 0
-        lags, code = configs[chosen]
-        line, _ = builder.configure(line, lags=lags, cancel=victims,
-                                    adapt={q: code for q in victims}, commit=False)
-        for partition in range(4):
-            if not any(q // 4 == partition for q in victims):
-                line = builder.write(line, partition, 0x20, 0)
-        staged = line
-        line = builder.read(line, TOP, victims[0])
-        header = line
-        line = builder.commit(line)
-        t0 = max(t0, apply_shot(builder, header))
-        while (clocks.core_edge(t0 + COPY_EDGES) + gap_ps - clocks.ring_input(0)) % RING_PERIOD_PS:
-            t0 += 1
-        reset_line = (clocks.core_edge(t0 + COPY_EDGES) + gap_ps - clocks.ring_input(0)) // RING_PERIOD_PS
-        require(line + 8 <= reset_line, "reset_ring commit meets its reset")
-        builder.ring_reset(reset_line, 2)
-        scene.shot(builder, t0)
-        applied = gap_ps > 0
-        if applied:
-            active = chosen
-        line = reset_line + 4
-        for node, address in ((TOP, 0x26), (0, 0x23), (3, 0x20)):
-            line = builder.read(line, node, address)
-        sweep.append((gap_ps, t0, header, reset_line, staged, chosen, applied))
-        # without this reset, as in the check below, the nodes must have
-        # unlocked before the next writes
-        line += 12
-        t0 += SHOT_SPACING
-    end = sweep[-1][1] + SHOT_BINS + 40
-    require(end <= cycles, "reset_ring runs out of cycles")
-    builder.truncate(end)
-    poll(builder, line, builder.ring_cycles - 8, STATUS_READS, spacing=30)
-
-    def differing(stimulus, core, first_edges):
-        # det lines of the shots at first_edges that the changed stimulus moves
-        other = Simulator(stimulus).run().core
-        return [sum(1 for n in range(edge + LATENCY - 1, edge + LATENCY - 1 + SHOT_BINS)
-                    if other[n][1:] != core[n][1:]) for edge in first_edges]
+    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
 
     def verify(trace, core, ring):
-        shots = trace.shots
-        require(len(shots) == 5 + len(offsets), "reset_ring shot count")
-        require(shots[0].apply and not shots[3].apply and shots[4].apply, "apply shots")
-        require(shots[3].cancel == shots[2].cancel and any(shots[3].cancel),
+        shots_seen = trace.shots
+        require(len(shots_seen) == shots, "reset_ring shot count")
+        require(shots_seen[0].apply and not shots_seen[3].apply and shots_seen[4].apply,
+                "apply shots")
+        require(shots_seen[3].cancel == shots_seen[2].cancel and any(shots_seen[3].cancel),
                 "the active configuration survives the ring reset")
-        require(shots[4].lags == [(0,)] * 16, "the commit after the reset applies")
+        require(shots_seen[4].lags == [(0,)] * 16, "the commit after the reset applies")
         require(ring[pending + 5][0] and ring[pending + 5][2] & 4, "pending commit accepted")
         require(ring[refused_write + 5][0] and ring[refused_write + 5][2] & 2, "write refused")
         require(ring[resumed + 5][0] and ring[resumed + 5][2] & 4,
                 "frame on the first accepted ring edge")
         values = [ring[m + 7] for m, _, _ in checks]
         require(all(check for check, _, _ in values), "reads after the ring reset checked")
-        require([value for _, _, value in values] == [0x82, 0x04, 0, 0, 0, 0, 0, 0],
+        require([value for _, _, value in values] == [0x82, 0x04, 0, 0, 0, 0, 0, 0, 0x04],
                 "ring reset returns staging and counts to defaults")
         require(all(line[0] for line in core), "reset_ring leaves clk cycles unchecked")
-
-        stimulus = builder.build()
-        by_t0 = {shot.t0: shot for shot in shots}
-        edges = [t0 for _, t0, _, _, _, _, _ in sweep]
-        for index, (gap_ps, t0, header, reset_line, staged, chosen, applied) in enumerate(sweep):
-            shot = by_t0.get(t0)
-            require(shot is not None, "reset_ring shot at edge %d" % t0)
-            where = "ring reset %+d ps from edge %d" % (gap_ps, t0 + COPY_EDGES)
-            lags, code = configs[chosen]
-            require(ring[staged + 7] == (1, 1, 0x80 | code), "%s: staged step code" % where)
-            require([ring[reset_line + 4 + 3 * k + 7] for k in range(3)] == [(1, 1, 0)] * 3,
-                    "%s: nodes unlocked and staging cleared" % where)
-            require(shot.marked == (gap_ps > -COPY_EDGES * builder.clocks.period_ps),
-                    "%s: apply mark" % where)
-            require(shot.apply == applied and shot.copied == ((TOP, 0, 1, 2, 3) if applied else ()),
-                    "%s: commit %s in every node" % (where, "applied" if applied else "dropped"))
-            before = shots[shots.index(shot) - 1]
-            if applied:
-                require(all(shot.lags[q] == tuple(lags[q]) and shot.step[q] == code
-                            for q in victims), "%s: committed configuration" % where)
-            else:
-                require((shot.lags, shot.cancel, shot.step, shot.adapt_enable)
-                        == (before.lags, before.cancel, before.step, before.adapt_enable),
-                        "%s: configuration kept" % where)
-
-            # the other outcome of the same commit must show at the ports
-            if applied:
-                data = list(stimulus.ring_data)
-                data[header] &= 0x3F
-                variant = replace(stimulus, ring_data=data)
-            else:
-                levels = list(stimulus.ring_rst_n)
-                levels[reset_line:reset_line + 2] = [1, 1]
-                variant = replace(stimulus, ring_rst_n=levels)
-            changed = differing(variant, core, edges[index:index + 2])
-            require(changed[0] > 0, "%s: the lags do not show" % where)
-            if len(changed) > 1 and sweep[index + 1][-1]:
-                require(changed[1] > 0, "%s: the step codes do not show" % where)
     return builder, verify
 
 
 @case
 def reset_min():
     rng = random.Random(404)
-    builder = Builder(11000, 24375, random_start=True)
+    builder = Builder(30000, 24375, random_start=True)
     clocks = builder.clocks
     # both resets together at their minimum length, from a random start
     builder.core_reset(40, 2)
     ring_first = clocks.ring_line_holding(clocks.core_input(40)) + 1
-    builder.ring_reset(ring_first - 1, 2)
-    line = ring_first + 5
+    builder.ring_reset(ring_first - 1, RING_RESET_LINES)
+    line = ring_first + RING_RESET_LINES + 3
     line = builder.write(line, 1, 0x08, 0x81)
     line = builder.read(line, 1, 0x08)
     line = builder.commit(line)
@@ -481,19 +390,20 @@ def reset_min():
     line = builder.read(line + 1, 0, 0x23)
     ring_alone = line + 3
     line = builder.read(ring_alone - 2, 2, 0x21)
-    builder.ring_reset(ring_alone, 2)
-    line = builder.read(ring_alone + 4, 2, 0x21)
+    builder.ring_reset(ring_alone, RING_RESET_LINES)
+    line = builder.read(ring_alone + RING_RESET_LINES + 2, 2, 0x21)
     line = builder.read(line, 1, 0x08)
     both = after_ring(builder, line + 6)
     builder.samples(both - 10, [[rng.randint(-300, 300) for _ in range(8)] for _ in range(30)])
     builder.core_reset(both, 2)
-    builder.ring_reset(clocks.ring_line_holding(clocks.core_input(both)), 2)
+    builder.ring_reset(clocks.ring_line_holding(clocks.core_input(both)), RING_RESET_LINES)
     line = after_core(builder, both) + 4
     line = builder.read(line, 1, 0x08)
     line = builder.read(line, TOP, 0x26)
 
     # a core reset in every clk cycle of a commit transfer, from the header's
-    # first ring edge on, so that each node in turn is the first to refuse
+    # first ring edge on, so that each node in turn is the first to refuse.
+    # The next header waits for the top's abort of a refused commit.
     sweep = []
     offset = -32
     while offset <= 60:
@@ -512,6 +422,7 @@ def reset_min():
         line = max(line, after_core(builder, reset_at + 3) + 3)
         line = builder.read(line, TOP, 0x26)
         line = builder.read(line, 2, 0x23)
+        line = max(line, after_core(builder, reset_at + 120))
     counts = []
     for node in (0, 1, 2, 3, TOP):
         counts.append(line)
@@ -533,12 +444,10 @@ def reset_min():
             refusing = [node for m, node in passes if kinds.get((m, node)) == "refuse"]
             if refusing:
                 first_refusals.add(refusing[0])
-            if reset_at <= after_ring(builder, header + 3):
-                # a short reset under the frame leaves the nodes after it free to accept
-                require((t0 in applied) == (kinds[header + 5, TOP] == "accept"),
-                        "commit at ring line %d with the reset on edge %d" % (header, reset_at))
-                continue
-            # the top refuses when rst_n falls before its return stage holds the header
+                require(all(kinds.get(item) == "pass" for item in passes[refusing[0] + 1:4]),
+                        "commit at ring line %d passed on after its refusal" % header)
+            # the top refuses when rst_n falls before its return stage holds the
+            # header, since some node then saw the reset
             refused = clocks.core_input(reset_at) < clocks.ring_edge(header + 5)
             require(ring[header + 5][2] & 6 == (2 if refused else 4),
                     "commit at ring line %d outcome" % header)
@@ -558,7 +467,7 @@ def framing():
     first = 1000
     cycles = first + 7 * SHOT_SPACING + 600
     builder = start(cycles, 25625)
-    line, header = builder.configure(4, lags=scene.lags, cancel=list(scene.leaks),
+    line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=list(scene.leaks),
                                      adapt={q: 1 for q in range(16)})
     require(apply_shot(builder, header) <= first, "framing configuration is late")
     garbage = [[rng.randint(-2048, 2047) for _ in range(8)] for _ in range(first)]
@@ -653,7 +562,7 @@ def commit_sweep():
     shots = 2 + len(offsets) + sum(1 for j in offsets if j < 0)
     cycles = first + SHOT_SPACING * shots + 80
     builder = start(cycles, 26875)
-    line, header = builder.configure(4, lags=scene.lags, cancel=victims,
+    line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims,
                                      adapt={q: 2 for q in range(16)})
     require(apply_shot(builder, header) <= first, "commit_sweep configuration is late")
     edges = [first, first + SHOT_SPACING]
@@ -679,7 +588,7 @@ def commit_sweep():
         for slot, lag in enumerate(shifted):
             line = builder.write(line, partition, 8 * pair + slot, 0x80 | (lag & 0x1F))
         scene.lags[moved] = shifted
-        step = 1 + index % 3
+        step = 2 + index % 3
         for q in victims:
             line = builder.write(line, TOP, q, 0x80 | step)
         # the commit goes as late as the shot allows
@@ -727,7 +636,7 @@ def cancel_off_adapt():
     shots = 7
     cycles = first + SHOT_SPACING * shots + 40
     builder = start(cycles, 20625)
-    line, header = builder.configure(4, lags=scene.lags, adapt={q: 1 for q in range(16)})
+    line, header = builder.configure(FIRST_LINE, lags=scene.lags, adapt={q: 1 for q in range(16)})
     require(apply_shot(builder, header) <= first, "cancel_off_adapt configuration is late")
     edges = [first + SHOT_SPACING * k for k in range(shots)]
     for t0 in edges:
@@ -758,10 +667,11 @@ def step_zero():
     shots = 5
     cycles = first + SHOT_SPACING * shots + 40
     builder = start(cycles, 21875)
-    line, header = builder.configure(4, lags=scene.lags, cancel=victims, commit=False)
+    line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims, commit=False)
+    # step codes 0 and 1, written in turn, with and without adaptation
     reads = []
     for q in range(16):
-        line = builder.write(line, TOP, q, 0x80 if q in victims else 0x00)
+        line = builder.write(line, TOP, q, (0x80 if q in victims else 0x00) | q % 2)
         reads.append(line)
         line = builder.read(line, TOP, q)
     header = line
@@ -772,24 +682,27 @@ def step_zero():
         scene.shot(builder, t0)
     poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
 
-    def step_one():
+    def written(code):
         stimulus = builder.build()
         data = list(stimulus.ring_data)
         for line in reads:
-            data[line - 1] |= 0x01
+            data[line - 1] = data[line - 1] & 0xF0 | code
         return replace(stimulus, ring_data=data)
 
     def verify(trace, core, ring):
         values = [ring[m + 7] for m in reads]
         require(all(check for check, _, _ in values), "step reads checked")
-        require([value for _, _, value in values] == [0x81 if q in victims else 0x01
-                                                       for q in range(16)], "step code 0 reads 1")
-        require(all(trace.shots[-1].step[q] == 1 for q in range(16)), "active step 1")
+        require([value for _, _, value in values] == [0x82 if q in victims else 0x02
+                                                       for q in range(16)],
+                "step codes 0 and 1 read 2")
+        require(all(trace.shots[-1].step[q] == 2 for q in range(16)), "active step 2")
         moved = [q for q in victims if any(trace.shots[-1].coef[q])]
         require(moved == victims, "every victim adapts")
-        reference = expected(step_one())[2]
-        require([s.coef for s in reference.shots] == [s.coef for s in trace.shots],
-                "step code 0 adapts exactly as step code 1")
+        paths = [s.coef for s in trace.shots]
+        require([s.coef for s in expected(written(2))[2].shots] == paths,
+                "step codes 0 and 1 adapt exactly as step code 2")
+        require([s.coef for s in expected(written(3))[2].shots] != paths,
+                "step code 3 adapts otherwise")
     return builder, verify
 
 
@@ -812,7 +725,7 @@ def lag_edges():
     configs = LAG_MAX - LAG_MIN + 1
     cycles = first + SHOT_SPACING * shots + 1800 * (configs + 1)
     builder = start(cycles, 23125)
-    line = 4
+    line = FIRST_LINE
     for q, values in slots.items():
         partition, pair = divmod(q, 4)
         for slot, lag in enumerate(values):
@@ -893,7 +806,7 @@ def saturation():
     cycles = first + SHOT_SPACING * shots + 40
     builder = start(cycles, 24375)
     lags = {5: [0], 8: [0], 10: [0, 0, 0, 0], 3: [1]}
-    line, header = builder.configure(4, lags=lags, cancel=[5, 8, 10, 3],
+    line, header = builder.configure(FIRST_LINE, lags=lags, cancel=[5, 8, 10, 3],
                                      adapt={5: 1, 8: 1, 10: 1, 3: 1})
     require(apply_shot(builder, header) <= first, "saturation configuration is late")
     edges = [first + SHOT_SPACING * k for k in range(shots)]
@@ -947,7 +860,7 @@ def edge_channels():
     shots = 4
     cycles = first + SHOT_SPACING * shots + 40
     builder = start(cycles, 25625)
-    line, header = builder.configure(4, lags=lags, cancel=[0, 1, 14, 15],
+    line, header = builder.configure(FIRST_LINE, lags=lags, cancel=[0, 1, 14, 15],
                                      adapt={q: 2 for q in range(16)})
     require(apply_shot(builder, header) <= first, "edge_channels configuration is late")
     edges = [first + SHOT_SPACING * k for k in range(shots)]
@@ -975,7 +888,7 @@ def ring_regs():
     rng = random.Random(1212)
     builder = start(6400, 26875)
     reads = []
-    line = 4
+    line = FIRST_LINE
 
     def read(node, address):
         nonlocal line
@@ -985,7 +898,7 @@ def ring_regs():
     # defaults
     for address in (0x00, 0x07, 0x20, 0x21, 0x22, 0x23, 0x24, 0xFF):
         read(0, address)
-    for address in (0x00, 0x0F, 0x20, 0x24, 0x25, 0x26, 0x27, 0xFF):
+    for address in (0x00, 0x0F, 0x10, 0x11, 0x20, 0x24, 0x25, 0x26, 0x27, 0xFF):
         read(TOP, address)
 
     # hop counts no node serves, a frame of no command, the reserved bit
@@ -1000,34 +913,48 @@ def ring_regs():
     read(1, 0x20)
 
     # nor is a commit cut short after its address byte or its header: every
-    # node is unlocked again once the frame has passed
+    # node is unlocked again once the frame has passed. The top refuses the
+    # second, because its lock from the first lies within the five edges it
+    # looks back on, and aborts it without counting it.
     cut_commits = [line]
     builder.ring_bytes(line, [CMD_COMMIT << 6, 0])
     line += 3
     cut_commits.append(line)
     builder.ring_bytes(line, [CMD_COMMIT << 6])
     line += 2
+    abort_polls = []
+    for _ in range(8):
+        abort_polls.append(line)
+        line = builder.read(line, TOP, 0x26)
     unlocked = len(reads)
     for node in (0, 1, 2, 3):
         read(node, 0x23)
     read(TOP, 0x26)
+    read(TOP, 0x25)
 
     # locked: writes and a second commit are refused and counted, reads served
     line = builder.write(line, 1, 0x20, 0x9)
     commit = line
     line = builder.commit(line)
-    second = line
-    line = builder.commit(line)
-    # a commit cut short while locked is neither taken nor counted
+    # a commit cut short while locked is refused by u_part0 and by the top,
+    # counted by neither, and marks an abort at the top
     cut_commits.append(line)
     builder.ring_bytes(line, [CMD_COMMIT << 6, 0])
     line += 3
+    marked = len(reads)
+    read(0, 0x23)
+    read(0, 0x22)
+    read(TOP, 0x26)
+    read(TOP, 0x25)
+    second = line
+    line = builder.commit(line)
     refused = []
     for node in (0, 1, 2, 3, TOP):
         refused.append(line)
         line = builder.write(line, node, 0x20 if node != TOP else 3, 0x01)
     for node in (1, TOP):
         read(node, 0x20 if node != TOP else 3)
+    counted = len(reads)
     for node in (0, 1, 2, 3):
         read(node, 0x23)
         read(node, 0x22)
@@ -1075,34 +1002,518 @@ def ring_regs():
         line = builder.write(line, TOP, q, rng.randrange(256) & 0x8F | (0x70 if q % 3 else 0))
     for q in range(16):
         read(TOP, q)
+    for value in (0x00, 0xFF, rng.randrange(256)):
+        line = builder.write(line, TOP, 0x10, value)
+        read(TOP, 0x10)
+        read(TOP, 0x11)
 
     line = max(line, after_core(builder, second_shot + SHOT_BINS + 3) + 30)
     counters = []
     for address in range(0x20, 0x27):
         counters.append(line)
         read(TOP, address)
+
+    # a last commit after the aborts is taken by every node and applied
+    final = line
+    line = builder.commit(line)
+    third_shot = max(apply_shot(builder, final), second_shot + SHOT_SPACING)
+    builder.shot_strobe(third_shot - 1, 0)
+    builder.samples(third_shot, [[rng.randint(-2048, 2047) for _ in range(8)]
+                                 for _ in range(40)])
+    line = max(line, after_core(builder, third_shot + 60))
+    released = len(reads)
+    for node in (0, 1, 2, 3):
+        read(node, 0x23)
+    read(TOP, 0x26)
     builder.truncate(after_ring(builder, line + 10))
 
     def verify(trace, core, ring):
+        def value(index):
+            return ring[reads[index][0] + 7][2]
+
         for start_line, node, address in reads:
             require(ring[start_line + 5][0] and ring[start_line + 7][0],
                     "read of node %s address %02x at ring line %d unchecked"
                     % (node, address, start_line))
-        require(all(ring[start + 7][2] == 0 for start, _, _ in reads[unlocked:unlocked + 5]),
-                "nodes unlocked after the cut commits")
+        require([value(index) for index in range(unlocked, unlocked + 6)] == [0] * 6,
+                "nodes unlocked and nothing counted after the cut commits")
+        polled = [ring[start + 7] for start in abort_polls]
+        require(all(ring[start + 5][0] for start in abort_polls)
+                and any(check and data & 8 for check, _, data in polled),
+                "abort of the cut commit seen at the top %s" % polled)
         cuts = [(m, node) for kind, m, node in trace.commits if kind == "cut"]
-        require(len(cuts) == 10 and all(m < cut_commits[2] for m, _ in cuts),
+        require(len(cuts) == 9 and all(m < cut_commits[2] for m, _ in cuts),
                 "cut commits lock every node and only while unlocked")
+        top_refusals = [m for kind, m, node in trace.commits if kind == "cut_refuse"]
+        require(top_refusals == [cut_commits[1] + 5, cut_commits[2] + 5],
+                "the top refuses the second cut commit and the one while locked")
+        aborts = [(m, nodes) for kind, m, nodes in trace.commits if kind == "abort"]
+        require([nodes for _, nodes in aborts] == [(TOP,), (TOP,)]
+                and builder.clocks.core_edge(aborts[0][0]) < builder.clocks.ring_edge(commit)
+                and aborts[1][0] > trace.shots[0].t0, "aborts of the top alone %s" % aborts)
         require(ring[commit + 5][2] & 6 == 4, "commit accepted")
-        passes = {(cut_commits[2] + 1 + node, node) for node in range(4)} | {(cut_commits[2] + 5, TOP)}
-        require(not any((m, node) in passes for _, m, node in trace.commits),
-                "the cut commit while locked is not counted")
+        taken = [(kind, node) for kind, m, node in trace.commits
+                 if kind not in ("apply", "abort")
+                 and m == cut_commits[2] + (5 if node == TOP else 1 + node)]
+        require(taken == [("pass", 1), ("pass", 2), ("pass", 3), ("cut_refuse", TOP)],
+                "the cut commit while locked is passed on and not counted %s" % taken)
+        require([value(index) for index in range(marked, marked + 4)] == [1, 0, 5, 0],
+                "abort marked by the cut commit while locked")
         require(ring[second + 5][2] & 6 == 2, "second commit refused")
         require(all(ring[m + 5][2] & 6 == 2 for m in refused), "locked writes refused")
+        require([value(index) for index in range(counted, counted + 10)]
+                == [1, 2, 1, 1, 1, 1, 1, 1, 5, 2], "locked nodes and refused counts")
         require(all(ring[m + 5][2] & 6 == 4 for m in after), "writes after the unlock")
         values = [ring[m + 7][2] for m in counters]
         require(values[:5] == [2, 1, 1, 1, 1], "status counters %s" % values)
-        require(len(trace.shots) == 2 and trace.shots[0].apply, "ring_regs shots")
+        require(ring[final + 5][2] & 6 == 4, "last commit accepted")
+        require([value(index) for index in range(released, released + 5)] == [0] * 5,
+                "every node released after the last commit")
+        shots = trace.shots
+        require(len(shots) == 3 and shots[0].apply and not shots[1].apply and shots[2].apply
+                and shots[2].copied == (TOP, 0, 1, 2, 3), "ring_regs shots")
+    return builder, verify
+
+
+@case
+def step_joint():
+    # channel 3 lies between channels 2 and 4, which carry the same echo, so
+    # pairs 6 and 7 adapt as one loop. Written with step code 1, which is
+    # stored as 2, the summed coefficient settles on the summed leakage.
+    rng = random.Random(1313)
+    leak = 0.3
+    first = 1000
+    shots = 10
+    cycles = first + SHOT_SPACING * shots + 40
+    builder = start(cycles, 20625)
+    line, header = builder.configure(FIRST_LINE, lags={6: [0], 7: [0]}, cancel=[6, 7],
+                                     adapt={6: 1, 7: 1}, commit=False)
+    reads = []
+    for q in (6, 7):
+        reads.append(line)
+        line = builder.read(line, TOP, q)
+    header = line
+    line = builder.commit(line)
+    require(apply_shot(builder, header) <= first, "step_joint configuration is late")
+    edges = [first + SHOT_SPACING * k for k in range(shots)]
+    for t0 in edges:
+        rows = [[rng.randint(-40, 40) for _ in range(NUM_CHANNELS)] for _ in range(SHOT_BINS)]
+        for zone in range(NUM_ZONES):
+            bins = rng.sample(range(16), 6)
+            for n in bins[:4]:
+                echo = rng.choice((-1, 1)) * rng.randint(900, 1500)
+                row = rows[16 * zone + n]
+                row[2] = row[4] = echo
+                row[3] = round(2 * leak * echo)
+            # an own return of channel 3 where its neighbours are quiet
+            rows[16 * zone + bins[4]][3] = rng.choice((-1, 1)) * rng.randint(600, 1200)
+        builder.shot_strobe(t0 - 1, 1)
+        builder.samples(t0, rows)
+    poll(builder, line + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def written(code):
+        stimulus = builder.build()
+        data = list(stimulus.ring_data)
+        for line in reads:
+            data[line - 1] = 0x80 | code
+        return replace(stimulus, ring_data=data)
+
+    def verify(trace, core, ring):
+        require([ring[m + 7] for m in reads] == [(1, 1, 0x82)] * 2, "step code 1 reads 2")
+        shots_seen = trace.shots
+        require(len(shots_seen) == shots and shots_seen[0].apply, "step_joint shots")
+        require(shots_seen[-1].step[6:8] == [2, 2], "active step 2")
+        target = round(2 * leak * 2048)
+        errors = [sum(abs(shot.coef[6][z] + shot.coef[7][z] - target) for z in range(NUM_ZONES))
+                  / NUM_ZONES for shot in shots_seen]
+        require(errors[-1] < 0.1 * target and max(errors[-3:]) < 0.15 * target,
+                "summed coefficients settle: %s" % [round(e) for e in errors])
+        require(all(line[0] for line in core), "step_joint leaves clk cycles unchecked")
+        paths = [shot.coef for shot in shots_seen]
+        require([shot.coef for shot in Simulator(written(2)).run().shots] == paths,
+                "step code 1 adapts exactly as step code 2")
+        require([shot.coef for shot in Simulator(written(3)).run().shots] != paths,
+                "step code 3 adapts otherwise")
+    return builder, verify
+
+
+@case
+def commit_ring_reset():
+    rng = random.Random(1414)
+    scene = Scene(rng)
+    victims = sorted(scene.leaks)
+    require(sorted({q // 4 for q in victims}) == [0, 1, 2, 3], "a victim in every partition")
+    first = 1000
+    warm = 2
+    # ring resets fall 0.625 + 2.5k ns after the apply shot's bin 0 edge t0:
+    # across edges t0-4, t0-3 (the last whose request the decision at t0
+    # takes), t0-2, t0 and the copy edge t0+2, at each clk phase a ring input
+    # change can take.
+    steps = [-13, -12, -11, -10, -9, -8, -7, -6, -1, 0, 5, 6]
+    cycles = first + (warm + len(steps)) * SHOT_SPACING + 20 * len(steps) + 64
+    builder = start(cycles, 23125)
+    clocks = builder.clocks
+    period_ps = clocks.period_ps
+
+    # two configurations that differ in every partition and at the top: the
+    # lags show in the apply shot, step codes and energy floor in the next
+    shifted = {q: [lag - 2 if lag > 0 else lag + 2 for lag in scene.lags[q]] for q in victims}
+    configs = [({q: scene.lags[q] for q in victims}, 2, 4), (shifted, 6, 1)]
+    lags, code, floor = configs[0]
+    line, header = builder.configure(FIRST_LINE, lags=lags, cancel=victims,
+                                     adapt={q: code for q in victims}, energy_min=floor)
+    require(apply_shot(builder, header) <= first, "commit_ring_reset configuration is late")
+    for k in range(warm):
+        scene.shot(builder, first + SHOT_SPACING * k)
+    active = 0
+    sweep = []
+    line = after_core(builder, first + SHOT_SPACING * (warm - 1) + 100)
+    t0 = first + SHOT_SPACING * warm
+    for step in steps:
+        gap_ps = 625 + 2500 * step
+        chosen = 1 - active
+        lags, code, floor = configs[chosen]
+        written = line
+        line, _ = builder.configure(line, lags=lags, cancel=victims,
+                                    adapt={q: code for q in victims}, energy_min=floor,
+                                    commit=False)
+        staged = line
+        line = builder.read(line, TOP, victims[0])
+        header = line
+        line = builder.commit(line)
+        t0 = max(t0, apply_shot(builder, header))
+        while (clocks.core_edge(t0) + gap_ps - clocks.ring_input(0)) % RING_PERIOD_PS:
+            t0 += 1
+        reset_line = (clocks.core_edge(t0) + gap_ps - clocks.ring_input(0)) // RING_PERIOD_PS
+        require(line + 8 <= reset_line, "commit_ring_reset commit meets its reset")
+        builder.ring_reset(reset_line, RING_RESET_LINES)
+        scene.shot(builder, t0)
+        applied = gap_ps > -3 * period_ps
+        if applied:
+            active = chosen
+        line = reset_line + RING_RESET_LINES + 2
+        checks = []
+        for node, address in ((TOP, 0x26), (0, 0x23), (3, 0x20), (1, 0x08), (TOP, 0x10)):
+            checks.append(line)
+            line = builder.read(line, node, address)
+        sweep.append((gap_ps, t0, header, reset_line, staged, chosen, applied, checks, written))
+        line += 12
+        t0 += SHOT_SPACING
+    end = sweep[-1][1] + SHOT_BINS + 40
+    require(end <= cycles, "commit_ring_reset runs out of cycles")
+    builder.truncate(end)
+    poll(builder, line, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def differing(stimulus, core, first_edges, channels=range(NUM_CHANNELS)):
+        # det lines of the shots at first_edges that the changed stimulus moves
+        other = Simulator(stimulus).run().core
+        return [sum(1 for n in range(edge + LATENCY - 1, edge + LATENCY - 1 + SHOT_BINS)
+                    if [other[n][3][c] for c in channels] != [core[n][3][c] for c in channels])
+                for edge in first_edges]
+
+    def verify(trace, core, ring):
+        shots = trace.shots
+        require(len(shots) == warm + len(steps), "commit_ring_reset shot count")
+        require(all(line[0] for line in core), "commit_ring_reset leaves clk cycles unchecked")
+        stimulus = builder.build()
+        by_t0 = {shot.t0: shot for shot in shots}
+        edges = [entry[1] for entry in sweep]
+        resets = [m for kind, m, _ in trace.commits if kind == "staging_reset"]
+        require(resets == [entry[3] + 2 for entry in sweep], "staging resets three edges late")
+        outcomes = set()
+        for index, entry in enumerate(sweep):
+            gap_ps, t0, header, reset_line, staged, chosen, applied, checks = entry[:8]
+            shot = by_t0.get(t0)
+            require(shot is not None, "commit_ring_reset shot at edge %d" % t0)
+            where = "ring reset %+d ps from edge %d" % (gap_ps, t0)
+            lags, code, floor = configs[chosen]
+            require(ring[staged + 7] == (1, 1, 0x80 | code), "%s: staged step code" % where)
+            require([ring[m + 7] for m in checks] == [(1, 1, 0)] * 4 + [(1, 1, 4)],
+                    "%s: nodes unlocked and staging cleared" % where)
+            require(shot.marked == applied and shot.apply == applied
+                    and shot.copied == ((TOP, 0, 1, 2, 3) if applied else ()),
+                    "%s: commit %s in every node" % (where, "applied" if applied else "dropped"))
+            before = shots[shots.index(shot) - 1]
+            config = (shot.lags, shot.cancel, shot.step, shot.adapt_enable, shot.energy_min)
+            if applied:
+                require(all(shot.lags[q] == tuple(lags[q]) and shot.step[q] == code
+                            for q in victims) and shot.energy_min == floor,
+                        "%s: committed configuration" % where)
+                if gap_ps > 0:
+                    margin = clocks.ring_edge(reset_line + 2) - clocks.core_edge(t0 + COPY_EDGES)
+                    require(margin > 40000,
+                            "%s: staging reset %d ps after the copy" % (where, margin))
+            else:
+                require(config == (before.lags, before.cancel, before.step, before.adapt_enable,
+                                   before.energy_min), "%s: configuration kept" % where)
+            outcomes.add(applied)
+
+            # the other outcome of the same commit must show at the ports
+            if applied:
+                data = list(stimulus.ring_data)
+                data[header] &= 0x3F
+                variant = replace(stimulus, ring_data=data)
+            else:
+                levels = list(stimulus.ring_rst_n)
+                levels[reset_line:reset_line + RING_RESET_LINES] = [1] * RING_RESET_LINES
+                variant = replace(stimulus, ring_rst_n=levels)
+            changed = differing(variant, core, edges[index:index + 2])
+            require(changed[0] > 0, "%s: the lags do not show" % where)
+            if len(changed) > 1 and sweep[index + 1][6]:
+                require(changed[1] > 0, "%s: the step codes do not show" % where)
+        require(outcomes == {True, False}, "commit_ring_reset outcomes")
+
+        # a commit left out in any one partition shows in its own channels
+        gap_ps, t0, header = sweep[steps.index(-9)][:3]
+        written = sweep[steps.index(-9)][8]
+        for partition in range(4):
+            data = list(stimulus.ring_data)
+            for m in range(written, header, 3):
+                if (stimulus.ring_valid[m] and data[m] >> 6 == CMD_WRITE
+                        and (data[m] >> 3) & 7 == partition + 1 and data[m + 1] < 0x20):
+                    data[m] &= 0x3F
+            variant = replace(stimulus, ring_data=data)
+            changed = differing(variant, core, [t0], (2 * partition, 2 * partition + 1))
+            require(changed[0] > 0, "lags of u_part%d do not show" % partition)
+    return builder, verify
+
+
+@case
+def commit_core_reset():
+    rng = random.Random(1515)
+    scene = Scene(rng)
+    victims = sorted(scene.leaks)
+    builder = start(20000, 24375)
+    clocks = builder.clocks
+    line, _ = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims,
+                                adapt={q: 2 for q in victims}, energy_min=3, commit=False)
+
+    # a core reset of two clk cycles meets a commit frame at every second clk
+    # edge from before its header to past the top's return stage, so that
+    # each node in turn is the first to see it. The staging is kept and each
+    # commit only changes the energy floor. The top's status is polled while
+    # a refused frame may be aborted.
+    sweep = []
+    for offset in range(-12, 40, 2):
+        floor = 8 + len(sweep)
+        line = builder.write(line, TOP, 0x10, floor)
+        header = line
+        # the polls take their data from the edge after the top's return edge
+        line = builder.commit(line) + 1
+        polls = []
+        for _ in range(6):
+            polls.append(line)
+            line = builder.read(line, TOP, 0x26)
+        reset_at = after_ring(builder, header, offset)
+        builder.core_reset(reset_at, 2)
+        t0 = max(clocks.apply_edge(header) + 20, reset_at + 4)
+        builder.shot_strobe(t0 - 1, 1)
+        builder.samples(t0, scene.rows(16))
+        line = max(line, after_core(builder, t0 + 80))
+        status = []
+        for node in (0, 1, 2, 3, TOP):
+            status.append(line)
+            line = builder.read(line, node, 0x23 if node != TOP else 0x26)
+        sweep.append((header, reset_at, t0, floor, status, polls))
+        line += 4
+    counts = []
+    for node in (0, 1, 2, 3, TOP):
+        counts.append(line)
+        line = builder.read(line, node, 0x22 if node != TOP else 0x25)
+
+    # a later commit works, and its configuration shows over three shots
+    line = builder.write(line, TOP, 0x10, 4)
+    final = line
+    line = builder.commit(line)
+    first = max(apply_shot(builder, final), sweep[-1][2] + SHOT_SPACING)
+    edges = [first + SHOT_SPACING * k for k in range(3)]
+    for t0 in edges:
+        scene.shot(builder, t0)
+    poll(builder, line + 10, after_core(builder, edges[-1] + SHOT_BINS), STATUS_READS, spacing=30)
+    builder.truncate(edges[-1] + SHOT_BINS + 40)
+
+    def verify(trace, core, ring):
+        lines, unchecked = commit_headers_checked(ring, builder)
+        require(len(lines) == len(sweep) + 1 and not unchecked,
+                "commit_core_reset commit headers %s" % unchecked)
+        kinds = {(m, node): kind for kind, m, node in trace.commits}
+        by_t0 = {shot.t0: shot for shot in trace.shots}
+        first_refusals = set()
+        outcomes = set()
+        seen_aborts = set()
+        seen = Simulator(builder.build()).core_seen
+        for header, reset_at, t0, floor, status, polls in sweep:
+            where = "commit at ring line %d, reset on edge %d" % (header, reset_at)
+            passes = [(header + 1 + node, node) for node in range(4)] + [(header + 5, TOP)]
+            taken = [kinds.get(item) for item in passes]
+            if "refuse" in taken:
+                first = taken.index("refuse")
+                first_refusals.add((0, 1, 2, 3, TOP)[first])
+                require(taken[first + 1:4] == ["pass"] * len(taken[first + 1:4])
+                        and taken[4] == "refuse", "%s: passed on and refused by the top" % where)
+            shot = by_t0[t0]
+            require(shot.copied in ((), (TOP, 0, 1, 2, 3)), "%s: all or none" % where)
+            if shot.apply:
+                require(taken == ["accept"] * 5 and shot.energy_min == floor, "%s: applied" % where)
+            else:
+                require(shot.energy_min == 4 and shot.lags == [()] * 16, "%s: defaults" % where)
+            outcomes.add((taken[4], shot.apply))
+            values = [ring[m + 7] for m in status]
+            require(values == [(1, 1, 0)] * 5, "%s: nodes unlocked %s" % (where, values))
+
+            # the top aborts a refused frame only if its return edge saw the core
+            aborted = any(kind == "abort_request" and header + 5 < m <= header + 6
+                          for kind, m, _ in trace.commits)
+            core_seen = seen[header + 5]
+            require(aborted == (taken[4] == "refuse" and core_seen), "%s: abort" % where)
+            polled = [ring[m + 7] for m in polls if ring[m + 7][0]]
+            if any(data & 8 for _, _, data in polled):
+                seen_aborts.add((taken[4], core_seen, True))
+            elif len(polled) >= 4 and not any(data & 12 for _, _, data in polled):
+                seen_aborts.add((taken[4], core_seen, False))
+        require(first_refusals == {0, 1, 2, 3, TOP}, "nodes first to refuse %s" % first_refusals)
+        require({("refuse", 1, True), ("refuse", 0, False)} <= seen_aborts,
+                "aborts seen at the top %s" % seen_aborts)
+        require(outcomes == {("refuse", False), ("accept", False), ("accept", True)},
+                "commit_core_reset outcomes %s" % outcomes)
+        require(all(ring[m + 7][:2] == (1, 1) for m in counts), "refused counts checked")
+        require(ring[final + 5][2] & 6 == 4, "the later commit is taken")
+        shots = [by_t0[t0] for t0 in edges]
+        require(shots[0].apply and shots[0].copied == (TOP, 0, 1, 2, 3)
+                and shots[0].lags == [tuple(scene.lags.get(q, ())) for q in range(16)],
+                "the later commit applies everywhere")
+        require(any(shots[-1].coef[q][z] for q in victims for z in range(NUM_ZONES)),
+                "the later configuration adapts")
+    return builder, verify
+
+
+@case
+def energy_floor():
+    rng = random.Random(1616)
+    first = 1000
+    shots = 7
+    cycles = first + SHOT_SPACING * shots + 40
+    builder = start(cycles, 25625)
+    pairs = (5, 9, 13)
+    line, header = builder.configure(FIRST_LINE, lags={q: [0] for q in pairs}, cancel=pairs,
+                                     adapt={q: 2 for q in pairs}, commit=False)
+    reads = [line]
+    line = builder.read(line, TOP, 0x10)
+    header = line
+    line = builder.commit(line)
+    require(apply_shot(builder, header) <= first, "energy_floor configuration is late")
+
+    # zone 5: each victim (channels 2, 4, 6) has a strong own target where
+    # its high neighbour carries one step (E = 1), E = 64 and E = 63. Zone 20:
+    # leakage of 0.25 at E = 4,079 for pair 5 and 4,080 for pair 9. Other
+    # zones hold noise below half a step on the neighbours.
+    rows = [[rng.randint(-15, 15) if c % 2 else rng.randint(-300, 300) for c in range(NUM_CHANNELS)]
+            for _ in range(SHOT_BINS)]
+    base = 16 * 5
+    rows[base + 3][2:4] = [2000, 40]
+    rows[base + 7][4:6] = [1500, 256]
+    rows[base + 9][6] = 1800
+    for offset, replica in enumerate((224, 96, 64, 32)):
+        rows[base + 9 + offset][7] = replica
+    base = 16 * 20
+    for offset, replica in enumerate((2016, 320, 96, 32, 32)):
+        if offset < 4:
+            rows[base + offset][2:4] = [replica // 4, replica]
+        rows[base + 8 + offset][4:6] = [replica // 4, replica]
+    edges = [first + SHOT_SPACING * k for k in range(shots)]
+    for t0 in edges:
+        builder.shot_strobe(t0 - 1, 1)
+        builder.samples(t0, rows)
+
+    # floor 0 applies at the fourth shot and 255 at the sixth
+    floors = {}
+    for shot, floor in ((3, 0), (5, 255)):
+        line = after_core(builder, edges[shot - 1] + 200)
+        line = builder.write(line, TOP, 0x10, floor)
+        reads.append(line)
+        line = builder.read(line, TOP, 0x10)
+        builder.commit(line)
+        floors[shot] = floor
+    poll(builder, reads[-1] + 20, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+
+    def readback(shot, q, zone):
+        for partition, pair, where, word, new in shot.readbacks:
+            if 4 * partition + pair == q and where == zone:
+                return (word >> 20) & 0x7FFFF, (word >> 39) & 0xFFF, new
+        raise CaseError("no readback of pair %d zone %d" % (q, zone))
+
+    def verify(trace, core, ring):
+        require([ring[m + 7] for m in reads] == [(1, 1, 4), (1, 1, 0), (1, 1, 255)],
+                "energy floor reads")
+        shots_seen = trace.shots
+        require([shot.energy_min for shot in shots_seen] == [4, 4, 4, 0, 0, 255, 255],
+                "active energy floor")
+        require([readback(shots_seen[1], q, 5)[0] for q in pairs] == [1, 64, 63],
+                "zone 5 energies")
+        require([readback(shots_seen[1], q, 20)[0] for q in (5, 9)] == [4079, 4080],
+                "zone 20 energies")
+        path = [(shot.coef[5][5], shot.coef[9][5], shot.coef[13][5]) for shot in shots_seen]
+        require(all(low == 0 and high == 0 for low, _, high in path[:4]) and path[2][1] != 0,
+                "the default floor passes E = 64 alone: %s" % path)
+        require(path[4][0] == 2047 and path[4][2] != 0, "floor 0 passes one step: %s" % path)
+        for q, moved in ((5, False), (9, True)):
+            _, fetched, new = readback(shots_seen[5], q, 20)
+            require((new != fetched) == moved, "floor 255 at pair %d zone 20" % q)
+        require(all(line[0] for line in core), "energy_floor leaves clk cycles unchecked")
+    return builder, verify
+
+
+@case
+def short_shot():
+    # a complete shot, then one cut short at bin 320 with a strobe at its
+    # bin 12; samples resume after the cut, and strobes come 12 edges after
+    # their first one and twice more, within 1,100 edges of the last bin 0
+    rng = random.Random(1717)
+    scene = Scene(rng)
+    victims = sorted(scene.leaks)
+    first = 1000
+    cut_bin = 320
+    cycles = first + 5 * SHOT_SPACING + 400
+    builder = start(cycles, 21875)
+    line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims,
+                                     adapt={q: 2 for q in victims})
+    require(apply_shot(builder, header) <= first, "short_shot configuration is late")
+    edges = [first + SHOT_SPACING * k for k in range(5)]
+    short = edges[1]
+    for t0 in edges:
+        scene.shot(builder, t0)
+    builder.invalid(short + cut_bin, 10)
+    resumed = short + cut_bin + 10
+    strobes = [short + 12, resumed + 12, short + 1000, short + SHOT_SPACING - 2]
+    for edge in strobes:
+        builder.shot_strobe(edge, 1)
+    settle = after_core(builder, edges[-1] + SHOT_BINS) + 30
+    poll(builder, line + 10, settle - 30, STATUS_READS, spacing=30)
+    reads = []
+    line = settle
+    for address in range(0x20, 0x25):
+        reads.append(line)
+        line = builder.read(line, TOP, address)
+    builder.truncate(after_ring(builder, line + 10))
+
+    def verify(trace, core, ring):
+        shots = trace.shots
+        require([shot.t0 for shot in shots] == edges, "short_shot bin 0 edges")
+        require((shots[1].end, shots[1].cut_bin) == ("cut", cut_bin), "cut at bin 320")
+        values = [ring[m + 7] for m in reads]
+        require(values == [(1, 1, 5), (1, 1, 1), (1, 1, 0), (1, 1, 1), (1, 1, 3)],
+                "counters %s" % values)
+        fetched = sorted({zone for _, _, zone, _, _ in shots[1].readbacks})
+        require(fetched == list(range(21)), "the cut shot fetches zones 0 to 20")
+        moved = {zone for q in victims for zone in range(NUM_ZONES)
+                 if shots[2].coef[q][zone] != shots[1].coef[q][zone]}
+        require(moved and moved <= set(range(21)), "updates from the complete shot %s" % moved)
+        require(shots[3].coef == shots[2].coef, "no update from the cut shot")
+        require(any(shots[4].coef[q][zone] != shots[3].coef[q][zone]
+                    for q in victims for zone in range(21, NUM_ZONES)), "later shots adapt")
+        for n in range(resumed, short + SHOT_BINS):
+            require(core[n + LATENCY - 1][1:3] == (1, 0), "samples after the cut are in no shot")
+        require(all(line[0] for line in core), "short_shot leaves clk cycles unchecked")
     return builder, verify
 
 
