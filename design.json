@@ -5,6 +5,7 @@
     "rtl/common/xtc_reset_sync.v",
     "rtl/common/xtc_sram_256x16.v",
     "rtl/common/xtc_sram_256x48.v",
+    "rtl/common/xtc_staging_reset.v",
     "rtl/common/xtc_sync.v",
     "rtl/partition/xtc_bank_ctrl.v",
     "rtl/partition/xtc_cancel.v",
@@ -79,7 +80,12 @@
       "+test=lag_edges",
       "+test=saturation",
       "+test=edge_channels",
-      "+test=ring_regs"
+      "+test=ring_regs",
+      "+test=step_joint",
+      "+test=commit_ring_reset",
+      "+test=commit_core_reset",
+      "+test=energy_floor",
+      "+test=short_shot"
     ]
   },
   "spec": "doc/specification.rst",

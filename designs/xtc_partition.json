@@ -5,6 +5,7 @@
     "rtl/common/xtc_reset_sync.v",
     "rtl/common/xtc_sram_256x16.v",
     "rtl/common/xtc_sram_256x48.v",
+    "rtl/common/xtc_staging_reset.v",
     "rtl/common/xtc_sync.v",
     "rtl/partition/xtc_bank_ctrl.v",
     "rtl/partition/xtc_cancel.v",

@@ -170,7 +170,7 @@ module xtc_xprop_tb;
     ring_rst_n = 1'b0;
     #(2 * CLK_PERIOD_NS);
     rst_n = 1'b1;
-    #(2 * RING_PERIOD_NS - 2 * CLK_PERIOD_NS);
+    #(4 * RING_PERIOD_NS - 2 * CLK_PERIOD_NS);
     ring_rst_n = 1'b1;
 
     // idle inputs
