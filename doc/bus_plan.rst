@@ -17,34 +17,38 @@ Channels and strips
 -------------------
 
 The regions below follow from the floorplan rules for a partition outline
-of 1035.20 by 922.32 um. The bus plan check reads the actual rectangles
+of 1035.20 by 933.66 um. The bus plan check reads the actual rectangles
 from the layout, so a new outline moves them without a change here.
 
 ============  ===============================  =======  ===========  =======================================
 Region        Extent (um)                      Width    Runs         Origin
 ============  ===============================  =======  ===========  =======================================
-west strip    0 to 80.16, 60.48 to 1973.16     80.16    north-south  80 um rounded up to the site width
+west strip    0 to 80.16, 60.48 to 1995.84     80.16    north-south  80 um rounded up to the site width
 south strip   0 to 3352.32, 0 to 60.48         60.48    east-west    60 um rounded up to whole rows
 north strip   80.16 to 1115.36, above          30.24    east-west    what is left above ``u_part0``
               ``u_part0``
-c01           80.16 to 1115.36, 982.80 to      37.80    east-west    40 um rounded down to whole rows
-              1020.60
+c01           80.16 to 1115.36, 994.14 to      37.80    east-west    40 um rounded down to whole rows
+              1031.94
 c12           1115.36 to 1155.36, 60.48 to     40.00    north-south  the channel width
-              982.80
+              994.14
 c23           2190.56 to 2230.56, 60.48 to     40.00    north-south  the channel width
-              982.80
+              994.14
 east strip    3265.76 to 3352.32, 60.48 to     86.56    north-south  what is left east of ``u_part3``
-              986.58
-notch floor   2234.88 to 3265.76, 982.80 to    3.78     east-west    the core margin below the notch
-              986.58
-top region    1115.36 to 2234.88, 982.80 to    an area               east of ``u_part0``, west of the
-              1973.16                                                notch
+              997.92
+notch floor   2234.88 to 3265.76, 994.14 to    3.78     east-west    the core margin below the notch
+              997.92
+top region    1115.36 to 2234.88, 994.14 to    an area               east of ``u_part0``, west of the
+              1995.84                                                notch
 ============  ===============================  =======  ===========  =======================================
 
 The north strip exists because the die height is twice the south strip,
 a partition and a core margin, while ``u_part0`` stands one c01 above
 ``u_part1``. It is 2 x 3.78 + 60.48 - 37.80 = 30.24 um high. The notch
-floor lies outside the rows, so it can hold wires but no repeater.
+floor lies outside the rows, so it can hold wires but no repeater. The
+layout closes it to the global router, because the router would otherwise
+crowd the buses of ``u_part3``'s east edge into its dozen tracks (3,230
+tracks of overflow, with two nets taken across ``u_part3``). No bus uses
+it.
 
 Track capacity
 --------------
@@ -56,27 +60,29 @@ east-west. Metal1 carries
 the rails. A Metal5 supply strap (1.6 um, every 45.36 um) that runs along a
 region takes 5 tracks, its width plus the 0.21 um spacing and half a wire
 on each side. The router keeps back a share of every layer for the
-detailed route (0.65 on Metal2, 0.5 on Metal3, 0.15 on Metal4 and Metal5),
-so the capacity is
+detailed route. At the top this is 0.5 on Metal2, 0.35 on Metal3 and 0.15
+on Metal4 and Metal5, less than in the partition, because the top's
+channels are where its capacity ends. So the capacity is
 
-    north-south: 0.35 x Metal2 tracks + 0.85 x Metal4 tracks
+    north-south: 0.5 x Metal2 tracks + 0.85 x Metal4 tracks
 
-    east-west: 0.5 x Metal3 tracks + 0.85 x (Metal5 tracks - 5 per strap)
+    east-west: 0.65 x Metal3 tracks + 0.85 x (Metal5 tracks - 5 per strap)
 
 =============  ==============  ==============  ==========  ========
 Region         Metal2 or 3     Metal4 or 5     Straps      Capacity
 =============  ==============  ==============  ==========  ========
-west strip     168             168             none        201
-south strip    145             145             3           183
-north strip    73              73              1           94
-c01            90              90              1           117
-c12, c23       84              84              none        100
-east strip     181             181             none        217
-notch floor    9               9               none        12
+west strip     168             168             none        226
+south strip    145             145             3           204
+north strip    73              73              1           105
+c01            90              90              1           128
+c12, c23       84              84              none        113
+east strip     181             181             none        244
+notch floor    9               9               none        closed
 =============  ==============  ==============  ==========  ========
 
-A 40 um channel thus holds 100 signals north-south and 124 east-west, the
-figures of the implementation plan. TopMetal1 is not counted. In c12 and c23 its
+A 40 um channel thus holds 113 signals north-south and 138 east-west,
+somewhat more than the 100 and 125 of the implementation plan, which
+assumed the partition's shares. TopMetal1 is not counted. In c12 and c23 its
 supply pair leaves about 11 tracks at a 2.28 um pitch, about 9 after the
 router's share, which stay in reserve for the clock trunks and any repair.
 
@@ -116,7 +122,7 @@ Ring into ``u_part0``            9        top region, north strip, west strip   
 Ring ``u_part0`` to ``u_part1``  9        top region, c01, west strip                  none         2.0 mm
 Ring ``u_part1`` to ``u_part2``  9 each   across c12, across c23                       none         0.1 mm
 and ``u_part2`` to ``u_part3``
-Ring ``u_part3`` to the top      9        east strip, notch floor, top region          none         2.2 mm
+Ring ``u_part3`` to the top      9        east strip, south strip, c23, top region     none         3.3 mm
 Strobes                          2        notch edge into the top region               none         0.5 mm
 Scan chains of ``u_part0``       2 + 2    in by the north strip and the west strip,    none         1.5 mm
                                           out by the top region and the north strip
@@ -139,11 +145,10 @@ north edge above ``u_part0``, so all of them enter through the north
 strip. The ring into ``u_part0`` takes the north strip as well, which keeps
 c01 for the buses that have no other way.
 
-The implementation plan sends the ring back from ``u_part3`` through the
-south strip and c23. Here it takes the notch floor instead, because c23
-would otherwise be full (102 tracks of 100, below). The route is shorter
-(2.2 mm against 3.3 mm), and its 1 mm along the notch floor, where no
-repeater can stand, is far inside the ring's 40 ns.
+The ring back from ``u_part3`` takes the south strip and c23, as the
+implementation plan has it, since the notch floor is closed. That fills
+c23 to 102 of its 113 tracks (below), and the ring's 3.3 mm are far inside
+its 40 ns.
 
 Tracks
 ------
@@ -155,37 +160,43 @@ six for the trees of the clocks, resets and test controls.
 ============  ===========================  ========================================  ======  ========  ======
 Region        Busiest stretch              Buses there (tracks)                      Tracks  Capacity  Margin
 ============  ===========================  ========================================  ======  ========  ======
-west strip    between c01 and the pins of  input to ``u_part1`` to ``u_part3``       156     201       45
+west strip    between c01 and the pins of  input to ``u_part1`` to ``u_part3``       156     226       70
               ``u_part1``                  (81), exchange 0 to 1 and 1 to 0 (24),
                                            cleaned output of ``u_part0`` (34), ring
                                            ``u_part0`` to ``u_part1`` (9), scan in
                                            of ``u_part1`` (2), trees (6)
-south strip   under ``u_part1``            input to ``u_part2`` and ``u_part3``      128     183       55
+south strip   under ``u_part1``            input to ``u_part2`` and ``u_part3``      128     204       76
                                            (54), cleaned output of ``u_part0`` and
                                            ``u_part1`` (68), trees (6)
-north strip   above the west end of        ring into ``u_part0`` (9), scan in and    35      94        59
+north strip   above the west end of        ring into ``u_part0`` (9), scan in and    35      105       70
               ``u_part0``                  out of all chains (20), trees (6)
-c01           west of the cleaned output   exchange 0 to 1 and 1 to 0 (24),          73      117       44
+c01           west of the cleaned output   exchange 0 to 1 and 1 to 0 (24),          73      128       55
               pins of ``u_part0``          cleaned output of ``u_part0`` (34), ring
                                            ``u_part0`` to ``u_part1`` (9), trees
                                            (6)
-c12           beside the sample pins of    input to ``u_part2`` (27), exchange 1 to  61      100       39
+c12           beside the sample pins of    input to ``u_part2`` (27), exchange 1 to  61      113       52
               ``u_part2``                  2 and 2 to 1 (24), scan chains (4),
                                            trees (6)
-c23           beside the sample pins of    input to ``u_part3`` (27), exchange 2 to  93      100       7
+c23           beside the sample pins of    input to ``u_part3`` (27), exchange 2 to  102     113       11
               ``u_part3``                  3 and 3 to 2 (24), readback and writes
-                                           of ``u_part3`` (30), scan chains (6),
-                                           trees (6)
-east strip    below the readback pins of   readback and writes of ``u_part3`` (30),  41      217       176
+                                           of ``u_part3`` (30), ring ``u_part3`` to
+                                           the top (9), scan chains (6), trees (6)
+east strip    below the readback pins of   readback and writes of ``u_part3`` (30),  41      244       203
               ``u_part3``                  ring ``u_part3`` to the top (9), scan
                                            out of ``u_part3`` (2)
-notch floor   its whole length             ring ``u_part3`` to the top (9)           9       12        3
+notch floor   its whole length             none                                      0       closed
 ============  ===========================  ========================================  ======  ========  ======
 
-c23 is the tightest channel. The readback and coefficient writes of
-``u_part3`` can reach its east edge only through c23 or the notch floor,
-so they take c23, and the TopMetal1 tracks beside its supply pair are its
-reserve. The west strip's figure holds if the input registers of each
+c23 is the tightest channel. The readback, coefficient writes and ring of
+``u_part3`` can reach its east edge only through c23, and the TopMetal1
+tracks beside its supply pair are its reserve.
+
+On the routed top of commit ``3db7102`` the check counts, at the busiest
+section, 118 tracks in c01 (98 of them the buses') and 106 in c23 (88),
+against 128 and 113. c01 carries more than planned, because the router
+takes the ring into ``u_part0`` and part of the input bus to ``u_part3``
+through it rather than through the north strip and the south strip. Both
+stay within their capacity, and the detailed route is clean. The west strip's figure holds if the input registers of each
 partition stand beside that partition's pins or south of them, which the
 placement of the strip's registers does not enforce.
 

@@ -5,8 +5,8 @@ The plan was reviewed from the requirements and the plan alone, for faults in
 normal operation, at limits, errors and mode changes, and against the area,
 routing, timing and power budgets. Each finding is listed with the case that
 fails, its severity, the fix that the plan and specification now carry, and
-the test or run that covers it. Findings 11 onwards were raised while the
-specification was written.
+the test or run that covers it. Findings 11 to 13 were raised while the
+specification was written, and 14 to 18 by a second review of the plan.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +133,58 @@ specification was written.
        every small negative replica while E stays tiny, so the channel's own
        returns give large and wrong updates.
      - medium
-     - None yet. The workload case uses noise-free neighbours. A floor on E
-       below which no update is made, or y8 rounded to nearest, would remove
-       it; either changes the specification's update rule.
-     - found with the reference model; no test yet
-     - open
+     - r8 and y8 round to nearest; no update where E is below 16 times the
+       energy floor (default 4). See finding 17.
+     - model test of a one-step replica; bench run energy_floor
+     - done: with finding 17
+   * - 14
+     - The two pairs of a channel adapt from one residual. With identical
+       neighbour returns and step code 1 each pair moves by up to 0.75 of the
+       summed error, so the sum follows s(k+2) = s(k+1) - 1.49 s(k) and grows
+       by 22% a shot.
+     - high
+     - Step code clamped to at least 2, so the joint step is at most 0.75
+       for any correlation.
+     - model test of identical neighbours at step 1 and 2; bench run
+       step_joint
+     - done: model test fails at step 1 and passes at 2; step_joint passes
+   * - 15
+     - The copy under ``smp_apply`` tested the asynchronously asserted ring
+       reset in each node while the staging registers cleared at the same
+       instant. On the routed design the ring reset reaches ``u_part0``'s
+       copy enable 0.82 ns before ``u_part3``'s, so a ring reset inside that
+       window of the copy edge splits the commit or copies defaults.
+     - high
+     - The top decides once at bin 0; every node copies at t0+2 without a
+       condition of its own; staging registers take their reset three ring
+       edges late; ring reset minimum 160 ns.
+     - flat timing of the ring reset's arrival (before); model test and
+       bench run commit_ring_reset
+     - done: commit_ring_reset and the model test pass
+   * - 16
+     - A core reset while a commit frame travels: nodes ahead of the reset
+       refuse, later nodes accept and lock, and the top either applies the
+       commit in some nodes only or leaves the later nodes locked for good.
+     - high
+     - A partition passes a refused frame on without locking; the top refuses a frame that
+       saw a refusal, a core reset or a handshake in its transit, and aborts
+       it, which releases every node that accepted it.
+     - model test and bench run commit_core_reset
+     - done: commit_core_reset and the model test pass
+   * - 17
+     - A replica of one step in one bin (E = 1) against a strong own target
+       gives P = 63 and moves the coefficient to full scale in one update.
+     - high
+     - As finding 13.
+     - model test of a one-step replica; bench run energy_floor
+     - done: energy_floor and the model test pass
+   * - 18
+     - A shot cut short, followed by an early strobe, could refetch zone 0
+       while its update is in flight and mix samples of two shots.
+     - medium
+     - None needed: a strobe less than 1,100 edges after the last accepted
+       bin 0 or inside a shot is ignored and counted, zones that the next
+       shot does not fetch get no update, and samples outside a shot are
+       part of every window by definition.
+     - model test and bench run short_shot
+     - done: short_shot passes; the design was already right

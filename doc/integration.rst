@@ -73,9 +73,9 @@ unset, both stay free, as in the layout flow.
 Outline and pins
 ----------------
 
-The top's outline is an L in a bounding box of 3352.32 by 1973.16 um. A
-notch of 1117.44 by 986.58 um is cut from its northeast corner (from x
-2234.88 um and y 986.58 um) for the laser-trigger timing block. The
+The top's outline is an L in a bounding box of 3352.32 by 1995.84 um. A
+notch of 1117.44 by 997.92 um is cut from its northeast corner (from x
+2234.88 um and y 997.92 um) for the laser-trigger timing block. The
 abstract obstructs Metal1 to TopMetal1 over the L only and gives the same
 polygon on the overlap layer as the footprint, so the notch and all of
 TopMetal2 stay free for the chip. The abstract writer blocks the whole
@@ -93,11 +93,11 @@ South              y 0, whole edge                      Metal2  ``det_valid``, `
                                                                 ``det_data``
 Notch, west edge   x 2234.88, y 1494.68 to 1496.56      Metal3  ``strobe_adapt``,
                                                                 ``strobe_shot``
-North, west arm    y 1973.16, x 80.16 to 1115.36        Metal2  ``clk``, ``rst_n``,
+North, west arm    y 1995.84, x 80.16 to 1115.36        Metal2  ``clk``, ``rst_n``,
                                                                 ``ring_clk``, ``ring_rst_n``,
                                                                 ``scan_en``, ``test_mode``,
                                                                 ``scan_in``, ``scan_out``
-North, top region  y 1973.16, x 1115.36 to 2234.88      Metal2  ``ring_in_valid``,
+North, top region  y 1995.84, x 1115.36 to 2234.88      Metal2  ``ring_in_valid``,
                                                                 ``ring_in_data``,
                                                                 ``ring_out_valid``,
                                                                 ``ring_out_data``
@@ -128,8 +128,8 @@ The TopMetal1 straps run from edge to edge.
 =============  ======  ===================================  ============
 Level          Net     Straps, x of the centres (um)        Length (um)
 =============  ======  ===================================  ============
-xtc_partition  VDD     14, at 26.88 + 76.8 k                922.32
-xtc_partition  VSS     13, at 65.28 + 76.8 k                922.32
+xtc_partition  VDD     14, at 26.88 + 76.8 k                933.66
+xtc_partition  VSS     13, at 65.28 + 76.8 k                933.66
 =============  ======  ===================================  ============
 
 The top's TopMetal1 straps continue the partitions' columns, 76.8 um apart,
@@ -144,11 +144,11 @@ pins.
 Run                     y (um)                 VDD   VSS
 ======================  =====================  ====  ====
 South strip             3.15 to 57.50          42    39
-c01                     985.95 to 1017.45      14    13
-North strip             1946.07 to 1970.01     14    13
-Top region              985.95 to 1970.01      14    13
-West strip, c12, c23    3.15 to 1970.01        4     4
-East strip              3.15 to 984.94         2     2
+c01                     997.29 to 1028.96      14    13
+North strip             1968.75 to 1992.69     14    13
+Top region              997.29 to 1992.69      14    13
+West strip, c12, c23    3.15 to 1992.69        4     4
+East strip              3.15 to 996.28         2     2
 ======================  =====================  ====  ====
 
 The partitions take their supply from the top's straps at their north and
@@ -157,18 +157,17 @@ implementation plan (Sorrento-XTC implementation plan, Layers and power).
 
 The chip grid is assumed to run TopMetal2 straps east-west at a pitch of
 100 um for each net, and to land on every TopMetal1 pin of the top that it
-crosses. The runs in c01 and in the north strip are 31.5 and 24 um long,
+crosses. The runs in c01 and in the north strip are 31.7 and 23.9 um long,
 so a regular pitch can miss them, and the chip grid must put one strap of
 each net over the south strip, over c01 and over the north strip.
 
-Neither sign-off configuration names power sources, so the sign-off feeds
-each level over its TopMetal1 supply pins along their whole length. These
-are the partition's 27 straps and, at the top, the pins of the table
-above. The assumed grid lands on each of these pins, so it differs from
-the sign-off only by the strap between two landings. At the partition's
-20 mW in the sign-off workload (typical corner), a top strap that carries
-half of a partition strap's current (about 0.6 mA) drops at most 0.6 mV
-(0.05% of 1.2 V) over the 100 um to its nearest landing.
+The sign-off of each level is fed where its supply comes from. The
+partition is fed at both ends of each of its 27 straps, where the top's
+straps meet them, and the top at every landing of the assumed chip grid on
+its pins (310 points on VDD and 289 on VSS), or at the middle of a pin
+that a 100 um pitch misses. scripts/power_sources.py writes these points
+into the sign-off configurations from the routed layouts, and ``make
+signoff`` checks them against the layouts.
 
 Clock insertion delays
 ----------------------
@@ -177,16 +176,16 @@ The timing models carry the clock tree of each level as its earliest and
 latest arrival at a register (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin). The figures below are the
 rising edge at an input transition of 0.0966 ns, the tables' fourth point,
-read from the views of the layout of commit ``b7ed5bb``. A new layout
+read from the views of the layout of commit ``3db7102``. A new layout
 changes them, so the views themselves are the reference.
 
 =============  ============  ============  ============  ============
 Level          Clock         slow (ns)     typ (ns)      fast (ns)
 =============  ============  ============  ============  ============
-sorrento_xtc   ``clk``       1.61 to 1.93  1.07 to 1.27  0.73 to 0.87
-sorrento_xtc   ``ring_clk``  1.31 to 1.51  0.86 to 0.99  0.59 to 0.69
-xtc_partition  ``clk``       0.74 to 0.85  0.50 to 0.56  0.35 to 0.39
-xtc_partition  ``ring_clk``  0.46 to 0.50  0.31 to 0.34  0.22 to 0.24
+sorrento_xtc   ``clk``       2.09 to 2.38  1.37 to 1.56  0.93 to 1.06
+sorrento_xtc   ``ring_clk``  1.80 to 1.97  1.18 to 1.29  0.81 to 0.89
+xtc_partition  ``clk``       0.76 to 0.91  0.50 to 0.61  0.35 to 0.42
+xtc_partition  ``ring_clk``  0.53 to 0.60  0.36 to 0.41  0.26 to 0.30
 =============  ============  ============  ============  ============
 
 The top's port delays count from the mean clock arrival at its registers,
@@ -208,9 +207,10 @@ Port            In operation                    In scan test
 ``rst_n``       low for at least 15 ns (two     held high while shifting
                 ``clk`` cycles), asserted at
                 any time
-``ring_rst_n``  low for at least 80 ns (two     held high while shifting
+``ring_rst_n``  low for at least 160 ns (four   held high while shifting
                 ``ring_clk`` cycles), asserted
-                at any time
+                at any time, ``ring_clk``
+                running
 ``test_mode``   low, static                     high, which bypasses every reset
                                                 synchroniser
 ``scan_en``     low                             high to shift, which also opens every
@@ -218,7 +218,10 @@ Port            In operation                    In scan test
 ==============  ==============================  =========================================
 
 A reset takes effect at once when its port falls and is released on the
-second rising edge of its own clock after the port rises. Each reset is
+second rising edge of its own clock after the port rises. The ring
+configuration's staging registers are the exception: they return to their
+defaults at the third ``ring_clk`` edge after ``ring_rst_n`` falls, so that
+a commit being copied never sees them change. Each reset is
 also synchronised into the other clock's domain, so a reset of one domain
 alone drops a pending commit (Sorrento-XTC specification, Clocks and
 resets). The assertion paths are not timed to a clock. The top bounds them

@@ -63,7 +63,7 @@ BUSES = [
                   [("u_part0", "ring_out_*", "ring_clk")]),
     partition_bus("ring u_part1 to u_part2", ["c12"], [("u_part1", "ring_out_*", "ring_clk")]),
     partition_bus("ring u_part2 to u_part3", ["c23"], [("u_part2", "ring_out_*", "ring_clk")]),
-    partition_bus("ring u_part3 to top", ["east strip", "notch floor", "top region"],
+    partition_bus("ring u_part3 to top", ["east strip", "south strip", "c23", "top region"],
                   [("u_part3", "ring_out_*", "ring_clk")]),
     Bus("strobes", ["top region"], [("port", "strobe_*", "clk")]),
     partition_bus("scan chains of u_part0", ["north strip", "west strip", "top region"],
@@ -764,7 +764,8 @@ def main():
     settings = read_tcl_settings(options.settings)
     adjustments = {}
     if options.route_settings:
-        words = read_tcl_settings(options.route_settings).get("route_adjustments", [])
+        settings = read_tcl_settings(options.route_settings)
+        words = settings.get("top_route_adjustments", settings.get("route_adjustments", []))
         adjustments = {name: float(value) for name, value in zip(words[0::2], words[1::2])}
     layers, layer_order, macros = read_lef(options.lef)
     design = Design(options.def_file)
