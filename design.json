@@ -80,12 +80,7 @@
       "+test=lag_edges",
       "+test=saturation",
       "+test=edge_channels",
-      "+test=ring_regs",
-      "+test=step_joint",
-      "+test=commit_ring_reset",
-      "+test=commit_core_reset",
-      "+test=energy_floor",
-      "+test=short_shot"
+      "+test=ring_regs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -135,7 +135,8 @@ specification was written, and 14 to 18 by a second review of the plan.
      - medium
      - r8 and y8 round to nearest; no update where E is below 16 times the
        energy floor (default 4). See finding 17.
-     - model test of a one-step replica; bench run energy_floor
+     - model test of a one-step replica; bench run cancel_off_adapt
+       (part energy_floor)
      - done: with finding 17
    * - 14
      - The two pairs of a channel adapt from one residual. With identical
@@ -146,8 +147,9 @@ specification was written, and 14 to 18 by a second review of the plan.
      - Step code clamped to at least 2, so the joint step is at most 0.75
        for any correlation.
      - model test of identical neighbours at step 1 and 2; bench run
-       step_joint
-     - done: model test fails at step 1 and passes at 2; step_joint passes
+       step_zero (part step_joint)
+     - done: model test fails at step 1 and passes at 2; step_zero (part
+       step_joint) passes
    * - 15
      - The copy under ``smp_apply`` tested the asynchronously asserted ring
        reset in each node while the staging registers cleared at the same
@@ -159,25 +161,29 @@ specification was written, and 14 to 18 by a second review of the plan.
        condition of its own; staging registers take their reset three ring
        edges late; ring reset minimum 160 ns.
      - flat timing of the ring reset's arrival (before); model test and
-       bench run commit_ring_reset
-     - done: commit_ring_reset and the model test pass
+       bench run reset_ring (part commit_ring_reset)
+     - done: reset_ring (part commit_ring_reset) and the model test
+       pass
    * - 16
      - A core reset while a commit frame travels: nodes ahead of the reset
        refuse, later nodes accept and lock, and the top either applies the
        commit in some nodes only or leaves the later nodes locked for good.
      - high
-     - A partition passes a refused frame on without locking; the top refuses a frame that
-       saw a refusal, a core reset or a handshake in its transit, and aborts
-       it, which releases every node that accepted it.
-     - model test and bench run commit_core_reset
-     - done: commit_core_reset and the model test pass
+     - A partition passes a refused frame on without locking; the top
+       refuses a frame that saw a refusal, a core reset or a handshake in
+       its transit, and aborts it, which releases every node that accepted
+       it.
+     - model test and bench run reset_core (part commit_core_reset)
+     - done: reset_core (part commit_core_reset) and the model test pass
    * - 17
      - A replica of one step in one bin (E = 1) against a strong own target
        gives P = 63 and moves the coefficient to full scale in one update.
      - high
      - As finding 13.
-     - model test of a one-step replica; bench run energy_floor
-     - done: energy_floor and the model test pass
+     - model test of a one-step replica; bench run cancel_off_adapt
+       (part energy_floor)
+     - done: cancel_off_adapt (part energy_floor) and the model test
+       pass
    * - 18
      - A shot cut short, followed by an early strobe, could refetch zone 0
        while its update is in flight and mix samples of two shots.
@@ -186,5 +192,5 @@ specification was written, and 14 to 18 by a second review of the plan.
        bin 0 or inside a shot is ignored and counted, zones that the next
        shot does not fetch get no update, and samples outside a shot are
        part of every window by definition.
-     - model test and bench run short_shot
-     - done: short_shot passes; the design was already right
+     - model test and bench run framing (part short_shot)
+     - done: framing (part short_shot) passes; the design was already right

@@ -11,8 +11,11 @@ flow's own report at the stage reached, with ideal clocks and the
 functional constraints with ``scan_en`` and ``test_mode`` free. Synthesis
 rows give the slack of the synthesis estimate instead. Overflow is that of
 global placement, and area is the outline's (the cell area for synthesis).
-Utilization counts cells and macros against the outline. No run has
-reached routing yet, so no DRC count is given.
+Utilization counts cells and macros against the outline. Routed rows give
+the final stage's figures on extracted parasitics, the slow corner's setup
+and the fast corner's hold, the global route's overflow after its first
+route and after repair, and the router's violations (with the strobe
+pins' outline markers in brackets).
 
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 Run   Date        Commit or RTL   Level              Stage reached    WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC  Area (um2)    Utilization
@@ -39,6 +42,15 @@ P6    2026-12-23  ``41e4db8``     ``xtc_partition``  detailed         0.954     
                                                      placement
 P6    2026-12-23  ``41e4db8``     ``sorrento_xtc``   detailed         0.811      0          0.308      n/a       n/a  5,512,220     71.5%
                                                      placement
+R1    2026-12-23  ``82afe8c``     ``xtc_partition``  routed, GDS      0.698      0          0.077      0, 0      0    954,786       55.1%
+R1    2026-12-23  ``82afe8c``     ``sorrento_xtc``   routed, GDS      0.576      0          0.062      1841,     0    5,512,220     71.8%
+                                                                                                   1667           (2)
+R2    2026-12-23  ``3db7102``     ``xtc_partition``  routed, GDS      -0.555     -65.713    0.061      1, 1      0    966,525       57.6%
+R2    2026-12-23  ``3db7102``     ``sorrento_xtc``   global route     n/a        n/a        n/a        3230      n/a  5,575,579     71.7%
+                                                     failed
+R3    2026-12-23  ``3540a37``     ``xtc_partition``  routed, GDS      0.049      0          0.073      1, 1      0    966,525       56.7%
+R3    2026-12-23  ``3540a37``     ``sorrento_xtc``   routed, GDS      0.380      0          0.054      319, 361  0    5,575,579     71.8%
+                                                                                                                  (2)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -58,3 +70,15 @@ are the sign-off modes' readings: partition func 0.954 ns and shift
 2.097 ns, top func 0.811 ns and shift 2.318 ns, the top's worst path still
 from the ``corr_valid`` pin into ``u_shot_ctrl.adapt_armed``. Its overflow
 was not recorded.
+
+R1 is the first routed layout of both levels (Clock tree and routing
+record), whose whole sign-off runs are recorded in runs/signoff.csv and the
+sign-off records. R2 is the RTL of the revised commit protocol and update
+rules (Second plan review cases). Its partition figures are the flow's view,
+in which ``test_mode`` is a free core-clock input, and its top stopped at
+global routing (GRT-0116). R3 is the same RTL after the notch floor was
+closed to the global router, the top's layer shares were lowered and
+``test_mode``'s paths into the ring domain got the ring period in the
+flow's view (Layout after the second review). Its partition figure of
+0.049 ns is again a ``test_mode`` path, and the sign-off's setup slack of
+the same layout is 0.435 ns.

@@ -25,8 +25,8 @@ Step code                           c6 + c7 after 12   zones that hit
 2 (a written 0 or 1 now stored)     mean error 91      none
 ==================================  =================  ===============
 
-The step code is now clamped to 2. Bench run ``step_joint`` checks the
-clamp and the convergence against the model.
+The step code is now clamped to 2. The step_joint part of bench run
+``step_zero`` checks the clamp and the convergence against the model.
 
 Ring reset under a commit copy
 ------------------------------
@@ -49,10 +49,11 @@ enable, ahead of the copy edge, stops the copy in ``u_part0`` and leaves
 it in ``u_part3``, and one a few tens of picoseconds later than the copy
 enable copies registers that are being reset. The commit is now decided
 once, by the top at bin 0, every node copies without a condition of its
-own, and the staging registers take their reset three ring edges late.
-Bench run ``commit_ring_reset`` sweeps the assertion over 23 instants
-around the decision and the copy edge, and the model test checks that the
-staging registers change at least 63 ns after the last copy.
+own, and the staging registers take their reset three ring edges late. The
+commit_ring_reset part of bench run ``reset_ring`` sweeps the assertion
+over 23 instants around the decision and the copy edge, and the model test
+checks that the staging registers change at least 63 ns after the last
+copy.
 
 Core reset with a commit frame in transit
 -----------------------------------------
@@ -62,19 +63,20 @@ on its way round the ring. On the old protocol 22 of them copied in only
 some nodes, from the top with three partitions down to the top alone. The
 refused flag now travels with the frame, the top refuses a frame that met
 a refusal, a core reset or a handshake of its own during its transit, and
-an abort releases the nodes that had locked. Bench run ``commit_core_reset``
-checks all five nodes or none, that no node stays locked, and that the
-next commit applies.
+an abort releases the nodes that had locked. The commit_core_reset part of
+bench run ``reset_core`` checks all five nodes or none, that no node stays
+locked, and that the next commit applies.
 
 Replica of one quantisation step
 --------------------------------
 
 A neighbour with no echo and one bin of y8 = 1 (E = 1), against the
-channel's own target (r8 = 63), moved coefficients c5, c9 and c13 from 0 to
-2047 in one update in the old model. With the energy floor (E at least 64
-by default) and rounding to nearest, E = 1 and E = 63 make no update and
-E = 64 does. Bench run ``energy_floor`` also checks a floor of 0, which
-brings back the old behaviour, and a floor of 255.
+channel's own target (r8 = 63), moved coefficients c5, c9 and c13 from 0
+to 2047 in one update in the old model. With the energy floor (E at least
+64 by default) and rounding to nearest, E = 1 and E = 63 make no update
+and E = 64 does. The energy_floor part of bench run ``cancel_off_adapt``
+also checks a floor of 0, which brings back the old behaviour, and a floor
+of 255.
 
 Shot cut short and early strobes
 --------------------------------
@@ -84,7 +86,8 @@ shot and three before the spacing of 1,100 edges has passed. The test
 passed on the old model and on the old RTL with the old arithmetic: the
 strobes are ignored and counted, only zones 0 to 20 are updated from the
 complete shot, the cut shot updates nothing, and later shots adapt. The
-design was left as it was. Bench run ``short_shot`` keeps the case.
+design was left as it was. The short_shot part of bench run ``framing``
+keeps the case.
 
 Not settled by the bench
 ------------------------

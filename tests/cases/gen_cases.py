@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import inspect
 import random
 import sys
-from dataclasses import replace
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -11,20 +12,14 @@ sys.path.insert(0, str(ROOT / "model"))
 from xtc_arith import (COPY_EDGES, DEFAULT_NUM_LAGS as NUM_LAGS, LAG_MAX, LAG_MIN,  # noqa: E402
                        LATENCY, NUM_CHANNELS, NUM_ZONES, SHOT_BINS, SHOT_SPACING,
                        pair_neighbour)
-from xtc_model import Simulator, expected  # noqa: E402
+from xtc_model import STAGING_RESET_EDGE, Simulator, Trace, expected  # noqa: E402
 from xtc_stimulus import (CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE, RING_PERIOD_PS,  # noqa: E402
                           TOP, Builder)
 
 CASES_DIR = Path(__file__).resolve().parent
-CASES = {}
 RING_RESET_LINES = 4
 # first ring line after the release edge of the opening ring reset
 FIRST_LINE = RING_RESET_LINES + 2
-
-
-def case(function):
-    CASES[function.__name__] = function
-    return function
 
 
 class CaseError(Exception):
@@ -201,16 +196,15 @@ def commit_headers_checked(ring, builder):
     return lines, [line for line in lines if line + 5 < len(ring) and not ring[line + 5][0]]
 
 
-# cases
+# parts
 
-@case
-def workload():
+def workload(ring_start_ps=20625):
     rng = random.Random(101)
     shots = 8
     scene = Scene(rng)
     first = 1000
     cycles = first + SHOT_SPACING * shots + 40
-    builder = start(cycles, 20625)
+    builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=list(scene.leaks),
                                      adapt={q: 2 for q in range(16)})
     require(apply_shot(builder, header) <= first, "workload configuration runs past its first shot")
@@ -231,14 +225,13 @@ def workload():
     return builder, verify
 
 
-@case
-def reset_core():
+def reset_core(ring_start_ps=21875):
     rng = random.Random(202)
     scene = Scene(rng)
     first = 1000
     reset_bin = 520
     cycles = first + 4 * SHOT_SPACING + 2 * SHOT_SPACING + 64
-    builder = start(cycles, 21875)
+    builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=list(scene.leaks),
                                      adapt={q: 1 for q in range(16)})
     require(apply_shot(builder, header) <= first, "reset_core configuration is late")
@@ -297,14 +290,13 @@ def reset_core():
     return builder, verify
 
 
-@case
-def reset_ring():
+def reset_ring(ring_start_ps=23125):
     rng = random.Random(303)
     scene = Scene(rng)
     first = 1000
     shots = 5
     cycles = first + shots * SHOT_SPACING + 40
-    builder = start(cycles, 23125)
+    builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=list(scene.leaks),
                                      adapt={q: 1 for q in range(16)})
     require(apply_shot(builder, header) <= first, "reset_ring configuration is late")
@@ -364,10 +356,9 @@ def reset_ring():
     return builder, verify
 
 
-@case
-def reset_min():
+def reset_min(ring_start_ps=24375):
     rng = random.Random(404)
-    builder = Builder(30000, 24375, random_start=True)
+    builder = Builder(30000, ring_start_ps, random_start=True)
     clocks = builder.clocks
     # both resets together at their minimum length, from a random start
     builder.core_reset(40, 2)
@@ -460,13 +451,12 @@ def reset_min():
     return builder, verify
 
 
-@case
-def framing():
+def framing(ring_start_ps=25625):
     rng = random.Random(505)
     scene = Scene(rng)
     first = 1000
     cycles = first + 7 * SHOT_SPACING + 600
-    builder = start(cycles, 25625)
+    builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=list(scene.leaks),
                                      adapt={q: 1 for q in range(16)})
     require(apply_shot(builder, header) <= first, "framing configuration is late")
@@ -552,8 +542,7 @@ def framing():
     return builder, verify
 
 
-@case
-def commit_sweep():
+def commit_sweep(ring_start_ps=26875):
     rng = random.Random(606)
     scene = Scene(rng)
     victims = sorted(scene.leaks)
@@ -561,7 +550,7 @@ def commit_sweep():
     offsets = [-3, -2, -1, 0, 1, 2, 3]
     shots = 2 + len(offsets) + sum(1 for j in offsets if j < 0)
     cycles = first + SHOT_SPACING * shots + 80
-    builder = start(cycles, 26875)
+    builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims,
                                      adapt={q: 2 for q in range(16)})
     require(apply_shot(builder, header) <= first, "commit_sweep configuration is late")
@@ -628,14 +617,13 @@ def commit_sweep():
     return builder, verify
 
 
-@case
-def cancel_off_adapt():
+def cancel_off_adapt(ring_start_ps=20625):
     rng = random.Random(707)
     scene = Scene(rng)
     first = 1000
     shots = 7
     cycles = first + SHOT_SPACING * shots + 40
-    builder = start(cycles, 20625)
+    builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags=scene.lags, adapt={q: 1 for q in range(16)})
     require(apply_shot(builder, header) <= first, "cancel_off_adapt configuration is late")
     edges = [first + SHOT_SPACING * k for k in range(shots)]
@@ -658,15 +646,14 @@ def cancel_off_adapt():
     return builder, verify
 
 
-@case
-def step_zero():
+def step_zero(ring_start_ps=21875):
     rng = random.Random(808)
     scene = Scene(rng)
     victims = sorted(scene.leaks)
     first = 1500
     shots = 5
     cycles = first + SHOT_SPACING * shots + 40
-    builder = start(cycles, 21875)
+    builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims, commit=False)
     # step codes 0 and 1, written in turn, with and without adaptation
     reads = []
@@ -706,8 +693,7 @@ def step_zero():
     return builder, verify
 
 
-@case
-def lag_edges():
+def lag_edges(ring_start_ps=23125):
     rng = random.Random(909)
     slots = {
         1: [-8, 8, -8, 8], 2: [8, 8, 8, 8], 3: [-8, -8, -8, -8], 4: [0, 0, -8, 8],
@@ -724,7 +710,7 @@ def lag_edges():
     margin = 12
     configs = LAG_MAX - LAG_MIN + 1
     cycles = first + SHOT_SPACING * shots + 1800 * (configs + 1)
-    builder = start(cycles, 23125)
+    builder = start(cycles, ring_start_ps)
     line = FIRST_LINE
     for q, values in slots.items():
         partition, pair = divmod(q, 4)
@@ -798,13 +784,12 @@ def lag_edges():
     return builder, verify
 
 
-@case
-def saturation():
+def saturation(ring_start_ps=24375):
     rng = random.Random(1010)
     first = 1000
     shots = 5
     cycles = first + SHOT_SPACING * shots + 40
-    builder = start(cycles, 24375)
+    builder = start(cycles, ring_start_ps)
     lags = {5: [0], 8: [0], 10: [0, 0, 0, 0], 3: [1]}
     line, header = builder.configure(FIRST_LINE, lags=lags, cancel=[5, 8, 10, 3],
                                      adapt={5: 1, 8: 1, 10: 1, 3: 1})
@@ -850,8 +835,7 @@ def saturation():
     return builder, verify
 
 
-@case
-def edge_channels():
+def edge_channels(ring_start_ps=25625):
     rng = random.Random(1111)
     codes = [pulse_code(rng) for _ in range(NUM_CHANNELS)]
     lags = {q: [0, 1, -1] for q in range(16)}
@@ -859,7 +843,7 @@ def edge_channels():
     first = 1400
     shots = 4
     cycles = first + SHOT_SPACING * shots + 40
-    builder = start(cycles, 25625)
+    builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags=lags, cancel=[0, 1, 14, 15],
                                      adapt={q: 2 for q in range(16)})
     require(apply_shot(builder, header) <= first, "edge_channels configuration is late")
@@ -883,10 +867,9 @@ def edge_channels():
     return builder, verify
 
 
-@case
-def ring_regs():
+def ring_regs(ring_start_ps=26875):
     rng = random.Random(1212)
-    builder = start(6400, 26875)
+    builder = start(6400, ring_start_ps)
     reads = []
     line = FIRST_LINE
 
@@ -1075,8 +1058,7 @@ def ring_regs():
     return builder, verify
 
 
-@case
-def step_joint():
+def step_joint(ring_start_ps=20625):
     # channel 3 lies between channels 2 and 4, which carry the same echo, so
     # pairs 6 and 7 adapt as one loop. Written with step code 1, which is
     # stored as 2, the summed coefficient settles on the summed leakage.
@@ -1085,7 +1067,7 @@ def step_joint():
     first = 1000
     shots = 10
     cycles = first + SHOT_SPACING * shots + 40
-    builder = start(cycles, 20625)
+    builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags={6: [0], 7: [0]}, cancel=[6, 7],
                                      adapt={6: 1, 7: 1}, commit=False)
     reads = []
@@ -1137,8 +1119,7 @@ def step_joint():
     return builder, verify
 
 
-@case
-def commit_ring_reset():
+def commit_ring_reset(ring_start_ps=23125):
     rng = random.Random(1414)
     scene = Scene(rng)
     victims = sorted(scene.leaks)
@@ -1150,8 +1131,10 @@ def commit_ring_reset():
     # takes), t0-2, t0 and the copy edge t0+2, at each clk phase a ring input
     # change can take.
     steps = [-13, -12, -11, -10, -9, -8, -7, -6, -1, 0, 5, 6]
+    require(ring_start_ps % 2500 == 625,
+            "commit_ring_reset is written for a ring start of 625 ps modulo 2.5 ns")
     cycles = first + (warm + len(steps)) * SHOT_SPACING + 20 * len(steps) + 64
-    builder = start(cycles, 23125)
+    builder = start(cycles, ring_start_ps)
     clocks = builder.clocks
     period_ps = clocks.period_ps
 
@@ -1278,12 +1261,11 @@ def commit_ring_reset():
     return builder, verify
 
 
-@case
-def commit_core_reset():
+def commit_core_reset(ring_start_ps=24375):
     rng = random.Random(1515)
     scene = Scene(rng)
     victims = sorted(scene.leaks)
-    builder = start(20000, 24375)
+    builder = start(20000, ring_start_ps)
     clocks = builder.clocks
     line, _ = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims,
                                 adapt={q: 2 for q in victims}, energy_min=3, commit=False)
@@ -1387,13 +1369,12 @@ def commit_core_reset():
     return builder, verify
 
 
-@case
-def energy_floor():
+def energy_floor(ring_start_ps=25625):
     rng = random.Random(1616)
     first = 1000
     shots = 7
     cycles = first + SHOT_SPACING * shots + 40
-    builder = start(cycles, 25625)
+    builder = start(cycles, ring_start_ps)
     pairs = (5, 9, 13)
     line, header = builder.configure(FIRST_LINE, lags={q: [0] for q in pairs}, cancel=pairs,
                                      adapt={q: 2 for q in pairs}, commit=False)
@@ -1463,8 +1444,7 @@ def energy_floor():
     return builder, verify
 
 
-@case
-def short_shot():
+def short_shot(ring_start_ps=21875):
     # a complete shot, then one cut short at bin 320 with a strobe at its
     # bin 12; samples resume after the cut, and strobes come 12 edges after
     # their first one and twice more, within 1,100 edges of the last bin 0
@@ -1474,7 +1454,7 @@ def short_shot():
     first = 1000
     cut_bin = 320
     cycles = first + 5 * SHOT_SPACING + 400
-    builder = start(cycles, 21875)
+    builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims,
                                      adapt={q: 2 for q in victims})
     require(apply_shot(builder, header) <= first, "short_shot configuration is late")
@@ -1515,6 +1495,128 @@ def short_shot():
             require(core[n + LATENCY - 1][1:3] == (1, 0), "samples after the cut are in no shot")
         require(all(line[0] for line in core), "short_shot leaves clk cycles unchecked")
     return builder, verify
+
+
+# runs
+
+CASES = {
+    "workload": (workload,),
+    "reset_core": (reset_core, commit_core_reset),
+    "reset_ring": (reset_ring, commit_ring_reset),
+    "reset_min": (reset_min,),
+    "framing": (framing, short_shot),
+    "commit_sweep": (commit_sweep,),
+    "cancel_off_adapt": (cancel_off_adapt, energy_floor),
+    "step_zero": (step_zero, step_joint),
+    "lag_edges": (lag_edges,),
+    "saturation": (saturation,),
+    "edge_channels": (edge_channels,),
+    "ring_regs": (ring_regs,),
+}
+
+# idle time ahead of a later part, more than the eight ring lines over which
+# the model looks ahead of a frame
+GAP_CYCLES = 64
+GAP_LINES = 10
+CORE_EVENTS = ("apply", "abort")
+
+
+@dataclass
+class Part:
+    name: str
+    builder: Builder
+    verify: object
+    first_edge: int
+    first_line: int
+
+
+def origin(clocks, edge_from, line_from, wanted_ps):
+    # clk edge and ring line at which a later part starts, and the ring start
+    # it sees from there. The run's ring phase gives the part the start it
+    # was written for, or one 1.25 ns away.
+    best = None
+    for edge in range(edge_from, edge_from + 48):
+        line = round((clocks.period_ps * edge + wanted_ps - clocks.ring_start_ps) / RING_PERIOD_PS)
+        if line < line_from:
+            continue
+        ring_start_ps = clocks.ring_edge(line) - clocks.period_ps * edge
+        if best is None or abs(ring_start_ps - wanted_ps) < abs(best[2] - wanted_ps):
+            best = (edge, line, ring_start_ps)
+    require(best and abs(best[2] - wanted_ps) <= 1250, "no start near %d ps" % wanted_ps)
+    return best
+
+
+def chain(parts):
+    # each part after the first follows an idle gap, from its own opening resets
+    placed = []
+    for part in parts:
+        if placed:
+            last = placed[-1]
+            wanted_ps = inspect.signature(part).parameters["ring_start_ps"].default
+            edge, line, ring_start_ps = origin(
+                placed[0].builder.clocks, last.first_edge + last.builder.core_cycles + GAP_CYCLES,
+                last.first_line + last.builder.ring_cycles + GAP_LINES, wanted_ps)
+            builder, verify = part(ring_start_ps)
+        else:
+            edge = line = 0
+            builder, verify = part()
+        placed.append(Part(part.__name__, builder, verify, edge, line))
+    return placed
+
+
+def joined(placed):
+    first = placed[0].builder
+    last = placed[-1]
+    run = Builder(last.first_edge + last.builder.core_cycles, first.clocks.ring_start_ps,
+                  first.clocks.period_ps, first.random_start)
+    require(run.ring_cycles == last.first_line + last.builder.ring_cycles, "run ring length")
+    for part in placed:
+        for name, start in (("rst_n", part.first_edge), ("strobe", part.first_edge),
+                            ("adapt", part.first_edge), ("valid", part.first_edge),
+                            ("data", part.first_edge), ("ring_rst_n", part.first_line),
+                            ("ring_valid", part.first_line), ("ring_data", part.first_line)):
+            values = getattr(part.builder, name)
+            getattr(run, name)[start:start + len(values)] = values
+    return run.build()
+
+
+def seen_by(part, core, ring, trace):
+    # the run's outputs and events over the part's span, numbered as the part
+    # numbers them
+    edge, line = part.first_edge, part.first_line
+    cycles, lines = part.builder.core_cycles, part.builder.ring_cycles
+    period_ps = part.builder.clocks.period_ps
+    shots = [replace(shot, t0=shot.t0 - edge) for shot in trace.shots
+             if edge <= shot.t0 < edge + cycles]
+    commits = []
+    for kind, index, nodes in trace.commits:
+        start, length = (edge, cycles) if kind in CORE_EVENTS else (line, lines)
+        if start <= index < start + length:
+            commits.append((kind, index - start, nodes))
+    if line:
+        # the opening ring reset of a later part falls inside the run, so it
+        # resets the staging late like any other; alone, the part starts in reset
+        opening = ("staging_reset", STAGING_RESET_EDGE, None)
+        require(opening in commits, "%s: no staging reset after the opening ring reset" % part.name)
+        commits.remove(opening)
+    counters = [(time_ps - edge * period_ps, entry) for time_ps, entry in trace.counters
+                if edge * period_ps <= time_ps < (edge + cycles) * period_ps]
+    coefficients = [(t0 - edge, table) for t0, table in trace.coefficients
+                    if edge <= t0 < edge + cycles]
+    view = Trace(trace.core[edge:edge + cycles], trace.ring[line:line + lines], shots, commits,
+                 counters, coefficients)
+    return view, core[edge:edge + cycles], ring[line:line + lines]
+
+
+def as_alone(part, trace, core, ring):
+    # a part inside a run gives what it gives on its own, so the checks that
+    # rerun its stimulus with a change still compare like with like
+    core_alone, ring_alone, trace_alone = expected(part.builder.build())
+    require(core == core_alone, "%s: clk outputs differ from the part alone" % part.name)
+    require(ring == ring_alone, "%s: ring outputs differ from the part alone" % part.name)
+    require(trace.shots == trace_alone.shots, "%s: shots differ from the part alone" % part.name)
+    require(trace.commits == trace_alone.commits,
+            "%s: commit events differ from the part alone" % part.name)
 
 
 # file writing
@@ -1562,10 +1664,14 @@ def main():
     total = 0
     stale = []
     for name in args.names or list(CASES):
-        builder, verify = CASES[name]()
-        stimulus = builder.build()
+        parts = chain(CASES[name])
+        stimulus = joined(parts)
         core, ring, trace = expected(stimulus)
-        verify(trace, core, ring)
+        for part in parts:
+            seen = seen_by(part, core, ring, trace)
+            if len(parts) > 1:
+                as_alone(part, *seen)
+            part.verify(*seen)
         folder = CASES_DIR / name
         for filename, text in case_files(stimulus, core, ring).items():
             path = folder / filename
@@ -1580,6 +1686,11 @@ def main():
         total += stimulus.core_cycles
         print("%-16s %6d clk %5d ring, unchecked %d clk %d ring"
               % (name, stimulus.core_cycles, stimulus.ring_cycles, core_open, ring_open))
+        if len(parts) > 1:
+            for part in parts:
+                print("  %-18s from clk %d, ring line %d, ring start %d ps"
+                      % (part.name, part.first_edge, part.first_line,
+                         part.builder.clocks.ring_start_ps))
     print("total %d clk cycles" % total)
     if stale:
         print("out of date: %s" % ", ".join(stale))
