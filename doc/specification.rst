@@ -118,7 +118,8 @@ the samples belong to. Slots may repeat a lag, which then counts twice. The
 replica is held as a signed 15-bit value (at most 6 x 2,048 in magnitude).
 
 ``NUM_LAGS`` is a parameter of ``xtc_partition``, 2 to 6, set once at RTL
-freeze from the cell count. It changes neither throughput nor latency.
+freeze from the cell count. It changes neither throughput nor latency. It
+is 6.
 
 Cancellation
 ------------
@@ -394,3 +395,15 @@ The model and the testbench use these exact relations.
 * A level that changes at an edge of one clock is first seen by the other
   domain's synchroniser at its first rising edge strictly later, and is
   visible at the synchroniser's output after its second such edge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3db7102``, with ``NUM_LAGS`` = 6. Its
+partition synthesizes to 17,994 cells, and the partition outline of
+1035.20 by 933.66 um holds them and its three SRAMs at 51.9% (the outline
+is sized for 52%). The die that follows is an L in a bounding box of
+3352.32 by 1995.84 um, with the notch cut from x 2234.88 um and y
+997.92 um, an area of 5.58 mm2. From freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and the record of that
+reason goes with the change.
