@@ -123,4 +123,18 @@ route-record:
 	done > $(ROUTE_RECORD)
 	@cat $(ROUTE_RECORD)
 
-route: partition-final partition-views top-final route-record
+route: partition-final partition-views top-final route-record route-pictures
+
+# pictures of the routed levels
+$(PART_OUT)/xtc_partition_routed.png: $(PART_OUT)/6_final.def flow/picture.tcl
+	env DEF=$< IMAGE=$@ IMAGE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl < /dev/null > $(PART_OUT)/picture_routed.log 2>&1
+$(TOP_OUT)/sorrento_xtc_routed.png: $(TOP_OUT)/6_final.def flow/picture.tcl | $(PART_FINAL_LEF)
+	env DEF=$< IMAGE=$@ IMAGE_WIDTH=1000 BLOCKS=$(PART_FINAL_LEF) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl < /dev/null > $(TOP_OUT)/picture_routed.log 2>&1
+
+.PHONY: route-pictures
+route-pictures: $(PART_OUT)/xtc_partition_routed.png $(TOP_OUT)/sorrento_xtc_routed.png
+	mkdir -p $(LAYOUT_IMAGES)
+	magick $(PART_OUT)/xtc_partition_routed.png -colors 16 PNG8:$(LAYOUT_IMAGES)/xtc_partition_routed.png
+	magick $(TOP_OUT)/sorrento_xtc_routed.png -colors 16 PNG8:$(LAYOUT_IMAGES)/sorrento_xtc_routed.png
