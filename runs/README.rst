@@ -81,4 +81,5 @@ closed to the global router, the top's layer shares were lowered and
 ``test_mode``'s paths into the ring domain got the ring period in the
 flow's view (Layout after the second review). Its partition figure of
 0.049 ns is again a ``test_mode`` path, and the sign-off's setup slack of
-the same layout is 0.435 ns.
+the same layout is 0.435 ns. The sign-off of these layouts from a clean
+checkout of ``8a137f3`` is recorded in Sign-off from a clean checkout.

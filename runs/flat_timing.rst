@@ -1,6 +1,25 @@
 Flat timing and bus plan on the routed design
 =============================================
 
+On the layouts of commit ``3db7102`` (run R3, and again in the sign-off
+from a clean checkout of ``8a137f3``) flat timing gave:
+
+=========  ======  ==========  ==========  ======================
+Mode       Corner  Setup WNS   Hold WNS    Partition budgets
+=========  ======  ==========  ==========  ======================
+func       slow    0.249 ns    0.196 ns    held in all positions
+func       fast    2.090 ns    0.054 ns    held in all positions
+shift      slow    1.682 ns    0.196 ns    held in all positions
+shift      fast    5.072 ns    0.054 ns    held in all positions
+=========  ======  ==========  ==========  ======================
+
+The func slow worst path is still a lag-slot register behind the
+configuration clock gate (``u_part1/u_active.slot_enable``, launched 0.33 ns
+late) into the replica register, now with 0.249 ns. All 33 buses pass the
+bus plan check, the thinnest clk bus being the strobes (1.561 ns against
+0.375 ns) and the thinnest ring bus 29.8 ns against 2.0 ns. The figures
+below are those of the earlier layout.
+
 ``make flat-timing bus-plan`` was run on 2026-12-23 on the routed layouts
 of commit ``82afe8c`` (partition budgets of ``066a4f2``, correlator pins
 ordered by partition). The top's netlist and each partition copy's netlist
