@@ -323,8 +323,9 @@ def reset_ring(ring_start_ps=23125):
     builder.ring_bytes(reset_line, [0x55] * (resumed - reset_line))
     line = builder.write(resumed, TOP, 5, 0x82)
     checks = []
-    for node, address in ((TOP, 5), (TOP, 6), (0, 0x20), (2, 0x22), (1, 0x23), (TOP, 0x26),
-                          (TOP, 0x25), (3, 0x08), (TOP, 0x10)):
+    slots = [(q // 4, 8 * (q % 4)) for q in (1, 6, 11, 12)]
+    for node, address in ([(TOP, q) for q in range(16)] + [(0, 0x20), (2, 0x22), (1, 0x23),
+                          (TOP, 0x26), (TOP, 0x25)] + slots + [(TOP, 0x10)]):
         checks.append((line, node, address))
         line = builder.read(line, node, address)
     poll(builder, line + 5, after_core(builder, third_shot + 2 * SHOT_SPACING - 750), STATUS_READS,
@@ -350,8 +351,10 @@ def reset_ring(ring_start_ps=23125):
                 "frame on the first accepted ring edge")
         values = [ring[m + 7] for m, _, _ in checks]
         require(all(check for check, _, _ in values), "reads after the ring reset checked")
-        require([value for _, _, value in values] == [0x82, 0x04, 0, 0, 0, 0, 0, 0, 0x04],
+        require([value for _, _, value in values]
+                == [0x82 if q == 5 else 0x04 for q in range(16)] + [0] * 9 + [0x04],
                 "ring reset returns staging and counts to defaults")
+        require(all(scene.lags[q] for q in (1, 6, 11, 12)), "slots read after the reset were set")
         require(all(line[0] for line in core), "reset_ring leaves clk cycles unchecked")
     return builder, verify
 
@@ -1058,6 +1061,90 @@ def ring_regs(ring_start_ps=26875):
     return builder, verify
 
 
+def cut_commit(ring_start_ps=21875):
+    # commit frames cut short after the address byte and after the header,
+    # each far from any other commit, so that every node takes the header
+    # and the cut alone must take each request back
+    rng = random.Random(1818)
+    builder = start(4000, ring_start_ps)
+    reads = []
+    line = FIRST_LINE
+
+    def read(node, address):
+        nonlocal line
+        reads.append((line, node, address))
+        line = builder.read(line, node, address)
+
+    cuts = []
+    served = []
+    for length in (2, 1):
+        cuts.append(line)
+        builder.ring_bytes(line, [CMD_COMMIT << 6, 0][:length])
+        line += length + 2
+        status = len(reads)
+        for node in (0, 1, 2, 3):
+            read(node, 0x23)
+        read(TOP, 0x26)
+        writes = []
+        for node in (0, 1, 2, 3, TOP):
+            address = 0x20 if node != TOP else 3 + length
+            writes.append(line)
+            line = builder.write(line, node, address, rng.randrange(2, 16))
+            read(node, address)
+        served.append((status, writes))
+        line += 8
+    counts = len(reads)
+    for node in (0, 1, 2, 3, TOP):
+        read(node, 0x22 if node != TOP else 0x25)
+
+    # a whole commit afterwards is taken by every node and applied
+    final = line
+    line = builder.commit(line)
+    t0 = apply_shot(builder, final)
+    builder.shot_strobe(t0 - 1, 1)
+    builder.samples(t0, [[rng.randint(-2048, 2047) for _ in range(8)] for _ in range(40)])
+    line = max(line, after_core(builder, t0 + 60))
+    released = len(reads)
+    for node in (0, 1, 2, 3):
+        read(node, 0x23)
+    read(TOP, 0x26)
+    builder.truncate(after_ring(builder, line + 10))
+
+    def verify(trace, core, ring):
+        def value(index):
+            return ring[reads[index][0] + 7][2]
+
+        written = builder.ring_data
+        for start_line, node, address in reads:
+            require(ring[start_line + 5][0] and ring[start_line + 7][0],
+                    "read of node %s address %02x at ring line %d unchecked"
+                    % (node, address, start_line))
+        cut = [(m, node) for kind, m, node in trace.commits if kind == "cut"]
+        require(cut == [(m + (5 if node == TOP else 1 + node), node)
+                        for m in cuts for node in (0, 1, 2, 3, TOP)],
+                "every node takes both cut commits %s" % cut)
+        for (status, writes), m in zip(served, cuts):
+            require([value(index) for index in range(status, status + 5)] == [0] * 5,
+                    "nodes unlocked after the commit cut at ring line %d" % m)
+            require(all(ring[w + 5][0] and ring[w + 5][2] & 6 == 4 for w in writes),
+                    "writes after the commit cut at ring line %d" % m)
+            require([value(index) for index in range(status + 5, status + 10)]
+                    == [written[w + 2] for w in writes],
+                    "values written after the commit cut at ring line %d" % m)
+        require([value(index) for index in range(counts, counts + 5)] == [0] * 5,
+                "cut commits are not counted")
+        require(ring[final + 5][0] and ring[final + 5][2] & 6 == 4, "whole commit accepted")
+        shots = trace.shots
+        require(len(shots) == 1 and shots[0].apply and shots[0].copied == (TOP, 0, 1, 2, 3),
+                "the whole commit applies everywhere")
+        last = [written[w + 2] for w in served[-1][1]]
+        require(shots[0].cancel == [(last[q // 4] >> (q % 4)) & 1 for q in range(16)],
+                "cancel enables written after the cut commits")
+        require([value(index) for index in range(released, released + 5)] == [0] * 5,
+                "every node released after the whole commit")
+    return builder, verify
+
+
 def step_joint(ring_start_ps=20625):
     # channel 3 lies between channels 2 and 4, which carry the same echo, so
     # pairs 6 and 7 adapt as one loop. Written with step code 1, which is
@@ -1511,7 +1598,7 @@ CASES = {
     "lag_edges": (lag_edges,),
     "saturation": (saturation,),
     "edge_channels": (edge_channels,),
-    "ring_regs": (ring_regs,),
+    "ring_regs": (ring_regs, cut_commit),
 }
 
 # idle time ahead of a later part, more than the eight ring lines over which
