@@ -144,3 +144,33 @@ data that is held while its qualifier passes one. They are bounded at one
 core period (7.5 ns), with the clock latency left out, and carry no hold
 check. Held data then settles before the first edge at which the
 synchronised qualifier can take it.
+
+Measured skew
+-------------
+
+``make port-skew`` takes the latest clock arrival at the registers on both
+sides of every data pin of every copy, from the flat timing at the slow and
+the fast corner, and holds the skew from the launching to the capturing
+register to 2% of the clock's period (0.15 ns on ``clk``, 0.8 ns on
+``ring_clk``). It also reports the spread of each level's port registers.
+``make port-skew-bad-input`` clocks ``u_part3`` 0.3 ns late and passes only
+if the check then fails.
+
+On the layouts of commit ``3db7102`` three interfaces miss at the slow
+corner, and every one holds at the fast corner (worst 0.058 ns):
+
+===========  ============  ===========  ==============================
+Copy         Interface     Skew (ns)    Registers
+===========  ============  ===========  ==============================
+``u_part3``  ``rb_`` out   +0.228       later in the top's queue
+``u_part2``  ``rb_`` out   +0.185       later in the top's queue
+``u_part3``  ``smp_`` in   -0.167       earlier in the partition
+===========  ============  ===========  ==============================
+
+The top's tree keeps its sinks, each partition pin at its views' latency,
+within its own limit of 0.15 ns, and a copy's port registers spread by
+another 0.063 ns, so the two add. A tree with a limit of 0.08 ns lost
+0.45 ns of setup slack at the top. The budgets still hold in every
+position, and these buses keep at least 2.3 ns of setup slack, so the miss
+costs no timing. It stands as an open item until the partitions' clock pins
+are aligned with the top's port registers.

@@ -57,7 +57,7 @@ $(FLAT_SUMMARIES): $(FLAT_DIR)/%/summary.txt: $(FLAT_TOP_INPUTS) FORCE
 	  grep -h 'FLAT FAIL' $(FLAT_DIR)/$*.log >> $@; \
 	fi
 
-.PHONY: flat-timing bus-plan bus-plan-bad-input
+.PHONY: flat-timing bus-plan bus-plan-bad-input port-skew port-skew-bad-input
 flat-timing: $(FLAT_SUMMARIES)
 	@cat $(FLAT_SUMMARIES) > $(FLAT_DIR)/flat_timing.txt
 	@grep -h -E '^(setup wns|PASS|FAIL|FLAT FAIL)' $(FLAT_SUMMARIES)
@@ -86,5 +86,21 @@ bus-plan-bad-input: $(FLAT_DIR)/func_slow/summary.txt
 	    --report $(FLAT_DIR)/bus_plan_lowered.txt > /dev/null 2>&1; then \
 	  echo "bus plan check passed on lowered slack"; exit 1; fi
 	@grep -c 'slack .* under' $(FLAT_DIR)/bus_plan_lowered.txt | sed 's/$$/ slack faults found on lowered slack, as expected/'
+
+# clock skew across the partitions' pins, and at each level's port registers
+PORT_SKEW_SESSIONS := func_slow func_fast
+PORT_SKEW_ARGS = $(foreach session,$(PORT_SKEW_SESSIONS),$(session)=$(FLAT_DIR)/$(session)/port_skew.tsv)
+
+port-skew: $(foreach session,$(PORT_SKEW_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
+	$(PYTHON) scripts/port_skew_check.py --report $(FLAT_DIR)/port_skew.txt $(PORT_SKEW_ARGS) > $(FLAT_DIR)/port_skew.log 2>&1 \
+	  || { grep -E 'MISSED|FAIL|port_skew_check' $(FLAT_DIR)/port_skew.log; exit 1; }
+	@tail -1 $(FLAT_DIR)/port_skew.txt
+
+# The check must refuse a partition clocked 0.3 ns late against the top.
+port-skew-bad-input: $(foreach session,$(PORT_SKEW_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
+	if $(PYTHON) scripts/port_skew_check.py --shift u_part3:0.3 --report $(FLAT_DIR)/port_skew_shifted.txt \
+	    $(PORT_SKEW_ARGS) > /dev/null 2>&1; then \
+	  echo "port skew check passed with u_part3 clocked 0.3 ns late"; exit 1; fi
+	@grep -c MISSED $(FLAT_DIR)/port_skew_shifted.txt | sed 's/$$/ skew faults found with u_part3 clocked late, as expected/'
 
 FORCE:

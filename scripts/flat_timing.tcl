@@ -383,6 +383,93 @@ if {$budget_checked == 0} {
   fail_run "no partition port is timed, so no budget could be checked"
 }
 
+# clock arrival at the registers on each side of every partition pin
+# Each data pin of a copy is followed to the registers that it feeds or that
+# drive it, inside the copy and in the top or the next copy. Both clock
+# pins' latest arrivals go to port_skew.tsv, one line a pair.
+set test_ports {clk ring_clk rst_n ring_rst_n scan_en test_mode scan_in* scan_out*}
+proc register_clock_pins {pins} {
+  set found {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_register_clock"] {
+      lappend found $clock_pin
+    }
+  }
+  return [lsort -unique $found]
+}
+set handle [open [file join $out_dir port_skew.tsv] w]
+puts $handle "copy\tpin\tway\tinside\toutside\tinside_ns\toutside_ns"
+set skew_pairs 0
+foreach name $partition_instances {
+  foreach pin [get_pins $name/*] {
+    set port [string range [get_full_name $pin] [string length $name/] end]
+    set skip 0
+    foreach pattern $test_ports {
+      if {[string match $pattern $port]} {
+        set skip 1
+      }
+    }
+    if {$skip} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set way in
+      set inside [register_clock_pins [get_fanout -from $pin -endpoints_only -flat]]
+      set outside [register_clock_pins [get_fanin -to $pin -startpoints_only -flat]]
+    } else {
+      set way out
+      set inside [register_clock_pins [get_fanin -to $pin -startpoints_only -flat]]
+      set outside [register_clock_pins [get_fanout -from $pin -endpoints_only -flat]]
+    }
+    foreach inner $inside {
+      foreach outer $outside {
+        set inner_time [get_property $inner arrival_max_rise]
+        set outer_time [get_property $outer arrival_max_rise]
+        if {![string is double -strict $inner_time] || ![string is double -strict $outer_time]
+            || abs($inner_time) > 1e6 || abs($outer_time) > 1e6} {
+          continue
+        }
+        puts $handle [format "%s\t%s\t%s\t%s\t%s\t%.4f\t%.4f" $name $port $way \
+          [get_full_name $inner] [get_full_name $outer] $inner_time $outer_time]
+        incr skew_pairs
+      }
+    }
+  }
+}
+# the top's own port registers, with no register on the other side
+foreach port [get_ports *] {
+  set port_name [get_full_name $port]
+  set skip 0
+  foreach pattern $test_ports {
+    if {[string match $pattern $port_name]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    set way in
+    set inside [register_clock_pins [get_fanout -from $port -endpoints_only -flat]]
+  } else {
+    set way out
+    set inside [register_clock_pins [get_fanin -to $port -startpoints_only -flat]]
+  }
+  foreach inner $inside {
+    set inner_time [get_property $inner arrival_max_rise]
+    if {[string is double -strict $inner_time] && abs($inner_time) < 1e6} {
+      puts $handle [format "top\t%s\t%s\t%s\t-\t%.4f\t-" $port_name $way [get_full_name $inner] $inner_time]
+    }
+  }
+}
+close $handle
+if {$skew_pairs == 0} {
+  fail_run "no register pair found across the partitions' pins"
+}
+
 # slack of every top net, for the bus check
 set handle [open [file join $out_dir net_slack.tsv] w]
 puts $handle "net\tsetup\thold"
