@@ -156,21 +156,34 @@ register to 2% of the clock's period (0.15 ns on ``clk``, 0.8 ns on
 ``make port-skew-bad-input`` clocks ``u_part3`` 0.3 ns late and passes only
 if the check then fails.
 
-On the layouts of commit ``3db7102`` three interfaces miss at the slow
-corner, and every one holds at the fast corner (worst 0.058 ns):
-
-===========  ============  ===========  ==============================
-Copy         Interface     Skew (ns)    Registers
-===========  ============  ===========  ==============================
-``u_part3``  ``rb_`` out   +0.228       later in the top's queue
-``u_part2``  ``rb_`` out   +0.185       later in the top's queue
-``u_part3``  ``smp_`` in   -0.167       earlier in the partition
-===========  ============  ===========  ==============================
-
 The top's tree keeps its sinks, each partition pin at its views' latency,
 within its own limit of 0.15 ns, and a copy's port registers spread by
-another 0.063 ns, so the two add. A tree with a limit of 0.08 ns lost
-0.45 ns of setup slack at the top. The budgets still hold in every
-position, and these buses keep at least 2.3 ns of setup slack, so the miss
-costs no timing. It stands as an open item until the partitions' clock pins
-are aligned with the top's port registers.
+another 0.063 ns, so the two can add. On the routed top of commit
+``3db7102`` three interfaces missed at the slow corner: the readback of
+``u_part3`` (+0.228 ns, its registers early against the top's queue) and
+of ``u_part2`` (+0.185 ns), and the samples into ``u_part3`` (-0.167 ns). A
+tree with a limit of 0.08 ns lost 0.45 ns of setup slack at the top.
+
+The layout therefore aligns the copies after routing, in a stage of its
+own (5_3_clock_eco). On the extracted wires it takes each copy's registers
+at its clock pin's arrival plus its views' latency, finds the worst skew to
+the top's registers on its data pins, and where that exceeds 0.15 ns puts
+in front of the clock pin the buffer (sg13g2_buf_16, buf_8 or buf_4, each
+about 0.10, 0.11 or 0.17 ns there) that leaves the least skew. Only new
+cells are placed and only the changed nets are routed again. The stage put
+one sg13g2_buf_16 before ``u_part2`` (0.099 ns) and one before ``u_part3``
+(0.102 ns).
+
+===========  ====================  ====================  ==============
+Copy         Worst skew before     Worst skew after      Fast corner,
+             (slow corner, ns)     (slow corner, ns)     after (ns)
+===========  ====================  ====================  ==============
+``u_part0``  0.128                 0.128                 0.045
+``u_part1``  0.083                 0.083                 0.058
+``u_part2``  0.185                 0.136                 0.052
+``u_part3``  0.228                 0.130                 0.076
+===========  ====================  ====================  ==============
+
+Every interface now holds 0.15 ns at both corners. The port registers of
+each copy arrive between 2.34 and 2.43 ns at the slow corner, and the
+top's between 2.33 and 2.43 ns.

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] checks.tcl]
 
 set design $::env(DESIGN)
 read_corners $route_corners [env_or BLOCKS ""]
-read_db [stage_path 5_2_route odb]
+read_db [stage_path [env_or FINAL_FROM 5_2_route] odb]
 set_wire_values
 set_routing_layers -signal [signal_layers $design]
 report_area 6_final

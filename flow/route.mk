@@ -86,8 +86,10 @@ $(TOP_OUT)/5_1_global_route.key: route-keys $(TOP_OUT)/4_cts.key
 	$(call route_key,$(TOP_OUT)/4_cts.key $(ROUTE_COMMON) flow/global_route.tcl)
 $(TOP_OUT)/5_2_route.key: route-keys $(TOP_OUT)/5_1_global_route.key
 	$(call route_key,$(TOP_OUT)/5_1_global_route.key $(ROUTE_COMMON) flow/route.tcl)
-$(TOP_OUT)/6_final.key: route-keys $(TOP_OUT)/5_2_route.key
-	$(call route_key,$(TOP_OUT)/5_2_route.key $(ROUTE_COMMON) flow/finish.tcl)
+$(TOP_OUT)/5_3_clock_eco.key: route-keys $(TOP_OUT)/5_2_route.key
+	$(call route_key,$(TOP_OUT)/5_2_route.key $(ROUTE_COMMON) flow/clock_eco.tcl)
+$(TOP_OUT)/6_final.key: route-keys $(TOP_OUT)/5_3_clock_eco.key
+	$(call route_key,$(TOP_OUT)/5_3_clock_eco.key $(ROUTE_COMMON) flow/finish.tcl)
 
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_cts.key | $(PART_FINAL_LEF) $(PART_FINAL_LIBS)
 	$(call route_run,$(TOP_OUT)/4_cts.log,$(TOP_ROUTE_ENV),flow/cts.tcl)
@@ -95,22 +97,27 @@ $(TOP_OUT)/5_1_global_route.odb: $(TOP_OUT)/5_1_global_route.key | $(TOP_OUT)/4_
 	$(call route_run,$(TOP_OUT)/5_1_global_route.log,$(TOP_ROUTE_ENV),flow/global_route.tcl)
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_2_route.key | $(TOP_OUT)/5_1_global_route.odb
 	$(call route_run,$(TOP_OUT)/5_2_route.log,$(TOP_ROUTE_ENV),flow/route.tcl)
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.key | $(TOP_OUT)/5_2_route.odb $(PART_OUT)/6_final.gds
-	$(call route_run,$(TOP_OUT)/6_final.log,$(TOP_ROUTE_ENV),flow/finish.tcl)
+# The partitions' clock pins are aligned with the top's registers on the
+# routed top, as an ECO stage of its own, which the final stage reads.
+$(TOP_OUT)/5_3_clock_eco.odb: $(TOP_OUT)/5_3_clock_eco.key | $(TOP_OUT)/5_2_route.odb
+	$(call route_run,$(TOP_OUT)/5_3_clock_eco.log,$(TOP_ROUTE_ENV),flow/clock_eco.tcl)
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.key | $(TOP_OUT)/5_3_clock_eco.odb $(PART_OUT)/6_final.gds
+	$(call route_run,$(TOP_OUT)/6_final.log,$(TOP_ROUTE_ENV) FINAL_FROM=5_3_clock_eco,flow/finish.tcl)
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(PART_OUT)/6_final.gds scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py @$(TOP_OUT)/6_final.gds_args > $(TOP_OUT)/6_final_gds.log 2>&1 \
 	  || { tail -5 $(TOP_OUT)/6_final_gds.log; rm -f $@; exit 1; }
 
 $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.sdc: $(TOP_OUT)/6_final.odb ;
 
-.PHONY: top-cts top-global-route top-route top-final
+.PHONY: top-cts top-global-route top-route top-clock-eco top-final
 top-cts: $(TOP_OUT)/4_cts.odb
 top-global-route: $(TOP_OUT)/5_1_global_route.odb
 top-route: $(TOP_OUT)/5_2_route.odb
+top-clock-eco: $(TOP_OUT)/5_3_clock_eco.odb
 top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds
 
 # one line a stage and corner, for the run record
-ROUTE_STAGES := 4_cts 5_1_global_route 5_2_route 6_final
+ROUTE_STAGES := 4_cts 5_1_global_route 5_2_route 5_3_clock_eco 6_final
 
 .PHONY: route route-record
 route-record:

@@ -17,6 +17,23 @@ set sram_clock_pin A_CLK
 set sram_clock clk
 set clock_root_buffer sg13g2_buf_8
 
+# partition clock pins, aligned after routing
+# Buffers that can stand in front of a partition's clock pin, with the
+# delay that each adds there at the slow corner (its pin takes 48 fF).
+set partition_clock_pin clk
+set partition_test_pins {rst_n ring_rst_n scan_en test_mode scan_in* scan_out*}
+set partition_clock_buffers {
+  sg13g2_buf_16 0.10
+  sg13g2_buf_8 0.11
+  sg13g2_buf_4 0.165
+}
+set partition_clock_buffers_max 2
+# the port budgets' skew between a top and a partition register, and the
+# least gain that is worth a buffer
+set partition_skew_limit 0.15
+set partition_skew_gain 0.03
+set partition_clock_offset 5.0
+
 # repair
 # Sign-off times the slow corner with 1.12 times the extracted capacitance,
 # so slew and load limits are kept with a margin in percent.

@@ -51,6 +51,8 @@ R2    2026-12-23  ``3db7102``     ``sorrento_xtc``   global route     n/a       
 R3    2026-12-23  ``3540a37``     ``xtc_partition``  routed, GDS      0.049      0          0.073      1, 1      0    966,525       56.7%
 R3    2026-12-23  ``3540a37``     ``sorrento_xtc``   routed, GDS      0.380      0          0.054      319, 361  0    5,575,579     71.8%
                                                                                                                   (2)
+R4    2026-12-23  RTL ``3db7102``  ``sorrento_xtc``  routed, clock    0.380      0          0.054      319, 361  0    5,575,579     71.8%
+                                                     ECO, GDS                                                     (2)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -82,4 +84,7 @@ closed to the global router, the top's layer shares were lowered and
 flow's view (Layout after the second review). Its partition figure of
 0.049 ns is again a ``test_mode`` path, and the sign-off's setup slack of
 the same layout is 0.435 ns. The sign-off of these layouts from a clean
-checkout of ``8a137f3`` is recorded in Sign-off from a clean checkout.
+checkout of ``8a137f3`` is recorded in Sign-off from a clean checkout. R4
+is the top of R3 with the stage that aligns the partitions' clock pins
+after routing (Skew at the partitions' pins), and the layout of the final
+sign-off.
