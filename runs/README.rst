@@ -51,7 +51,7 @@ R2    2026-12-23  ``3db7102``     ``sorrento_xtc``   global route     n/a       
 R3    2026-12-23  ``3540a37``     ``xtc_partition``  routed, GDS      0.049      0          0.073      1, 1      0    966,525       56.7%
 R3    2026-12-23  ``3540a37``     ``sorrento_xtc``   routed, GDS      0.380      0          0.054      319, 361  0    5,575,579     71.8%
                                                                                                                   (2)
-R4    2026-12-23  RTL ``3db7102``  ``sorrento_xtc``  routed, clock    0.380      0          0.054      319, 361  0    5,575,579     71.8%
+R4    2026-12-23  ``2567425``     ``sorrento_xtc``   routed, clock    0.380      0          0.054      319, 361  0    5,575,579     71.8%
                                                      ECO, GDS                                                     (2)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
