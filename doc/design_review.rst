@@ -38,7 +38,9 @@ specification was written, and 14 to 18 by a second review of the plan.
        difference is an east strip.
      - floorplan check (outline against channel positions); top global route
        with no overflow
-     - floorplan check passes (notch east of c23); top global route not run yet
+     - partly: the floorplan check passes, but the top's global route still
+       ends with 361 tracks of overflow (at the c01 mouth, not on this
+       path); the detailed route is clean
    * - 3
      - ``u_part1`` needs its two exchange groups on adjacent edges and
        ``u_part2`` on opposite edges; R0, MX, MY and R180 keep both relations,
@@ -49,7 +51,8 @@ specification was written, and 14 to 18 by a second review of the plan.
        south ``cln_``), routes derived from them.
      - floorplan check (orientation and pin edges); bus plan against the
        routed top
-     - floorplan check passes (R0, pin edges); bus plan not written yet
+     - done: floorplan check passes; the bus plan check passes on the routed
+       top (33 buses)
    * - 4
      - Only Metal2 and Metal4 run along a vertical 40 um channel: about 100
        usable tracks, not 150; c23 was loaded with 154 signals.
@@ -57,7 +60,9 @@ specification was written, and 14 to 18 by a second review of the plan.
      - Capacities of about 100 (vertical) and 125 (horizontal); ``rb_`` has
        16 data bits and ``cw_`` 12.
      - bus plan track counts; top global route with no overflow
-     - open: bus plan and top global route not run yet
+     - partly: bus plan track counts within capacity (c23 106 of 113, c01
+       118 of 128), but the top's global route is not free of overflow (361
+       tracks at the c01 mouth); the detailed route is clean
    * - 5
      - TopMetal1 is upright, so partition straps continue only across
        horizontal gaps; cells in the west strip, c12 and c23 had no grid.
@@ -65,7 +70,8 @@ specification was written, and 14 to 18 by a second review of the plan.
      - TopMetal1 pair along the west strip, c12, c23 and the east strip,
        joined by Metal5.
      - grid and unconnected-supply checks at the top, in CI and sign-off
-     - supply connection check at placement passes at both levels; not yet at routing
+     - done: the sign-off's grid check passes at both levels on the routed
+       layouts, and the static IR drop is 0.19% and 0.09% of the supply
    * - 6
      - With toggles, a ring reset after one commit made the core see a new
        commit and copy reset defaults, while after two commits it did
@@ -109,7 +115,8 @@ specification was written, and 14 to 18 by a second review of the plan.
      - medium
      - Every SRAM output is registered inside its wrapper before any logic.
      - placed timing at the slow corner, SRAM read paths in runs/
-     - placed timing met; routed SRAM read paths not reported yet
+     - done: routed sign-off timing met at every corner (partition setup
+       +0.435 ns at the slow corner)
    * - 11
      - Four readbacks of four beats each fill the 16-bit readback bus
        completely in every 16-cycle zone, so a fifth beat per update would
