@@ -87,4 +87,4 @@ the same layout is 0.435 ns. The sign-off of these layouts from a clean
 checkout of ``8a137f3`` is recorded in Sign-off from a clean checkout. R4
 is the top of R3 with the stage that aligns the partitions' clock pins
 after routing (Skew at the partitions' pins), and the layout of the final
-sign-off.
+sign-off (Final sign-off from a clean checkout).
