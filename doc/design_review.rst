@@ -170,7 +170,8 @@ specification was written, and 14 to 18 by a second review of the plan.
      - flat timing of the ring reset's arrival (before); model test and
        bench run reset_ring (part commit_ring_reset)
      - done: reset_ring (part commit_ring_reset) and the model test
-       pass
+       pass; the ring reset now falls in every clk cycle from 16 before
+       the apply shot's bin 0 to 24 after it
    * - 16
      - A core reset while a commit frame travels: nodes ahead of the reset
        refuse, later nodes accept and lock, and the top either applies the
@@ -180,8 +181,12 @@ specification was written, and 14 to 18 by a second review of the plan.
        refuses a frame that saw a refusal, a core reset or a handshake in
        its transit, and aborts it, which releases every node that accepted
        it.
-     - model test and bench run reset_core (part commit_core_reset)
-     - done: reset_core (part commit_core_reset) and the model test pass
+     - model test and bench runs reset_core (part commit_core_reset) and
+       reset_min (part transfer_resets)
+     - done: both runs and the model test pass with every read checked.
+       Where the top refuses on the edge at which its ring side sees the
+       core reset release, the specification allows an abort or none, and
+       the RTL marks none (2 positions in reset_core, 6 in reset_min)
    * - 17
      - A replica of one step in one bin (E = 1) against a strong own target
        gives P = 63 and moves the coefficient to full scale in one update.
@@ -200,4 +205,5 @@ specification was written, and 14 to 18 by a second review of the plan.
        shot does not fetch get no update, and samples outside a shot are
        part of every window by definition.
      - model test and bench run framing (part short_shot)
-     - done: framing (part short_shot) passes; the design was already right
+     - done: framing (part short_shot) passes, and the three counter reads
+       that it left unchecked are now checked; the design was already right

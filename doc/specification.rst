@@ -336,9 +336,10 @@ follows once the first has completed.
 A node accepts no commit while its request or its synchronised
 acknowledge is high. While locked, a node refuses writes and counts them.
 Reads are always served. A commit frame cut short takes back the requests
-of the nodes that accepted it and is never applied. If the top refused its
-header, the abort that this marked goes ahead all the same, and releases
-nothing.
+of the nodes that accepted it and is never applied. Its header leaves each
+node before the cut arrives, so it carries the done and refused flags that
+the nodes set as it passed. If the top refused its header, the abort that
+this marked goes ahead all the same, and releases nothing.
 
 Resets and the commit protocol:
 
@@ -376,7 +377,9 @@ The top node's status counters (shots, framing errors) live in the core
 domain. A four-phase handshake copies a snapshot of them into ring-domain
 registers continuously, so a read returns values no older than 16
 ``ring_clk`` cycles. After either reset the ring copy reads zero until the
-first snapshot arrives.
+first snapshot arrives. A read taken within 16 ``ring_clk`` cycles of a
+change can therefore return the value from before it or the one after it
+(see Verification timing).
 
 Verification timing
 -------------------
@@ -391,10 +394,53 @@ The model and the testbench use these exact relations.
   abort request rises at the first ring edge after m+5 at which the top's
   request and synchronised acknowledge are low.
 * A ring reset is seen by a core-domain synchroniser like a level that
-  changed at the instant the port fell.
+  changed at the instant the port fell, and a core reset is seen by a
+  ring-domain synchroniser in the same way. The ring side of every node
+  drops its request at its first edge after ``rst_n`` falls, and the top
+  drops its abort marks at the same edge. The synchronised acknowledge of
+  every node falls after the second such edge.
 * A level that changes at an edge of one clock is first seen by the other
   domain's synchroniser at its first rising edge strictly later, and is
-  visible at the synchroniser's output after its second such edge.
+  visible at the synchroniser's output after its second such edge. A
+  register acts on that output at the first edge of its own clock at which
+  the output holds the new level. So the ring side drops its request at the
+  edge after its synchronised acknowledge rises, and the core side drops
+  its acknowledge at the edge after its synchronised request falls.
+
+Three relations are left open, each with exactly two outcomes. The design
+may take either outcome at each occurrence, but every later read and sample
+must follow from the outcome taken.
+
+============================  ============================  ============================
+Relation                      Outcome A                     Outcome B
+============================  ============================  ============================
+The top refuses a commit      The core reset's clear of     The refusal marks an abort.
+frame on the ring edge at     the abort mark acts, and no   Its request rises at the
+which its ring side sees the  abort follows.                next ring edge at which the
+core reset release. That                                    top is free, and the abort
+edge still sees the core in                                 runs like any other. It
+reset, and the next one                                     releases no node, since the
+sees it out of reset.                                       core reset has dropped
+                                                            every request.
+A node's lock, synchronised   The read returns the value    The read returns the value
+acknowledge, abort bits or    from before that edge.        from after it.
+refused count changes on the
+ring edge at which the node
+takes a read's data byte.
+A read of the top's counters  The value from before the     The value from after it.
+(0x20 to 0x24) falls within   change, which is zero after
+16 ``ring_clk`` cycles of a   a reset.
+change of the counter or of
+a reset port.
+============================  ============================  ============================
+
+The first relation arises because the ring side clears the abort mark on
+every edge at which its synchroniser of the core reset still holds the
+reset, and that synchroniser can release on the very edge at which the
+return stage takes the header. A read changes nothing, so the other two
+decide only the value read. A counter that changed more than once within
+the 16 cycles gives a read more than two outcomes, and the bench places no
+read there.
 
 RTL freeze
 ----------

@@ -15,7 +15,7 @@ from xtc_stimulus import (CMD_COMMIT, CMD_READ, CMD_WRITE, MIN_RING_RESET,  # no
 NODES = (0, 1, 2, 3, TOP)
 STAGE_NODES = (TOP, 0, 1, 2, 3, TOP)
 RETURN_STAGE = 5
-SNAPSHOT_WINDOW_PS = 24 * RING_PERIOD_PS
+SNAPSHOT_AGE_PS = 16 * RING_PERIOD_PS
 STAGING_RESET_EDGE = 2
 
 # counter slots: shots by bin 0, shots by accepted strobe, cut short, long,
@@ -29,20 +29,12 @@ class AmbiguityError(Exception):
 
 @dataclass(frozen=True)
 class Timing:
-    # edges the specification leaves open: the acknowledge after the copy,
-    # the reaction to a synchronised level, and whether the top's refusal on
-    # a ring edge that sees the core in reset still marks an abort
-    top_ack_delay: int = 0
-    part_ack_delay: int = 0
-    ring_drop_delay: int = 1
-    core_drop_delay: int = 1
-    ack_sync_cleared: bool = True
-    abort_mark_wins: bool = False
+    # ring edges at which the top's refusal, on the edge at which its ring
+    # side sees the core reset release, still marks an abort
+    abort_marks: frozenset = frozenset()
 
 
 NOMINAL = Timing()
-DELAYED = Timing(1, 1, 1, 1, True)
-LATE = Timing(2, 2, 2, 2, False, True)
 
 
 def zone_table():
@@ -79,9 +71,9 @@ class Shot:
 @dataclass
 class RingByte:
     value: int
-    check: int = 1
     whole: str = "ok"
     patch: int = None
+    other: int = None
     position: int = 0
     frame: dict = None
 
@@ -104,6 +96,13 @@ class Trace:
     commits: list
     counters: list
     coefficients: list
+    # ring line: the value the read returns from the other side of its edge
+    other: dict = field(default_factory=dict)
+    # points left open, each with two outcomes: ("abort_mark", ring edge)
+    open_points: list = field(default_factory=list)
+    # ring lines of counter reads with more than two possible values
+    open_reads: list = field(default_factory=list)
+    groups: list = field(default_factory=list)
 
 
 class Simulator:
@@ -196,6 +195,9 @@ class Simulator:
         self.shot_at = [None] * nc
         self.core_out = [None] * nc
         self.ring_out = [None] * nr
+        self.ring_other = {}
+        self.open_points = []
+        self.open_reads = []
         self.patches = []
         self.cut_locks = {node: [] for node in NODES}
 
@@ -214,31 +216,31 @@ class Simulator:
                 self.core_out[n] = (0,) + self.core_out[n][1:]
             for m in range(min(self.first_ring_release + 1, nr)):
                 self.ring_out[m] = (0,) + self.ring_out[m][1:]
+        other = {m: entry for m, entry in self.ring_other.items() if self.ring_out[m][0]}
         return Trace(self.core_out, self.ring_out, self.shots, self.commits,
-                     self.count_history, self.coefficient_log)
+                     self.count_history, self.coefficient_log, other, self.open_points,
+                     self.open_reads)
 
     def _port_falls(self, time_ps, kind, index):
-        # either reset port falling drops every request at once, through the
-        # ring domain's own reset or its view of the core reset. The core side
-        # of a ring reset only sees the requests fall.
+        # a ring reset drops every request at once, and its core side only
+        # sees them fall. A core reset clears the acknowledges at once; the
+        # ring side drops its requests at its next edge, which sees the core
+        # in reset, and its acknowledge synchronisers empty over two edges.
+        if kind == 0:
+            for node in NODES:
+                self.ack[node] = 0
+            self.since = None
+            self.since_history = [None, None]
+            self.counts = [0] * 6
+            self._record_counts(time_ps)
+            return
         for node in NODES:
             ring = self.ring_nodes[node]
             ring.request = 0
             ring.abort = 0
             ring.abort_pending = 0
             self.request_level[node] = 0
-            if kind == 0:
-                if self.timing.ack_sync_cleared:
-                    ring.sync = [0, 0, 0]
-                self.ack[node] = 0
-                self.ack_at[node] = None
-        if kind == 0:
-            self.since = None
-            self.since_history = [None, None]
-            self.counts = [0] * 6
-            self._record_counts(time_ps)
-        else:
-            self.staging_reset_line = index + STAGING_RESET_EDGE
+        self.staging_reset_line = index + STAGING_RESET_EDGE
 
     # core domain
 
@@ -263,7 +265,6 @@ class Simulator:
     def _clear_handshake_core(self):
         self._drop_apply()
         self.core_sync = {node: [0, 0, 0] for node in NODES}
-        self.ack_at = {node: None for node in NODES}
         for node in NODES:
             self.ack[node] = 0
         self.since = None
@@ -348,7 +349,6 @@ class Simulator:
         return None
 
     def _handshake_core(self, n, shot):
-        timing = self.timing
         sync = self.core_sync
         ack = self.ack
         if self.pending is not None and self.pending[0] == n:
@@ -365,9 +365,11 @@ class Simulator:
                 shot.marked = True
                 self.pending = (n + COPY_EDGES, shot)
 
+        # the copy has raised the acknowledges of this edge, and one that is
+        # up drops at the first edge whose synchronised request is low
         for node in NODES:
             chain = sync[node]
-            if ack[node] and not chain[timing.core_drop_delay] and self.ack_at[node] is None:
+            if ack[node] and not chain[1]:
                 ack[node] = 0
             chain[2], chain[1], chain[0] = chain[1], chain[0], self.request_level[node]
         if sync[TOP][1]:
@@ -377,23 +379,18 @@ class Simulator:
         else:
             self.since = None
         self.since_history = [self.since_history[1], self.since]
-        for node in NODES:
-            if self.ack_at[node] == n:
-                ack[node] = 1
-                self.ack_at[node] = None
 
     def _copy(self, n):
         # every node copies without a condition of its own, and acknowledges
-        # when its synchronised request is high; an abort only acknowledges
-        timing = self.timing
+        # at the copy edge when its synchronised request is high; an abort
+        # only acknowledges
         shot = self.pending[1]
         self.pending = None
         acknowledged = []
         for node in (TOP,) + tuple(range(NUM_PARTITIONS)):
             self._check_cut_lock(node, n)
             if self.core_sync[node][1]:
-                delay = timing.top_ack_delay if node == TOP else timing.part_ack_delay
-                self.ack_at[node] = n + delay
+                self.ack[node] = 1
                 acknowledged.append(node)
         if shot is None:
             self.commits.append(("abort", n - COPY_EDGES, tuple(acknowledged)))
@@ -526,7 +523,6 @@ class Simulator:
             self.ring_out[m] = (1, 0, 0)
             return
         self.ring_in_reset = False
-        timing = self.timing
         core_seen = self.core_seen[m]
         top = nodes[TOP]
         before = Before({node: nodes[node].request for node in NODES},
@@ -541,10 +537,7 @@ class Simulator:
                 ring.request = 0
                 ring.abort = 0
                 ring.abort_pending = 0
-                if timing.ack_sync_cleared:
-                    ring.sync = [0, 0, 0]
-                    continue
-            elif ring.request and ring.sync[timing.ring_drop_delay]:
+            elif ring.request and ring.synced_ack:
                 ring.request = 0
                 ring.abort = 0
             ring.sync = [self.ack[node], ring.sync[0], ring.sync[1]]
@@ -571,23 +564,28 @@ class Simulator:
             if nodes[node].request != locked:
                 raise AmbiguityError("lock of node %s changes under a write at ring edge %d"
                                      % (node, m))
-        # a read on the edge its register changes may return either value
-        for node, byte in self.volatile_reads:
-            if nodes[node].state() != before.state[node]:
-                byte.check = 0
+        # a read on the edge its register changes returns the value from
+        # before that edge or the one from after it
+        for node, byte, address in self.volatile_reads:
+            after = nodes[node].read(address)
+            if after != byte.value:
+                byte.other = after
 
         out = new[RETURN_STAGE]
         if out is None:
             self.ring_out[m] = (1, 0, 0)
         else:
-            self.ring_out[m] = (out.check, 1, out.value)
+            self.ring_out[m] = (1, 1, out.value)
+            if out.other is not None:
+                self.ring_other[m] = (out.other, "read_edge")
             if out.patch is not None:
                 self.patches[out.patch][0] = m
 
     def _ring_input(self, m):
         if not self.stim.ring_valid[m]:
             return None
-        # a frame that a ring reset meets before all of it has left is not judged
+        # a frame that a ring reset meets before all of it has left acts on no
+        # node after the reset, but its header carries the flags set before it
         whole = "ok"
         if not all(self.ring_op[j] for j in range(m, min(m + 8, self.nr))):
             whole = "reset"
@@ -604,7 +602,7 @@ class Simulator:
                 self.ring_nodes[STAGE_NODES[s]].request = 0
                 self._end_cut_lock(STAGE_NODES[s], m)
             return None
-        byte = RingByte(incoming.value, incoming.check, incoming.whole, incoming.patch)
+        byte = RingByte(incoming.value, incoming.whole, incoming.patch, incoming.other)
         if own is not None and own.position < 2:
             byte.position = own.position + 1
             byte.frame = own.frame
@@ -622,8 +620,6 @@ class Simulator:
         if s == 0:
             if byte.whole == "ok" and not self._frame_follows(m):
                 byte.whole = "cut"
-            if byte.whole != "ok":
-                byte.check = 0
         command = byte.value >> 6
         hop = (byte.value >> 3) & 7
         byte.frame = {"command": command, "served": False, "locked": 0, "address": None}
@@ -669,7 +665,7 @@ class Simulator:
         else:
             byte.value = ring.read(address, before.state[node])
             if ring.volatile(address):
-                self.volatile_reads.append((node, byte))
+                self.volatile_reads.append((node, byte, address))
 
     def _commit(self, node, m, before, final, cut, refused):
         # gives True when the node takes the frame, False when it refuses it
@@ -699,12 +695,19 @@ class Simulator:
         if not cut:
             ring.refused += 1
             self.commits.append(("refuse", m, node))
-        elif final:
+        else:
             self.commits.append(("cut_refuse", m, node))
         # the top marks the abort at the header, before a cut can be seen, so
-        # a refused frame that is cut short later is still aborted
-        if final and (before.core_seen or self.timing.abort_mark_wins):
-            ring.abort_pending = 1
+        # a refused frame that is cut short later is still aborted. On the
+        # edge at which the ring side sees the core reset release, the mark
+        # and the reset's clear meet, and either may act.
+        if final:
+            if before.core_seen:
+                ring.abort_pending = 1
+            elif m + 1 < self.nr and self.core_seen[m + 1]:
+                self.open_points.append(("abort_mark", m))
+                if m in self.timing.abort_marks:
+                    ring.abort_pending = 1
         return False
 
     def _end_cut_lock(self, node, m):
@@ -738,46 +741,113 @@ class Simulator:
                 self.ring_out[m] = (0, valid, value)
 
     def _resolve_snapshots(self):
-        # a counter read is judged only when the counters and both resets have
-        # been still for longer than the snapshot can be old
+        # the ring copy of the counters is no older than SNAPSHOT_AGE_PS and
+        # reads zero after either reset until the first snapshot arrives. A
+        # read returns zero where a reset port moved in that span, or a value
+        # that the counters held in it since the last reset fell, with a shot
+        # counted at its accepted strobe or at its bin 0. Two such values are
+        # its two outcomes, the earlier first.
         clocks = self.clocks
-        changes = [time_ps for time_ps, _ in self.count_history[1:]]
-        changes += [clocks.core_input(n) for n in range(1, self.nc)
-                    if self.rst_n[n] != self.rst_n[n - 1]]
-        changes += [clocks.ring_input(m) for m in range(1, self.nr)
-                    if self.ring_rst_n[m] != self.ring_rst_n[m - 1]]
+        falls = [clocks.core_input(n) for n in range(1, self.nc)
+                 if self.rst_n[n - 1] and not self.rst_n[n]]
+        falls += [clocks.ring_input(m) for m in range(1, self.nr)
+                  if self.ring_rst_n[m - 1] and not self.ring_rst_n[m]]
+        moves = falls + [clocks.core_input(n) for n in range(1, self.nc)
+                         if self.rst_n[n] and not self.rst_n[n - 1]]
+        moves += [clocks.ring_input(m) for m in range(1, self.nr)
+                  if self.ring_rst_n[m] and not self.ring_rst_n[m - 1]]
         for line, read_ps, address in self.patches:
             if line is None:
                 continue
-            start, stop = read_ps - SNAPSHOT_WINDOW_PS, read_ps + RING_PERIOD_PS
-            stable = not any(start <= t <= stop for t in changes)
-            entry = self.count_history[0][1]
-            for time_ps, value in self.count_history:
-                if time_ps <= read_ps:
-                    entry = value
-            by_start, by_accept = entry
+            start = max([read_ps - SNAPSHOT_AGE_PS] + [t for t in falls if t <= read_ps])
             index = address - 0x20
-            check = int(stable and by_start[index] == by_accept[index]
-                        and line > self.first_ring_release)
-            self.ring_out[line] = (check, 1, by_start[index] & 0xFF)
+            held = [entry for time_ps, entry in self.count_history if time_ps <= start][-1:]
+            held += [entry for time_ps, entry in self.count_history if start < time_ps <= read_ps]
+            values = []
+            if any(read_ps - SNAPSHOT_AGE_PS < t <= read_ps for t in moves):
+                values.append(0)
+            for by_start, by_accept in held:
+                for count in (by_start[index] & 0xFF, by_accept[index] & 0xFF):
+                    if count not in values:
+                        values.append(count)
+            if len(values) > 2:
+                self.open_reads.append(line)
+                self.ring_out[line] = (0, 1, values[0])
+                continue
+            self.ring_out[line] = (1, 1, values[0])
+            if len(values) == 2:
+                self.ring_other[line] = (values[1], "counter_age")
 
 
 def simulate(stimulus, num_lags=DEFAULT_NUM_LAGS, timing=NOMINAL):
     return Simulator(stimulus, num_lags, timing).run()
 
 
-def merge(lines_by_run):
-    # the nominal value, judged only where every reading gives the same
-    merged = []
-    for lines in zip(*lines_by_run):
-        first = lines[0]
-        agree = all(line[1:] == first[1:] and line[0] for line in lines)
-        merged.append((int(agree),) + first[1:])
-    return merged
+@dataclass
+class Group:
+    # lines that one open point decides, each with the values of its two
+    # outcomes, A (the model's first reading) and B
+    kind: str
+    where: int
+    core: dict
+    ring: dict
+    branch: Trace = None
+
+    def first_ps(self, clocks):
+        times = [clocks.core_edge(n) for n in self.core] + [clocks.ring_edge(m) for m in self.ring]
+        return min(times)
+
+
+def ring_outcomes(trace, m):
+    check, valid, value = trace.ring[m]
+    values = [(valid, value)]
+    if m in trace.other:
+        values.append((valid, trace.other[m][0]))
+    return tuple(values)
 
 
 def expected(stimulus, num_lags=DEFAULT_NUM_LAGS):
-    runs = [simulate(stimulus, num_lags, timing) for timing in (NOMINAL, DELAYED, LATE)]
-    core = merge([run.core for run in runs])
-    ring = merge([run.ring for run in runs])
-    return core, ring, runs[0]
+    # one run of the model's first reading, and one more for each point left
+    # open whose outcome later lines follow; lines where the two runs differ
+    # form that point's group. A read left open on its own edge is a group of
+    # one line.
+    trace = simulate(stimulus, num_lags)
+    clocks = Clocks(stimulus.ring_start_ps, stimulus.period_ps)
+    groups = []
+    grouped = set()
+    for kind, edge in trace.open_points:
+        other = simulate(stimulus, num_lags, Timing(frozenset({edge})))
+        if other.open_points != trace.open_points:
+            raise AmbiguityError("the outcome at ring edge %d moves other open points" % edge)
+        core = {}
+        for n, (first, second) in enumerate(zip(trace.core, other.core)):
+            if first != second:
+                if not (first[0] and second[0]):
+                    raise AmbiguityError("clk line %d is open in one outcome of ring edge %d"
+                                         % (n, edge))
+                core[n] = ((first[1:],), (second[1:],))
+        ring = {}
+        for m, (first, second) in enumerate(zip(trace.ring, other.ring)):
+            values = ring_outcomes(trace, m), ring_outcomes(other, m)
+            if values[0] == values[1] and first[0] == second[0]:
+                continue
+            if not (first[0] and second[0]):
+                if first[1] or second[1]:
+                    raise AmbiguityError("ring line %d is open in one outcome of ring edge %d"
+                                         % (m, edge))
+                continue
+            ring[m] = values
+        if not any(set(a).isdisjoint(b) for a, b in list(core.values()) + list(ring.values())):
+            raise AmbiguityError("the outcomes at ring edge %d do not show" % edge)
+        lines = {("clk", n) for n in core} | {("ring", m) for m in ring}
+        if grouped & lines:
+            raise AmbiguityError("the outcomes at ring edge %d meet another open point" % edge)
+        grouped |= lines
+        groups.append(Group(kind, edge, core, ring, other))
+    for m, (_, kind) in trace.other.items():
+        if ("ring", m) not in grouped:
+            outcomes = tuple((value,) for value in ring_outcomes(trace, m))
+            groups.append(Group(kind, m, {}, {m: outcomes}))
+    groups.sort(key=lambda group: group.first_ps(clocks))
+    trace.groups = groups
+    return trace.core, trace.ring, trace

@@ -3,7 +3,7 @@ from dataclasses import replace
 
 import support
 from xtc_arith import APPLY_EDGES, COPY_EDGES, SHOT_SPACING
-from xtc_model import LATE, NOMINAL, Simulator, simulate
+from xtc_model import AmbiguityError, Simulator, Timing, expected, simulate
 from xtc_stimulus import CMD_COMMIT, CMD_WRITE, RING_PERIOD_PS, TOP
 
 ROW = [3, 1, -4, 1, 5, -9, 2, 6]
@@ -156,10 +156,11 @@ class CoreReset(unittest.TestCase):
 
     def test_top_aborts_only_when_its_return_edge_sees_the_core(self):
         # a core reset in the top's look-back refuses the frame there. The
-        # refusal marks an abort only when the return edge sees the core out
-        # of reset, nominally. The late reading also aborts when the next edge
-        # is the first to see it again.
-        results = {NOMINAL: set(), LATE: set()}
+        # refusal marks an abort when the return edge sees the core out of
+        # reset. Where that edge is the one at which the ring side sees the
+        # release, it is an open point: outcome A marks no abort, outcome B
+        # marks one, and the two differ at the ports.
+        results = {"A": set(), "B": set()}
         for offset in range(-4, 44):
             builder = support.new_builder(1400)
             clocks = builder.clocks
@@ -167,23 +168,32 @@ class CoreReset(unittest.TestCase):
             builder.commit(header)
             reset_at = clocks.core_edge_after(clocks.ring_edge(header)) + offset
             builder.core_reset(reset_at, 2)
-            for timing in (NOMINAL, LATE):
-                simulator = Simulator(builder.build(), timing=timing)
+            line = header + 8
+            for _ in range(12):
+                line = builder.read(line, TOP, 0x26)
+            stimulus = builder.build()
+            for outcome, timing in (("A", Timing()), ("B", Timing(frozenset({header + 5})))):
+                simulator = Simulator(stimulus, timing=timing)
                 trace = simulator.run()
                 top = [kind for kind, m, node in trace.commits if node == TOP and m == header + 5]
                 if top != ["refuse"]:
                     continue
                 seen = simulator.core_seen[header + 5]
                 after = simulator.core_seen[header + 6]
+                self.assertEqual(trace.open_points,
+                                 [("abort_mark", header + 5)] if (seen, after) == (0, 1) else [],
+                                 offset)
                 aborts = [entry for entry in trace.commits if entry[0] == "abort"]
-                if timing is NOMINAL:
-                    self.assertEqual(len(aborts), seen, offset)
-                else:
-                    self.assertEqual(len(aborts), int(seen or after), offset)
-                    self.assertTrue(all(entry[2] == (TOP,) for entry in aborts), offset)
-                results[timing].add((seen, after, len(aborts)))
-        self.assertEqual(results[NOMINAL], {(0, 0, 0), (0, 1, 0), (1, 1, 1)})
-        self.assertEqual(results[LATE], {(0, 0, 0), (0, 1, 1), (1, 1, 1)})
+                self.assertEqual(len(aborts), int(seen or (after and outcome == "B")), offset)
+                self.assertTrue(all(entry[2] == (TOP,) for entry in aborts), offset)
+                results[outcome].add((seen, after, len(aborts)))
+            if trace.open_points:
+                group, = [group for group in expected(stimulus)[2].groups
+                          if group.kind == "abort_mark"]
+                self.assertEqual(group.where, header + 5, offset)
+                self.assertTrue(group.ring and not group.core, offset)
+        self.assertEqual(results["A"], {(0, 0, 0), (0, 1, 0), (1, 1, 1)})
+        self.assertEqual(results["B"], {(0, 0, 0), (0, 1, 1), (1, 1, 1)})
 
     def assert_config(self, shot, config, where):
         self.assertEqual(shot.lags, [tuple(config["lags"].get(q, ())) for q in range(16)], where)
@@ -193,21 +203,30 @@ class CoreReset(unittest.TestCase):
         self.assertEqual(shot.energy_min, config["energy_min"], where)
 
     def test_lock_drops_as_the_port_falls(self):
-        # the first ring edge after rst_n falls already sees the node unlocked
-        for kind in ("read", "write"):
+        # the first ring edge after rst_n falls sees the core in reset and
+        # unlocks the node. A read taken on that edge returns the lock from
+        # either side of it, one on the next edge reads it clear, and a write
+        # whose header meets that edge is refused by the model.
+        for kind, shift in (("read", 0), ("read", 1), ("write", 0), ("write", 1)):
             builder = support.new_builder(900)
             builder.commit(support.FIRST_LINE)
             reset_line = 400
             builder.core_reset(reset_line, 20)
             edge = builder.clocks.ring_edge_after(builder.clocks.core_input(reset_line))
             if kind == "read":
-                builder.read(edge - 3, 0, 0x23)
+                builder.read(edge - 3 + shift, 0, 0x23)
+                core, ring, trace = expected(builder.build())
+                self.assertEqual(out(trace, edge - 1 + shift), (1, 1 - shift))
+                self.assertEqual(trace.other.get(edge + 4 + shift),
+                                 None if shift else (0, "read_edge"))
+            elif shift:
+                builder.write(edge, 0, 0x20, 0x3)
                 trace = simulate(builder.build())
-                self.assertEqual(out(trace, edge - 1), (1, 0))
+                self.assertEqual(out(trace, edge), (1, CMD_WRITE << 6 | 4 << 3 | 4))
             else:
                 builder.write(edge - 1, 0, 0x20, 0x3)
-                trace = simulate(builder.build())
-                self.assertEqual(out(trace, edge - 1), (1, CMD_WRITE << 6 | 4 << 3 | 4))
+                with self.assertRaises(AmbiguityError):
+                    simulate(builder.build())
 
     def test_active_returns_to_defaults(self):
         cycles = 1400 + 2 * SHOT_SPACING

@@ -137,8 +137,9 @@ class Frames(unittest.TestCase):
         self.assertEqual(passes, [1, 2, 3])
         self.assertEqual(trace.shots[0].copied, (TOP, 0, 1, 2, 3))
         refusals = [(m - first, node) for kind, m, node in trace.commits if "refuse" in kind]
-        self.assertEqual(refusals, [(8, TOP), (refused - first + 1, 0),
-                                    (refused - first - 3 + 5, TOP), (refused - first + 5, TOP)])
+        self.assertEqual(refusals, [(8, TOP), (refused - first - 3 + 1, 0),
+                                    (refused - first + 1, 0), (refused - first - 3 + 5, TOP),
+                                    (refused - first + 5, TOP)])
         aborts = [entry for entry in trace.commits if entry[0] == "abort"]
         self.assertEqual([entry[2] for entry in aborts], [(TOP,), (TOP,)])
         self.assertLess(builder.clocks.core_edge(aborts[0][1]), builder.clocks.ring_edge(whole))
@@ -461,6 +462,64 @@ class Abort(unittest.TestCase):
                 self.assertEqual(trace.shots[0].copied, (TOP, 0, 1, 2, 3), where)
 
 
+class PartitionRefusal(unittest.TestCase):
+    # commit frames, whole and cut after the header or the address byte, on
+    # every ring line across a commit that applies and across the aborts of
+    # a frame that entered refused and of a frame that the partitions took
+    # while the top was busy. Every frame that a partition refuses meets the
+    # top busy too, at one of the edges at which the partitions took it or
+    # with an abort pending, so a refusal by a partition never reaches a top
+    # that is free.
+    def scene(self, kind):
+        builder = support.new_builder(1500)
+        line = support.FIRST_LINE
+        if kind == "apply":
+            header = line
+            builder.commit(line)
+            t0 = builder.clocks.apply_edge(header) + 20
+            builder.shot_strobe(t0 - 1, 1)
+            builder.samples(t0, [[0] * 8] * 4)
+            return builder, header + 1, header + 48
+        line = builder.frame(line, CMD_COMMIT, 0, 0, 0, low_bits=Abort.REFUSED)
+        builder.commit(line + 2)
+        return builder, support.FIRST_LINE + 1, support.FIRST_LINE + 60
+
+    def top_busy(self, simulator, trace, header):
+        window = range(header + 1, header + 6)
+        if not all(simulator.top_free.get(m, False) for m in window):
+            return True
+        pending = False
+        events = sorted((m, kind) for kind, m, node in trace.commits
+                        if node == TOP and kind in ("refuse", "cut_refuse", "abort_request"))
+        for m, kind in events:
+            if m < header + 5:
+                pending = kind != "abort_request"
+        return pending
+
+    def test_partition_refuses_only_while_the_top_is_busy(self):
+        seen = {"apply": 0, "abort": 0}
+        for kind in seen:
+            _, first, last = self.scene(kind)
+            for line in range(first, last):
+                for length in (1, 2, 3):
+                    builder, _, _ = self.scene(kind)
+                    if any(builder.ring_valid[line - 1:line + length + 1]):
+                        continue
+                    builder.ring_bytes(line, [CMD_COMMIT << 6, 0, 0][:length])
+                    simulator = Simulator(builder.build())
+                    try:
+                        trace = simulator.run()
+                    except AmbiguityError:
+                        continue
+                    refusing = [node for what, m, node in trace.commits
+                                if what in ("refuse", "cut_refuse") and node != TOP
+                                and m == line + 1 + node]
+                    if refusing:
+                        seen[kind] += 1
+                        self.assertTrue(self.top_busy(simulator, trace, line), (kind, line, length))
+        self.assertTrue(all(count > 10 for count in seen.values()), seen)
+
+
 class Status(unittest.TestCase):
     def test_counters_after_settling(self):
         cycles = 600 + SHOT_SPACING * 3
@@ -484,7 +543,9 @@ class Status(unittest.TestCase):
         core, ring, trace = expected(builder.build())
         values = [ring[start + 7] for start in reads]
         self.assertEqual(values, [(1, 1, 2), (1, 1, 1), (1, 1, 1), (1, 1, 1), (1, 1, 1)])
-        self.assertEqual(ring[racing + 7][0], 0)
+        # a read within the snapshot's age of a change has two outcomes
+        self.assertEqual(ring[racing + 7], (1, 1, 0))
+        self.assertEqual(trace.other[racing + 7], (1, "counter_age"))
 
 
 if __name__ == "__main__":

@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 from xtc_arith import (COPY_EDGES, DEFAULT_NUM_LAGS as NUM_LAGS, LAG_MAX, LAG_MIN,  # noqa: E402
                        LATENCY, NUM_CHANNELS, NUM_ZONES, SHOT_BINS, SHOT_SPACING,
                        pair_neighbour)
-from xtc_model import STAGING_RESET_EDGE, Simulator, Trace, expected  # noqa: E402
+from xtc_model import STAGING_RESET_EDGE, Group, Simulator, Trace, expected  # noqa: E402
 from xtc_stimulus import (CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE, RING_PERIOD_PS,  # noqa: E402
                           TOP, Builder)
 
@@ -451,6 +451,114 @@ def reset_min(ring_start_ps=24375):
         require(first_refusals == {0, 1, 2, 3, TOP}, "nodes first to refuse %s" % first_refusals)
         require(all(ring[m + 7][:2] == (1, 1) for m in counts), "refused counts checked")
         require(sum(1 for line in core if line[0] and line[1]) > 100, "reset_min checks samples")
+    return builder, verify
+
+
+def transfer_resets(ring_start_ps=20625):
+    # resets at their minimum length across a ring-to-core transfer. The
+    # abort of a frame that enters refused meets a core reset, a ring reset
+    # or both in every clk cycle from its request's rise to past the drop of
+    # its acknowledge; the ring reset, which starts only between ring edges,
+    # in every ring cycle at each of its three phases against clk. A commit
+    # meets both resets together in every clk cycle from its header to past
+    # the drop of its acknowledge. The nodes are read after every reset, and
+    # the next frame finds every node free.
+    rng = random.Random(1919)
+    builder = start(90000, ring_start_ps)
+    clocks = builder.clocks
+    line = FIRST_LINE
+    aborts = []
+    applies = []
+
+    def reads_after(line):
+        status = []
+        for node, address in ((TOP, 0x26), (0, 0x23), (3, 0x23), (TOP, 0x25), (2, 0x22),
+                              (TOP, 0x10)):
+            status.append(line)
+            line = builder.read(line, node, address)
+        return line + 4, status
+
+    positions = [("core", offset, 0) for offset in range(-4, 57)]
+    positions += [("ring", offset, phase) for offset in range(-1, 12) for phase in range(3)]
+    positions += [("both", offset, 0) for offset in range(-4, 57)]
+    for kind, offset, phase in positions:
+        header = line + (phase - line) % 3
+        builder.frame(header, CMD_COMMIT, 0, 0, 0, low_bits=2)
+        # the top refuses the header at ring edge header + 5 and raises its
+        # abort request at the next
+        rise = header + 6
+        resumed = header + 3
+        if kind == "ring":
+            reset_line = rise + offset
+            builder.ring_reset(reset_line, RING_RESET_LINES)
+            resumed = reset_line + RING_RESET_LINES + 2
+            reset_at = after_ring(builder, reset_line)
+        else:
+            reset_at = after_ring(builder, rise) + offset
+            builder.core_reset(reset_at, 2)
+            resumed = max(resumed, after_core(builder, reset_at + 2) + 3)
+            if kind == "both":
+                reset_line = clocks.ring_line_holding(clocks.core_input(reset_at))
+                builder.ring_reset(reset_line, RING_RESET_LINES)
+                resumed = max(resumed, reset_line + RING_RESET_LINES + 2)
+        line, status = reads_after(resumed)
+        aborts.append((kind, offset, phase, header, reset_at, status))
+
+    for offset in range(-32, 61):
+        header = line + 2
+        apply_edge = clocks.apply_edge(header)
+        reset_at = apply_edge + offset
+        if clocks.core_input(reset_at) < clocks.ring_edge(header):
+            continue
+        line = builder.commit(header)
+        t0 = apply_edge + 16
+        builder.shot_strobe(t0 - 1, 1)
+        builder.samples(t0, [[rng.randint(-64, 64) for _ in range(8)] for _ in range(6)])
+        builder.core_reset(reset_at, 2)
+        reset_line = clocks.ring_line_holding(clocks.core_input(reset_at))
+        builder.ring_reset(reset_line, RING_RESET_LINES)
+        resumed = max(line, reset_line + RING_RESET_LINES + 2,
+                      after_core(builder, reset_at + 3) + 3)
+        line, status = reads_after(resumed)
+        applies.append((offset, header, apply_edge, reset_at, t0, status))
+        line = max(line, after_core(builder, reset_at + 120))
+    end = after_ring(builder, line) + 40
+    require(end < builder.core_cycles, "transfer_resets runs out of cycles")
+    builder.truncate(end)
+
+    def verify(trace, core, ring):
+        events = {}
+        for kind, edge, nodes in trace.commits:
+            events.setdefault(kind, []).append((edge, nodes))
+        outcomes = set()
+        for kind, offset, phase, header, reset_at, status in aborts:
+            where = "%s reset %+d (phase %d) against the abort of ring line %d" % (
+                kind, offset, phase, header)
+            values = [ring[m + 7][2] for m in status]
+            require(values[0] == 0 and values[1:3] == [0, 0] and values[5] == 4,
+                    "%s: nodes released %s" % (where, values))
+            span = (clocks.ring_edge(header), clocks.core_edge(reset_at + 60))
+            done = [edge for edge, _ in events.get("abort", [])
+                    if span[0] < clocks.core_edge(edge) < span[1]]
+            outcomes.add((kind, bool(done)))
+        require(outcomes == {(kind, done) for kind in ("core", "ring", "both") for done in (0, 1)},
+                "aborts both completed and dropped under each reset %s" % outcomes)
+        by_t0 = {shot.t0: shot for shot in trace.shots}
+        applied = set()
+        for offset, header, apply_edge, reset_at, t0, status in applies:
+            where = "both resets on edge %+d of the commit of ring line %d" % (offset, header)
+            shot = by_t0.get(t0)
+            if shot is not None:
+                require(shot.copied in ((), (TOP, 0, 1, 2, 3)), "%s: all or none" % where)
+                applied.add(shot.apply)
+                require(not shot.apply or reset_at > t0 + COPY_EDGES,
+                        "%s: applied before the reset" % where)
+            values = [ring[m + 7][2] for m in status]
+            require(values[:3] == [0, 0, 0] and values[3] == 0 and values[5] == 4,
+                    "%s: nodes released and counts cleared %s" % (where, values))
+        require(applied == {True, False}, "commits applied and dropped %s" % applied)
+        lines, unchecked = commit_headers_checked(ring, builder)
+        require(not unchecked, "transfer_resets leaves commit headers unchecked")
     return builder, verify
 
 
@@ -1030,7 +1138,8 @@ def ring_regs(ring_start_ps=26875):
         cuts = [(m, node) for kind, m, node in trace.commits if kind == "cut"]
         require(len(cuts) == 9 and all(m < cut_commits[2] for m, _ in cuts),
                 "cut commits lock every node and only while unlocked")
-        top_refusals = [m for kind, m, node in trace.commits if kind == "cut_refuse"]
+        top_refusals = [m for kind, m, node in trace.commits
+                        if kind == "cut_refuse" and node == TOP]
         require(top_refusals == [cut_commits[1] + 5, cut_commits[2] + 5],
                 "the top refuses the second cut commit and the one while locked")
         aborts = [(m, nodes) for kind, m, nodes in trace.commits if kind == "abort"]
@@ -1041,7 +1150,8 @@ def ring_regs(ring_start_ps=26875):
         taken = [(kind, node) for kind, m, node in trace.commits
                  if kind not in ("apply", "abort")
                  and m == cut_commits[2] + (5 if node == TOP else 1 + node)]
-        require(taken == [("pass", 1), ("pass", 2), ("pass", 3), ("cut_refuse", TOP)],
+        require(taken == [("cut_refuse", 0), ("pass", 1), ("pass", 2), ("pass", 3),
+                          ("cut_refuse", TOP)],
                 "the cut commit while locked is passed on and not counted %s" % taken)
         require([value(index) for index in range(marked, marked + 4)] == [1, 0, 5, 0],
                 "abort marked by the cut commit while locked")
@@ -1145,6 +1255,91 @@ def cut_commit(ring_start_ps=21875):
     return builder, verify
 
 
+def cut_refused(ring_start_ps=24375):
+    # commit frames that enter with the refused flag set, as a partition
+    # leaves a frame that it refuses, while every node is free: cut after
+    # the header, cut after the address byte, and whole. The partitions pass
+    # each on, the top refuses it and aborts it, nothing is applied, and a
+    # whole commit afterwards applies everywhere. A partition refuses a frame
+    # of its own only while the top is busy too (model test), so this is how
+    # such a refusal reaches a top that is free.
+    rng = random.Random(2020)
+    builder = start(4000, ring_start_ps)
+    reads = []
+    line = FIRST_LINE
+
+    def read(node, address):
+        nonlocal line
+        reads.append((line, node, address))
+        line = builder.read(line, node, address)
+
+    frames = []
+    polled = []
+    for length in (1, 2, 3):
+        frames.append(line)
+        builder.ring_bytes(line, [CMD_COMMIT << 6 | 2, 0, 0][:length])
+        line += length + 1
+        polls = []
+        for _ in range(10):
+            polls.append(len(reads))
+            read(TOP, 0x26)
+        status = len(reads)
+        for node in (0, 1, 2, 3):
+            read(node, 0x23)
+            read(node, 0x22)
+        read(TOP, 0x26)
+        read(TOP, 0x25)
+        polled.append((polls, status))
+        line += 6
+
+    # a whole commit afterwards is taken by every node and applied
+    line = builder.write(line, 2, 0x20, 0x5)
+    final = line
+    line = builder.commit(line)
+    t0 = apply_shot(builder, final)
+    builder.shot_strobe(t0 - 1, 1)
+    builder.samples(t0, [[rng.randint(-2048, 2047) for _ in range(8)] for _ in range(40)])
+    line = max(line, after_core(builder, t0 + 60))
+    released = len(reads)
+    for node in (0, 1, 2, 3):
+        read(node, 0x23)
+    read(TOP, 0x26)
+    builder.truncate(after_ring(builder, line + 10))
+
+    def verify(trace, core, ring):
+        def value(index):
+            return ring[reads[index][0] + 7][2]
+
+        simulator = Simulator(builder.build())
+        simulator.run()
+        for m, length in zip(frames, (1, 2, 3)):
+            require(all(simulator.top_free[edge] for edge in range(m + 1, m + 6)),
+                    "the top is free for the frame of %d bytes" % length)
+            require(ring[m + 5] == (1, 1, CMD_COMMIT << 6 | 3 << 3 | 2),
+                    "frame of %d bytes leaves refused and not done" % length)
+            taken = [(kind, node) for kind, edge, node in trace.commits
+                     if kind not in ("apply", "abort", "abort_request")
+                     and edge == m + (5 if node == TOP else 1 + node)]
+            top = "refuse" if length == 3 else "cut_refuse"
+            require(taken == [("pass", 0), ("pass", 1), ("pass", 2), ("pass", 3), (top, TOP)],
+                    "frame of %d bytes passed on and refused by the top %s" % (length, taken))
+        aborts = [(edge, nodes) for kind, edge, nodes in trace.commits if kind == "abort"]
+        require([nodes for _, nodes in aborts][:3] == [(TOP,)] * 3,
+                "each refused frame is aborted by the top alone %s" % aborts)
+        for (polls, status), count in zip(polled, (0, 0, 1)):
+            require(any(value(index) & 8 for index in polls), "the abort shows in 0x26")
+            require([value(index) for index in range(status, status + 10)]
+                    == [0] * 8 + [0, count], "nodes released, refusal counted only when whole")
+        shots = trace.shots
+        require(len(shots) == 1 and shots[0].apply and shots[0].copied == (TOP, 0, 1, 2, 3)
+                and shots[0].cancel[8:12] == [1, 0, 1, 0], "the whole commit applies everywhere")
+        require(all(edge < shots[0].t0 for edge, _ in aborts), "nothing applied before it")
+        require([value(index) for index in range(released, released + 5)] == [0] * 5,
+                "every node released after the whole commit")
+        require(all(line[0] for line in core), "cut_refused leaves clk cycles unchecked")
+    return builder, verify
+
+
 def step_joint(ring_start_ps=20625):
     # channel 3 lies between channels 2 and 4, which carry the same echo, so
     # pairs 6 and 7 adapt as one loop. Written with step code 1, which is
@@ -1216,11 +1411,16 @@ def commit_ring_reset(ring_start_ps=23125):
     # ring resets fall 0.625 + 2.5k ns after the apply shot's bin 0 edge t0:
     # across edges t0-4, t0-3 (the last whose request the decision at t0
     # takes), t0-2, t0 and the copy edge t0+2, at each clk phase a ring input
-    # change can take.
-    steps = [-13, -12, -11, -10, -9, -8, -7, -6, -1, 0, 5, 6]
+    # change can take, and then in every clk cycle from 16 before t0 to 24
+    # after it, past the drop of the acknowledge, at the three phases in
+    # turn. The last five fall on the first ring cycles after the request
+    # rises, before the decision.
+    probed = [-13, -12, -11, -10, -9, -8, -7, -6, -1, 0, 5, 6]
+    steps = sorted(set(probed) | {3 * (cycle - 1) + cycle % 3 for cycle in range(-16, 25)})
+    entries = [("gap", step) for step in steps] + [("rise", line) for line in range(5)]
     require(ring_start_ps % 2500 == 625,
             "commit_ring_reset is written for a ring start of 625 ps modulo 2.5 ns")
-    cycles = first + (warm + len(steps)) * SHOT_SPACING + 20 * len(steps) + 64
+    cycles = first + (warm + len(entries)) * SHOT_SPACING + 20 * len(entries) + 64
     builder = start(cycles, ring_start_ps)
     clocks = builder.clocks
     period_ps = clocks.period_ps
@@ -1239,8 +1439,7 @@ def commit_ring_reset(ring_start_ps=23125):
     sweep = []
     line = after_core(builder, first + SHOT_SPACING * (warm - 1) + 100)
     t0 = first + SHOT_SPACING * warm
-    for step in steps:
-        gap_ps = 625 + 2500 * step
+    for kind, step in entries:
         chosen = 1 - active
         lags, code, floor = configs[chosen]
         written = line
@@ -1252,10 +1451,16 @@ def commit_ring_reset(ring_start_ps=23125):
         header = line
         line = builder.commit(line)
         t0 = max(t0, apply_shot(builder, header))
-        while (clocks.core_edge(t0) + gap_ps - clocks.ring_input(0)) % RING_PERIOD_PS:
-            t0 += 1
-        reset_line = (clocks.core_edge(t0) + gap_ps - clocks.ring_input(0)) // RING_PERIOD_PS
-        require(line + 8 <= reset_line, "commit_ring_reset commit meets its reset")
+        if kind == "rise":
+            reset_line = header + 6 + step
+            gap_ps = clocks.ring_input(reset_line) - clocks.core_edge(t0)
+        else:
+            gap_ps = 625 + 2500 * step
+            while ((clocks.core_edge(t0) + gap_ps - clocks.ring_input(0)) % RING_PERIOD_PS
+                   or clocks.core_edge(t0) + gap_ps < clocks.ring_input(line + 8)):
+                t0 += 1
+            reset_line = (clocks.core_edge(t0) + gap_ps - clocks.ring_input(0)) // RING_PERIOD_PS
+        require(line + 3 <= reset_line, "commit_ring_reset commit meets its reset")
         builder.ring_reset(reset_line, RING_RESET_LINES)
         scene.shot(builder, t0)
         applied = gap_ps > -3 * period_ps
@@ -1266,7 +1471,8 @@ def commit_ring_reset(ring_start_ps=23125):
         for node, address in ((TOP, 0x26), (0, 0x23), (3, 0x20), (1, 0x08), (TOP, 0x10)):
             checks.append(line)
             line = builder.read(line, node, address)
-        sweep.append((gap_ps, t0, header, reset_line, staged, chosen, applied, checks, written))
+        sweep.append((gap_ps, t0, header, reset_line, staged, chosen, applied, checks, written,
+                      kind == "gap" and step in probed))
         line += 12
         t0 += SHOT_SPACING
     end = sweep[-1][1] + SHOT_BINS + 40
@@ -1283,7 +1489,7 @@ def commit_ring_reset(ring_start_ps=23125):
 
     def verify(trace, core, ring):
         shots = trace.shots
-        require(len(shots) == warm + len(steps), "commit_ring_reset shot count")
+        require(len(shots) == warm + len(entries), "commit_ring_reset shot count")
         require(all(line[0] for line in core), "commit_ring_reset leaves clk cycles unchecked")
         stimulus = builder.build()
         by_t0 = {shot.t0: shot for shot in shots}
@@ -1319,6 +1525,8 @@ def commit_ring_reset(ring_start_ps=23125):
             outcomes.add(applied)
 
             # the other outcome of the same commit must show at the ports
+            if not entry[9]:
+                continue
             if applied:
                 data = list(stimulus.ring_data)
                 data[header] &= 0x3F
@@ -1334,8 +1542,8 @@ def commit_ring_reset(ring_start_ps=23125):
         require(outcomes == {True, False}, "commit_ring_reset outcomes")
 
         # a commit left out in any one partition shows in its own channels
-        gap_ps, t0, header = sweep[steps.index(-9)][:3]
-        written = sweep[steps.index(-9)][8]
+        gap_ps, t0, header = sweep[entries.index(("gap", -9))][:3]
+        written = sweep[entries.index(("gap", -9))][8]
         for partition in range(4):
             data = list(stimulus.ring_data)
             for m in range(written, header, 3):
@@ -1590,7 +1798,7 @@ CASES = {
     "workload": (workload,),
     "reset_core": (reset_core, commit_core_reset),
     "reset_ring": (reset_ring, commit_ring_reset),
-    "reset_min": (reset_min,),
+    "reset_min": (reset_min, transfer_resets),
     "framing": (framing, short_shot),
     "commit_sweep": (commit_sweep,),
     "cancel_off_adapt": (cancel_off_adapt, energy_floor),
@@ -1598,7 +1806,7 @@ CASES = {
     "lag_edges": (lag_edges,),
     "saturation": (saturation,),
     "edge_channels": (edge_channels,),
-    "ring_regs": (ring_regs, cut_commit),
+    "ring_regs": (ring_regs, cut_commit, cut_refused),
 }
 
 # idle time ahead of a later part, more than the eight ring lines over which
@@ -1690,8 +1898,19 @@ def seen_by(part, core, ring, trace):
                 if edge * period_ps <= time_ps < (edge + cycles) * period_ps]
     coefficients = [(t0 - edge, table) for t0, table in trace.coefficients
                     if edge <= t0 < edge + cycles]
+    other = {m - line: entry for m, entry in trace.other.items() if line <= m < line + lines}
+    groups = []
+    for group in trace.groups:
+        inside = [line <= m < line + lines for m in group.ring]
+        inside += [edge <= n < edge + cycles for n in group.core]
+        require(all(inside) or not any(inside), "%s: a group crosses the part's edge" % part.name)
+        if any(inside):
+            groups.append(Group(group.kind, group.where - line,
+                                {n - edge: v for n, v in group.core.items()},
+                                {m - line: v for m, v in group.ring.items()}))
     view = Trace(trace.core[edge:edge + cycles], trace.ring[line:line + lines], shots, commits,
-                 counters, coefficients)
+                 counters, coefficients, other, [], [m - line for m in trace.open_reads
+                                                     if line <= m < line + lines], groups)
     return view, core[edge:edge + cycles], ring[line:line + lines]
 
 
@@ -1701,12 +1920,18 @@ def as_alone(part, trace, core, ring):
     core_alone, ring_alone, trace_alone = expected(part.builder.build())
     require(core == core_alone, "%s: clk outputs differ from the part alone" % part.name)
     require(ring == ring_alone, "%s: ring outputs differ from the part alone" % part.name)
+    require([(g.kind, g.where, g.core, g.ring) for g in trace.groups]
+            == [(g.kind, g.where, g.core, g.ring) for g in trace_alone.groups],
+            "%s: open points differ from the part alone" % part.name)
     require(trace.shots == trace_alone.shots, "%s: shots differ from the part alone" % part.name)
     require(trace.commits == trace_alone.commits,
             "%s: commit events differ from the part alone" % part.name)
 
 
 # file writing
+
+HEADER = "// written by tests/cases/gen_cases.py from the reference model; do not edit"
+
 
 def core_word(stimulus, n):
     word = (stimulus.rst_n[n] << 99 | stimulus.strobe[n] << 98 | stimulus.adapt[n] << 97
@@ -1716,27 +1941,119 @@ def core_word(stimulus, n):
     return word
 
 
-def expect_word(line):
-    check, valid, first, data = line
-    word = check << 130 | valid << 129 | first << 128
+def core_value(valid, first, data):
+    word = valid << 129 | first << 128
     for channel, value in enumerate(data):
         word |= (value & 0xFFFF) << (16 * channel)
     return word
 
 
-def case_files(stimulus, core, ring):
+def ring_value(valid, value):
+    return valid << 8 | value
+
+
+def outcome_pair(values):
+    # two slots an outcome, the second repeating the first where it has one value
+    return [values[0], values[-1]]
+
+
+def alternative_lines(groups):
+    core_lines, ring_lines = [], []
+    for number, group in enumerate(groups):
+        for n, (first, second) in sorted(group.core.items()):
+            slots = [core_value(*value) for value in outcome_pair(first) + outcome_pair(second)]
+            core_lines.append("%04x%08x" % (number, n) + "".join("%033x" % word for word in slots))
+        for m, (first, second) in sorted(group.ring.items()):
+            slots = [ring_value(*value) for value in outcome_pair(first) + outcome_pair(second)]
+            ring_lines.append("%04x%08x" % (number, m) + "".join("%03x" % word for word in slots))
+    return core_lines, ring_lines
+
+
+def case_files(stimulus, core, ring, groups):
+    # every expected line holds outcome A; lines that an open point decides
+    # are also listed in core_alt.hex and ring_alt.hex with both outcomes
     flags = int(stimulus.random_start)
-    meta = [stimulus.core_cycles, stimulus.ring_cycles, stimulus.ring_start_ps, flags]
+    core_alt, ring_alt = alternative_lines(groups)
+    meta = [stimulus.core_cycles, stimulus.ring_cycles, stimulus.ring_start_ps, flags,
+            len(groups), len(core_alt), len(ring_alt)]
     files = {
         "meta.hex": ["%08x" % value for value in meta],
         "core.hex": ["%025x" % core_word(stimulus, n) for n in range(stimulus.core_cycles)],
         "ring.hex": ["%03x" % (stimulus.ring_rst_n[m] << 9 | stimulus.ring_valid[m] << 8
                                | stimulus.ring_data[m]) for m in range(stimulus.ring_cycles)],
-        "expect.hex": ["%034x" % expect_word(line) for line in core],
-        "ring_expect.hex": ["%03x" % (check << 9 | valid << 8 | value)
+        "expect.hex": ["%034x" % (check << 130 | core_value(valid, first, data))
+                       for check, valid, first, data in core],
+        "ring_expect.hex": ["%03x" % (check << 9 | ring_value(valid, value))
                             for check, valid, value in ring],
+        "core_alt.hex": core_alt,
+        "ring_alt.hex": ring_alt,
     }
-    return {name: "\n".join(lines) + "\n" for name, lines in files.items()}
+    return {name: "\n".join([HEADER] + lines) + "\n" for name, lines in files.items()}
+
+
+def unchecked_reads(stimulus, ring, groups, first_line):
+    # ring lines that carry a byte in some outcome and are not checked
+    grouped = {m for group in groups for m in group.ring}
+    return [m for m, (check, valid, _) in enumerate(ring)
+            if m >= first_line and not check and (valid or m in grouped)]
+
+
+BAD_INPUTS = ("both", "only-a", "only-b", "mixed")
+
+
+def spoiled(ring, groups, mode):
+    # one open point's expected values made wrong, for a case that the bench
+    # must fail: both outcomes of a line, the values of outcome A or of
+    # outcome B alone, or A and B swapped on one line of a group of several
+    ring = list(ring)
+    groups = list(groups)
+    wanted = 2 if mode == "mixed" else 1
+    number = next((k for k, group in enumerate(groups) if len(group.ring) >= wanted), None)
+    require(number is not None, "no open point with %d ring lines to spoil" % wanted)
+    group = groups[number]
+    m = min(group.ring)
+    first, second = group.ring[m]
+    taken = set(first) | set(second)
+
+    def other(values):
+        for mask in (0x5A, 0xA5, 0x3C, 0xC3, 0xFF):
+            wrong = tuple((valid, value ^ mask) for valid, value in values)
+            if not taken & set(wrong):
+                return wrong
+        raise CaseError("no spoiled value at ring line %d" % m)
+
+    if mode == "both":
+        first, second = other(first), other(second)
+    elif mode == "only-a":
+        first = other(first)
+    elif mode == "only-b":
+        second = other(second)
+    else:
+        first, second = second, first
+    lines = dict(group.ring)
+    lines[m] = (first, second)
+    groups[number] = Group(group.kind, group.where, group.core, lines)
+    ring[m] = (1,) + first[0]
+    print("spoiled %s: open point %d (%s) at ring line %d, A %s, B %s"
+          % (mode, number, group.kind, m, first, second))
+    return ring, groups
+
+
+def read_lines(stimulus, ring):
+    # ring_out lines that carry the data byte of a whole read frame
+    lines = []
+    position = header = 0
+    for m in range(stimulus.ring_cycles):
+        if not stimulus.ring_valid[m]:
+            position = 0
+            continue
+        if position == 0:
+            header = m
+        elif (position == 2 and stimulus.ring_data[header] >> 6 == CMD_READ
+              and m + 5 < stimulus.ring_cycles and ring[m + 5][1]):
+            lines.append(m + 5)
+        position = (position + 1) % 3
+    return lines
 
 
 def main():
@@ -1744,7 +2061,14 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in place instead of writing them")
+    parser.add_argument("--out", type=Path, default=CASES_DIR,
+                        help="folder to write the case folders into (default: tests/cases)")
+    parser.add_argument("--bad", choices=BAD_INPUTS,
+                        help="spoil one open point's expected values, for a bench run that "
+                             "must fail; needs --out")
     args = parser.parse_args()
+    if args.bad and (args.check or args.out.resolve() == CASES_DIR):
+        parser.error("--bad writes only into a folder of its own (--out)")
     unknown = [name for name in args.names if name not in CASES]
     if unknown:
         parser.error("no case named %s" % ", ".join(unknown))
@@ -1759,20 +2083,36 @@ def main():
             if len(parts) > 1:
                 as_alone(part, *seen)
             part.verify(*seen)
-        folder = CASES_DIR / name
-        for filename, text in case_files(stimulus, core, ring).items():
+        first_line = 0
+        if stimulus.random_start:
+            first_line = next(m for m, line in enumerate(ring) if line[0])
+        require(not trace.open_reads, "%s: counter reads with more than two values at ring lines %s"
+                % (name, trace.open_reads))
+        unchecked = unchecked_reads(stimulus, ring, trace.groups, first_line)
+        require(not unchecked, "%s: ring lines left unchecked %s" % (name, unchecked[:10]))
+        groups = trace.groups
+        if args.bad:
+            ring, groups = spoiled(ring, groups, args.bad)
+        folder = args.out / name
+        for filename, text in case_files(stimulus, core, ring, groups).items():
             path = folder / filename
             if args.check:
                 if not path.is_file() or path.read_text() != text:
-                    stale.append(str(path.relative_to(ROOT)))
+                    stale.append(str(path.relative_to(ROOT) if path.is_relative_to(ROOT) else path))
             else:
-                folder.mkdir(exist_ok=True)
+                folder.mkdir(parents=True, exist_ok=True)
                 path.write_text(text)
+        reads = read_lines(stimulus, ring)
+        kinds = {}
+        for group in trace.groups:
+            kinds[group.kind] = kinds.get(group.kind, 0) + 1
         core_open = sum(1 for line in core if not line[0])
         ring_open = sum(1 for line in ring if not line[0])
         total += stimulus.core_cycles
-        print("%-16s %6d clk %5d ring, unchecked %d clk %d ring"
-              % (name, stimulus.core_cycles, stimulus.ring_cycles, core_open, ring_open))
+        print("%-16s %6d clk %5d ring, %d reads, open points %s, not judged %d clk %d idle ring"
+              % (name, stimulus.core_cycles, stimulus.ring_cycles, len(reads),
+                 " ".join("%s %d" % item for item in sorted(kinds.items())) or "none",
+                 core_open, ring_open))
         if len(parts) > 1:
             for part in parts:
                 print("  %-18s from clk %d, ring line %d, ring start %d ps"
