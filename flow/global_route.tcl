@@ -37,6 +37,23 @@ if {$design ne "xtc_partition" && $block_input_diodes} {
       }
       foreach target $targets {
         lassign [$target getAvgXY] found x y
+        # A diode placed on the partition's edge belongs to no strip, and
+        # the legaliser then moved it hundreds of um away, into c01 and
+        # the channels, with its net behind it. It goes just outside the
+        # edge that the pin lies on instead.
+        if {[[$target getInst] getMaster] eq [[$block findInst $name] getMaster]} {
+          set outline [[$target getInst] getBBox]
+          set gaps [list \
+            west [expr {abs($x - [$outline xMin])}] east [expr {abs($x - [$outline xMax])}] \
+            south [expr {abs($y - [$outline yMin])}] north [expr {abs($y - [$outline yMax])}]]
+          set side [lindex [lsort -stride 2 -index 1 -real $gaps] 0]
+          switch $side {
+            west { set x [expr {[$outline xMin] - [$diode_master getWidth]}] }
+            east { set x [$outline xMax] }
+            south { set y [expr {[$outline yMin] - [$diode_master getHeight]}] }
+            north { set y [$outline yMax] }
+          }
+        }
         set diode [odb::dbInst_create $block $diode_master ${name}_diode_$diodes]
         [$diode findITerm A] connect $net
         $diode setLocation $x $y

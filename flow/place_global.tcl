@@ -10,6 +10,55 @@ set_wire_values
 set_routing_layers -signal [expr {$design eq "xtc_partition" ? $partition_signal_layers : $top_signal_layers}]
 set_dont_use $dont_use_cells
 
+# ring into u_part0
+# The ring node stands in the middle of the top region, so the shortest way
+# to u_part0's west pins runs through c01, which the buses of u_part0 and
+# u_part1 already fill. Each bit passes two fixed buffers at the ends of
+# the north strip instead, and so takes the north strip and the west strip.
+if {$design ne "xtc_partition"} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $ring_waypoint_cell]
+  set part0 [$block findInst u_part0]
+  set box [$part0 getBBox]
+  set strip_y [expr {([$box yMax] + [[$block getCoreArea] yMax]) / 2}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] <= $strip_y && $strip_y < [$row_box yMax] && [$row_box xMin] < [$box xMin]} {
+      set waypoint_row $row
+    }
+  }
+  set row_x [[$waypoint_row getBBox] xMin]
+  set row_y [[$waypoint_row getBBox] yMin]
+  set row_orient [$waypoint_row getOrient]
+  set site_step [[$waypoint_row getSite] getWidth]
+  set bit 0
+  foreach iterm [$part0 getITerms] {
+    if {![string match ring_in_* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set previous $net
+    foreach {side x} [list east [expr {[$box xMax] + [ord::microns_to_dbu $ring_waypoint_offset]}] \
+                           west [expr {[$box xMin] - [ord::microns_to_dbu $ring_waypoint_offset]}]] {
+      set buffer [odb::dbInst_create $block $buffer_master ring_waypoint_${side}_$bit]
+      set next [odb::dbNet_create $block ring_waypoint_${side}_${bit}_net]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm X] connect $next
+      set x [expr {$x + $bit * [$buffer_master getWidth] * 2 * ($side eq "east" ? 1 : -1)}]
+      $buffer setOrient $row_orient
+      $buffer setLocation [expr {$row_x + ($x - $row_x) / $site_step * $site_step}] $row_y
+      $buffer setPlacementStatus FIRM
+      set_dont_touch [get_cells [$buffer getName]]
+      set previous $next
+    }
+    $iterm disconnect
+    $iterm connect $previous
+    incr bit
+  }
+  global_connect
+  puts "ring into u_part0: $bit bits through the north strip"
+}
+
 # placement
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 

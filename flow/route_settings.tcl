@@ -55,14 +55,15 @@ set route_adjustments {
   Metal5 0.15
   TopMetal1 0.15
 }
-# The top's capacity lies in its strips and channels. With the partition's
-# shares it ended with about 1,000 tracks of overflow at the c01 mouth and
-# the north end of c23, so it keeps less of Metal2 and Metal3 back. Its
-# detailed route stays clean.
+# The top's capacity lies in its strips and channels, where cells stand
+# sparsely and take few Metal2 tracks for their pins, so it keeps far less
+# of Metal2 and Metal3 back than the partition. c23 needs about 112 of its
+# north-south tracks at its north end, and with the partition's shares it
+# has 113.
 set top_route_adjustments {
   Metal1 0.5
-  Metal2 0.5
-  Metal3 0.35
+  Metal2 0.15
+  Metal3 0.25
   Metal4 0.15
   Metal5 0.15
   TopMetal1 0.15

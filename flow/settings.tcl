@@ -97,6 +97,7 @@ set strip_registers {west u_input_regs.* south u_output_regs.*}
 set top_pins(west) {corr_*}
 set top_pins(south) {det_*}
 set top_pins(notch) {strobe_*}
+set notch_pin_inset 0.21
 set top_pins(ring) {ring_in_* ring_out_*}
 set top_pins(north) {clk rst_n ring_clk ring_rst_n scan_en test_mode scan_in* scan_out*}
 set top_signal_layers Metal1-TopMetal1
@@ -107,3 +108,5 @@ set channel_pair_gap 6.0
 # placement
 set place_density 0.60
 set place_seed 1
+set ring_waypoint_cell sg13g2_buf_4
+set ring_waypoint_offset 12.0

@@ -145,13 +145,15 @@ set_io_pin_constraint -pin_names [port_names $top_pins(ring)] \
 # The strobes enter on the notch's west edge, beside the top region. They
 # are placed by hand because the pin placer keeps to the outer edges, and
 # halfway between two Metal5 mesh straps, because the grid builder leaves
-# out a strap that would pass over a pin (PDN-0179).
+# out a strap that would pass over a pin (PDN-0179). The router counts the
+# notch as an obstruction, so each pin keeps the Metal3 spacing from its
+# edge, and its centre line lies on a Metal3 track.
 set mesh_band [expr {floor((($notch_y + $height) / 2 - $margin_y) / $mesh_pitch)}]
 set strobe_y [round_down [expr {$margin_y + $mesh_band * $mesh_pitch + $mesh_offset \
   + ($mesh_spacing + $mesh_width + $mesh_pitch) / 2}] 0.42]
 foreach name [port_names $top_pins(notch)] {
   place_pin -pin_name $name -layer $pin_layer_horizontal \
-    -location [list [expr {$notch_x - 0.36}] $strobe_y] -pin_size {0.72 0.2}
+    -location [list [expr {$notch_x - $notch_pin_inset - 0.36}] $strobe_y] -pin_size {0.72 0.2}
   set strobe_y [expr {$strobe_y + 4 * 0.42}]
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10

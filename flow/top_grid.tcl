@@ -56,7 +56,7 @@ foreach {name centre} [list \
 add_pdn_stripe -grid core -layer $mesh_layer -width $mesh_width -pitch $mesh_pitch \
   -offset $mesh_offset -spacing $mesh_spacing
 add_pdn_connect -grid core -layers [list Metal1 $mesh_layer]
-add_pdn_connect -grid core -layers [list Metal1 $strap_layer]
+add_pdn_connect -grid core -layers [list Metal1 $strap_layer] -max_columns 1
 add_pdn_connect -grid core -layers [list $mesh_layer $strap_layer]
 
 pdngen -failed_via_report [report_file grid_failed_vias.rpt]
