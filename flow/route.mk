@@ -145,3 +145,18 @@ route-pictures: $(PART_OUT)/xtc_partition_routed.png $(TOP_OUT)/sorrento_xtc_rou
 	mkdir -p $(LAYOUT_IMAGES)
 	magick $(PART_OUT)/xtc_partition_routed.png -colors 16 PNG8:$(LAYOUT_IMAGES)/xtc_partition_routed.png
 	magick $(TOP_OUT)/sorrento_xtc_routed.png -colors 16 PNG8:$(LAYOUT_IMAGES)/sorrento_xtc_routed.png
+
+# map of the top's global route overflow after repair; the router writes
+# no report where there is none, which its route line must then confirm
+$(TOP_OUT)/sorrento_xtc_congestion.png: $(TOP_OUT)/5_1_global_route.odb scripts/congestion_map.py
+	@report=$(TOP_OUT)/reports/5_1_global_route_congestion.rpt; \
+	if [ ! -f $$report ]; then \
+	  grep -q ' overflow 0 ' $(TOP_OUT)/reports/5_1_global_route_route.txt || { echo "congestion map: no report and no zero overflow"; exit 1; }; \
+	  report=/dev/null; \
+	fi; \
+	python3 scripts/congestion_map.py $(TOP_OUT)/5_1_global_route.def $$report $@ --width 800 --block-size 1035.20 933.66
+
+.PHONY: congestion-map
+congestion-map: $(TOP_OUT)/sorrento_xtc_congestion.png
+	mkdir -p $(LAYOUT_IMAGES)
+	cp $< $(LAYOUT_IMAGES)/sorrento_xtc_congestion.png
