@@ -44,6 +44,7 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/route.mk
 include flow/handoff.mk
+include scripts/handoff_read.mk
 include tools/xprop.mk
 include tools/scan.mk
 -include scripts/flat.mk
@@ -70,9 +71,9 @@ power-sources: $(PART_OUT)/6_final.def $(TOP_OUT)/6_final.def
 	python3 scripts/power_sources.py xtc_partition $(PART_OUT)/6_final.def signoff/xtc_partition.toml --check
 	python3 scripts/power_sources.py sorrento_xtc $(TOP_OUT)/6_final.def signoff/sorrento_xtc.toml --check
 
-# hand-off views of both levels
+# hand-off views of both levels, each read once as the chip would use it
 .PHONY: handoff signoff
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) handoff-read
 
 # whole sign-off
 # Both levels are built to GDS first, and the partition's run comes ahead

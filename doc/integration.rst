@@ -10,7 +10,10 @@ simulation of the whole block and for checks of a single copy.
 views into ``build/handoff/sorrento_xtc/`` and ``build/handoff/xtc_partition/``.
 A folder is written again only when the content of one of its sources has
 changed. Each folder lists the SHA-256 sum of every file in
-``sha256sums.txt``.
+``sha256sums.txt``. The views are then read back as the chip would use
+them, and ``make handoff`` fails if any of them does not read cleanly.
+What was read stands in ``read_views.txt`` in each folder, and the reading
+is described in the record Hand-off views read back.
 
 Hand-off files
 --------------
@@ -268,5 +271,5 @@ Not covered
 
 The hand-off holds no chip grid and no check of the block against one.
 The top's models time the partitions through their models, so paths inside
-a partition are left out, and only flat timing covers them. The views of
-the top have not been read back into a chip.
+a partition are left out, and only flat timing covers them. The views are
+read back around a single instance of each level, not in a chip.

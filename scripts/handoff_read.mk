@@ -1,0 +1,56 @@
+# HANDOFF_DIR and handoff_files come from flow/handoff.mk, and PIN and
+# THREADS from tools/tools.mk; the defaults below serve a run on its own.
+
+PIN ?= taskset -c 0-7
+THREADS ?= 8
+HANDOFF_DIR ?= build/handoff
+HANDOFF_READ_DIR ?= build/handoff_read
+STA ?= sta
+OPENROAD ?= openroad
+PYTHON_EXE ?= python3
+HANDOFF_READ_SCRIPTS := scripts/read_views.sh scripts/read_views.tcl scripts/read_gds.py scripts/wrapper_netlist.py \
+  scripts/read_views_summary.py flow/settings.tcl
+HANDOFF_READ_ENV = PIN="$(PIN)" STA=$(STA) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS)
+
+# Each level's report stays in its hand-off folder beside the views, and
+# the logs of the reading go to a scratch folder of their own.
+$(HANDOFF_READ_DIR)/xtc_partition/done: $(call handoff_files,xtc_partition) $(HANDOFF_READ_SCRIPTS)
+	@rm -f $@
+	env $(HANDOFF_READ_ENV) sh scripts/read_views.sh xtc_partition $(HANDOFF_DIR)/xtc_partition $(@D)/scratch \
+	  $(HANDOFF_DIR)/xtc_partition/read_views.txt
+	@touch $@
+
+$(HANDOFF_READ_DIR)/sorrento_xtc/done: $(call handoff_files,sorrento_xtc) $(filter %.lib,$(call handoff_files,xtc_partition)) \
+  $(HANDOFF_READ_SCRIPTS)
+	@rm -f $@
+	env $(HANDOFF_READ_ENV) sh scripts/read_views.sh sorrento_xtc $(HANDOFF_DIR)/sorrento_xtc $(@D)/scratch \
+	  $(HANDOFF_DIR)/sorrento_xtc/read_views.txt $(HANDOFF_DIR)/xtc_partition
+	@touch $@
+
+.PHONY: handoff-read handoff-read-bad-input
+handoff-read: $(HANDOFF_READ_DIR)/xtc_partition/done $(HANDOFF_READ_DIR)/sorrento_xtc/done
+
+# The reading must refuse the partition's views with the slow SPEF cut in
+# half and the LEF pin scan_en renamed, and name exactly those two views
+# besides the checksums.
+HANDOFF_BAD_DIR := $(HANDOFF_READ_DIR)/bad_input
+handoff-read-bad-input: $(call handoff_files,xtc_partition) $(HANDOFF_READ_SCRIPTS)
+	rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)/views
+	for file in $(notdir $(call handoff_files,xtc_partition)); do \
+	  ln -s $(abspath $(HANDOFF_DIR)/xtc_partition)/$$file $(HANDOFF_BAD_DIR)/views/$$file || exit 1; \
+	done
+	rm $(HANDOFF_BAD_DIR)/views/xtc_partition.slow.spef $(HANDOFF_BAD_DIR)/views/xtc_partition.lef
+	size=$$(stat -c %s $(HANDOFF_DIR)/xtc_partition/xtc_partition.slow.spef); \
+	  head -c $$((size / 2)) $(HANDOFF_DIR)/xtc_partition/xtc_partition.slow.spef > $(HANDOFF_BAD_DIR)/views/xtc_partition.slow.spef
+	sed -e 's/^  PIN scan_en$$/  PIN scan_enable/' -e 's/^  END scan_en$$/  END scan_enable/' \
+	  $(HANDOFF_DIR)/xtc_partition/xtc_partition.lef > $(HANDOFF_BAD_DIR)/views/xtc_partition.lef
+	! cmp -s $(HANDOFF_DIR)/xtc_partition/xtc_partition.lef $(HANDOFF_BAD_DIR)/views/xtc_partition.lef
+	if env $(HANDOFF_READ_ENV) sh scripts/read_views.sh xtc_partition $(HANDOFF_BAD_DIR)/views $(HANDOFF_BAD_DIR)/scratch \
+	    $(HANDOFF_BAD_DIR)/read_views.txt > $(HANDOFF_BAD_DIR)/read.log 2>&1; then \
+	  echo "handoff-read-bad-input: the bad views were read without fault"; exit 1; fi
+	@sed -n '/^summary/,$$p' $(HANDOFF_BAD_DIR)/read_views.txt
+	@failed=$$(sed -n '/^summary/,$$p' $(HANDOFF_BAD_DIR)/read_views.txt | grep -E '^FAIL (xtc_partition|sha256sums)\.' \
+	  | sort | tr '\n' ' '); \
+	if [ "$$failed" != "FAIL sha256sums.txt FAIL xtc_partition.lef FAIL xtc_partition.slow.spef " ]; then \
+	  echo "handoff-read-bad-input: expected the LEF, the slow SPEF and the checksums to fail, got: $$failed"; exit 1; fi
+	@echo "handoff-read-bad-input: the cut SPEF and the renamed LEF pin failed, as expected"
