@@ -56,35 +56,37 @@ Track capacity
 Along a channel or strip only two layers run lengthwise in their preferred
 direction: Metal2 and Metal4 (0.48 um pitch) in the regions that run
 north-south, and Metal3 and Metal5 (0.42 um pitch) in those that run
-east-west. Metal1 carries
-the rails. A Metal5 supply strap (1.6 um, every 45.36 um) that runs along a
-region takes 5 tracks, its width plus the 0.21 um spacing and half a wire
-on each side. The router keeps back a share of every layer for the
-detailed route. At the top this is 0.5 on Metal2, 0.35 on Metal3 and 0.15
-on Metal4 and Metal5, less than in the partition, because the top's
-channels are where its capacity ends. So the capacity is
+east-west. Metal1 carries the rails. A Metal5 supply strap (1.6 um, two in
+every 45.36 um) that runs along a region takes 5 tracks, its width plus
+the 0.21 um spacing and half a wire on each side. The TopMetal1 pairs of
+the west strip, c12, c23 and the east strip reach the rails through a
+single column of via cuts at each rail, so they take no more than one
+Metal2 and one Metal4 track each. The router keeps back a share of every
+layer for the detailed route. At the top this is 0.15 on Metal2, 0.25 on
+Metal3 and 0.15 on Metal4 and Metal5, far less than in the partition,
+because the top's cells stand sparsely along its channels and need few
+tracks for their pins. So the capacity is
 
-    north-south: 0.5 x Metal2 tracks + 0.85 x Metal4 tracks
+    north-south: 0.85 x Metal2 tracks + 0.85 x Metal4 tracks
 
-    east-west: 0.65 x Metal3 tracks + 0.85 x (Metal5 tracks - 5 per strap)
+    east-west: 0.75 x Metal3 tracks + 0.85 x (Metal5 tracks - 5 per strap)
 
 =============  ==============  ==============  ==========  ========
 Region         Metal2 or 3     Metal4 or 5     Straps      Capacity
 =============  ==============  ==============  ==========  ========
-west strip     168             168             none        226
-south strip    145             145             3           204
-north strip    73              73              1           105
-c01            90              90              1           128
-c12, c23       84              84              none        113
-east strip     181             181             none        244
+west strip     168             168             none        285
+south strip    145             145             3           219
+north strip    73              73              1           112
+c01            90              90              2           135
+c12, c23       84              84              none        142
+east strip     181             181             none        307
 notch floor    9               9               none        closed
 =============  ==============  ==============  ==========  ========
 
-A 40 um channel thus holds 113 signals north-south and 138 east-west,
-somewhat more than the 100 and 125 of the implementation plan, which
-assumed the partition's shares. TopMetal1 is not counted. In c12 and c23 its
-supply pair leaves about 11 tracks at a 2.28 um pitch, about 9 after the
-router's share, which stay in reserve for the clock trunks and any repair.
+A 40 um channel thus holds 142 signals north-south and about 140
+east-west. TopMetal1 is not counted. In c12 and c23 its supply pair
+leaves about 11 tracks at a 2.28 um pitch, which stay in reserve for the
+clock trunks and any repair.
 
 Buses
 -----
@@ -143,11 +145,13 @@ Clocks                           2        clock trees, as the scan enable       
 The ports of the clocks, resets, test controls and scan chains lie on the
 north edge above ``u_part0``, so all of them enter through the north
 strip. The ring into ``u_part0`` takes the north strip as well, which keeps
-c01 for the buses that have no other way.
+c01 for the buses that have no other way. Its source, the top's ring node,
+stands in the middle of the top region, from where c01 is the shorter way,
+so each bit passes two fixed buffers at the ends of the north strip.
 
 The ring back from ``u_part3`` takes the south strip and c23, as the
 implementation plan has it, since the notch floor is closed. That fills
-c23 to 102 of its 113 tracks (below), and the ring's 3.3 mm are far inside
+c23 to 102 of its 142 tracks (below), and the ring's 3.3 mm are far inside
 its 40 ns.
 
 Tracks
@@ -160,28 +164,28 @@ six for the trees of the clocks, resets and test controls.
 ============  ===========================  ========================================  ======  ========  ======
 Region        Busiest stretch              Buses there (tracks)                      Tracks  Capacity  Margin
 ============  ===========================  ========================================  ======  ========  ======
-west strip    between c01 and the pins of  input to ``u_part1`` to ``u_part3``       156     226       70
+west strip    between c01 and the pins of  input to ``u_part1`` to ``u_part3``       156     285       129
               ``u_part1``                  (81), exchange 0 to 1 and 1 to 0 (24),
                                            cleaned output of ``u_part0`` (34), ring
                                            ``u_part0`` to ``u_part1`` (9), scan in
                                            of ``u_part1`` (2), trees (6)
-south strip   under ``u_part1``            input to ``u_part2`` and ``u_part3``      128     204       76
+south strip   under ``u_part1``            input to ``u_part2`` and ``u_part3``      128     219       91
                                            (54), cleaned output of ``u_part0`` and
                                            ``u_part1`` (68), trees (6)
-north strip   above the west end of        ring into ``u_part0`` (9), scan in and    35      105       70
+north strip   above the west end of        ring into ``u_part0`` (9), scan in and    35      112       77
               ``u_part0``                  out of all chains (20), trees (6)
-c01           west of the cleaned output   exchange 0 to 1 and 1 to 0 (24),          73      128       55
+c01           west of the cleaned output   exchange 0 to 1 and 1 to 0 (24),          73      135       62
               pins of ``u_part0``          cleaned output of ``u_part0`` (34), ring
                                            ``u_part0`` to ``u_part1`` (9), trees
                                            (6)
-c12           beside the sample pins of    input to ``u_part2`` (27), exchange 1 to  61      113       52
+c12           beside the sample pins of    input to ``u_part2`` (27), exchange 1 to  61      142       81
               ``u_part2``                  2 and 2 to 1 (24), scan chains (4),
                                            trees (6)
-c23           beside the sample pins of    input to ``u_part3`` (27), exchange 2 to  102     113       11
+c23           beside the sample pins of    input to ``u_part3`` (27), exchange 2 to  102     142       40
               ``u_part3``                  3 and 3 to 2 (24), readback and writes
                                            of ``u_part3`` (30), ring ``u_part3`` to
                                            the top (9), scan chains (6), trees (6)
-east strip    below the readback pins of   readback and writes of ``u_part3`` (30),  41      244       203
+east strip    below the readback pins of   readback and writes of ``u_part3`` (30),  41      307       266
               ``u_part3``                  ring ``u_part3`` to the top (9), scan
                                            out of ``u_part3`` (2)
 notch floor   its whole length             none                                      0       closed

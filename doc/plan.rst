@@ -155,7 +155,10 @@ supply pins. The top routes signals on Metal1 to TopMetal1 outside the
 partitions. Its TopMetal1 straps continue the partitions' straps across c01,
 the south strip and the top region, a TopMetal1 pair runs the length of the
 west strip, c12, c23 and the east strip, and Metal5 straps join them.
-TopMetal2 is the chip grid and is not used by the block.
+TopMetal2 is the chip grid and is not used by the block. At the top, the
+rails reach each TopMetal1 strap through a single column of via cuts. A
+stack as wide as the strap would take whole Metal2 and Metal4 tracks along
+the channels and strips, which the buses need.
 
 Static IR drop is limited to 3% per rail in total: 2.0% inside a partition
 from its TopMetal1 pins and 1.0% in the top from the chip grid to the
