@@ -12,7 +12,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # port drivers and loads
+# The top's tree brings clk to some copies with a slower edge than this
+# driver gives alone (0.118 against 0.103 ns at the slow corner), so the
+# driver of clk is given a slow edge of its own. A set_input_transition
+# would change nothing beside a driving cell.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0.5 -input_transition_fall 0.5 [get_ports clk]
 set_load 0.010 [all_outputs]
 
 # A top register may be clocked up to 0.1 ns before the partition's mean

@@ -19,7 +19,9 @@ Budgets
 -------
 
 Delays are in ns. Inputs are driven by ``sg13g2_buf_4``, outputs carry a
-load of 10 fF. The minimum delay of every core-clock input is -0.1 ns,
+load of 10 fF. The driver of ``clk`` takes an edge of 0.5 ns at its own
+input, so that the partition sees a clock edge no faster than the top
+delivers (Clock at the partition pins). The minimum delay of every core-clock input is -0.1 ns,
 because a top register may be clocked up to 0.1 ns before the partition's
 mean arrival, and of every other port 0.0 ns. Flat timing of the first
 routed design found the exchange input of ``u_part1`` changing 5 ps before
@@ -145,6 +147,36 @@ core period (7.5 ns), with the clock latency left out, and carry no hold
 check. Held data then settles before the first edge at which the
 synchronised qualifier can take it.
 
+Clock at the partition pins
+---------------------------
+
+The top's trees deliver ``clk`` and ``ring_clk`` to each copy's pins with
+the transitions and insertion delays below, measured by ``make
+flat-timing`` on the routed layouts of the partition and flat timing
+agreement run (Partition and flat timing agreement). The transition is
+the largest at the loads of the pin over the four copies. The insertion
+delay runs from the top's clock port, early to late, over the four
+copies. The partition's own analysis models the edge with its port driver,
+which gives the transition in the last column at the same loads.
+
+======  ==========  =============  ==================  ===============
+Corner  Clock       Transition     Insertion delay     Port driver's
+                    (ns)           (ns)                transition (ns)
+======  ==========  =============  ==================  ===============
+slow    clk         0.136          1.128 to 1.322      0.144
+slow    ring_clk    0.143          1.304 to 1.530      0.121
+typ     clk         0.088          0.710 to 0.835      0.097
+typ     ring_clk    0.092          0.816 to 0.966      0.079
+fast    clk         0.061          0.468 to 0.558      0.069
+fast    ring_clk    0.063          0.540 to 0.646      0.055
+======  ==========  =============  ==================  ===============
+
+The fastest ``clk`` edge reaches ``u_part3`` (0.065 ns at the slow
+corner), the slowest ``u_part0``. The ``ring_clk`` driver is still up to 0.022 ns faster than
+the top at ``u_part1``. That edge moves the partition's own slack by less
+than 1 ps, because it is common to launch and capture of every internal
+path and the port delays count from a register's clock pin.
+
 Measured skew
 -------------
 
@@ -165,25 +197,31 @@ of ``u_part2`` (+0.185 ns), and the samples into ``u_part3`` (-0.167 ns). A
 tree with a limit of 0.08 ns lost 0.45 ns of setup slack at the top.
 
 The layout therefore aligns the copies after routing, in a stage of its
-own (5_3_clock_eco). On the extracted wires it takes each copy's registers
-at its clock pin's arrival plus its views' latency, finds the worst skew to
-the top's registers on its data pins, and where that exceeds 0.15 ns puts
-in front of the clock pin the buffer (sg13g2_buf_16, buf_8 or buf_4, each
-about 0.10, 0.11 or 0.17 ns there) that leaves the least skew. Only new
-cells are placed and only the changed nets are routed again. The stage put
-one sg13g2_buf_16 before ``u_part2`` (0.099 ns) and one before ``u_part3``
-(0.102 ns).
+own (5_3_clock_eco). It times the routed top with the sign-off's cell
+library and parasitics, as flat timing does. Each copy's port registers are
+taken at the clock pin's arrival plus their own latency, which the
+partition's slow view session lists for every port register, and the stage
+finds the worst skew to the top's registers on the copy's data pins. Where
+that exceeds 0.14 ns it puts in front of the clock pin the buffer
+(sg13g2_buf_16, buf_8 or buf_4, each about 0.10, 0.11 or 0.17 ns there)
+that leaves the least skew, if the gain is at least 0.01 ns. Only new cells
+are placed and only the changed nets are routed again.
 
-===========  ====================  ====================  ==============
-Copy         Worst skew before     Worst skew after      Fast corner,
-             (slow corner, ns)     (slow corner, ns)     after (ns)
-===========  ====================  ====================  ==============
-``u_part0``  0.128                 0.128                 0.045
-``u_part1``  0.083                 0.083                 0.058
-``u_part2``  0.185                 0.136                 0.052
-``u_part3``  0.228                 0.130                 0.076
-===========  ====================  ====================  ==============
+On the layouts of the partition and flat timing agreement run the stage
+needed no buffer. Its estimates of each copy's worst skew came within
+0.003 ns of the flat timing's in size (for ``u_part1`` the worst pins lie
+on either side).
 
-Every interface now holds 0.15 ns at both corners. The port registers of
-each copy arrive between 2.34 and 2.43 ns at the slow corner, and the
-top's between 2.33 and 2.43 ns.
+===========  ==================  ==================  ==================
+Copy         Stage's estimate    Flat timing, slow   Flat timing, fast
+             (slow corner, ns)   corner (ns)         corner (ns)
+===========  ==================  ==================  ==================
+``u_part0``  -0.093              -0.093              -0.028
+``u_part1``  +0.061              -0.060              +0.044
+``u_part2``  +0.101              +0.104              +0.048
+``u_part3``  +0.117              +0.120              -0.047
+===========  ==================  ==================  ==================
+
+Every interface holds 0.15 ns at both corners. The port registers of each
+copy arrive between 2.08 and 2.25 ns at the slow corner, and the top's
+between 2.15 and 2.21 ns.

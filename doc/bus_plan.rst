@@ -230,10 +230,13 @@ Checks
 Two make targets check the routed top against this plan and the budgets.
 
 ``make flat-timing`` times the whole block flat, in one session for each
-mode (func, shift) and corner (slow, fast). It reads the top's and the
+mode (func, shift) and corner (slow, typ, fast). It reads the top's and the
 partition's final netlists with the partition linked as a module, the
 partition's parasitics once for each of its four instances, and the
-committed constraints of the mode. Until the top is routed, the placed top
+committed constraints of the mode. The cell library and the parasitics are
+those of the sign-off (Sorrento-XTC integration notes, Hand-off files), so
+that a path inside a partition differs from the partition's own sign-off
+only by its context. Until the top is routed, the placed top
 with estimated parasitics stands in, and every report says so.
 
 ``make bus-plan`` finds each bus of the table above in the top's routed

@@ -53,6 +53,9 @@ fast    1.32 V, -40 C    1.32 V, -55 C
 Each timing model is written from the final layout in a session of its
 own, with only its corner's libraries and parasitics loaded, because with
 several corners loaded a fast model takes the slow clock-to-output times.
+The cells are timed with the platform's copy of the cell library, which
+the sign-off reads, and not with the kit's copy that the layout repairs
+with.
 The top's models read the partition's models of the same corner. Clocks
 are propagated. The constraints are read without their ``set_driving_cell``
 lines, since the model would count the port driver into every arc and the
@@ -61,9 +64,11 @@ out path exceptions with ``-through`` or ``-to``. Here those are the
 bounds between ``clk`` and ``ring_clk``, so a model is tighter than the
 constraints on any port path that crosses between the clocks.
 
-The platform's extraction rules hold one model, so the three SPEF files of
-a level are equal. They are named by corner so that a timer can load one
-for each corner.
+The parasitics are extracted by OpenROAD from the final DEF, with the
+via resistance of the technology LEF, as the sign-off extracts them. The
+kit's rules hold one nominal model, so the slow file gives every
+capacitance 1.12 times and the fast file 0.88 times (the spread of the
+kit's max and min rule sets), and the typical file the nominal value.
 
 The constraints are the committed files of each mode with their common
 part in line, as synthesis hands them to the layout. They still source the

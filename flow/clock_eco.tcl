@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] checks.tcl]
 
 set design $::env(DESIGN)
 set_thread_count [env_or THREADS 8]
-read_corners $route_corners [env_or BLOCKS ""]
+read_corners $route_corners [env_or BLOCKS ""] signoff
 read_db [stage_path 5_2_route odb]
 set_wire_values
 set_routing_layers -signal [signal_layers $design]
@@ -17,12 +17,11 @@ set block [ord::get_db_block]
 # that the port budgets allow between a top and a partition register. Each
 # copy gets the number of buffers in front of its clock pin that leaves the
 # least skew to the top's registers on its data pins, judged on the routed
-# wires.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef [stage_path 5_3_clock_eco_before spef]
+# wires. The skew is judged with the sign-off's cell library and the
+# routed DEF's extraction (flow/extract.tcl), as flat timing judges it.
 set estimate {}
 foreach corner $route_corners {
-  lappend estimate "read_spef -corner $corner [stage_path 5_3_clock_eco_before spef]"
+  lappend estimate "read_spef -corner $corner [stage_path 5_2_route.$corner spef]"
 }
 read_constraints_after_tree $::env(SDC) [join $estimate "; "]
 
@@ -71,12 +70,21 @@ proc clock_arrival {pin} {
 }
 
 set view_lib [block_view [lindex [env_or BLOCKS ""] 1] slow]
+set register_latency {}
+set handle [open [regsub {\.lib$} $view_lib .latency]]
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign [split $line "\t"] port register latency
+  dict lappend register_latency $port $latency
+}
+close $handle
 
 # registers on the other side of each copy's data pins
-# A copy's registers are taken at its pin's arrival plus the latency of its
-# views. An input's skew is the copy's arrival less the top register's, an
-# output's the other way round, so a delay d in front of the pin adds d to
-# the first and takes it from the second.
+# A copy's port registers are taken at its pin's arrival plus each one's
+# latency from the partition's own slow view session, which had an ideal
+# edge at the pin, plus what the pin's real edge adds to the view's
+# latency. An input's skew is the copy's register less the top register,
+# an output's the other way round, so a delay d in front of the pin adds d
+# to the first and takes it from the second.
 proc register_clock_pins {pins} {
   set found {}
   foreach pin $pins {
@@ -95,7 +103,7 @@ proc register_clock_pins {pins} {
   return [lsort -unique $found]
 }
 proc copy_pairs {name} {
-  global partition_clock_pin partition_test_pins
+  global partition_clock_pin partition_test_pins register_latency
   set pairs {}
   foreach pin [get_pins $name/*] {
     set port [string range [get_full_name $pin] [string length $name/] end]
@@ -112,12 +120,21 @@ proc copy_pairs {name} {
       continue
     }
     if {[get_property $pin direction] eq "input"} {
-      foreach outer [register_clock_pins [get_fanin -to $pin -startpoints_only -flat]] {
-        lappend pairs [list 1 [clock_arrival $outer]]
-      }
+      set sign 1
+      set outers [register_clock_pins [get_fanin -to $pin -startpoints_only -flat]]
     } else {
-      foreach outer [register_clock_pins [get_fanout -from $pin -endpoints_only -flat]] {
-        lappend pairs [list -1 [clock_arrival $outer]]
+      set sign -1
+      set outers [register_clock_pins [get_fanout -from $pin -endpoints_only -flat]]
+    }
+    if {[llength $outers] == 0} {
+      continue
+    }
+    if {![dict exists $register_latency $port]} {
+      flow_fail "the partition's views give no register latency for $port"
+    }
+    foreach outer $outers {
+      foreach inner [dict get $register_latency $port] {
+        lappend pairs [list $sign [clock_arrival $outer] $inner]
       }
     }
   }
@@ -126,8 +143,8 @@ proc copy_pairs {name} {
 proc worst_skew {pairs arrival} {
   set worst 0.0
   foreach pair $pairs {
-    lassign $pair sign outer
-    set skew [expr {$sign * ($arrival - $outer)}]
+    lassign $pair sign outer inner
+    set skew [expr {$sign * ($arrival + $inner - $outer)}]
     if {abs($skew) > abs($worst)} {
       set worst $skew
     }
@@ -139,8 +156,9 @@ proc worst_skew {pairs arrival} {
 set plan {}
 foreach name $partition_instances {
   set pin [get_pins $name/$partition_clock_pin]
-  set latency [view_latency $view_lib $partition_clock_pin [get_property $pin slew_max_rise]]
-  set arrival [expr {[clock_arrival $pin] + $latency}]
+  set edge [expr {[view_latency $view_lib $partition_clock_pin [get_property $pin slew_max_rise]]
+    - [view_latency $view_lib $partition_clock_pin 0.0]}]
+  set arrival [expr {[clock_arrival $pin] + $edge}]
   set pairs [copy_pairs $name]
   if {[llength $pairs] == 0} {
     flow_fail "no top register found on the data pins of $name"
@@ -149,9 +167,8 @@ foreach name $partition_instances {
   set best_count 0
   set before [worst_skew $pairs $arrival]
   set best_worst $before
-  # A copy within the budgets' skew is left alone: the estimate here is
-  # some 0.03 ns off the flat timing, in either direction.
-  if {abs($before) <= $partition_skew_limit} {
+  # A copy within the budgets' skew, less the least gain, is left alone.
+  if {abs($before) <= $partition_skew_limit - $partition_skew_gain} {
     set partition_clock_candidates {}
   } else {
     set partition_clock_candidates $partition_clock_buffers
@@ -167,9 +184,8 @@ foreach name $partition_instances {
     }
   }
   dict set plan $name [list $best_cell $best_count]
-  puts [format "%s: registers at %.3f ns (pin %.3f, views %.3f), worst skew %+.3f ns, %d of %s for %+.3f ns" \
-    $name $arrival [clock_arrival $pin] $latency [worst_skew $pairs $arrival] $best_count \
-    [expr {$best_cell eq "" ? "none" : $best_cell}] $best_worst]
+  puts [format "%s: pin at %.3f ns, its edge adds %.3f ns, worst skew %+.3f ns, %d of %s for %+.3f ns" \
+    $name [clock_arrival $pin] $edge $before $best_count [expr {$best_cell eq "" ? "none" : $best_cell}] $best_worst]
 }
 
 # buffers in front of the chosen copies

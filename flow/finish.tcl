@@ -55,15 +55,13 @@ foreach {option value} $arguments {
 close $handle
 
 # parasitics
-# The platform's rules hold one model, so every corner gets the same
-# extraction under its own name.
+# The router's extraction serves only this stage's report. The corners'
+# files are extracted from the DEF afterwards (flow/extract.tcl).
 extract_parasitics -ext_model_file $rcx_rules
-foreach corner $view_corners {
-  write_spef [stage_path 6_final.$corner spef]
-}
+write_spef [stage_path 6_final_report spef]
 set estimate {}
 foreach corner $route_corners {
-  lappend estimate "read_spef -corner $corner [stage_path 6_final.$corner spef]"
+  lappend estimate "read_spef -corner $corner [stage_path 6_final_report spef]"
 }
 read_constraints_after_tree $::env(SDC) [join $estimate "; "]
 write_sdc [stage_path 6_final sdc]

@@ -10,19 +10,16 @@ TOP_FINAL_LIBS := $(foreach corner,$(VIEW_CORNERS),$(TOP_FINAL)/sorrento_xtc.$(c
 
 # top views
 $(TOP_OUT)/7_views.key: route-keys $(TOP_OUT)/6_final.key
-	$(call route_key,$(TOP_OUT)/6_final.key $(ROUTE_COMMON) flow/top_views.tcl)
+	$(call route_key,$(TOP_OUT)/6_final.key $(ROUTE_COMMON) flow/extract.tcl flow/top_views.tcl)
 
 $(TOP_FINAL_LEF): $(TOP_OUT)/7_views.key | $(TOP_OUT)/6_final.odb
 	$(call route_run,$(TOP_OUT)/7_view_lef.log,$(TOP_ROUTE_ENV) VIEW=lef VIEW_DIR=$(TOP_FINAL),flow/top_views.tcl)
-$(TOP_FINAL_LIBS): $(TOP_FINAL)/sorrento_xtc.%.lib: $(TOP_OUT)/7_views.key | $(TOP_OUT)/6_final.odb
+$(TOP_FINAL_LIBS): $(TOP_FINAL)/sorrento_xtc.%.lib: $(TOP_OUT)/7_views.key $(TOP_OUT)/6_final.%.spef \
+  | $(TOP_OUT)/6_final.odb
 	$(call route_run,$(TOP_OUT)/7_view_$*.log,$(TOP_ROUTE_ENV) VIEW=$* VIEW_DIR=$(TOP_FINAL),flow/top_views.tcl)
 
 .PHONY: top-views
 top-views: $(TOP_FINAL_LEF) $(TOP_FINAL_LIBS)
-
-# written beside each final database
-$(foreach corner,$(VIEW_CORNERS),$(PART_OUT)/6_final.$(corner).spef): $(PART_OUT)/6_final.odb ;
-$(foreach corner,$(VIEW_CORNERS),$(TOP_OUT)/6_final.$(corner).spef): $(TOP_OUT)/6_final.odb ;
 
 # hand-off folders
 # handoff_files: level

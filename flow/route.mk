@@ -50,7 +50,7 @@ $(PART_OUT)/5_2_route.key: route-keys $(PART_OUT)/5_1_global_route.key
 $(PART_OUT)/6_final.key: route-keys $(PART_OUT)/5_2_route.key
 	$(call route_key,$(PART_OUT)/5_2_route.key $(ROUTE_COMMON) flow/finish.tcl)
 $(PART_OUT)/7_views.key: route-keys $(PART_OUT)/6_final.key
-	$(call route_key,$(PART_OUT)/6_final.key $(ROUTE_COMMON) flow/final_views.tcl)
+	$(call route_key,$(PART_OUT)/6_final.key $(ROUTE_COMMON) flow/extract.tcl flow/final_views.tcl)
 
 $(PART_OUT)/4_cts.odb: $(PART_OUT)/4_cts.key
 	$(call route_run,$(PART_OUT)/4_cts.log,$(PART_ROUTE_ENV),flow/cts.tcl)
@@ -65,17 +65,31 @@ $(PART_OUT)/6_final.gds: $(PART_OUT)/6_final.odb scripts/merge_gds.py
 	  || { tail -5 $(PART_OUT)/6_final_gds.log; rm -f $@; exit 1; }
 $(PART_FINAL_LEF): $(PART_OUT)/7_views.key | $(PART_OUT)/6_final.odb
 	$(call route_run,$(PART_OUT)/7_view_lef.log,$(PART_ROUTE_ENV) VIEW=lef VIEW_DIR=$(PART_FINAL),flow/final_views.tcl)
-$(PART_FINAL_LIBS): $(PART_FINAL)/xtc_partition.%.lib: $(PART_OUT)/7_views.key | $(PART_OUT)/6_final.odb
+$(PART_FINAL_LIBS): $(PART_FINAL)/xtc_partition.%.lib: $(PART_OUT)/7_views.key $(PART_OUT)/6_final.%.spef \
+  | $(PART_OUT)/6_final.odb
 	$(call route_run,$(PART_OUT)/7_view_$*.log,$(PART_ROUTE_ENV) VIEW=$* VIEW_DIR=$(PART_FINAL),flow/final_views.tcl)
 
 # written beside the final database
 $(PART_OUT)/6_final.def $(PART_OUT)/6_final.v $(PART_OUT)/6_final.sdc: $(PART_OUT)/6_final.odb ;
 
+# parasitics of each corner, extracted from a routed DEF
+# extract_run: log, stem, environment
+define extract_run
+	@echo "route: $(notdir $(1))"
+	@env $(3) DEF=$(2).def SPEF_STEM=$(2) $(PIN) $(OPENROAD) -no_splash -exit flow/extract.tcl < /dev/null > $(1) 2>&1 \
+	  || { tail -n 30 $(1); rm -f $(foreach corner,$(VIEW_CORNERS),$(2).$(corner).spef); \
+	       echo "route: $(notdir $(1)) failed, see $(1)"; exit 1; }
+endef
+
+PART_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(PART_OUT)/6_final.$(corner).spef)
+$(PART_SPEFS) &: $(PART_OUT)/6_final.odb flow/extract.tcl
+	$(call extract_run,$(PART_OUT)/6_final_extract.log,$(PART_OUT)/6_final,$(PART_ROUTE_ENV))
+
 .PHONY: partition-cts partition-global-route partition-route partition-final partition-views
 partition-cts: $(PART_OUT)/4_cts.odb
 partition-global-route: $(PART_OUT)/5_1_global_route.odb
 partition-route: $(PART_OUT)/5_2_route.odb
-partition-final: $(PART_OUT)/6_final.odb $(PART_OUT)/6_final.gds
+partition-final: $(PART_OUT)/6_final.odb $(PART_OUT)/6_final.gds $(PART_SPEFS)
 partition-views: $(PART_FINAL_LEF) $(PART_FINAL_LIBS)
 
 # top
@@ -87,7 +101,7 @@ $(TOP_OUT)/5_1_global_route.key: route-keys $(TOP_OUT)/4_cts.key
 $(TOP_OUT)/5_2_route.key: route-keys $(TOP_OUT)/5_1_global_route.key
 	$(call route_key,$(TOP_OUT)/5_1_global_route.key $(ROUTE_COMMON) flow/route.tcl)
 $(TOP_OUT)/5_3_clock_eco.key: route-keys $(TOP_OUT)/5_2_route.key
-	$(call route_key,$(TOP_OUT)/5_2_route.key $(ROUTE_COMMON) flow/clock_eco.tcl)
+	$(call route_key,$(TOP_OUT)/5_2_route.key $(ROUTE_COMMON) flow/extract.tcl flow/clock_eco.tcl)
 $(TOP_OUT)/6_final.key: route-keys $(TOP_OUT)/5_3_clock_eco.key
 	$(call route_key,$(TOP_OUT)/5_3_clock_eco.key $(ROUTE_COMMON) flow/finish.tcl)
 
@@ -97,9 +111,14 @@ $(TOP_OUT)/5_1_global_route.odb: $(TOP_OUT)/5_1_global_route.key | $(TOP_OUT)/4_
 	$(call route_run,$(TOP_OUT)/5_1_global_route.log,$(TOP_ROUTE_ENV),flow/global_route.tcl)
 $(TOP_OUT)/5_2_route.odb: $(TOP_OUT)/5_2_route.key | $(TOP_OUT)/5_1_global_route.odb
 	$(call route_run,$(TOP_OUT)/5_2_route.log,$(TOP_ROUTE_ENV),flow/route.tcl)
+$(TOP_OUT)/5_2_route.def: $(TOP_OUT)/5_2_route.odb ;
+TOP_ROUTED_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TOP_OUT)/5_2_route.$(corner).spef)
+$(TOP_ROUTED_SPEFS) &: $(TOP_OUT)/5_2_route.odb flow/extract.tcl $(PART_FINAL_LEF)
+	$(call extract_run,$(TOP_OUT)/5_2_route_extract.log,$(TOP_OUT)/5_2_route,$(TOP_ROUTE_ENV))
+
 # The partitions' clock pins are aligned with the top's registers on the
 # routed top, as an ECO stage of its own, which the final stage reads.
-$(TOP_OUT)/5_3_clock_eco.odb: $(TOP_OUT)/5_3_clock_eco.key | $(TOP_OUT)/5_2_route.odb
+$(TOP_OUT)/5_3_clock_eco.odb: $(TOP_OUT)/5_3_clock_eco.key $(TOP_ROUTED_SPEFS) | $(TOP_OUT)/5_2_route.odb
 	$(call route_run,$(TOP_OUT)/5_3_clock_eco.log,$(TOP_ROUTE_ENV),flow/clock_eco.tcl)
 $(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.key | $(TOP_OUT)/5_3_clock_eco.odb $(PART_OUT)/6_final.gds
 	$(call route_run,$(TOP_OUT)/6_final.log,$(TOP_ROUTE_ENV) FINAL_FROM=5_3_clock_eco,flow/finish.tcl)
@@ -109,12 +128,16 @@ $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(PART_OUT)/6_final.gds scripts/m
 
 $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.v $(TOP_OUT)/6_final.sdc: $(TOP_OUT)/6_final.odb ;
 
+TOP_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TOP_OUT)/6_final.$(corner).spef)
+$(TOP_SPEFS) &: $(TOP_OUT)/6_final.odb flow/extract.tcl $(PART_FINAL_LEF)
+	$(call extract_run,$(TOP_OUT)/6_final_extract.log,$(TOP_OUT)/6_final,$(TOP_ROUTE_ENV))
+
 .PHONY: top-cts top-global-route top-route top-clock-eco top-final
 top-cts: $(TOP_OUT)/4_cts.odb
 top-global-route: $(TOP_OUT)/5_1_global_route.odb
 top-route: $(TOP_OUT)/5_2_route.odb
 top-clock-eco: $(TOP_OUT)/5_3_clock_eco.odb
-top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds
+top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds $(TOP_SPEFS)
 
 # one line a stage and corner, for the run record
 ROUTE_STAGES := 4_cts 5_1_global_route 5_2_route 5_3_clock_eco 6_final

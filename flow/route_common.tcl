@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
+if {[env_or DESIGN ""] eq "sorrento_xtc"} {
+  set setup_margin $top_setup_margin
+}
 if {[env_or ROUTE_HOOKS ""] ne ""} {
   source $::env(ROUTE_HOOKS)
 }
@@ -14,8 +17,12 @@ proc block_view {lib corner} {
   return $view
 }
 
-proc read_corners {corners {blocks {}}} {
-  global tech_lef cell_lef kit_root sram_masters corner_suffix sram_corner_suffix
+# The router repairs with the kit's cell library, whose input pins have a
+# range of capacitance. Steps that measure timing across the levels pass
+# library signoff to read the platform's copy, with one value a pin, which
+# the sign-off times with.
+proc read_corners {corners {blocks {}} {library kit}} {
+  global tech_lef cell_lef kit_root platform_dir sram_masters corner_suffix sram_corner_suffix
   if {[llength $corners] > 0} {
     define_corners {*}$corners
   }
@@ -28,7 +35,11 @@ proc read_corners {corners {blocks {}}} {
     read_lef $lef
   }
   foreach corner $corners {
-    read_liberty -corner $corner $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+    if {$library eq "signoff"} {
+      read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+    } else {
+      read_liberty -corner $corner $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+    }
     foreach master $sram_masters {
       read_liberty -corner $corner $kit_root/sg13g2_sram/lib/${master}_$sram_corner_suffix($corner).lib
     }

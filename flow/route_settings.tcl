@@ -29,9 +29,10 @@ set partition_clock_buffers {
 }
 set partition_clock_buffers_max 2
 # the port budgets' skew between a top and a partition register, and the
-# least gain that is worth a buffer
+# least gain that is worth a buffer, which is also kept in hand below the
+# limit, since the estimate came within 0.005 ns of flat timing
 set partition_skew_limit 0.15
-set partition_skew_gain 0.03
+set partition_skew_gain 0.01
 set partition_clock_offset 5.0
 
 # repair
@@ -39,6 +40,11 @@ set partition_clock_offset 5.0
 # so slew and load limits are kept with a margin in percent.
 set limit_margin 20
 set setup_margin 0.0
+# The top's port inputs are timed from the mean clock arrival into strip
+# registers that its tree clocks some 0.2 ns early. Its repair takes a
+# margin of its own, since without one they kept 0.19 ns at sign-off, and
+# with 0.3 ns they kept 0.39 ns.
+set top_setup_margin 0.5
 set hold_margin 0.08
 # Hold into the kit's SRAMs needs 0.1 ns more margin than other paths, so
 # the paths into them are padded by that much.
@@ -56,17 +62,16 @@ set route_adjustments {
   TopMetal1 0.15
 }
 # The top's capacity lies in its strips and channels, where cells stand
-# sparsely and take few Metal2 tracks for their pins, so it keeps far less
-# of Metal2 and Metal3 back than the partition. c23 needs about 112 of its
-# north-south tracks at its north end, and with the partition's shares it
-# has 113.
+# sparsely and take few tracks for their pins, so it keeps far less back
+# than the partition. The c01 mouth is short of east-west tracks, most of
+# them Metal3, and the north end of c23 of north-south ones.
 set top_route_adjustments {
   Metal1 0.5
-  Metal2 0.15
-  Metal3 0.25
-  Metal4 0.15
+  Metal2 0.1
+  Metal3 0.15
+  Metal4 0.1
   Metal5 0.15
-  TopMetal1 0.15
+  TopMetal1 0.1
 }
 set congestion_iterations 100
 set diode_cell sg13g2_antennanp

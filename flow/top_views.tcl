@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] route_common.tcl]
 
 # As with the partition, each view is written from the final layout in a
-# session of its own with one corner and its extraction loaded, and the
-# partitions are read through their final views of that corner.
+# session of its own with one corner, its extraction and the sign-off's
+# cell library loaded, and the partitions are read through their final
+# views of that corner.
 set design $::env(DESIGN)
 set view $::env(VIEW)
 set folder $::env(VIEW_DIR)
@@ -65,7 +66,7 @@ foreach line [split $text "\n"] {
 close $handle
 
 set route_corners [list $view]
-read_corners $route_corners $blocks
+read_corners $route_corners $blocks signoff
 read_db [stage_path 6_final odb]
 set_wire_values
 read_constraints_after_tree $sdc "read_spef [stage_path 6_final.$view spef]"

@@ -53,6 +53,9 @@ R3    2026-12-23  ``3540a37``     ``sorrento_xtc``   routed, GDS      0.380     
                                                                                                                   (2)
 R4    2026-12-23  ``2567425``     ``sorrento_xtc``   routed, clock    0.380      0          0.054      319, 361  0    5,575,579     71.8%
                                                      ECO, GDS                                                     (2)
+R5    2026-12-23  on ``f3c2128``  ``xtc_partition``  routed, GDS      0.046      0          0.086      4, 4      0    966,525       56.7%
+R5    2026-12-23  on ``f3c2128``  ``sorrento_xtc``   routed, clock    0.799      0          0.066      521, 537  0    5,575,579     71.8%
+                                                     ECO, GDS                                                     (2)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -88,3 +91,11 @@ checkout of ``8a137f3`` is recorded in Sign-off from a clean checkout. R4
 is the top of R3 with the stage that aligns the partitions' clock pins
 after routing (Skew at the partitions' pins), and the layout of the final
 sign-off (Final sign-off from a clean checkout).
+
+R5 is the working tree on commit ``f3c2128`` after the partition's own
+analysis and flat timing were brought to the same models (Partition and
+flat timing agreement). The partition was laid out again for the new edge
+of its ``clk`` driver, and the top was synthesized again against the new
+placed views and laid out with a setup margin of its own. Its flow figures
+are on the router's extraction, which gives some 4% more capacitance than
+the sign-off's.

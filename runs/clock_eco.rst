@@ -51,3 +51,10 @@ plan check passed on all 33 buses. The stage's own estimate of a copy's
 registers is its pin plus the mean latency of its views, some 0.03 ns off
 the flat timing in either direction, so it leaves alone any copy within
 0.15 ns and wants a gain of 0.03 ns before it adds a buffer.
+
+Most of that error came from the models. The stage timed the top with the
+kit's cell library and the router's extraction, and the views with their
+one latency figure, while flat timing now reads the sign-off's library and
+parasitics. With the same models, and each port register at its own
+latency, the estimate came within 0.005 ns, and the stage now acts above
+0.14 ns for a gain of 0.01 ns (Partition and flat timing agreement).

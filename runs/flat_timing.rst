@@ -1,6 +1,11 @@
 Flat timing and bus plan on the routed design
 =============================================
 
+The figures below were timed with the kit's cell library and the router's
+extraction, and so differ from the sign-off's on the same paths. Flat
+timing now reads the sign-off's models (Partition and flat timing
+agreement).
+
 On the layouts of commit ``3db7102`` (run R3, and again in the sign-off
 from a clean checkout of ``8a137f3``) flat timing gave:
 

@@ -13,7 +13,7 @@ FLAT_DIR ?= build/flat
 FLAT_PART_DIR ?= $(PART_OUT)
 FLAT_TOP_DIR ?= $(TOP_OUT)
 FLAT_MODES := func shift
-FLAT_CORNERS := slow fast
+FLAT_CORNERS := slow typ fast
 FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 FLAT_SUMMARIES := $(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/summary.txt)
 FLAT_KIT ?= $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref
@@ -25,7 +25,7 @@ ifneq ($(wildcard $(FLAT_TOP_DIR)/6_final.v),)
 FLAT_TOP_NETLIST := $(FLAT_TOP_DIR)/6_final.v
 flat_top_spef = $(FLAT_TOP_DIR)/6_final.$(1).spef
 FLAT_TOP_DEF := $(FLAT_TOP_DIR)/6_final.def
-FLAT_TOP_INPUTS :=
+FLAT_TOP_INPUTS := $(foreach corner,$(FLAT_CORNERS),$(call flat_top_spef,$(corner)))
 FLAT_NOTE := top and partition extracted from their routed layouts
 else
 FLAT_TOP_NETLIST := $(FLAT_DIR)/placed/sorrento_xtc.v
@@ -43,8 +43,9 @@ $(FLAT_DIR)/placed/sorrento_xtc.spef $(FLAT_DIR)/placed/sorrento_xtc.v &: $(FLAT
 
 # one session for each mode and corner
 # A session that misses still leaves its summary, so that every session
-# runs and the verdict is taken over all four.
-$(FLAT_SUMMARIES): $(FLAT_DIR)/%/summary.txt: $(FLAT_TOP_INPUTS) FORCE
+# runs and the verdict is taken over all of them.
+$(FLAT_SUMMARIES): $(FLAT_DIR)/%/summary.txt: $(FLAT_TOP_INPUTS) \
+  $(foreach corner,$(FLAT_CORNERS),$(FLAT_PART_DIR)/6_final.$(corner).spef) FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
 	@env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(@D) THREADS=$(THREADS) \

@@ -51,7 +51,11 @@ foreach file [list $top_netlist $top_spef $part_netlist $part_spef] {
 }
 
 # libraries of one corner
-read_liberty $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+# The layout reads the kit's cell library, which gives each input pin a
+# range of capacitance, and the sign-off the platform's copy, which gives
+# one value. Flat timing reads the sign-off's copy, so that a path inside a
+# partition differs from the partition's own analysis only by its context.
+read_liberty $platform_dir/lib/sg13g2_stdcell_$corner_suffix($corner).lib
 foreach master $sram_masters {
   read_liberty $kit_root/sg13g2_sram/lib/${master}_$sram_corner_suffix($corner).lib
 }
@@ -118,6 +122,41 @@ report_checks -path_delay max -group_path_count 1 -format end -digits 3 > [file 
 report_checks -path_delay min -group_path_count 1 -format end -digits 3 > [file join $out_dir hold_groups.rpt]
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > [file join $out_dir setup.rpt]
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 3 > [file join $out_dir hold.rpt]
+
+# clock at the partitions' pins
+# The top's edge is read at the loads of each copy's clock pins, where the
+# partition's own analysis sees the edge of its port driver. The insertion
+# delay runs from the top's clock port, early and late.
+set handle [open [file join $out_dir clock_pins.tsv] w]
+puts $handle "copy\tpin\tload\tslew_ns\tearly_ns\tlate_ns"
+set clock_pin_lines {}
+foreach name $partition_instances {
+  foreach port {clk ring_clk} {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets $name/$port]] {
+      if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+        lappend loads $pin
+      }
+    }
+    if {[llength $loads] == 0} {
+      fail_run "no load found on $name/$port"
+    }
+    set worst_slew 0.0
+    set earliest ""
+    set latest ""
+    foreach pin $loads {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      puts $handle [format "%s\t%s\t%s\t%.4f\t%.4f\t%.4f" $name $port [get_full_name $pin] $slew $early $late]
+      set worst_slew [expr {max($worst_slew, $slew)}]
+      set earliest [expr {$earliest eq "" ? $early : min($earliest, $early)}]
+      set latest [expr {$latest eq "" ? $late : max($latest, $late)}]
+    }
+    lappend clock_pin_lines [format "%-8s %-9s %6.3f %6.3f %6.3f" $name $port $worst_slew $earliest $latest]
+  }
+}
+close $handle
 
 # paths across the partitions' edges
 set crossing_file [file join $out_dir crossing.rpt]
@@ -524,6 +563,11 @@ puts $handle [format "setup wns %s tns %.3f   hold wns %s tns %.3f" \
 puts $handle ""
 puts $handle "worst paths across the partitions' edges (slack in ns)"
 foreach line $crossing_lines {
+  puts $handle "  $line"
+}
+puts $handle ""
+puts $handle "clock at the partitions' pins (ns): copy, pin, transition, insertion delay early and late"
+foreach line $clock_pin_lines {
   puts $handle "  $line"
 }
 puts $handle ""
