@@ -99,8 +99,8 @@ Edge               Extent (um)                          Layer   Ports
 West               x 0, whole edge                      Metal3  ``corr_valid``, ``corr_data``
 South              y 0, whole edge                      Metal2  ``det_valid``, ``det_first``,
                                                                 ``det_data``
-Notch, west edge   x 2234.88, y 1494.68 to 1496.56      Metal3  ``strobe_adapt``,
-                                                                ``strobe_shot``
+Notch, west edge   x 2233.95 to 2234.67, y 1494.68 to   Metal3  ``strobe_adapt``,
+                   1496.56                                      ``strobe_shot``
 North, west arm    y 1995.84, x 80.16 to 1115.36        Metal2  ``clk``, ``rst_n``,
                                                                 ``ring_clk``, ``ring_rst_n``,
                                                                 ``scan_en``, ``test_mode``,
@@ -112,11 +112,11 @@ North, top region  y 1995.84, x 1115.36 to 2234.88      Metal2  ``ring_in_valid`
 =================  ===================================  ======  ================================
 
 The two strobe pins are placed by hand halfway between two Metal5 mesh
-straps and end on the notch edge. The router's checker counts each of them
-as a short 2 nm wide against the space outside the die. The sign-off's
-routing check passes them. A pin pulled in far enough for the checker
-(0.21 um, the Metal3 spacing) would leave the edge, so the chip's wire must
-meet each strobe pin on Metal3 from the notch.
+straps, with their centre lines on Metal3 tracks. The router counts the
+notch as an obstruction, so each pin stands 0.21 um (the Metal3 spacing)
+inside the notch edge and the router reports no violation. The chip's wire
+must therefore cross that 0.21 um on Metal3 from the notch to reach each
+strobe pin.
 
 The partition's pins and their edges are listed in the interface
 description (Sorrento-XTC interface, Partition ports). They lie on Metal3

@@ -138,6 +138,25 @@ Ring                             top region, ``u_part0`` to ``u_part3`` in   non
                                  turn, back to the top region
 ===============================  ==========================================  ======================
 
+The correlator's ``corr_valid`` is the one input of the sample path that
+the west strip does not register first. It qualifies the sample of its own
+edge: the input registers take ``corr_data`` and ``smp_valid`` under it,
+and the framing logic (``u_shot_ctrl``) decides at that same edge whether
+the sample is bin 0 of a shot, so that ``smp_first`` and ``smp_apply``
+leave beside it. A register at the pin would put the framing decision one
+edge behind the data, and keeping the two aligned would take a second
+stage on all 96 data bits and ``smp_valid``: 97 more flip-flops and one
+more cycle of latency (18 of the 19 allowed), for a path that meets its
+cycle. The pin sits on the west edge beside the correlator pins of
+channels 2 and 3 (y 763 um). Its buffer tree runs up the west strip to the
+input registers and through c01 to the framing registers, which the
+placer puts at the west end of c01 and of the top region, about 1.1 mm in
+all. Out of the 7.5 ns cycle it has the 3.4 ns left after its 4.1 ns input
+delay. In the closure sign-off (func, slow corner) its worst path, into
+the input registers of ``u_part2``, keeps 0.776 ns and is the top's worst
+setup path. The paths into the framing registers are not among the five
+worst of ``clk`` and keep at least 0.810 ns.
+
 A repeated Metal3 or Metal4 wire at the slow corner covers 3.5 mm in about
 2 ns, so cycle counts are set by routing capacity and repeater sites. Along a
 40 um channel only two layers run lengthwise: about 100 signals fit a

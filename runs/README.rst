@@ -56,6 +56,9 @@ R4    2026-12-23  ``2567425``     ``sorrento_xtc``   routed, clock    0.380     
 R5    2026-12-23  on ``f3c2128``  ``xtc_partition``  routed, GDS      0.046      0          0.086      4, 4      0    966,525       56.7%
 R5    2026-12-23  on ``f3c2128``  ``sorrento_xtc``   routed, clock    0.799      0          0.066      521, 537  0    5,575,579     71.8%
                                                      ECO, GDS                                                     (2)
+R6    2026-12-23  ``12af806``     ``xtc_partition``  routed, GDS      0.046      0          0.086      4, 4      0    966,525       56.7%
+R6    2026-12-23  ``12af806``     ``sorrento_xtc``   routed, clock    0.263      0          0.078      0, 0      0    5,575,579     71.8%
+                                                     ECO, GDS                                                     (0)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -99,3 +102,11 @@ of its ``clk`` driver, and the top was synthesized again against the new
 placed views and laid out with a setup margin of its own. Its flow figures
 are on the router's extraction, which gives some 4% more capacitance than
 the sign-off's.
+
+R6 is the layout of the closure: R5's flow with the top's global route
+brought to zero overflow (Top global route without overflow). Its block
+diodes stand beside their pins, the ring into ``u_part0`` takes the north
+strip, the grid's vias under the TopMetal1 pairs take one cut column, the
+top keeps less of each layer back, and the strobe pins stand off the
+notch edge. Its sign-off figures are those of the final sign-off from a
+clean checkout (Closure sign-off from a clean checkout).

@@ -62,8 +62,10 @@ stacks took five Metal2 and five Metal4 tracks under each strap along the
 whole of c23, c12 and the strips. One cut column per stack leaves them
 free. The top's static drop rose from 0.088% to 0.33% of VDD (1% share).
 
-Shares held back. The top keeps 0.15 of Metal2 and 0.25 of Metal3 back
-(0.5 and 0.35 before). Its cells stand sparsely along the channels, and its
+Shares held back. The top keeps 0.1 of Metal2, Metal4 and TopMetal1 and
+0.15 of Metal3 back (0.5, 0.15, 0.15 and 0.35 before). The mouth of c01
+is short of east-west tracks, most of them Metal3, and the north end of
+c23 of north-south ones. Its cells stand sparsely along the channels, and its
 detailed route takes under a minute.
 
 Steps
@@ -81,6 +83,10 @@ and the new shares                               10 / 5          c23, 93%
 and the ring by the north strip                  72 / 10         south strip, 106%
 and one via column (commit ``ca2acc0``)          0 / 0           c23, 103%
 and the strobes off the notch edge               0 / 0           c23, 96%
+on the partition of the timing agreement, with   140 / 38        c01 mouth, c23, 96%
+the top's 0.5 ns setup margin
+and shares of 0.1 on Metal2, Metal4 and          0 / 0           c23
+TopMetal1, 0.15 on Metal3 (R6, ``12af806``)
 ===============================================  ==============  =====================
 
 The router's outcome moves by 10 to 70 tracks from one placement to the
