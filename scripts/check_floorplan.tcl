@@ -579,14 +579,19 @@ if {$level eq "sorrento_xtc"} {
         south { set ok [expr {$y1 <= 0.01}] }
         north { set ok [expr {$y2 >= $height - 0.01 && $x < $notch_x}] }
         ring { set ok [expr {$y2 >= $height - 0.01 && $x > $p0x2 && $x < $notch_x}] }
-        notch { set ok [expr {(abs($x2 - $notch_x) < 0.02 && $y > $notch_y) || (abs($y2 - $notch_y) < 0.02 && $x > $notch_x)}] }
+        notch {
+          # the router counts the notch as an obstruction, so a notch pin
+          # stands the Metal3 spacing inside the edge
+          set ok [expr {(abs($x2 - ($notch_x - $notch_pin_inset)) < 0.02 && $y > $notch_y)
+                        || (abs($y2 - ($notch_y - $notch_pin_inset)) < 0.02 && $x > $notch_x)}]
+        }
         default { set ok 0 }
       }
       if {!$ok} {
         lappend faults [format "%s at (%.2f %.2f) is not on its edge (%s)" $name $x $y $want]
       }
     }
-    verdict pin_sides $faults "$count pins: corr_ west, det_ south, strobe_ on the notch, ring_ north over the top region, clocks, resets and scan north"
+    verdict pin_sides $faults "$count pins: corr_ west, det_ south, strobe_ $notch_pin_inset um inside a notch edge, ring_ north over the top region, clocks, resets and scan north"
 
     # grid: straps continue the partitions' straps, and every upright strip or
     # channel has a strap of each net along it
