@@ -152,8 +152,8 @@ Clock at the partition pins
 
 The top's trees deliver ``clk`` and ``ring_clk`` to each copy's pins with
 the transitions and insertion delays below, measured by ``make
-flat-timing`` on the routed layouts of the partition and flat timing
-agreement run (Partition and flat timing agreement). The transition is
+flat-timing`` on the routed layouts of the release, run R6 (commit
+``c313e41``). The transition is
 the largest at the loads of the pin over the four copies. The insertion
 delay runs from the top's clock port, early to late, over the four
 copies. The partition's own analysis models the edge with its port driver,
@@ -163,19 +163,21 @@ which gives the transition in the last column at the same loads.
 Corner  Clock       Transition     Insertion delay     Port driver's
                     (ns)           (ns)                transition (ns)
 ======  ==========  =============  ==================  ===============
-slow    clk         0.136          1.128 to 1.322      0.144
-slow    ring_clk    0.143          1.304 to 1.530      0.121
-typ     clk         0.088          0.710 to 0.835      0.097
-typ     ring_clk    0.092          0.816 to 0.966      0.079
-fast    clk         0.061          0.468 to 0.558      0.069
-fast    ring_clk    0.063          0.540 to 0.646      0.055
+slow    clk         0.068          0.955 to 1.090      0.144
+slow    ring_clk    0.079          1.247 to 1.400      0.121
+typ     clk         0.053          0.622 to 0.711      0.097
+typ     ring_clk    0.057          0.782 to 0.889      0.079
+fast    clk         0.044          0.430 to 0.491      0.069
+fast    ring_clk    0.044          0.521 to 0.609      0.055
 ======  ==========  =============  ==================  ===============
 
-The fastest ``clk`` edge reaches ``u_part3`` (0.065 ns at the slow
-corner), the slowest ``u_part0``. The ``ring_clk`` driver is still up to 0.022 ns faster than
-the top at ``u_part1``. That edge moves the partition's own slack by less
-than 1 ps, because it is common to launch and capture of every internal
-path and the port delays count from a register's clock pin.
+On the layout of the release (run R6) every port driver gives a slower
+edge than the top delivers, at every corner, so the partition's own
+analysis is no kinder than the top. On the layout of the agreement run the
+``ring_clk`` driver was up to 0.022 ns faster than the top at ``u_part1``.
+That edge moves the partition's own slack by less than 1 ps, because it is
+common to launch and capture of every internal path and the port delays
+count from a register's clock pin.
 
 Measured skew
 -------------

@@ -188,6 +188,16 @@ count against budgets and not against the other level's registers, so
 they are not compared with flat timing. The bus plan check passes on all
 33 buses and the skew check on every interface.
 
+On the release layout
+---------------------
+
+On the layouts of run R6 (commit ``c313e41``), with the top's new shares
+and its ring and diode changes, the partition's own sign-off gives the
+named path 0.4504 ns at func slow, and flat timing 0.450 ns in
+``u_part0``, ``u_part1`` and ``u_part3`` (func slow, the worst path of
+flat timing). Flat hold at the fast corner is 0.110 ns against the
+partition's own 0.101 ns, whose worst path is a port path.
+
 Not checked
 -----------
 
@@ -198,5 +208,5 @@ Not checked
 * The router still repairs with the kit's library, which times the named
   path 0.28 ns slower than the sign-off's. Which revision the sign-off
   should read is left open.
-* ``runs/signoff.csv`` holds the figures of the last sign-off from a clean
-  checkout, so the record check fails until it is refreshed from one.
+* Only the worst paths were compared again on the release layout (below),
+  not every internal endpoint.
