@@ -195,6 +195,23 @@ proc scan_stitch {design} {
       lappend order $tail
     }
 
+    # nor begin on one
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      set avoid 0
+      foreach pattern $scan_no_chain_end {
+        if {[string match $pattern [[lindex $order $index] getName]]} {
+          set avoid 1
+        }
+      }
+      if {!$avoid} {
+        break
+      }
+    }
+    if {$index > 0} {
+      set head [lindex $order $index]
+      set order [linsert [lreplace $order $index $index] 0 $head]
+    }
+
     set in_port [$block findBTerm $scan_in]
     set out_port [$block findBTerm $scan_out]
     if {$in_port eq "NULL" || $out_port eq "NULL"} {
