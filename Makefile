@@ -87,12 +87,14 @@ SIGNOFF_SCRIPTS := power-sources scan-shift xprop $(if $(wildcard scripts/flat.m
 # Naming make through a variable of its own keeps make -n from starting
 # the sign-off runs, which it would do for a recipe line that names it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
+# SIGNOFF_FLAGS=--release runs the release bars, with nothing pending
+SIGNOFF_FLAGS ?=
 
 signoff: $(SIGNOFF_INPUTS)
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "signoff: $$level"; \
-	  $(PIN) signoff run signoff/$$level.toml -j $(THREADS) || failed="$$failed $$level"; \
+	  $(PIN) signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	  echo "signoff: $$check"; \

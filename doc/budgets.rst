@@ -153,7 +153,7 @@ Clock at the partition pins
 The top's trees deliver ``clk`` and ``ring_clk`` to each copy's pins with
 the transitions and insertion delays below, measured by ``make
 flat-timing`` on the routed layouts of the release, run R6 (commit
-``c313e41``). The transition is
+``79ad087``). The transition is
 the largest at the loads of the pin over the four copies. The insertion
 delay runs from the top's clock port, early to late, over the four
 copies. The partition's own analysis models the edge with its port driver,
@@ -163,12 +163,12 @@ which gives the transition in the last column at the same loads.
 Corner  Clock       Transition     Insertion delay     Port driver's
                     (ns)           (ns)                transition (ns)
 ======  ==========  =============  ==================  ===============
-slow    clk         0.068          0.955 to 1.090      0.144
-slow    ring_clk    0.079          1.247 to 1.400      0.121
-typ     clk         0.053          0.622 to 0.711      0.097
-typ     ring_clk    0.057          0.782 to 0.889      0.079
-fast    clk         0.044          0.430 to 0.491      0.069
-fast    ring_clk    0.044          0.521 to 0.609      0.055
+slow    clk         0.080          1.081 to 1.216      0.144
+slow    ring_clk    0.081          1.277 to 1.450      0.121
+typ     clk         0.055          0.681 to 0.770      0.097
+typ     ring_clk    0.058          0.818 to 0.922      0.079
+fast    clk         0.041          0.454 to 0.517      0.069
+fast    ring_clk    0.046          0.555 to 0.621      0.055
 ======  ==========  =============  ==================  ===============
 
 On the layout of the release (run R6) every port driver gives a slower

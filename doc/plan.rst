@@ -13,13 +13,13 @@ ring controller. The function is defined in the specification
 Levels
 ------
 
-===============  ==========  =========  =====================  ====================================
-Level            Module      Instances  Own cells, estimate    Memories
-===============  ==========  =========  =====================  ====================================
-Top              sorrento_xtc   1       10,000                 none
-Partition        xtc_partition  4       18,000 each            2 x RM_IHPSG13_1P_256x48_c2_bm_bist,
-                                                               1 x RM_IHPSG13_1P_256x16_c2_bm_bist
-===============  ==========  =========  =====================  ====================================
+===============  =================  =========  =====================  ====================================
+Level            Module             Instances  Own cells, estimate    Memories
+===============  =================  =========  =====================  ====================================
+Top              ``sorrento_xtc``   1          10,000                 none
+Partition        ``xtc_partition``  4          18,000 each            2 x RM_IHPSG13_1P_256x48_c2_bm_bist,
+                                                                      1 x RM_IHPSG13_1P_256x16_c2_bm_bist
+===============  =================  =========  =====================  ====================================
 
 The measured counts of each synthesis are kept in runs/ (Synthesis record).
 
@@ -152,10 +152,10 @@ channels 2 and 3 (y 763 um). Its buffer tree runs up the west strip to the
 input registers and through c01 to the framing registers, which the
 placer puts at the west end of c01 and of the top region, about 1.1 mm in
 all. Out of the 7.5 ns cycle it has the 3.4 ns left after its 4.1 ns input
-delay. In the closure sign-off (func, slow corner) its worst path, into
-the input registers of ``u_part2``, keeps 0.776 ns and is the top's worst
-setup path. The paths into the framing registers are not among the five
-worst of ``clk`` and keep at least 0.810 ns.
+delay. In the release sign-off (func, slow corner) its worst path, through
+the framing logic into the input registers' ``smp_apply``, keeps 1.138 ns
+and is the top's worst setup path. The path into the framing register
+``u_shot_ctrl.adapt_armed`` keeps 1.152 ns.
 
 A repeated Metal3 or Metal4 wire at the slow corner covers 3.5 mm in about
 2 ns, so cycle counts are set by routing capacity and repeater sites. Along a

@@ -1,7 +1,7 @@
 Sorrento-XTC release 1.0
 ========================
 
-Release 1.0 is the layout of commit ``c313e41``: the RTL frozen at
+Release 1.0 is the layout of the release commit (Release 1.0 sign-off): the RTL frozen at
 ``3db7102``, the partition ``xtc_partition`` hardened once and placed four
 times, and the top ``sorrento_xtc`` routed around them in an L of 3352.32
 by 1995.84 um. It was signed off from a clean checkout of that commit with
@@ -66,7 +66,7 @@ Known limitations
 * The hand-off constraints source the sign-off command's helper for the
   mean clock arrival, so a chip team needs that helper to read them as
   they stand.
-* The static drop of the top is 0.48% of VDD against its 1% share, after
+* The static drop of the top is 0.38% of VDD against its 1% share, after
   its grid vias under the TopMetal1 pairs were cut to one column.
 
 Not checked

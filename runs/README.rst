@@ -44,21 +44,21 @@ P6    2026-12-23  ``41e4db8``     ``sorrento_xtc``   detailed         0.811     
                                                      placement
 R1    2026-12-23  ``82afe8c``     ``xtc_partition``  routed, GDS      0.698      0          0.077      0, 0      0    954,786       55.1%
 R1    2026-12-23  ``82afe8c``     ``sorrento_xtc``   routed, GDS      0.576      0          0.062      1841,     0    5,512,220     71.8%
-                                                                                                   1667           (2)
+                                                                                                       1667      (2)
 R2    2026-12-23  ``3db7102``     ``xtc_partition``  routed, GDS      -0.555     -65.713    0.061      1, 1      0    966,525       57.6%
 R2    2026-12-23  ``3db7102``     ``sorrento_xtc``   global route     n/a        n/a        n/a        3230      n/a  5,575,579     71.7%
                                                      failed
 R3    2026-12-23  ``3540a37``     ``xtc_partition``  routed, GDS      0.049      0          0.073      1, 1      0    966,525       56.7%
 R3    2026-12-23  ``3540a37``     ``sorrento_xtc``   routed, GDS      0.380      0          0.054      319, 361  0    5,575,579     71.8%
-                                                                                                                  (2)
+                                                                                                                 (2)
 R4    2026-12-23  ``2567425``     ``sorrento_xtc``   routed, clock    0.380      0          0.054      319, 361  0    5,575,579     71.8%
-                                                     ECO, GDS                                                     (2)
+                                                     ECO, GDS                                                    (2)
 R5    2026-12-23  on ``f3c2128``  ``xtc_partition``  routed, GDS      0.046      0          0.086      4, 4      0    966,525       56.7%
 R5    2026-12-23  on ``f3c2128``  ``sorrento_xtc``   routed, clock    0.799      0          0.066      521, 537  0    5,575,579     71.8%
-                                                     ECO, GDS                                                     (2)
-R6    2026-12-23  ``12af806``     ``xtc_partition``  routed, GDS      0.046      0          0.086      4, 4      0    966,525       56.7%
-R6    2026-12-23  ``12af806``     ``sorrento_xtc``   routed, clock    0.263      0          0.078      0, 0      0    5,575,579     71.8%
-                                                     ECO, GDS                                                     (0)
+                                                     ECO, GDS                                                    (2)
+R6    2026-12-23  ``79ad087``     ``xtc_partition``  routed, GDS      0.046      0          0.086      4, 4      0    966,525       56.7%
+R6    2026-12-23  ``79ad087``     ``sorrento_xtc``   routed, clock    0.814      0          0.061      0, 0      0    5,575,579     71.8%
+                                                     ECO, GDS                                                    (0)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -107,6 +107,6 @@ R6 is the layout of the closure: R5's flow with the top's global route
 brought to zero overflow (Top global route without overflow). Its block
 diodes stand beside their pins, the ring into ``u_part0`` takes the north
 strip, the grid's vias under the TopMetal1 pairs take one cut column, the
-top keeps less of each layer back, and the strobe pins stand off the
-notch edge. Its sign-off figures are those of the final sign-off from a
+top keeps less of each layer back, the strobe pins stand off the notch
+edge, and no scan chain begins on a synchroniser's first stage. Its sign-off figures are those of the final sign-off from a
 clean checkout (Closure sign-off from a clean checkout).

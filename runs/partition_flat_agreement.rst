@@ -191,7 +191,7 @@ they are not compared with flat timing. The bus plan check passes on all
 On the release layout
 ---------------------
 
-On the layouts of run R6 (commit ``c313e41``), with the top's new shares
+On the layouts of run R6 (commit ``79ad087``), with the top's new shares
 and its ring and diode changes, the partition's own sign-off gives the
 named path 0.4504 ns at func slow, and flat timing 0.450 ns in
 ``u_part0``, ``u_part1`` and ``u_part3`` (func slow, the worst path of

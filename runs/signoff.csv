@@ -1,19 +1,19 @@
 name,figure,value
 sorrento_xtc,bench_bins_per_cycle,1
 sorrento_xtc,bench_latency_cycles,17
-sorrento_xtc,cell_area_um2,136739
+sorrento_xtc,cell_area_um2,138212
 sorrento_xtc,core_area_um2,6.65008e+06
 sorrento_xtc,die_area_um2,6.69069e+06
 sorrento_xtc,excepted_endpoints,3598
 sorrento_xtc,exceptions,9
-sorrento_xtc,hold_slack_ns,0.110069
+sorrento_xtc,hold_slack_ns,0.103718
 sorrento_xtc,max_delays_ns,7.5
 sorrento_xtc,period_ns,7.5
-sorrento_xtc,power_mw,89.7045
-sorrento_xtc,setup_slack_ns,0.776035
+sorrento_xtc,power_mw,89.6313
+sorrento_xtc,setup_slack_ns,1.13771
 sorrento_xtc,synth_cells,3413
 sorrento_xtc,timed_endpoints,9288
-sorrento_xtc,wire_length_um,947754
+sorrento_xtc,wire_length_um,935278
 xtc_partition,bench_bins_per_cycle,1
 xtc_partition,bench_latency_cycles,17
 xtc_partition,cell_area_um2,378502

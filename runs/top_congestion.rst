@@ -60,7 +60,8 @@ Grid vias. The grid joins Metal1 to the TopMetal1 pairs of the strips and
 channels with a via stack at every rail, as wide as the strap. Those
 stacks took five Metal2 and five Metal4 tracks under each strap along the
 whole of c23, c12 and the strips. One cut column per stack leaves them
-free. The top's static drop rose from 0.088% to 0.33% of VDD (1% share).
+free. The top's static drop rose from 0.088% to 0.38% of VDD (1% share) in
+the release sign-off.
 
 Shares held back. The top keeps 0.1 of Metal2, Metal4 and TopMetal1 and
 0.15 of Metal3 back (0.5, 0.15, 0.15 and 0.35 before). The mouth of c01
@@ -86,7 +87,8 @@ and the strobes off the notch edge               0 / 0           c23, 96%
 on the partition of the timing agreement, with   140 / 38        c01 mouth, c23, 96%
 the top's 0.5 ns setup margin
 and shares of 0.1 on Metal2, Metal4 and          0 / 0           c23
-TopMetal1, 0.15 on Metal3 (R6, ``12af806``)
+TopMetal1, 0.15 on Metal3 (``12af806``)
+and the ring chain's new head (R6, ``79ad087``)  0 / 0           c23
 ===============================================  ==============  =====================
 
 The router's outcome moves by 10 to 70 tracks from one placement to the
