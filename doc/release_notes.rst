@@ -1,11 +1,12 @@
 Sorrento-XTC release 1.0
 ========================
 
-Release 1.0 is the layout of the release commit (Release 1.0 sign-off): the RTL frozen at
+Release 1.0 is the layout of commit ``77d5688``: the RTL frozen at
 ``3db7102``, the partition ``xtc_partition`` hardened once and placed four
 times, and the top ``sorrento_xtc`` routed around them in an L of 3352.32
 by 1995.84 um. It was signed off from a clean checkout of that commit with
-``make signoff`` and ``signoff run --release`` at both levels, and its
+``make signoff SIGNOFF_FLAGS=--release``, the sign-off command with its
+release bars at both levels, and its
 hand-off views were built and read back by ``make handoff`` (Release 1.0
 sign-off).
 

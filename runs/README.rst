@@ -109,4 +109,4 @@ diodes stand beside their pins, the ring into ``u_part0`` takes the north
 strip, the grid's vias under the TopMetal1 pairs take one cut column, the
 top keeps less of each layer back, the strobe pins stand off the notch
 edge, and no scan chain begins on a synchroniser's first stage. Its sign-off figures are those of the final sign-off from a
-clean checkout (Closure sign-off from a clean checkout).
+clean checkout (Release 1.0 sign-off).

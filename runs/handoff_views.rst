@@ -193,3 +193,13 @@ The views were read around a single instance of each level, not in a
 chip. The wrapper's slack is not judged. The GDS was not compared with the
 DEF or the netlist cell by cell, and the LEF pin shapes were not compared
 with the GDS pin shapes.
+
+Release 1.0
+-----------
+
+``make handoff`` in the clean checkout of the release commit ``77d5688``
+(Release 1.0 sign-off) built both folders from that commit's layouts and
+read every view back in 30 s: ``xtc_partition`` 12 of 12 files without
+fault (13 s of reading) and ``sorrento_xtc`` 12 of 12 (11 s). Each
+corner's SPEF is now the sign-off's own extraction of that corner, so the
+three files of a level differ.
