@@ -75,13 +75,32 @@ power-sources: $(PART_OUT)/6_final.def $(TOP_OUT)/6_final.def
 .PHONY: handoff signoff
 handoff: $(HANDOFF_FILES) handoff-read
 
+# release 1.0's layout
+# The frozen check of each level compares the new layout's ports, pin
+# shapes, pin order and outline with those of release 1.0, which is built
+# here from its own commit in a folder of its own.
+BASE_RELEASE := 77d5688
+BASE_DIR := build/release_1.0
+BASE_DEFS := $(BASE_DIR)/xtc_partition.def $(BASE_DIR)/sorrento_xtc.def
+
+$(BASE_DEFS) &:
+	rm -rf $(BASE_DIR) && mkdir -p $(BASE_DIR)/source
+	git archive $(BASE_RELEASE) | tar -x -C $(BASE_DIR)/source
+	$(MAKE) --no-print-directory -C $(BASE_DIR)/source partition-final top-final THREADS=$(THREADS) CPUS=$(CPUS) \
+	  > $(BASE_DIR)/build.log 2>&1 || { tail -20 $(BASE_DIR)/build.log; exit 1; }
+	cp $(BASE_DIR)/source/build/partition/6_final.def $(BASE_DIR)/xtc_partition.def
+	cp $(BASE_DIR)/source/build/top/6_final.def $(BASE_DIR)/sorrento_xtc.def
+
+.PHONY: release-1.0
+release-1.0: $(BASE_DEFS)
+
 # whole sign-off
 # Both levels are built to GDS first, and the partition's run comes ahead
 # of the top's, whose check of the levels reads it. The project's own checks
 # run in a new make, whose fragments then pick the routed netlists, and a
 # failed run stops none of them. The verdict is taken over all at the end.
 SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_OUT)/6_final.gds $(PART_FINAL_LEF) \
-  $(PART_FINAL_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds
+  $(PART_FINAL_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS)
 SIGNOFF_LEVELS := xtc_partition sorrento_xtc
 SIGNOFF_SCRIPTS := power-sources scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-timing bus-plan port-skew)
 # Naming make through a variable of its own keeps make -n from starting

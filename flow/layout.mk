@@ -53,8 +53,10 @@ $(PART_OUT)/1_floorplan.key: layout-keys $(PART_NETLIST) $(PART_SDC)
 $(PART_OUT)/2_place_global.key: layout-keys $(PART_OUT)/1_floorplan.key
 	$(call stage_key,$(PART_OUT)/1_floorplan.key $(PART_SDC) $(LAYOUT_COMMON) flow/scan.tcl \
 	  flow/checks.tcl flow/place_global.tcl)
-$(PART_OUT)/3_place_detail.key: layout-keys $(PART_OUT)/2_place_global.key
-	$(call stage_key,$(PART_OUT)/2_place_global.key $(PART_SDC) $(LAYOUT_COMMON) flow/checks.tcl \
+$(PART_OUT)/2_1_spares.key: layout-keys $(PART_OUT)/2_place_global.key
+	$(call stage_key,$(PART_OUT)/2_place_global.key $(PART_SDC) $(LAYOUT_COMMON) flow/checks.tcl flow/spares.tcl)
+$(PART_OUT)/3_place_detail.key: layout-keys $(PART_OUT)/2_1_spares.key
+	$(call stage_key,$(PART_OUT)/2_1_spares.key $(PART_SDC) $(LAYOUT_COMMON) flow/checks.tcl \
 	  flow/place_detail.tcl)
 $(PART_OUT)/4_abstract.key: layout-keys $(PART_OUT)/3_place_detail.key
 	$(call stage_key,$(PART_OUT)/3_place_detail.key $(PART_SDC) $(LAYOUT_COMMON) flow/abstract.tcl)
@@ -63,7 +65,9 @@ $(PART_OUT)/1_floorplan.odb: $(PART_OUT)/1_floorplan.key
 	$(call run_stage,$(PART_OUT)/1_floorplan.log,$(PART_ENV),flow/partition_floorplan.tcl)
 $(PART_OUT)/2_place_global.odb: $(PART_OUT)/2_place_global.key | $(PART_OUT)/1_floorplan.odb
 	$(call run_stage,$(PART_OUT)/2_place_global.log,$(PART_ENV),flow/place_global.tcl)
-$(PART_OUT)/3_place_detail.odb: $(PART_OUT)/3_place_detail.key | $(PART_OUT)/2_place_global.odb
+$(PART_OUT)/2_1_spares.odb: $(PART_OUT)/2_1_spares.key | $(PART_OUT)/2_place_global.odb
+	$(call run_stage,$(PART_OUT)/2_1_spares.log,$(PART_ENV),flow/spares.tcl)
+$(PART_OUT)/3_place_detail.odb: $(PART_OUT)/3_place_detail.key | $(PART_OUT)/2_1_spares.odb
 	$(call run_stage,$(PART_OUT)/3_place_detail.log,$(PART_ENV),flow/place_detail.tcl)
 $(PART_LEF): $(PART_OUT)/4_abstract.key | $(PART_OUT)/3_place_detail.odb
 	$(call run_stage,$(PART_OUT)/4_abstract_lef.log,$(PART_ENV) VIEW=lef,flow/abstract.tcl)
@@ -81,9 +85,10 @@ $(PART_OUT)/5_timing.key: layout-keys $(PART_OUT)/3_place_detail.key
 $(PART_TIMING): $(PART_OUT)/reports/3_place_detail_%_slack.txt: $(PART_OUT)/5_timing.key | $(PART_OUT)/3_place_detail.odb
 	$(call run_stage,$(PART_OUT)/5_timing_$*.log,$(PART_ENV) MODE=$*,flow/mode_timing.tcl)
 
-.PHONY: partition-floorplan partition-place-global partition-place partition-abstract partition-timing
+.PHONY: partition-floorplan partition-place-global partition-spares partition-place partition-abstract partition-timing
 partition-floorplan: $(PART_OUT)/1_floorplan.odb
 partition-place-global: $(PART_OUT)/2_place_global.odb
+partition-spares: $(PART_OUT)/2_1_spares.odb
 partition-place: $(PART_OUT)/3_place_detail.odb
 partition-abstract: $(PART_VIEWS)
 partition-timing: $(PART_TIMING)
@@ -95,15 +100,19 @@ $(TOP_OUT)/1_floorplan.key: layout-keys $(TOP_NETLIST) $(TOP_SDC) $(PART_BLOCK)
 $(TOP_OUT)/2_place_global.key: layout-keys $(TOP_OUT)/1_floorplan.key
 	$(call stage_key,$(TOP_OUT)/1_floorplan.key $(TOP_SDC) $(LAYOUT_COMMON) flow/scan.tcl flow/checks.tcl \
 	  flow/place_global.tcl)
-$(TOP_OUT)/3_place_detail.key: layout-keys $(TOP_OUT)/2_place_global.key
-	$(call stage_key,$(TOP_OUT)/2_place_global.key $(TOP_SDC) $(LAYOUT_COMMON) flow/checks.tcl \
+$(TOP_OUT)/2_1_spares.key: layout-keys $(TOP_OUT)/2_place_global.key
+	$(call stage_key,$(TOP_OUT)/2_place_global.key $(TOP_SDC) $(LAYOUT_COMMON) flow/checks.tcl flow/spares.tcl)
+$(TOP_OUT)/3_place_detail.key: layout-keys $(TOP_OUT)/2_1_spares.key
+	$(call stage_key,$(TOP_OUT)/2_1_spares.key $(TOP_SDC) $(LAYOUT_COMMON) flow/checks.tcl \
 	  flow/place_detail.tcl)
 
 $(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/1_floorplan.key
 	$(call run_stage,$(TOP_OUT)/1_floorplan.log,$(TOP_ENV),flow/top_floorplan.tcl)
 $(TOP_OUT)/2_place_global.odb: $(TOP_OUT)/2_place_global.key | $(TOP_OUT)/1_floorplan.odb
 	$(call run_stage,$(TOP_OUT)/2_place_global.log,$(TOP_ENV),flow/place_global.tcl)
-$(TOP_OUT)/3_place_detail.odb: $(TOP_OUT)/3_place_detail.key | $(TOP_OUT)/2_place_global.odb
+$(TOP_OUT)/2_1_spares.odb: $(TOP_OUT)/2_1_spares.key | $(TOP_OUT)/2_place_global.odb
+	$(call run_stage,$(TOP_OUT)/2_1_spares.log,$(TOP_ENV),flow/spares.tcl)
+$(TOP_OUT)/3_place_detail.odb: $(TOP_OUT)/3_place_detail.key | $(TOP_OUT)/2_1_spares.odb
 	$(call run_stage,$(TOP_OUT)/3_place_detail.log,$(TOP_ENV),flow/place_detail.tcl)
 $(TOP_OUT)/5_timing.key: layout-keys $(TOP_OUT)/3_place_detail.key
 	$(call stage_key,$(TOP_OUT)/3_place_detail.key $(wildcard constraints/sorrento_xtc*.sdc) $(LAYOUT_COMMON) \
@@ -115,9 +124,10 @@ $(TOP_TIMING): $(TOP_OUT)/reports/3_place_detail_%_slack.txt: $(TOP_OUT)/5_timin
 $(TOP_OUT)/2_place_global.def: $(TOP_OUT)/2_place_global.odb ;
 $(TOP_OUT)/3_place_detail.def: $(TOP_OUT)/3_place_detail.odb ;
 
-.PHONY: top-floorplan top-place-global top-place top-timing
+.PHONY: top-floorplan top-place-global top-spares top-place top-timing
 top-floorplan: $(TOP_OUT)/1_floorplan.odb
 top-place-global: $(TOP_OUT)/2_place_global.odb
+top-spares: $(TOP_OUT)/2_1_spares.odb
 top-place: $(TOP_OUT)/3_place_detail.odb
 top-timing: $(TOP_TIMING)
 

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] checks.tcl]
 
 set design $::env(DESIGN)
 read_kit slow [env_or BLOCKS ""]
-read_db [stage_path 2_place_global odb]
+read_db [stage_path 2_1_spares odb]
 read_constraints $::env(SDC)
 set_wire_values
 set_routing_layers -signal [expr {$design eq "xtc_partition" ? $partition_signal_layers : $top_signal_layers}]

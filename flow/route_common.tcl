@@ -307,14 +307,20 @@ proc chain_next {net scan_out} {
   return $found
 }
 
+# Spare flops stay off the chains until a fix takes one into use.
 proc check_scan_chains {design} {
-  global scan_chains
+  global scan_chains spare_prefix
   set block [ord::get_db_block]
   foreach {clock scan_in scan_out} $scan_chains($design) {
     set expected 0
+    set spares 0
     foreach inst [$block getInsts] {
       if {[is_scan_flop $inst] && [clock_source [$inst findITerm CLK]] eq $clock} {
-        incr expected
+        if {[string match $spare_prefix* [$inst getName]]} {
+          incr spares
+        } else {
+          incr expected
+        }
       }
     }
     set net [[$block findBTerm $scan_in] getNet]
@@ -340,7 +346,7 @@ proc check_scan_chains {design} {
     if {$end ne $scan_out || $passed != $expected} {
       flow_fail "scan chain $scan_in ends at '$end' after $passed of $expected flops"
     }
-    puts "scan chain $scan_in -> $scan_out: $passed flops on $clock, intact"
+    puts "scan chain $scan_in -> $scan_out: $passed flops on $clock, intact, $spares spare flops off the chain"
   }
 }
 

@@ -91,6 +91,7 @@ set south_strip 60.0
 set channel_width 40.0
 set top_core_margin 3.78
 set channel_max 40.0
+set c01_mouth_keepout 36.0
 set partition_instances {u_part0 u_part1 u_part2 u_part3}
 set partition_halo 2.0
 set strip_registers {west u_input_regs.* south u_output_regs.*}
@@ -110,3 +111,65 @@ set place_density 0.60
 set place_seed 1
 set ring_waypoint_cell sg13g2_buf_4
 set ring_waypoint_offset 12.0
+
+# spare cells
+# Each group holds one mix, tied by its own tie cells. A mix lists cell and
+# count, and a site is a group name with the cells whose centre it takes.
+set spare_prefix spare_
+set spare_tie_fanout 8
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_mix(logic) {
+  sg13g2_inv_1     2
+  sg13g2_inv_4     1
+  sg13g2_buf_1     1
+  sg13g2_buf_4     1
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
+  sg13g2_a21oi_1   1
+  sg13g2_a22oi_1   1
+  sg13g2_o21ai_1   1
+  sg13g2_mux2_1    1
+  sg13g2_xor2_1    1
+  sg13g2_xnor2_1   1
+  sg13g2_sdfrbpq_1 3
+}
+set spare_mix(control) {
+  sg13g2_inv_1     2
+  sg13g2_buf_1     1
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
+  sg13g2_a21oi_1   1
+  sg13g2_o21ai_1   1
+  sg13g2_mux2_1    1
+  sg13g2_xor2_1    1
+  sg13g2_sdfrbpq_1 2
+}
+set spare_mix(station) {
+  sg13g2_buf_4     2
+  sg13g2_inv_1     1
+  sg13g2_nand2_1   1
+  sg13g2_nor2_1    1
+  sg13g2_sdfrbpq_1 2
+}
+
+# partition groups: one at each control block, then a grid over the rest
+set spare_sites(xtc_partition) {
+  shot      clk      {u_shot.*}
+  ring      ring_clk {u_ring_node.*}
+  active    clk      {u_active.*}
+  coef      clk      {u_coef.*}
+  readback  clk      {u_readback.*}
+  banks     clk      {u_banks.*}
+  stats     clk      {g_stats*}
+}
+set spare_grid(xtc_partition) {3 3}
+set spare_grid_clearance 150.0
+
+# top groups: the three control groups of the top region; the bus stations
+# follow from the channels and strips
+set spare_sites(sorrento_xtc) {
+  update    clk      {u_update_engine.* u_rb_queues.*}
+  ring      ring_clk {u_ring_node.* u_status_cross.*}
+  commit    clk      {u_commit_ctrl.* u_shot_ctrl.*}
+}
+set spare_grid(sorrento_xtc) {0 0}

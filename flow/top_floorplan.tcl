@@ -74,6 +74,16 @@ foreach name $partition_instances {
     [expr {min($height, [ord::dbu_to_microns [$box yMax]] + $partition_halo)}]]
 }
 
+# c01 mouth
+# The buses of c01 turn into the west strip at its west end, and the global
+# route ran short of east-west tracks there once repair buffers of the long
+# nets stood in it. That end of the channel is kept free of cells.
+set upper [[$block findInst u_part0] getBBox]
+set lower [[$block findInst u_part1] getBBox]
+set mouth_x [ord::dbu_to_microns [$lower xMin]]
+create_blockage -region [list $mouth_x [ord::dbu_to_microns [$lower yMax]] \
+  [expr {$mouth_x + $c01_mouth_keepout}] [ord::dbu_to_microns [$upper yMin]]]
+
 # rows
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 

@@ -18,6 +18,7 @@ PARTITION = "xtc_partition"
 TOP = "sorrento_xtc"
 PARTITION_INSTANCES = ["u_part%d" % index for index in range(4)]
 SYNC_MODULES = ("xtc_sync", "xtc_reset_sync")
+SPARE_PREFIX = "spare_"
 
 # clock, scan input, scan output
 PARTITION_CHAINS = [("clk", "scan_in[0]", "scan_out[0]"), ("ring_clk", "scan_in[1]", "scan_out[1]")]
@@ -455,6 +456,22 @@ def check_level(name, level, chains, sync_names, report, record):
     sequential = level.instances_of("scan_flop", "flop", "latch")
     scan_flops = level.instances_of("scan_flop")
     report.verdict("%s parse" % name, level.faults, "%d instances" % len(level.cell_of))
+
+    # Spare flops stay off the chains, with every input but the clock tied
+    # and the output open, until a fix takes one into use.
+    spares = [inst for inst in scan_flops if inst.startswith(SPARE_PREFIX)]
+    faults = []
+    for instance in spares:
+        pins = level.pins[instance]
+        if pins.get("Q") is not None:
+            faults.append("%s/Q is connected" % instance)
+        for pin in ("D", "SCD", "SCE", "RESET_B"):
+            kind, item, inverted = level.source(pins.get(pin), ())
+            if kind != "pin" or "_tie" not in level.cell_of[item[0]].name:
+                faults.append("%s/%s from %s" % (instance, pin, describe((kind, item, inverted))))
+    report.verdict("%s spare flops" % name, faults, "%d spare flops, tied and off the chains" % len(spares))
+    sequential = [inst for inst in sequential if inst not in spares]
+    scan_flops = [inst for inst in scan_flops if inst not in spares]
 
     plain = sorted(set(sequential) - set(scan_flops))
     report.verdict("%s scan flops" % name, ["%s is a %s" % (inst, level.cell_of[inst].name) for inst in plain],
