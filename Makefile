@@ -43,6 +43,7 @@ all: synth
 include tools/tools.mk
 include flow/layout.mk
 include flow/route.mk
+include flow/headroom.mk
 include flow/handoff.mk
 include scripts/handoff_read.mk
 include tools/xprop.mk
