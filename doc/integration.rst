@@ -271,6 +271,119 @@ partition's sign-off configuration holds its layout to them. Flat timing
 of the whole block checks them in each position on the routed design
 (Sorrento-XTC bus plan, Checks).
 
+Spare cells
+-----------
+
+Both levels will hold groups of spare cells, so that a later fix can be
+made in the metal layers alone. Such a fix can only take tracks that the
+routed layout leaves free, and those are judged from the global route of
+each level (stage ``5_1_global_route``).
+
+The global route divides a level into gcells 7.2 um square (the last row
+and column are larger). For each gcell and routing layer it keeps the
+tracks that cross from the gcell into its neighbour in the layer's
+direction (east on Metal1, Metal3 and Metal5, north on Metal2, Metal4 and
+TopMetal1) and how many of them its wires take. The free tracks are that
+capacity less that usage, after the share of every layer that the flow
+holds back for the detailed route. Partitions, macros, supply wires and
+other obstructions count as used. The partition routes on Metal1 to
+Metal5 and the top on Metal1 to TopMetal1.
+
+=========  ===========  ==================  =================
+Layer      Direction    Share held back,    Share held back,
+                        ``xtc_partition``   ``sorrento_xtc``
+=========  ===========  ==================  =================
+Metal1     east-west    0.5                 0.5
+Metal2     north-south  0.65                0.1
+Metal3     east-west    0.5                 0.15
+Metal4     north-south  0.15                0.1
+Metal5     east-west    0.15                0.15
+TopMetal1  north-south  not routed          0.1
+=========  ===========  ==================  =================
+
+A free track is therefore free to the global route, and the detailed
+route still has the share held back. The stored usage never exceeds the
+capacity, so a gcell over capacity shows 0 free tracks, and its overflow
+is given apart from the congestion report.
+
+``make route-headroom`` writes ``build/headroom/route_headroom.rst``, whose
+tables can be copied here. It reads the global route of the layout that
+``build/`` holds and never starts the layout stages. The spare cells are
+listed in runs/spare_cells_xtc_partition.csv and
+runs/spare_cells_sorrento_xtc.csv (``SPARES_PARTITION`` and ``SPARES_TOP``
+name other files), one cell a row under the header
+``instance,cell,x_um,y_um,group``, with the lower-left corner of the cell
+in the level's own coordinates. Lines starting with ``#`` are comments,
+and the rows with the same group name form a group. The report fails on a
+missing or empty list, a row without a group, a cell that the library
+lacks, a cell outside the die or over a partition or macro, and on a dump
+that is cut short, holds a line that it cannot read or a layer without a
+capacity figure, or disagrees with the congestion report. ``make
+route-headroom-bad-input`` feeds each of these and passes only if every
+one fails.
+
+Channels and strips
+^^^^^^^^^^^^^^^^^^^
+
+The top's table gives each channel and strip of the bus plan
+(Sorrento-XTC bus plan, Channels and strips) and the top region, which is
+listed once for each direction. Its columns are as follows.
+
+===================  ==============================================================
+Column               Meaning
+===================  ==============================================================
+Tightest gcell       The gcell with the fewest free tracks on the layers that run
+                     along the region, among those centred in it
+Metal1 to TopMetal1  Free tracks of each layer in that gcell
+Along                Their sum over the layers that run along the region
+Across               The fewest free tracks along the region, summed over every
+                     gcell across its width, at any place along it
+At                   Where that place lies (the gcell row or column starting there)
+Overflow             Tracks over capacity in the region, from the congestion report
+===================  ==============================================================
+
+Across is what a new wire along the whole region can count on. The gcell
+at each end of a region is left out of both figures, because wires turn
+into the next region there and the global route closes the notch floor
+above the east strip. The gcells at a channel's edges lie partly over a
+partition, whose part counts as used.
+
+The figures below are those of release 1.0's layout (commit ``77d5688``).
+A new layout changes them, so the report of that layout is the reference.
+
+===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
+Region       Runs         Tightest gcell (um)               Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Along  Across  At        Overflow
+===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
+west strip   north-south  72.0, 367.2 to 79.2, 374.4        3       0       12      0       11      0          0      123     y 72.0    0
+south strip  east-west    172.8, 50.4 to 180.0, 57.6        0       9       1       9       1       1          2      102     x 136.8   0
+north strip  east-west    180.0, 1972.8 to 187.2, 1980.0    0       13      11      13      5       0          16     98      x 986.4   0
+c01          east-west    100.8, 1008.0 to 108.0, 1015.2    0       10      0       11      1       0          1      25      x 100.8   0
+c12          north-south  1144.8, 972.0 to 1152.0, 979.2    0       1       0       0       0       0          1      40      y 972.0   0
+c23          north-south  2196.0, 338.4 to 2203.2, 345.6    0       0       11      0       10      0          0      20      y 864.0   0
+east strip   north-south  3276.0, 972.0 to 3283.2, 979.2    5       5       11      3       13      1          9      223     y 972.0   0
+top region   east-west    1144.8, 993.6 to 1152.0, 1000.8   0       6       3       5       3       0          6      3169    x 1324.8  0
+top region   north-south  1123.2, 1044.0 to 1130.4, 1051.2  0       1       12      0       12      0          1      3356    y 1159.2  0
+===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
+
+c23 and the mouth of c01 are the tightest, as the global route of the
+top found (Top global route without overflow). A fix that runs along c23
+has 20 free tracks across it at its tightest place, and one along c01 has
+25. Single gcells with no free track on the layers along a region occur
+in every channel, so a fix may have to step aside by a gcell or change
+layer there.
+
+Spare groups
+^^^^^^^^^^^^
+
+The table of each level gives every spare group, with its number of
+cells, the bounding box of its cells and the gcells that the box covers,
+grown by one gcell on every side. Gcells whose centre lies in a partition,
+in a macro or outside the die are left out and counted as blocked. For
+each layer the table gives the fewest free tracks of any remaining gcell,
+and the overflow of the congestion report in them. A 0 on a layer means
+that some gcell beside the group has no free track on it, so a fix there
+must change layer or pass that gcell on another side.
+
 Not covered
 -----------
 
