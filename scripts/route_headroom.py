@@ -10,7 +10,6 @@ The level's route line and congestion report are read from the same folder.
 
 import argparse
 import csv
-import math
 import os
 import re
 import sys
