@@ -59,7 +59,7 @@ BUSES = [
                   [("u_part3", "rb_*", "clk"), ("u_part3", "cw_*", "clk")]),
     partition_bus("ring to u_part0", ["top region", "north strip", "west strip"],
                   [("u_part0", "ring_in_*", "ring_clk")]),
-    partition_bus("ring u_part0 to u_part1", ["top region", "c01", "west strip"],
+    partition_bus("ring u_part0 to u_part1", ["top region", "north strip", "west strip"],
                   [("u_part0", "ring_out_*", "ring_clk")]),
     partition_bus("ring u_part1 to u_part2", ["c12"], [("u_part1", "ring_out_*", "ring_clk")]),
     partition_bus("ring u_part2 to u_part3", ["c23"], [("u_part2", "ring_out_*", "ring_clk")]),
