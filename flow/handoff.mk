@@ -1,6 +1,8 @@
-# PART_OUT, TOP_OUT, STAMPS and INPUT_HASH come from the Makefile, and
-# VIEW_CORNERS, ROUTE_COMMON, TOP_ROUTE_ENV, PART_FINAL, route_key and
-# route_run from flow/route.mk, which must be included first.
+# PART_OUT, TOP_OUT, STAMPS, INPUT_HASH, SDC_PARTITION, SDC_TOP and
+# SIGNOFF_VERSION come from the Makefile, PIN from tools/tools.mk, OPENROAD
+# from flow/layout.mk, and VIEW_CORNERS, ROUTE_COMMON, TOP_ROUTE_ENV,
+# PART_FINAL, PART_FINAL_LEF, PART_FINAL_LIBS, PART_SPEFS, TOP_SPEFS,
+# route_key and route_run from flow/route.mk, which must be included first.
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_MODES := func shift
@@ -22,18 +24,18 @@ $(TOP_FINAL_LIBS): $(TOP_FINAL)/sorrento_xtc.%.lib: $(TOP_OUT)/7_views.key $(TOP
 top-views: $(TOP_FINAL_LEF) $(TOP_FINAL_LIBS)
 
 # hand-off folders
+# handoff_sdc_names: level
+handoff_sdc_names = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(1).$(mode).$(corner).sdc))
+
 # handoff_files: level
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1).,gds lef $(VIEW_CORNERS:=.lib) v $(VIEW_CORNERS:=.spef) \
-  $(HANDOFF_MODES:=.sdc))
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1).,gds lef $(VIEW_CORNERS:=.lib) v $(VIEW_CORNERS:=.spef)) \
+  $(addprefix $(HANDOFF_DIR)/$(1)/,$(call handoff_sdc_names,$(1)))
 
 # handoff_sources: level, stage folder, views folder
 handoff_sources = $(2)/6_final.gds $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1).$(corner).lib) \
-  $(2)/6_final.v $(foreach corner,$(VIEW_CORNERS),$(2)/6_final.$(corner).spef) constraints/$(1).sdc \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc)
+  $(2)/6_final.v $(foreach corner,$(VIEW_CORNERS),$(2)/6_final.$(corner).spef) \
+  $(addprefix $(HANDOFF_SDC_DIR)/$(1)/,$(call handoff_sdc_names,$(1)))
 
-# Each mode's constraints are written with their common part in line, as
-# synthesis hands them to the layout. A source line left behind would name
-# a file beside the copy, which is not there, so it stops the copy.
 # handoff_copy: level, stage folder, views folder
 define handoff_copy
 	@rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
@@ -41,22 +43,52 @@ define handoff_copy
 	cp $(3)/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(3)/$(1).$(corner).lib) $(HANDOFF_DIR)/$(1)/
 	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
 	for corner in $(VIEW_CORNERS); do cp $(2)/6_final.$$corner.spef $(HANDOFF_DIR)/$(1)/$(1).$$corner.spef || exit 1; done
-	for mode in $(HANDOFF_MODES); do \
-	  sed -e '/^source \[file join \[file dirname \[info script\]\] $(1)\.sdc\]$$/{r constraints/$(1).sdc' -e 'd}' \
-	    constraints/$(1).$$mode.sdc > $(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc || exit 1; \
-	  if grep -n 'info script' $(HANDOFF_DIR)/$(1)/$(1).$$mode.sdc; then \
-	    echo "handoff: constraints/$(1).$$mode.sdc sources a file that was not put in line"; exit 1; fi; \
-	done
+	cp $(addprefix $(HANDOFF_SDC_DIR)/$(1)/,$(call handoff_sdc_names,$(1))) $(HANDOFF_DIR)/$(1)/
 	cd $(HANDOFF_DIR)/$(1) && sha256sum $(notdir $(call handoff_files,$(1))) > sha256sums.txt
 endef
+
+# hand-off constraints
+# Each mode and corner is written from the committed constraints as the
+# sign-off reads them, with the sign-off's variables of the mode, on the
+# routed netlist and the corner's parasitics, and every port delay that
+# counts from a register's clock arrival gets that arrival as a number.
+HANDOFF_SDC_DIR ?= build/handoff_sdc
+HANDOFF_SDC_SCRIPTS := scripts/handoff_sdc.tcl scripts/mode_vars.py flow/settings.tcl
+
+# handoff_sdc_run: level, stage folder, extra environment
+define handoff_sdc_run
+	@mkdir -p $(@D)
+	@rm -f $@
+	vars=$$(python3 scripts/mode_vars.py signoff/$(1).toml $(word 1,$(subst ., ,$*))) || exit 1; \
+	env LEVEL=$(1) MODE=$(word 1,$(subst ., ,$*)) CORNER=$(word 2,$(subst ., ,$*)) MODE_VARS="$$vars" OUT=$@ \
+	  NETLIST=$(2)/6_final.v SPEF=$(2)/6_final.$(word 2,$(subst ., ,$*)).spef $(3) \
+	  $(PIN) $(OPENROAD) -no_splash -exit scripts/handoff_sdc.tcl < /dev/null > $(@:.sdc=.log) 2>&1 \
+	  || { tail -5 $(@:.sdc=.log); rm -f $@; exit 1; }
+	@test -s $@ || { echo "handoff_sdc: $@ was not written"; exit 1; }
+endef
+
+$(STAMPS)/handoff-sdc-xtc_partition: handoff-keys $(PART_OUT)/6_final.v $(PART_SPEFS) $(SDC_PARTITION) \
+  signoff/xtc_partition.toml $(HANDOFF_SDC_SCRIPTS)
+	@sh $(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(VIEW_CORNERS) $(HANDOFF_MODES)" $(filter-out handoff-keys,$^)
+$(STAMPS)/handoff-sdc-sorrento_xtc: handoff-keys $(TOP_OUT)/6_final.v $(TOP_SPEFS) $(SDC_TOP) signoff/sorrento_xtc.toml \
+  $(PART_FINAL_LEF) $(PART_FINAL_LIBS) $(HANDOFF_SDC_SCRIPTS)
+	@sh $(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(VIEW_CORNERS) $(HANDOFF_MODES)" $(filter-out handoff-keys,$^)
+
+$(HANDOFF_SDC_DIR)/xtc_partition/xtc_partition.%.sdc: $(STAMPS)/handoff-sdc-xtc_partition
+	$(call handoff_sdc_run,xtc_partition,$(PART_OUT))
+$(HANDOFF_SDC_DIR)/sorrento_xtc/sorrento_xtc.%.sdc: $(STAMPS)/handoff-sdc-sorrento_xtc
+	$(call handoff_sdc_run,sorrento_xtc,$(TOP_OUT),PARTITION_LEF=$(PART_FINAL_LEF) \
+	  PARTITION_LIB=$(PART_FINAL)/xtc_partition.$(word 2,$(subst ., ,$*)).lib)
 
 .PHONY: handoff-keys
 handoff-keys:
 
 $(STAMPS)/handoff-xtc_partition: handoff-keys $(call handoff_sources,xtc_partition,$(PART_OUT),$(PART_FINAL))
-	@sh $(INPUT_HASH) $@ "$(VIEW_CORNERS) $(HANDOFF_MODES)" $(call handoff_sources,xtc_partition,$(PART_OUT),$(PART_FINAL))
+	@sh $(INPUT_HASH) $@ "$(VIEW_CORNERS) $(HANDOFF_MODES) sdc per corner" \
+	  $(call handoff_sources,xtc_partition,$(PART_OUT),$(PART_FINAL))
 $(STAMPS)/handoff-sorrento_xtc: handoff-keys $(call handoff_sources,sorrento_xtc,$(TOP_OUT),$(TOP_FINAL))
-	@sh $(INPUT_HASH) $@ "$(VIEW_CORNERS) $(HANDOFF_MODES)" $(call handoff_sources,sorrento_xtc,$(TOP_OUT),$(TOP_FINAL))
+	@sh $(INPUT_HASH) $@ "$(VIEW_CORNERS) $(HANDOFF_MODES) sdc per corner" \
+	  $(call handoff_sources,sorrento_xtc,$(TOP_OUT),$(TOP_FINAL))
 
 $(call handoff_files,xtc_partition) &: $(STAMPS)/handoff-xtc_partition
 	$(call handoff_copy,xtc_partition,$(PART_OUT),$(PART_FINAL))

@@ -9,25 +9,29 @@ STA ?= sta
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 HANDOFF_READ_SCRIPTS := scripts/read_views.sh scripts/read_views.tcl scripts/read_gds.py scripts/wrapper_netlist.py \
-  scripts/read_views_summary.py flow/settings.tcl
+  scripts/read_views_summary.py scripts/handoff_sdc_compare.py flow/settings.tcl
+SIGNOFF_DIR ?= build/signoff
 HANDOFF_READ_ENV = PIN="$(PIN)" STA=$(STA) OPENROAD=$(OPENROAD) PYTHON_EXE=$(PYTHON_EXE) THREADS=$(THREADS)
 
-# Each level's report stays in its hand-off folder beside the views, and
-# the logs of the reading go to a scratch folder of their own.
-$(HANDOFF_READ_DIR)/xtc_partition/done: $(call handoff_files,xtc_partition) $(HANDOFF_READ_SCRIPTS)
+# Each level's report and its slack against the sign-off stay in its
+# hand-off folder beside the views, and the logs of the reading go to a
+# scratch folder of their own. A missing sign-off report is no
+# prerequisite, so that the comparison runs and fails on it.
+$(HANDOFF_READ_DIR)/xtc_partition/done: $(call handoff_files,xtc_partition) $(HANDOFF_READ_SCRIPTS) \
+  $(wildcard $(SIGNOFF_DIR)/xtc_partition/report.json)
 	@rm -f $@
-	env $(HANDOFF_READ_ENV) sh scripts/read_views.sh xtc_partition $(HANDOFF_DIR)/xtc_partition $(@D)/scratch \
-	  $(HANDOFF_DIR)/xtc_partition/read_views.txt
+	env $(HANDOFF_READ_ENV) SIGNOFF_REPORT=$(SIGNOFF_DIR)/xtc_partition/report.json sh scripts/read_views.sh \
+	  xtc_partition $(HANDOFF_DIR)/xtc_partition $(@D)/scratch $(HANDOFF_DIR)/xtc_partition/read_views.txt
 	@touch $@
 
 $(HANDOFF_READ_DIR)/sorrento_xtc/done: $(call handoff_files,sorrento_xtc) $(filter %.lib,$(call handoff_files,xtc_partition)) \
-  $(HANDOFF_READ_SCRIPTS)
+  $(HANDOFF_READ_SCRIPTS) $(wildcard $(SIGNOFF_DIR)/sorrento_xtc/report.json)
 	@rm -f $@
-	env $(HANDOFF_READ_ENV) sh scripts/read_views.sh sorrento_xtc $(HANDOFF_DIR)/sorrento_xtc $(@D)/scratch \
-	  $(HANDOFF_DIR)/sorrento_xtc/read_views.txt $(HANDOFF_DIR)/xtc_partition
+	env $(HANDOFF_READ_ENV) SIGNOFF_REPORT=$(SIGNOFF_DIR)/sorrento_xtc/report.json sh scripts/read_views.sh \
+	  sorrento_xtc $(HANDOFF_DIR)/sorrento_xtc $(@D)/scratch $(HANDOFF_DIR)/sorrento_xtc/read_views.txt $(HANDOFF_DIR)/xtc_partition
 	@touch $@
 
-.PHONY: handoff-read handoff-read-bad-input
+.PHONY: handoff-read handoff-read-bad-input handoff-sdc-bad-input
 handoff-read: $(HANDOFF_READ_DIR)/xtc_partition/done $(HANDOFF_READ_DIR)/sorrento_xtc/done
 
 # The reading must refuse the partition's views with the slow SPEF cut in
@@ -54,3 +58,44 @@ handoff-read-bad-input: $(call handoff_files,xtc_partition) $(HANDOFF_READ_SCRIP
 	if [ "$$failed" != "FAIL sha256sums.txt FAIL xtc_partition.lef FAIL xtc_partition.slow.spef " ]; then \
 	  echo "handoff-read-bad-input: expected the LEF, the slow SPEF and the checksums to fail, got: $$failed"; exit 1; fi
 	@echo "handoff-read-bad-input: the cut SPEF and the renamed LEF pin failed, as expected"
+
+# The reading must refuse three of the partition's SDC files, which source
+# a file by an absolute path, by a path through .. and by a name that is
+# not in the folder, read none of them, fail the slack comparison on their
+# modes and corners, and name exactly those three files besides the
+# checksums.
+HANDOFF_SDC_BAD_DIR := $(HANDOFF_READ_DIR)/sdc_bad_input
+HANDOFF_SDC_BAD := func.slow:/opt/signoff/sdc.tcl shift.typ:../xtc_partition.shift.sdc \
+  shift.fast:xtc_partition.common.sdc
+handoff-sdc-bad-input: $(call handoff_files,xtc_partition) $(HANDOFF_READ_SCRIPTS)
+	rm -rf $(HANDOFF_SDC_BAD_DIR) && mkdir -p $(HANDOFF_SDC_BAD_DIR)/views
+	for file in $(notdir $(call handoff_files,xtc_partition)) sha256sums.txt; do \
+	  ln -s $(abspath $(HANDOFF_DIR)/xtc_partition)/$$file $(HANDOFF_SDC_BAD_DIR)/views/$$file || exit 1; \
+	done
+	for bad in $(HANDOFF_SDC_BAD); do \
+	  name=xtc_partition.$${bad%%:*}.sdc; \
+	  rm $(HANDOFF_SDC_BAD_DIR)/views/$$name && \
+	  sed "1a source $${bad#*:}" $(HANDOFF_DIR)/xtc_partition/$$name > $(HANDOFF_SDC_BAD_DIR)/views/$$name || exit 1; \
+	done
+	if env $(HANDOFF_READ_ENV) SIGNOFF_REPORT=$(SIGNOFF_DIR)/xtc_partition/report.json sh scripts/read_views.sh \
+	    xtc_partition $(HANDOFF_SDC_BAD_DIR)/views $(HANDOFF_SDC_BAD_DIR)/scratch $(HANDOFF_SDC_BAD_DIR)/read_views.txt \
+	    > $(HANDOFF_SDC_BAD_DIR)/read.log 2>&1; then \
+	  echo "handoff-sdc-bad-input: the bad constraints were read without fault"; exit 1; fi
+	@grep -h 'fault in xtc_partition\..*\.sdc' $(HANDOFF_SDC_BAD_DIR)/read_views.txt
+	@sed -n '/^summary/,$$p' $(HANDOFF_SDC_BAD_DIR)/read_views.txt
+	@failed=$$(sed -n '/^summary/,$$p' $(HANDOFF_SDC_BAD_DIR)/read_views.txt | grep -E '^FAIL (xtc_partition|sha256sums)\.' \
+	  | sort | tr '\n' ' '); \
+	expected="FAIL sha256sums.txt FAIL xtc_partition.func.slow.sdc FAIL xtc_partition.shift.fast.sdc"; \
+	expected="$$expected FAIL xtc_partition.shift.typ.sdc "; \
+	if [ "$$failed" != "$$expected" ]; then \
+	  echo "handoff-sdc-bad-input: expected the three SDC files and the checksums to fail, got: $$failed"; exit 1; fi
+	@for pair in func.slow shift.typ shift.fast; do \
+	  grep -q "^  fault: $${pair%.*} $${pair#*.}: the hand-off constraints did not read cleanly" $(HANDOFF_SDC_BAD_DIR)/sdc_slack.txt \
+	    || { echo "handoff-sdc-bad-input: the slack comparison took $$pair"; exit 1; }; \
+	done
+	@grep -q '^FAIL sdc_slack.txt' $(HANDOFF_SDC_BAD_DIR)/sdc_slack.txt
+	@test $$(grep -c 'sources a file' $(HANDOFF_SDC_BAD_DIR)/read_views.txt) -eq 3 \
+	  && test $$(grep -c 'names a path outside the hand-off folder' $(HANDOFF_SDC_BAD_DIR)/read_views.txt) -eq 2 \
+	  && test $$(grep -c 'names a file that is not in the hand-off folder' $(HANDOFF_SDC_BAD_DIR)/read_views.txt) -eq 1 \
+	  || { echo "handoff-sdc-bad-input: not every bad line was named"; exit 1; }
+	@echo "handoff-sdc-bad-input: the three sourcing SDC files failed and went unread, as expected"

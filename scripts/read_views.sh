@@ -1,5 +1,6 @@
 #!/bin/sh
 # read_views.sh LEVEL VIEWS SCRATCH REPORT [PARTITION_VIEWS]
+# SIGNOFF_REPORT names the sign-off's report.json of the level.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -16,6 +17,7 @@ pin=${PIN:-}
 sta=${STA:-sta}
 openroad=${OPENROAD:-openroad}
 python_exe=${PYTHON_EXE:-python3}
+signoff_report=${SIGNOFF_REPORT:-build/signoff/$level/report.json}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2
 sram_gds=$kit/libs.ref/sg13g2_sram/gds
 rm -rf "$scratch" && mkdir -p "$scratch"
@@ -51,11 +53,22 @@ env STEP=block LEVEL="$level" VIEW_DIR="$views" WRAPPER="$scratch/${level}_wrapp
 env STEP=parasitics LEVEL="$level" VIEW_DIR="$views" PARTITION_VIEW_DIR="$partition_views" OUT="$scratch/parasitics.txt" \
   $pin "$sta" -no_splash -exit scripts/read_views.tcl < /dev/null > "$scratch/parasitics.log" 2>&1
 
-# constraints
+# constraints of each mode and corner
+sessions=
 for mode in func shift; do
-  env STEP=constraints MODE=$mode LEVEL="$level" VIEW_DIR="$views" PARTITION_VIEW_DIR="$partition_views" \
-    OUT="$scratch/$mode.txt" $pin "$sta" -no_splash -exit scripts/read_views.tcl < /dev/null > "$scratch/$mode.log" 2>&1
+  for corner in slow typ fast; do
+    env STEP=constraints MODE=$mode CORNER=$corner LEVEL="$level" VIEW_DIR="$views" PARTITION_VIEW_DIR="$partition_views" \
+      OUT="$scratch/$mode.$corner.txt" $pin "$sta" -no_splash -exit scripts/read_views.tcl < /dev/null \
+      > "$scratch/$mode.$corner.log" 2>&1
+    sessions="$sessions $mode.$corner=$scratch/$mode.$corner.txt"
+  done
 done
 
+# slack against the sign-off
+python3 scripts/handoff_sdc_compare.py --level "$level" --report "$signoff_report" \
+  --table "$(dirname "$report")/sdc_slack.txt" $sessions > "$scratch/slack.txt" 2>&1
+
 python3 scripts/read_views_summary.py --level "$level" --out "$report" \
-  "$scratch/sums.txt" "$scratch/gds.txt" "$scratch/block.txt" "$scratch/parasitics.txt" "$scratch/func.txt" "$scratch/shift.txt"
+  "$scratch/sums.txt" "$scratch/gds.txt" "$scratch/block.txt" "$scratch/parasitics.txt" \
+  $(for mode in func shift; do for corner in slow typ fast; do echo "$scratch/$mode.$corner.txt"; done; done) \
+  "$scratch/slack.txt"

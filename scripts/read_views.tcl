@@ -177,7 +177,7 @@ proc step_block {} {
   global level view_dir corners tech_lef cell_lef
   set lef [view lef]
   set libs [lmap corner $corners {view $corner.lib}]
-  set sdc [view func.sdc]
+  set sdc [view func.slow.sdc]
   set wrapper $::env(WRAPPER)
   checking $lef {*}$libs
   require [concat [lmap name [list $lef {*}$libs $sdc] {file join $view_dir $name}] [list $wrapper]] [list $lef {*}$libs]
@@ -427,38 +427,110 @@ proc step_parasitics {} {
   finish
 }
 
-# constraints of one mode
+# plain SDC
+# A hand-off file must read without the project and without the sign-off's
+# helper, so every command must be an SDC command, brackets may only hold
+# object queries, and no word may name a variable, an expression, a path
+# outside the hand-off folder or a file that is not in it. Comments are not
+# read and are not judged.
+set sdc_commands {
+  all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock current_design
+  current_instance get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets get_pins get_ports
+  group_path set_case_analysis set_clock_gating_check set_clock_groups set_clock_latency set_clock_sense
+  set_clock_transition set_clock_uncertainty set_data_check set_disable_timing set_drive set_driving_cell
+  set_false_path set_fanout_load set_ideal_latency set_ideal_network set_ideal_transition set_input_delay
+  set_input_transition set_load set_logic_dc set_logic_one set_logic_zero set_max_area set_max_capacitance
+  set_max_delay set_max_fanout set_max_time_borrow set_max_transition set_min_capacitance set_min_delay
+  set_min_pulse_width set_multicycle_path set_operating_conditions set_output_delay set_port_fanout_number
+  set_propagated_clock set_resistance set_sense set_timing_derate set_units set_wire_load_min_block_size
+  set_wire_load_mode set_wire_load_model set_wire_load_selection_group
+}
+set object_queries {get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets get_pins get_ports
+  all_clocks all_inputs all_outputs all_registers list}
+set file_suffixes {sdc tcl lib db v sv vh spef sdf lef def gds oas json toml yaml txt py sh}
+
+proc check_plain {sdc path} {
+  set handle [open $path]
+  set text [string map [list "\\\n" " "] [read $handle]]
+  close $handle
+  set number 0
+  set commands 0
+  foreach line [split $text "\n"] {
+    incr number
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    incr commands
+    set command [lindex [split $line " \t"] 0]
+    if {$command eq "source"} {
+      fault $sdc "line $number sources a file: $line"
+    } elseif {$command ni $::sdc_commands} {
+      fault $sdc "line $number: $command is no SDC command"
+    }
+    # names in braces are taken literally, so only the rest can substitute
+    set bare [regsub -all {\{[^\{\}]*\}} $line {{}}]
+    if {[string first "\$" $bare] >= 0} {
+      fault $sdc "line $number names a Tcl variable: $line"
+    }
+    foreach {match query} [regexp -all -inline {\[\s*(\S+)} $bare] {
+      if {$query ni $::object_queries} {
+        fault $sdc "line $number evaluates $query: $line"
+      }
+    }
+    foreach word [regexp -all -inline {[^\s\{\}\[\]"]+} $line] {
+      if {[regexp {^[/~]} $word] || [regexp {(^|/)\.\.(/|$)} $word]} {
+        fault $sdc "line $number names a path outside the hand-off folder: $word"
+      } elseif {[regexp {\.([A-Za-z]+)$} $word -> suffix] && [string tolower $suffix] in $::file_suffixes
+                && ([string first / $word] >= 0 || ![file exists [file join [file dirname $path] $word]])} {
+        fault $sdc "line $number names a file that is not in the hand-off folder: $word"
+      }
+    }
+  }
+  if {$commands == 0} {
+    fault $sdc "no command"
+  }
+  return $commands
+}
+
+# constraints of one mode and corner
+# The file is read alone on the hand-off netlist, the corner's parasitics
+# and Liberty, and the worst slack of each kind of check is noted for the
+# comparison with the sign-off. The cells are read from the platform's copy
+# of the kit's library, which the sign-off reads.
 proc step_constraints {} {
-  global level view_dir
+  global level view_dir kit_root platform_dir corner_suffix sram_corner_suffix sram_masters
   set mode $::env(MODE)
+  set corner $::env(CORNER)
   set netlist [view v]
-  set sdc [view $mode.sdc]
-  checking $netlist $sdc
-  set files [lmap name [list $netlist $sdc] {file join $view_dir $name}]
+  set spef [view $corner.spef]
+  set sdc [view $mode.$corner.sdc]
+  checking $netlist $spef $sdc
+  set files [lmap name [list $netlist $spef $sdc] {file join $view_dir $name}]
   if {$level eq "sorrento_xtc"} {
-    lappend files [file join $::env(PARTITION_VIEW_DIR) xtc_partition.slow.lib]
+    lappend files [file join $::env(PARTITION_VIEW_DIR) xtc_partition.$corner.lib]
   }
-  require $files [list $netlist $sdc]
+  require $files [list $netlist $spef $sdc]
 
-  note "constraints of mode $mode"
-  define_corners slow
-  read_kit_libraries slow
-  link_netlist slow
-
-  # The chip holds the test inputs low in operation, as the integration
-  # notes tell, and reads the functional file that way.
-  if {$mode eq "func"} {
-    set ::hold_test_inputs 1
+  note "constraints of mode $mode at the $corner corner"
+  set commands [check_plain $sdc [file join $view_dir $sdc]]
+  if {[dict exists $::faults $sdc]} {
+    note "  $sdc: not read, since it is no plain SDC"
+    finish
   }
+  note "  $sdc: $commands commands, plain SDC"
+
+  define_corners $corner
+  read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$corner_suffix($corner).lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $kit_root/sg13g2_sram/lib/${master}_$sram_corner_suffix($corner).lib
+  }
+  link_netlist $corner
   foreach problem [captured [list read_sdc [file join $view_dir $sdc]]] {
     fault $sdc $problem
   }
-  set handle [open [file join $view_dir $sdc]]
-  set sources [regexp -all -inline -line {^\s*source\s+(\S+)} [read $handle]]
-  close $handle
-  foreach {line file} $sources {
-    set inside [string equal -length [string length [file normalize $view_dir]] [file normalize $file] [file normalize $view_dir]]
-    note "  $sdc sources $file[expr {$inside ? "" : ", outside the hand-off folder"}]"
+  foreach problem [captured [list read_spef [file join $view_dir $spef]]] {
+    fault $spef $problem
   }
 
   set clocks [lmap clock [all_clocks] {format "%s %g ns" [get_name $clock] [get_property $clock period]}]
@@ -475,6 +547,28 @@ proc step_constraints {} {
     note "  check_setup:"
     foreach line [split $text "\n"] {
       note "    [string trim $line]"
+    }
+  }
+
+  # worst slack of each kind of check
+  set ::sta_recovery_removal_checks_enabled 1
+  set ::sta_gated_clock_checks_enabled 1
+  foreach side {max min} {
+    set worst {}
+    foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+      set kind [string map {" " _} [$end check_role]]
+      set slack [get_property $end slack]
+      if {![dict exists $worst $kind] || $slack < [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slack [get_full_name [get_property $end startpoint]] \
+          [get_full_name [get_property $end endpoint]]]
+      }
+    }
+    if {[dict size $worst] == 0} {
+      fault $sdc "no path with a $side delay check"
+    }
+    dict for {kind found} $worst {
+      lassign $found slack from to
+      note [format "  slack %s %.6f %s to %s" $kind $slack $from $to]
     }
   }
   finish

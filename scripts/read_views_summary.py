@@ -19,7 +19,8 @@ def main():
     level = arguments.level
     views = ["%s.%s" % (level, suffix) for suffix in
              ["gds", "lef"] + ["%s.lib" % corner for corner in CORNERS] + ["v"]
-             + ["%s.spef" % corner for corner in CORNERS] + ["%s.sdc" % mode for mode in MODES]] + ["sha256sums.txt"]
+             + ["%s.spef" % corner for corner in CORNERS]
+             + ["%s.%s.sdc" % (mode, corner) for mode in MODES for corner in CORNERS]] + ["sha256sums.txt", "sdc_slack.txt"]
 
     texts = []
     verdicts = {view: [] for view in views}
