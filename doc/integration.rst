@@ -12,33 +12,35 @@ A folder is written again only when the content of one of its sources has
 changed. Each folder lists the SHA-256 sum of every file in
 ``sha256sums.txt``. The views are then read back as the chip would use
 them, and ``make handoff`` fails if any of them does not read cleanly.
-What was read stands in ``read_views.txt`` in each folder, and the reading
-is described in the record Hand-off views read back.
+What was read stands in ``read_views.txt`` in each folder, the slack of
+the constraints against the sign-off's in ``sdc_slack.txt``, and the
+reading is described in the record Hand-off views read back.
 
 Hand-off files
 --------------
 
 Every file name starts with the level's name (``LEVEL``).
 
-=======================  ======================================================
-File                     Contents
-=======================  ======================================================
-``LEVEL.gds``            Final layout with fill. The top's file holds the
-                         partition's cell once, placed four times.
-``LEVEL.lef``            Abstract with the outline, the signal and supply
-                         pins and the obstructions.
-``LEVEL.slow.lib``,      Timing model of one corner, with the level's clock
-``LEVEL.typ.lib``,       tree in every arc.
+=========================  ======================================================
+File                       Contents
+=========================  ======================================================
+``LEVEL.gds``              Final layout with fill. The top's file holds the
+                           partition's cell once, placed four times.
+``LEVEL.lef``              Abstract with the outline, the signal and supply
+                           pins and the obstructions.
+``LEVEL.slow.lib``,        Timing model of one corner, with the level's clock
+``LEVEL.typ.lib``,         tree in every arc.
 ``LEVEL.fast.lib``
-``LEVEL.v``              Final netlist. The top's netlist instantiates
-                         ``xtc_partition``, whose module is the partition's
-                         netlist. Supplies are not ports.
-``LEVEL.slow.spef``,     Parasitics extracted from the final layout.
+``LEVEL.v``                Final netlist. The top's netlist instantiates
+                           ``xtc_partition``, whose module is the partition's
+                           netlist. Supplies are not ports.
+``LEVEL.slow.spef``,       Parasitics extracted from the final layout.
 ``LEVEL.typ.spef``,
 ``LEVEL.fast.spef``
-``LEVEL.func.sdc``,      Committed constraints of each sign-off mode.
-``LEVEL.shift.sdc``
-=======================  ======================================================
+``LEVEL.MODE.CORNER.sdc``  Constraints of one sign-off mode (``func``,
+                           ``shift``) at one corner (``slow``, ``typ``,
+                           ``fast``), in plain SDC. Six files for each level.
+=========================  ======================================================
 
 The corners are those of the kit's libraries.
 
@@ -70,13 +72,57 @@ kit's rules hold one nominal model, so the slow file gives every
 capacitance 1.12 times and the fast file 0.88 times (the spread of the
 kit's max and min rule sets), and the typical file the nominal value.
 
-The constraints are the committed files of each mode with their common
-part in line, as synthesis hands them to the layout. They still source the
-sign-off command's SDC procedures, which place the port delays at the mean
-clock arrival of the level's registers. To time operation with the
-``func`` file, set ``hold_test_inputs`` to 1 before reading it, as the
-sign-off does, so that ``scan_en`` and ``test_mode`` are held low. Left
-unset, both stay free, as in the layout flow.
+The constraints are written by ``scripts/handoff_sdc.tcl`` from the
+committed constraints of each mode, which the sign-off also reads. Each
+mode is read as the sign-off reads it, with the variables of that mode in
+the sign-off configuration, on the routed netlist with one corner's
+parasitics and Liberty, and the timer writes the result. In ``func`` the
+variable ``hold_test_inputs`` is 1, so the file holds ``scan_en`` and
+``test_mode`` low by case analysis. Apart from their comments, the files
+hold SDC commands and object queries only, with no ``source`` line,
+variable, expression, file name or path. Each is read with the netlist,
+Liberty and parasitics of its own corner, and propagates the clocks
+itself.
+
+The committed constraints place the port budgets at the mean clock arrival
+of the level's registers, through the sign-off command's SDC procedures,
+which name the register clock pin nearest that mean as the reference pin
+of each port delay. OpenSTA times a port delay with a reference pin from
+that pin's clock arrival on the same side as the path, so a ``-max`` delay
+counts from the late arrival and a ``-min`` delay from the early one, both
+with the 5% derates of the constraints. The hand-off files add that
+arrival to every input delay and subtract it from every output delay, so
+that each delay counts from the clock's edge at its source port. The
+arrival changes with the corner, and a file that counted from one arrival
+would be wrong at the other corners, so each corner has a file of its own.
+The first lines of each file name the reference pins and their arrivals.
+The arrivals are the same in both modes.
+
+=================  ======  ====================  ====================
+Level              Corner  ``clk`` (ns)          ``ring_clk`` (ns)
+                           early, late           early, late
+=================  ======  ====================  ====================
+``xtc_partition``  slow    0.905186, 1.000469    0.614473, 0.679154
+``xtc_partition``  typ     0.577651, 0.638456    0.384661, 0.425152
+``xtc_partition``  fast    0.389277, 0.430254    0.254666, 0.281473
+``sorrento_xtc``   slow    1.892159, 2.091333    1.851240, 2.046108
+``sorrento_xtc``   typ     1.192426, 1.317944    1.157481, 1.279321
+``sorrento_xtc``   fast    0.800371, 0.884620    0.765006, 0.845533
+=================  ======  ====================  ====================
+
+For example, the partition's ``smp_data`` budget of 5.5 ns at the slow
+corner becomes an input delay of 6.500469 ns (``-max``) and 0.805186 ns
+(``-min``, from the budget of -0.1 ns). These numbers belong to the routed
+layout of the release, and ``make handoff`` writes the files again for a
+new layout.
+
+``make handoff`` reads every file back in OpenSTA with only the hand-off
+netlist, parasitics and Liberty, the kit's SRAM Liberty and the flow
+platform's copy of the cell Liberty, which the sign-off reads, and at the
+top the partition's hand-off Liberty. The worst setup slack (register and
+output paths) and the worst hold slack of each mode and corner must then
+agree with the sign-off's within 1 ps, and the recovery and removal slack
+is compared in the same way.
 
 Outline and pins
 ----------------

@@ -31,6 +31,10 @@ Hand-off views
 
 ``make handoff`` writes one folder for each level under build/handoff,
 with a sha256sums.txt, and reads every view back (runs/handoff_views.rst).
+The constraints are plain SDC with every clock arrival as a number, one
+file for each mode and corner because the arrival differs between corners.
+Each is read back alone and must give the sign-off's worst setup and hold
+slack within 1 ps (``sdc_slack.txt`` in each folder).
 
 =====================  ==========================================================
 View                   Files of each level (``LEVEL`` is the level's name)
@@ -40,7 +44,8 @@ LEF abstract           ``LEVEL.lef``
 Liberty                ``LEVEL.slow.lib``, ``LEVEL.typ.lib``, ``LEVEL.fast.lib``
 Gate-level netlist     ``LEVEL.v``
 Parasitics             ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
-Constraints            ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+Constraints            ``LEVEL.MODE.CORNER.sdc``, ``func`` and ``shift`` at ``slow``,
+                       ``typ`` and ``fast``
 =====================  ==========================================================
 
 The partition's port budgets (doc/budgets.rst) and the bus plan
@@ -64,9 +69,9 @@ Known limitations
   shares held back left up to 20 tracks at the c01 mouth and c23.
 * The router repairs with the kit's cell library, and the sign-off times
   with the platform's copy, which reads some paths up to 0.28 ns faster.
-* The hand-off constraints source the sign-off command's helper for the
-  mean clock arrival, so a chip team needs that helper to read them as
-  they stand.
+* The hand-off constraints hold the clock arrivals of the release layout
+  as numbers, so they fit that layout only and are written again with any
+  new one.
 * The static drop of the top is 0.38% of VDD against its 1% share, after
   its grid vias under the TopMetal1 pairs were cut to one column.
 
