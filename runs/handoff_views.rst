@@ -53,10 +53,15 @@ Netlist, SPEF       OpenSTA reads the netlist with the kit's Liberty of each
                     reports the annotation. A cell without a Liberty cell, an
                     unannotated driver that has a load or a partly annotated
                     driver fails.
-SDC                 OpenSTA reads each mode's file against the linked netlist at
-                    the slow corner, func with ``hold_test_inputs`` set to 1 as
-                    the integration notes tell. ``check_setup -verbose`` is
-                    recorded but not judged.
+SDC                 Each mode's file of each corner must be plain SDC: SDC
+                    commands and object queries only, and no ``source``, Tcl
+                    variable, expression, path outside the folder or file
+                    that is not in it. OpenSTA then reads it alone against
+                    the linked netlist with the corner's SPEF and Liberty, as
+                    a chip team would. ``check_setup -verbose`` is recorded
+                    but not judged. The worst slack of each kind of check is
+                    compared with the sign-off's (Stand-alone constraints,
+                    below).
 ==================  ==============================================================
 
 The reader's own warnings on pins that the LEF and a Liberty file do not
@@ -107,10 +112,8 @@ extraction writes no net for them. They are the following.
   ``u_part1`` and ``u_part3`` (3). Only the ``cln_first`` of ``u_part2`` is
   read.
 
-Both levels' SDC files source the sign-off command's SDC procedures from
-its installation, outside the hand-off folder, as the integration notes
-say. A chip team must have that file to read them. ``check_setup``
-reported the following at both levels, and none of it was judged.
+``check_setup`` reported the following at both levels and every corner,
+and none of it was judged.
 
 * ``rst_n`` and ``ring_rst_n`` have no input delay, because only a
   ``set_max_delay`` bounds them.
@@ -127,42 +130,40 @@ Timing of the models
 
 The wrapper's clocks are propagated from its ports. With ideal clocks the
 timer takes the model's clock tree path out of its arcs, which gave a
-clock-to-output time of -0.221 ns at the fast corner. Worst slack at the
-wrapper, in ns, with the func SDC of the level:
+clock-to-output time of -0.221 ns at the fast corner. The wrapper reads
+the level's ``func`` file of the slow corner, whose port delays hold the
+slow clock arrival, at every corner. Worst slack at the wrapper, in ns:
 
 =================  ======  ============================  ============================
 Level              Corner  Setup                         Hold
 =================  ======  ============================  ============================
-``xtc_partition``  slow    -0.258 at ``nbr_out_hi[8]``   -0.406 at ``smp_data[18]``
-``xtc_partition``  typ     0.484 at ``nbr_out_hi[8]``    -0.321 at ``smp_data[18]``
-``xtc_partition``  fast    0.916 at ``nbr_out_hi[8]``    -0.274 at ``smp_data[18]``
-``sorrento_xtc``   slow    -0.219 at ``scan_out[3]``     -1.687 at ``scan_en``
-``sorrento_xtc``   typ     1.954 at ``scan_out[3]``      -1.082 at ``scan_en``
-``sorrento_xtc``   fast    2.907 at ``det_data[46]``     -0.755 at ``corr_data[67]``
+``xtc_partition``  slow    0.519 at ``smp_data[17]``     0.355 at ``ring_in_data[4]``
+``xtc_partition``  typ     0.643 at ``smp_data[17]``     -0.077 at ``rb_data[15]``
+``xtc_partition``  fast    0.706 at ``smp_data[17]``     -0.365 at ``rb_data[15]``
+``sorrento_xtc``   slow    1.151 at ``corr_valid``       0.373 at ``ring_in_data[6]``
+``sorrento_xtc``   typ     1.162 at ``corr_valid``       -0.444 at ``det_data[110]``
+``sorrento_xtc``   fast    1.165 at ``corr_valid``       -0.944 at ``det_data[110]``
 =================  ======  ============================  ============================
 
-These are readings of the models and not sign-off figures. Each SDC places
-its port budgets at the mean clock arrival of the level's own registers,
-which the wrapper cannot reach inside a model, so at the wrapper they
-count from the clock edge at the port. The models' arcs carry the level's
-clock tree, whose latency for a rising ``clk`` at zero input slew is 0.71
-to 0.86 ns in the partition's slow model and 2.04 to 2.33 ns in the top's.
-The outputs therefore look late and the inputs' hold short by about that
-latency.
+These are readings of the models and not sign-off figures. At the typical
+and fast corners the file still adds the slow clock arrival to every port
+delay, while the models' arcs carry the shorter tree of their own corner,
+so the outputs' hold looks short there.
 
 Time
 ----
 
-Both levels were read in 33 s of wall time on three cores. The sessions
-themselves took these times, and the rest is tool start-up.
+The reading on the release layout took these times in its sessions, on
+cores 8 to 11, and the rest is tool start-up. ``make handoff`` took 71 s
+of wall time in all, with the writing of the twelve SDC files.
 
 =================================  ===================  ===================
 Session                            ``xtc_partition``    ``sorrento_xtc``
 =================================  ===================  ===================
-GDS                                1.3 s                3.3 s
-LEF, Liberty and wrapper timing    0.3 s                0.4 s
-Netlist and three SPEF files       10.8 s               5.1 s
-SDC, func and shift                2.2 s and 2.0 s      1.9 s and 2.4 s
+GDS                                1.0 s                3.1 s
+LEF, Liberty and wrapper timing    0.3 s                0.3 s
+Netlist and three SPEF files       8.1 s                4.2 s
+SDC, six sessions                  4.7 to 5.9 s each    2.7 to 2.9 s each
 =================================  ===================  ===================
 
 Bad input
@@ -203,3 +204,132 @@ read every view back in 30 s: ``xtc_partition`` 12 of 12 files without
 fault (13 s of reading) and ``sorrento_xtc`` 12 of 12 (11 s). Each
 corner's SPEF is now the sign-off's own extraction of that corner, so the
 three files of a level differ.
+
+Stand-alone constraints
+-----------------------
+
+The committed constraints give the port budgets against the mean clock
+arrival through the sign-off command's SDC procedures, which resolve to a
+``-reference_pin`` on a register clock pin once the tree is built, and the
+``func`` mode needed ``hold_test_inputs`` from the sign-off configuration.
+The hand-off files were copies of them, so a chip team could not read them
+without the sign-off command. ``scripts/handoff_sdc.tcl`` now reads the
+committed constraints as the sign-off does, in OpenROAD on the routed
+netlist with one corner's SPEF and Liberty and the macros' LEF, and writes
+``LEVEL.MODE.CORNER.sdc`` with each port delay counted from the clock edge.
+OpenSTA takes the late arrival at the reference pin for a ``-max`` delay
+and the early one for a ``-min`` delay, with the 5% derates, for outputs as
+for inputs and without pessimism removal, so the writer adds that arrival
+to input delays and subtracts it from output delays. The arrival changes by
+more than a factor of two from the fast to the slow corner, hence one file
+for each corner. The LEF is read because the procedures leave the SRAMs
+and the partitions out of the mean by their LEF class. Written in OpenSTA
+alone, without the LEF, the mean took in the SRAMs' and the partitions'
+clock pins and chose other reference pins, whose arrivals at the top's
+slow corner lay up to 12 ps from the sign-off's.
+
+The sign-off's figures came from its own session, run on the release
+layout of ``77d5688`` in the build folder::
+
+    signoff run signoff/xtc_partition.toml -j 4 --only slack --out build/signoff/xtc_partition
+    signoff run signoff/sorrento_xtc.toml -j 4 --only slack --out build/signoff/sorrento_xtc
+    make handoff CPUS=8-11 THREADS=4 -j 4 -o build/partition/1_floorplan.key ...
+
+The ``-o`` options name every stage key of both levels, the two synthesis
+stamps, the top's SPEF files and both GDS files, for the reason given
+under Not met below. Both sign-off runs passed their slack check (39 and
+45 items). Every input that the two reports list (DEF files, committed
+mode constraints, design descriptions and the partition's final views)
+has the SHA-256 sum that the reports give, and the hand-off SPEF files are
+the sign-off's own extractions, apart from the date line.
+
+Worst setup is the lower of the sign-off items ``setup`` (register
+endpoints, with the ``set_max_delay`` bounds) and ``output_setup``, and
+worst hold the lower of ``hold`` and ``output_hold``, for each mode and
+corner. Recovery and removal are compared on their own. A missing report,
+item or read-back figure, an item that does not parse or a file that did
+not read cleanly fails the comparison. Slack in ns, and the difference of
+the read-back from the sign-off in ps:
+
+=================  ======  ======  =========  ==========  ======  =========  ==========  ======
+Level              Mode    Corner  Setup      Read back   ps      Hold       Read back   ps
+=================  ======  ======  =========  ==========  ======  =========  ==========  ======
+``xtc_partition``  func    slow    0.45035    0.45035     +0.00   0.36745    0.36745     +0.00
+``xtc_partition``  func    typ     0.99936    0.99936     +0.00   0.20644    0.20644     -0.00
+``xtc_partition``  func    fast    1.27100    1.27095     -0.05   0.10134    0.10134     -0.00
+``xtc_partition``  shift   slow    3.16420    3.16419     -0.01   0.36748    0.36748     -0.00
+``xtc_partition``  shift   typ     3.89050    3.89046     -0.04   0.20644    0.20644     -0.00
+``xtc_partition``  shift   fast    4.29960    4.29956     -0.04   0.10134    0.10134     -0.00
+``sorrento_xtc``   func    slow    1.13770    1.13771     +0.01   0.37701    0.37701     -0.00
+``sorrento_xtc``   func    typ     1.92390    1.92386     -0.04   0.20473    0.20473     +0.00
+``sorrento_xtc``   func    fast    2.36190    2.36191     +0.01   0.10372    0.10372     -0.00
+``sorrento_xtc``   shift   slow    2.47400    2.47400     +0.00   0.37703    0.37703     +0.00
+``sorrento_xtc``   shift   typ     4.52270    4.52268     -0.02   0.20473    0.20473     +0.00
+``sorrento_xtc``   shift   fast    5.68480    5.68475     -0.05   0.10372    0.10372     -0.00
+=================  ======  ======  =========  ==========  ======  =========  ==========  ======
+
+The worst setup is a register path and the worst hold a register path in
+every row, so the output items never set a figure here, although they were
+compared within each pair. Recovery agreed within 0.05 ps everywhere, and
+removal within 0.01 ps in ``func``. Neither level has a removal path in
+``shift``, where ``test_mode`` takes the reset synchronisers out and the
+reset ports carry a false path for hold, and neither the sign-off nor the
+read-back reports one. The sign-off prints its items to five significant
+digits, so above 10 ns (the output paths of ``shift`` at the top) its
+figures are exact only to 1 ps. The comparison of each level stands in
+``sdc_slack.txt`` beside its views.
+
+``make handoff-sdc-bad-input`` links the partition's views into a scratch
+folder and adds ``source`` lines to three SDC files: ``/opt/signoff/sdc.tcl``
+in ``func.slow``, ``../xtc_partition.shift.sdc`` in ``shift.typ`` and
+``xtc_partition.common.sdc``, a file that is not in the folder, in
+``shift.fast``. It passed in 26 s::
+
+    fault in xtc_partition.func.slow.sdc: line 2 sources a file: source /opt/signoff/sdc.tcl
+    fault in xtc_partition.func.slow.sdc: line 2 names a path outside the hand-off folder: /opt/signoff/sdc.tcl
+    fault in xtc_partition.shift.typ.sdc: line 2 names a path outside the hand-off folder: ../xtc_partition.shift.sdc
+    fault in xtc_partition.shift.fast.sdc: line 2 names a file that is not in the hand-off folder: xtc_partition.common.sdc
+    FAIL xtc_partition: 12 of 17 files read without fault, 24 s of reading
+
+None of the three files was read, their modes and corners failed the slack
+comparison, and the other three SDC files and every other view passed.
+``make handoff-read-bad-input`` still passes, and its cut slow SPEF now
+also fails the comparison at the slow corner (hold -0.278 ns against the
+sign-off's 0.367 ns in ``shift``).
+
+Not met
+~~~~~~~
+
+The stage keys of the layout hash ``THREADS`` with the tool version, and
+the build folder was made with ``THREADS=8``. A first ``make handoff``
+with ``THREADS=4`` therefore began the partition's and the top's layout
+again and was stopped in the partition's detailed route, whose routed
+result it had not yet replaced. The partition's stages up to global route
+were rebuilt with ``THREADS=8`` and gave the same abstract, placement and
+tree files as with four threads. The top's stages up to detailed placement
+had run again with four threads. The partition's synthesis folder was
+emptied by a slip during that repair, and synthesis was run again and gave
+the netlist and constraints that the floorplan key holds. A later run
+merged the partition's GDS again, extracted its SPEF files again (still
+equal to the sign-off's) and, before it stopped, deleted the partition's
+final Liberty views, which were rebuilt with the SHA-256 sums that the
+top's sign-off report lists. The logs of all these stages are the new
+runs', and the partition's detailed route log is the stopped run's. Every
+stage key again holds its ``THREADS=8`` digest, and the ``-o`` options
+above kept the later runs from the routed stages.
+
+Not checked
+~~~~~~~~~~~
+
+* The plain-SDC check reads the text line by line against a list of SDC
+  commands and object queries. It was seen to fail on ``source`` lines,
+  not on a variable or an expression, which the written files never hold.
+* Only the worst slack of each kind of check is compared, not each path.
+  Pulse width and minimum period are not compared.
+* The comparison trusts a sign-off report whose listed inputs match. The
+  reports list the mode files but not the common constraints file that
+  each of them sources, so a change to that file alone is not seen as a
+  stale report.
+* The writer refuses a port delay against a falling clock edge and a clock
+  source latency, and the read-back takes one clock per reference pin.
+  None of these occurs in the committed constraints.
