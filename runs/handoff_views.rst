@@ -322,8 +322,9 @@ Not checked
 ~~~~~~~~~~~
 
 * The plain-SDC check reads the text line by line against a list of SDC
-  commands and object queries. It was seen to fail on ``source`` lines,
-  not on a variable or an expression, which the written files never hold.
+  commands and object queries. Besides the ``source`` lines of the bad
+  input, it was seen to fail on a variable, ``expr``, ``exec`` and
+  ``read_sdc`` in one session outside make, which no make target repeats.
 * Only the worst slack of each kind of check is compared, not each path.
   Pulse width and minimum period are not compared.
 * The comparison trusts a sign-off report whose listed inputs match. The

@@ -505,7 +505,7 @@ proc step_constraints {} {
   set netlist [view v]
   set spef [view $corner.spef]
   set sdc [view $mode.$corner.sdc]
-  checking $netlist $spef $sdc
+  checking $sdc
   set files [lmap name [list $netlist $spef $sdc] {file join $view_dir $name}]
   if {$level eq "sorrento_xtc"} {
     lappend files [file join $::env(PARTITION_VIEW_DIR) xtc_partition.$corner.lib]
@@ -519,6 +519,7 @@ proc step_constraints {} {
     finish
   }
   note "  $sdc: $commands commands, plain SDC"
+  checking $netlist $spef
 
   define_corners $corner
   read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$corner_suffix($corner).lib
