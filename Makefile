@@ -48,6 +48,7 @@ include flow/handoff.mk
 include scripts/handoff_read.mk
 include tools/xprop.mk
 include tools/scan.mk
+include scripts/spare_checks.mk
 -include scripts/flat.mk
 
 synth: $(SYNTH_DIR)/xtc_partition/done $(SYNTH_DIR)/sorrento_xtc/done

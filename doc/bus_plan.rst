@@ -121,7 +121,7 @@ Readback and writes,             17 + 13  top region, c23                       
 Readback and writes,             17 + 13  top region, c23, south strip, east strip     none         3.8 mm
 ``u_part3``
 Ring into ``u_part0``            9        top region, north strip, west strip          none         2.0 mm
-Ring ``u_part0`` to ``u_part1``  9        top region, c01, west strip                  none         2.0 mm
+Ring ``u_part0`` to ``u_part1``  9        top region, north strip, west strip          none         2.0 mm
 Ring ``u_part1`` to ``u_part2``  9 each   across c12, across c23                       none         0.1 mm
 and ``u_part2`` to ``u_part3``
 Ring ``u_part3`` to the top      9        east strip, south strip, c23, top region     none         3.3 mm
@@ -147,7 +147,10 @@ north edge above ``u_part0``, so all of them enter through the north
 strip. The ring into ``u_part0`` takes the north strip as well, which keeps
 c01 for the buses that have no other way. Its source, the top's ring node,
 stands in the middle of the top region, from where c01 is the shorter way,
-so each bit passes two fixed buffers at the ends of the north strip.
+so each bit passes two fixed buffers at the ends of the north strip. The
+ring from ``u_part0``'s east pins to ``u_part1``'s west pins passes two
+such buffers as well, two rows higher, and so leaves c01 to the exchange
+and the cleaned samples of ``u_part0``.
 
 The ring back from ``u_part3`` takes the south strip and c23, as the
 implementation plan has it, since the notch floor is closed. That fills
@@ -172,12 +175,12 @@ west strip    between c01 and the pins of  input to ``u_part1`` to ``u_part3``  
 south strip   under ``u_part1``            input to ``u_part2`` and ``u_part3``      128     219       91
                                            (54), cleaned output of ``u_part0`` and
                                            ``u_part1`` (68), trees (6)
-north strip   above the west end of        ring into ``u_part0`` (9), scan in and    35      112       77
-              ``u_part0``                  out of all chains (20), trees (6)
-c01           west of the cleaned output   exchange 0 to 1 and 1 to 0 (24),          73      135       62
-              pins of ``u_part0``          cleaned output of ``u_part0`` (34), ring
-                                           ``u_part0`` to ``u_part1`` (9), trees
-                                           (6)
+north strip   above the west end of        rings into ``u_part0`` and ``u_part1``    44      112       68
+              ``u_part0``                  (18), scan in and out of all chains
+                                           (20), trees (6)
+c01           west of the cleaned output   exchange 0 to 1 and 1 to 0 (24),          64      135       71
+              pins of ``u_part0``          cleaned output of ``u_part0`` (34),
+                                           trees (6)
 c12           beside the sample pins of    input to ``u_part2`` (27), exchange 1 to  61      142       81
               ``u_part2``                  2 and 2 to 1 (24), scan chains (4),
                                            trees (6)

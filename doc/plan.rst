@@ -135,7 +135,9 @@ Readback, coefficient writes     top region to the east edges: directly to   as 
                                  the south strip and the east strip to
                                  ``u_part3``
 Ring                             top region, ``u_part0`` to ``u_part3`` in   none (40 ns)
-                                 turn, back to the top region
+                                 turn, back to the top region; into
+                                 ``u_part0`` and ``u_part1`` by the north
+                                 strip and the west strip
 ===============================  ==========================================  ======================
 
 The correlator's ``corr_valid`` is the one input of the sample path that
@@ -182,6 +184,125 @@ the channels and strips, which the buses need.
 Static IR drop is limited to 3% per rail in total: 2.0% inside a partition
 from its TopMetal1 pins and 1.0% in the top from the chip grid to the
 partitions' pins.
+
+Spare cells
+-----------
+
+A logic fix that is found after the masks are made must be built from
+cells that already stand in the layout, by a change of metal and vias
+alone. Both levels therefore hold groups of spare cells. Each spare has
+its inputs tied, low but for a flop's reset, and its output open. The
+groups are inserted after global placement (stage ``2_1_spares``), so
+that they stand among the logic that they are meant for, and the
+legaliser and the router take them like any other cell. The synthesized
+netlist holds no spare, so the cell limits do not count them.
+
+Where a fix is likely
+^^^^^^^^^^^^^^^^^^^^^
+
+The datapath of the partition (windows, replica sums, multiplies and the
+subtraction) is fixed by the bit-exact reference model and tested against
+it on every sample, so a late fix is far more likely in the control logic:
+the framing of a shot (``u_shot``), the ring node and its commit
+(``u_ring_node``, ``u_active``), the coefficient schedule (``u_coef``),
+the readback (``u_readback``), the bank control (``u_banks``) and the zone
+statistics (``g_stats``). At the top the same holds for the update engine
+with its readback queues, the ring node with the status crossing, and the
+commit and shot control. The top's buses are the other likely place: a bus
+that misses its cycle on silicon needs a repeater or a retiming register
+at one of its stations.
+
+Mix
+^^^
+
+Every group can build a small fix by itself: a changed condition (two or
+three gates and an inverter), a gated or muxed signal, a parity or compare
+bit, and one to three registers. The flops are the scan flop with reset
+that the design uses throughout. Each group has its own tie cells, one for
+every eight tied pins, which is the kit's fanout limit. A tie cell can also
+drive a constant into a fix.
+
+=====================  ===========================  ===========================  ============================
+Cell                   Partition group              Top control group            Top station group
+=====================  ===========================  ===========================  ============================
+``sg13g2_inv_1``       2                            2                            1
+``sg13g2_inv_4``       1
+``sg13g2_buf_1``       1                            1
+``sg13g2_buf_4``       1                                                         2
+``sg13g2_nand2_1``     2                            2                            1
+``sg13g2_nor2_1``      2                            2                            1
+``sg13g2_a21oi_1``     1                            1
+``sg13g2_a22oi_1``     1
+``sg13g2_o21ai_1``     1                            1
+``sg13g2_mux2_1``      1                            1
+``sg13g2_xor2_1``      1                            1
+``sg13g2_xnor2_1``     1
+``sg13g2_sdfrbpq_1``   3                            2                            2
+``sg13g2_tielo``       5                            4                            2
+``sg13g2_tiehi``       1                            1                            1
+Cells                  24                           18                           10
+=====================  ===========================  ===========================  ============================
+
+A station group holds repeaters and flops first, because that is what a
+bus needs. It can give a control bit of a bus (a valid, a first or an
+apply) or two data bits a retiming register, or repeat a few bits. A whole
+data bus (12 to 34 bits) cannot gain a register by metal alone, since that
+would take a few hundred flops at the stations, about a tenth of the top's
+cells.
+
+Number and places
+^^^^^^^^^^^^^^^^^
+
+In the partition, one group stands at the centre of the cells of each
+control block named above. A group that falls within 50 um of an earlier
+one on the same clock is left out, because the two blocks' cells are
+interleaved there (``g_stats`` is served by the group of ``u_shot``). A
+3 by 3 grid over the core then adds a group at each point that lies
+neither within an SRAM's halo nor within 150 um of a control group. The
+grid pitch of about 340 by 306 um keeps every cell within about 230 um of a
+group, where a new Metal3 or Metal4 wire adds well under 0.1 ns at the
+slow corner. This gives 12 groups of 24, or 288 cells, 1.3% of the
+partition's 22,721 placed standard cells, which is at the low end of the
+usual 1 to 2% because the datapath needs none.
+
+At the top, the three control groups stand at the centres of their
+blocks. The nine station groups stand where the bus plan's buses turn or
+branch (Sorrento-XTC bus plan, Buses): at the exchange registers in c01,
+c12 and c23, in the west strip beside ``u_part1``, at the corner of the
+west and south strips, in the south strip at the feet of c12 and c23, in
+the east strip beside ``u_part3`` and in the north strip above
+``u_part0``. The west strip's group stands beside ``u_part1`` rather than
+at the mouth of c01, because the global route ran over capacity on the
+east-west layers at the mouth once a group stood there. This gives 144 cells,
+2.1% of the top's 6,885 placed standard cells (the partitions' own not
+counted). The figure is at the high end because every station needs its
+own repeaters and flops: a bus can gain one only where a group stands.
+
+The partition's spares are in all four copies. Every spare's instance name
+is ``spare_GROUP_INDEX``, and runs/spare_cells_xtc_partition.csv and
+runs/spare_cells_sorrento_xtc.csv list each spare with its cell, its
+lower-left corner and its group, as routed.
+
+Clock, reset, scan and dont_touch
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A spare flop's clock pin is on the root of its group's clock (``clk``, or
+``ring_clk`` for the groups of the ring node), so the tree builder gives it
+a leaf and a fix needs no new clock wire. Its reset pin is tied high and
+its data, scan data and scan enable low. The flops are not dont_touch,
+because the tree builder must move their clock pins to its buffers. The
+gates and the tie cells are dont_touch, with the tie nets, so that repair
+neither resizes nor removes them.
+
+The spare flops stay off the scan chains. On a chain a spare's output
+would drive the next flop's scan input, so it would no longer be open, and
+the chains' lengths and order, which the scan shift simulation and the
+tester's patterns count, would change with every fix. A fix that takes a
+spare flop into use links it into the nearest chain by metal: its scan
+input from a neighbour on the chain and its scan enable from the
+``scan_en`` tree. The chain checks of the flow and the scan rules leave
+out every flop named ``spare_*``, after checking that it is tied and its
+output open.
 
 Budgets
 -------

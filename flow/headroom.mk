@@ -8,27 +8,17 @@ SPARES_TOP ?= runs/spare_cells_sorrento_xtc.csv
 PART_GCELLS := $(PART_OUT)/reports/5_1_global_route_gcells.txt
 TOP_GCELLS := $(TOP_OUT)/reports/5_1_global_route_gcells.txt
 
-# gcell capacity and usage of each level's global route
-# The dumps read the routed layout that build/ holds and never start the
-# layout stages, whose keys count THREADS, so a run with other threads
-# would otherwise route both levels again. A dump is redone when its
-# database or script is newer.
-# headroom_dump: level folder, environment
-define headroom_dump
-	@odb=$(1)/5_1_global_route.odb; dump=$(1)/reports/5_1_global_route_gcells.txt; \
-	test -f $$odb || { echo "route_headroom: $$odb is missing, run make route"; exit 1; }; \
-	if [ ! $$dump -nt $$odb ] || [ ! $$dump -nt flow/route_headroom.tcl ]; then \
-	  echo "route: $(1) 5_1_global_route_gcells"; \
-	  env $(2) $(PNR) -threads $(THREADS) flow/route_headroom.tcl < /dev/null > $(1)/5_1_global_route_gcells.log 2>&1 \
-	    && [ -s $$dump ] || { tail -n 5 $(1)/5_1_global_route_gcells.log; rm -f $$dump; \
-	    echo "route_headroom: the dump of $(1) failed"; exit 1; }; \
-	fi
-endef
+# gcell capacity and usage of each level's global route, keyed on that
+# stage like the stages themselves
+$(PART_OUT)/5_1_gcells.key: route-keys $(PART_OUT)/5_1_global_route.key
+	$(call route_key,$(PART_OUT)/5_1_global_route.key $(ROUTE_COMMON) flow/route_headroom.tcl)
+$(TOP_OUT)/5_1_gcells.key: route-keys $(TOP_OUT)/5_1_global_route.key
+	$(call route_key,$(TOP_OUT)/5_1_global_route.key $(ROUTE_COMMON) flow/route_headroom.tcl)
 
-$(PART_GCELLS): FORCE
-	$(call headroom_dump,$(PART_OUT),$(PART_ROUTE_ENV))
-$(TOP_GCELLS): FORCE
-	$(call headroom_dump,$(TOP_OUT),$(TOP_ROUTE_ENV))
+$(PART_GCELLS): $(PART_OUT)/5_1_gcells.key | $(PART_OUT)/5_1_global_route.odb
+	$(call route_run,$(PART_OUT)/5_1_global_route_gcells.log,$(PART_ROUTE_ENV),flow/route_headroom.tcl)
+$(TOP_GCELLS): $(TOP_OUT)/5_1_gcells.key | $(TOP_OUT)/5_1_global_route.odb
+	$(call route_run,$(TOP_OUT)/5_1_global_route_gcells.log,$(TOP_ROUTE_ENV),flow/route_headroom.tcl)
 
 HEADROOM_ARGS = --dump xtc_partition=$(PART_GCELLS) --dump sorrento_xtc=$(TOP_GCELLS)
 

@@ -155,6 +155,12 @@ route-record:
 
 route: partition-final partition-views top-final route-record route-pictures
 
+# spare cells of the routed levels, the lists that runs/ keeps
+.PHONY: spare-lists
+spare-lists: $(PART_OUT)/6_final.def $(TOP_OUT)/6_final.def
+	python3 scripts/spare_list.py xtc_partition $(PART_OUT)/6_final.def runs/spare_cells_xtc_partition.csv
+	python3 scripts/spare_list.py sorrento_xtc $(TOP_OUT)/6_final.def runs/spare_cells_sorrento_xtc.csv
+
 # pictures of the routed levels
 $(PART_OUT)/xtc_partition_routed.png: $(PART_OUT)/6_final.def flow/picture.tcl
 	env DEF=$< IMAGE=$@ IMAGE_WIDTH=560 QT_QPA_PLATFORM=offscreen \

@@ -204,20 +204,28 @@ proc net_reaches_port {net port_name} {
 }
 
 proc check_scan {design} {
-  global scan_chains
+  global scan_chains spare_prefix
   set block [ord::get_db_block]
   set plain {}
   set scan_flops 0
+  set spares 0
+  set open_faults {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[is_plain_flop $name]} {
       lappend plain [$inst getName]
+    } elseif {[is_scan_flop $name] && [string match $spare_prefix* [$inst getName]]} {
+      # spare flops stay off the chains with their output open
+      incr spares
+      if {[[$inst findITerm Q] getNet] ne "NULL"} {
+        lappend open_faults "spare [$inst getName] drives a net"
+      }
     } elseif {[is_scan_flop $name]} {
       incr scan_flops
     }
   }
-  verdict scan_flops [lmap name $plain {string cat "$name is no scan flop"}] \
-    "all $scan_flops flops are scan flops"
+  verdict scan_flops [concat [lmap name $plain {string cat "$name is no scan flop"}] $open_faults] \
+    "all [expr {$scan_flops + $spares}] flops are scan flops, $spares of them spares with open outputs"
 
   set faults {}
   set visited 0
