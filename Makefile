@@ -93,8 +93,14 @@ $(BASE_DEFS) &:
 	cp $(BASE_DIR)/source/build/partition/6_final.def $(BASE_DIR)/xtc_partition.def
 	cp $(BASE_DIR)/source/build/top/6_final.def $(BASE_DIR)/sorrento_xtc.def
 
-.PHONY: release-1.0
+.PHONY: release-1.0 frozen-pins
 release-1.0: $(BASE_DEFS)
+
+# The top's pins stand where release 1.0 placed them. This writes the
+# floorplan's file of them from that release's layout.
+frozen-pins: $(BASE_DIR)/sorrento_xtc.def
+	python3 scripts/frozen_pins.py $< flow/sorrento_xtc_pins.tcl \
+	  --source "the routed layout of sorrento_xtc in release 1.0 (commit $(BASE_RELEASE))"
 
 # whole sign-off
 # Both levels are built to GDS first, and the partition's run comes ahead

@@ -96,7 +96,7 @@ partition-timing: $(PART_TIMING)
 # top
 $(TOP_OUT)/1_floorplan.key: layout-keys $(TOP_NETLIST) $(TOP_SDC) $(PART_BLOCK)
 	$(call stage_key,$(TOP_NETLIST) $(TOP_SDC) $(PART_BLOCK) $(LAYOUT_COMMON) flow/scan.tcl \
-	  flow/top_floorplan.tcl flow/top_grid.tcl)
+	  flow/top_floorplan.tcl flow/sorrento_xtc_pins.tcl flow/top_grid.tcl)
 $(TOP_OUT)/2_place_global.key: layout-keys $(TOP_OUT)/1_floorplan.key
 	$(call stage_key,$(TOP_OUT)/1_floorplan.key $(TOP_SDC) $(LAYOUT_COMMON) flow/scan.tcl flow/checks.tcl \
 	  flow/place_global.tcl)

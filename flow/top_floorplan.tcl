@@ -127,46 +127,20 @@ foreach {strip pattern} $strip_registers {
 }
 
 # pins
-set region_x [expr {$part_x(u_part0) + $partition_width}]
-# Correlator pins sit beside the partitions that take them. Channels 4 to 7
-# enter at the south end of the west edge, so that their bus to u_part2 and
-# u_part3 runs through the south strip into c12 and c23 as planned; left to
-# the pin placer, they spread along the whole edge and crowded c01.
-set upper_band [expr {$part_y(u_part1) + 0.45 * $partition_height}]
-proc channel_bits {first last} {
-  set names {}
-  for {set bit [expr {12 * $first}]} {$bit < 12 * ($last + 1)} {incr bit} {
-    lappend names "corr_data\[$bit\]"
-  }
-  return $names
-}
-set_io_pin_constraint -pin_names [channel_bits 0 1] \
-  -region left:[format %.2f $part_y(u_part0)]-[format %.2f [expr {$part_y(u_part0) + $partition_height}]]
-set_io_pin_constraint -pin_names [concat [channel_bits 2 3] corr_valid] \
-  -region left:[format %.2f $upper_band]-[format %.2f [expr {$part_y(u_part1) + $partition_height}]]
-set_io_pin_constraint -pin_names [channel_bits 4 7] \
-  -region left:[format %.2f $part_y(u_part1)]-[format %.2f $upper_band]
-set_io_pin_constraint -pin_names [port_names $top_pins(south)] -region bottom:*
-set_io_pin_constraint -pin_names [port_names $top_pins(north)] \
-  -region top:[format %.2f $west]-[format %.2f $region_x]
-set_io_pin_constraint -pin_names [port_names $top_pins(ring)] \
-  -region top:[format %.2f $region_x]-[format %.2f $notch_x]
-
-# The strobes enter on the notch's west edge, beside the top region. They
-# are placed by hand because the pin placer keeps to the outer edges, and
-# halfway between two Metal5 mesh straps, because the grid builder leaves
-# out a strap that would pass over a pin (PDN-0179). The router counts the
-# notch as an obstruction, so each pin keeps the Metal3 spacing from its
-# edge, and its centre line lies on a Metal3 track.
-set mesh_band [expr {floor((($notch_y + $height) / 2 - $margin_y) / $mesh_pitch)}]
-set strobe_y [round_down [expr {$margin_y + $mesh_band * $mesh_pitch + $mesh_offset \
-  + ($mesh_spacing + $mesh_width + $mesh_pitch) / 2}] 0.42]
-foreach name [port_names $top_pins(notch)] {
-  place_pin -pin_name $name -layer $pin_layer_horizontal \
-    -location [list [expr {$notch_x - $notch_pin_inset - 0.36}] $strobe_y] -pin_size {0.72 0.2}
-  set strobe_y [expr {$strobe_y + 4 * 0.42}]
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 10
+# Every signal pin stands exactly where release 1.0 placed it, so that the
+# chip sees the same pins and pin order from release to release. The file
+# is written from that release's routed layout. There, the correlator pins
+# of channels 0 and 1 were held beside u_part0, those of channels 2 and 3
+# with corr_valid on the upper part of u_part1's height and those of
+# channels 4 to 7 on its lower part, so that the bus to u_part2 and u_part3
+# runs through the south strip. The detector pins were held to the south
+# edge, the clocks, resets and test pins to the north edge above u_part0,
+# and the ring pins to the north edge above the top region, and the pin
+# placer chose the order. The strobes were placed by hand on the notch's
+# west edge, a Metal3 spacing inside it, halfway between two Metal5 mesh
+# straps, because the grid builder leaves out a strap that would pass over
+# a pin (PDN-0179).
+source [file join [file dirname [info script]] sorrento_xtc_pins.tcl]
 
 # scan
 scan_swap
