@@ -152,8 +152,8 @@ Clock at the partition pins
 
 The top's trees deliver ``clk`` and ``ring_clk`` to each copy's pins with
 the transitions and insertion delays below, measured by ``make
-flat-timing`` on the routed layouts of the release, run R6 (commit
-``79ad087``). The transition is
+flat-timing`` on the routed layouts of release 1.1, run R7. The
+transition is
 the largest at the loads of the pin over the four copies. The insertion
 delay runs from the top's clock port, early to late, over the four
 copies. The partition's own analysis models the edge with its port driver,
@@ -163,15 +163,15 @@ which gives the transition in the last column at the same loads.
 Corner  Clock       Transition     Insertion delay     Port driver's
                     (ns)           (ns)                transition (ns)
 ======  ==========  =============  ==================  ===============
-slow    clk         0.080          1.081 to 1.216      0.144
-slow    ring_clk    0.081          1.277 to 1.450      0.121
-typ     clk         0.055          0.681 to 0.770      0.097
-typ     ring_clk    0.058          0.818 to 0.922      0.079
-fast    clk         0.041          0.454 to 0.517      0.069
-fast    ring_clk    0.046          0.555 to 0.621      0.055
+slow    clk         0.081          1.717 to 1.924      0.144
+slow    ring_clk    0.081          0.924 to 1.042      0.121
+typ     clk         0.055          1.060 to 1.198      0.097
+typ     ring_clk    0.056          0.604 to 0.688      0.079
+fast    clk         0.040          0.685 to 0.787      0.069
+fast    ring_clk    0.043          0.420 to 0.483      0.055
 ======  ==========  =============  ==================  ===============
 
-On the layout of the release (run R6) every port driver gives a slower
+On the layout of release 1.1 (run R7) every port driver gives a slower
 edge than the top delivers, at every corner, so the partition's own
 analysis is no kinder than the top. On the layout of the agreement run the
 ``ring_clk`` driver was up to 0.022 ns faster than the top at ``u_part1``.
@@ -209,21 +209,22 @@ that exceeds 0.14 ns it puts in front of the clock pin the buffer
 that leaves the least skew, if the gain is at least 0.01 ns. Only new cells
 are placed and only the changed nets are routed again.
 
-On the layouts of the partition and flat timing agreement run the stage
-needed no buffer. Its estimates of each copy's worst skew came within
-0.003 ns of the flat timing's in size (for ``u_part1`` the worst pins lie
-on either side).
+On the layouts of release 1.1 (run R7) the stage put one sg13g2_buf_16
+(0.088 ns) in front of ``u_part3``'s clock pin, whose worst skew it
+estimated at -0.147 ns, and needed none for the other copies. The table
+gives the worst skew of each copy on ``clk`` before that buffer (the
+stage's estimate) and after it (flat timing).
 
 ===========  ==================  ==================  ==================
 Copy         Stage's estimate    Flat timing, slow   Flat timing, fast
              (slow corner, ns)   corner (ns)         corner (ns)
 ===========  ==================  ==================  ==================
-``u_part0``  -0.093              -0.093              -0.028
-``u_part1``  +0.061              -0.060              +0.044
-``u_part2``  +0.101              +0.104              +0.048
-``u_part3``  +0.117              +0.120              -0.047
+``u_part0``  -0.106              -0.112              +0.035
+``u_part1``  -0.099              -0.106              -0.052
+``u_part2``  -0.092              -0.098              -0.039
+``u_part3``  -0.147              -0.071              +0.068
 ===========  ==================  ==================  ==================
 
 Every interface holds 0.15 ns at both corners. The port registers of each
-copy arrive between 2.08 and 2.25 ns at the slow corner, and the top's
-between 2.15 and 2.21 ns.
+copy arrive between 2.72 and 2.79 ns at the slow corner, and the top's
+between 2.75 and 2.85 ns.

@@ -320,10 +320,29 @@ of the whole block checks them in each position on the routed design
 Spare cells
 -----------
 
-Both levels will hold groups of spare cells, so that a later fix can be
-made in the metal layers alone. Such a fix can only take tracks that the
-routed layout leaves free, and those are judged from the global route of
-each level (stage ``5_1_global_route``).
+Both levels hold groups of spare cells, so that a later logic fix can be
+made in the metal layers alone. The implementation plan derives their mix,
+number and places (Sorrento-XTC implementation plan, Spare cells), and
+runs/spare_cells_xtc_partition.csv and runs/spare_cells_sorrento_xtc.csv
+list every spare as routed: instance, cell, lower-left corner in the
+level's own coordinates and group. Every spare is named
+``spare_GROUP_INDEX``. Its inputs are tied by the group's tie cells
+(``sg13g2_tielo``, and ``sg13g2_tiehi`` on a flop's ``RESET_B``) and its
+output is open. The flops' clock pins are on a leaf of their group's clock
+tree (``clk``, or ``ring_clk`` in the groups named ``ring``), and they are
+on no scan chain. A fix that takes a spare flop must link it into the
+nearest chain of its clock and keep the scan shift simulation passing.
+
+=============  ======  ==========  ===================================
+Level          Groups  Spares      Share of placed standard cells
+=============  ======  ==========  ===================================
+xtc_partition  12      288         1.27% of 22,721 (in each copy)
+sorrento_xtc   12      144         2.10% of 6,866
+=============  ======  ==========  ===================================
+
+A fix can only take tracks that the routed layout leaves free, and those
+are judged from the global route of each level (stage
+``5_1_global_route``).
 
 The global route divides a level into gcells 7.2 um square (the last row
 and column are larger). For each gcell and routing layer it keeps the
@@ -348,25 +367,18 @@ TopMetal1  north-south  not routed          0.1
 =========  ===========  ==================  =================
 
 A free track is therefore free to the global route, and the detailed
-route still has the share held back. The stored usage never exceeds the
+route of a fix still has the share held back, which in the partition is
+most of Metal2 and half of Metal3. The stored usage never exceeds the
 capacity, so a gcell over capacity shows 0 free tracks, and its overflow
 is given apart from the congestion report.
 
 ``make route-headroom`` writes ``build/headroom/route_headroom.rst``, whose
-tables can be copied here. It reads the global route of the layout that
-``build/`` holds and never starts the layout stages. The spare cells are
-listed in runs/spare_cells_xtc_partition.csv and
-runs/spare_cells_sorrento_xtc.csv (``SPARES_PARTITION`` and ``SPARES_TOP``
-name other files), one cell a row under the header
-``instance,cell,x_um,y_um,group``, with the lower-left corner of the cell
-in the level's own coordinates. Lines starting with ``#`` are comments,
-and the rows with the same group name form a group. The report fails on a
-missing or empty list, a row without a group, a cell that the library
-lacks, a cell outside the die or over a partition or macro, and on a dump
-that is cut short, holds a line that it cannot read or a layer without a
-capacity figure, or disagrees with the congestion report. ``make
-route-headroom-bad-input`` feeds each of these and passes only if every
-one fails.
+tables are copied below. The report fails on a missing or empty spare
+list, a row without a group, a cell that the library lacks, a cell outside
+the die or over a partition or macro, and on a dump that is cut short,
+holds a line that it cannot read or a layer without a capacity figure, or
+disagrees with the congestion report. ``make route-headroom-bad-input``
+feeds each of these and passes only if every one fails.
 
 Channels and strips
 ^^^^^^^^^^^^^^^^^^^
@@ -394,29 +406,30 @@ into the next region there and the global route closes the notch floor
 above the east strip. The gcells at a channel's edges lie partly over a
 partition, whose part counts as used.
 
-The figures below are those of release 1.0's layout (commit ``77d5688``).
-A new layout changes them, so the report of that layout is the reference.
+The figures below are those of the layout of release 1.1, whose global
+routes end with no overflow at both levels. A new layout changes them, so
+the report of that layout is the reference.
 
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 Region       Runs         Tightest gcell (um)               Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Along  Across  At        Overflow
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
-west strip   north-south  72.0, 367.2 to 79.2, 374.4        3       0       12      0       11      0          0      123     y 72.0    0
-south strip  east-west    172.8, 50.4 to 180.0, 57.6        0       9       1       9       1       1          2      102     x 136.8   0
-north strip  east-west    180.0, 1972.8 to 187.2, 1980.0    0       13      11      13      5       0          16     98      x 986.4   0
-c01          east-west    100.8, 1008.0 to 108.0, 1015.2    0       10      0       11      1       0          1      25      x 100.8   0
-c12          north-south  1144.8, 972.0 to 1152.0, 979.2    0       1       0       0       0       0          1      40      y 972.0   0
-c23          north-south  2196.0, 338.4 to 2203.2, 345.6    0       0       11      0       10      0          0      20      y 864.0   0
-east strip   north-south  3276.0, 972.0 to 3283.2, 979.2    5       5       11      3       13      1          9      223     y 972.0   0
-top region   east-west    1144.8, 993.6 to 1152.0, 1000.8   0       6       3       5       3       0          6      3169    x 1324.8  0
-top region   north-south  1123.2, 1044.0 to 1130.4, 1051.2  0       1       12      0       12      0          1      3356    y 1159.2  0
+west strip   north-south  72.0, 64.8 to 79.2, 72.0          0       0       0       0       0       0          0      102     y 72.0    0
+south strip  east-west    100.8, 50.4 to 108.0, 57.6        0       0       3       0       0       0          3      103     x 136.8   0
+north strip  east-west    597.6, 1980.0 to 604.8, 1987.2    2       10      7       13      4       1          13     85      x 597.6   0
+c01          east-west    136.8, 1000.8 to 144.0, 1008.0    0       12      1       13      0       1          1      23      x 136.8   0
+c12          north-south  1144.8, 158.4 to 1152.0, 165.6    6       1       14      0       13      1          2      57      y 972.0   0
+c23          north-south  2196.0, 273.6 to 2203.2, 280.8    5       0       12      0       11      0          0      18      y 972.0   0
+east strip   north-south  3290.4, 885.6 to 3297.6, 892.8    3       4       11      4       8       0          8      227     y 885.6   0
+top region   east-west    1519.2, 1000.8 to 1526.4, 1008.0  0       13      4       10      2       1          6      3191    x 1368.0  0
+top region   north-south  1123.2, 1044.0 to 1130.4, 1051.2  6       2       13      1       12      1          4      3313    y 1137.6  0
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 
-c23 and the mouth of c01 are the tightest, as the global route of the
-top found (Top global route without overflow). A fix that runs along c23
-has 20 free tracks across it at its tightest place, and one along c01 has
-25. Single gcells with no free track on the layers along a region occur
-in every channel, so a fix may have to step aside by a gcell or change
-layer there.
+c23 and the west end of c01 are the tightest, as in release 1.0. A fix
+that runs along c23 has 18 free tracks across it at its tightest place,
+and one along c01 has 23. Single gcells with no free track on the layers
+along a region occur in every channel and at the corner of the west and
+south strips, so a fix may have to step aside by a gcell or change layer
+there.
 
 Spare groups
 ^^^^^^^^^^^^
@@ -429,6 +442,54 @@ each layer the table gives the fewest free tracks of any remaining gcell,
 and the overflow of the congestion report in them. A 0 on a layer means
 that some gcell beside the group has no free track on it, so a fix there
 must change layer or pass that gcell on another side.
+
+Every group has free tracks beside it, at its tightest gcell, on at least
+one layer: Metal5 alone for the partition's groups ``grid00`` and
+``grid01`` (4 tracks), two or more layers for every other group. So none
+needed to be moved. The west strip's group, which stood at the mouth of
+c01 at first, was moved beside ``u_part1`` before this layout, because
+the global route ran over capacity at the mouth with it there. In the
+partition, Metal1 to Metal3 show no free track beside most groups, since
+the flow holds back 0.5 to 0.65 of them. A fix there takes Metal4 and
+Metal5 beyond its pins, and the share held back on the lower layers.
+
+``sorrento_xtc``:
+
+===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
+Group        Cells  Box (um)                          Gcells           Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Overflow
+===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
+c01          10     883.7, 1001.7 to 924.0, 1020.6    45 (0 blocked)   0       6       3       8       1       0          0
+c12          10     1117.4, 396.9 to 1147.2, 412.0    25 (10 blocked)  0       3       4       2       7       0          0
+c23          10     2192.6, 366.7 to 2217.1, 385.6    30 (6 blocked)   0       1       6       0       7       0          0
+commit       18     1280.2, 1391.0 to 1339.7, 1409.9  60 (0 blocked)   0       4       7       4       7       0          0
+east         10     3288.0, 525.4 to 3324.0, 540.5    48 (0 blocked)   0       2       2       6       5       0          0
+north        10     581.3, 1976.9 to 614.4, 1984.5    32 (0 blocked)   0       8       6       9       4       0          0
+ring         18     1333.0, 1455.3 to 1381.9, 1470.4  45 (0 blocked)   0       3       5       2       7       0          0
+south_c12    10     1122.2, 26.5 to 1157.8, 37.8      40 (0 blocked)   0       9       5       6       6       0          0
+south_c23    10     2196.0, 26.5 to 2227.2, 37.8      35 (0 blocked)   0       4       6       4       6       0          0
+update       18     1444.3, 1168.0 to 1488.0, 1183.1  45 (0 blocked)   0       5       6       4       7       0          0
+west         10     28.8, 525.4 to 63.4, 533.0        35 (0 blocked)   0       2       8       2       8       0          0
+west_corner  10     13.0, 68.0 to 56.6, 79.4          45 (0 blocked)   0       1       6       0       7       0          0
+===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
+
+``xtc_partition`` (the same in each copy):
+
+========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
+Group     Cells  Box (um)                      Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  Overflow
+========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
+active    24     371.5, 238.1 to 436.8, 260.8  72 (0 blocked)  0       0       0       3       2       0
+banks     24     584.2, 642.6 to 649.0, 657.7  60 (0 blocked)  0       0       0       1       7       0
+coef      24     659.5, 567.0 to 710.4, 593.5  70 (0 blocked)  0       0       0       4       6       0
+grid00    24     147.8, 155.0 to 211.7, 170.1  60 (0 blocked)  0       0       0       0       4       0
+grid01    24     143.0, 457.4 to 208.3, 472.5  60 (0 blocked)  0       0       0       0       4       0
+grid02    24     152.2, 771.1 to 208.3, 778.7  40 (0 blocked)  0       0       3       7       7       0
+grid11    24     491.0, 461.2 to 553.9, 472.5  44 (0 blocked)  0       0       1       3       8       0
+grid20    24     824.6, 155.0 to 888.0, 173.9  72 (0 blocked)  0       0       1       5       7       0
+grid21    24     827.5, 461.2 to 888.5, 476.3  60 (0 blocked)  0       0       1       5       7       0
+readback  24     820.3, 661.5 to 882.7, 680.4  72 (0 blocked)  0       0       1       5       7       0
+ring      24     337.9, 245.7 to 412.3, 272.2  84 (0 blocked)  0       0       0       2       2       0
+shot      24     378.2, 672.8 to 437.8, 688.0  55 (0 blocked)  0       0       1       3       5       0
+========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
 
 Not covered
 -----------

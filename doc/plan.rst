@@ -154,10 +154,11 @@ channels 2 and 3 (y 763 um). Its buffer tree runs up the west strip to the
 input registers and through c01 to the framing registers, which the
 placer puts at the west end of c01 and of the top region, about 1.1 mm in
 all. Out of the 7.5 ns cycle it has the 3.4 ns left after its 4.1 ns input
-delay. In the release sign-off (func, slow corner) its worst path, through
-the framing logic into the input registers' ``smp_apply``, keeps 1.138 ns
-and is the top's worst setup path. The path into the framing register
-``u_shot_ctrl.adapt_armed`` keeps 1.152 ns.
+delay. In the sign-off of release 1.1 (func, slow corner) its worst path,
+into the input register of ``smp_data[92]``, keeps 0.198 ns and is the
+top's worst setup path (1.138 ns in release 1.0). The hold repair put two
+delay cells of about 0.62 ns each on that branch of the tree. Which hold
+path they serve was not traced.
 
 A repeated Metal3 or Metal4 wire at the slow corner covers 3.5 mm in about
 2 ns, so cycle counts are set by routing capacity and repeater sites. Along a

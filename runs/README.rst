@@ -59,6 +59,9 @@ R5    2026-12-23  on ``f3c2128``  ``sorrento_xtc``   routed, clock    0.799     
 R6    2026-12-23  ``79ad087``     ``xtc_partition``  routed, GDS      0.046      0          0.086      4, 4      0    966,525       56.7%
 R6    2026-12-23  ``79ad087``     ``sorrento_xtc``   routed, clock    0.814      0          0.061      0, 0      0    5,575,579     71.8%
                                                      ECO, GDS                                                    (0)
+R7    2026-12-23  ``d590434``     ``xtc_partition``  routed, GDS      -0.010     -0.010     0.086      0, 0      0    966,525       57.3%
+R7    2026-12-23  ``d590434``     ``sorrento_xtc``   routed, clock    -0.852     -20.365    0.059      0, 0      0    5,575,579     72.0%
+                                                     ECO, GDS                                                    (0)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -110,3 +113,14 @@ strip, the grid's vias under the TopMetal1 pairs take one cut column, the
 top keeps less of each layer back, the strobe pins stand off the notch
 edge, and no scan chain begins on a synchroniser's first stage. Its sign-off figures are those of the final sign-off from a
 clean checkout (Release 1.0 sign-off).
+
+R7 is the layout of release 1.1: R6's flow with spare cells at both levels
+(Spare cells and the routing of release 1.1). Both levels route globally
+without timing weights, the ring from ``u_part0`` to ``u_part1`` takes the
+north strip, the west end of c01 is kept free of cells, and the top's pins
+stand where release 1.0 placed them. Its flow figures are again the flow's
+view with ``test_mode`` free: the top's -0.852 ns are paths from
+``test_mode`` through the reset bypass, which sign-off holds constant, and
+the partition's -0.010 ns a ``scan_en`` path into the ring domain, which
+sign-off holds constant as well. The sign-off of the same layout gives
+0.355 ns at the partition and 0.198 ns at the top (Release 1.1 sign-off).

@@ -356,9 +356,9 @@ proc step_parasitics {} {
     }
   }
 
-  # A driver without any load has no wire, so the extraction writes no net
-  # for it. Such drivers are listed and pass, and any other unannotated or
-  # partly annotated driver fails.
+  # A driver without any load, or without a net, has no wire, so the
+  # extraction writes no net for it. Such drivers are listed and pass, and
+  # any other unannotated or partly annotated driver fails.
   set alone {}
   foreach corner $corners {
     set spef [view $corner.spef]
@@ -401,8 +401,17 @@ proc step_parasitics {} {
         fault $spef "$name has no parasitics and is no pin or port of the netlist"
         continue
       }
-      set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
-      if {[llength $net] == 1 && $others == 0} {
+      if {[llength $net] > 1} {
+        fault $spef "$name has no parasitics and lies on [llength $net] nets"
+        continue
+      }
+      set others -1
+      if {[llength $net] == 1} {
+        set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
+      }
+      # an open output, such as a spare cell's, is on no net or on one that
+      # holds no pin, so it counts with the drivers without a load
+      if {$others <= 0} {
         incr unloaded
         if {$name ni $alone} {
           lappend alone $name
