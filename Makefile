@@ -110,7 +110,7 @@ frozen-pins: $(BASE_DIR)/sorrento_xtc.def
 SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_OUT)/6_final.gds $(PART_FINAL_LEF) \
   $(PART_FINAL_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS)
 SIGNOFF_LEVELS := xtc_partition sorrento_xtc
-SIGNOFF_SCRIPTS := power-sources scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-timing bus-plan port-skew)
+SIGNOFF_SCRIPTS := power-sources scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-timing bus-plan port-skew) route-headroom
 # Naming make through a variable of its own keeps make -n from starting
 # the sign-off runs, which it would do for a recipe line that names it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
