@@ -1,7 +1,7 @@
 Sorrento-XTC release 1.1
 ========================
 
-Release 1.1 is the layout of run R7: the RTL frozen at ``3db7102``, the
+Release 1.1 is the layout of run R7, made from commit ``66eceb2``: the RTL frozen at ``3db7102``, the
 partition ``xtc_partition`` hardened once and placed four times, and the
 top ``sorrento_xtc`` routed around them in the L of release 1.0, now with
 spare cells at both levels and hand-off constraints that stand alone. It
@@ -121,7 +121,8 @@ Known limitations
 * Metal fill is not added, and DRC does not check density. Both are left
   to the chip, as are the assembled chip's LVS and the laser-trigger block
   in the notch.
-* The kit's extra DRC rules are not run by the sign-off at this size.
+* The sign-off runs the kit's extra DRC rules on the top, but not on the
+  partition, which has over 10,000 cells.
 * The global router ends its rounds once no gcell edge lacks a physical
   track, so edges over the adjusted capacity are left as they fall. Both
   levels end at zero overflow on this layout, but a change to either level

@@ -334,3 +334,21 @@ Not checked
 * The writer refuses a port delay against a falling clock edge and a clock
   source latency, and the read-back takes one clock per reference pin.
   None of these occurs in the committed constraints.
+
+Release 1.1
+-----------
+
+The first ``make handoff`` on the layout with spare cells failed the
+partition's three SPEF files with 216 faults each, such as::
+
+    fault in xtc_partition.slow.spef: spare_active_0/Y has no parasitics, though it drives -1 loads
+
+A spare's output is open, so the reading found no net, or a net without a
+pin, behind it and counted -1 loads. Such a driver now counts with the
+drivers without a load, which pass and are listed, and a driver on more
+than one net fails. ``make handoff-read-bad-input`` and ``make
+handoff-sdc-bad-input`` still failed their bad views as expected. From a
+clean clone of the release commit ``66eceb2``, ``make handoff`` then read
+17 of 17 files of each level without fault, and the stand-alone
+constraints agreed with the sign-off within 0.05 ps at all 12 modes and
+corners (Release 1.1 sign-off).
