@@ -58,6 +58,8 @@ Least bus margin                   2.059 ns          1.671 ns          strobes, 
 Skew at partition pins, slow       0.096 ns          0.112 ns          new top clock tree, one buffer of the clock stage
                                                                        before ``u_part3``
 Clock insertion at the pins, slow  1.08 to 1.22 ns   1.72 to 1.92 ns   new top clock tree (cause not traced)
+Top cells synthesized              3,413             3,417             synthesis against the new placed views of the
+                                                                       partition
 Partition cells placed             22,503            22,721            288 spares, 70 fewer repair cells
 Top cells placed                   6,417             6,866             144 spares, more hold cells
 Partition utilization, placed      56.7%             57.3%             spares
