@@ -70,9 +70,9 @@ alone with the hand-off netlist, SPEF and Liberty. Their worst setup and
 hold slack differ from the sign-off's by at most 0.05 ps at all 12 pairs
 (``sdc_slack.txt``), and recovery and removal by at most 0.05 ps.
 
-=============  =====  ======  ==============  ===========  ==============  ===========
+=============  =====  ======  ===============  ===========  ==============  ===========
 Level          Mode   Corner  Setup, sign-off  Read back    Hold, sign-off  Read back
-=============  =====  ======  ==============  ===========  ==============  ===========
+=============  =====  ======  ===============  ===========  ==============  ===========
 xtc_partition  func   slow    0.35502          0.35502      0.39887         0.39887
 xtc_partition  func   typ     0.98413          0.98413      0.22176         0.22176
 xtc_partition  func   fast    1.26550          1.26552      0.09287         0.09287
@@ -85,7 +85,7 @@ sorrento_xtc   func   fast    1.96610          1.96609      0.12131         0.12
 sorrento_xtc   shift  slow    2.50240          2.50242      0.38563         0.38563
 sorrento_xtc   shift  typ     4.48040          4.48036      0.22428         0.22428
 sorrento_xtc   shift  fast    5.59600          5.59601      0.12132         0.12132
-=============  =====  ======  ==============  ===========  ==============  ===========
+=============  =====  ======  ===============  ===========  ==============  ===========
 
 Setup here is the worse of the sign-off's setup and output setup items,
 and hold the worse of hold and output hold, without recovery and removal,
