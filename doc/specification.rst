@@ -166,20 +166,20 @@ the edge of bin 0. The zone of bin i is i / 16 (64 zones of 16 bins).
 
 Error cases, each counted in the top node's status (see the interface):
 
-=====================  ========================================================
-Case                   Outcome
-=====================  ========================================================
-Valid gap (short shot) ``corr_valid`` low at bin i, 1 <= i <= 1,023. The shot
-                       ends there as cut short. Later samples are outside any
-                       shot. The shot's statistics never update a coefficient.
-Long shot              ``corr_valid`` still high at edge t0+1,024. The shot is
-                       complete. The extra samples are outside any shot.
-                       Counted once per shot.
-Strobe inside a shot   A strobe sampled at the edge of bin 0 or any later bin
-                       of a running shot is ignored. The shot goes on.
-Shots too close        A strobe in the idle state that fails the 1,100-edge
-                       spacing rule is ignored.
-=====================  ========================================================
+======================  ========================================================
+Case                    Outcome
+======================  ========================================================
+Valid gap (short shot)  ``corr_valid`` low at bin i, 1 <= i <= 1,023. The shot
+                        ends there as cut short. Later samples are outside any
+                        shot. The shot's statistics never update a coefficient.
+Long shot               ``corr_valid`` still high at edge t0+1,024. The shot is
+                        complete. The extra samples are outside any shot.
+                        Counted once per shot.
+Strobe inside a shot    A strobe sampled at the edge of bin 0 or any later bin
+                        of a running shot is ignored. The shot goes on.
+Shots too close         A strobe in the idle state that fails the 1,100-edge
+                        spacing rule is ignored.
+======================  ========================================================
 
 A zero-coefficient shot is one whose bin 0 is sampled at an edge up to 256
 edges after the core release edge, that is, while the partitions still clear

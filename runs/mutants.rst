@@ -44,7 +44,7 @@ top            93    ``start_event`` never reset            its input is armed a
                                                             armed is held in reset, so it loads 0
                                                             at the first edge of any reset
 top            97    energy sum of ``u_part3`` pair 3       global pair 15 has no high neighbour,
-               frozen                                       so its energy is always 0
+                     frozen                                 so its energy is always 0
 top            100   status copy ignores its acknowledge    the ring copy only refreshes faster;
                                                             the specification bounds only its age
 top            101   ``wb_in`` bit 3 inverted               matters only with eight readbacks
