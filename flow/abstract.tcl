@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 # Each view is written in a session of its own with one corner loaded, so
 # that no corner's delays leak into another corner's view.
 set view $::env(VIEW)
+set flow_mode views
 set source_stage [env_or ABSTRACT_STAGE 3_place_detail]
 
 if {$view eq "lef"} {

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] checks.tcl]
 
 set design $::env(DESIGN)
 set_thread_count [env_or THREADS 8]
-read_corners $route_corners [env_or BLOCKS ""] signoff
+read_corners $route_corners [env_or BLOCKS ""]
 read_db [stage_path 5_2_route odb]
 set_wire_values
 set_routing_layers -signal [signal_layers $design]

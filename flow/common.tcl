@@ -12,8 +12,25 @@ proc flow_fail {message} {
   exit 1
 }
 
+# The sign-off times the cells with the platform's Liberty, whose revision
+# differs from the kit's by up to 0.28 ns on some paths, and every step of
+# the flow reads the same files. The platform has no view of every SRAM, and
+# the kit's stands in for those, as in the sign-off.
+proc liberty_files {corner} {
+  global kit_root platform_dir sram_masters corner_suffix sram_corner_suffix
+  set files [list $platform_dir/lib/sg13g2_stdcell_$corner_suffix($corner).lib]
+  foreach master $sram_masters {
+    set view $platform_dir/lib/${master}_$sram_corner_suffix($corner).lib
+    if {![file exists $view]} {
+      set view $kit_root/sg13g2_sram/lib/${master}_$sram_corner_suffix($corner).lib
+    }
+    lappend files $view
+  }
+  return $files
+}
+
 proc read_kit {corner {blocks {}}} {
-  global tech_lef cell_lef kit_root sram_masters corner_suffix sram_corner_suffix
+  global tech_lef cell_lef kit_root sram_masters
   read_lef $tech_lef
   read_lef $cell_lef
   foreach master $sram_masters {
@@ -25,9 +42,8 @@ proc read_kit {corner {blocks {}}} {
   if {$corner eq ""} {
     return
   }
-  read_liberty $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
-  foreach master $sram_masters {
-    read_liberty $kit_root/sg13g2_sram/lib/${master}_$sram_corner_suffix($corner).lib
+  foreach file [liberty_files $corner] {
+    read_liberty $file
   }
   foreach {lef lib} $blocks {
     read_liberty $lib
@@ -49,11 +65,20 @@ proc set_wire_values {} {
   source $platform_dir/setRC.tcl
 }
 
+# Repair reads the constraints as the sign-off's func mode does, with
+# scan_en and test_mode held low, and the shift stage as its shift mode.
+# Timing views leave both free, since the top times either mode through
+# the same view.
+set flow_mode [env_or MODE func]
+
 # Objects that a constraint names but the design lacks are only warnings in
 # the timer, so the output of read_sdc is captured and any such warning ends
 # the run.
 proc read_constraints {sdc} {
   global ocv_derate setup_uncertainty_share hold_uncertainty
+  if {$::flow_mode eq "func"} {
+    set ::hold_test_inputs 1
+  }
   utl::teeStringBegin
   read_sdc $sdc
   set text [utl::teeStringEnd]

@@ -33,6 +33,20 @@ foreach inst [instances_of $sram_masters] {
   $iterm disconnect
 }
 
+# spare flop clocks
+# Spare flops stand where a later fix may need a register, some of them far
+# from any other sink, and the tree builder would balance every sink to the
+# farthest one. Their clock pins are taken off before the tree and hung on
+# it afterwards, outside its balancing.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match $spare_prefix* [$inst getName]] && [is_scan_flop $inst]} {
+    set iterm [$inst findITerm CLK]
+    lappend spare_clocks $inst [$iterm getNet]
+    $iterm disconnect
+  }
+}
+
 # clock tree
 set strips [release_strips]
 if {$cts_buffer_distance ne ""} {
@@ -78,6 +92,122 @@ foreach {inst root} $sram_clocks {
   puts [format "%s: clocked from the input of %s, %.0f um away" [$inst getName] [$best getName] \
     [ord::dbu_to_microns $best_distance]]
 }
+# Each spare group hangs on a tree net near the group's centre that has
+# room under the fanout limit, through a chain of buffers beside that net's
+# driver, one for each level that the net lies above the registers' nets.
+# Its flops then see about the registers' latency, and no sink of the tree
+# waits for them. A level that the chain makes up counts as so many um
+# against a nearer net.
+# depth of every net of the tree below the root, in cells, for the nets
+# that carry the clock uninverted
+proc clock_tree_nets {root} {
+  set levels [dict create [$root getName] {0 0}]
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lassign [dict get $levels [$net getName]] depth inverted
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} {
+        continue
+      }
+      set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+      if {$output ne "NULL" && ![dict exists $levels [$output getName]]} {
+        dict set levels [$output getName] [list [expr {$depth + 1}] [expr {$inverted ^ ($kind eq "inv")}]]
+        lappend pending $output
+      }
+    }
+  }
+  set depths [dict create]
+  dict for {name level} $levels {
+    if {![lindex $level 1]} {
+      dict set depths $name [lindex $level 0]
+    }
+  }
+  return $depths
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set spare_groups [dict create]
+foreach {inst root} $spare_clocks {
+  if {![regexp "^${spare_prefix}(.+)_\\d+\$" [$inst getName] -> group]} {
+    flow_fail "spare flop [$inst getName] belongs to no group"
+  }
+  dict lappend spare_groups [list $group [$root getName]] $inst
+}
+set spare_buffers 0
+dict for {key insts} $spare_groups {
+  lassign $key group root_name
+  set depths [clock_tree_nets [$block findNet $root_name]]
+  set register_depth 0
+  dict for {name depth} $depths {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[is_register_clock $iterm] && $depth > $register_depth} {
+        set register_depth $depth
+      }
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $insts]}]
+  set centre_y [expr {$sum_y / [llength $insts]}]
+  set best ""
+  set best_distance 0
+  dict for {name depth} $depths {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "" || [llength [$net getITerms]] > $fanout_limit} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    set cost [expr {$distance + $spare_level_cost * max(0, $register_depth - $depth - 1)}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no net of the clock tree can take spare group $group"
+  }
+  set chain [expr {max(1, $register_depth - [dict get $depths [$best getName]])}]
+  set location [[net_driver $best] getLocation]
+  set input $best
+  for {set index 0} {$index < $chain} {incr index} {
+    set name clock_$spare_prefix${group}_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] ${name}_buffer]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation {*}$location
+    $buffer setPlacementStatus PLACED
+    set input $output
+    incr spare_buffers
+  }
+  foreach inst $insts {
+    [$inst findITerm CLK] connect $input
+  }
+  puts [format "spare group %s: %d flops on %s, level %d of %d, %d buffers, %.0f um away" $group \
+    [llength $insts] [$best getName] [dict get $depths [$best getName]] $register_depth $chain \
+    [ord::dbu_to_microns $best_distance]]
+}
+puts "spare clocks: $spare_buffers buffers"
 global_connect
 restore_strips $strips
 detailed_placement

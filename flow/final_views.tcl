@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] route_common.tcl]
 # cell library. The clocks are propagated, so the timing view carries the
 # latency of the partition's tree, which the top's tree allows for.
 set view $::env(VIEW)
+set flow_mode views
 set folder $::env(VIEW_DIR)
 file mkdir $folder
 
@@ -30,7 +31,7 @@ foreach line [split $text "\n"] {
 close $handle
 
 set route_corners [list $view]
-read_corners $route_corners {} signoff
+read_corners $route_corners {}
 read_db [stage_path 6_final odb]
 set_wire_values
 read_constraints_after_tree $sdc "read_spef [stage_path 6_final.$view spef]"

@@ -120,12 +120,8 @@ if {$design ne "xtc_partition"} {
 }
 
 # global route
-# Nets are routed without timing weights. With them, the router lifted the
-# critical nets of the top's strips onto Metal5 and left gcell edges over
-# their adjusted capacity there, and ended its rounds while those edges
-# still had physical tracks. Timing is repaired after this route.
 utl::teeStringBegin
-global_route -congestion_iterations $congestion_iterations -critical_nets_percentage 0 \
+global_route -congestion_iterations $congestion_iterations -critical_nets_percentage $critical_nets \
   -congestion_report_file [report_file 5_1_global_route_congestion.rpt] -verbose
 set route_log [utl::teeStringEnd]
 set overflow ""

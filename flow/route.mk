@@ -47,8 +47,11 @@ $(PART_OUT)/5_1_global_route.key: route-keys $(PART_OUT)/4_cts.key
 	$(call route_key,$(PART_OUT)/4_cts.key $(ROUTE_COMMON) flow/global_route.tcl)
 $(PART_OUT)/5_2_route.key: route-keys $(PART_OUT)/5_1_global_route.key
 	$(call route_key,$(PART_OUT)/5_1_global_route.key $(ROUTE_COMMON) flow/route.tcl)
-$(PART_OUT)/6_final.key: route-keys $(PART_OUT)/5_2_route.key
-	$(call route_key,$(PART_OUT)/5_2_route.key $(ROUTE_COMMON) flow/finish.tcl)
+$(PART_OUT)/5_4_shift_eco.key: route-keys $(PART_OUT)/5_2_route.key
+	$(call route_key,$(PART_OUT)/5_2_route.key $(ROUTE_COMMON) $(wildcard constraints/xtc_partition*.sdc) \
+	  flow/extract.tcl flow/shift_eco.tcl)
+$(PART_OUT)/6_final.key: route-keys $(PART_OUT)/5_4_shift_eco.key
+	$(call route_key,$(PART_OUT)/5_4_shift_eco.key $(ROUTE_COMMON) flow/finish.tcl)
 $(PART_OUT)/7_views.key: route-keys $(PART_OUT)/6_final.key
 	$(call route_key,$(PART_OUT)/6_final.key $(ROUTE_COMMON) flow/extract.tcl flow/final_views.tcl)
 
@@ -58,8 +61,17 @@ $(PART_OUT)/5_1_global_route.odb: $(PART_OUT)/5_1_global_route.key | $(PART_OUT)
 	$(call route_run,$(PART_OUT)/5_1_global_route.log,$(PART_ROUTE_ENV),flow/global_route.tcl)
 $(PART_OUT)/5_2_route.odb: $(PART_OUT)/5_2_route.key | $(PART_OUT)/5_1_global_route.odb
 	$(call route_run,$(PART_OUT)/5_2_route.log,$(PART_ROUTE_ENV),flow/route.tcl)
-$(PART_OUT)/6_final.odb: $(PART_OUT)/6_final.key | $(PART_OUT)/5_2_route.odb
-	$(call route_run,$(PART_OUT)/6_final.log,$(PART_ROUTE_ENV),flow/finish.tcl)
+$(PART_OUT)/5_2_route.def: $(PART_OUT)/5_2_route.odb ;
+PART_ROUTED_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(PART_OUT)/5_2_route.$(corner).spef)
+$(PART_ROUTED_SPEFS) &: $(PART_OUT)/5_2_route.odb flow/extract.tcl
+	$(call extract_run,$(PART_OUT)/5_2_route_extract.log,$(PART_OUT)/5_2_route,$(PART_ROUTE_ENV))
+
+# Shift paths are repaired on the routed layout, as an ECO stage of its
+# own, since every stage before repairs on the func mode alone.
+$(PART_OUT)/5_4_shift_eco.odb: $(PART_OUT)/5_4_shift_eco.key $(PART_ROUTED_SPEFS) | $(PART_OUT)/5_2_route.odb
+	$(call route_run,$(PART_OUT)/5_4_shift_eco.log,$(PART_ROUTE_ENV) MODE=shift ECO_FROM=5_2_route,flow/shift_eco.tcl)
+$(PART_OUT)/6_final.odb: $(PART_OUT)/6_final.key | $(PART_OUT)/5_4_shift_eco.odb
+	$(call route_run,$(PART_OUT)/6_final.log,$(PART_ROUTE_ENV) FINAL_FROM=5_4_shift_eco,flow/finish.tcl)
 $(PART_OUT)/6_final.gds: $(PART_OUT)/6_final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py @$(PART_OUT)/6_final.gds_args > $(PART_OUT)/6_final_gds.log 2>&1 \
 	  || { tail -5 $(PART_OUT)/6_final_gds.log; rm -f $@; exit 1; }
@@ -85,10 +97,11 @@ PART_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(PART_OUT)/6_final.$(corner).spe
 $(PART_SPEFS) &: $(PART_OUT)/6_final.odb flow/extract.tcl
 	$(call extract_run,$(PART_OUT)/6_final_extract.log,$(PART_OUT)/6_final,$(PART_ROUTE_ENV))
 
-.PHONY: partition-cts partition-global-route partition-route partition-final partition-views
+.PHONY: partition-cts partition-global-route partition-route partition-shift-eco partition-final partition-views
 partition-cts: $(PART_OUT)/4_cts.odb
 partition-global-route: $(PART_OUT)/5_1_global_route.odb
 partition-route: $(PART_OUT)/5_2_route.odb
+partition-shift-eco: $(PART_OUT)/5_4_shift_eco.odb
 partition-final: $(PART_OUT)/6_final.odb $(PART_OUT)/6_final.gds $(PART_SPEFS)
 partition-views: $(PART_FINAL_LEF) $(PART_FINAL_LIBS)
 
@@ -102,8 +115,11 @@ $(TOP_OUT)/5_2_route.key: route-keys $(TOP_OUT)/5_1_global_route.key
 	$(call route_key,$(TOP_OUT)/5_1_global_route.key $(ROUTE_COMMON) flow/route.tcl)
 $(TOP_OUT)/5_3_clock_eco.key: route-keys $(TOP_OUT)/5_2_route.key
 	$(call route_key,$(TOP_OUT)/5_2_route.key $(ROUTE_COMMON) flow/extract.tcl flow/clock_eco.tcl)
-$(TOP_OUT)/6_final.key: route-keys $(TOP_OUT)/5_3_clock_eco.key
-	$(call route_key,$(TOP_OUT)/5_3_clock_eco.key $(ROUTE_COMMON) flow/finish.tcl)
+$(TOP_OUT)/5_4_shift_eco.key: route-keys $(TOP_OUT)/5_3_clock_eco.key
+	$(call route_key,$(TOP_OUT)/5_3_clock_eco.key $(ROUTE_COMMON) $(wildcard constraints/sorrento_xtc*.sdc) \
+	  flow/extract.tcl flow/shift_eco.tcl)
+$(TOP_OUT)/6_final.key: route-keys $(TOP_OUT)/5_4_shift_eco.key
+	$(call route_key,$(TOP_OUT)/5_4_shift_eco.key $(ROUTE_COMMON) flow/finish.tcl)
 
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_cts.key | $(PART_FINAL_LEF) $(PART_FINAL_LIBS)
 	$(call route_run,$(TOP_OUT)/4_cts.log,$(TOP_ROUTE_ENV),flow/cts.tcl)
@@ -120,8 +136,14 @@ $(TOP_ROUTED_SPEFS) &: $(TOP_OUT)/5_2_route.odb flow/extract.tcl $(PART_FINAL_LE
 # routed top, as an ECO stage of its own, which the final stage reads.
 $(TOP_OUT)/5_3_clock_eco.odb: $(TOP_OUT)/5_3_clock_eco.key $(TOP_ROUTED_SPEFS) | $(TOP_OUT)/5_2_route.odb
 	$(call route_run,$(TOP_OUT)/5_3_clock_eco.log,$(TOP_ROUTE_ENV),flow/clock_eco.tcl)
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.key | $(TOP_OUT)/5_3_clock_eco.odb $(PART_OUT)/6_final.gds
-	$(call route_run,$(TOP_OUT)/6_final.log,$(TOP_ROUTE_ENV) FINAL_FROM=5_3_clock_eco,flow/finish.tcl)
+$(TOP_OUT)/5_3_clock_eco.def: $(TOP_OUT)/5_3_clock_eco.odb ;
+TOP_ECO_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TOP_OUT)/5_3_clock_eco.$(corner).spef)
+$(TOP_ECO_SPEFS) &: $(TOP_OUT)/5_3_clock_eco.odb flow/extract.tcl $(PART_FINAL_LEF)
+	$(call extract_run,$(TOP_OUT)/5_3_clock_eco_extract.log,$(TOP_OUT)/5_3_clock_eco,$(TOP_ROUTE_ENV))
+$(TOP_OUT)/5_4_shift_eco.odb: $(TOP_OUT)/5_4_shift_eco.key $(TOP_ECO_SPEFS) | $(TOP_OUT)/5_3_clock_eco.odb
+	$(call route_run,$(TOP_OUT)/5_4_shift_eco.log,$(TOP_ROUTE_ENV) MODE=shift ECO_FROM=5_3_clock_eco,flow/shift_eco.tcl)
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.key | $(TOP_OUT)/5_4_shift_eco.odb $(PART_OUT)/6_final.gds
+	$(call route_run,$(TOP_OUT)/6_final.log,$(TOP_ROUTE_ENV) FINAL_FROM=5_4_shift_eco,flow/finish.tcl)
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(PART_OUT)/6_final.gds scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py @$(TOP_OUT)/6_final.gds_args > $(TOP_OUT)/6_final_gds.log 2>&1 \
 	  || { tail -5 $(TOP_OUT)/6_final_gds.log; rm -f $@; exit 1; }
@@ -132,15 +154,16 @@ TOP_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TOP_OUT)/6_final.$(corner).spef)
 $(TOP_SPEFS) &: $(TOP_OUT)/6_final.odb flow/extract.tcl $(PART_FINAL_LEF)
 	$(call extract_run,$(TOP_OUT)/6_final_extract.log,$(TOP_OUT)/6_final,$(TOP_ROUTE_ENV))
 
-.PHONY: top-cts top-global-route top-route top-clock-eco top-final
+.PHONY: top-cts top-global-route top-route top-clock-eco top-shift-eco top-final
 top-cts: $(TOP_OUT)/4_cts.odb
 top-global-route: $(TOP_OUT)/5_1_global_route.odb
 top-route: $(TOP_OUT)/5_2_route.odb
 top-clock-eco: $(TOP_OUT)/5_3_clock_eco.odb
+top-shift-eco: $(TOP_OUT)/5_4_shift_eco.odb
 top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds $(TOP_SPEFS)
 
 # one line a stage and corner, for the run record
-ROUTE_STAGES := 4_cts 5_1_global_route 5_2_route 5_3_clock_eco 6_final
+ROUTE_STAGES := 4_cts 5_1_global_route 5_2_route 5_3_clock_eco 5_4_shift_eco 6_final 6_final_func 6_final_shift
 
 .PHONY: route route-record
 route-record:
@@ -153,7 +176,25 @@ route-record:
 	done > $(ROUTE_RECORD)
 	@cat $(ROUTE_RECORD)
 
-route: partition-final partition-views top-final route-record route-pictures
+# the flow's own figures of each sign-off mode on the final layout, beside
+# the sign-off's
+# mode_run: level, mode, environment
+define mode_run
+	$(call route_run,$(1)/6_final_$(2).log,$(3) MODE=$(2),flow/final_timing.tcl)
+endef
+$(PART_OUT)/reports/6_final_%_timing.txt: $(PART_OUT)/6_final.key $(PART_SPEFS) flow/final_timing.tcl \
+  $(wildcard constraints/xtc_partition*.sdc) | $(PART_OUT)/6_final.odb
+	$(call mode_run,$(PART_OUT),$*,$(PART_ROUTE_ENV))
+$(TOP_OUT)/reports/6_final_%_timing.txt: $(TOP_OUT)/6_final.key $(TOP_SPEFS) flow/final_timing.tcl \
+  $(wildcard constraints/sorrento_xtc*.sdc) | $(TOP_OUT)/6_final.odb
+	$(call mode_run,$(TOP_OUT),$*,$(TOP_ROUTE_ENV))
+FINAL_MODE_TIMING := $(foreach mode,func shift,$(PART_OUT)/reports/6_final_$(mode)_timing.txt \
+  $(TOP_OUT)/reports/6_final_$(mode)_timing.txt)
+
+.PHONY: final-mode-timing
+final-mode-timing: $(FINAL_MODE_TIMING)
+
+route: partition-final partition-views top-final final-mode-timing route-record route-pictures
 
 # spare cells of the routed levels, the lists that runs/ keeps
 .PHONY: spare-lists

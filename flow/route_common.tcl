@@ -17,12 +17,8 @@ proc block_view {lib corner} {
   return $view
 }
 
-# The router repairs with the kit's cell library, whose input pins have a
-# range of capacitance. Steps that measure timing across the levels pass
-# library signoff to read the platform's copy, with one value a pin, which
-# the sign-off times with.
-proc read_corners {corners {blocks {}} {library kit}} {
-  global tech_lef cell_lef kit_root platform_dir sram_masters corner_suffix sram_corner_suffix
+proc read_corners {corners {blocks {}}} {
+  global tech_lef cell_lef kit_root sram_masters
   if {[llength $corners] > 0} {
     define_corners {*}$corners
   }
@@ -35,13 +31,8 @@ proc read_corners {corners {blocks {}} {library kit}} {
     read_lef $lef
   }
   foreach corner $corners {
-    if {$library eq "signoff"} {
-      read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$corner_suffix($corner).lib
-    } else {
-      read_liberty -corner $corner $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix($corner).lib
-    }
-    foreach master $sram_masters {
-      read_liberty -corner $corner $kit_root/sg13g2_sram/lib/${master}_$sram_corner_suffix($corner).lib
+    foreach file [liberty_files $corner] {
+      read_liberty -corner $corner $file
     }
     foreach {lef lib} $blocks {
       read_liberty -corner $corner [block_view $lib $corner]

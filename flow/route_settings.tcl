@@ -9,13 +9,16 @@ set mesh_via_cuts 5
 # clock tree
 # The kit's fanout limit of 8 binds the tree too, so no cluster of sinks is
 # larger, and the root is repeated at the given distance.
-set fanout_limit 8
 set cts_cluster_size $fanout_limit
 set cts_buffer_distance 160
 set cts_options {}
 set sram_clock_pin A_CLK
 set sram_clock clk
 set clock_root_buffer sg13g2_buf_8
+# spare groups hang on the tree by a buffer each, some of them 1.1 mm from
+# the nearest leaf
+set spare_clock_buffer sg13g2_buf_8
+set spare_level_cost 60.0
 
 # partition clock pins, aligned after routing
 # Buffers that can stand in front of a partition's clock pin, with the
@@ -74,6 +77,8 @@ set top_route_adjustments {
   TopMetal1 0.1
 }
 set congestion_iterations 100
+# nets are weighted by their slack
+set critical_nets 10
 set diode_cell sg13g2_antennanp
 set antenna_margin 30
 set block_input_diodes 1

@@ -109,6 +109,11 @@ set channel_pair_gap 6.0
 # placement
 set place_density 0.60
 set place_seed 1
+# nets of this many loads and more get a buffer tree by place
+set fanout_limit 8
+set fanout_tree_min 64
+set fanout_tree_buffer sg13g2_buf_8
+set clock_pin_names {CLK A_CLK GATE clk ring_clk}
 set ring_waypoint_cell sg13g2_buf_4
 set ring_waypoint_offset 12.0
 

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] route_common.tcl]
 # views of that corner.
 set design $::env(DESIGN)
 set view $::env(VIEW)
+set flow_mode views
 set folder $::env(VIEW_DIR)
 set blocks [env_or BLOCKS ""]
 file mkdir $folder
@@ -66,7 +67,7 @@ foreach line [split $text "\n"] {
 close $handle
 
 set route_corners [list $view]
-read_corners $route_corners $blocks signoff
+read_corners $route_corners $blocks
 read_db [stage_path 6_final odb]
 set_wire_values
 read_constraints_after_tree $sdc "read_spef [stage_path 6_final.$view spef]"

@@ -1,0 +1,96 @@
+source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+# Every earlier stage repairs on the func mode's constraints. Shift paths
+# (the scan chains at 40 ns, and the reset bypass under test_mode) are
+# repaired here, on the routed layout and its extraction, with the shift
+# mode's constraints, and only the cells that this stage adds or resizes
+# are placed and routed anew.
+set design $::env(DESIGN)
+set stage 5_4_shift_eco
+set_thread_count [env_or THREADS 8]
+read_corners $route_corners [env_or BLOCKS ""]
+read_db [stage_path $::env(ECO_FROM) odb]
+set_wire_values
+set_routing_layers -signal [signal_layers $design]
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+set parasitics {}
+foreach corner $route_corners {
+  lappend parasitics "read_spef -corner $corner [stage_path $::env(ECO_FROM).$corner spef]"
+}
+read_constraints_after_tree constraints/$design.shift.sdc [join $parasitics "; "]
+report_corners ${stage}_before
+
+# cells before the repair
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+pad_sram_hold $sram_hold_margin
+repair_timing -hold -hold_margin $hold_margin
+pad_sram_hold 0.0
+
+# new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_strip_groups
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# nets of the changed cells lose their wires and are routed again
+set touched 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+global_route -end_incremental
+lassign [split [signal_layers $design] -] bottom_layer top_layer
+detailed_route -output_drc [report_file ${stage}_drc.rpt] \
+  -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -droute_end_iter $route_iterations -verbose 1
+set antennas [check_antennas -report_file [report_file ${stage}_antenna.rpt]]
+if {$antennas > 0} {
+  repair_antennas $diode_cell -ratio_margin $antenna_margin
+  detailed_route -output_drc [report_file ${stage}_drc.rpt] \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_end_iter $route_iterations -verbose 1
+  set antennas [check_antennas -report_file [report_file ${stage}_antenna.rpt]]
+}
+global_connect
+
+# checks
+check_placement -verbose -report_file_name [report_file ${stage}_placement.rpt]
+check_supply placed
+check_scan_chains $design
+
+lassign [count_markers [report_file ${stage}_drc.rpt]] markers outline_markers
+report_line $stage route "drc $markers drc_outline $outline_markers antennas $antennas changed_cells [llength $changed] rerouted_nets $touched"
+report_area $stage
+save_stage $stage
