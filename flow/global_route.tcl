@@ -137,12 +137,10 @@ estimate_parasitics -global_routing
 report_corners 5_1_global_route_first
 
 # repair
+# Hold is repaired on the routed layout, in an ECO stage for each mode.
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
-pad_sram_hold $sram_hold_margin
-repair_timing -hold -hold_margin $hold_margin
-pad_sram_hold 0.0
 join_strip_groups
 detailed_placement
 

@@ -2,13 +2,16 @@ source [file join [file dirname [info script]] route_common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 
-# Every earlier stage repairs on the func mode's constraints. Shift paths
-# (the scan chains at 40 ns, and the reset bypass under test_mode) are
-# repaired here, on the routed layout and its extraction, with the shift
-# mode's constraints, and only the cells that this stage adds or resizes
-# are placed and routed anew.
+# Hold is repaired on the routed layout and its extraction, once in each
+# sign-off mode and with that mode's constraints, since the estimates of
+# the global route clocked some input registers 0.3 ns later than routed
+# wires do and hold repair there padded paths that needed none. The shift
+# round also repairs setup, which takes in the reset bypass under
+# test_mode. Only the cells that a round adds or resizes are placed and
+# routed anew.
 set design $::env(DESIGN)
-set stage 5_4_shift_eco
+set mode $::env(MODE)
+set stage $::env(STAGE)
 set_thread_count [env_or THREADS 8]
 read_corners $route_corners [env_or BLOCKS ""]
 read_db [stage_path $::env(ECO_FROM) odb]
@@ -21,7 +24,7 @@ set parasitics {}
 foreach corner $route_corners {
   lappend parasitics "read_spef -corner $corner [stage_path $::env(ECO_FROM).$corner spef]"
 }
-read_constraints_after_tree constraints/$design.shift.sdc [join $parasitics "; "]
+read_constraints_after_tree constraints/$design.$mode.sdc [join $parasitics "; "]
 report_corners ${stage}_before
 
 # cells before the repair
@@ -32,7 +35,9 @@ foreach inst [$block getInsts] {
 
 # repair
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+if {$mode eq "shift"} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 pad_sram_hold $sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 pad_sram_hold 0.0
