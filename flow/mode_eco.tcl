@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
 # repair
 global_route -start_incremental
 if {$mode eq "shift"} {
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin [expr {max($setup_margin, $shift_setup_margin)}]
 }
 pad_sram_hold $sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -83,6 +83,16 @@ foreach inst [list $bank0 $coef $bank1] {
     [expr {min($core_ux, [ord::dbu_to_microns [$box xMax]] + $sram_halo)}] \
     [expr {min($core_uy, [ord::dbu_to_microns [$box yMax]] + $sram_halo)}]]
   create_blockage -region $region
+
+  # The SRAM pins all lie on one edge, and the global route ran a track
+  # short in front of them, so the cells there stand less densely.
+  lassign $region x1 y1 x2 y2
+  if {[$inst getOrient] eq "MX"} {
+    set band [list $x1 $y2 $x2 [expr {$y2 + $sram_pin_band}]]
+  } else {
+    set band [list $x1 [expr {$y1 - $sram_pin_band}] $x2 $y1]
+  }
+  create_blockage -region $band -max_density $sram_pin_band_density
 }
 
 # rows

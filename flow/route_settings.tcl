@@ -49,6 +49,9 @@ set setup_margin 0.0
 # with 0.3 ns they kept 0.39 ns.
 set top_setup_margin 0.5
 set hold_margin 0.08
+# The shift round's setup repair keeps this much in hand, since its reset
+# bypass had come out 0.03 ns over the limit after the func round.
+set shift_setup_margin 0.2
 # Hold into the kit's SRAMs needs 0.1 ns more margin than other paths, so
 # the paths into them are padded by that much.
 set sram_hold_margin 0.1

@@ -55,6 +55,8 @@ set partition_utilization_tolerance 0.01
 set partition_aspect 0.9
 set core_margin 7.56
 set sram_halo 15.0
+set sram_pin_band 20.0
+set sram_pin_band_density 50
 # the two accumulator banks are told apart by instance name, bank 0 first
 set sram_bank_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set sram_coef_master RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -92,6 +94,8 @@ set channel_width 40.0
 set top_core_margin 3.78
 set channel_max 40.0
 set c01_mouth_keepout 36.0
+set channel_end_band 100.0
+set channel_end_density 40
 set partition_instances {u_part0 u_part1 u_part2 u_part3}
 set partition_halo 2.0
 set strip_registers {west u_input_regs.* south u_output_regs.*}

@@ -84,6 +84,20 @@ set mouth_x [ord::dbu_to_microns [$lower xMin]]
 create_blockage -region [list $mouth_x [ord::dbu_to_microns [$lower yMax]] \
   [expr {$mouth_x + $c01_mouth_keepout}] [ord::dbu_to_microns [$upper yMin]]]
 
+# channel ends
+# With timing weights the global route still ran a track short just east
+# of that keepout, and at the north end of c23, where the buses turn out of
+# the channels. Cells stand less densely there.
+create_blockage -region [list [expr {$mouth_x + $c01_mouth_keepout}] [ord::dbu_to_microns [$lower yMax]] \
+  [expr {$mouth_x + $c01_mouth_keepout + $channel_end_band}] [ord::dbu_to_microns [$upper yMin]]] \
+  -max_density $channel_end_density
+set part2_box [[$block findInst u_part2] getBBox]
+set part3_box [[$block findInst u_part3] getBBox]
+create_blockage -region [list [ord::dbu_to_microns [$part2_box xMax]] \
+  [expr {[ord::dbu_to_microns [$part2_box yMax]] - $channel_end_band}] \
+  [ord::dbu_to_microns [$part3_box xMin]] [ord::dbu_to_microns [$part2_box yMax]]] \
+  -max_density $channel_end_density
+
 # rows
 cut_rows -halo_width_x $partition_halo -halo_width_y $partition_halo
 
