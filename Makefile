@@ -96,11 +96,13 @@ $(BASE_DEFS) &:
 .PHONY: release-1.0 frozen-pins
 release-1.0: $(BASE_DEFS)
 
-# The top's pins stand where release 1.0 placed them. This writes the
-# floorplan's file of them from that release's layout.
-frozen-pins: $(BASE_DIR)/sorrento_xtc.def
-	python3 scripts/frozen_pins.py $< flow/sorrento_xtc_pins.tcl \
+# The pins of both levels stand where release 1.0 placed them. This writes
+# the floorplans' files of them from that release's layouts.
+frozen-pins: $(BASE_DEFS)
+	python3 scripts/frozen_pins.py $(BASE_DIR)/sorrento_xtc.def flow/sorrento_xtc_pins.tcl \
 	  --source "the routed layout of sorrento_xtc in release 1.0 (commit $(BASE_RELEASE))"
+	python3 scripts/frozen_pins.py $(BASE_DIR)/xtc_partition.def flow/xtc_partition_pins.tcl \
+	  --source "the routed layout of xtc_partition in release 1.0 (commit $(BASE_RELEASE))"
 
 # whole sign-off
 # Both levels are built to GDS first, and the partition's run comes ahead

@@ -287,13 +287,47 @@ lower-left corner and its group, as routed.
 Clock, reset, scan and dont_touch
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A spare flop's clock pin is on the root of its group's clock (``clk``, or
-``ring_clk`` for the groups of the ring node), so the tree builder gives it
-a leaf and a fix needs no new clock wire. Its reset pin is tied high and
-its data, scan data and scan enable low. The flops are not dont_touch,
-because the tree builder must move their clock pins to its buffers. The
-gates and the tie cells are dont_touch, with the tie nets, so that repair
-neither resizes nor removes them.
+A spare flop takes its clock from the tree but takes no part in its
+balancing. In release 1.1 the tree builder took the spare flops as sinks
+like any register, and the station groups in the east and north strips
+stand 1,000 to 1,100 um from any other sink of ``clk``. The tree was
+built three levels deeper to reach them, and every sink, the partitions'
+clock pins among them, arrived some 0.7 ns later (Margin trace, Clock tree
+of the top). Three ways of clocking a spare were weighed:
+
+=============================  ==========================================  ==========================================
+Choice                         Cost to the layout                          Cost to a later fix
+=============================  ==========================================  ==========================================
+Sink of the tree, balanced     sets the tree's insertion where a group     none, the flop is clocked like its
+                               stands far from other sinks                 neighbours
+Sink left out of balancing     a few buffers and one clock net a group     the flop's clock arrives earlier or later
+                                                                           than its neighbours', and a fix is timed
+                                                                           with that arrival
+Group moved beside sinks       none                                        a station no longer stands where its bus
+                                                                           turns, so a retimed bit takes a detour
+Clock pin tied until a fix     none                                        the fix must route a clock wire from the
+                                                                           tree, up to 1.1 mm for a station, and
+                                                                           balance it by hand
+=============================  ==========================================  ==========================================
+
+Every spare flop is a sink left out of balancing. Its clock pin is taken
+off before the tree is built (stage ``4_cts``) and hung on the tree
+afterwards. Each group takes the tree net nearest to it that has room
+under the fanout limit of 8, with a level's distance counted as 60 um,
+and a chain of ``sg13g2_buf_8`` buffers from that net to the group's
+flops. The chain has one buffer for each level that the net lies above
+the registers' leaf nets, and at least one for every 200 um to the group,
+with the buffers spread along the way, so that a far group's clock pins
+keep a sharp edge. The flops of a near group then arrive within a few
+tenths of a nanosecond of their neighbours. The far station groups (east,
+north and the south strip) arrive well apart from any register, and a fix
+that uses one of their flops must be timed with that arrival, for which a
+station's own buffers can add delay. The buffers and nets are named
+``clock_spare_GROUP_N``. The flops' reset pins are tied high and their
+data, scan data and scan enable low. The flops are not dont_touch,
+because a dont_touch flop stops the tree builder. The gates and the tie
+cells are dont_touch, with the tie nets, so that repair neither resizes
+nor removes them.
 
 The spare flops stay off the scan chains. On a chain a spare's output
 would drive the next flop's scan input, so it would no longer be open, and

@@ -212,6 +212,10 @@ dict for {name chosen} $plan {
     puts [format "%s: %s %d adds %.3f ns" $name $cell $added [expr {[clock_arrival $pin] - $before}]]
   }
 }
+# A buffer in front of u_part0 or u_part1 stands in the west strip, whose
+# fence the legaliser keeps cells that are no members out of, and one was
+# moved 632 um away. It joins the strip's group first.
+join_strip_groups
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $buffers} {

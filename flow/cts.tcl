@@ -185,10 +185,17 @@ dict for {key insts} $spare_groups {
   if {$best eq ""} {
     flow_fail "no net of the clock tree can take spare group $group"
   }
-  set chain [expr {max(1, $register_depth - [dict get $depths [$best getName]])}]
-  set location [[net_driver $best] getLocation]
+  # Far groups take one buffer at least for each reach of wire, spread
+  # from the net's driver towards the group, since the east group's clock
+  # pins saw a slew of 0.28 ns behind one buffer beside the driver.
+  set reach [expr {round($spare_clock_reach * [$block getDbUnitsPerMicron])}]
+  set chain [expr {max(1, $register_depth - [dict get $depths [$best getName]], \
+    int(ceil(double($best_distance) / $reach)))}]
+  lassign [[net_driver $best] getLocation] start_x start_y
   set input $best
   for {set index 0} {$index < $chain} {incr index} {
+    set location [list [expr {$start_x + ($centre_x - $start_x) * $index / $chain}] \
+      [expr {$start_y + ($centre_y - $start_y) * $index / $chain}]]
     set name clock_$spare_prefix${group}_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] ${name}_buffer]
     set output [odb::dbNet_create $block $name]

@@ -49,7 +49,7 @@ layout-keys:
 # partition
 $(PART_OUT)/1_floorplan.key: layout-keys $(PART_NETLIST) $(PART_SDC)
 	$(call stage_key,$(PART_NETLIST) $(PART_SDC) $(LAYOUT_COMMON) flow/scan.tcl \
-	  flow/partition_floorplan.tcl flow/partition_grid.tcl)
+	  flow/partition_floorplan.tcl flow/xtc_partition_pins.tcl flow/partition_grid.tcl)
 $(PART_OUT)/2_place_global.key: layout-keys $(PART_OUT)/1_floorplan.key
 	$(call stage_key,$(PART_OUT)/1_floorplan.key $(PART_SDC) $(LAYOUT_COMMON) flow/scan.tcl \
 	  flow/checks.tcl flow/place_global.tcl)

@@ -40,6 +40,35 @@ if {$mode eq "shift"} {
 }
 pad_sram_hold $sram_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The hold repair pads in whole delay cells, and on the partition's input
+# paths it put 0.77 ns where 0.6 ns less would have kept the margin, with
+# setup the worse for it. Each new hold cell on a path with less setup
+# slack than the guard steps down to a smaller cell while its hold slack
+# stays over the margin and its setup slack grows. This takes in the hold
+# cells of earlier stages and the port buffers that hold repair resized.
+set trimmed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set step [lsearch $hold_cell_steps [[$inst getMaster] getName]]
+  if {$step < 0 || ![regexp {^(hold|input)\d+$} $name]} {
+    continue
+  }
+  set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+  while {$step < [llength $hold_cell_steps] - 1 && [set setup [get_property $output slack_max]] < $hold_setup_guard} {
+    set before [lindex $hold_cell_steps $step]
+    replace_cell [get_cells $name] [lindex $hold_cell_steps [expr {$step + 1}]]
+    set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+    if {[get_property $output slack_min] < $hold_margin || [get_property $output slack_max] <= $setup} {
+      replace_cell [get_cells $name] $before
+      set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+      break
+    }
+    incr step
+    incr trimmed
+  }
+}
+puts "hold cells stepped down: $trimmed"
 pad_sram_hold 0.0
 
 # new and resized cells

@@ -101,17 +101,10 @@ foreach inst [list $bank0 $coef $bank1] {
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # pins
-set north_bottom [expr {$north_y - $sram_halo}]
-set bank1_top [expr {$core_ly + $sram_height + $sram_halo}]
-set bank1_west [expr {$bank1_x - $sram_halo}]
-set_io_pin_constraint -pin_names [port_names $partition_pins(west)] \
-  -region left:[format %.2f $core_ly]-[format %.2f $north_bottom]
-set_io_pin_constraint -pin_names [port_names $partition_pins(east)] \
-  -region right:[format %.2f $bank1_top]-[format %.2f $north_bottom]
-set_io_pin_constraint -pin_names [port_names $partition_pins(south)] \
-  -region bottom:[format %.2f $core_lx]-[format %.2f $bank1_west]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -corner_avoidance $core_margin
+# The pins stand where release 1.0 placed them, since the pin placer moved
+# 143 of them once the density bands in front of the SRAMs were added. The
+# file is written from that release's layout (make frozen-pins).
+source [file join [file dirname [info script]] xtc_partition_pins.tcl]
 
 # scan
 scan_swap

@@ -47,13 +47,13 @@ $(PART_OUT)/5_1_global_route.key: route-keys $(PART_OUT)/4_cts.key
 	$(call route_key,$(PART_OUT)/4_cts.key $(ROUTE_COMMON) flow/global_route.tcl)
 $(PART_OUT)/5_2_route.key: route-keys $(PART_OUT)/5_1_global_route.key
 	$(call route_key,$(PART_OUT)/5_1_global_route.key $(ROUTE_COMMON) flow/route.tcl)
-$(PART_OUT)/5_4_func_eco.key: route-keys $(PART_OUT)/5_2_route.key
+$(PART_OUT)/5_4_shift_eco.key: route-keys $(PART_OUT)/5_2_route.key
 	$(call route_key,$(PART_OUT)/5_2_route.key $(ROUTE_COMMON) $(wildcard constraints/xtc_partition*.sdc) \
 	  flow/extract.tcl flow/mode_eco.tcl)
-$(PART_OUT)/5_5_shift_eco.key: route-keys $(PART_OUT)/5_4_func_eco.key
-	$(call route_key,$(PART_OUT)/5_4_func_eco.key $(ROUTE_COMMON) flow/extract.tcl flow/mode_eco.tcl)
-$(PART_OUT)/6_final.key: route-keys $(PART_OUT)/5_5_shift_eco.key
-	$(call route_key,$(PART_OUT)/5_5_shift_eco.key $(ROUTE_COMMON) flow/finish.tcl)
+$(PART_OUT)/5_5_func_eco.key: route-keys $(PART_OUT)/5_4_shift_eco.key
+	$(call route_key,$(PART_OUT)/5_4_shift_eco.key $(ROUTE_COMMON) flow/extract.tcl flow/mode_eco.tcl)
+$(PART_OUT)/6_final.key: route-keys $(PART_OUT)/5_5_func_eco.key
+	$(call route_key,$(PART_OUT)/5_5_func_eco.key $(ROUTE_COMMON) flow/finish.tcl)
 $(PART_OUT)/7_views.key: route-keys $(PART_OUT)/6_final.key
 	$(call route_key,$(PART_OUT)/6_final.key $(ROUTE_COMMON) flow/extract.tcl flow/final_views.tcl)
 
@@ -69,19 +69,20 @@ $(PART_ROUTED_SPEFS) &: $(PART_OUT)/5_2_route.odb flow/extract.tcl
 	$(call extract_run,$(PART_OUT)/5_2_route_extract.log,$(PART_OUT)/5_2_route,$(PART_ROUTE_ENV))
 
 # Hold is repaired on the routed layout, in an ECO stage for each sign-off
-# mode, and shift setup with it.
-$(PART_OUT)/5_4_func_eco.odb: $(PART_OUT)/5_4_func_eco.key $(PART_ROUTED_SPEFS) | $(PART_OUT)/5_2_route.odb
-	$(call route_run,$(PART_OUT)/5_4_func_eco.log,$(PART_ROUTE_ENV) MODE=func STAGE=5_4_func_eco \
+# mode, shift first with its setup, then func, whose round also steps down
+# hold cells that cost func setup.
+$(PART_OUT)/5_4_shift_eco.odb: $(PART_OUT)/5_4_shift_eco.key $(PART_ROUTED_SPEFS) | $(PART_OUT)/5_2_route.odb
+	$(call route_run,$(PART_OUT)/5_4_shift_eco.log,$(PART_ROUTE_ENV) MODE=shift STAGE=5_4_shift_eco \
 	  ECO_FROM=5_2_route,flow/mode_eco.tcl)
-$(PART_OUT)/5_4_func_eco.def: $(PART_OUT)/5_4_func_eco.odb ;
-PART_FUNC_ECO_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(PART_OUT)/5_4_func_eco.$(corner).spef)
-$(PART_FUNC_ECO_SPEFS) &: $(PART_OUT)/5_4_func_eco.odb flow/extract.tcl
-	$(call extract_run,$(PART_OUT)/5_4_func_eco_extract.log,$(PART_OUT)/5_4_func_eco,$(PART_ROUTE_ENV))
-$(PART_OUT)/5_5_shift_eco.odb: $(PART_OUT)/5_5_shift_eco.key $(PART_FUNC_ECO_SPEFS) | $(PART_OUT)/5_4_func_eco.odb
-	$(call route_run,$(PART_OUT)/5_5_shift_eco.log,$(PART_ROUTE_ENV) MODE=shift STAGE=5_5_shift_eco \
-	  ECO_FROM=5_4_func_eco,flow/mode_eco.tcl)
-$(PART_OUT)/6_final.odb: $(PART_OUT)/6_final.key | $(PART_OUT)/5_5_shift_eco.odb
-	$(call route_run,$(PART_OUT)/6_final.log,$(PART_ROUTE_ENV) FINAL_FROM=5_5_shift_eco,flow/finish.tcl)
+$(PART_OUT)/5_4_shift_eco.def: $(PART_OUT)/5_4_shift_eco.odb ;
+PART_SHIFT_ECO_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(PART_OUT)/5_4_shift_eco.$(corner).spef)
+$(PART_SHIFT_ECO_SPEFS) &: $(PART_OUT)/5_4_shift_eco.odb flow/extract.tcl
+	$(call extract_run,$(PART_OUT)/5_4_shift_eco_extract.log,$(PART_OUT)/5_4_shift_eco,$(PART_ROUTE_ENV))
+$(PART_OUT)/5_5_func_eco.odb: $(PART_OUT)/5_5_func_eco.key $(PART_SHIFT_ECO_SPEFS) | $(PART_OUT)/5_4_shift_eco.odb
+	$(call route_run,$(PART_OUT)/5_5_func_eco.log,$(PART_ROUTE_ENV) MODE=func STAGE=5_5_func_eco \
+	  ECO_FROM=5_4_shift_eco,flow/mode_eco.tcl)
+$(PART_OUT)/6_final.odb: $(PART_OUT)/6_final.key | $(PART_OUT)/5_5_func_eco.odb
+	$(call route_run,$(PART_OUT)/6_final.log,$(PART_ROUTE_ENV) FINAL_FROM=5_5_func_eco,flow/finish.tcl)
 $(PART_OUT)/6_final.gds: $(PART_OUT)/6_final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py @$(PART_OUT)/6_final.gds_args > $(PART_OUT)/6_final_gds.log 2>&1 \
 	  || { tail -5 $(PART_OUT)/6_final_gds.log; rm -f $@; exit 1; }
@@ -111,7 +112,7 @@ $(PART_SPEFS) &: $(PART_OUT)/6_final.odb flow/extract.tcl
 partition-cts: $(PART_OUT)/4_cts.odb
 partition-global-route: $(PART_OUT)/5_1_global_route.odb
 partition-route: $(PART_OUT)/5_2_route.odb
-partition-eco: $(PART_OUT)/5_5_shift_eco.odb
+partition-eco: $(PART_OUT)/5_5_func_eco.odb
 partition-final: $(PART_OUT)/6_final.odb $(PART_OUT)/6_final.gds $(PART_SPEFS)
 partition-views: $(PART_FINAL_LEF) $(PART_FINAL_LIBS)
 
@@ -125,13 +126,13 @@ $(TOP_OUT)/5_2_route.key: route-keys $(TOP_OUT)/5_1_global_route.key
 	$(call route_key,$(TOP_OUT)/5_1_global_route.key $(ROUTE_COMMON) flow/route.tcl)
 $(TOP_OUT)/5_3_clock_eco.key: route-keys $(TOP_OUT)/5_2_route.key
 	$(call route_key,$(TOP_OUT)/5_2_route.key $(ROUTE_COMMON) flow/extract.tcl flow/clock_eco.tcl)
-$(TOP_OUT)/5_4_func_eco.key: route-keys $(TOP_OUT)/5_3_clock_eco.key
+$(TOP_OUT)/5_4_shift_eco.key: route-keys $(TOP_OUT)/5_3_clock_eco.key
 	$(call route_key,$(TOP_OUT)/5_3_clock_eco.key $(ROUTE_COMMON) $(wildcard constraints/sorrento_xtc*.sdc) \
 	  flow/extract.tcl flow/mode_eco.tcl)
-$(TOP_OUT)/5_5_shift_eco.key: route-keys $(TOP_OUT)/5_4_func_eco.key
-	$(call route_key,$(TOP_OUT)/5_4_func_eco.key $(ROUTE_COMMON) flow/extract.tcl flow/mode_eco.tcl)
-$(TOP_OUT)/6_final.key: route-keys $(TOP_OUT)/5_5_shift_eco.key
-	$(call route_key,$(TOP_OUT)/5_5_shift_eco.key $(ROUTE_COMMON) flow/finish.tcl)
+$(TOP_OUT)/5_5_func_eco.key: route-keys $(TOP_OUT)/5_4_shift_eco.key
+	$(call route_key,$(TOP_OUT)/5_4_shift_eco.key $(ROUTE_COMMON) flow/extract.tcl flow/mode_eco.tcl)
+$(TOP_OUT)/6_final.key: route-keys $(TOP_OUT)/5_5_func_eco.key
+	$(call route_key,$(TOP_OUT)/5_5_func_eco.key $(ROUTE_COMMON) flow/finish.tcl)
 
 $(TOP_OUT)/4_cts.odb: $(TOP_OUT)/4_cts.key | $(PART_FINAL_LEF) $(PART_FINAL_LIBS)
 	$(call route_run,$(TOP_OUT)/4_cts.log,$(TOP_ROUTE_ENV),flow/cts.tcl)
@@ -152,18 +153,18 @@ $(TOP_OUT)/5_3_clock_eco.def: $(TOP_OUT)/5_3_clock_eco.odb ;
 TOP_ECO_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TOP_OUT)/5_3_clock_eco.$(corner).spef)
 $(TOP_ECO_SPEFS) &: $(TOP_OUT)/5_3_clock_eco.odb flow/extract.tcl $(PART_FINAL_LEF)
 	$(call extract_run,$(TOP_OUT)/5_3_clock_eco_extract.log,$(TOP_OUT)/5_3_clock_eco,$(TOP_ROUTE_ENV))
-$(TOP_OUT)/5_4_func_eco.odb: $(TOP_OUT)/5_4_func_eco.key $(TOP_ECO_SPEFS) | $(TOP_OUT)/5_3_clock_eco.odb
-	$(call route_run,$(TOP_OUT)/5_4_func_eco.log,$(TOP_ROUTE_ENV) MODE=func STAGE=5_4_func_eco \
+$(TOP_OUT)/5_4_shift_eco.odb: $(TOP_OUT)/5_4_shift_eco.key $(TOP_ECO_SPEFS) | $(TOP_OUT)/5_3_clock_eco.odb
+	$(call route_run,$(TOP_OUT)/5_4_shift_eco.log,$(TOP_ROUTE_ENV) MODE=shift STAGE=5_4_shift_eco \
 	  ECO_FROM=5_3_clock_eco,flow/mode_eco.tcl)
-$(TOP_OUT)/5_4_func_eco.def: $(TOP_OUT)/5_4_func_eco.odb ;
-TOP_FUNC_ECO_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TOP_OUT)/5_4_func_eco.$(corner).spef)
-$(TOP_FUNC_ECO_SPEFS) &: $(TOP_OUT)/5_4_func_eco.odb flow/extract.tcl $(PART_FINAL_LEF)
-	$(call extract_run,$(TOP_OUT)/5_4_func_eco_extract.log,$(TOP_OUT)/5_4_func_eco,$(TOP_ROUTE_ENV))
-$(TOP_OUT)/5_5_shift_eco.odb: $(TOP_OUT)/5_5_shift_eco.key $(TOP_FUNC_ECO_SPEFS) | $(TOP_OUT)/5_4_func_eco.odb
-	$(call route_run,$(TOP_OUT)/5_5_shift_eco.log,$(TOP_ROUTE_ENV) MODE=shift STAGE=5_5_shift_eco \
-	  ECO_FROM=5_4_func_eco,flow/mode_eco.tcl)
-$(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.key | $(TOP_OUT)/5_5_shift_eco.odb $(PART_OUT)/6_final.gds
-	$(call route_run,$(TOP_OUT)/6_final.log,$(TOP_ROUTE_ENV) FINAL_FROM=5_5_shift_eco,flow/finish.tcl)
+$(TOP_OUT)/5_4_shift_eco.def: $(TOP_OUT)/5_4_shift_eco.odb ;
+TOP_SHIFT_ECO_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(TOP_OUT)/5_4_shift_eco.$(corner).spef)
+$(TOP_SHIFT_ECO_SPEFS) &: $(TOP_OUT)/5_4_shift_eco.odb flow/extract.tcl $(PART_FINAL_LEF)
+	$(call extract_run,$(TOP_OUT)/5_4_shift_eco_extract.log,$(TOP_OUT)/5_4_shift_eco,$(TOP_ROUTE_ENV))
+$(TOP_OUT)/5_5_func_eco.odb: $(TOP_OUT)/5_5_func_eco.key $(TOP_SHIFT_ECO_SPEFS) | $(TOP_OUT)/5_4_shift_eco.odb
+	$(call route_run,$(TOP_OUT)/5_5_func_eco.log,$(TOP_ROUTE_ENV) MODE=func STAGE=5_5_func_eco \
+	  ECO_FROM=5_4_shift_eco,flow/mode_eco.tcl)
+$(TOP_OUT)/6_final.odb: $(TOP_OUT)/6_final.key | $(TOP_OUT)/5_5_func_eco.odb $(PART_OUT)/6_final.gds
+	$(call route_run,$(TOP_OUT)/6_final.log,$(TOP_ROUTE_ENV) FINAL_FROM=5_5_func_eco,flow/finish.tcl)
 $(TOP_OUT)/6_final.gds: $(TOP_OUT)/6_final.odb $(PART_OUT)/6_final.gds scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py @$(TOP_OUT)/6_final.gds_args > $(TOP_OUT)/6_final_gds.log 2>&1 \
 	  || { tail -5 $(TOP_OUT)/6_final_gds.log; rm -f $@; exit 1; }
@@ -179,11 +180,11 @@ top-cts: $(TOP_OUT)/4_cts.odb
 top-global-route: $(TOP_OUT)/5_1_global_route.odb
 top-route: $(TOP_OUT)/5_2_route.odb
 top-clock-eco: $(TOP_OUT)/5_3_clock_eco.odb
-top-eco: $(TOP_OUT)/5_5_shift_eco.odb
+top-eco: $(TOP_OUT)/5_5_func_eco.odb
 top-final: $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds $(TOP_SPEFS)
 
 # one line a stage and corner, for the run record
-ROUTE_STAGES := 4_cts 5_1_global_route 5_2_route 5_3_clock_eco 5_4_func_eco 5_5_shift_eco 6_final 6_final_func 6_final_shift
+ROUTE_STAGES := 4_cts 5_1_global_route 5_2_route 5_3_clock_eco 5_4_shift_eco 5_5_func_eco 6_final 6_final_func 6_final_shift
 
 .PHONY: route route-record
 route-record:

@@ -19,6 +19,7 @@ set clock_root_buffer sg13g2_buf_8
 # the nearest leaf
 set spare_clock_buffer sg13g2_buf_8
 set spare_level_cost 60.0
+set spare_clock_reach 200.0
 
 # partition clock pins, aligned after routing
 # Buffers that can stand in front of a partition's clock pin, with the
@@ -52,6 +53,10 @@ set hold_margin 0.08
 # The shift round's setup repair keeps this much in hand, since its reset
 # bypass had come out 0.03 ns over the limit after the func round.
 set shift_setup_margin 0.2
+# Hold cells that the routed layout's hold repair adds step down this list,
+# largest first, on paths with less setup slack than the guard.
+set hold_cell_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
+set hold_setup_guard 0.6
 # Hold into the kit's SRAMs needs 0.1 ns more margin than other paths, so
 # the paths into them are padded by that much.
 set sram_hold_margin 0.1

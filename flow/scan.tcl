@@ -236,13 +236,17 @@ proc scan_stitch {design} {
       remove_unloaded $old_net
     }
     if {[llength [$previous getBTerms]] > 0} {
-      # the last flop already drives a port, so a buffer keeps the nets apart
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${scan_out}_buf"]
+      # The last flop already drives a port, so a buffer keeps the nets apart.
+      # Its name and its net's carry no brackets, which the netlist would
+      # escape and the DEF not, and the sign-off's extraction then left
+      # both nets without parasitics.
+      set stem [string map {[ _ ] {}} $scan_out]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "${stem}_buffer"]
       lassign [[lindex $order end] getLocation] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       [$buffer findITerm A] connect $previous
-      set previous [odb::dbNet_create $block "${scan_out}_net"]
+      set previous [odb::dbNet_create $block "${stem}_net"]
       [$buffer findITerm X] connect $previous
     }
     $out_port connect $previous
