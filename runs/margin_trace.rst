@@ -1,4 +1,4 @@
-Timing margin from release 1.0 to release 1.1
+Timing margin from release 1.0 to release 1.2
 =============================================
 
 Sorrento-XTC places four copies of the hardened ``xtc_partition`` in the
@@ -16,7 +16,9 @@ least bus margin (ns)                      2.059        1.671
 =========================================  ===========  ===========
 
 The layouts were only read, and every figure below names the run that
-made it. The runs are listed at the end.
+made it. The runs are listed at the end. A cause run for the clock tree
+and the release 1.2 candidate were traced later, in the last two sections
+before the runs.
 
 Clock tree of the top
 ---------------------
@@ -232,12 +234,249 @@ Partition insertion, slow (ns)             Release 1.0         Release 1.1
 ``ring_clk``, the same                     0.602/0.680/0.696   0.619/0.702/0.728
 =========================================  ==================  ==================
 
+Cause run with the spare clocks alone
+-------------------------------------
+
+Layout X1 is release 1.1's top built again through the tree stage, from
+the same placement, synthesis netlist, partition views and constraints,
+with one change. The spare flops' clock pins are taken off before the tree
+is built and hung on it afterwards, outside its balancing. Each group joins
+a tree net with room under the fanout limit of 8, through a chain of
+sg13g2_buf_8 beside that net's driver, one buffer for each level the net
+lies above the registers' nets. The stage's log names each group's net,
+for example::
+
+    spare group east: 2 flops on clknet_4_2_0_clk, level 5 of 12, 7 buffers, 1114 um away
+    spare group south_c12: 2 flops on clknet_6_4_0_clk, level 7 of 12, 5 buffers, 122 um away
+    spare group north: 2 flops on clknet_0_clk, level 1 of 12, 11 buffers, 22 um away
+
+X1 was traced like runs C3 and C4, at the 4_cts stage with the kit's cell
+library and wires estimated from the placement (run C5). The release 1.2
+candidate at the same stage is run C8. Levels to the spare flops count the
+buffers of their chains.
+
+===================================  ==================  ==================  ==================  ==================
+``clk`` at 4_cts, slow               Release 1.0 (C3)    X1 (C5)             Release 1.1 (C4)    Release 1.2 (C8)
+===================================  ==================  ==================  ==================  ==================
+sinks: registers, gated, gates       626, 568, 34        626, 568, 34        626, 568, 34        626, 568, 34
+sinks: partition pins, spare flops   4, 0                4, 22               4, 22               4, 22
+levels to registers                  11 (227), 12 (399)  11 (461), 12 (165)  14 (282), 15 (344)  11 (586), 12 (40)
+levels to gated registers            11 to 13            11 to 12            14 to 16            11
+levels to partition pins             6                   6                   9                   5
+levels to spare flops                none                12                  14 to 16            12 (10), 13 (12)
+registers min/mean/max (ns)          2.679/2.777/2.985   3.106/3.223/3.394   3.511/3.670/3.859   2.627/2.773/2.981
+partition pins min/mean/max (ns)     1.762/1.817/1.866   2.215/2.277/2.366   2.545/2.597/2.625   1.466/1.671/1.804
+spare flops min/max (ns)             none                1.297/3.434         3.593/3.843         1.447/3.074
+farthest sink                        det_data[123] reg.  ``spare_east_5``    ``spare_east_5``    ``spare_east_5``
+farthest sink distance (um)          4061.7              4208.7              4208.7              4208.7
+===================================  ==================  ==================  ==================  ==================
+
+The tree builder's own log and the flow's 4_cts_tree report at the slow
+corner agree on the depth. The report's figures are the worst setup skew
+pair of ``clk``, a partition pin (early) against a register (late).
+
+=========================================  ================  ================  ================  ================
+Tree stage, ``clk``                        Release 1.0       X1                Release 1.1       Release 1.2
+=========================================  ================  ================  ================  ================
+sinks balanced                             1198              1198              1220              1198
+clock buffers                              280               301               343               284
+tree wire (mm)                             45.3              50.9              54.7              46.9
+path depth                                 6 to 13           6 to 12           9 to 16           5 to 12
+latency, builder's estimate (ns)           1.280 to 2.180    1.373 to 2.307    1.957 to 2.912    1.052 to 2.149
+partition pin, early (ns)                  1.206 (u_part2)   1.287 (u_part1)   1.816 (u_part3)   1.019 (u_part2)
+register, late (ns)                        2.276             2.440             3.038             2.276
+=========================================  ================  ================  ================  ================
+
+The flow of release 1.2 builds and times the tree with the platform's cell
+library and not the kit's, so its column compares with the others only
+roughly.
+
+X1 confirms the cause for the depth. With the spare flops off the tree's
+balancing and nothing else changed, the tree of ``clk`` is as deep as in
+release 1.0, with 6 levels to the partitions' pins and 11 to 12 to the
+registers, three levels fewer than in release 1.1. It confirms most of the
+insertion as well, but not all of it. In the flow's report the partitions'
+pins come 0.53 ns earlier than in release 1.1 (1.287 against 1.816 ns),
+which is 0.53 of the 0.61 ns that release 1.1 lost, and the latest
+register 0.60 of 0.76 ns. In the like-for-like estimate of run C5 the
+partitions' pins gain back 0.32 of 0.78 ns (late mean) and the registers
+0.45 of 0.89 ns. The two estimates of this stage disagree. Run C5 lies
+0.68 ns above the flow's report at the partitions' pins, against 0.43 and
+0.46 ns for releases 1.1 and 1.0, and this was not explained. What is left
+over comes with the same sinks but 5.6 mm more tree wire and 21 more
+buffers than release 1.0, from release 1.1's placement.
+
+The spares' chains are not balanced with the registers, by design. Note
+that in X1 the two ``spare_north`` flops are clocked at 1.297 ns and the
+``spare_east`` pair at 2.667 ns, against 3.1 to 3.4 ns at the registers
+(run C5), so an ECO that puts a spare flop to use must be timed with its
+own latency. The ``ring_clk`` tree of X1 matches that of release 1.1 in
+depth (10 levels to registers, 6 to the partitions' pins).
+
+Release 1.2 against 1.0 and 1.1
+-------------------------------
+
+The release 1.2 candidate was built by a flow that repairs with the
+platform's Liberty and the sign-off's func case analysis, keeps the spare
+flops off the tree's balancing as in X1, repairs hold on the routed layout
+in ECO stages and routes globally with timing weights.
+
+Clock tree
+~~~~~~~~~~
+
+The routed tree of ``clk`` is back to release 1.0's depth, and its
+insertion is within 0.1 ns of release 1.0's at the registers and at three
+of the four partitions' pins. Figures are from the 6_final stage at the
+slow corner, timed as runs C1 and C2 (run C6).
+
+===================================  ==================  ==================  ==================
+``clk`` at 6_final, slow             Release 1.0 (C1)    Release 1.1 (C2)    Release 1.2 (C6)
+===================================  ==================  ==================  ==================
+sinks: registers, gated, gates       626, 568, 34        626, 568, 34        626, 568, 34
+sinks: partition pins, spare flops   4, 0                4, 22               4, 22
+levels to registers                  11 (227), 12 (399)  14 (282), 15 (344)  11 (586), 12 (40)
+levels to gated registers            11 to 13            14 to 16            11
+levels to partition pins             6                   9, 10 at u_part3    5, 6 at u_part1/2
+levels to spare flops                none                14 to 16            12 (10), 13 (12)
+registers min/mean/max (ns)          2.004/2.085/2.131   2.724/2.787/2.847   1.999/2.130/2.221
+partition pins min/mean/max (ns)     1.186/1.198/1.208   1.889/1.903/1.915   1.097/1.192/1.418
+spare flops min/max (ns)             none                2.750/2.848         1.464/2.324
+farthest sink                        det_data[123] reg.  ``spare_east_5``    ``spare_east_5``
+farthest sink distance (um)          4061.7              4208.7              4208.7
+===================================  ==================  ==================  ==================
+
+Release 1.2 also has four antenna diodes on the partitions' clock nets at
+level 5. Its farthest register is ``u_output_regs.det_data[116]`` (4066.1
+um, 2.111 ns). The latest sinks are the ``spare_west_corner`` flops at
+2.324 ns, which the flow's 6_final report also names (2.260 ns).
+
+The four partitions' ``clk`` pins, late and early insertion (runs C6 and
+C7):
+
+=============  =====  ==============  ==============
+Pin            Level  Slow (ns)       Fast (ns)
+=============  =====  ==============  ==============
+``u_part0``    5      1.097 / 0.993   0.468 / 0.424
+``u_part1``    6      1.418 / 1.283   0.650 / 0.588
+``u_part2``    6      1.132 / 1.024   0.478 / 0.432
+``u_part3``    5      1.120 / 1.013   0.486 / 0.440
+=============  =====  ==============  ==============
+
+The script gives no skew figure. The late insertion spreads over 0.321 ns
+at slow and 0.182 ns at fast, and the latest pin's late insertion less the
+earliest pin's early one is 0.425 and 0.226 ns, without pessimism removal.
+``u_part1`` alone is late. The clock ECO asked for one sg13g2_buf_16 in
+front of ``u_part1`` and one in front of ``u_part2``, and the placement
+moved the first far from its place::
+
+    u_part1: pin at 1.101 ns, its edge adds 0.040 ns, worst skew +0.166 ns, 1 of sg13g2_buf_16 for +0.122 ns
+    [WARNING DPL-9537] On the routed layout 1 cell(s) moved over 12 rows, u_part1_clock_delay3197 by 632.4 um, since no place was free nearer.
+
+This displacement is the likely cause of the extra 0.29 ns at
+``u_part1/clk``, but it was not traced.
+
+Hold cells
+~~~~~~~~~~
+
+The worst functional setup path of the top at the slow corner keeps 1.346
+ns in run H6 (0.201 ns in release 1.1, run H1) and carries a single hold
+buffer::
+
+    1.346  corr_valid -> u_input_regs.smp_data[76]$_DFF_PP0_/D  hold3110(sg13g2_buf_1 0.142)
+
+Within 0.5 ns of it lie 153 setup paths to 136 endpoints. Of these, 105
+start at ``corr_valid`` and 25 at ``u_core_reset.stage2``, and 110 carry
+no hold or delay cell. The others carry 43 cells between them:
+
+=========================  =====  =====================  ===========================
+Cells                      Count  Delay each, slow (ns)  Paths
+=========================  =====  =====================  ===========================
+``hold*`` sg13g2_buf_1     34     0.10 to 0.14           ``corr_valid`` to smp_data
+``hold*`` dlygate4sd2_1    3      0.30                   ``corr_valid`` to smp_data
+``input*`` dlygate4sd3_1   6      0.62 to 0.66           ``corr_data[N]`` to smp_data
+=========================  =====  =====================  ===========================
+
+No path carries more than one of them, so the most padding on a path near
+the worst is 0.658 ns (``corr_data[94]``, 1.814 ns of slack), against 1.49
+ns on release 1.1's worst path. All the ``hold*`` cells among them but ``hold3308`` were
+already in the 4_cts layout, put there by the tree stage's hold repair (84
+endpoints, 43 hold buffers). The ``input*`` cells were delay cells at that
+stage too (``input2582`` a dlygate4sd1_1, ``input2636`` a dlygate4sd2_1),
+and the func ECO sized them up to dlygate4sd3_1. The ECO stages added the
+rest of the top's hold buffers (144 in all). Whether the tree stage's cells still serve a
+hold path on the routed wires was not checked.
+
+Hold buffers and delay cells in each level's 6_final DEF (count K1):
+
+=======================================  ===========  ===========  ===========
+Cells                                    Release 1.0  Release 1.1  Release 1.2
+=======================================  ===========  ===========  ===========
+top, ``hold*`` buffers                   114          113          187
+top, ``hold*`` delay cells               0            216          3
+top, other sg13g2_dlygate cells          64           102          63
+top, in all                              178          431          253
+partition, ``hold*`` buffers             44           42           90
+partition, ``hold*`` delay cells         114          129          119
+partition, other sg13g2_dlygate cells    82           78           84
+partition, in all                        240          249          293
+=======================================  ===========  ===========  ===========
+
+The other delay cells are buffers of the repair named ``input*``,
+``output*``, ``rebuffer*`` and ``load_slew*`` that were sized to
+sg13g2_dlygate. The top of release 1.2 holds 43 ``hold*`` cells after the
+tree stage, 46 after the route, 186 after the func ECO and 190 after the
+shift ECO.
+
+Partition
+~~~~~~~~~
+
+The partition's worst functional setup path at the slow corner is now an
+input path, and ``acc[9]`` to ``cleaned[2]`` keeps more than in release
+1.0 (runs P1 to P4):
+
+===================================  ====================  ====================  ====================
+Partition, func, slow                Release 1.0           Release 1.1           Release 1.2
+===================================  ====================  ====================  ====================
+worst path start                     ``u_active``          ``u_cancel_high``     ``smp_data[15]``
+                                     ``.slot_enable[9]``   ``.acc[9]``           (port)
+worst path end                       ``g_replica[1]``      ``u_cancel_high``     ``u_ports``
+                                     ``.replica[13]``      ``.cleaned[2]``       ``.smp_data_q[15]``
+worst slack (ns)                     0.450                 0.355                 0.577
+acc[9] to cleaned[2], slack (ns)     0.636                 0.355                 1.246
+launch at acc[9]/Q (ns)              1.447                 1.456                 1.475
+capture clock, early (ns)            0.935                 0.872                 1.000
+data path (ns)                       5.812                 6.004                 5.282
+of which cells / wires (ns)          5.774 / 0.037         5.971 / 0.033         5.263 / 0.019
+cells on the path                    29                    30                    29
+nearest spare cell (um)              none                  120                   195
+===================================  ====================  ====================  ====================
+
+In release 1.2 the path runs 0.53 ns shorter than in release 1.0. Its tail
+is ``_16301_`` (a22oi), ``_16302_`` (inv), ``_16305_`` (nand4, 0.261 ns),
+``_16306_`` (nor2b), ``_16307_`` (inv), the nand3 (0.426 ns) and the
+a21oi, with no ``rebuffer`` or ``remap`` cell, and ``cleaned[2]`` is now
+an sg13g2_sdfrbpq_2. The worst path into ``cleaned[2]`` starts at
+``acc[7]`` and keeps 1.242 ns (run P3). The next worst partition paths are
+also input paths (``scan_in[0]`` 0.590 ns, ``cw_data[1]`` 0.596 ns).
+
+The partition's ``clk`` tree is some 0.1 ns later than before (run P3):
+
+=========================================  ==================  ==================  ==================
+Partition insertion, slow (ns)             Release 1.0         Release 1.1         Release 1.2
+=========================================  ==================  ==================  ==================
+``clk``, early min / late mean / late max  0.871/1.000/1.056   0.860/0.987/1.038   0.888/1.096/1.149
+``ring_clk``, the same                     0.602/0.680/0.696   0.619/0.702/0.728   0.638/0.798/0.819
+=========================================  ==================  ==================  ==================
+
 Runs
 ----
 
 All runs were pinned to cores 8 to 13 with at most 4 threads, one corner
-a session, in ``/var/cache/trace2-work``. ``REL`` is ``rel10`` for
-release 1.0 and ``s11`` for release 1.1, and ``B=/var/cache/$REL-build``.
+a session. Runs C1 to C4, H1 to H5, P1 and P2 worked in
+``/var/cache/trace2-work``, and the later ones in ``/var/cache/trace3-work``
+with 2 threads (``THREADS=2``). ``REL`` is ``rel10`` for release 1.0,
+``s11`` for release 1.1 and ``s12`` for the release 1.2 candidate, and
+``B=/var/cache/$REL-build``.
 
 ======  ======================================================================
 Run     Command
@@ -256,10 +495,28 @@ H5      as H4 with ``VIEW=flow``
 P1, P2  ``env PART_DIR=$B/partition ENDPOINTS='u_cancel_high.cleaned[2]$_DFF_PP0_/D'``
         ``OUT_DIR=partition/$REL taskset -c 8-13 openroad -no_splash -exit``
         ``scripts/partition_path_trace.tcl``
+C5      ``env LAYOUT_DIR=/var/cache/x12-cause2/top``
+        ``PART_DIR=/var/cache/s11-build/partition STAGE=4_cts LIBRARY=kit``
+        ``OUT_DIR=clock/x1-4_cts taskset -c 8-13 openroad -no_splash -exit``
+        ``scripts/clock_tree_trace.tcl``
+C6      as C1 with ``REL=s12``
+C7      as C6 with ``CORNER=fast``
+C8      as C3 with ``REL=s12``
+H6      as H1 with ``REL=s12`` and ``OUT_DIR=hold/s12-slow-signoff``
+P3      as P1 with ``REL=s12``
+P4      as P3 with ``STARTPOINT='u_cancel_high.acc[9]$_DFF_PP0_/CLK'`` and
+        ``OUT_DIR=partition/s12-acc9``
+K1      for each ``$B/{top,partition}/6_final.def``, the COMPONENTS section
+        read with ``awk``, counting instances named ``hold*`` by master
+        (sg13g2_buf or sg13g2_dlygate) and sg13g2_dlygate instances under
+        other names
 ======  ======================================================================
 
 C1, C3 and P1 are release 1.0, and C2, C4, H1 to H3 and P2 release 1.1.
-H4 and H5 were run on both. The flow reports quoted are ``reports/`` of each
+H4 and H5 were run on both. C5 is layout X1, and C6 to C8, H6, P3, P4
+are the release 1.2 candidate. K1 covers all three releases. Run P4 needed
+``STARTPOINT``, added to the partition script for it, because the worst
+path into ``cleaned[2]`` no longer starts at ``acc[9]``. The flow reports quoted are ``reports/`` of each
 level's layout, and the tree figures come from the top's 4_cts log.
 
 Not checked
@@ -277,3 +534,19 @@ Not checked
 - The typical corner and the shift mode were not traced, and the bus
   margin (2.059 to 1.671 ns) was not followed to its paths.
 - The partition's repair difference was not tied to one flow change.
+- X1 was built only through the tree stage, so the spares' own effect on
+  the routed tree and on the sign-off's slack was not measured. The
+  insertion that X1 leaves over release 1.0 was not split between the
+  placement and the tree builder.
+- The disagreement between run C5 and the flow's 4_cts report (0.68 ns at
+  the partitions' pins, against 0.43 to 0.46 ns in C3 and C4) was not
+  explained.
+- The lateness of ``u_part1/clk`` in release 1.2 was not traced beyond the
+  clock ECO's log.
+- The hold cells near release 1.2's worst setup path were not followed to
+  the hold paths through them (as runs H2 and H3 did for release 1.1), so
+  whether they are still needed on the routed wires is not known.
+- The sign-off's figures of release 1.2 were not compared, because its
+  sign-off was still running when these runs were made. Figures for 1.2
+  come from runs C6, C7, H6, P3 and P4 alone.
+- Release 1.2's typical corner, shift mode and bus margin were not traced.

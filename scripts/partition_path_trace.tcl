@@ -11,6 +11,7 @@ set part_dir $::env(PART_DIR)
 set corner [env_or CORNER slow]
 set out_dir $::env(OUT_DIR)
 set endpoints [env_or ENDPOINTS ""]
+set startpoint [env_or STARTPOINT ""]
 set label [env_or LABEL [file tail [file dirname $part_dir]]]
 set constraints_dir [env_or CONSTRAINTS_DIR [file join [file dirname [info script]] .. constraints]]
 file mkdir $out_dir
@@ -148,8 +149,14 @@ foreach end $endpoints {
     puts $report "\n$end: not in this netlist"
     continue
   }
-  set path [take_path [lindex [find_timing_paths -path_delay max -to $pin -group_path_count 1] 0]]
-  puts $report "\nworst setup path into $end"
+  set from {}
+  set title "worst setup path into $end"
+  if {$startpoint ne ""} {
+    set from [list -from [get_pins [string map {[ \\[ ] \\]} $startpoint]]]
+    set title "worst setup path from $startpoint into $end"
+  }
+  set path [take_path [lindex [find_timing_paths -path_delay max {*}$from -to $pin -group_path_count 1] 0]]
+  puts $report "\n$title"
   path_summary $path
 }
 
