@@ -316,156 +316,182 @@ depth (10 levels to registers, 6 to the partitions' pins).
 Release 1.2 against 1.0 and 1.1
 -------------------------------
 
-The release 1.2 candidate was built by a flow that repairs with the
-platform's Liberty and the sign-off's func case analysis, keeps the spare
-flops off the tree's balancing as in X1, repairs hold on the routed layout
-in ECO stages and routes globally with timing weights.
+The release 1.2 candidate was built by the flow of commit b646bfd. That
+flow repairs with the platform's Liberty and the sign-off's func case
+analysis, keeps the spare flops off the tree's balancing as in X1 and
+hangs far groups on chains with a buffer every 200 um, builds the tree to
+a skew bound of 0.08 ns and keeps the clock ECO's buffers in their strip.
+It repairs hold on the routed layout in a shift ECO followed by a func
+ECO, routes globally with timing weights, and places the partitions' pins
+where release 1.0 had them. The figures below replace those of an earlier
+candidate (flow of commit d0422b2), which remain only in the release 1.2
+columns of the cause run's tables (run C8 and that candidate's tree log).
 
 Clock tree
 ~~~~~~~~~~
 
-The routed tree of ``clk`` is back to release 1.0's depth, and its
-insertion is within 0.1 ns of release 1.0's at the registers and at three
-of the four partitions' pins. Figures are from the 6_final stage at the
-slow corner, timed as runs C1 and C2 (run C6).
+The routed tree of ``clk`` is two to three levels deeper than in release
+1.0, yet earlier at every kind of sink, by 0.15 ns at the registers (late
+mean) and 0.18 ns at the partitions' pins. Figures are from the 6_final
+stage at the slow corner, timed as runs C1 and C2 (run C9).
 
-===================================  ==================  ==================  ==================
-``clk`` at 6_final, slow             Release 1.0 (C1)    Release 1.1 (C2)    Release 1.2 (C6)
-===================================  ==================  ==================  ==================
+===================================  ==================  ==================  ============================
+``clk`` at 6_final, slow             Release 1.0 (C1)    Release 1.1 (C2)    Release 1.2 (C9)
+===================================  ==================  ==================  ============================
 sinks: registers, gated, gates       626, 568, 34        626, 568, 34        626, 568, 34
 sinks: partition pins, spare flops   4, 0                4, 22               4, 22
-levels to registers                  11 (227), 12 (399)  14 (282), 15 (344)  11 (586), 12 (40)
-levels to gated registers            11 to 13            14 to 16            11
-levels to partition pins             6                   9, 10 at u_part3    5, 6 at u_part1/2
-levels to spare flops                none                14 to 16            12 (10), 13 (12)
-registers min/mean/max (ns)          2.004/2.085/2.131   2.724/2.787/2.847   1.999/2.130/2.221
-partition pins min/mean/max (ns)     1.186/1.198/1.208   1.889/1.903/1.915   1.097/1.192/1.418
-spare flops min/max (ns)             none                2.750/2.848         1.464/2.324
+levels to registers                  11 (227), 12 (399)  14 (282), 15 (344)  13 (370), 14 (202), 15 (54)
+levels to gated registers            11 to 13            14 to 16            14 to 15
+levels to partition pins             6                   9, 10 at u_part3    8
+levels to spare flops                none                14 to 16            15
+registers min/mean/max (ns)          2.004/2.085/2.131   2.724/2.787/2.847   1.865/1.933/2.007
+partition pins min/mean/max (ns)     1.186/1.198/1.208   1.889/1.903/1.915   1.009/1.019/1.031
+spare flops min/mean/max (ns)        none                2.750/2.780/2.848   1.710/2.052/2.235
 farthest sink                        det_data[123] reg.  ``spare_east_5``    ``spare_east_5``
 farthest sink distance (um)          4061.7              4208.7              4208.7
-===================================  ==================  ==================  ==================
+===================================  ==================  ==================  ============================
 
-Release 1.2 also has four antenna diodes on the partitions' clock nets at
-level 5. Its farthest register is ``u_output_regs.det_data[116]`` (4066.1
-um, 2.111 ns). The latest sinks are the ``spare_west_corner`` flops at
-2.324 ns, which the flow's 6_final report also names (2.260 ns).
+The tree stage's log gives 1198 sinks for ``clk``, 322 buffers, 48.9 mm
+of tree wire and path depths 7 to 15, against 280 buffers, 45.3 mm and
+depths 6 to 13 in release 1.0. The partitions' pins sit at level 7 after
+the tree stage, and the clock ECO adds one buffer in front of each of
+them (sg13g2_buf_8 at ``u_part0``, sg13g2_buf_16 at the other three).
+Four antenna diodes sit on the partitions' clock nets at level 7. The
+farthest register is ``u_output_regs.det_data[113]`` (4073.3 um, 1.995
+ns). The latest sinks are the ``spare_south_c12`` flops at 2.235 ns. The
+flow's 6_final report names ``spare_west_corner_5`` as the latest (2.110
+ns), which lies at 2.213 ns in run C9. Every spare flop is at level 15,
+counting the buffers of its chain.
 
-The four partitions' ``clk`` pins, late and early insertion (runs C6 and
-C7):
+The four partitions' ``clk`` pins, late and early insertion (runs C9 and
+C10):
 
 =============  =====  ==============  ==============
 Pin            Level  Slow (ns)       Fast (ns)
 =============  =====  ==============  ==============
-``u_part0``    5      1.097 / 0.993   0.468 / 0.424
-``u_part1``    6      1.418 / 1.283   0.650 / 0.588
-``u_part2``    6      1.132 / 1.024   0.478 / 0.432
-``u_part3``    5      1.120 / 1.013   0.486 / 0.440
+``u_part0``    8      1.018 / 0.921   0.482 / 0.436
+``u_part1``    8      1.031 / 0.933   0.494 / 0.447
+``u_part2``    8      1.009 / 0.913   0.494 / 0.447
+``u_part3``    8      1.017 / 0.921   0.502 / 0.454
 =============  =====  ==============  ==============
 
-The script gives no skew figure. The late insertion spreads over 0.321 ns
-at slow and 0.182 ns at fast, and the latest pin's late insertion less the
-earliest pin's early one is 0.425 and 0.226 ns, without pessimism removal.
-``u_part1`` alone is late. The clock ECO asked for one sg13g2_buf_16 in
-front of ``u_part1`` and one in front of ``u_part2``, and the placement
-moved the first far from its place::
+The late insertion spreads over 0.022 ns at slow and 0.020 ns at fast,
+within the tree's skew bound. The latest pin's late
+insertion less the earliest pin's early one is 0.118 ns at slow and 0.066
+ns at fast, without pessimism removal. No pin is late any more, and the
+clock ECO's log reports no displaced buffer. It sized the four buffers
+from these skews::
 
-    u_part1: pin at 1.101 ns, its edge adds 0.040 ns, worst skew +0.166 ns, 1 of sg13g2_buf_16 for +0.122 ns
-    [WARNING DPL-9537] On the routed layout 1 cell(s) moved over 12 rows, u_part1_clock_delay3197 by 632.4 um, since no place was free nearer.
+    u_part0: pin at 0.897 ns, its edge adds 0.034 ns, worst skew +0.209 ns, 1 of sg13g2_buf_8 for +0.099 ns
+    u_part1: pin at 0.924 ns, its edge adds 0.032 ns, worst skew -0.177 ns, 1 of sg13g2_buf_16 for -0.077 ns
+    u_part2: pin at 0.909 ns, its edge adds 0.033 ns, worst skew -0.182 ns, 1 of sg13g2_buf_16 for -0.085 ns
+    u_part3: pin at 0.929 ns, its edge adds 0.044 ns, worst skew +0.143 ns, 1 of sg13g2_buf_16 for -0.086 ns
 
-This displacement is the likely cause of the extra 0.29 ns at
-``u_part1/clk``, but it was not traced.
+At the 4_cts stage, timed as run C8 with the kit's library and wires
+estimated from the placement (run C11), the registers arrive at
+2.848/2.955/3.176 ns and the partitions' pins at 1.617/1.669/1.691 ns
+(min/mean/max). The registers have the same levels as above, and the
+partitions' pins are at level 7. As in runs C3 to C5 this estimate lies
+above the flow's own 4_cts report, which has ``u_part0/clk`` at 0.928 ns
+(early) against 1.305 ns in run C11.
 
 Hold cells
 ~~~~~~~~~~
 
-The worst functional setup path of the top at the slow corner keeps 1.346
-ns in run H6 (0.201 ns in release 1.1, run H1) and carries a single hold
-buffer::
+The worst functional setup path of the top at the slow corner keeps 1.402
+ns in run H7 (0.201 ns in release 1.1, run H1) and carries a single delay
+cell::
 
-    1.346  corr_valid -> u_input_regs.smp_data[76]$_DFF_PP0_/D  hold3110(sg13g2_buf_1 0.142)
+    1.402  corr_valid -> u_input_regs.smp_data[77]$_DFF_PP0_/D  hold3024(sg13g2_dlygate4sd2_1 0.301)
 
-Within 0.5 ns of it lie 153 setup paths to 136 endpoints. Of these, 105
-start at ``corr_valid`` and 25 at ``u_core_reset.stage2``, and 110 carry
-no hold or delay cell. The others carry 43 cells between them:
+Within 0.5 ns of it lie 127 setup paths to 99 endpoints. Of these, 93
+start at ``corr_valid``, 22 at ``u_update_engine.round_shifted`` and 8 at
+``u_update_engine.scale_shift``, and 70 carry no hold or delay cell. The
+other 57 carry one cell each:
 
-=========================  =====  =====================  ===========================
-Cells                      Count  Delay each, slow (ns)  Paths
-=========================  =====  =====================  ===========================
-``hold*`` sg13g2_buf_1     34     0.10 to 0.14           ``corr_valid`` to smp_data
-``hold*`` dlygate4sd2_1    3      0.30                   ``corr_valid`` to smp_data
-``input*`` dlygate4sd3_1   6      0.62 to 0.66           ``corr_data[N]`` to smp_data
-=========================  =====  =====================  ===========================
+=============================  =====  =====================  ===========================
+Cells                          Count  Delay each, slow (ns)  Paths
+=============================  =====  =====================  ===========================
+``hold*`` sg13g2_buf_1         45     0.10 to 0.14           ``corr_valid`` to smp_data,
+                                                             one to inside_event
+``hold*`` dlygate4sd1_1        5      0.22 to 0.26           ``corr_valid`` to smp_data
+``hold*`` dlygate4sd2_1        4      0.30 to 0.34           ``corr_valid`` to smp_data
+``input*`` dlygate4sd3_1       3      0.65 to 0.67           ``corr_data[N]`` to smp_data
+=============================  =====  =====================  ===========================
 
-No path carries more than one of them, so the most padding on a path near
-the worst is 0.658 ns (``corr_data[94]``, 1.814 ns of slack), against 1.49
-ns on release 1.1's worst path. All the ``hold*`` cells among them but ``hold3308`` were
-already in the 4_cts layout, put there by the tree stage's hold repair (84
-endpoints, 43 hold buffers). The ``input*`` cells were delay cells at that
-stage too (``input2582`` a dlygate4sd1_1, ``input2636`` a dlygate4sd2_1),
-and the func ECO sized them up to dlygate4sd3_1. The ECO stages added the
-rest of the top's hold buffers (144 in all). Whether the tree stage's cells still serve a
-hold path on the routed wires was not checked.
+The most padding on a path near the worst is 0.673 ns (``input2596`` on
+``corr_data[68]``, 1.874 ns of slack), against 1.49 ns on release 1.1's
+worst path. Of the 57 cells, 52 were in the 4_cts layout as sg13g2_buf_1,
+put there by the tree stage's hold repair. The shift ECO sized 9 of them
+up to delay cells and added the other five (``hold3177`` to ``hold3180``
+and ``hold3722``, three of them delay cells). The func ECO then sized
+``hold3029`` from dlygate4sd1_1 to dlygate4sd2_1 and the three ``input*``
+cells from dlygate4sd2_1 to dlygate4sd3_1, and sized none of the top's
+hold or delay cells down.
 
-Hold buffers and delay cells in each level's 6_final DEF (count K1):
+Hold buffers and delay cells in each level's 6_final DEF (count K2):
 
 =======================================  ===========  ===========  ===========
 Cells                                    Release 1.0  Release 1.1  Release 1.2
 =======================================  ===========  ===========  ===========
-top, ``hold*`` buffers                   114          113          187
-top, ``hold*`` delay cells               0            216          3
-top, other sg13g2_dlygate cells          64           102          63
-top, in all                              178          431          253
-partition, ``hold*`` buffers             44           42           90
-partition, ``hold*`` delay cells         114          129          119
-partition, other sg13g2_dlygate cells    82           78           84
+top, ``hold*`` buffers                   114          113          84
+top, ``hold*`` delay cells               0            216          10
+top, other sg13g2_dlygate cells          64           102          52
+top, in all                              178          431          146
+partition, ``hold*`` buffers             44           42           85
+partition, ``hold*`` delay cells         114          129          120
+partition, other sg13g2_dlygate cells    82           78           88
 partition, in all                        240          249          293
 =======================================  ===========  ===========  ===========
 
 The other delay cells are buffers of the repair named ``input*``,
 ``output*``, ``rebuffer*`` and ``load_slew*`` that were sized to
-sg13g2_dlygate. The top of release 1.2 holds 43 ``hold*`` cells after the
-tree stage, 46 after the route, 186 after the func ECO and 190 after the
-shift ECO.
+sg13g2_dlygate. The top of release 1.2 holds 69 ``hold*`` cells after the
+tree stage, 71 after the route and 94 after the shift ECO, and the func
+ECO adds none. The partition holds 109, 111, 190 and 205 at the same
+stages.
 
 Partition
 ~~~~~~~~~
 
-The partition's worst functional setup path at the slow corner is now an
-input path, and ``acc[9]`` to ``cleaned[2]`` keeps more than in release
-1.0 (runs P1 to P4):
+The partition's worst functional setup path at the slow corner is an
+input path, and ``acc[9]`` to ``cleaned[2]`` keeps 0.266 ns more than in
+release 1.0 (runs P1, P2, P5 and P6):
 
 ===================================  ====================  ====================  ====================
 Partition, func, slow                Release 1.0           Release 1.1           Release 1.2
 ===================================  ====================  ====================  ====================
-worst path start                     ``u_active``          ``u_cancel_high``     ``smp_data[15]``
+worst path start                     ``u_active``          ``u_cancel_high``     ``smp_data[16]``
                                      ``.slot_enable[9]``   ``.acc[9]``           (port)
 worst path end                       ``g_replica[1]``      ``u_cancel_high``     ``u_ports``
-                                     ``.replica[13]``      ``.cleaned[2]``       ``.smp_data_q[15]``
-worst slack (ns)                     0.450                 0.355                 0.577
-acc[9] to cleaned[2], slack (ns)     0.636                 0.355                 1.246
-launch at acc[9]/Q (ns)              1.447                 1.456                 1.475
-capture clock, early (ns)            0.935                 0.872                 1.000
-data path (ns)                       5.812                 6.004                 5.282
-of which cells / wires (ns)          5.774 / 0.037         5.971 / 0.033         5.263 / 0.019
+                                     ``.replica[13]``      ``.cleaned[2]``       ``.smp_data_q[16]``
+worst slack (ns)                     0.450                 0.355                 0.530
+acc[9] to cleaned[2], slack (ns)     0.636                 0.355                 0.902
+launch at acc[9]/Q (ns)              1.447                 1.456                 1.469
+capture clock, early (ns)            0.935                 0.872                 0.971
+data path (ns)                       5.812                 6.004                 5.535
+of which cells / wires (ns)          5.774 / 0.037         5.971 / 0.033         5.517 / 0.018
 cells on the path                    29                    30                    29
-nearest spare cell (um)              none                  120                   195
+nearest spare cell (um)              none                  120                   174
 ===================================  ====================  ====================  ====================
 
-In release 1.2 the path runs 0.53 ns shorter than in release 1.0. Its tail
-is ``_16301_`` (a22oi), ``_16302_`` (inv), ``_16305_`` (nand4, 0.261 ns),
-``_16306_`` (nor2b), ``_16307_`` (inv), the nand3 (0.426 ns) and the
-a21oi, with no ``rebuffer`` or ``remap`` cell, and ``cleaned[2]`` is now
-an sg13g2_sdfrbpq_2. The worst path into ``cleaned[2]`` starts at
-``acc[7]`` and keeps 1.242 ns (run P3). The next worst partition paths are
-also input paths (``scan_in[0]`` 0.590 ns, ``cw_data[1]`` 0.596 ns).
+The worst path into ``cleaned[2]`` starts at ``acc[9]`` again, so runs P5
+and P6 give the same path. It runs 0.28 ns shorter than in release 1.0.
+Its tail is ``_16301_`` (a22oi), ``_16302_`` (inv, 0.176 ns), ``_16305_``
+(nand4, 0.225 ns), ``_16306_`` (nor2b_2, 0.245 ns), ``rebuffer3887``
+(inv_1, 0.156 ns), the nand3 ``_16372_`` (0.424 ns) and ``remap4027``
+(a21oi, 0.324 ns), and ``cleaned[2]`` is an sg13g2_sdfrbpq_1. The next
+worst partition paths are also input paths (``smp_data[14]`` 0.536 ns,
+``smp_valid`` 0.591 ns).
 
-The partition's ``clk`` tree is some 0.1 ns later than before (run P3):
+The partition's ``clk`` tree is 0.07 ns later at the mean than in release
+1.0 and 0.18 ns later at its latest register (run P5):
 
 =========================================  ==================  ==================  ==================
 Partition insertion, slow (ns)             Release 1.0         Release 1.1         Release 1.2
 =========================================  ==================  ==================  ==================
-``clk``, early min / late mean / late max  0.871/1.000/1.056   0.860/0.987/1.038   0.888/1.096/1.149
-``ring_clk``, the same                     0.602/0.680/0.696   0.619/0.702/0.728   0.638/0.798/0.819
+``clk``, early min / late mean / late max  0.871/1.000/1.056   0.860/0.987/1.038   0.853/1.071/1.233
+``ring_clk``, the same                     0.602/0.680/0.696   0.619/0.702/0.728   0.621/0.783/0.800
 =========================================  ==================  ==================  ==================
 
 Runs
@@ -473,8 +499,9 @@ Runs
 
 All runs were pinned to cores 8 to 13 with at most 4 threads, one corner
 a session. Runs C1 to C4, H1 to H5, P1 and P2 worked in
-``/var/cache/trace2-work``, and the later ones in ``/var/cache/trace3-work``
-with 2 threads (``THREADS=2``). ``REL`` is ``rel10`` for release 1.0,
+``/var/cache/trace2-work``, C5 to C8 in ``/var/cache/trace3-work`` and the
+rest in ``/var/cache/trace4-work``, all later ones with 2 threads
+(``THREADS=2``). ``REL`` is ``rel10`` for release 1.0,
 ``s11`` for release 1.1 and ``s12`` for the release 1.2 candidate, and
 ``B=/var/cache/$REL-build``.
 
@@ -499,25 +526,29 @@ C5      ``env LAYOUT_DIR=/var/cache/x12-cause2/top``
         ``PART_DIR=/var/cache/s11-build/partition STAGE=4_cts LIBRARY=kit``
         ``OUT_DIR=clock/x1-4_cts taskset -c 8-13 openroad -no_splash -exit``
         ``scripts/clock_tree_trace.tcl``
-C6      as C1 with ``REL=s12``
-C7      as C6 with ``CORNER=fast``
 C8      as C3 with ``REL=s12``
-H6      as H1 with ``REL=s12`` and ``OUT_DIR=hold/s12-slow-signoff``
-P3      as P1 with ``REL=s12``
-P4      as P3 with ``STARTPOINT='u_cancel_high.acc[9]$_DFF_PP0_/CLK'`` and
+C9      as C1 with ``REL=s12``
+C10     as C9 with ``CORNER=fast``
+C11     as C8
+H7      as H1 with ``REL=s12`` and ``OUT_DIR=hold/s12-slow-signoff``
+P5      as P1 with ``REL=s12``
+P6      as P5 with ``STARTPOINT='u_cancel_high.acc[9]$_DFF_PP0_/CLK'`` and
         ``OUT_DIR=partition/s12-acc9``
-K1      for each ``$B/{top,partition}/6_final.def``, the COMPONENTS section
+K2      for each ``$B/{top,partition}/6_final.def``, the COMPONENTS section
         read with ``awk``, counting instances named ``hold*`` by master
         (sg13g2_buf or sg13g2_dlygate) and sg13g2_dlygate instances under
         other names
 ======  ======================================================================
 
 C1, C3 and P1 are release 1.0, and C2, C4, H1 to H3 and P2 release 1.1.
-H4 and H5 were run on both. C5 is layout X1, and C6 to C8, H6, P3, P4
-are the release 1.2 candidate. K1 covers all three releases. Run P4 needed
-``STARTPOINT``, added to the partition script for it, because the worst
-path into ``cleaned[2]`` no longer starts at ``acc[9]``. The flow reports quoted are ``reports/`` of each
-level's layout, and the tree figures come from the top's 4_cts log.
+H4 and H5 were run on both. C5 is layout X1. C8 is the earlier release
+1.2 candidate, built by the flow of commit d0422b2, whose layout was then
+replaced in the same folders by the release candidate of commit b646bfd.
+C9 to C11, H7, P5 and P6 are that release candidate, and K2 covers all
+three releases. ``STARTPOINT`` was added to the partition script when the
+worst path into ``cleaned[2]`` of the earlier candidate started at
+``acc[7]``. The flow reports quoted are ``reports/`` of each level's
+layout, and the tree figures come from the top's 4_cts log.
 
 Not checked
 -----------
@@ -541,12 +572,16 @@ Not checked
 - The disagreement between run C5 and the flow's 4_cts report (0.68 ns at
   the partitions' pins, against 0.43 to 0.46 ns in C3 and C4) was not
   explained.
-- The lateness of ``u_part1/clk`` in release 1.2 was not traced beyond the
-  clock ECO's log.
-- The hold cells near release 1.2's worst setup path were not followed to
-  the hold paths through them (as runs H2 and H3 did for release 1.1), so
-  whether they are still needed on the routed wires is not known.
+- The 57 hold and delay cells near release 1.2's worst setup path were
+  not followed to the hold paths through them (as runs H2 and H3 did for
+  release 1.1), so whether they are still needed on the routed wires is
+  not known.
 - The sign-off's figures of release 1.2 were not compared, because its
   sign-off was still running when these runs were made. Figures for 1.2
-  come from runs C6, C7, H6, P3 and P4 alone.
+  come from runs C9 to C11, H7, P5, P6 and K2 alone.
+- That sign-off rebuilt the route stages of both levels in place before
+  these runs read them. The top's 6_final DEF was written again after its
+  extraction, with the same size, and the SPEF loaded without a warning.
+  Whether the rebuilt files match the release candidate byte for byte was
+  not checked.
 - Release 1.2's typical corner, shift mode and bus margin were not traced.
