@@ -328,9 +328,11 @@ list every spare as routed: instance, cell, lower-left corner in the
 level's own coordinates and group. Every spare is named
 ``spare_GROUP_INDEX``. Its inputs are tied by the group's tie cells
 (``sg13g2_tielo``, and ``sg13g2_tiehi`` on a flop's ``RESET_B``) and its
-output is open. The flops' clock pins are on a leaf of their group's clock
-tree (``clk``, or ``ring_clk`` in the groups named ``ring``), and they are
-on no scan chain. A fix that takes a spare flop must link it into the
+output is open. The flops take their group's clock (``clk``, or
+``ring_clk`` in the groups named ``ring``) from the tree, through a chain
+of buffers named ``clock_spare_GROUP_N`` that lies outside the tree's
+balancing, so their clock arrives apart from their neighbours' (table
+below), and they are on no scan chain. A fix that takes a spare flop must link it into the
 nearest chain of its clock and keep the scan shift simulation passing.
 
 =============  ======  ==========  ===================================

@@ -15,57 +15,13 @@ set block [ord::get_db_block]
 # The partition's abstract in the top's database carries no antenna areas,
 # so a long wire into one of its inputs, or out of one of its outputs into a
 # gate, can break the rule in the layout while the antenna check passes.
-# Each such input and gate gets a diode beside it.
+# Each such input and gate gets a diode beside it, here and again in the
+# ECO stages, since repair put a tie cell 480 um from a pin of u_part0 and
+# that net broke the rule on TopMetal1.
 if {$design ne "xtc_partition" && $block_input_diodes} {
-  set diode_master [[ord::get_db] findMaster $diode_cell]
-  set diodes 0
-  foreach name $partition_instances {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-      }
-      set targets {}
-      if {[$iterm isInputSignal]} {
-        lappend targets $iterm
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-            lappend targets $load
-          }
-        }
-      }
-      foreach target $targets {
-        lassign [$target getAvgXY] found x y
-        # A diode placed on the partition's edge belongs to no strip, and
-        # the legaliser then moved it hundreds of um away, into c01 and
-        # the channels, with its net behind it. It goes just outside the
-        # edge that the pin lies on instead.
-        if {[[$target getInst] getMaster] eq [[$block findInst $name] getMaster]} {
-          set outline [[$target getInst] getBBox]
-          set gaps [list \
-            west [expr {abs($x - [$outline xMin])}] east [expr {abs($x - [$outline xMax])}] \
-            south [expr {abs($y - [$outline yMin])}] north [expr {abs($y - [$outline yMax])}]]
-          set side [lindex [lsort -stride 2 -index 1 -real $gaps] 0]
-          switch $side {
-            west { set x [expr {[$outline xMin] - [$diode_master getWidth]}] }
-            east { set x [$outline xMax] }
-            south { set y [expr {[$outline yMin] - [$diode_master getHeight]}] }
-            north { set y [$outline yMax] }
-          }
-        }
-        set diode [odb::dbInst_create $block $diode_master ${name}_diode_$diodes]
-        [$diode findITerm A] connect $net
-        $diode setLocation $x $y
-        $diode setPlacementStatus PLACED
-        incr diodes
-      }
-    }
-  }
-  global_connect
+  add_block_diodes
   join_strip_groups
   detailed_placement
-  puts "block diodes: $diodes"
 }
 
 # layers

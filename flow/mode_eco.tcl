@@ -70,6 +70,9 @@ foreach inst [$block getInsts] {
 }
 puts "hold cells stepped down: $trimmed"
 pad_sram_hold 0.0
+if {$design ne "xtc_partition" && $block_input_diodes} {
+  add_block_diodes
+}
 
 # new and resized cells
 set changed {}

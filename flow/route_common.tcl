@@ -428,3 +428,83 @@ proc report_line {stage name text} {
   puts $handle "$stage $text"
   close $handle
 }
+
+# A diode beside each input pin of a partition and beside each gate that a
+# partition's output drives, unless a diode of the net stood within 50 um
+# of it before the call. New diodes are placed, not legalised.
+proc add_block_diodes {} {
+  global diode_cell partition_instances
+  set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster $diode_cell]
+  set reach [expr {50 * [$block getDbUnitsPerMicron]}]
+  set existing {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $diode_master} {
+      lappend existing [$inst getName]
+    }
+  }
+  set diodes 0
+  foreach name $partition_instances {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+      }
+      set targets {}
+      if {[$iterm isInputSignal]} {
+        lappend targets $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]
+                && [[$load getInst] getMaster] ne $diode_master} {
+            lappend targets $load
+          }
+        }
+      }
+      foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        set served 0
+        foreach other [$net getITerms] {
+          if {[[$other getInst] getName] in $existing} {
+            lassign [[$other getInst] getLocation] diode_x diode_y
+            if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} {
+              set served 1
+            }
+          }
+        }
+        if {$served} {
+          continue
+        }
+        # A diode placed on the partition's edge belongs to no strip, and
+        # the legaliser then moved it hundreds of um away, into c01 and
+        # the channels, with its net behind it. It goes just outside the
+        # edge that the pin lies on instead.
+        if {[[$target getInst] getMaster] eq [[$block findInst $name] getMaster]} {
+          set outline [[$target getInst] getBBox]
+          set gaps [list \
+            west [expr {abs($x - [$outline xMin])}] east [expr {abs($x - [$outline xMax])}] \
+            south [expr {abs($y - [$outline yMin])}] north [expr {abs($y - [$outline yMax])}]]
+          set side [lindex [lsort -stride 2 -index 1 -real $gaps] 0]
+          switch $side {
+            west { set x [expr {[$outline xMin] - [$diode_master getWidth]}] }
+            east { set x [$outline xMax] }
+            south { set y [expr {[$outline yMin] - [$diode_master getHeight]}] }
+            north { set y [$outline yMax] }
+          }
+        }
+        set index $diodes
+        while {[$block findInst ${name}_diode_$index] ne "NULL"} {
+          incr index
+        }
+        set diode [odb::dbInst_create $block $diode_master ${name}_diode_$index]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+      }
+    }
+  }
+  global_connect
+  puts "block diodes: $diodes new"
+  return $diodes
+}
