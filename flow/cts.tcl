@@ -137,15 +137,15 @@ proc net_driver {net} {
   return ""
 }
 
-set spare_groups [dict create]
+set spare_flop_groups [dict create]
 foreach {inst root} $spare_clocks {
   if {![regexp "^${spare_prefix}(.+)_\\d+\$" [$inst getName] -> group]} {
     flow_fail "spare flop [$inst getName] belongs to no group"
   }
-  dict lappend spare_groups [list $group [$root getName]] $inst
+  dict lappend spare_flop_groups [list $group [$root getName]] $inst
 }
 set spare_buffers 0
-dict for {key insts} $spare_groups {
+dict for {key insts} $spare_flop_groups {
   lassign $key group root_name
   set depths [clock_tree_nets [$block findNet $root_name]]
   set register_depth 0

@@ -56,7 +56,7 @@ set shift_setup_margin 0.2
 # Hold cells that the routed layout's hold repair adds step down this list,
 # largest first, on paths with less setup slack than the guard.
 set hold_cell_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
-set hold_setup_guard 0.6
+set hold_setup_guard 1.3
 # Hold into the kit's SRAMs needs 0.1 ns more margin than other paths, so
 # the paths into them are padded by that much.
 set sram_hold_margin 0.1

@@ -172,6 +172,10 @@ set spare_sites(xtc_partition) {
   stats     clk      {g_stats*}
 }
 set spare_grid(xtc_partition) {3 3}
+# The groups are those of release 1.1. Left to the merge and clearance
+# rules, a new placement moved control centres enough to add a group for
+# g_stats and to trade grid11 for grid12.
+set spare_groups(xtc_partition) {shot ring active coef readback banks grid00 grid20 grid01 grid21 grid02 grid11}
 set spare_grid_clearance 150.0
 
 # top groups: the three control groups of the top region; the bus stations

@@ -65,6 +65,9 @@ foreach {group clock patterns} $spare_sites($design) {
       set near $other_group
     }
   }
+  if {[info exists spare_groups($design)]} {
+    set near [expr {$group in $spare_groups($design) ? "" : "the fixed list"}]
+  }
   if {$near ne ""} {
     puts "spare site $group: centre of $count cells, served by $near"
     continue
@@ -95,8 +98,11 @@ for {set row 0} {$row < $rows} {incr row} {
         set near $other_group
       }
     }
+    if {[info exists spare_groups($design)]} {
+      set near [expr {"grid$column$row" in $spare_groups($design) ? "" : "the fixed list"}]
+    }
     if {$near ne ""} {
-      puts "spare grid $column,$row: within [ord::dbu_to_microns $clearance] um of $near, dropped"
+      puts "spare grid $column,$row: not in $near, dropped"
       continue
     }
     lappend sites [list grid$column$row clk logic $x $y]
@@ -155,6 +161,13 @@ if {$design ne "xtc_partition"} {
   lappend sites [list south_c23 clk station $c23_x $south_y]
   lappend sites [list east clk station [expr {($p3_x1 + [$core xMax]) / 2}] [expr {($p3_y0 + $p3_y1) / 2}]]
   lappend sites [list north clk station [expr {($p0_x0 + $p0_x1) / 2}] [expr {($p0_y1 + [$core yMax]) / 2}]]
+}
+
+if {[info exists spare_groups($design)]} {
+  set names [lsort [lmap site $sites {lindex $site 0}]]
+  if {$names ne [lsort $spare_groups($design)]} {
+    flow_fail "spare groups $names differ from the fixed list $spare_groups($design)"
+  }
 }
 
 # insertion
