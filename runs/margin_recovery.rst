@@ -36,13 +36,25 @@ M7     on b646bfd  partition pins frozen from release 1.0, spare        0.289, 0
                    buffers in their strip, tree skew bound 0.08 ns
 M8     b646bfd     shift ECO first, then func, which steps hold cells   0.531, 0.604       1.402, 1.544       1, 1 /
                    down where they cost func setup                                                            12, 1
+M9     d8ca35a     block diodes again in each ECO stage                 0.531, 0.604       1.402, 1.546       1, 1 /
+                                                                                                              12, 1
+M10    on d8ca35a  partition spare groups fixed to release 1.1's        0.524, 0.225       0.997, 1.721       0, 0 /
+                   twelve                                                                                     0, 0
+M11    c52d560     hold cells stepped down on paths under 1.3 ns of     0.524, 0.225       1.237, 1.715       0, 0 /
+                   setup, not 0.6 ns                                                                          0, 0
 =====  ==========  ===================================================  =================  =================  ============
 
 Overflow is that of the global route after its first pass and after
-repair, in tracks. M6 was signed off (sign-off run 7a) and failed on the
-partition's frozen pins, on two nets without parasitics and on the clock
-slew at two spare flops of the east strip, which M7 mends. M8 is the
-release layout.
+repair, in tracks. M6 was signed off and failed on the partition's frozen
+pins, on two nets without parasitics and on the clock slew at two spare
+flops of the east strip, which M7 mends. M8 was signed off and failed on
+one antenna at the top, on a net from a tie cell that the global route's
+repair had put 480 um from a pin of ``u_part0`` with no diode beside the
+pin. From M9 on each ECO stage gives such pins a diode. Its spare list
+then showed 13 groups in the partition, because the new placement had
+moved the control blocks' centres enough to add a group for ``g_stats``
+and to trade ``grid11`` for ``grid12``. From M10 on the partition's groups
+are those of release 1.1 by name. M11 is the release layout.
 
 Repair on the sign-off's view
 -----------------------------
@@ -93,7 +105,12 @@ fast corner, against a margin of 0.08 ns. From M8 on the func round runs
 last, and steps each hold cell (``hold*``) or port buffer (``input*``) on a
 path under 0.6 ns of setup down a list of smaller cells while its hold
 slack stays over the margin and its setup slack grows. It stepped down
-three cells, and the partition's setup went back to 0.531 ns.
+three cells, and the partition's setup went back to 0.531 ns. On M10 the
+top's worst path, from ``corr_valid`` into ``smp_data[56]``, kept 0.997 ns
+behind a 0.61 ns delay cell from the tree stage's hold repair, above that
+guard. From M11 on the guard is 1.3 ns, which steps down cells on paths
+below the top's target of 1.138 ns as well: six at each level, and the
+top's setup rose to 1.237 ns.
 
 Clock tree with spare flops
 ---------------------------
@@ -134,13 +151,13 @@ judged at the global route:
   partition's new views, lost its reset margin and overflowed by 147
   tracks. It was taken back.
 
-The release layout (M8) ends with 1 track over on one edge of the
-partition, at that mux (93.6, 417.6 um), and 12 tracks on 11 edges of the
-top after the first pass, 1 after repair, beside the c01 mouth and at the
-north end of c23. Every one of these edges has free physical tracks, and
-the router's detailed route is free of violations. This is listed as a
-known weakness. What limits it is that any change to either level's
-placement moves the top's result by tens of tracks, as M4 to M8 show.
+M8 ended with 1 track over on one edge of the partition, at that mux
+(93.6, 417.6 um), and 12 tracks on 11 edges of the top after the first
+pass, 1 after repair, beside the c01 mouth and at the north end of c23.
+The release layout (M11) ends with no overflow at both levels, after the
+first pass and after repair. The overflow moves with any change to either
+level's placement, by tens of tracks at the top as M4 to M10 show, so a
+new layout must be judged again at the global route.
 
 Not checked
 -----------
