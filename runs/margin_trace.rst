@@ -17,7 +17,7 @@ least bus margin (ns)                      2.059        1.671
 
 The layouts were only read, and every figure below names the run that
 made it. The runs are listed at the end. A cause run for the clock tree
-and the release 1.2 candidate were traced later, in the last two sections
+and the release layout of 1.2 were traced later, in the last two sections
 before the runs.
 
 Clock tree of the top
@@ -316,147 +316,159 @@ depth (10 levels to registers, 6 to the partitions' pins).
 Release 1.2 against 1.0 and 1.1
 -------------------------------
 
-The release 1.2 candidate was built by the flow of commit b646bfd. That
-flow repairs with the platform's Liberty and the sign-off's func case
-analysis, keeps the spare flops off the tree's balancing as in X1 and
-hangs far groups on chains with a buffer every 200 um, builds the tree to
-a skew bound of 0.08 ns and keeps the clock ECO's buffers in their strip.
-It repairs hold on the routed layout in a shift ECO followed by a func
-ECO, routes globally with timing weights, and places the partitions' pins
-where release 1.0 had them. The figures below replace those of an earlier
-candidate (flow of commit d0422b2), which remain only in the release 1.2
-columns of the cause run's tables (run C8 and that candidate's tree log).
+The release layout of 1.2 was built by the flow of commit c52d560, which
+is run M11 in Margin recovery in release 1.2 (section Runs). That flow
+repairs with the platform's Liberty and the sign-off's func case analysis,
+keeps the spare flops off the tree's balancing as in X1 and hangs far
+groups on chains with a buffer every 200 um, builds the tree to a skew
+bound of 0.08 ns and keeps the clock ECO's buffers in their strip. It
+repairs hold on the routed layout in a shift ECO followed by a func ECO,
+which steps hold cells down on paths under 1.3 ns of func setup. It routes
+globally with timing weights, places the partitions' pins where release
+1.0 had them and gives those pins block diodes again in each ECO stage.
+The partition's spare groups are release 1.1's twelve by name, and its
+placement differs from that of the candidate of commit b646bfd, whose
+figures stood here before. The earlier candidate of commit d0422b2
+remains only in the release 1.2 columns of the cause run's tables (run C8
+and that candidate's tree log).
 
 Clock tree
 ~~~~~~~~~~
 
-The routed tree of ``clk`` is two to three levels deeper than in release
-1.0, yet earlier at every kind of sink, by 0.15 ns at the registers (late
-mean) and 0.18 ns at the partitions' pins. Figures are from the 6_final
-stage at the slow corner, timed as runs C1 and C2 (run C9).
+The routed tree of ``clk`` is three to four levels deeper than in release
+1.0 and later at every kind of sink, by 0.17 ns at the registers (late
+mean) and at the partitions' pins alike. Against release 1.1 both are 0.53
+ns earlier. Figures are from the 6_final stage at the slow corner, timed
+as runs C1 and C2 (run C12).
 
 ===================================  ==================  ==================  ============================
-``clk`` at 6_final, slow             Release 1.0 (C1)    Release 1.1 (C2)    Release 1.2 (C9)
+``clk`` at 6_final, slow             Release 1.0 (C1)    Release 1.1 (C2)    Release 1.2 (C12)
 ===================================  ==================  ==================  ============================
 sinks: registers, gated, gates       626, 568, 34        626, 568, 34        626, 568, 34
 sinks: partition pins, spare flops   4, 0                4, 22               4, 22
-levels to registers                  11 (227), 12 (399)  14 (282), 15 (344)  13 (370), 14 (202), 15 (54)
-levels to gated registers            11 to 13            14 to 16            14 to 15
-levels to partition pins             6                   9, 10 at u_part3    8
-levels to spare flops                none                14 to 16            15
-registers min/mean/max (ns)          2.004/2.085/2.131   2.724/2.787/2.847   1.865/1.933/2.007
-partition pins min/mean/max (ns)     1.186/1.198/1.208   1.889/1.903/1.915   1.009/1.019/1.031
-spare flops min/mean/max (ns)        none                2.750/2.780/2.848   1.710/2.052/2.235
+levels to registers                  11 (227), 12 (399)  14 (282), 15 (344)  14 (50), 15 (367), 16 (209)
+levels to gated registers            11 to 13            14 to 16            15 to 16
+levels to partition pins             6                   9, 10 at u_part3    9, 10 at u_part2 and u_part3
+levels to spare flops                none                14 to 16            16 (6), 17 (16)
+registers min/mean/max (ns)          2.004/2.085/2.131   2.724/2.787/2.847   2.157/2.256/2.402
+partition pins min/mean/max (ns)     1.186/1.198/1.208   1.889/1.903/1.915   1.337/1.370/1.405
+spare flops min/mean/max (ns)        none                2.750/2.780/2.848   2.043/2.296/2.528
 farthest sink                        det_data[123] reg.  ``spare_east_5``    ``spare_east_5``
 farthest sink distance (um)          4061.7              4208.7              4208.7
 ===================================  ==================  ==================  ============================
 
-The tree stage's log gives 1198 sinks for ``clk``, 322 buffers, 48.9 mm
-of tree wire and path depths 7 to 15, against 280 buffers, 45.3 mm and
-depths 6 to 13 in release 1.0. The partitions' pins sit at level 7 after
-the tree stage, and the clock ECO adds one buffer in front of each of
-them (sg13g2_buf_8 at ``u_part0``, sg13g2_buf_16 at the other three).
-Four antenna diodes sit on the partitions' clock nets at level 7. The
-farthest register is ``u_output_regs.det_data[113]`` (4073.3 um, 1.995
-ns). The latest sinks are the ``spare_south_c12`` flops at 2.235 ns. The
-flow's 6_final report names ``spare_west_corner_5`` as the latest (2.110
-ns), which lies at 2.213 ns in run C9. Every spare flop is at level 15,
-counting the buffers of its chain.
+The tree stage's log gives 1198 sinks for ``clk``, 344 buffers, 48.5 mm
+of tree wire and path depths 8 to 16, against 280 buffers, 45.3 mm and
+depths 6 to 13 in release 1.0. The spare flops' chains take 59 buffers.
+The partitions' pins sit at level 8 after the tree stage. The clock ECO
+puts one buffer in front of ``u_part0`` (sg13g2_buf_4) and ``u_part1``
+(sg13g2_buf_8) and two in front of ``u_part2`` (sg13g2_buf_8) and
+``u_part3`` (sg13g2_buf_16). Eight antenna diodes sit on the partitions'
+clock nets. Four at level 8 come from the clock ECO stage, and four at
+levels 9 and 10, behind the new buffers, from the shift ECO. The farthest
+register is ``u_output_regs.det_data[115]`` (4057.1 um, 2.397 ns). The
+latest sinks are the two ``spare_north`` flops at 2.528 ns, 25 to 48 um
+from the root and 983 to 997 um from any other sink. The flow's 6_final
+report names ``spare_west_corner_6`` as the latest (2.394 ns), which lies
+at 2.471 ns in run C12.
 
-The four partitions' ``clk`` pins, late and early insertion (runs C9 and
-C10):
+The four partitions' ``clk`` pins, late and early insertion (runs C12 and
+C13):
 
 =============  =====  ==============  ==============
 Pin            Level  Slow (ns)       Fast (ns)
 =============  =====  ==============  ==============
-``u_part0``    8      1.018 / 0.921   0.482 / 0.436
-``u_part1``    8      1.031 / 0.933   0.494 / 0.447
-``u_part2``    8      1.009 / 0.913   0.494 / 0.447
-``u_part3``    8      1.017 / 0.921   0.502 / 0.454
+``u_part0``    9      1.371 / 1.240   0.556 / 0.503
+``u_part1``    9      1.337 / 1.209   0.553 / 0.500
+``u_part2``    10     1.365 / 1.235   0.592 / 0.536
+``u_part3``    10     1.405 / 1.272   0.598 / 0.541
 =============  =====  ==============  ==============
 
-The late insertion spreads over 0.022 ns at slow and 0.020 ns at fast,
-within the tree's skew bound. The latest pin's late
-insertion less the earliest pin's early one is 0.118 ns at slow and 0.066
-ns at fast, without pessimism removal. No pin is late any more, and the
-clock ECO's log reports no displaced buffer. It sized the four buffers
-from these skews::
+The late insertion spreads over 0.068 ns at slow and 0.045 ns at fast,
+within the tree's skew bound. The latest pin's late insertion less the
+earliest pin's early one is 0.196 ns at slow and 0.098 ns at fast,
+without pessimism removal. The clock ECO sized its buffers from these
+skews::
 
-    u_part0: pin at 0.897 ns, its edge adds 0.034 ns, worst skew +0.209 ns, 1 of sg13g2_buf_8 for +0.099 ns
-    u_part1: pin at 0.924 ns, its edge adds 0.032 ns, worst skew -0.177 ns, 1 of sg13g2_buf_16 for -0.077 ns
-    u_part2: pin at 0.909 ns, its edge adds 0.033 ns, worst skew -0.182 ns, 1 of sg13g2_buf_16 for -0.085 ns
-    u_part3: pin at 0.929 ns, its edge adds 0.044 ns, worst skew +0.143 ns, 1 of sg13g2_buf_16 for -0.086 ns
+    u_part0: pin at 1.194 ns, its edge adds 0.043 ns, worst skew +0.227 ns, 1 of sg13g2_buf_4 for -0.064 ns
+    u_part1: pin at 1.226 ns, its edge adds 0.046 ns, worst skew -0.215 ns, 1 of sg13g2_buf_8 for -0.105 ns
+    u_part2: pin at 1.144 ns, its edge adds 0.029 ns, worst skew -0.363 ns, 2 of sg13g2_buf_8 for -0.143 ns
+    u_part3: pin at 1.206 ns, its edge adds 0.048 ns, worst skew +0.278 ns, 2 of sg13g2_buf_16 for -0.114 ns
 
 At the 4_cts stage, timed as run C8 with the kit's library and wires
-estimated from the placement (run C11), the registers arrive at
-2.848/2.955/3.176 ns and the partitions' pins at 1.617/1.669/1.691 ns
+estimated from the placement (run C14), the registers arrive at
+2.983/3.257/3.486 ns and the partitions' pins at 1.907/1.975/2.076 ns
 (min/mean/max). The registers have the same levels as above, and the
-partitions' pins are at level 7. As in runs C3 to C5 this estimate lies
-above the flow's own 4_cts report, which has ``u_part0/clk`` at 0.928 ns
-(early) against 1.305 ns in run C11.
+partitions' pins are at level 8. As in runs C3 to C5 this estimate lies
+above the flow's own 4_cts report, which has ``u_part2/clk`` at 1.242 ns
+(early) against 1.740 ns in run C14.
 
 Hold cells
 ~~~~~~~~~~
 
-The worst functional setup path of the top at the slow corner keeps 1.402
-ns in run H7 (0.201 ns in release 1.1, run H1) and carries a single delay
-cell::
+The worst functional setup path of the top at the slow corner keeps 1.238
+ns in run H8 (0.201 ns in release 1.1, run H1) and carries no hold or
+delay cell. The flow's 6_final report has 1.262 ns on the same endpoint::
 
-    1.402  corr_valid -> u_input_regs.smp_data[77]$_DFF_PP0_/D  hold3024(sg13g2_dlygate4sd2_1 0.301)
+    1.238  corr_valid -> u_input_regs.smp_data[16]$_DFF_PP0_/D  no hold cell
 
-Within 0.5 ns of it lie 127 setup paths to 99 endpoints. Of these, 93
-start at ``corr_valid``, 22 at ``u_update_engine.round_shifted`` and 8 at
-``u_update_engine.scale_shift``, and 70 carry no hold or delay cell. The
-other 57 carry one cell each:
+Within 0.5 ns of it lie 174 setup paths to 119 endpoints. Of these, 102
+start at ``corr_valid``, 34 at ``u_update_engine.round_shifted``, 20 at
+``u_rb_queues.g_queue[3].u_queue``, 17 at ``u_update_engine.scale_shift``
+and one at ``rst_n``, and 148 carry no hold or delay cell. The other 26
+run from ``corr_valid`` into ``smp_data`` and carry 29 cells, two each on
+three of them:
 
-=============================  =====  =====================  ===========================
-Cells                          Count  Delay each, slow (ns)  Paths
-=============================  =====  =====================  ===========================
-``hold*`` sg13g2_buf_1         45     0.10 to 0.14           ``corr_valid`` to smp_data,
-                                                             one to inside_event
-``hold*`` dlygate4sd1_1        5      0.22 to 0.26           ``corr_valid`` to smp_data
-``hold*`` dlygate4sd2_1        4      0.30 to 0.34           ``corr_valid`` to smp_data
-``input*`` dlygate4sd3_1       3      0.65 to 0.67           ``corr_data[N]`` to smp_data
-=============================  =====  =====================  ===========================
+=============================  =====  =====================
+Cells                          Count  Delay each, slow (ns)
+=============================  =====  =====================
+``hold*`` sg13g2_buf_1         15     0.10 to 0.14
+``hold*`` dlygate4sd1_1        2      0.21
+``hold*`` dlygate4sd2_1        10     0.29 to 0.33
+``hold*`` dlygate4sd3_1        2      0.59 to 0.60
+=============================  =====  =====================
 
-The most padding on a path near the worst is 0.673 ns (``input2596`` on
-``corr_data[68]``, 1.874 ns of slack), against 1.49 ns on release 1.1's
-worst path. Of the 57 cells, 52 were in the 4_cts layout as sg13g2_buf_1,
-put there by the tree stage's hold repair. The shift ECO sized 9 of them
-up to delay cells and added the other five (``hold3177`` to ``hold3180``
-and ``hold3722``, three of them delay cells). The func ECO then sized
-``hold3029`` from dlygate4sd1_1 to dlygate4sd2_1 and the three ``input*``
-cells from dlygate4sd2_1 to dlygate4sd3_1, and sized none of the top's
-hold or delay cells down.
+The most padding on a path near the worst is 0.600 ns (``hold2986`` on
+``smp_data[87]``, 1.403 ns of slack), against 1.49 ns on release 1.1's
+worst path. Of the 29 cells, 21 were in the 4_cts layout as sg13g2_buf_1,
+put there by the tree stage's hold repair. Six (``hold3095`` to
+``hold3100``) first appear in the 5_1_global_route layout, whose log
+reports six hold buffers inserted, and the shift ECO added ``hold3149``
+and ``hold3150`` (dlygate4sd1_1). The shift ECO sized 12 of the others up
+to delay cells, five of them to dlygate4sd3_1. The func ECO stepped four
+down (``hold2971``, ``hold2987`` and ``hold2989`` to dlygate4sd2_1,
+``hold3096`` to dlygate4sd1_1) and sized ``hold2981`` up from
+sg13g2_buf_1 to dlygate4sd2_1.
 
-Hold buffers and delay cells in each level's 6_final DEF (count K2):
+Hold buffers and delay cells in each level's 6_final DEF (count K3):
 
 =======================================  ===========  ===========  ===========
 Cells                                    Release 1.0  Release 1.1  Release 1.2
 =======================================  ===========  ===========  ===========
-top, ``hold*`` buffers                   114          113          84
-top, ``hold*`` delay cells               0            216          10
-top, other sg13g2_dlygate cells          64           102          52
-top, in all                              178          431          146
-partition, ``hold*`` buffers             44           42           85
-partition, ``hold*`` delay cells         114          129          120
-partition, other sg13g2_dlygate cells    82           78           88
-partition, in all                        240          249          293
+top, ``hold*`` buffers                   114          113          86
+top, ``hold*`` delay cells               0            216          15
+top, other sg13g2_dlygate cells          64           102          99
+top, in all                              178          431          200
+partition, ``hold*`` buffers             44           42           64
+partition, ``hold*`` delay cells         114          129          122
+partition, other sg13g2_dlygate cells    82           78           79
+partition, in all                        240          249          265
 =======================================  ===========  ===========  ===========
 
 The other delay cells are buffers of the repair named ``input*``,
 ``output*``, ``rebuffer*`` and ``load_slew*`` that were sized to
-sg13g2_dlygate. The top of release 1.2 holds 69 ``hold*`` cells after the
-tree stage, 71 after the route and 94 after the shift ECO, and the func
-ECO adds none. The partition holds 109, 111, 190 and 205 at the same
+sg13g2_dlygate. At the top of release 1.2 they are 66 ``input*`` and 33
+``output*`` cells. The top holds 75 ``hold*`` cells after the tree stage,
+81 after the global route and the route, 100 after the shift ECO and 101
+after the func ECO. The partition holds 95, 95, 175 and 186 at the same
 stages.
 
 Partition
 ~~~~~~~~~
 
 The partition's worst functional setup path at the slow corner is an
-input path, and ``acc[9]`` to ``cleaned[2]`` keeps 0.266 ns more than in
-release 1.0 (runs P1, P2, P5 and P6):
+input path, and ``acc[9]`` to ``cleaned[2]`` keeps 0.275 ns more than in
+release 1.0 (runs P1, P2, P7 and P8):
 
 ===================================  ====================  ====================  ====================
 Partition, func, slow                Release 1.0           Release 1.1           Release 1.2
@@ -465,33 +477,35 @@ worst path start                     ``u_active``          ``u_cancel_high``    
                                      ``.slot_enable[9]``   ``.acc[9]``           (port)
 worst path end                       ``g_replica[1]``      ``u_cancel_high``     ``u_ports``
                                      ``.replica[13]``      ``.cleaned[2]``       ``.smp_data_q[16]``
-worst slack (ns)                     0.450                 0.355                 0.530
-acc[9] to cleaned[2], slack (ns)     0.636                 0.355                 0.902
-launch at acc[9]/Q (ns)              1.447                 1.456                 1.469
-capture clock, early (ns)            0.935                 0.872                 0.971
-data path (ns)                       5.812                 6.004                 5.535
-of which cells / wires (ns)          5.774 / 0.037         5.971 / 0.033         5.517 / 0.018
+worst slack (ns)                     0.450                 0.355                 0.524
+acc[9] to cleaned[2], slack (ns)     0.636                 0.355                 0.911
+launch at acc[9]/Q (ns)              1.447                 1.456                 1.442
+capture clock, early (ns)            0.935                 0.872                 0.960
+data path (ns)                       5.812                 6.004                 5.548
+of which cells / wires (ns)          5.774 / 0.037         5.971 / 0.033         5.529 / 0.019
 cells on the path                    29                    30                    29
-nearest spare cell (um)              none                  120                   174
+nearest spare cell (um)              none                  120                   192
 ===================================  ====================  ====================  ====================
 
-The worst path into ``cleaned[2]`` starts at ``acc[9]`` again, so runs P5
-and P6 give the same path. It runs 0.28 ns shorter than in release 1.0.
-Its tail is ``_16301_`` (a22oi), ``_16302_`` (inv, 0.176 ns), ``_16305_``
-(nand4, 0.225 ns), ``_16306_`` (nor2b_2, 0.245 ns), ``rebuffer3887``
-(inv_1, 0.156 ns), the nand3 ``_16372_`` (0.424 ns) and ``remap4027``
-(a21oi, 0.324 ns), and ``cleaned[2]`` is an sg13g2_sdfrbpq_1. The next
-worst partition paths are also input paths (``smp_data[14]`` 0.536 ns,
-``smp_valid`` 0.591 ns).
+The worst path into ``cleaned[2]`` starts at ``acc[9]`` again, so runs P7
+and P8 give the same path. It runs 0.26 ns shorter than in release 1.0.
+Its tail is ``_16301_`` (a22oi), ``rebuffer1998`` (inv_1, 0.186 ns),
+``_16305_`` (nand4, 0.227 ns), ``_16306_`` (nor2b_1, 0.256 ns),
+``rebuffer3887`` (inv_1, 0.177 ns), the nand3 ``_16372_`` (0.425 ns) and
+``remap4026`` (a21oi, 0.300 ns), and ``cleaned[2]`` is an
+sg13g2_sdfrbpq_2. The next worst partition paths are the input
+``smp_data[14]`` (0.526 ns) and ``u_active.slot_tap[39]`` into
+``g_replica[1].replica[13]`` (0.543 ns). The partition holds 288 spare
+cells.
 
-The partition's ``clk`` tree is 0.07 ns later at the mean than in release
-1.0 and 0.18 ns later at its latest register (run P5):
+The partition's ``clk`` tree is 0.04 ns later at the mean than in release
+1.0 and 0.15 ns later at its latest register (run P7):
 
 =========================================  ==================  ==================  ==================
 Partition insertion, slow (ns)             Release 1.0         Release 1.1         Release 1.2
 =========================================  ==================  ==================  ==================
-``clk``, early min / late mean / late max  0.871/1.000/1.056   0.860/0.987/1.038   0.853/1.071/1.233
-``ring_clk``, the same                     0.602/0.680/0.696   0.619/0.702/0.728   0.621/0.783/0.800
+``clk``, early min / late mean / late max  0.871/1.000/1.056   0.860/0.987/1.038   0.847/1.042/1.201
+``ring_clk``, the same                     0.602/0.680/0.696   0.619/0.702/0.728   0.596/0.762/0.781
 =========================================  ==================  ==================  ==================
 
 Runs
@@ -500,9 +514,9 @@ Runs
 All runs were pinned to cores 8 to 13 with at most 4 threads, one corner
 a session. Runs C1 to C4, H1 to H5, P1 and P2 worked in
 ``/var/cache/trace2-work``, C5 to C8 in ``/var/cache/trace3-work`` and the
-rest in ``/var/cache/trace4-work``, all later ones with 2 threads
+rest in ``/var/cache/trace5-work``, all later ones with 2 threads
 (``THREADS=2``). ``REL`` is ``rel10`` for release 1.0,
-``s11`` for release 1.1 and ``s12`` for the release 1.2 candidate, and
+``s11`` for release 1.1 and ``s12`` for release 1.2, and
 ``B=/var/cache/$REL-build``.
 
 ======  ======================================================================
@@ -527,14 +541,14 @@ C5      ``env LAYOUT_DIR=/var/cache/x12-cause2/top``
         ``OUT_DIR=clock/x1-4_cts taskset -c 8-13 openroad -no_splash -exit``
         ``scripts/clock_tree_trace.tcl``
 C8      as C3 with ``REL=s12``
-C9      as C1 with ``REL=s12``
-C10     as C9 with ``CORNER=fast``
-C11     as C8
-H7      as H1 with ``REL=s12`` and ``OUT_DIR=hold/s12-slow-signoff``
-P5      as P1 with ``REL=s12``
-P6      as P5 with ``STARTPOINT='u_cancel_high.acc[9]$_DFF_PP0_/CLK'`` and
+C12     as C1 with ``REL=s12``
+C13     as C12 with ``CORNER=fast``
+C14     as C8
+H8      as H1 with ``REL=s12`` and ``OUT_DIR=hold/s12-slow-signoff``
+P7      as P1 with ``REL=s12``
+P8      as P7 with ``STARTPOINT='u_cancel_high.acc[9]$_DFF_PP0_/CLK'`` and
         ``OUT_DIR=partition/s12-acc9``
-K2      for each ``$B/{top,partition}/6_final.def``, the COMPONENTS section
+K3      for each ``$B/{top,partition}/6_final.def``, the COMPONENTS section
         read with ``awk``, counting instances named ``hold*`` by master
         (sg13g2_buf or sg13g2_dlygate) and sg13g2_dlygate instances under
         other names
@@ -543,12 +557,13 @@ K2      for each ``$B/{top,partition}/6_final.def``, the COMPONENTS section
 C1, C3 and P1 are release 1.0, and C2, C4, H1 to H3 and P2 release 1.1.
 H4 and H5 were run on both. C5 is layout X1. C8 is the earlier release
 1.2 candidate, built by the flow of commit d0422b2, whose layout was then
-replaced in the same folders by the release candidate of commit b646bfd.
-C9 to C11, H7, P5 and P6 are that release candidate, and K2 covers all
-three releases. ``STARTPOINT`` was added to the partition script when the
-worst path into ``cleaned[2]`` of the earlier candidate started at
-``acc[7]``. The flow reports quoted are ``reports/`` of each level's
-layout, and the tree figures come from the top's 4_cts log.
+replaced in the same folders, first by the candidate of commit b646bfd and
+then by the release layout of commit c52d560. C12 to C14, H8, P7 and P8
+are the release layout, and K3 covers all three releases. ``STARTPOINT``
+was added to the partition script when the worst path into ``cleaned[2]``
+of the earlier candidate started at ``acc[7]``. The flow reports quoted are ``reports/`` of each level's
+layout. The tree figures come from the top's 4_cts log, and the hold
+cells' stages from the DEF of each stage, read like K3.
 
 Not checked
 -----------
@@ -572,16 +587,18 @@ Not checked
 - The disagreement between run C5 and the flow's 4_cts report (0.68 ns at
   the partitions' pins, against 0.43 to 0.46 ns in C3 and C4) was not
   explained.
-- The 57 hold and delay cells near release 1.2's worst setup path were
+- The 29 hold and delay cells near release 1.2's worst setup path were
   not followed to the hold paths through them (as runs H2 and H3 did for
   release 1.1), so whether they are still needed on the routed wires is
   not known.
+- The global route stage of the release layout logs six hold buffers,
+  although the flow repairs hold only in the ECO stages. Where that
+  repair comes from was not followed.
+- Why the release layout's tree of ``clk`` is three to four levels deeper
+  and 0.17 ns later than release 1.0's, with the same sinks balanced, was
+  not split between the placement, the spare flops' chains and the tree
+  builder.
 - The sign-off's figures of release 1.2 were not compared, because its
   sign-off was still running when these runs were made. Figures for 1.2
-  come from runs C9 to C11, H7, P5, P6 and K2 alone.
-- That sign-off rebuilt the route stages of both levels in place before
-  these runs read them. The top's 6_final DEF was written again after its
-  extraction, with the same size, and the SPEF loaded without a warning.
-  Whether the rebuilt files match the release candidate byte for byte was
-  not checked.
+  come from runs C12 to C14, H8, P7, P8 and K3 alone.
 - Release 1.2's typical corner, shift mode and bus margin were not traced.
