@@ -164,5 +164,8 @@ Not checked
 
 The figures are the flow's. The sign-off's for the release layout are in
 the release record (Release 1.2 sign-off). No run separated the effect of
-each M7 change. The trimming of hold cells was not tried at the top, whose
-func round stepped none down.
+each M7 change. On M11 the setup repair after the global route still ran
+a short hold pass of its own at the top and added six buffers
+(``hold3095`` to ``hold3100``) at scan inputs of the output registers,
+which the flow does not ask for there. They were left in, and the func
+round on the routed layout takes them in like any other hold cell.
