@@ -152,7 +152,7 @@ Clock at the partition pins
 
 The top's trees deliver ``clk`` and ``ring_clk`` to each copy's pins with
 the transitions and insertion delays below, measured by ``make
-flat-timing`` on the routed layouts of release 1.1, run R7. The
+flat-timing`` on the routed layouts of release 1.2, run R8. The
 transition is
 the largest at the loads of the pin over the four copies. The insertion
 delay runs from the top's clock port, early to late, over the four
@@ -163,21 +163,23 @@ which gives the transition in the last column at the same loads.
 Corner  Clock       Transition     Insertion delay     Port driver's
                     (ns)           (ns)                transition (ns)
 ======  ==========  =============  ==================  ===============
-slow    clk         0.081          1.717 to 1.924      0.144
-slow    ring_clk    0.081          0.924 to 1.042      0.121
-typ     clk         0.055          1.060 to 1.198      0.097
-typ     ring_clk    0.056          0.604 to 0.688      0.079
-fast    clk         0.040          0.685 to 0.787      0.069
-fast    ring_clk    0.043          0.420 to 0.483      0.055
+slow    clk         0.152          1.218 to 1.417      0.144
+slow    ring_clk    0.070          1.304 to 1.490      0.121
+typ     clk         0.099          0.767 to 0.898      0.097
+typ     ring_clk    0.052          0.828 to 0.939      0.079
+fast    clk         0.069          0.509 to 0.610      0.069
+fast    ring_clk    0.042          0.553 to 0.624      0.055
 ======  ==========  =============  ==================  ===============
 
-On the layout of release 1.1 (run R7) every port driver gives a slower
-edge than the top delivers, at every corner, so the partition's own
-analysis is no kinder than the top. On the layout of the agreement run the
-``ring_clk`` driver was up to 0.022 ns faster than the top at ``u_part1``.
-That edge moves the partition's own slack by less than 1 ps, because it is
-common to launch and capture of every internal path and the port delays
-count from a register's clock pin.
+On the layout of release 1.2 (run R8) the top delivers ``clk`` to
+``u_part0`` through the clock stage's sg13g2_buf_4 with a slightly slower
+edge than the partition's port driver models: 0.152 against 0.144 ns at
+the slow corner and 0.099 against 0.097 ns at the typical one. Every other
+pin gets a faster edge than its driver. That edge moves the partition's
+own slack by less than 1 ps, because it is common to launch and capture of
+every internal path and the port delays count from a register's clock pin.
+The partition's worst internal path (``g_replica[1].u_replica.replica[13]``)
+reads 0.5426 ns in its own sign-off and 0.543 ns flat in ``u_part3``.
 
 Measured skew
 -------------
@@ -191,12 +193,14 @@ register to 2% of the clock's period (0.15 ns on ``clk``, 0.8 ns on
 if the check then fails.
 
 The top's tree keeps its sinks, each partition pin at its views' latency,
-within its own limit of 0.15 ns, and a copy's port registers spread by
-another 0.063 ns, so the two can add. On the routed top of commit
-``3db7102`` three interfaces missed at the slow corner: the readback of
-``u_part3`` (+0.228 ns, its registers early against the top's queue) and
-of ``u_part2`` (+0.185 ns), and the samples into ``u_part3`` (-0.167 ns). A
-tree with a limit of 0.08 ns lost 0.45 ns of setup slack at the top.
+within its own limit, and a copy's port registers spread by another
+0.064 ns, so the two can add. On the routed top of commit ``3db7102``
+three interfaces missed at the slow corner: the readback of ``u_part3``
+(+0.228 ns, its registers early against the top's queue) and of
+``u_part2`` (+0.185 ns), and the samples into ``u_part3`` (-0.167 ns).
+Release 1.2 bounds the tree's skew at 0.08 ns, because at 0.15 ns the tree
+builder clocked the top's ``smp_first`` register up to 0.19 ns after the
+partitions' input registers.
 
 The layout therefore aligns the copies after routing, in a stage of its
 own (5_3_clock_eco). It times the routed top with the sign-off's cell
@@ -209,22 +213,22 @@ that exceeds 0.14 ns it puts in front of the clock pin the buffer
 that leaves the least skew, if the gain is at least 0.01 ns. Only new cells
 are placed and only the changed nets are routed again.
 
-On the layouts of release 1.1 (run R7) the stage put one sg13g2_buf_16
-(0.088 ns) in front of ``u_part3``'s clock pin, whose worst skew it
-estimated at -0.147 ns, and needed none for the other copies. The table
-gives the worst skew of each copy on ``clk`` before that buffer (the
-stage's estimate) and after it (flat timing).
+On the layouts of release 1.2 (run R8) the stage put one sg13g2_buf_4 in
+front of ``u_part0``, one sg13g2_buf_8 in front of ``u_part1``, two in
+front of ``u_part2`` and two sg13g2_buf_16 in front of ``u_part3``. The
+table gives the worst skew of each copy on ``clk`` before those buffers
+(the stage's estimate) and after them (flat timing).
 
 ===========  ==================  ==================  ==================
 Copy         Stage's estimate    Flat timing, slow   Flat timing, fast
              (slow corner, ns)   corner (ns)         corner (ns)
 ===========  ==================  ==================  ==================
-``u_part0``  -0.106              -0.112              +0.035
-``u_part1``  -0.099              -0.106              -0.052
-``u_part2``  -0.092              -0.098              -0.039
-``u_part3``  -0.147              -0.071              +0.068
+``u_part0``  +0.227              -0.096              +0.061
+``u_part1``  -0.215              -0.115              -0.060
+``u_part2``  -0.363              -0.136              -0.056
+``u_part3``  +0.278              +0.103              -0.056
 ===========  ==================  ==================  ==================
 
-Every interface holds 0.15 ns at both corners. The port registers of each
-copy arrive between 2.72 and 2.79 ns at the slow corner, and the top's
-between 2.75 and 2.85 ns.
+Every interface holds 0.15 ns at both corners. At the slow corner the
+partitions' clock pins arrive between 1.218 and 1.417 ns, early to late,
+after the stage's buffers, and between 1.144 and 1.226 ns before them.

@@ -248,6 +248,37 @@ block must be clocked about one insertion delay after the block's clock
 port. A chip clock tree that takes the insertion delay from the models
 balances them so.
 
+Inside the top, the tree delivers ``clk`` to the four partitions' clock
+pins as below, from flat timing on the layout of release 1.2 (run R8),
+early and late. The clock stage after routing puts one or two buffers in
+front of each pin, so that every copy's port registers meet the top's
+within the budgets' 0.15 ns. The worst skew between a top register and a
+partition register across a partition pin is 0.136 ns at the slow corner
+and 0.061 ns at the fast one (Sorrento-XTC partition budgets, Measured
+skew).
+
+===========  =================  =================  =================
+Pin          slow (ns)          typ (ns)           fast (ns)
+===========  =================  =================  =================
+``u_part0``  1.248 to 1.379     0.774 to 0.855     0.510 to 0.564
+``u_part1``  1.218 to 1.346     0.767 to 0.847     0.509 to 0.563
+``u_part2``  1.244 to 1.375     0.795 to 0.878     0.545 to 0.602
+``u_part3``  1.282 to 1.417     0.813 to 0.898     0.552 to 0.610
+===========  =================  =================  =================
+
+Release 1.0 had 1.08 to 1.22 ns at the slow corner and release 1.1 1.72
+to 1.92 ns, where the spare flops had set the tree's insertion. Before the
+clock stage's buffers the pins arrive at 1.144 to 1.226 ns, within 0.01 ns
+of release 1.0's range, and the buffers add 0.09 to 0.20 ns to follow the
+top's registers, which arrive 0.15 ns later than in release 1.0. The tree
+builder's tighter skew bound of 0.08 ns and the spare clock chains both
+come with that, and no run separated the two.
+
+The spare flops arrive outside the tree's balancing, between 2.04 and
+2.53 ns at the slow corner against 2.16 to 2.40 ns at the top's registers
+(Timing margin from release 1.0 to release 1.2, run C12). A fix that uses
+a spare flop is timed with its own arrival.
+
 Resets and test mode
 --------------------
 
@@ -408,30 +439,29 @@ into the next region there and the global route closes the notch floor
 above the east strip. The gcells at a channel's edges lie partly over a
 partition, whose part counts as used.
 
-The figures below are those of the layout of release 1.1, whose global
+The figures below are those of the layout of release 1.2, whose global
 routes end with no overflow at both levels. A new layout changes them, so
 the report of that layout is the reference.
 
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 Region       Runs         Tightest gcell (um)               Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Along  Across  At        Overflow
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
-west strip   north-south  72.0, 64.8 to 79.2, 72.0          0       0       0       0       0       0          0      102     y 72.0    0
-south strip  east-west    100.8, 50.4 to 108.0, 57.6        0       0       3       0       0       0          3      103     x 136.8   0
-north strip  east-west    597.6, 1980.0 to 604.8, 1987.2    2       10      7       13      4       1          13     85      x 597.6   0
-c01          east-west    136.8, 1000.8 to 144.0, 1008.0    0       12      1       13      0       1          1      23      x 136.8   0
-c12          north-south  1144.8, 158.4 to 1152.0, 165.6    6       1       14      0       13      1          2      57      y 972.0   0
-c23          north-south  2196.0, 273.6 to 2203.2, 280.8    5       0       12      0       11      0          0      18      y 972.0   0
-east strip   north-south  3290.4, 885.6 to 3297.6, 892.8    3       4       11      4       8       0          8      227     y 885.6   0
-top region   east-west    1519.2, 1000.8 to 1526.4, 1008.0  0       13      4       10      2       1          6      3191    x 1368.0  0
-top region   north-south  1123.2, 1044.0 to 1130.4, 1051.2  6       2       13      1       12      1          4      3313    y 1137.6  0
+west strip   north-south  50.4, 72.0 to 57.6, 79.2          0       0       9       0       10      0          0      99      y 72.0    0
+south strip  east-west    79.2, 50.4 to 86.4, 57.6          0       0       2       0       1       0          3      119     x 100.8   0
+north strip  east-west    597.6, 1980.0 to 604.8, 1987.2    2       13      6       13      4       1          12     83      x 597.6   0
+c01          east-west    216.0, 993.6 to 223.2, 1000.8     0       7       0       10      1       0          1      24      x 216.0   0
+c12          north-south  1123.2, 324.0 to 1130.4, 331.2    1       1       11      2       7       1          4      51      y 972.0   0
+c23          north-south  2196.0, 820.8 to 2203.2, 828.0    3       0       11      0       9       0          0      13      y 864.0   0
+east strip   north-south  3276.0, 972.0 to 3283.2, 979.2    5       5       13      4       13      1          10     223     y 972.0   0
+top region   east-west    1144.8, 993.6 to 1152.0, 1000.8   0       9       2       5       3       0          5      3331    x 1368.0  0
+top region   north-south  1123.2, 1108.8 to 1130.4, 1116.0  0       0       11      0       11      1          1      3335    y 1137.6  0
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 
-c23 and the west end of c01 are the tightest, as in release 1.0. A fix
-that runs along c23 has 18 free tracks across it at its tightest place,
-and one along c01 has 23. Single gcells with no free track on the layers
-along a region occur in every channel and at the corner of the west and
-south strips, so a fix may have to step aside by a gcell or change layer
-there.
+c23 and c01 are the tightest, as in the earlier releases. A fix that runs
+along c23 has 13 free tracks across it at its tightest place, and one
+along c01 has 24. Single gcells with no free track on the layers along a
+region occur in the west strip and in c23, so a fix may have to step
+aside by a gcell or change layer there.
 
 Spare groups
 ^^^^^^^^^^^^
@@ -446,32 +476,30 @@ that some gcell beside the group has no free track on it, so a fix there
 must change layer or pass that gcell on another side.
 
 Every group has free tracks beside it, at its tightest gcell, on at least
-one layer: Metal5 alone for the partition's groups ``grid00`` and
-``grid01`` (4 tracks), two or more layers for every other group. So none
-needed to be moved. The west strip's group, which stood at the mouth of
-c01 at first, was moved beside ``u_part1`` before this layout, because
-the global route ran over capacity at the mouth with it there. In the
-partition, Metal1 to Metal3 show no free track beside most groups, since
-the flow holds back 0.5 to 0.65 of them. A fix there takes Metal4 and
-Metal5 beyond its pins, and the share held back on the lower layers.
+one layer: Metal5 alone for the partition's groups ``active``,
+``grid00`` and ``grid01`` (2 to 5 tracks), two or more layers for every
+other group. So none needed to be moved. In the partition, Metal1 to
+Metal3 show no free track beside most groups, since the flow holds back
+0.5 to 0.65 of them. A fix there takes Metal4 and Metal5 beyond its pins,
+and the share held back on the lower layers.
 
 ``sorrento_xtc``:
 
 ===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
 Group        Cells  Box (um)                          Gcells           Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Overflow
 ===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
-c01          10     883.7, 1001.7 to 924.0, 1020.6    45 (0 blocked)   0       6       3       8       1       0          0
-c12          10     1117.4, 396.9 to 1147.2, 412.0    25 (10 blocked)  0       3       4       2       7       0          0
-c23          10     2192.6, 366.7 to 2217.1, 385.6    30 (6 blocked)   0       1       6       0       7       0          0
-commit       18     1280.2, 1391.0 to 1339.7, 1409.9  60 (0 blocked)   0       4       7       4       7       0          0
-east         10     3288.0, 525.4 to 3324.0, 540.5    48 (0 blocked)   0       2       2       6       5       0          0
-north        10     581.3, 1976.9 to 614.4, 1984.5    32 (0 blocked)   0       8       6       9       4       0          0
-ring         18     1333.0, 1455.3 to 1381.9, 1470.4  45 (0 blocked)   0       3       5       2       7       0          0
-south_c12    10     1122.2, 26.5 to 1157.8, 37.8      40 (0 blocked)   0       9       5       6       6       0          0
-south_c23    10     2196.0, 26.5 to 2227.2, 37.8      35 (0 blocked)   0       4       6       4       6       0          0
-update       18     1444.3, 1168.0 to 1488.0, 1183.1  45 (0 blocked)   0       5       6       4       7       0          0
-west         10     28.8, 525.4 to 63.4, 533.0        35 (0 blocked)   0       2       8       2       8       0          0
-west_corner  10     13.0, 68.0 to 56.6, 79.4          45 (0 blocked)   0       1       6       0       7       0          0
+c01          10     809.3, 1001.7 to 852.5, 1016.8    45 (0 blocked)   0       5       3       7       1       0          0
+c12          10     1117.4, 408.2 to 1145.3, 423.4    25 (10 blocked)  0       4       10      5       7       0          0
+c23          10     2192.6, 400.7 to 2215.2, 415.8    25 (5 blocked)   0       0       10      0       7       0          0
+commit       18     1290.7, 1323.0 to 1334.4, 1345.7  54 (0 blocked)   0       5       7       5       6       0          0
+east         10     3293.8, 525.4 to 3324.0, 533.0    35 (0 blocked)   0       9       10      8       8       0          0
+north        10     584.2, 1976.9 to 614.9, 1984.5    28 (0 blocked)   2       8       6       9       4       0          0
+ring         18     1347.8, 1402.4 to 1393.9, 1413.7  45 (0 blocked)   0       3       7       0       6       0          0
+south_c12    10     1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)   1       9       7       6       4       0          0
+south_c23    10     2196.5, 26.5 to 2230.6, 37.8      35 (0 blocked)   0       7       4       4       3       0          0
+update       18     1480.3, 1141.6 to 1530.2, 1160.5  60 (0 blocked)   0       4       4       2       4       0          0
+west         10     27.8, 525.4 to 64.8, 536.8        40 (0 blocked)   0       3       8       2       6       0          0
+west_corner  10     19.7, 64.3 to 51.8, 86.9          56 (0 blocked)   0       0       6       0       6       0          0
 ===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
 
 ``xtc_partition`` (the same in each copy):
@@ -479,18 +507,18 @@ west_corner  10     13.0, 68.0 to 56.6, 79.4          45 (0 blocked)   0       1
 ========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
 Group     Cells  Box (um)                      Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  Overflow
 ========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
-active    24     371.5, 238.1 to 436.8, 260.8  72 (0 blocked)  0       0       0       3       2       0
-banks     24     584.2, 642.6 to 649.0, 657.7  60 (0 blocked)  0       0       0       1       7       0
-coef      24     659.5, 567.0 to 710.4, 593.5  70 (0 blocked)  0       0       0       4       6       0
-grid00    24     147.8, 155.0 to 211.7, 170.1  60 (0 blocked)  0       0       0       0       4       0
-grid01    24     143.0, 457.4 to 208.3, 472.5  60 (0 blocked)  0       0       0       0       4       0
-grid02    24     152.2, 771.1 to 208.3, 778.7  40 (0 blocked)  0       0       3       7       7       0
-grid11    24     491.0, 461.2 to 553.9, 472.5  44 (0 blocked)  0       0       1       3       8       0
-grid20    24     824.6, 155.0 to 888.0, 173.9  72 (0 blocked)  0       0       1       5       7       0
-grid21    24     827.5, 461.2 to 888.5, 476.3  60 (0 blocked)  0       0       1       5       7       0
-readback  24     820.3, 661.5 to 882.7, 680.4  72 (0 blocked)  0       0       1       5       7       0
-ring      24     337.9, 245.7 to 412.3, 272.2  84 (0 blocked)  0       0       0       2       2       0
-shot      24     378.2, 672.8 to 437.8, 688.0  55 (0 blocked)  0       0       1       3       5       0
+active    24     368.2, 238.1 to 427.2, 253.3  55 (0 blocked)  0       0       0       0       3       0
+banks     24     534.2, 574.6 to 594.2, 589.7  55 (0 blocked)  0       0       0       3       6       0
+coef      24     659.5, 563.2 to 715.7, 570.8  44 (0 blocked)  0       1       2       3       7       0
+grid00    24     147.4, 155.0 to 209.3, 170.1  60 (0 blocked)  0       0       0       0       2       0
+grid01    24     150.7, 461.2 to 218.9, 476.3  65 (0 blocked)  0       0       0       0       5       0
+grid02    24     141.1, 748.4 to 193.4, 767.3  60 (0 blocked)  0       0       2       6       6       0
+grid11    24     485.8, 461.2 to 553.4, 480.1  60 (0 blocked)  0       0       1       3       7       0
+grid20    24     824.2, 162.5 to 887.5, 181.4  72 (0 blocked)  0       0       1       4       6       0
+grid21    24     831.4, 464.9 to 888.5, 476.3  55 (0 blocked)  0       0       3       6       7       0
+readback  24     834.2, 665.3 to 898.6, 684.2  72 (0 blocked)  0       0       0       2       6       0
+ring      24     337.0, 238.1 to 394.6, 257.0  55 (0 blocked)  0       0       1       1       3       0
+shot      24     350.4, 695.5 to 408.5, 710.6  55 (0 blocked)  0       0       0       3       2       0
 ========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
 
 Not covered

@@ -62,6 +62,11 @@ R6    2026-12-23  ``79ad087``     ``sorrento_xtc``   routed, clock    0.814     
 R7    2026-12-23  ``d590434``     ``xtc_partition``  routed, GDS      -0.010     -0.010     0.086      0, 0      0    966,525       57.3%
 R7    2026-12-23  ``d590434``     ``sorrento_xtc``   routed, clock    -0.852     -20.365    0.059      0, 0      0    5,575,579     72.0%
                                                      ECO, GDS                                                    (0)
+R8    2026-12-23  ``c52d560``     ``xtc_partition``  routed, mode     0.524      0          0.086      0, 0      0    966,525       55.5%
+                                                     ECOs, GDS
+R8    2026-12-23  ``c52d560``     ``sorrento_xtc``   routed, clock    1.237      0          0.081      0, 0      0    5,575,579     71.9%
+                                                     and mode ECOs,                                              (0)
+                                                     GDS
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -124,3 +129,13 @@ view with ``test_mode`` free: the top's -0.852 ns are paths from
 the partition's -0.010 ns a ``scan_en`` path into the ring domain, which
 sign-off holds constant as well. The sign-off of the same layout gives
 0.355 ns at the partition and 0.198 ns at the top (Release 1.1 sign-off).
+
+R8 is the layout of release 1.2, run M11 of the margin recovery (Margin
+recovery in release 1.2): the flow repairs on the sign-off's cell library
+and, up to the routed layout, on the func mode's constraints with
+``scan_en`` and ``test_mode`` held low, repairs shift and then func hold in
+ECO stages on the routed layout, keeps the spare flops out of the tree's
+balancing, rebuilds high-fanout nets as trees by place and routes globally
+with timing weights. Its figures are the flow's final timing of the func
+mode (``6_final_func``), which stands within 3 ps of the sign-off's, and
+no longer the view with the test inputs free (Release 1.2 sign-off).
