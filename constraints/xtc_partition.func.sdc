@@ -3,15 +3,16 @@ set ring_period 40.0
 
 # test controls
 if {[info exists hold_test_inputs] && $hold_test_inputs} {
-  # Functional sign-off holds scan_en and test_mode low, as in operation.
-  # The flow reads this file without the variable and leaves both free, so
-  # that shift paths and the reset bypass are timed and repaired as well.
+  # Functional sign-off holds scan_en and test_mode low, as in operation,
+  # and so does every repair of the flow. The timing views of a level are
+  # written without the variable, so that a level above can time either
+  # mode through them.
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 source [file join [file dirname [info script]] xtc_partition.sdc]
 
-# static test input in the flow's view
+# static test input in the timing views
 if {!([info exists hold_test_inputs] && $hold_test_inputs)} {
   # test_mode only changes while both clocks are stopped. Launched as a
   # core-clock input, its paths into the ring domain would get the crossing
