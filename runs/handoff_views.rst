@@ -352,3 +352,31 @@ clean clone of the release commit ``66eceb2``, ``make handoff`` then read
 17 of 17 files of each level without fault, and the stand-alone
 constraints agreed with the sign-off within 0.05 ps at all 12 modes and
 corners (Release 1.1 sign-off).
+
+Release 1.2
+-----------
+
+The release run of release 1.2 (Release 1.2 sign-off) wrote the hand-off
+views of commit ``80e2890`` with ``make handoff`` in 3.1 minutes, and read
+every view back without fault. The constraints, read back alone, give the
+sign-off's worst setup and hold slack within 0.05 ps at every level, mode
+and corner (``sdc_slack.txt`` of each level, in ns). Setup here is
+setup and output setup alone; recovery and removal are compared in the same
+files, and agree within 0.05 ps as well.
+
+=================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
+Level              Mode   Corner  Setup       Read back   ps     Hold        Read back   ps
+=================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
+``xtc_partition``  func   slow    0.52420     0.52420     +0.00  0.38220     0.38220     +0.00
+``xtc_partition``  func   typ     1.00350     1.00346     -0.04  0.21158     0.21158     +0.00
+``xtc_partition``  func   fast    1.27420     1.27416     -0.04  0.08603     0.08603     +0.00
+``xtc_partition``  shift  slow    0.65225     0.65225     +0.00  0.38220     0.38220     +0.00
+``xtc_partition``  shift  typ     2.36080     2.36082     +0.02  0.21158     0.21158     +0.00
+``xtc_partition``  shift  fast    3.33970     3.33971     +0.01  0.08603     0.08603     +0.00
+``sorrento_xtc``   func   slow    1.23660     1.23662     +0.02  0.21501     0.21501     +0.00
+``sorrento_xtc``   func   typ     2.00140     2.00140     +0.00  0.13392     0.13392     +0.00
+``sorrento_xtc``   func   fast    2.41160     2.41165     +0.05  0.07938     0.07938     +0.00
+``sorrento_xtc``   shift  slow    1.71480     1.71476     -0.04  0.21501     0.21501     +0.00
+``sorrento_xtc``   shift  typ     3.97340     3.97337     -0.03  0.13392     0.13392     +0.00
+``sorrento_xtc``   shift  fast    5.28550     5.28555     +0.05  0.07938     0.07938     +0.00
+=================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
