@@ -45,6 +45,15 @@ set strap_pitch [expr {ceil($span / $strap_count / $site_width) * $site_width}]
 set width [expr {$strap_count * $strap_pitch - $channel_width}]
 set rows [expr {int(ceil(($outline_area / $width - 2 * $core_margin) / $row_height))}]
 set height [expr {$rows * $row_height + 2 * $core_margin}]
+
+# The outline is frozen as release 1.0 sized it at RTL freeze, since the
+# chip sees it. A later netlist is placed in it whatever its area.
+if {[info exists partition_frozen_outline]} {
+  lassign $partition_frozen_outline width height
+  set span [expr {$width + $channel_width}]
+  set strap_count [expr {max(1, round($span / $strap_pitch_target))}]
+  set strap_pitch [expr {$span / $strap_count}]
+}
 set core_lx [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_ux [expr {$core_lx + floor(($width - 2 * $core_lx) / $site_width) * $site_width}]
 set core_ly $core_margin

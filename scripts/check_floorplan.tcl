@@ -322,7 +322,20 @@ if {$level eq "xtc_partition"} {
   set outline [polygon_area $die_points]
   set utilization [expr {$synthesized / $outline}]
   set faults {}
-  if {abs($utilization - $partition_utilization) > $partition_utilization_tolerance} {
+  # Once the outline is frozen it must be exactly that of release 1.0, whose
+  # netlist set it at the target utilization. A later netlist may then fill
+  # it less, never more than the tolerance allows.
+  if {[info exists partition_frozen_outline]} {
+    lassign $partition_frozen_outline frozen_width frozen_height
+    if {abs($die_ux - $die_lx - $frozen_width) > 0.001 || abs($die_uy - $die_ly - $frozen_height) > 0.001} {
+      lappend faults [format "outline %.2f x %.2f um, frozen at %.2f x %.2f um" \
+        [expr {$die_ux - $die_lx}] [expr {$die_uy - $die_ly}] $frozen_width $frozen_height]
+    }
+    if {$utilization > $partition_utilization + $partition_utilization_tolerance} {
+      lappend faults [format "%.1f%% of the frozen outline, above %.0f%% and its %.0f points" \
+        [expr {100 * $utilization}] [expr {100 * $partition_utilization}] [expr {100 * $partition_utilization_tolerance}]]
+    }
+  } elseif {abs($utilization - $partition_utilization) > $partition_utilization_tolerance} {
     lappend faults [format "%.1f%% of the outline, target %.0f%% within %.0f points" \
       [expr {100 * $utilization}] [expr {100 * $partition_utilization}] [expr {100 * $partition_utilization_tolerance}]]
   }
