@@ -219,10 +219,13 @@ proc mend_clock_roots {} {
 }
 
 # clock tree leaves
+# The tree builder may start a tree with a pair of inverters, so the walk
+# passes inverters too and counts them.
 proc ungated_from {net root} {
+  set inverted 0
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq $root} {
-      return 1
+      return [expr {!$inverted}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -230,8 +233,11 @@ proc ungated_from {net root} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
       return 0
+    }
+    if {$kind eq "inv"} {
+      set inverted [expr {!$inverted}]
     }
     set net [[$driver findITerm A] getNet]
   }
