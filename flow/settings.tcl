@@ -52,6 +52,8 @@ set scan_band 30.0
 # partition floorplan
 set partition_utilization 0.52
 set partition_utilization_tolerance 0.01
+# outline of release 1.0, from its synthesized area at that utilization
+set partition_frozen_outline {1035.20 933.66}
 set partition_aspect 0.9
 set core_margin 7.56
 set sram_halo 15.0
