@@ -19,7 +19,25 @@ check_supply placed
 # port buffers
 # Sign-off wants a buffer at every port that switches, and placement leaves
 # many outputs driven straight from their registers.
-buffer_ports
+# Hold repair slowed such a buffer down to the smallest size, which then
+# took 0.5 ns at the slow corner, so the inputs' buffers are kept as placed
+# and hold is padded behind them.
+if {$design eq "xtc_partition"} {
+  buffer_ports -inputs -buffer_cell $partition_input_buffer
+  buffer_ports -outputs
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $partition_input_buffer]} {
+        [$iterm getInst] setDoNotTouch true
+      }
+    }
+  }
+} else {
+  buffer_ports
+}
 
 # SRAM clock pins
 # The tree builder puts the SRAMs on a tree of their own, which can clock
@@ -75,8 +93,28 @@ foreach {inst root} $sram_clocks {
       set best_distance $distance
     }
   }
+  # Where every such input net is full, the pin joins the nearest leaf net
+  # that has room, beside the registers that it feeds.
   if {$best eq ""} {
-    flow_fail "no leaf of the clock tree can take [$inst getName]"
+    foreach leaf [leaf_buffers $root] {
+      set leaf_net [[$leaf findITerm X] getNet]
+      if {[llength [$leaf_net getITerms]] > $fanout_limit} {
+        continue
+      }
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      flow_fail "no leaf of the clock tree can take [$inst getName]"
+    }
+    [$inst findITerm $sram_clock_pin] connect [[$best findITerm X] getNet]
+    puts [format "%s: clocked from the leaf net of %s, %.0f um away" [$inst getName] [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+    continue
   }
   # the buffer and its net need different names, or the written netlist
   # declares one name twice
@@ -144,6 +182,16 @@ foreach {inst root} $spare_clocks {
   }
   dict lappend spare_flop_groups [list $group [$root getName]] $inst
 }
+# the gates' test enable comes from behind the port buffer of scan_en
+set spare_gate_test_net [[$block findBTerm $scan_enable_port] getNet]
+set port_loads [lmap iterm [$spare_gate_test_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $port_loads] == 1} {
+  set port_buffer [[lindex $port_loads 0] getInst]
+  if {[regexp {^sg13g2_buf_} [[$port_buffer getMaster] getName]]} {
+    set spare_gate_test_net [[$port_buffer findITerm X] getNet]
+  }
+}
+
 set spare_buffers 0
 dict for {key insts} $spare_flop_groups {
   lassign $key group root_name
@@ -193,6 +241,30 @@ dict for {key insts} $spare_flop_groups {
     int(ceil(double($best_distance) / $reach)))}]
   lassign [[net_driver $best] getLocation] start_x start_y
   set input $best
+
+  # A clock gate heads the chain, held shut by a tie cell beside it and
+  # opened by scan_en, so that unused spares and their chain take no clock
+  # power in functional mode. A fix that takes a spare flop ties the gate's
+  # enable high as well.
+  set name clock_$spare_prefix${group}_gate
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_gate] $name]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $spare_gate_tie] ${name}_tie]
+  set enable [odb::dbNet_create $block ${name}_enable]
+  set output [odb::dbNet_create $block ${name}_clock]
+  $output setSigType CLOCK
+  [$tie findITerm L_LO] connect $enable
+  [$gate findITerm GATE] connect $enable
+  [$gate findITerm SCE] connect $spare_gate_test_net
+  [$gate findITerm CLK] connect $input
+  [$gate findITerm GCLK] connect $output
+  foreach inst [list $gate $tie] {
+    $inst setLocation $start_x $start_y
+    $inst setPlacementStatus PLACED
+  }
+  $gate setDoNotTouch true
+  $tie setDoNotTouch true
+  set input $output
+
   for {set index 0} {$index < $chain} {incr index} {
     set location [list [expr {$start_x + ($centre_x - $start_x) * $index / $chain}] \
       [expr {$start_y + ($centre_y - $start_y) * $index / $chain}]]

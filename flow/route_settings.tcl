@@ -18,6 +18,8 @@ set clock_root_buffer sg13g2_buf_8
 # spare groups hang on the tree by a buffer each, some of them 1.1 mm from
 # the nearest leaf
 set spare_clock_buffer sg13g2_buf_8
+set spare_clock_gate sg13g2_slgcp_1
+set spare_gate_tie sg13g2_tielo
 set spare_level_cost 60.0
 set spare_clock_reach 200.0
 
@@ -38,6 +40,13 @@ set partition_clock_buffers_max 2
 set partition_skew_limit 0.15
 set partition_skew_gain 0.01
 set partition_clock_offset 5.0
+
+# port buffers
+# The partition's sample registers feed the exchange outputs on the far
+# edge too, so they stand some 500 um from their input pins. Repair leaves
+# port buffers as they are, and the smallest one took 0.55 ns to drive that
+# wire at the slow corner, so the inputs get a stronger one.
+set partition_input_buffer sg13g2_buf_4
 
 # repair
 # Sign-off times the slow corner with 1.12 times the extracted capacitance,
