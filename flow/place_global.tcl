@@ -71,6 +71,9 @@ if {$design ne "xtc_partition"} {
 }
 
 # placement
+if {$design eq "xtc_partition"} {
+  set place_density $partition_place_density
+}
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # scan chains

@@ -97,6 +97,10 @@ set top_core_margin 3.78
 set channel_max 40.0
 set c01_mouth_keepout 36.0
 set channel_end_band 100.0
+# With gated spare clocks the global route ran short 90 to 120 um east of
+# the c01 keepout, just past a band of 100 um.
+set c01_end_band 160.0
+set cw_band 120.0
 set channel_end_density 40
 set partition_instances {u_part0 u_part1 u_part2 u_part3}
 set partition_halo 2.0
@@ -114,6 +118,9 @@ set channel_pair_gap 6.0
 
 # placement
 set place_density 0.60
+# The partition's lag-select logic packed to that density ran Metal2 a track
+# short in the global route, where the partition has room to spread.
+set partition_place_density 0.55
 set place_seed 1
 # nets of this many loads and more get a buffer tree by place
 set fanout_limit 8

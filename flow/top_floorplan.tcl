@@ -89,13 +89,22 @@ create_blockage -region [list $mouth_x [ord::dbu_to_microns [$lower yMax]] \
 # of that keepout, and at the north end of c23, where the buses turn out of
 # the channels. Cells stand less densely there.
 create_blockage -region [list [expr {$mouth_x + $c01_mouth_keepout}] [ord::dbu_to_microns [$lower yMax]] \
-  [expr {$mouth_x + $c01_mouth_keepout + $channel_end_band}] [ord::dbu_to_microns [$upper yMin]]] \
+  [expr {$mouth_x + $c01_mouth_keepout + $c01_end_band}] [ord::dbu_to_microns [$upper yMin]]] \
   -max_density $channel_end_density
 set part2_box [[$block findInst u_part2] getBBox]
 set part3_box [[$block findInst u_part3] getBBox]
 create_blockage -region [list [ord::dbu_to_microns [$part2_box xMax]] \
   [expr {[ord::dbu_to_microns [$part2_box yMax]] - $channel_end_band}] \
   [ord::dbu_to_microns [$part3_box xMin]] [ord::dbu_to_microns [$part2_box yMax]]] \
+  -max_density $channel_end_density
+
+# c23 beside u_part2's coefficient-write pins
+# The coefficient-write registers of u_part2 and u_part3 gather in c23 by
+# those pins, and the buses that pass down the channel ran a track short at
+# the top of that group. Cells stand less densely along it.
+set cw_pin_y [ord::dbu_to_microns [lindex [[[$block findInst u_part2] findITerm cw_valid] getAvgXY] 2]]
+create_blockage -region [list [ord::dbu_to_microns [$part2_box xMax]] [expr {$cw_pin_y - $cw_band}] \
+  [ord::dbu_to_microns [$part3_box xMin]] [expr {$cw_pin_y + $cw_band}]] \
   -max_density $channel_end_density
 
 # rows
