@@ -96,7 +96,7 @@ report_corners 5_1_global_route_first
 # Hold is repaired on the routed layout, in an ECO stage for each mode.
 global_route -start_incremental
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin [expr {min($setup_margin, $global_route_setup_margin)}]
 join_strip_groups
 detailed_placement
 

@@ -56,8 +56,14 @@ set setup_margin 0.0
 # The top's port inputs are timed from the mean clock arrival into strip
 # registers that its tree clocks some 0.2 ns early. Its repair takes a
 # margin of its own, since without one they kept 0.19 ns at sign-off, and
-# with 0.3 ns they kept 0.39 ns.
-set top_setup_margin 0.5
+# with 0.3 ns they kept 0.39 ns. At 0.5 ns the release 1.3 layouts kept
+# 1.02 to 1.30 ns of func setup, against a target of 1.138 ns, on the path
+# from corr_valid across the die to the shot control, so the margin lies
+# above that target.
+set top_setup_margin 1.3
+# Repair after the global route reroutes what it touches, so there it keeps
+# to the margin that the global route was reached with before.
+set global_route_setup_margin 0.5
 set hold_margin 0.08
 # The shift round's setup repair keeps this much in hand, since its reset
 # bypass had come out 0.03 ns over the limit after the func round.

@@ -96,11 +96,12 @@ set channel_width 40.0
 set top_core_margin 3.78
 set channel_max 40.0
 set c01_mouth_keepout 36.0
-set channel_end_band 100.0
-# With gated spare clocks the global route ran short 90 to 120 um east of
-# the c01 keepout, just past a band of 100 um.
+# Bands of 100 um at the channel ends left the global route a track short
+# just past them, 90 to 130 um from the keepout at c01 and from the top of
+# c23, so they reach 160 um.
+set channel_end_band 160.0
 set c01_end_band 160.0
-set cw_band 120.0
+set south_top_band 15.0
 set channel_end_density 40
 set partition_instances {u_part0 u_part1 u_part2 u_part3}
 set partition_halo 2.0
@@ -122,6 +123,11 @@ set place_density 0.60
 # short in the global route, where the partition has room to spread.
 set partition_place_density 0.55
 set place_seed 1
+# c23 stands within a few tracks of its capacity (Sorrento-XTC bus plan), so
+# the top's overflow there comes and goes with its placement. Of the top's
+# seeds 1 to 4 with these settings, 2 and 3 routed with none, and 3 kept
+# the most setup slack (Power recovery in release 1.3).
+set top_place_seed 3
 # nets of this many loads and more get a buffer tree by place
 set fanout_limit 8
 set fanout_tree_min 64

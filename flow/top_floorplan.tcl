@@ -98,13 +98,13 @@ create_blockage -region [list [ord::dbu_to_microns [$part2_box xMax]] \
   [ord::dbu_to_microns [$part3_box xMin]] [ord::dbu_to_microns [$part2_box yMax]]] \
   -max_density $channel_end_density
 
-# c23 beside u_part2's coefficient-write pins
-# The coefficient-write registers of u_part2 and u_part3 gather in c23 by
-# those pins, and the buses that pass down the channel ran a track short at
-# the top of that group. Cells stand less densely along it.
-set cw_pin_y [ord::dbu_to_microns [lindex [[[$block findInst u_part2] findITerm cw_valid] getAvgXY] 2]]
-create_blockage -region [list [ord::dbu_to_microns [$part2_box xMax]] [expr {$cw_pin_y - $cw_band}] \
-  [ord::dbu_to_microns [$part3_box xMin]] [expr {$cw_pin_y + $cw_band}]] \
+# south strip under u_part2 and u_part3
+# The detector wires drop into the strip's top row there, where the
+# readback and coefficient-write buses of u_part3 run east, and that row
+# ran a track short. Cells stand less densely in it.
+create_blockage -region [list [ord::dbu_to_microns [$part2_box xMin]] \
+  [expr {[ord::dbu_to_microns [$part2_box yMin]] - $south_top_band}] \
+  [ord::dbu_to_microns [$part3_box xMax]] [ord::dbu_to_microns [$part2_box yMin]]] \
   -max_density $channel_end_density
 
 # rows
