@@ -34,7 +34,13 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# At the top a repair buffer's routed load came out over its limit (a
+# sg13g2_buf_1 at 304.5 fF against 300), which the estimates had hidden, so
+# the top's loads and slews are repaired once more on routed wires.
 global_route -start_incremental
+if {$design ne "xtc_partition"} {
+  repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+}
 if {$mode eq "shift"} {
   repair_timing -setup -setup_margin [expr {max($setup_margin, $shift_setup_margin)}]
 }
