@@ -74,6 +74,16 @@ power-sources: $(PART_OUT)/6_final.def $(TOP_OUT)/6_final.def
 	python3 scripts/power_sources.py sorrento_xtc $(TOP_OUT)/6_final.def signoff/sorrento_xtc.toml --check
 
 # hand-off views of both levels, each read once as the chip would use it
+# where the power goes, from each level's last sign-off run; POWER_RUN
+# names that run in the tables
+.PHONY: power-trace
+POWER_RUN ?= $(shell git rev-parse --short HEAD)
+power-trace:
+	@for level in xtc_partition sorrento_xtc; do \
+	  python3 scripts/power_trace.py $$level build/signoff/$$level --run "$(POWER_RUN)" --shots 8 \
+	    --out runs/power_1.3_$$level.rst || exit 1; \
+	done
+
 .PHONY: handoff signoff
 handoff: $(HANDOFF_FILES) handoff-read
 

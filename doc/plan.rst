@@ -86,7 +86,11 @@ Partition
 ^^^^^^^^^
 
 The partition outline is a rectangle at 52% utilization: the standard-cell
-area after the scan swap plus the three SRAMs' area, divided by 0.52. The
+area after the scan swap plus the three SRAMs' area, divided by 0.52. Release
+1.0 set it so at 1,035.20 by 933.66 um, and it is frozen there, because the
+chip sees it. Release 1.3's netlist fills 51.0% of it, since its clock gates
+replaced some 400 hold multiplexers. The floorplan check holds the outline to
+the frozen one and the utilization to at most 53%. The
 SRAMs cannot stand in one row (2 x 596.48 + 236.8 = 1,430 um). Bank 0 and the
 coefficient SRAM (833 um together) stand along the north edge with their pins
 facing south. Bank 1 stands at the east end of the south edge, mirrored so
@@ -323,7 +327,17 @@ tenths of a nanosecond of their neighbours. The far station groups (east,
 north and the south strip) arrive well apart from any register, and a fix
 that uses one of their flops must be timed with that arrival, for which a
 station's own buffers can add delay. The buffers and nets are named
-``clock_spare_GROUP_N``. The flops' reset pins are tied high and their
+``clock_spare_GROUP_N``.
+
+Since release 1.3 each chain starts with a clock gate (sg13g2_slgcp_1,
+``clock_spare_GROUP_gate``) beside the tree net, whose enable a tie-low
+cell holds shut and whose test enable is ``scan_en``. Unused spare flops
+and their chains then take no clock in functional mode, which saved
+0.40 mW in each partition and 0.89 mW at the top of release 1.2's power
+(Power trace of release 1.2). A fix that takes a spare flop into use
+connects its group's gate enable to a tie-high net as well, a metal
+change. The gate adds about 0.15 ns to the group's arrival at the slow
+corner, which the fix times with the rest. The flops' reset pins are tied high and their
 data, scan data and scan enable low. The flops are not dont_touch,
 because a dont_touch flop stops the tree builder. The gates and the tie
 cells are dont_touch, with the tie nets, so that repair neither resizes

@@ -54,3 +54,46 @@ top            101   ``wb_in`` bit 3 inverted               matters only with ei
 The top's control figure (15 of 20 against 14) rests on mutants that the
 command's proof could not settle, and a draw with two more such mutants
 would fail the bar.
+
+Release 1.3
+-----------
+
+Release 1.3 puts clock gates on the partition's readback registers and on
+the SRAM wrappers' read-data registers, so the draw of those modules moved.
+On the RTL of release 1.3 and the unchanged bench the check gives 29 of 30
+and 17 of 20 in the partition and 28 of 30 and 14 of 20 at the top, against
+bars of 26 and 14. The top's control figure now stands at the bar. Four
+survivors lie in the new enable logic, and the bench is locked, so each was
+traced against the specification:
+
+=============  ====  =====================================  ======================================
+Level          #     Mutation                               Why no test can see it
+=============  ====  =====================================  ======================================
+partition      0     bank read strobe also set by writes    the read data register then also
+                     (``~write`` stuck at 1)                loads after a write, but the SRAM's
+                                                            output changes only on a read, so it
+                                                            loads the value it holds
+partition      99    gate of write-back data entry 6        the entry then loads ``cw_data`` on
+                     stuck open (its ``~rst_n`` term)       every edge, but it is popped within
+                                                            the four cycles of a fetch burst, and
+                                                            the port's ``cw_data`` holds until
+                                                            the next write, which came at least
+                                                            four cycles later in the workload
+top            22    gate of ``u_part0``'s write-back       entries hold pairs in order, so entry
+                     data entry 4 never opens               4 holds pair 0, which in ``u_part0``
+                                                            is channel 0's low pair; its energy is
+                                                            always 0, so its coefficient stays 0,
+                                                            the entry's reset value
+top            92    read gate of ``u_part0``'s bank 0      the register is clocked on every edge
+                     open after reset (``~rst_n``           again, as in release 1.2, and loads
+                     inverted)                              the SRAM's held output
+=============  ====  =====================================  ======================================
+
+The command's proof cut the SRAM instances out, so it could not settle 0
+and 92. Survivor 99 is a weakness of the bench, not only of the proof: a
+backlog in the top's readback queues could bring two writes to one
+partition closer than four cycles, and no run of the bench does so (the
+workload's closest were four cycles apart, from its VCD). The other survivors are those of the table above, renumbered by
+the new draw (partition 105 and 108, top 13, 96, 100, 102, 103 and 104).
+The partition's former survivor 10 (``wb_addr_fifo[7]``) is gone with the
+FIFO's new entries.
