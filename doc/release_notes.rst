@@ -1,122 +1,135 @@
-Sorrento-XTC release 1.2
+Sorrento-XTC release 1.3
 ========================
 
-Release 1.2 is the layout of run M11 (Margin recovery in release 1.2),
-made from commit ``80e2890``: the RTL frozen at ``3db7102``, the partition
-``xtc_partition`` hardened once and placed four times, and the top
-``sorrento_xtc`` routed around them in the L of release 1.0, with the
-spare cells of release 1.1. It recovers the timing margin that release 1.1
-gave up, at its causes. It was signed off from a clean checkout of the
-release commit with ``make signoff SIGNOFF_FLAGS=--release``, and its
-hand-off views were built and read back by ``make handoff`` (Release 1.2
-sign-off). Releases 1.0 (commit ``77d5688``) and 1.1 (commit ``66eceb2``)
-stay buildable from their commits, and ``make release-1.0`` builds release
-1.0's layout beside the new one.
+Release 1.3 is the layout of run W4 (Power recovery in release 1.3), made
+from commit ``d8c0d14``. It recovers power at its causes, with the
+function, the ports, the pin shapes and order, the outlines and the spare
+cells of release 1.2. The top with its four partitions takes 79.895 mW
+on the bench's workload at the typical corner, against 92.35 mW in
+release 1.2, and the partition 17.762 mW against 20.62 mW. It was signed
+off from a clean checkout of the release commit with ``make signoff
+SIGNOFF_FLAGS=--release``, and its hand-off views were built and read
+back by ``make handoff`` (Release 1.3 sign-off). Releases 1.0 (commit
+``77d5688``), 1.1 (commit ``66eceb2``) and 1.2 (commit ``80e2890``) stay
+buildable from their commits.
 
-Changes against release 1.1
+Changes against release 1.2
 ---------------------------
 
-What the chip sees is unchanged: the function and RTL, the ports, the pin
-shapes and pin order, both outlines, and the number and mix of spare cells
-in every group. The sign-off command's frozen check compares each level
-with release 1.0's layout and passes. The causes of release 1.1's lost
-margin are traced in Timing margin from release 1.0 to release 1.2, and
-the runs that recovered it in Margin recovery in release 1.2 (both in
-runs/).
+What the chip sees is unchanged: the function, the ports, the pin shapes
+and pin order, both outlines, and the number and mix of spare cells in
+every group. The sign-off command's frozen check compares each level with
+release 1.0's layout and passes. Where the power went is traced in Power
+trace of release 1.2, and the runs that recovered it are in Power recovery
+in release 1.3 (both in runs/).
 
-* Clock tree with spares. The spare flops are taken off the tree before it
-  is built and hung on it afterwards, outside its balancing, by a chain of
-  buffers from a tree net near each group (Sorrento-XTC implementation
-  plan, Spare cells). In release 1.1 the station groups in the east and
-  north strips, 1,000 um and more from any other sink, had made the tree
-  three levels deeper and every sink some 0.7 ns later.
-* Repair on the sign-off's view. Every step reads the platform's cell
-  Liberty and the SRAM views that the sign-off reads. Every repair up to
-  the routed layout reads the func mode's constraints, with ``scan_en`` and
-  ``test_mode`` held low. Shift is repaired on the routed layout in an ECO
-  stage of its own (``5_4_shift_eco``), and func hold in a second one
-  (``5_5_func_eco``), which also steps down hold cells that cost func
-  setup. The flow's last figures of each mode stand beside the sign-off's.
-* Hold on routed wires. No hold repair runs on the global route, whose
-  estimates had clocked the top's input registers 0.3 ns late and padded
-  204 endpoints with 317 cells.
-* Fanout trees by place. Nets of 64 loads or more (the resets, the scan
-  enables, ``corr_valid``) are rebuilt before placement repair as trees
-  split by place. On the sign-off's view the top's core reset had run
-  through a chain of some 70 buffers and missed recovery by 1.85 ns.
-* Global route with timing weights. Both levels route with them again, and
-  end with no overflow after the first pass and after repair. Cells stand
-  less densely in front of each SRAM's pin edge and at the ends of c01 and
-  c23.
-* Smaller changes. The partition's pins are placed from release 1.0's
-  layout, as the top's were in release 1.1 (``make frozen-pins``). The
-  partition's spare groups are fixed by name. The last scan buffer of a
-  chain carries no brackets in its name. Partition inputs get block diodes
-  again in the ECO stages. The clock stage's buffers in front of a
-  partition join their strip. The tree builder's skew bound is 0.08 ns.
+* Clock gates on registers that hold. In each partition the readback's
+  queue entries, write-back FIFO entries, launch words, last address and
+  beat shifter, and the SRAM wrappers' read-data registers, are clocked
+  only on the edges that load them, through 31 gates of the wrapper's
+  kind. They were clocked on every edge and loaded a new value on a few
+  percent of them. The readback's port registers stay on the free clock.
+  The RTL change is in ``xtc_readback``, ``xtc_bank_ctrl``,
+  ``xtc_coef_ctrl``, ``xtc_partition`` and both SRAM wrappers, and the
+  bench is unchanged.
+* Spare clock chains shut. Each spare group's clock chain starts with a
+  clock gate that a tie cell holds shut and ``scan_en`` opens, so unused
+  spare flops take no clock in functional mode (Sorrento-XTC
+  implementation plan, Spare cells).
+* Closure of the new layouts. The partition's outline is fixed at release
+  1.0's, since the smaller netlist would have shrunk it. Its input ports
+  take ``sg13g2_buf_4`` buffers that hold repair leaves alone, and it is
+  placed at a density of 0.55. The tree walk finds leaves through
+  inverters. At the top the bands at the channel ends reach 160 um, the
+  south strip's top row under ``u_part2`` and ``u_part3`` is lighter, the
+  repair margin is 1.3 ns up to the global route, the placement seed is 3,
+  and loads and slews are repaired again on routed wires.
+* Smaller changes. The frozen check's reason no longer names release 1.1.
+  Release 1.2's known limitations gave the top's static drop as 0.27%, a
+  figure of an earlier layout; its own run measured 0.325%.
+  ``make power-trace`` writes the power tables of the last sign-off runs,
+  and ``scripts/power_workload.sh`` the workload's register loads, SRAM
+  accesses and idle toggles from a VCD of the RTL.
+
+Power
+-----
+
+====================================  =============  =============  =============  =============
+Component (mW, sign-off, typical)     Partition 1.2  Partition 1.3  Top's own 1.2  Top's own 1.3
+====================================  =============  =============  =============  =============
+Clock network (trees, gates, chains)  5.205          4.688          4.303          3.381
+Registers                             13.934         11.527         4.719          4.631
+SRAMs                                 0.945          0.945          n/a            n/a
+Logic and buffers                     0.536          0.602          0.851          0.835
+Leakage (within the above)            0.005          0.005          0.002          0.002
+Total                                 20.620         17.762         9.873          8.847
+====================================  =============  =============  =============  =============
+
+The top with its four partitions takes 79.895 mW, 12.46 mW (13.5%) below release
+1.2 (target at most 83.1 mW), and the partition 2.86 mW (13.9%) below (target at
+most 18.56 mW). The figures are the sign-off's clock, sequential,
+combinational and macro power, in which the spare flops count as
+registers. The trace by unit and class of cell is in runs/ (power tables
+of each release, Power recovery in release 1.3).
 
 Figures that moved
 ------------------
 
-=================================  ================  ================  ================  ==============================================
-Figure (sign-off unless named)     Release 1.0       Release 1.1       Release 1.2       Cause of the move in release 1.2
-=================================  ================  ================  ================  ==============================================
-Partition setup, func slow         0.450 ns          0.355 ns          0.524 ns          repair on the sign-off's view, hold on routed
-                                                                                         wires, hold cells stepped down; the worst path
-                                                                                         is now the input ``smp_data[16]``
-Top setup, func slow               1.138 ns          0.198 ns          1.237 ns          no spare sets the tree, no hold padding from
-                                                                                         the global route's estimates, hold cells
-                                                                                         stepped down
-Partition setup, shift slow        3.164 ns          2.941 ns          0.226 ns          reset bypass against its 5.0 ns bound, on a
-                                                                                         fanout tree sized for func and repaired in
-                                                                                         shift to a 0.2 ns margin
-Top setup, shift slow              2.474 ns          0.483 ns          1.715 ns          the resets rebuilt as trees by place
-Flat setup, func slow              0.450 ns          0.226 ns          0.543 ns          partition's ``replica[13]`` in ``u_part3``,
-                                                                                         0.5426 ns in its own sign-off
-Flat setup, shift slow             1.960 ns          0.483 ns          0.931 ns          ``rst_n`` through the top and ``u_part3``'s
-                                                                                         reset bypass
-Partition hold, fast               0.101 ns          0.093 ns          0.086 ns          hold repaired on routed wires to the 0.08 ns
-                                                                                         margin
-Top hold, fast                     0.104 ns          0.121 ns          0.079 ns          as above
-Flat hold, fast                    0.110 ns          0.121 ns          0.090 ns          as above
-Global route overflow, partition   4 and 4           0 and 0           0 and 0           with timing weights again, see the changes
-Global route overflow, top         0 and 0           0 and 0           0 and 0           as above
-Least bus margin                   2.059 ns          1.671 ns          1.997 ns          strobes, 3 mm of route through the top region
-Skew at partition pins, slow       0.096 ns          0.112 ns          0.136 ns          ``u_part2``'s inputs, after two clock buffers
-Skew at partition pins, fast       not recorded      0.068 ns          0.061 ns
-Clock insertion at the pins, slow  1.08 to 1.22 ns   1.72 to 1.92 ns   1.22 to 1.42 ns   spares off the tree's balancing; 1.14 to 1.23 ns
-                                                                                         before the clock stage's buffers
-Hold and delay cells, partition    240               249               265               hold repaired in both modes on routed wires
-Hold and delay cells, top          178               431               200               no hold repair on the global route
-Top cells synthesized              3,413             3,417             3,416             synthesis against new placed views
-Partition cells placed             22,503            22,721            21,619            fanout trees by place in place of synthesis's
-                                                                                         buffers, fewer repair cells
-Top cells placed                   6,417             6,866             6,582             as above
-Partition utilization, placed      56.7%             57.3%             55.5%             as above
-Partition power                    20.29 mW          20.44 mW          20.62 mW          spare clock chains, partition tree
-Top power with the partitions      89.63 mW          90.77 mW          92.35 mW          spare clock chains and a deeper top tree
-Static IR drop, partition          0.186%            0.179%            0.206%            new placement
-Static IR drop, top                0.375%            0.272%            0.325%            new placement
-=================================  ================  ================  ================  ==============================================
-
-Hold and delay cells count the hold repair's cells and every other delay
-cell (Timing margin from release 1.0 to release 1.2, run K3).
+==================================  ================  ================  ==================================================
+Figure (sign-off unless named)      Release 1.2       Release 1.3       Cause of the move in release 1.3
+==================================  ================  ================  ==================================================
+Partition power                     20.62 mW          17.76 mW          gated readback, read data and spare chains
+Top power with the partitions       92.35 mW          79.90 mW          four partitions at 17.76 mW, the top's own spare
+                                                                        chains shut
+Partition setup, func slow          0.524 ns          0.512 ns          input ``smp_data[20]``: the gated branches move
+                                                                        the mean arrival that the budgets count from,
+                                                                        stronger input buffers win most of it back
+Top setup, func slow                1.237 ns          1.467 ns          repair margin of 1.3 ns up to the global route,
+                                                                        placement seed 3
+Flat setup, func slow               0.543 ns          0.640 ns          partition's ``g_replica[3]`` ``replica[13]``,
+                                                                        0.640 ns in its own sign-off too
+Partition setup, shift slow         0.226 ns          0.263 ns          reset bypass, new placement
+Top setup, shift slow               1.715 ns          2.187 ns          new placement and repair margin
+Flat setup, shift slow              0.931 ns          1.117 ns          new placement
+Partition hold, fast                0.086 ns          0.077 ns          hold repaired to the 0.08 ns margin on routed
+                                                                        wires
+Top hold, fast                      0.079 ns          0.087 ns          as above
+Flat hold, fast                     0.090 ns          0.036 ns          top's ``ring_in_data`` and ``corr_data``
+                                                                        registers, which its own sign-off reads at 0.087
+                                                                        ns and up; not traced
+Least bus margin                    1.997 ns          2.078 ns          cleaned output of ``u_part3``; the strobes now
+                                                                        keep 2.193 ns
+Skew at partition pins, slow        0.136 ns          0.122 ns          new top tree
+Skew at partition pins, fast        0.061 ns          0.116 ns          new top tree
+Clock insertion at the pins, slow   1.22 to 1.42 ns   1.03 to 1.19 ns   new top tree
+Partition clock latency             0.992 ns          1.271 ns          gated branches, a gate and a buffer deeper
+Partition cells synthesized         17,994            16,935            hold multiplexers replaced by clock gates
+Partition cells placed              21,619            21,124            as above
+Top cells placed                    6,582             6,708             repair at the new margin, routed-load repair,
+                                                                        spare gates and ties
+Partition utilization, synthesized  51.9%             51.0%             as above, in the frozen outline
+Static IR drop, partition           0.206%            0.174%            less power
+Static IR drop, top                 0.325%            0.402%            buffers moved out of the south strip's top row
+                                                                        into the foot of c23, where the grid is a
+                                                                        TopMetal1 pair (33 cells against 10)
+Global route overflow, both levels  0 and 0           0 and 0           see the changes
+==================================  ================  ================  ==================================================
 
 The flow's own figures
 ----------------------
 
 The flow's last stage times each sign-off mode on the final layout with
 the sign-off's constraints, cell library and extraction (``6_final_func``
-and ``6_final_shift``). It stands within 3 ps of the sign-off everywhere.
+and ``6_final_shift``). It stands within 6 ps of the sign-off everywhere.
 
 =========  =====  ====================  ====================  ====================
 Level      Mode   Setup slow, flow /    Setup fast, flow /    Hold fast, flow /
                   sign-off (ns)         sign-off (ns)         sign-off (ns)
 =========  =====  ====================  ====================  ====================
-partition  func   0.524 / 0.524         1.274 / 1.274         0.086 / 0.086
-partition  shift  0.225 / 0.226         3.139 / 3.140         0.086 / 0.086
-top        func   1.237 / 1.237         2.410 / 2.412         0.081 / 0.079
-top        shift  1.715 / 1.715         5.065 / 5.065         0.081 / 0.079
+partition  func   0.512 / 0.512         1.255 / 1.254         0.076 / 0.077
+partition  shift  0.263 / 0.263         3.147 / 3.148         0.078 / 0.077
+top        func   1.469 / 1.467         2.440 / 2.443         0.081 / 0.087
+top        shift  2.186 / 2.187         5.351 / 5.352         0.081 / 0.087
 =========  =====  ====================  ====================  ====================
 
 Contents
@@ -165,7 +178,7 @@ Figures
 
 The sign-off figures of both levels, flat timing, the bus margins and the
 skew at the partitions' pins are in the README's table and in the release
-run's record (Release 1.2 sign-off). Both levels give SIGNOFF PASS with nothing pending.
+run's record (Release 1.3 sign-off). Both levels give SIGNOFF PASS with nothing pending.
 
 Known limitations
 -----------------
@@ -173,38 +186,38 @@ Known limitations
 * Metal fill is not added, and DRC does not check density. Both are left
   to the chip, as are the assembled chip's LVS and the laser-trigger block
   in the notch.
-* The sign-off runs the kit's extra DRC rules on the top, but not on the
-  partition, which has over 10,000 cells.
+* The top's DRC, which runs the kit's extra rules, does not read the
+  partition's shapes: the sign-off takes the partition as a black box there
+  once the partition has passed its own run ("black boxes, not checked
+  inside: xtc_partition"). The partition's own run has always run the same
+  decks, the extra rules included (292 rules in six decks, no marker), and
+  the release 1.2 notes were wrong to say otherwise. A run of the
+  partition's DRC alone with its own output folder on this layout found
+  nothing either.
 * The global router ends its rounds once no gcell edge lacks a physical
-  track, so edges over the adjusted capacity are left as they fall. Both
-  levels end at zero overflow on this layout with timing weights, but any
-  change to either level's placement moved the top's overflow by tens of
-  tracks (Margin recovery in release 1.2). A change must be judged again at
-  global route.
-* The least bus margin, 1.997 ns on ``strobe_shot``, misses release 1.0's
-  2.059 ns by 0.062 ns. Its route runs about 3 mm through the top region
-  into c01 with three repeaters, and was not traced further.
-* The partitions' clock pins arrive 0.15 to 0.20 ns later than in release
-  1.0, because the top's registers do and the clock stage follows them.
-  The tighter skew bound and the spare clock chains both came with that,
-  and no run separated them.
-* The spare flops' clocks lie outside the tree's balancing. A fix that
-  uses one is timed with that flop's arrival, which for the far stations
-  differs from any register's by some tenths of a nanosecond.
+  track, so edges over the adjusted capacity are left as they fall. c23
+  stands within a few tracks of its capacity, and over four placement
+  seeds of the top two came out with no overflow (Power recovery in
+  release 1.3). A change must be judged again at global route.
+* The top's func setup spread from 1.02 to 1.49 ns over those seeds, on
+  the path from ``corr_valid`` to ``u_shot_ctrl``, and the cause of the
+  spread was not separated.
+* The partition's clock latency is 0.28 ns longer than in release 1.2,
+  because the gated branches take a gate and a buffer more, and the port
+  budgets count from the mean of all registers.
+* The spare flops' clocks lie outside the tree's balancing and behind a
+  shut gate. A fix that uses one must tie its group's gate enable high and
+  is timed with that flop's arrival.
 * The spare flops are on no scan chain and untested until a fix takes one
   into use, and such a fix must link it into a chain. A bus station can
   give a control bit or two data bits a register, not a whole data bus.
-* In the partition, Metal1 to Metal3 show no free track of the global
-  route beside most spare groups, and a fix there takes Metal4, Metal5 and
-  the share held back on the lower layers.
-* The partition's worst setup path is a port input whose hold delay,
-  against the budget's early arrival, costs it setup. The repair pads in
-  whole delay cells, which the func round steps down where it can.
+* The partition's datapath (windows, replicas, cancel and statistics) is
+  still clocked on every edge, also between shots. Gating it would save
+  about 1.5 mW of each partition on this workload and was not done (Power
+  trace of release 1.2, Candidates).
 * The hand-off constraints hold the clock arrivals of the release layout
   as numbers, so they fit that layout only and are written again with any
   new one.
-* The static drop of the top is 0.27% of VDD against its 1% share, after
-  its grid vias under the TopMetal1 pairs were cut to one column.
 
 Not checked
 -----------
@@ -214,8 +227,108 @@ Not checked
 * Where the specification leaves a synchroniser two outcomes, the RTL took
   one at every point of the bench, so the other outcome is exercised only
   in the reference model.
-* The nine surviving mutants are traced as invisible at the ports, not
-  proved so.
+* The surviving mutants are traced as invisible at the ports, not proved
+  so, and one of them (write-back entry 6's gate stuck open) rests on the
+  spacing of the engine's writes that the workload showed (Surviving
+  mutants, Release 1.3).
+* Power is the sign-off's on the bench's workload, at the typical corner
+  and without glitches. The saving on other workloads was not measured.
+
+Release 1.2
+-----------
+
+Release 1.2 (commit ``80e2890``, run R8, the layout of run M11) recovered
+the timing margin that release 1.1 gave up, at its causes (Release 1.2
+sign-off).
+
+Changes against release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+What the chip sees is unchanged: the function and RTL, the ports, the pin
+shapes and pin order, both outlines, and the number and mix of spare cells
+in every group. The sign-off command's frozen check compares each level
+with release 1.0's layout and passes. The causes of release 1.1's lost
+margin are traced in Timing margin from release 1.0 to release 1.2, and
+the runs that recovered it in Margin recovery in release 1.2 (both in
+runs/).
+
+* Clock tree with spares. The spare flops are taken off the tree before it
+  is built and hung on it afterwards, outside its balancing, by a chain of
+  buffers from a tree net near each group (Sorrento-XTC implementation
+  plan, Spare cells). In release 1.1 the station groups in the east and
+  north strips, 1,000 um and more from any other sink, had made the tree
+  three levels deeper and every sink some 0.7 ns later.
+* Repair on the sign-off's view. Every step reads the platform's cell
+  Liberty and the SRAM views that the sign-off reads. Every repair up to
+  the routed layout reads the func mode's constraints, with ``scan_en`` and
+  ``test_mode`` held low. Shift is repaired on the routed layout in an ECO
+  stage of its own (``5_4_shift_eco``), and func hold in a second one
+  (``5_5_func_eco``), which also steps down hold cells that cost func
+  setup. The flow's last figures of each mode stand beside the sign-off's.
+* Hold on routed wires. No hold repair runs on the global route, whose
+  estimates had clocked the top's input registers 0.3 ns late and padded
+  204 endpoints with 317 cells.
+* Fanout trees by place. Nets of 64 loads or more (the resets, the scan
+  enables, ``corr_valid``) are rebuilt before placement repair as trees
+  split by place. On the sign-off's view the top's core reset had run
+  through a chain of some 70 buffers and missed recovery by 1.85 ns.
+* Global route with timing weights. Both levels route with them again, and
+  end with no overflow after the first pass and after repair. Cells stand
+  less densely in front of each SRAM's pin edge and at the ends of c01 and
+  c23.
+* Smaller changes. The partition's pins are placed from release 1.0's
+  layout, as the top's were in release 1.1 (``make frozen-pins``). The
+  partition's spare groups are fixed by name. The last scan buffer of a
+  chain carries no brackets in its name. Partition inputs get block diodes
+  again in the ECO stages. The clock stage's buffers in front of a
+  partition join their strip. The tree builder's skew bound is 0.08 ns.
+
+Figures that moved
+^^^^^^^^^^^^^^^^^^
+
+=================================  ================  ================  ================  ==============================================
+Figure (sign-off unless named)     Release 1.0       Release 1.1       Release 1.2       Cause of the move in release 1.2
+=================================  ================  ================  ================  ==============================================
+Partition setup, func slow         0.450 ns          0.355 ns          0.524 ns          repair on the sign-off's view, hold on routed
+                                                                                         wires, hold cells stepped down; the worst path
+                                                                                         is now the input ``smp_data[16]``
+Top setup, func slow               1.138 ns          0.198 ns          1.237 ns          no spare sets the tree, no hold padding from
+                                                                                         the global route's estimates, hold cells
+                                                                                         stepped down
+Partition setup, shift slow        3.164 ns          2.941 ns          0.226 ns          reset bypass against its 5.0 ns bound, on a
+                                                                                         fanout tree sized for func and repaired in
+                                                                                         shift to a 0.2 ns margin
+Top setup, shift slow              2.474 ns          0.483 ns          1.715 ns          the resets rebuilt as trees by place
+Flat setup, func slow              0.450 ns          0.226 ns          0.543 ns          partition's ``replica[13]`` in ``u_part3``,
+                                                                                         0.5426 ns in its own sign-off
+Flat setup, shift slow             1.960 ns          0.483 ns          0.931 ns          ``rst_n`` through the top and ``u_part3``'s
+                                                                                         reset bypass
+Partition hold, fast               0.101 ns          0.093 ns          0.086 ns          hold repaired on routed wires to the 0.08 ns
+                                                                                         margin
+Top hold, fast                     0.104 ns          0.121 ns          0.079 ns          as above
+Flat hold, fast                    0.110 ns          0.121 ns          0.090 ns          as above
+Global route overflow, partition   4 and 4           0 and 0           0 and 0           with timing weights again, see the changes
+Global route overflow, top         0 and 0           0 and 0           0 and 0           as above
+Least bus margin                   2.059 ns          1.671 ns          1.997 ns          strobes, 3 mm of route through the top region
+Skew at partition pins, slow       0.096 ns          0.112 ns          0.136 ns          ``u_part2``'s inputs, after two clock buffers
+Skew at partition pins, fast       not recorded      0.068 ns          0.061 ns
+Clock insertion at the pins, slow  1.08 to 1.22 ns   1.72 to 1.92 ns   1.22 to 1.42 ns   spares off the tree's balancing; 1.14 to 1.23 ns
+                                                                                         before the clock stage's buffers
+Hold and delay cells, partition    240               249               265               hold repaired in both modes on routed wires
+Hold and delay cells, top          178               431               200               no hold repair on the global route
+Top cells synthesized              3,413             3,417             3,416             synthesis against new placed views
+Partition cells placed             22,503            22,721            21,619            fanout trees by place in place of synthesis's
+                                                                                         buffers, fewer repair cells
+Top cells placed                   6,417             6,866             6,582             as above
+Partition utilization, placed      56.7%             57.3%             55.5%             as above
+Partition power                    20.29 mW          20.44 mW          20.62 mW          spare clock chains, partition tree
+Top power with the partitions      89.63 mW          90.77 mW          92.35 mW          spare clock chains and a deeper top tree
+Static IR drop, partition          0.186%            0.179%            0.206%            new placement
+Static IR drop, top                0.375%            0.272%            0.325%            new placement
+=================================  ================  ================  ================  ==============================================
+
+Hold and delay cells count the hold repair's cells and every other delay
+cell (Timing margin from release 1.0 to release 1.2, run K3).
 
 Release 1.1
 -----------
