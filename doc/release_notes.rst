@@ -107,6 +107,11 @@ Partition cells synthesized         17,994            16,935            hold mul
 Partition cells placed              21,619            21,124            as above
 Top cells placed                    6,582             6,708             repair at the new margin, routed-load repair,
                                                                         spare gates and ties
+Hold and delay cells, partition     265               306               more padding at the tree (158 against 91) and in
+                                                                        the shift round (100 against 80), behind gated
+                                                                        branches and the stronger input buffers
+Hold and delay cells, top           200               282               more padding at the tree (130 against 75) and in
+                                                                        the shift round (64 against 19) on the new tree
 Partition utilization, synthesized  51.9%             51.0%             as above, in the frozen outline
 Static IR drop, partition           0.206%            0.174%            less power
 Static IR drop, top                 0.325%            0.402%            buffers moved out of the south strip's top row

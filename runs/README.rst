@@ -67,6 +67,11 @@ R8    2026-12-23  ``c52d560``     ``xtc_partition``  routed, mode     0.524     
 R8    2026-12-23  ``c52d560``     ``sorrento_xtc``   routed, clock    1.237      0          0.081      0, 0      0    5,575,579     71.9%
                                                      and mode ECOs,                                              (0)
                                                      GDS
+R9    2026-12-24  ``d8c0d14``     ``xtc_partition``  routed, mode     0.512      0          0.076      0, 0      0    966,525       55.3%
+                                                     ECOs, GDS
+R9    2026-12-24  ``d8c0d14``     ``sorrento_xtc``   routed, clock    1.469      0          0.081      0, 0      0    5,575,579     71.9%
+                                                     and mode ECOs,                                              (0)
+                                                     GDS
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -139,3 +144,15 @@ balancing, rebuilds high-fanout nets as trees by place and routes globally
 with timing weights. Its figures are the flow's final timing of the func
 mode (``6_final_func``), which stands within 3 ps of the sign-off's, and
 no longer the view with the test inputs free (Release 1.2 sign-off).
+
+R9 is the layout of release 1.3, run W4 of the power recovery (Power
+recovery in release 1.3): the partition's readback and SRAM read-data
+registers behind clock gates, the spare clock chains shut by a gate in
+functional mode, the partition's outline frozen at release 1.0's, its
+input ports on ``sg13g2_buf_4`` and its placement at a density of 0.55,
+and at the top bands of 160 um at the channel ends, a lighter south strip
+row, a repair margin of 1.3 ns up to the global route, placement seed 3
+and a repair of routed loads in the ECO rounds. Its figures are again the
+flow's ``6_final_func``, within 6 ps of the sign-off's (Release 1.3
+sign-off). The runs on the way to it (W1 to W3 and the top's seeds) are in
+Power recovery in release 1.3.

@@ -380,3 +380,31 @@ Level              Mode   Corner  Setup       Read back   ps     Hold        Rea
 ``sorrento_xtc``   shift  typ     3.97340     3.97337     -0.03  0.13392     0.13392     +0.00
 ``sorrento_xtc``   shift  fast    5.28550     5.28555     +0.05  0.07938     0.07938     +0.00
 =================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
+
+Release 1.3
+-----------
+
+The release run of release 1.3 (Release 1.3 sign-off) wrote the hand-off
+views of commit ``d8c0d14`` with ``make handoff`` in 3.5 minutes, and read
+every view back without fault. The constraints, read back alone, give the
+sign-off's worst setup and hold slack within 0.05 ps at every level, mode
+and corner (``sdc_slack.txt`` of each level, in ns). Setup here is
+setup and output setup alone; recovery and removal are compared in the same
+files, and agree within 0.05 ps as well.
+
+=================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
+Level              Mode   Corner  Setup       Read back   ps     Hold        Read back   ps
+=================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
+``xtc_partition``  func   slow    0.51172     0.51172     +0.00  0.34246     0.34246     -0.00
+``xtc_partition``  func   typ     0.98599     0.98599     +0.00  0.20031     0.20031     -0.00
+``xtc_partition``  func   fast    1.25400     1.25395     -0.05  0.07668     0.07668     +0.00
+``xtc_partition``  shift  slow    0.83740     0.83740     -0.00  0.34246     0.34246     -0.00
+``xtc_partition``  shift  typ     2.46980     2.46981     +0.00  0.20031     0.20031     -0.00
+``xtc_partition``  shift  fast    3.40380     3.40385     +0.05  0.07668     0.07668     +0.00
+``sorrento_xtc``   func   slow    1.46650     1.46653     +0.03  0.17447     0.17447     -0.00
+``sorrento_xtc``   func   typ     2.09880     2.09876     -0.04  0.13548     0.13548     -0.00
+``sorrento_xtc``   func   fast    2.44250     2.44247     -0.03  0.08703     0.08703     +0.00
+``sorrento_xtc``   shift  slow    2.26400     2.26404     +0.04  0.17447     0.17447     -0.00
+``sorrento_xtc``   shift  typ     4.32420     4.32416     -0.04  0.13548     0.13548     -0.00
+``sorrento_xtc``   shift  fast    5.51320     5.51323     +0.03  0.08703     0.08703     +0.00
+=================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
