@@ -152,34 +152,33 @@ Clock at the partition pins
 
 The top's trees deliver ``clk`` and ``ring_clk`` to each copy's pins with
 the transitions and insertion delays below, measured by ``make
-flat-timing`` on the routed layouts of release 1.2, run R8. The
-transition is
-the largest at the loads of the pin over the four copies. The insertion
-delay runs from the top's clock port, early to late, over the four
-copies. The partition's own analysis models the edge with its port driver,
-which gives the transition in the last column at the same loads.
+flat-timing`` on the routed layouts of release 1.3, run R9. The
+transition is the largest at the loads of the pin over the four copies.
+The insertion delay runs from the top's clock port, early to late, over
+the four copies. The partition's own analysis models the edge with its
+port driver, which gives the transition in the last column at the same
+loads.
 
 ======  ==========  =============  ==================  ===============
 Corner  Clock       Transition     Insertion delay     Port driver's
                     (ns)           (ns)                transition (ns)
 ======  ==========  =============  ==================  ===============
-slow    clk         0.152          1.218 to 1.417      0.144
-slow    ring_clk    0.070          1.304 to 1.490      0.121
-typ     clk         0.099          0.767 to 0.898      0.097
-typ     ring_clk    0.052          0.828 to 0.939      0.079
-fast    clk         0.069          0.509 to 0.610      0.069
-fast    ring_clk    0.042          0.553 to 0.624      0.055
+slow    clk         0.060          1.028 to 1.191      0.076
+slow    ring_clk    0.076          0.877 to 0.983      0.109
+typ     clk         0.037          0.652 to 0.778      0.055
+typ     ring_clk    0.053          0.573 to 0.650      0.067
+fast    clk         0.025          0.441 to 0.541      0.042
+fast    ring_clk    0.041          0.400 to 0.464      0.043
 ======  ==========  =============  ==================  ===============
 
-On the layout of release 1.2 (run R8) the top delivers ``clk`` to
-``u_part0`` through the clock stage's sg13g2_buf_4 with a slightly slower
-edge than the partition's port driver models: 0.152 against 0.144 ns at
-the slow corner and 0.099 against 0.097 ns at the typical one. Every other
-pin gets a faster edge than its driver. That edge moves the partition's
-own slack by less than 1 ps, because it is common to launch and capture of
-every internal path and the port delays count from a register's clock pin.
-The partition's worst internal path (``g_replica[1].u_replica.replica[13]``)
-reads 0.5426 ns in its own sign-off and 0.543 ns flat in ``u_part3``.
+In release 1.3 the partition's tree begins with one sg13g2_buf_8, which
+loads the clock pin with 17.9 fF, and every copy's pin gets a faster edge
+than the partition's port driver models. That edge moves
+the partition's own slack by less than 1 ps, because it is common to
+launch and capture of every internal path and the port delays count from
+a register's clock pin. The partition's worst internal path
+(``g_replica[3].u_replica.replica[13]``) reads 0.640 ns in its own
+sign-off and 0.640 ns flat in ``u_part0``, ``u_part1`` and ``u_part3``.
 
 Measured skew
 -------------
@@ -213,22 +212,22 @@ that exceeds 0.14 ns it puts in front of the clock pin the buffer
 that leaves the least skew, if the gain is at least 0.01 ns. Only new cells
 are placed and only the changed nets are routed again.
 
-On the layouts of release 1.2 (run R8) the stage put one sg13g2_buf_4 in
-front of ``u_part0``, one sg13g2_buf_8 in front of ``u_part1``, two in
-front of ``u_part2`` and two sg13g2_buf_16 in front of ``u_part3``. The
-table gives the worst skew of each copy on ``clk`` before those buffers
-(the stage's estimate) and after them (flat timing).
+On the layouts of release 1.3 (run R9) the stage put two sg13g2_buf_8 in
+front of ``u_part0`` and one sg13g2_buf_4 in front of each of the others.
+The table gives the worst skew of each copy on ``clk`` before those
+buffers (the stage's estimate) and after them (flat timing).
 
 ===========  ==================  ==================  ==================
 Copy         Stage's estimate    Flat timing, slow   Flat timing, fast
              (slow corner, ns)   corner (ns)         corner (ns)
 ===========  ==================  ==================  ==================
-``u_part0``  +0.227              -0.096              +0.061
-``u_part1``  -0.215              -0.115              -0.060
-``u_part2``  -0.363              -0.136              -0.056
-``u_part3``  +0.278              +0.103              -0.056
+``u_part0``  -0.294              -0.089              -0.087
+``u_part1``  +0.257              +0.122              +0.116
+``u_part2``  +0.217              +0.080              +0.079
+``u_part3``  +0.214              +0.065              +0.068
 ===========  ==================  ==================  ==================
 
 Every interface holds 0.15 ns at both corners. At the slow corner the
-partitions' clock pins arrive between 1.218 and 1.417 ns, early to late,
-after the stage's buffers, and between 1.144 and 1.226 ns before them.
+partitions' clock pins arrive between 1.028 and 1.191 ns, early to late,
+after the stage's buffers, and between 0.98 and 1.04 ns before them by
+the stage's estimate.

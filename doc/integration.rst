@@ -249,35 +249,37 @@ port. A chip clock tree that takes the insertion delay from the models
 balances them so.
 
 Inside the top, the tree delivers ``clk`` to the four partitions' clock
-pins as below, from flat timing on the layout of release 1.2 (run R8),
+pins as below, from flat timing on the layout of release 1.3 (run R9),
 early and late. The clock stage after routing puts one or two buffers in
 front of each pin, so that every copy's port registers meet the top's
 within the budgets' 0.15 ns. The worst skew between a top register and a
-partition register across a partition pin is 0.136 ns at the slow corner
-and 0.061 ns at the fast one (Sorrento-XTC partition budgets, Measured
+partition register across a partition pin is 0.122 ns at the slow corner
+and 0.116 ns at the fast one (Sorrento-XTC partition budgets, Measured
 skew).
 
 ===========  =================  =================  =================
 Pin          slow (ns)          typ (ns)           fast (ns)
 ===========  =================  =================  =================
-``u_part0``  1.248 to 1.379     0.774 to 0.855     0.510 to 0.564
-``u_part1``  1.218 to 1.346     0.767 to 0.847     0.509 to 0.563
-``u_part2``  1.244 to 1.375     0.795 to 0.878     0.545 to 0.602
-``u_part3``  1.282 to 1.417     0.813 to 0.898     0.552 to 0.610
+``u_part0``  1.077 to 1.191     0.691 to 0.764     0.472 to 0.522
+``u_part1``  1.028 to 1.136     0.652 to 0.721     0.441 to 0.487
+``u_part2``  1.029 to 1.138     0.666 to 0.736     0.456 to 0.504
+``u_part3``  1.070 to 1.182     0.704 to 0.778     0.489 to 0.541
 ===========  =================  =================  =================
 
-Release 1.0 had 1.08 to 1.22 ns at the slow corner and release 1.1 1.72
-to 1.92 ns, where the spare flops had set the tree's insertion. Before the
-clock stage's buffers the pins arrive at 1.144 to 1.226 ns, within 0.01 ns
-of release 1.0's range, and the buffers add 0.09 to 0.20 ns to follow the
-top's registers, which arrive 0.15 ns later than in release 1.0. The tree
-builder's tighter skew bound of 0.08 ns and the spare clock chains both
-come with that, and no run separated the two.
+Release 1.0 had 1.08 to 1.22 ns at the slow corner, release 1.1 1.72 to
+1.92 ns, where the spare flops had set the tree's insertion, and release
+1.2 1.22 to 1.42 ns. Before the clock stage's buffers the pins arrive at
+0.98 to 1.04 ns by the stage's estimate, and the buffers add 0.12 to
+0.20 ns to follow the top's registers.
 
-The spare flops arrive outside the tree's balancing, between 2.04 and
-2.53 ns at the slow corner against 2.16 to 2.40 ns at the top's registers
-(Timing margin from release 1.0 to release 1.2, run C12). A fix that uses
-a spare flop is timed with its own arrival.
+The spare flops arrive outside the tree's balancing, and since release 1.3
+behind a gate that a tie cell holds shut in functional mode, so the
+sign-off's timing sees no clock at them. In release 1.2 they arrived
+between 2.04 and 2.53 ns at the slow corner against 2.16 to 2.40 ns at the
+top's registers (Timing margin from release 1.0 to release 1.2, run C12).
+The gate adds about 0.15 ns to that, and the arrivals of release 1.3 were
+not measured. A fix that uses a spare flop ties its group's gate enable
+high and is timed with the flop's own arrival.
 
 Resets and test mode
 --------------------
@@ -439,28 +441,28 @@ into the next region there and the global route closes the notch floor
 above the east strip. The gcells at a channel's edges lie partly over a
 partition, whose part counts as used.
 
-The figures below are those of the layout of release 1.2, whose global
+The figures below are those of the layout of release 1.3, whose global
 routes end with no overflow at both levels. A new layout changes them, so
 the report of that layout is the reference.
 
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 Region       Runs         Tightest gcell (um)               Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Along  Across  At        Overflow
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
-west strip   north-south  50.4, 72.0 to 57.6, 79.2          0       0       9       0       10      0          0      99      y 72.0    0
-south strip  east-west    79.2, 50.4 to 86.4, 57.6          0       0       2       0       1       0          3      119     x 100.8   0
-north strip  east-west    597.6, 1980.0 to 604.8, 1987.2    2       13      6       13      4       1          12     83      x 597.6   0
-c01          east-west    216.0, 993.6 to 223.2, 1000.8     0       7       0       10      1       0          1      24      x 216.0   0
-c12          north-south  1123.2, 324.0 to 1130.4, 331.2    1       1       11      2       7       1          4      51      y 972.0   0
-c23          north-south  2196.0, 820.8 to 2203.2, 828.0    3       0       11      0       9       0          0      13      y 864.0   0
-east strip   north-south  3276.0, 972.0 to 3283.2, 979.2    5       5       13      4       13      1          10     223     y 972.0   0
-top region   east-west    1144.8, 993.6 to 1152.0, 1000.8   0       9       2       5       3       0          5      3331    x 1368.0  0
-top region   north-south  1123.2, 1108.8 to 1130.4, 1116.0  0       0       11      0       11      1          1      3335    y 1137.6  0
+west strip   north-south  72.0, 72.0 to 79.2, 79.2          0       0       0       0       0       0          0      99      y 72.0    0
+south strip  east-west    172.8, 50.4 to 180.0, 57.6        0       9       3       9       0       1          3      108     x 482.4   0
+north strip  east-west    597.6, 1980.0 to 604.8, 1987.2    2       13      6       13      4       1          12     81      x 597.6   0
+c01          east-west    288.0, 1015.2 to 295.2, 1022.4    0       8       0       12      0       1          0      19      x 266.4   0
+c12          north-south  1123.2, 928.8 to 1130.4, 936.0    2       1       10      1       11      0          2      41      y 972.0   0
+c23          north-south  2196.0, 338.4 to 2203.2, 345.6    0       0       11      0       11      0          0      17      y 972.0   0
+east strip   north-south  3276.0, 972.0 to 3283.2, 979.2    6       3       12      3       13      1          7      233     y 972.0   0
+top region   east-west    2181.6, 993.6 to 2188.8, 1000.8   0       9       0       13      2       1          2      3226    x 1440.0  0
+top region   north-south  1116.0, 1022.4 to 1123.2, 1029.6  4       3       7       1       5       0          4      3332    y 1137.6  0
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 
 c23 and c01 are the tightest, as in the earlier releases. A fix that runs
-along c23 has 13 free tracks across it at its tightest place, and one
-along c01 has 24. Single gcells with no free track on the layers along a
-region occur in the west strip and in c23, so a fix may have to step
+along c23 has 17 free tracks across it at its tightest place, and one
+along c01 has 19. Single gcells with no free track on the layers along a
+region occur in the west strip, c01 and c23, so a fix may have to step
 aside by a gcell or change layer there.
 
 Spare groups
