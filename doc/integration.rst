@@ -479,7 +479,8 @@ must change layer or pass that gcell on another side.
 
 Every group has free tracks beside it, at its tightest gcell, on at least
 one layer: Metal5 alone for the partition's groups ``active``,
-``grid00`` and ``grid01`` (2 to 5 tracks), two or more layers for every
+``grid00`` and ``grid01`` (3 to 7 tracks on the layout of release 1.3),
+two or more layers for every
 other group. So none needed to be moved. In the partition, Metal1 to
 Metal3 show no free track beside most groups, since the flow holds back
 0.5 to 0.65 of them. A fix there takes Metal4 and Metal5 beyond its pins,
@@ -490,21 +491,21 @@ and the share held back on the lower layers.
 ===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
 Group        Cells  Box (um)                          Gcells           Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Overflow
 ===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
-c01          10     809.3, 1001.7 to 852.5, 1016.8    45 (0 blocked)   0       5       3       7       1       0          0
-c12          10     1117.4, 408.2 to 1145.3, 423.4    25 (10 blocked)  0       4       10      5       7       0          0
-c23          10     2192.6, 400.7 to 2215.2, 415.8    25 (5 blocked)   0       0       10      0       7       0          0
-commit       18     1290.7, 1323.0 to 1334.4, 1345.7  54 (0 blocked)   0       5       7       5       6       0          0
+c01          10     809.3, 1001.7 to 852.5, 1016.8    45 (0 blocked)   0       7       3       9       2       0          0
+c12          10     1117.4, 408.2 to 1145.3, 423.4    25 (10 blocked)  0       3       9       5       7       0          0
+c23          10     2192.6, 400.7 to 2215.2, 415.8    25 (5 blocked)   0       2       9       0       7       0          0
+commit       18     1290.7, 1323.0 to 1334.4, 1345.7  54 (0 blocked)   0       5       9       5       7       0          0
 east         10     3293.8, 525.4 to 3324.0, 533.0    35 (0 blocked)   0       9       10      8       8       0          0
-north        10     584.2, 1976.9 to 614.9, 1984.5    28 (0 blocked)   2       8       6       9       4       0          0
-ring         18     1347.8, 1402.4 to 1393.9, 1413.7  45 (0 blocked)   0       3       7       0       6       0          0
-south_c12    10     1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)   1       9       7       6       4       0          0
-south_c23    10     2196.5, 26.5 to 2230.6, 37.8      35 (0 blocked)   0       7       4       4       3       0          0
-update       18     1480.3, 1141.6 to 1530.2, 1160.5  60 (0 blocked)   0       4       4       2       4       0          0
-west         10     27.8, 525.4 to 64.8, 536.8        40 (0 blocked)   0       3       8       2       6       0          0
-west_corner  10     19.7, 64.3 to 51.8, 86.9          56 (0 blocked)   0       0       6       0       6       0          0
+north        10     584.2, 1976.9 to 614.9, 1984.5    28 (0 blocked)   0       9       6       9       4       0          0
+ring         18     1347.8, 1402.4 to 1393.9, 1413.7  45 (0 blocked)   0       4       6       4       6       0          0
+south_c12    10     1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)   1       9       6       7       4       0          0
+south_c23    10     2196.5, 26.5 to 2230.6, 37.8      35 (0 blocked)   0       6       7       3       6       0          0
+update       18     1480.3, 1141.6 to 1530.2, 1160.5  60 (0 blocked)   0       6       5       3       6       0          0
+west         10     27.8, 525.4 to 64.8, 536.8        40 (0 blocked)   0       1       6       1       8       0          0
+west_corner  10     19.7, 64.3 to 51.8, 86.9          56 (0 blocked)   0       0       6       0       5       0          0
 ===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
 
-``xtc_partition`` (the same in each copy):
+Spare groups of ``xtc_partition`` (shares held back: Metal1 0.5, Metal2 0.65, Metal3 0.5, Metal4 0.15, Metal5 0.15).
 
 ========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
 Group     Cells  Box (um)                      Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  Overflow
