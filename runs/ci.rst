@@ -47,6 +47,19 @@ of the tool versions, which changes only when they do. In the clone:
 * a changed line in the timing script redid only the four timing runs, and
   a changed line in a model test only the model's tests and the case check.
 
+Release 1.3
+-----------
+
+``.ci/run`` ran on 2026-12-24 from a clean clone of commit ``e2078eb``
+(main, release 1.3 and its documents) with an empty ``build/`` and an
+empty ``HOME``, and passed in 544 s. ``make ci THREADS=6 CPUS=8-13`` had
+passed before on a clean clone of ``376100f``, which holds the same RTL
+and flow as the release commit ``d8c0d14``: the equivalence check gave
+EQUIVALENT for the partition's netlist with its new clock gates, and the
+floorplan check passed the frozen outline at 51.0% utilization. That
+check's new rule was seen to fail once each on a frozen height of 940 um
+and on a target of 49%.
+
 Failures
 --------
 
