@@ -23,6 +23,15 @@ TOP_SDC := $(SYNTH_DIR)/sorrento_xtc/sorrento_xtc.sdc
 PART_OUT := build/partition
 TOP_OUT := build/top
 
+# the metal-only change of release 1.4: patched sources, their synthesis
+# and the changed top
+ECO_NAME := eco1
+ECO_DIR := build/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_TOP := $(ECO_DIR)/top
+ECO_NETLIST := $(ECO_SYNTH)/sorrento_xtc.v
+
 # The top is synthesised and placed against the partition's placed views.
 # Empty TOP_BLOCK_LEF and TOP_BLOCK_LIB keep the partition a black box with
 # the ports of its RTL in synthesis. The early checks read each level after
@@ -49,6 +58,7 @@ include scripts/handoff_read.mk
 include tools/xprop.mk
 include tools/scan.mk
 include scripts/spare_checks.mk
+include flow/eco.mk
 -include scripts/flat.mk
 
 synth: $(SYNTH_DIR)/xtc_partition/done $(SYNTH_DIR)/sorrento_xtc/done
