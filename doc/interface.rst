@@ -112,6 +112,13 @@ The update engine returns one single-cycle beat on ``cw_valid`` and
 to the address of the oldest readback that has no write yet. At most eight
 readbacks of a partition are outstanding.
 
+The write carries the coefficient of the readback (bits 50:39) unchanged
+whenever the bank's shot may not adapt, for example when that shot was cut
+short or, from release 1.4 on, a long shot. The top takes the long shot from
+its own shot framing, so the readback word, its completion bit (bit 54) and
+the partition are the same in every release. Releases up to 1.3 write an
+adapted coefficient after a long shot.
+
 Configuration ring
 ------------------
 

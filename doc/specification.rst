@@ -174,7 +174,8 @@ Valid gap (short shot)  ``corr_valid`` low at bin i, 1 <= i <= 1,023. The shot
                         shot. The shot's statistics never update a coefficient.
 Long shot               ``corr_valid`` still high at edge t0+1,024. The shot is
                         complete. The extra samples are outside any shot.
-                        Counted once per shot.
+                        Counted once per shot. The shot's statistics never
+                        update a coefficient.
 Strobe inside a shot    A strobe sampled at the edge of bin 0 or any later bin
                         of a running shot is ignored. The shot goes on.
 Shots too close         A strobe in the idle state that fails the 1,100-edge
@@ -238,6 +239,20 @@ when every condition below holds, and c unchanged otherwise.
 * Cancellation was on for the pair in shot k.
 * ``strobe_adapt`` was high for shot k.
 * Bank k mod 2 holds a complete shot.
+* Shot k was not a long shot.
+
+A long shot means that the correlators delivered more samples than a shot
+holds, so the strobe and the correlators disagree about where the shot lies.
+Where the strobe came late, its bins sit off their range bins and each
+zone's statistics mix bins of two zones. Such a shot is therefore kept from
+adapting, as a cut shot is. Valid falling exactly at edge t0+1,024 makes no
+long shot. The shot after a long shot still fetches its coefficients and
+sends a readback for each, and the engine returns a write carrying c
+unchanged for every one of them.
+
+Releases up to 1.3 adapt from a long shot: in those, the shot after a long
+shot updates every zone that it fetches from the long shot's statistics.
+This rule holds from release 1.4 on.
 
 ``step_q``, the adaptation enable and ``energy_min`` are the top's active
 values when the engine handles the readback, which are those of shot k+1.
