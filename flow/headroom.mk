@@ -20,12 +20,14 @@ $(PART_GCELLS): $(PART_OUT)/5_1_gcells.key | $(PART_OUT)/5_1_global_route.odb
 $(TOP_GCELLS): $(TOP_OUT)/5_1_gcells.key | $(TOP_OUT)/5_1_global_route.odb
 	$(call route_run,$(TOP_OUT)/5_1_global_route_gcells.log,$(TOP_ROUTE_ENV),flow/route_headroom.tcl)
 
-HEADROOM_ARGS = --dump xtc_partition=$(PART_GCELLS) --dump sorrento_xtc=$(TOP_GCELLS)
+# A changed top gives its own dump in place of the global route's.
+HEADROOM_TOP_DUMP ?= $(TOP_GCELLS)
+HEADROOM_ARGS = --dump xtc_partition=$(PART_GCELLS) --dump sorrento_xtc=$(HEADROOM_TOP_DUMP)
 
 # The spare lists are inputs like the dumps, so the report is written on
 # every call.
 .PHONY: route-headroom route-headroom-bad-input
-route-headroom: $(PART_GCELLS) $(TOP_GCELLS)
+route-headroom: $(PART_GCELLS) $(HEADROOM_TOP_DUMP)
 	@mkdir -p $(HEADROOM_DIR)
 	python3 scripts/route_headroom.py $(HEADROOM_ARGS) --spares xtc_partition=$(SPARES_PARTITION) \
 	  --spares sorrento_xtc=$(SPARES_TOP) --report $(HEADROOM_REPORT) > $(HEADROOM_DIR)/route_headroom.log 2>&1 \

@@ -19,6 +19,7 @@ from bus_plan_check import box_contains, floorplan, inside_polygon  # noqa: E402
 
 TOP = "sorrento_xtc"
 SPARE_HEADER = ["instance", "cell", "x_um", "y_um", "group"]
+SPARE_USES = ["free", "used"]
 REGIONS = ["west strip", "south strip", "north strip", "c01", "c12", "c23", "east strip", "top region"]
 
 
@@ -252,16 +253,21 @@ def read_spares(path, level):
         raise Fault("spare list %s is empty" % path)
     reader = csv.reader(lines)
     header = [field.strip() for field in next(reader)]
-    if header != SPARE_HEADER:
-        raise Fault("spare list %s: header %s, expected %s" % (path, ",".join(header), ",".join(SPARE_HEADER)))
+    if header not in (SPARE_HEADER, SPARE_HEADER + ["use"]):
+        raise Fault("spare list %s: header %s, expected %s with or without use" % (path, ",".join(header),
+                                                                                   ",".join(SPARE_HEADER)))
     groups = {}
+    used = {}
     names = set()
     for number, fields in enumerate(reader, 2):
         where = "spare list %s, row %d" % (path, number)
         fields = [field.strip() for field in fields]
-        if len(fields) != len(SPARE_HEADER):
+        if len(fields) != len(header):
             raise Fault("%s has %d fields" % (where, len(fields)))
-        instance, cell, x, y, group = fields
+        instance, cell, x, y, group = fields[:5]
+        use = fields[5] if len(fields) > 5 else "free"
+        if use not in SPARE_USES:
+            raise Fault("%s: use '%s' is neither free nor used" % (where, use))
         if not group:
             raise Fault("%s names no group" % where)
         if not instance or instance in names:
@@ -281,12 +287,13 @@ def read_spares(path, level):
             if overlaps(box[0::2], block[0::2]) and overlaps(box[1::2], block[1::2]):
                 raise Fault("%s: %s overlaps %s" % (where, instance, name))
         groups.setdefault(group, []).append(box)
+        used[group] = used.get(group, 0) + (use == "used")
     if not groups:
         raise Fault("spare list %s has a header but no cells" % path)
-    return groups
+    return groups, used
 
 
-def group_rows(level, groups, overflow):
+def group_rows(level, groups, used, overflow):
     rows = []
     for group in sorted(groups):
         boxes = groups[group]
@@ -301,7 +308,7 @@ def group_rows(level, groups, overflow):
             raise Fault("spare group %s of %s lies among blocked gcells only" % (group, level.design))
         rows.append({
             "group": group,
-            "cells": len(boxes),
+            "cells": "%d (%d used)" % (len(boxes), used[group]) if used[group] else len(boxes),
             "box": box,
             "gcells": "%d (%d blocked)" % (len(open_cells), len(cells) - len(open_cells)),
             "free": [min(level.free(layer, *cell) for cell in open_cells) for layer in level.layers],
@@ -356,8 +363,8 @@ def main():
                     [[row["region"], row["runs"], um_box(row["gcell"])] + row["free"]
                      + [row["along"], row["across"], row["at"], row["overflow"]] for row in rows])
                 lines.append("")
-            groups = read_spares(spares[name], level)
-            rows = group_rows(level, groups, overflow)
+            groups, used = read_spares(spares[name], level)
+            rows = group_rows(level, groups, used, overflow)
             lines += ["Spare groups of ``%s`` (shares held back: %s)." % (name, shares), ""]
             lines += table(["Group", "Cells", "Box (um)", "Gcells"] + level.layers + ["Overflow"],
                            [[row["group"], row["cells"], um_box(row["box"]), row["gcells"]] + row["free"]
