@@ -67,7 +67,7 @@ equivalence: $(EQUIV_DIR)/done
 
 early: $(SIGNOFF_CI)/xtc_partition.early.done $(SIGNOFF_CI)/sorrento_xtc.early.done
 
-signoff-ci: $(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done
+signoff-ci: $(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done $(SIGNOFF_CI)/sorrento_xtc_$(ECO_NAME).done
 
 model-tests: $(CHECKS)/model-tests.done
 
@@ -75,7 +75,8 @@ case-check: $(CHECKS)/case-check.done
 
 # The sign-off runs come last, so that a failing bench or mutant run stops
 # CI only after the flow's own steps have run.
-ci: model-tests case-check xprop synth equivalence floorplan-check layout-check layout-timing scan-shift early signoff-ci
+ci: model-tests case-check xprop synth equivalence floorplan-check layout-check layout-timing scan-shift early eco-sources \
+  signoff-ci
 
 # feed points of the static IR drop, against the routed layouts
 .PHONY: power-sources
@@ -130,9 +131,14 @@ frozen-pins: $(BASE_DEFS)
 # run in a new make, whose fragments then pick the routed netlists, and a
 # failed run stops none of them. The verdict is taken over all at the end.
 SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_OUT)/6_final.gds $(PART_FINAL_LEF) \
-  $(PART_FINAL_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS)
-SIGNOFF_LEVELS := xtc_partition sorrento_xtc
-SIGNOFF_SCRIPTS := power-sources scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-timing bus-plan port-skew) route-headroom
+  $(PART_FINAL_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS) \
+  $(ECO_SRC)/done $(ECO_NETLIST) $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds
+# Release 1.4 is the partition and the changed top, on which the project's
+# own checks run. Release 1.3's top is signed off beside it as the start of
+# the change, and equals release 1.3's by the hand-off's sums.
+SIGNOFF_LEVELS := xtc_partition sorrento_xtc sorrento_xtc_$(ECO_NAME)
+SIGNOFF_SCRIPTS := power-sources eco-power-sources eco-scan-shift eco-xprop \
+  $(if $(wildcard scripts/flat.mk),eco-flat-timing eco-bus-plan eco-port-skew) eco-route-headroom
 # Naming make through a variable of its own keeps make -n from starting
 # the sign-off runs, which it would do for a recipe line that names it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
@@ -174,6 +180,9 @@ $(STAMPS)/signoff-xtc_partition $(STAMPS)/signoff-sorrento_xtc: FORCE
 	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_CHECKS)" design.json designs rtl tb tests/cases model signoff \
 	  constraints flow/settings.tcl
 
+$(STAMPS)/signoff-sorrento_xtc_$(ECO_NAME): $(ECO_SRC)/done FORCE
+	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_CHECKS)" eco rtl $(ECO_SRC) signoff constraints flow/settings.tcl
+
 $(STAMPS)/early-xtc_partition: $(PART_PLACED_DEF) FORCE
 	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION)" $(PART_PLACED_DEF) $(SDC_PARTITION) designs signoff
 
@@ -200,7 +209,8 @@ $(CHECKS)/case-check.done: $(STAMPS)/case-check
 	touch $@
 
 # sign-off checks of CI
-$(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done: $(SIGNOFF_CI)/%.done: $(STAMPS)/signoff-%
+$(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done $(SIGNOFF_CI)/sorrento_xtc_$(ECO_NAME).done: \
+  $(SIGNOFF_CI)/%.done: $(STAMPS)/signoff-%
 	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out $(SIGNOFF_CI)/$*
 	touch $@
 
