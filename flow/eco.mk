@@ -73,15 +73,18 @@ $(ECO_GCELLS): $(TOP_GCELLS) $(TOP_OUT)/6_final.def $(ECO_TOP)/6_final.def scrip
 ECO_RTL_FILES := $(shell sed -n 's|^+++ b/\(rtl/.*\)|\1|p' eco/rtl.patch)
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory
 
-.PHONY: eco-scan-shift eco-xprop eco-flat-timing eco-bus-plan eco-port-skew eco-route-headroom eco-power-sources
+.PHONY: eco-scan-shift eco-xprop eco-flat eco-route-headroom eco-power-sources
 eco-scan-shift: $(ECO_TOP)/6_final.v
 	$(ECO_CHECK_MAKE) scan-shift SCAN_TOP_NETLIST=$(ECO_TOP)/6_final.v SCAN_DIR=$(ECO_DIR)/scan
 
 eco-xprop: $(ECO_SRC)/done
 	$(ECO_CHECK_MAKE) xprop XPROP_DIR=$(ECO_DIR)/xprop XPROP_ARGS="$(addprefix --replace $(ECO_SRC)/,$(ECO_RTL_FILES))"
 
-eco-flat-timing eco-bus-plan eco-port-skew: eco-%: $(ECO_SPEFS) $(ECO_TOP)/6_final.v
-	$(ECO_CHECK_MAKE) $* FLAT_TOP_DIR=$(ECO_TOP) FLAT_DIR=$(ECO_DIR)/flat
+# The three flat checks share their timing sessions, which a new make would
+# run again, so they go in one call that goes on past a failure.
+eco-flat: $(ECO_SPEFS) $(ECO_TOP)/6_final.v
+	$(ECO_CHECK_MAKE) -k flat-timing bus-plan port-skew FLAT_TOP_DIR=$(ECO_TOP) FLAT_DIR=$(ECO_DIR)/flat \
+	  FLAT_TOP_SDC_DIR=$(ECO_HANDOFF_SDC)
 
 eco-route-headroom: $(ECO_GCELLS)
 	$(ECO_CHECK_MAKE) route-headroom HEADROOM_TOP_DUMP=$(ECO_GCELLS) HEADROOM_DIR=$(ECO_DIR)/headroom
@@ -162,3 +165,8 @@ $(ECO_PATH_REPORTS): $(ECO_TOP)/reports/eco_path_%.txt: $(ECO_TOP)/6_final.v $(E
 
 .PHONY: eco-path
 eco-path: $(ECO_PATH_REPORTS)
+
+# the patched bench against hand-made mutants of the changed RTL
+.PHONY: eco-mutants
+eco-mutants: $(ECO_SRC)/done
+	scripts/eco_mutants.sh
