@@ -138,7 +138,7 @@ SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_O
 # the change, and equals release 1.3's by the hand-off's sums.
 SIGNOFF_LEVELS := xtc_partition sorrento_xtc sorrento_xtc_$(ECO_NAME)
 SIGNOFF_SCRIPTS := power-sources eco-power-sources eco-scan-shift eco-xprop \
-  $(if $(wildcard scripts/flat.mk),eco-flat-timing eco-bus-plan eco-port-skew) eco-route-headroom
+  $(if $(wildcard scripts/flat.mk),eco-flat) eco-route-headroom
 # Naming make through a variable of its own keeps make -n from starting
 # the sign-off runs, which it would do for a recipe line that names it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory

@@ -41,15 +41,21 @@ $(FLAT_DIR)/placed/sorrento_xtc.spef $(FLAT_DIR)/placed/sorrento_xtc.v &: $(FLAT
 	  $(PIN) $(OPENROAD) -no_splash -exit scripts/flat_timing.tcl < /dev/null > $(FLAT_DIR)/placed.log 2>&1 \
 	  || { tail -5 $(FLAT_DIR)/placed.log; exit 1; }
 
+# the top's stand-alone constraints of each mode and corner, from the
+# hand-off, once the top is routed
+FLAT_TOP_SDC_DIR ?= build/handoff_sdc/sorrento_xtc
+flat_top_sdc = $(if $(wildcard $(FLAT_TOP_DIR)/6_final.v),$(FLAT_TOP_SDC_DIR)/sorrento_xtc.$(subst _,.,$(1)).sdc)
+
 # one session for each mode and corner
 # A session that misses still leaves its summary, so that every session
 # runs and the verdict is taken over all of them.
+.SECONDEXPANSION:
 $(FLAT_SUMMARIES): $(FLAT_DIR)/%/summary.txt: $(FLAT_TOP_INPUTS) \
-  $(foreach corner,$(FLAT_CORNERS),$(FLAT_PART_DIR)/6_final.$(corner).spef) FORCE
+  $(foreach corner,$(FLAT_CORNERS),$(FLAT_PART_DIR)/6_final.$(corner).spef) $$(call flat_top_sdc,$$*) FORCE
 	@mkdir -p $(@D)
 	@rm -f $@
 	@env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) OUT_DIR=$(@D) THREADS=$(THREADS) \
-	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_top_spef,$(word 2,$(subst _, ,$*))) \
+	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(call flat_top_spef,$(word 2,$(subst _, ,$*))) TOP_SDC=$(call flat_top_sdc,$*) \
 	  PART_NETLIST=$(FLAT_PART_DIR)/6_final.v PART_SPEF=$(FLAT_PART_DIR)/6_final.$(word 2,$(subst _, ,$*)).spef \
 	  PARASITICS_NOTE="$(FLAT_NOTE)" \
 	  $(PIN) $(STA) -no_splash -exit scripts/flat_timing.tcl < /dev/null > $(FLAT_DIR)/$*.log 2>&1; \

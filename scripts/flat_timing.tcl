@@ -84,20 +84,67 @@ proc read_parasitics {} {
     read_spef -path $name $part_spef
   }
 }
-read_parasitics
 
 # constraints
-# The port budgets count from the mean clock arrival, which needs the
-# extracted clock tree, so the parasitics are read before the constraints
-# and once more after them, because a port load set later is timed wrongly
-# until then.
+# The top's port budgets count from the mean clock arrival at its own
+# registers, as the sign-off takes it with each partition a macro. Read
+# here, with every copy linked to its netlist, the committed constraints
+# would take the copies' 11,000 registers into that mean and count the top's
+# ports from the partitions' earlier arrival (0.034 ns at the fast corner
+# on clk, 0.078 ns on ring_clk). The top's stand-alone constraints of the
+# hand-off carry the sign-off's arrival as a number, so they are read
+# instead once they are given, and the parasitics only after them.
+# The committed constraints need the extracted clock tree for that mean, so
+# the parasitics are read before them and once more after them, because a
+# port load set later is timed wrongly until then.
 set ::clock_tree_built 1
 if {$mode eq "func"} {
   set ::hold_test_inputs 1
 }
-read_sdc [file join $constraints_dir sorrento_xtc.$mode.sdc]
+set top_sdc [env_or TOP_SDC ""]
+if {$top_sdc eq ""} {
+  set top_sdc [file join $constraints_dir sorrento_xtc.$mode.sdc]
+  read_parasitics
+}
+if {![file exists $top_sdc]} {
+  fail_run "no constraints $top_sdc"
+}
+puts "top constraints: $top_sdc"
+read_sdc $top_sdc
 set_propagated_clock [all_clocks]
 read_parasitics
+
+# A second read of a copy's file adds to the first where nothing came
+# between them that dropped it, so the clock root net of each copy is held to its
+# value in the file.
+set handle [open $part_spef]
+set spef_text [read $handle]
+close $handle
+if {![regexp -line {^\*C_UNIT ([0-9.eE+-]+) PF} $spef_text -> spef_unit]
+    || ![regexp -line {^\*(\d+) (clknet_0_clk)$} $spef_text -> spef_index spef_net]
+    || ![regexp -line "^\\*D_NET \\*$spef_index (\\S+)" $spef_text -> spef_total]} {
+  fail_run "no capacitance unit or clock net in $part_spef"
+}
+unset spef_text
+set expected [expr {$spef_total * $spef_unit}]
+foreach name $partition_instances {
+  set net_file [file join $out_dir net.txt]
+  report_net -digits 6 $name/$spef_net > $net_file
+  set handle [open $net_file]
+  set net_text [read $handle]
+  close $handle
+  file delete $net_file
+  if {![regexp {Wire capacitance: ([0-9.eE+]+)(?:-([0-9.eE+]+))?} $net_text -> wire wire_max]} {
+    fail_run "no wire capacitance of $name/$spef_net"
+  }
+  if {$wire_max ne ""} {
+    set wire [expr {max($wire, $wire_max)}]
+  }
+  if {abs($wire - $expected) > 0.01 * $expected + 1e-6} {
+    fail_run [format "net %s/%s has %.5f pF of wire, its file gives %.5f" $name $spef_net $wire $expected]
+  }
+}
+puts [format "parasitics: %s of every copy holds %.5f pF of wire, as its file gives" $spef_net $expected]
 
 # annotation
 with_output_to_variable annotation {report_parasitic_annotation}
