@@ -58,7 +58,8 @@ eco-final: $(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.gds $(ECO_SPEFS)
 .PHONY: eco-spare-lists
 eco-spare-lists: $(ECO_TOP)/6_final.def $(PART_OUT)/6_final.def
 	python3 scripts/spare_list.py xtc_partition $(PART_OUT)/6_final.def runs/spare_cells_xtc_partition.csv
-	python3 scripts/spare_list.py sorrento_xtc $(ECO_TOP)/6_final.def runs/spare_cells_sorrento_xtc.csv
+	python3 scripts/spare_list.py sorrento_xtc $(ECO_TOP)/6_final.def runs/spare_cells_sorrento_xtc.csv \
+	  --source "release 1.4, after the metal-only change"
 
 # routing headroom of the changed top: release 1.3's global route with the
 # rerouted nets' tracks moved
