@@ -358,7 +358,8 @@ made in the metal layers alone. The implementation plan derives their mix,
 number and places (Sorrento-XTC implementation plan, Spare cells), and
 runs/spare_cells_xtc_partition.csv and runs/spare_cells_sorrento_xtc.csv
 list every spare as routed: instance, cell, lower-left corner in the
-level's own coordinates and group. Every spare is named
+level's own coordinates, group, and whether a fix has used it (a spare
+with a pin on a signal net other than its group's tie nets). Every spare is named
 ``spare_GROUP_INDEX``. Its inputs are tied by the group's tie cells
 (``sg13g2_tielo``, and ``sg13g2_tiehi`` on a flop's ``RESET_B``) and its
 output is open. The flops take their group's clock (``clk``, or
@@ -478,50 +479,60 @@ that some gcell beside the group has no free track on it, so a fix there
 must change layer or pass that gcell on another side.
 
 Every group has free tracks beside it, at its tightest gcell, on at least
-one layer: Metal5 alone for the partition's groups ``active``,
-``grid00`` and ``grid01`` (3 to 7 tracks on the layout of release 1.3),
-two or more layers for every
-other group. So none needed to be moved. In the partition, Metal1 to
-Metal3 show no free track beside most groups, since the flow holds back
-0.5 to 0.65 of them. A fix there takes Metal4 and Metal5 beyond its pins,
-and the share held back on the lower layers.
+one layer: Metal5 alone for the partition's groups ``active``, ``grid00``
+and ``ring`` (1 to 3 tracks), two or more layers for every other group. So
+none needed to be moved. In the partition, Metal1 to Metal3 show no free
+track beside most groups, since the flow holds back 0.5 to 0.65 of them. A
+fix there takes Metal4 and Metal5 beyond its pins, and the share held back
+on the lower layers.
+
+The tables are those of release 1.4. Its metal-only change of the top
+(Sorrento-XTC release notes, Release 1.4) took ``spare_commit_6``, a
+``sg13g2_nor2_1`` of the ``commit`` group, which the spare list marks as
+used, and rerouted five nets between the group and the shot control,
+about 120 um to the south. Its wires are counted into the top's global
+route by ``scripts/eco_gcells.py``, one track of the layer in every gcell
+that a wire runs through, so Metal3 beside the group has 7 free tracks,
+one less than on release 1.3's layout. The other groups, the channels and
+the strips are unchanged. The ``commit`` group keeps 17 free spares,
+among them one more ``sg13g2_nor2_1``.
 
 ``sorrento_xtc``:
 
-===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
-Group        Cells  Box (um)                          Gcells           Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Overflow
-===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
-c01          10     809.3, 1001.7 to 852.5, 1016.8    45 (0 blocked)   0       7       3       9       2       0          0
-c12          10     1117.4, 408.2 to 1145.3, 423.4    25 (10 blocked)  0       3       9       5       7       0          0
-c23          10     2192.6, 400.7 to 2215.2, 415.8    25 (5 blocked)   0       2       9       0       7       0          0
-commit       18     1290.7, 1323.0 to 1334.4, 1345.7  54 (0 blocked)   0       5       9       5       7       0          0
-east         10     3293.8, 525.4 to 3324.0, 533.0    35 (0 blocked)   0       9       10      8       8       0          0
-north        10     584.2, 1976.9 to 614.9, 1984.5    28 (0 blocked)   0       9       6       9       4       0          0
-ring         18     1347.8, 1402.4 to 1393.9, 1413.7  45 (0 blocked)   0       4       6       4       6       0          0
-south_c12    10     1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)   1       9       6       7       4       0          0
-south_c23    10     2196.5, 26.5 to 2230.6, 37.8      35 (0 blocked)   0       6       7       3       6       0          0
-update       18     1480.3, 1141.6 to 1530.2, 1160.5  60 (0 blocked)   0       6       5       3       6       0          0
-west         10     27.8, 525.4 to 64.8, 536.8        40 (0 blocked)   0       1       6       1       8       0          0
-west_corner  10     19.7, 64.3 to 51.8, 86.9          56 (0 blocked)   0       0       6       0       5       0          0
-===========  =====  ================================  ===============  ======  ======  ======  ======  ======  =========  ========
+===========  ===========  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
+Group        Cells        Box (um)                          Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Overflow
+===========  ===========  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
+c01          10           876.5, 1013.0 to 906.2, 1020.6    28 (0 blocked)  0       9       3       9       1       0          0
+c12          10           1117.4, 419.6 to 1144.3, 434.7    25 (5 blocked)  0       3       9       3       7       0          0
+c23          10           2192.6, 370.4 to 2215.2, 389.3    30 (6 blocked)  0       0       7       0       7       0          0
+commit       18 (1 used)  1282.6, 1368.4 to 1322.4, 1383.5  40 (0 blocked)  0       4       7       4       7       0          0
+east         10           3293.8, 525.4 to 3324.0, 533.0    35 (0 blocked)  0       9       10      8       8       0          0
+north        10           584.2, 1976.9 to 614.4, 1984.5    28 (0 blocked)  0       9       6       9       4       0          0
+ring         18           1359.4, 1432.6 to 1405.4, 1459.1  70 (0 blocked)  0       3       5       2       7       0          0
+south_c12    10           1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)  1       9       6       7       4       0          0
+south_c23    10           2196.5, 26.5 to 2228.2, 37.8      35 (0 blocked)  0       6       7       3       6       0          0
+update       18           1462.6, 1152.9 to 1508.2, 1168.0  45 (0 blocked)  0       6       5       5       6       0          0
+west         10           28.3, 525.4 to 59.5, 533.0        40 (0 blocked)  0       1       6       1       8       0          0
+west_corner  10           8.6, 60.5 to 46.6, 94.5           64 (0 blocked)  0       0       7       0       5       0          0
+===========  ===========  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
 
 Spare groups of ``xtc_partition`` (shares held back: Metal1 0.5, Metal2 0.65, Metal3 0.5, Metal4 0.15, Metal5 0.15).
 
 ========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
 Group     Cells  Box (um)                      Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  Overflow
 ========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
-active    24     368.2, 238.1 to 427.2, 253.3  55 (0 blocked)  0       0       0       0       3       0
-banks     24     534.2, 574.6 to 594.2, 589.7  55 (0 blocked)  0       0       0       3       6       0
-coef      24     659.5, 563.2 to 715.7, 570.8  44 (0 blocked)  0       1       2       3       7       0
-grid00    24     147.4, 155.0 to 209.3, 170.1  60 (0 blocked)  0       0       0       0       2       0
-grid01    24     150.7, 461.2 to 218.9, 476.3  65 (0 blocked)  0       0       0       0       5       0
-grid02    24     141.1, 748.4 to 193.4, 767.3  60 (0 blocked)  0       0       2       6       6       0
-grid11    24     485.8, 461.2 to 553.4, 480.1  60 (0 blocked)  0       0       1       3       7       0
-grid20    24     824.2, 162.5 to 887.5, 181.4  72 (0 blocked)  0       0       1       4       6       0
-grid21    24     831.4, 464.9 to 888.5, 476.3  55 (0 blocked)  0       0       3       6       7       0
-readback  24     834.2, 665.3 to 898.6, 684.2  72 (0 blocked)  0       0       0       2       6       0
-ring      24     337.0, 238.1 to 394.6, 257.0  55 (0 blocked)  0       0       1       1       3       0
-shot      24     350.4, 695.5 to 408.5, 710.6  55 (0 blocked)  0       0       0       3       2       0
+active    24     383.0, 249.5 to 453.1, 268.4  72 (0 blocked)  0       0       0       0       1       0
+banks     24     498.2, 510.3 to 561.6, 529.2  66 (0 blocked)  0       0       1       2       4       0
+coef      24     664.3, 585.9 to 720.5, 593.5  44 (0 blocked)  0       0       3       4       7       0
+grid00    24     148.3, 155.0 to 209.8, 170.1  60 (0 blocked)  0       0       0       0       3       0
+grid01    24     151.2, 461.2 to 204.5, 472.5  40 (0 blocked)  0       0       1       0       7       0
+grid02    24     129.1, 748.4 to 208.8, 767.3  84 (0 blocked)  0       0       1       5       3       0
+grid11    24     486.2, 461.2 to 549.1, 476.3  60 (0 blocked)  0       0       2       2       6       0
+grid20    24     825.6, 166.3 to 894.2, 181.4  65 (0 blocked)  0       0       4       5       6       0
+grid21    24     827.0, 461.2 to 889.4, 476.3  60 (0 blocked)  0       0       0       0       7       0
+readback  24     861.6, 672.8 to 926.4, 688.0  60 (0 blocked)  0       0       2       4       5       0
+ring      24     379.7, 257.0 to 448.3, 275.9  78 (0 blocked)  0       0       0       0       1       0
+shot      24     630.7, 657.7 to 696.5, 669.1  48 (0 blocked)  0       0       2       3       4       0
 ========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
 
 Not covered
