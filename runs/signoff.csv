@@ -14,6 +14,21 @@ sorrento_xtc,setup_slack_ns,1.46653
 sorrento_xtc,synth_cells,3414
 sorrento_xtc,timed_endpoints,9288
 sorrento_xtc,wire_length_um,985994
+sorrento_xtc_eco1,bench_bins_per_cycle,1
+sorrento_xtc_eco1,bench_latency_cycles,17
+sorrento_xtc_eco1,cell_area_um2,142405
+sorrento_xtc_eco1,core_area_um2,6.65008e+06
+sorrento_xtc_eco1,die_area_um2,6.69069e+06
+sorrento_xtc_eco1,excepted_endpoints,3598
+sorrento_xtc_eco1,exceptions,9
+sorrento_xtc_eco1,hold_slack_ns,0.087032
+sorrento_xtc_eco1,max_delays_ns,7.5
+sorrento_xtc_eco1,period_ns,7.5
+sorrento_xtc_eco1,power_mw,79.8958
+sorrento_xtc_eco1,setup_slack_ns,1.46653
+sorrento_xtc_eco1,synth_cells,3426
+sorrento_xtc_eco1,timed_endpoints,9288
+sorrento_xtc_eco1,wire_length_um,986381
 xtc_partition,bench_bins_per_cycle,1
 xtc_partition,bench_latency_cycles,17
 xtc_partition,cell_area_um2,364302
