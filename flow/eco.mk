@@ -137,7 +137,8 @@ $(ECO_HANDOFF_FILES) &: $(STAMPS)/handoff-$(ECO_NAME)
 $(HANDOFF_READ_DIR)/sorrento_xtc_$(ECO_NAME)/done: $(ECO_HANDOFF_FILES) $(filter %.lib,$(call handoff_files,xtc_partition)) \
   $(HANDOFF_READ_SCRIPTS) $(wildcard $(SIGNOFF_DIR)/sorrento_xtc_$(ECO_NAME)/report.json)
 	@rm -f $@
-	env $(HANDOFF_READ_ENV) SIGNOFF_REPORT=$(SIGNOFF_DIR)/sorrento_xtc_$(ECO_NAME)/report.json sh scripts/read_views.sh \
+	env $(HANDOFF_READ_ENV) SIGNOFF_REPORT=$(SIGNOFF_DIR)/sorrento_xtc_$(ECO_NAME)/report.json \
+	  SIGNOFF_NAME=sorrento_xtc_$(ECO_NAME) sh scripts/read_views.sh \
 	  sorrento_xtc $(ECO_HANDOFF) $(@D)/scratch $(ECO_HANDOFF)/read_views.txt $(HANDOFF_DIR)/xtc_partition
 	@touch $@
 

@@ -17,6 +17,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description="Holds the slack of the hand-off constraints against the sign-off's.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--report", required=True, help="the sign-off's report.json of the level")
+    parser.add_argument("--configuration", help="the sign-off configuration's name, if not the level's")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--table", required=True)
     parser.add_argument("sections", nargs="+", help="MODE.CORNER=PATH of each read-back session")
@@ -42,15 +43,15 @@ def sha256(path):
 
 
 # {(kind, mode, corner): ns} from the sign-off's slack items
-def signoff_slacks(report, level, faults):
+def signoff_slacks(report, name, faults):
     try:
         with open(report) as handle:
             data = json.load(handle)
     except (OSError, ValueError) as error:
         faults.append("sign-off report %s not read: %s" % (report, error))
         return {}
-    if data.get("name") != level:
-        faults.append("sign-off report %s is of %r, not %s" % (report, data.get("name"), level))
+    if data.get("name") != name:
+        faults.append("sign-off report %s is of %r, not %s" % (report, data.get("name"), name))
     for path, digest in sorted(data.get("inputs", {}).items()):
         if not os.path.isfile(path):
             faults.append("sign-off input %s is not here to compare" % path)
@@ -118,7 +119,7 @@ def main():
     level = arguments.level
     faults = []
     names = corner_names(arguments.settings)
-    signoff = signoff_slacks(arguments.report, level, faults)
+    signoff = signoff_slacks(arguments.report, arguments.configuration or level, faults)
     readback, clean = readback_slacks(level, arguments.sections, faults)
 
     rows = []

@@ -1,6 +1,7 @@
 #!/bin/sh
 # read_views.sh LEVEL VIEWS SCRATCH REPORT [PARTITION_VIEWS]
-# SIGNOFF_REPORT names the sign-off's report.json of the level.
+# SIGNOFF_REPORT names the sign-off's report.json of the level, and SIGNOFF_NAME
+# its configuration where that is not the level's own.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -18,6 +19,7 @@ sta=${STA:-sta}
 openroad=${OPENROAD:-openroad}
 python_exe=${PYTHON_EXE:-python3}
 signoff_report=${SIGNOFF_REPORT:-build/signoff/$level/report.json}
+signoff_name=${SIGNOFF_NAME:-$level}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2
 sram_gds=$kit/libs.ref/sg13g2_sram/gds
 rm -rf "$scratch" && mkdir -p "$scratch"
@@ -65,7 +67,7 @@ for mode in func shift; do
 done
 
 # slack against the sign-off
-python3 scripts/handoff_sdc_compare.py --level "$level" --report "$signoff_report" \
+python3 scripts/handoff_sdc_compare.py --level "$level" --report "$signoff_report" --configuration "$signoff_name" \
   --table "$(dirname "$report")/sdc_slack.txt" $sessions > "$scratch/slack.txt" 2>&1
 
 python3 scripts/read_views_summary.py --level "$level" --out "$report" \
