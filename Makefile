@@ -76,7 +76,7 @@ case-check: $(CHECKS)/case-check.done
 # The sign-off runs come last, so that a failing bench or mutant run stops
 # CI only after the flow's own steps have run.
 ci: model-tests case-check xprop synth equivalence floorplan-check layout-check layout-timing scan-shift early eco-sources \
-  signoff-ci
+  eco-mutants signoff-ci
 
 # feed points of the static IR drop, against the routed layouts
 .PHONY: power-sources
@@ -138,7 +138,7 @@ SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_O
 # the change, and equals release 1.3's by the hand-off's sums.
 SIGNOFF_LEVELS := xtc_partition sorrento_xtc sorrento_xtc_$(ECO_NAME)
 SIGNOFF_SCRIPTS := power-sources eco-power-sources eco-scan-shift eco-xprop \
-  $(if $(wildcard scripts/flat.mk),eco-flat) eco-route-headroom
+  $(if $(wildcard scripts/flat.mk),eco-flat) eco-route-headroom eco-path
 # Naming make through a variable of its own keeps make -n from starting
 # the sign-off runs, which it would do for a recipe line that names it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
