@@ -42,7 +42,7 @@ $(ECO_TOP)/6_final.key: route-keys $(TOP_OUT)/6_final.key
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_final.key | $(ECO_START) $(PART_OUT)/6_final.gds
 	$(call route_run,$(ECO_TOP)/6_final.log,$(ECO_TOP_ENV) STAGE=6_final ECO_FROM=$(ECO_START),flow/eco_metal.tcl)
-$(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v: $(ECO_TOP)/6_final.odb ;
+$(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final_spares.csv: $(ECO_TOP)/6_final.odb ;
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(PART_OUT)/6_final.gds scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py @$(ECO_TOP)/6_final.gds_args > $(ECO_TOP)/6_final_gds.log 2>&1 \
 	  || { tail -5 $(ECO_TOP)/6_final_gds.log; rm -f $@; exit 1; }
