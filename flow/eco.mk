@@ -172,3 +172,17 @@ eco-path: $(ECO_PATH_REPORTS)
 .PHONY: eco-mutants
 eco-mutants: $(ECO_SRC)/done
 	scripts/eco_mutants.sh
+
+# picture of the change: the cells it touched filled, its wires by layer
+# and the wires they replaced dashed
+ECO_PICTURE_CELLS := spare_commit_6 _4362_ u_shot_ctrl.adapt_current$$_DFFE_PP0P_ u_shot_ctrl.start_event$$_DFF_PP0_ \
+  u_shot_ctrl.long_event$$_DFF_PP0_
+$(ECO_TOP)/sorrento_xtc_eco1.png: $(TOP_OUT)/6_final.def $(ECO_TOP)/6_final.def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --start $(TOP_OUT)/6_final.def --changed $(ECO_TOP)/6_final.def \
+	  --lef $(or $(PDK_ROOT),/opt/pdk)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	  $(foreach cell,$(ECO_PICTURE_CELLS),--mark '$(cell)') --width 600 --out $@
+
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/sorrento_xtc_eco1.png
+	mkdir -p doc/images
+	cp $< doc/images/sorrento_xtc_eco1.png
