@@ -343,6 +343,27 @@ because a dont_touch flop stops the tree builder. The gates and the tie
 cells are dont_touch, with the tie nets, so that repair neither resizes
 nor removes them.
 
+Making a metal-only change
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A fix starts from the routed database of the release that it changes,
+which ``make`` still builds from that release's sources, and changes no
+base layer. The RTL, the reference model and the bench take the fix as
+patches (eco/) applied to a copy in build/, so that the release's own
+sources stay as they were, and the patched RTL is synthesized there as the
+reference of the equivalence check. A scripted stage finds the cells of
+the changed logic by their registers, checks them, takes the nearest free
+spare of a fitting kind, lifts dont_touch for the edit, moves the spare's
+inputs from its tie nets to their signals and its output to the load, and
+routes only the nets whose pins changed again, by an incremental global
+route and the detailed route. A fix that needs a hold or slew repair
+builds it from spares too. The change gets a sign-off configuration of its
+own, whose frozen check starts from the rebuilt release and keeps ports,
+pins, pin order, outline, base layers and clock tree, with the cells
+added, removed, moved and resized held at 0 and the nets rerouted at the
+count that the fix plans. Release 1.4 was made this way (Sorrento-XTC
+release notes, Release 1.4).
+
 The spare flops stay off the scan chains. On a chain a spare's output
 would drive the next flop's scan input, so it would no longer be open, and
 the chains' lengths and order, which the scan shift simulation and the

@@ -1,5 +1,207 @@
-Sorrento-XTC release 1.3
+Sorrento-XTC release 1.4
 ========================
+
+Release 1.4 keeps a long shot's statistics from updating a coefficient. It
+is made from commit ``5ea3dcd`` as a metal-only change of release
+1.3's top: one spare gate of the top's shot control group is wired in, five
+nets are routed again, and no cell is added, removed, moved or resized.
+The partition is release 1.3's. It was signed off from a clean checkout of
+the release commit with ``make signoff SIGNOFF_FLAGS=--release``, on the
+partition, on release 1.3's top, rebuilt from main, and on the changed
+top, and its hand-off views were built and read back by ``make handoff``
+(Release 1.4 sign-off). Releases 1.0 (commit ``77d5688``), 1.1 (commit
+``66eceb2``), 1.2 (commit ``80e2890``) and 1.3 (commit ``d8c0d14``) stay
+buildable from their commits, and release 1.3 also from main.
+
+Changes against release 1.3
+---------------------------
+
+* The rule. A long shot (``corr_valid`` still high at edge t0+1,024) is
+  complete, and from this release on its statistics never update a
+  coefficient, as a cut shot's never did. The engine still returns one
+  write for every readback of the next shot, carrying c unchanged. The
+  status counters, the readback word and its completion bit, the ports and
+  the partition are as before (Sorrento-XTC specification, Shot framing
+  and Coefficient update). Releases up to 1.3 adapt from a long shot.
+* The frozen base. rtl/, tb/, model/ and the layout scripts are release
+  1.3's, and ``make`` builds release 1.3's databases from them. The change
+  stands as patches in eco/ of the RTL (``xtc_shot_ctrl``), the reference
+  model and the bench with its case generator, which make applies to a
+  copy in build/. The patched RTL is synthesized there as the reference of
+  the equivalence check.
+* The layout change. ``flow/eco_metal.tcl`` takes release 1.3's routed top,
+  wires ``spare_commit_6`` (``sg13g2_nor2_1``) as ``nor(start_event,
+  long_event)`` into the keep input of the long-shot flag's select gate,
+  and routes the five touched nets again by incremental global route and
+  detailed route (Metal-only change of release 1.4).
+* Its own sign-off configuration, ``signoff/sorrento_xtc_eco1.toml``, with
+  the top's locked limits unchanged, the patched RTL, bench and synthesis,
+  and release 1.3's partition as the macro. Its frozen check starts from
+  the rebuilt release 1.3 top and keeps ports, pins, pin order, outline,
+  base layers and clock tree, with 0 cells added, removed, moved or resized
+  and at most 5 nets rerouted as goals.
+* Tests. The patched bench keeps tb/'s twelve runs, and its ``framing``
+  run gains a part with eight long-shot cases, checked against the patched
+  model, which fail under release 1.3's rule. ``make eco-mutants`` catches
+  six hand-made mutants of the changed lines and release 1.3's file.
+* Flat timing. It read hold at the fast corner 0.051 ns below the top's
+  own sign-off on the top's input registers, because the top's port
+  budgets counted from a mean clock arrival that took the partitions'
+  registers in. It now reads the top's stand-alone hand-off constraints,
+  whose budgets count from the top's own registers as the sign-off's do,
+  and agrees with the sign-off's hold at every corner (Flat timing and bus
+  plan on the routed design, Release 1.4).
+* Smaller changes. Spare lists mark used spares, the routing headroom
+  counts a changed top's wires, the hand-off holds release 1.3's views'
+  sums (``runs/handoff_1.3_sums.txt``) and checks the rebuilt ones against
+  them, and CI applies the patches and runs the changed configuration's
+  bench, coverage and mutants.
+
+Figures that moved
+------------------
+
+Every other figure of the sign-off, the flat timing, the bus plan and the
+skew at the partitions' pins is release 1.3's to the last digit given.
+
+==================================  ================  ================  ==================================================
+Figure (sign-off unless named)      Release 1.3       Release 1.4       Cause of the move in release 1.4
+==================================  ================  ================  ==================================================
+Flat hold, fast                     0.036 ns          0.087 ns          flat timing reads the top's hand-off constraints,
+                                                                        whose budgets count from the top's registers
+Flat hold, typ and slow             0.093, 0.164 ns   0.135, 0.174 ns   as above
+Flat setup, func typ and fast       2.129, 2.480 ns   2.099, 2.442 ns   as above, the top's inputs take the later arrival
+Top synthesized cells               3,414             3,426             the patched RTL's synthesis, which only the
+                                                                        equivalence check reads
+Top wire length                     985,994 um        986,381 um        the five rerouted nets
+Top power with the partitions       79.8954 mW        79.8958 mW        the spare gate and its wires
+Spares used                         none              ``spare_commit_6``  the metal-only change
+Top mutants, control survivors      96, 100, 102,     96, 101, 103,     the draw moved with the patched RTL; none fell
+                                    103, 104          104, 105          on the changed lines
+==================================  ================  ================  ==================================================
+
+The changed paths, from ``start_event`` and ``long_event`` through the
+spare into the long-shot flag, meet setup with 5.819 ns at the slow corner
+and hold with 0.331 ns at the fast one (Metal-only change of release 1.4).
+
+Contents
+--------
+
+==============================  ===================================================
+Item                            Where
+==============================  ===================================================
+RTL of release 1.3              rtl/common, rtl/partition, rtl/top
+Change of release 1.4           eco/ (patches of the RTL, the model and the bench,
+                                and the changed top's design file)
+Specification and interface     doc/specification.rst, doc/interface.rst
+Constraints, two modes          constraints/ (func and shift for each level)
+Testbench and cases             tb/, tests/cases/ with their generator, model/
+Layout flow                     flow/, tools/, scripts/
+Partition budgets, bus plan     doc/budgets.rst, doc/bus_plan.rst
+Integration notes               doc/integration.rst
+Sign-off configuration          signoff/, locked limits included unchanged
+==============================  ===================================================
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder for each level under build/handoff,
+with a sha256sums.txt, and reads every view back (runs/handoff_views.rst).
+Release 1.4 is the partition (``xtc_partition``) and the changed top
+(``sorrento_xtc_eco1``, whose views are named ``sorrento_xtc``), and the
+folder ``sorrento_xtc`` holds release 1.3's top for comparison. The
+partition's views and the top's LEF are release 1.3's, and ``make
+handoff`` fails if they differ from the sums of release 1.3's release run
+(``runs/handoff_1.3_sums.txt``, GDS and SPEF without their write dates).
+The constraints are plain SDC with every clock arrival as a number, one
+file for each mode and corner because the arrival differs between corners.
+Each is read back alone and must give the sign-off's worst setup and hold
+slack within 1 ps (``sdc_slack.txt`` in each folder).
+
+=====================  ==========================================================
+View                   Files of each level (``LEVEL`` is the level's name)
+=====================  ==========================================================
+GDS                    ``LEVEL.gds``, the partition merged into the top's
+LEF abstract           ``LEVEL.lef``
+Liberty                ``LEVEL.slow.lib``, ``LEVEL.typ.lib``, ``LEVEL.fast.lib``
+Gate-level netlist     ``LEVEL.v``
+Parasitics             ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
+Constraints            ``LEVEL.MODE.CORNER.sdc``, ``func`` and ``shift`` at ``slow``,
+                       ``typ`` and ``fast``
+=====================  ==========================================================
+
+The partition's port budgets (doc/budgets.rst) and the bus plan
+(doc/bus_plan.rst) go with the views.
+
+Figures
+-------
+
+The sign-off figures of all three configurations, flat timing, the bus
+margins and the skew at the partitions' pins are in the README's table and
+in the release run's record (Release 1.4 sign-off). All three give SIGNOFF
+PASS with nothing pending.
+
+Known limitations
+-----------------
+
+* Release 1.4's change is judged on its own configuration, whose sign-off
+  compares the changed top with release 1.3's rebuilt one. A further
+  change would be made as a second set of patches and a second
+  configuration in the same way.
+* The change's gcell usage is counted from its wires, since it reroutes
+  without a new global route of the whole top.
+* Metal fill is not added, and DRC does not check density. Both are left
+  to the chip, as are the assembled chip's LVS and the laser-trigger block
+  in the notch.
+* The top's DRC, which runs the kit's extra rules, does not read the
+  partition's shapes: the sign-off takes the partition as a black box there
+  once the partition has passed its own run. The partition's own run
+  covers them.
+* The global router ends its rounds once no gcell edge lacks a physical
+  track, so edges over the adjusted capacity are left as they fall. c23
+  stands within a few tracks of its capacity, and over four placement
+  seeds of the top two came out with no overflow (Power recovery in
+  release 1.3). A change of base layers must be judged again at global
+  route.
+* The top's func setup spread from 1.02 to 1.49 ns over those seeds, on
+  the path from ``corr_valid`` to ``u_shot_ctrl``, and the cause of the
+  spread was not separated.
+* The spare flops' clocks lie outside the tree's balancing and behind a
+  shut gate. A fix that uses one must tie its group's gate enable high and
+  is timed with that flop's arrival.
+* The spare flops are on no scan chain and untested until a fix takes one
+  into use, and such a fix must link it into a chain. A bus station can
+  give a control bit or two data bits a register, not a whole data bus.
+* The partition's datapath (windows, replicas, cancel and statistics) is
+  still clocked on every edge, also between shots. Gating it would save
+  about 1.5 mW of each partition on this workload and was not done (Power
+  trace of release 1.2, Candidates).
+* The hand-off constraints hold the clock arrivals of the release layout
+  as numbers, so they fit that layout only and are written again with any
+  new one.
+
+Not checked
+-----------
+
+* The views were read around one instance of each level, not in a chip,
+  and the GDS was not compared cell by cell with the netlist.
+* The sign-off's own draw of mutants fell on none of the changed lines.
+  The change rests on the hand-made mutants, the patched bench and the
+  equivalence check.
+* The case with a core reset between a long shot and the next shot gives
+  the same outputs under releases 1.3 and 1.4, so it shows that the reset
+  clears the banks and not the new rule.
+* Where the specification leaves a synchroniser two outcomes, the RTL took
+  one at every point of the bench, so the other outcome is exercised only
+  in the reference model.
+* The surviving mutants are traced as invisible at the ports, not proved
+  so, and one of them (write-back entry 6's gate stuck open) rests on the
+  spacing of the engine's writes that the workload showed (Surviving
+  mutants, Release 1.3).
+* Power is the sign-off's on the bench's workload, at the typical corner
+  and without glitches.
+
+Release 1.3
+-----------
 
 Release 1.3 is the layout of run W4 (Power recovery in release 1.3), made
 from commit ``d8c0d14``. It recovers power at its causes, with the
@@ -14,7 +216,7 @@ back by ``make handoff`` (Release 1.3 sign-off). Releases 1.0 (commit
 buildable from their commits.
 
 Changes against release 1.2
----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 What the chip sees is unchanged: the function, the ports, the pin shapes
 and pin order, both outlines, and the number and mix of spare cells in
@@ -52,7 +254,7 @@ in release 1.3 (both in runs/).
   accesses and idle toggles from a VCD of the RTL.
 
 Power
------
+^^^^^
 
 ====================================  =============  =============  =============  =============
 Component (mW, sign-off, typical)     Partition 1.2  Partition 1.3  Top's own 1.2  Top's own 1.3
@@ -73,7 +275,7 @@ registers. The trace by unit and class of cell is in runs/ (power tables
 of each release, Power recovery in release 1.3).
 
 Figures that moved
-------------------
+^^^^^^^^^^^^^^^^^^
 
 ==================================  ================  ================  ==================================================
 Figure (sign-off unless named)      Release 1.2       Release 1.3       Cause of the move in release 1.3
@@ -121,7 +323,7 @@ Global route overflow, both levels  0 and 0           0 and 0           see the 
 ==================================  ================  ================  ==================================================
 
 The flow's own figures
-----------------------
+^^^^^^^^^^^^^^^^^^^^^^
 
 The flow's last stage times each sign-off mode on the final layout with
 the sign-off's constraints, cell library and extraction (``6_final_func``
@@ -136,108 +338,6 @@ partition  shift  0.263 / 0.263         3.147 / 3.148         0.078 / 0.077
 top        func   1.469 / 1.467         2.440 / 2.443         0.081 / 0.087
 top        shift  2.186 / 2.187         5.351 / 5.352         0.081 / 0.087
 =========  =====  ====================  ====================  ====================
-
-Contents
---------
-
-==============================  ===================================================
-Item                            Where
-==============================  ===================================================
-RTL                             rtl/common, rtl/partition, rtl/top
-Specification and interface     doc/specification.rst, doc/interface.rst
-Constraints, two modes          constraints/ (func and shift for each level)
-Testbench and cases             tb/, tests/cases/ with their generator, model/
-Layout flow                     flow/, tools/, scripts/
-Partition budgets, bus plan     doc/budgets.rst, doc/bus_plan.rst
-Integration notes               doc/integration.rst
-Sign-off configuration          signoff/, locked limits included unchanged
-==============================  ===================================================
-
-Hand-off views
---------------
-
-``make handoff`` writes one folder for each level under build/handoff,
-with a sha256sums.txt, and reads every view back (runs/handoff_views.rst).
-The constraints are plain SDC with every clock arrival as a number, one
-file for each mode and corner because the arrival differs between corners.
-Each is read back alone and must give the sign-off's worst setup and hold
-slack within 1 ps (``sdc_slack.txt`` in each folder).
-
-=====================  ==========================================================
-View                   Files of each level (``LEVEL`` is the level's name)
-=====================  ==========================================================
-GDS                    ``LEVEL.gds``, the partition merged into the top's
-LEF abstract           ``LEVEL.lef``
-Liberty                ``LEVEL.slow.lib``, ``LEVEL.typ.lib``, ``LEVEL.fast.lib``
-Gate-level netlist     ``LEVEL.v``
-Parasitics             ``LEVEL.slow.spef``, ``LEVEL.typ.spef``, ``LEVEL.fast.spef``
-Constraints            ``LEVEL.MODE.CORNER.sdc``, ``func`` and ``shift`` at ``slow``,
-                       ``typ`` and ``fast``
-=====================  ==========================================================
-
-The partition's port budgets (doc/budgets.rst) and the bus plan
-(doc/bus_plan.rst) go with the views.
-
-Figures
--------
-
-The sign-off figures of both levels, flat timing, the bus margins and the
-skew at the partitions' pins are in the README's table and in the release
-run's record (Release 1.3 sign-off). Both levels give SIGNOFF PASS with nothing pending.
-
-Known limitations
------------------
-
-* Metal fill is not added, and DRC does not check density. Both are left
-  to the chip, as are the assembled chip's LVS and the laser-trigger block
-  in the notch.
-* The top's DRC, which runs the kit's extra rules, does not read the
-  partition's shapes: the sign-off takes the partition as a black box there
-  once the partition has passed its own run ("black boxes, not checked
-  inside: xtc_partition"). The partition's own run has always run the same
-  decks, the extra rules included (292 rules in six decks, no marker), and
-  the release 1.2 notes were wrong to say otherwise. A run of the
-  partition's DRC alone with its own output folder on this layout found
-  nothing either.
-* The global router ends its rounds once no gcell edge lacks a physical
-  track, so edges over the adjusted capacity are left as they fall. c23
-  stands within a few tracks of its capacity, and over four placement
-  seeds of the top two came out with no overflow (Power recovery in
-  release 1.3). A change must be judged again at global route.
-* The top's func setup spread from 1.02 to 1.49 ns over those seeds, on
-  the path from ``corr_valid`` to ``u_shot_ctrl``, and the cause of the
-  spread was not separated.
-* The partition's clock latency is 0.28 ns longer than in release 1.2,
-  because the gated branches take a gate and a buffer more, and the port
-  budgets count from the mean of all registers.
-* The spare flops' clocks lie outside the tree's balancing and behind a
-  shut gate. A fix that uses one must tie its group's gate enable high and
-  is timed with that flop's arrival.
-* The spare flops are on no scan chain and untested until a fix takes one
-  into use, and such a fix must link it into a chain. A bus station can
-  give a control bit or two data bits a register, not a whole data bus.
-* The partition's datapath (windows, replicas, cancel and statistics) is
-  still clocked on every edge, also between shots. Gating it would save
-  about 1.5 mW of each partition on this workload and was not done (Power
-  trace of release 1.2, Candidates).
-* The hand-off constraints hold the clock arrivals of the release layout
-  as numbers, so they fit that layout only and are written again with any
-  new one.
-
-Not checked
------------
-
-* The views were read around one instance of each level, not in a chip,
-  and the GDS was not compared cell by cell with the netlist.
-* Where the specification leaves a synchroniser two outcomes, the RTL took
-  one at every point of the bench, so the other outcome is exercised only
-  in the reference model.
-* The surviving mutants are traced as invisible at the ports, not proved
-  so, and one of them (write-back entry 6's gate stuck open) rests on the
-  spacing of the engine's writes that the workload showed (Surviving
-  mutants, Release 1.3).
-* Power is the sign-off's on the bench's workload, at the typical corner
-  and without glitches. The saving on other workloads was not measured.
 
 Release 1.2
 -----------

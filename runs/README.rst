@@ -72,6 +72,9 @@ R9    2026-12-24  ``d8c0d14``     ``xtc_partition``  routed, mode     0.512     
 R9    2026-12-24  ``d8c0d14``     ``sorrento_xtc``   routed, clock    1.469      0          0.081      0, 0      0    5,575,579     71.9%
                                                      and mode ECOs,                                              (0)
                                                      GDS
+E1    2026-12-24  ``5ea3dcd``     ``sorrento_xtc``   metal-only       1.467      0          0.087      0, 0      0    5,575,579     71.9%
+                                                     change of R9,
+                                                     GDS
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -156,3 +159,11 @@ and a repair of routed loads in the ECO rounds. Its figures are again the
 flow's ``6_final_func``, within 6 ps of the sign-off's (Release 1.3
 sign-off). The runs on the way to it (W1 to W3 and the top's seeds) are in
 Power recovery in release 1.3.
+
+E1 is the changed top of release 1.4 (Metal-only change of release 1.4):
+release 1.3's routed top (R9) with ``spare_commit_6`` wired into the
+long-shot flag and five nets routed again, and no cell added, removed,
+moved or resized. Its figures are the sign-off's, since the stage times
+nothing itself: setup at the slow corner and hold at the fast one. Its
+overflow is that of R9's global route with the change's wires counted
+(``scripts/eco_gcells.py``).

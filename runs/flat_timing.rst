@@ -1,6 +1,63 @@
 Flat timing and bus plan on the routed design
 =============================================
 
+Release 1.4: flat hold at the fast corner
+-----------------------------------------
+
+On release 1.3's layout, flat timing read 0.036 ns of hold at the fast
+corner on the top's ``ring_in_data`` input registers and 0.053 ns on its
+``corr_data`` ones, where the top's own sign-off read 0.114 and 0.087 ns on
+the same paths. Only the launch term differed. The top's port budgets
+count from the register clock pin nearest the mean clock arrival of the
+top's registers (``at_mean_arrival`` of the sign-off's SDC helper). The
+sign-off times the top with each partition as a macro, so that mean holds
+the top's own 1,194 ``clk`` and 191 ``ring_clk`` registers. Flat timing
+links each copy to its netlist, and the helper then took the copies'
+registers into the mean too, 12,174 and 947 in all, whose clock arrives
+earlier. The budgets thus counted from a register inside a partition, and
+every top input's arrival moved earlier:
+
+==================  ==========================  ==========================
+Clock, fast corner  Flat, release 1.3           Sign-off
+==================  ==========================  ==========================
+``clk``             0.963 ns at a register      0.997 ns at a register of
+                    of ``u_part0``              ``u_rb_queues``
+``ring_clk``        0.674 ns at a register      0.751 ns at
+                    of ``u_part3``              ``u_core_reset_ring.stage1``
+==================  ==========================  ==========================
+
+Flat timing now reads the top's stand-alone constraints of the hand-off
+for each mode and corner, which carry the sign-off's arrival as a number
+(Hand-off views read back), in place of the committed constraints, and
+then reads the parasitics only once, after them. A first run read them
+before and after, as the committed constraints need, and the second read
+of each copy's file added to the first, so that the partitions' wire
+capacitance doubled and func setup fell to -0.619 ns on a partition's
+reset tree. With the committed constraints in between, the second read
+left the capacitance at the file's value, for a cause that was not
+traced. The script now holds the clock root net of every copy to the
+capacitance that its file gives and fails otherwise, which a run with the
+double read did (0.131 pF against 0.065 pF).
+
+On release 1.4's layout, ``make eco-flat`` gave (setup and hold WNS, ns):
+
+=========  ======  =============  =============  ==================
+Mode       Corner  Before         After          Top's sign-off
+=========  ======  =============  =============  ==================
+func       slow    0.640 / 0.164  0.640 / 0.174  1.467 / 0.174
+func       typ     2.129 / 0.093  2.099 / 0.135  2.099 / 0.135
+func       fast    2.480 / 0.036  2.442 / 0.087  2.442 / 0.087
+shift      slow    1.117 / 0.164  1.117 / 0.174  2.187 / 0.174
+shift      typ     3.601 / 0.093  3.601 / 0.135  4.218 / 0.135
+shift      fast    5.029 / 0.036  5.029 / 0.087  5.352 / 0.087
+=========  ======  =============  =============  ==================
+
+Flat hold now equals the top's own sign-off at every corner. Setup at the
+fast and typical corners moved by the same shift, against the top's
+inputs, and the worst flat setup at the slow corner lies inside the
+partitions, where the top's sign-off does not look. All 33 buses hold
+their margin and the skew at the partitions' pins stays within 0.15 ns.
+
 The figures below were timed with the kit's cell library and the router's
 extraction, and so differ from the sign-off's on the same paths. Flat
 timing now reads the sign-off's models (Partition and flat timing

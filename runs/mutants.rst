@@ -97,3 +97,25 @@ workload's closest were four cycles apart, from its VCD). The other survivors ar
 the new draw (partition 105 and 108, top 13, 96, 100, 102, 103 and 104).
 The partition's former survivor 10 (``wb_addr_fifo[7]``) is gone with the
 FIFO's new entries.
+
+Release 1.4
+-----------
+
+Release 1.4 changes one always block of ``xtc_shot_ctrl`` by a patch, and
+its own sign-off configuration draws the top's mutants from the patched
+RTL with the patched bench. The check gives 28 of 30 and 14 of 20 at the
+top, as in release 1.3, against bars of 26 and 14. The draw moved a little
+with the patched text: the control survivors are 92, 96, 101, 103, 104 and
+105 and the others 13 and 22. Two are new to the top's draw, and both are
+of kinds traced above: 101 holds the energy sum of ``u_part3``'s pair 3
+(global pair 15, whose energy is always 0, as 97 above), and 105 holds
+open the next-coefficient gate of pair 3 in ``u_part0`` (as 105 and 102
+above). No mutant of the draw fell on the changed lines.
+
+The changed lines are tested by ``make eco-mutants``
+(``scripts/eco_mutants.sh``), which runs all twelve runs of the patched
+bench on six hand-made mutants of them and on release 1.3's file, and
+fails unless every one fails a run and the patched RTL passes all. Each
+was caught, five of them by the ``framing`` run and two by ten runs
+(Metal-only change of release 1.4). The script was seen to fail on a
+mutant that changed a comment only.
