@@ -60,6 +60,21 @@ floorplan check passed the frozen outline at 51.0% utilization. That
 check's new rule was seen to fail once each on a frozen height of 940 um
 and on a target of 49%.
 
+Release 1.4
+-----------
+
+CI now also applies the patches of release 1.4 (``make eco-sources``,
+which runs the patched model's 88 tests and writes the patched cases),
+runs the hand-made mutants of the change (``make eco-mutants``, all seven
+caught) and the sign-off command's lock, design, bench, coverage and
+mutant checks on ``signoff/sorrento_xtc_eco1.toml``. ``.ci/run`` ran on
+2026-12-24 from a clean clone of the release commit ``5ea3dcd`` with an
+empty ``build/`` and an empty ``HOME``, on seven pinned cores
+(``CPUS=8-14 THREADS=7``, beside the release run), and passed in 17.6
+minutes. The changed configuration's checks took 5.5 minutes of it
+(mutants 283 s, 28 of 30 and 14 of 20). ``make eco-sources`` was seen to
+fail on an RTL patch that no longer applied, and stopped make there.
+
 Failures
 --------
 
