@@ -408,3 +408,33 @@ Level              Mode   Corner  Setup       Read back   ps     Hold        Rea
 ``sorrento_xtc``   shift  typ     4.32420     4.32416     -0.04  0.13548     0.13548     -0.00
 ``sorrento_xtc``   shift  fast    5.51320     5.51323     +0.03  0.08703     0.08703     +0.00
 =================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
+
+Release 1.4
+-----------
+
+The release run of release 1.4 (Release 1.4 sign-off) wrote the hand-off
+views of commit ``5ea3dcd`` with ``make handoff`` in 4 minutes, in three
+folders: the partition, release 1.3's top rebuilt from main, and the
+changed top (``sorrento_xtc_eco1``, views named ``sorrento_xtc``). Every
+view of all three read back without fault. ``release-1.3-check`` found all
+30 views of the first two equal to release 1.3's release run
+(``runs/handoff_1.3_sums.txt``), 24 of them byte for byte and the GDS and
+SPEF files once their write dates are left out, and the changed top's LEF
+byte for byte equal to release 1.3's top. The changed top's constraints,
+read back alone, agree with its own sign-off within 0.05 ps:
+
+=================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
+Level              Mode   Corner  Setup       Read back   ps     Hold        Read back   ps
+=================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
+changed top        func   slow    1.46650     1.46653     +0.03  0.17447     0.17447     -0.00
+changed top        func   typ     2.09880     2.09876     -0.04  0.13548     0.13548     -0.00
+changed top        func   fast    2.44250     2.44247     -0.03  0.08703     0.08703     +0.00
+changed top        shift  slow    2.26400     2.26404     +0.04  0.17447     0.17447     -0.00
+changed top        shift  typ     4.32420     4.32416     -0.04  0.13548     0.13548     -0.00
+changed top        shift  fast    5.51320     5.51323     +0.03  0.08703     0.08703     +0.00
+=================  =====  ======  ==========  ==========  =====  ==========  ==========  =====
+
+The sign-off report that the reading compares with is named by its
+configuration (``SIGNOFF_NAME``), since the changed top's configuration
+differs from its level's name.
+
