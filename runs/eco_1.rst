@@ -11,9 +11,10 @@ The frozen base
 ---------------
 
 rtl/, tb/, model/ and the layout scripts of release 1.3 stay as they are,
-and ``make`` builds release 1.3's databases from them. A build of main
-into an empty folder gave hand-off views equal to those of release 1.3's
-release run (Release 1.3 sign-off): ``scripts/handoff_sums.py --check
+and ``make`` builds release 1.3's databases from them. The release run of
+release 1.4 (Release 1.4 sign-off), a build of the release commit into an
+empty folder, gave hand-off views equal to those of release 1.3's release
+run (Release 1.3 sign-off), as did a working build of main before it: ``scripts/handoff_sums.py --check
 runs/handoff_1.3_sums.txt`` passed all 30 files, 24 of them byte for byte
 and the GDS and SPEF files of both levels once their write dates are left
 out (each GDS header and each SPEF ``*DATE`` line). The routed DEFs of both

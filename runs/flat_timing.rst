@@ -9,10 +9,11 @@ corner on the top's ``ring_in_data`` input registers and 0.053 ns on its
 ``corr_data`` ones, where the top's own sign-off read 0.114 and 0.087 ns on
 the same paths. Only the launch term differed. The top's port budgets
 count from the register clock pin nearest the mean clock arrival of the
-top's registers (``at_mean_arrival`` of the sign-off's SDC helper). The
+top's registers (``at_mean_arrival``, a procedure of the sign-off's SDC
+library). The
 sign-off times the top with each partition as a macro, so that mean holds
 the top's own 1,194 ``clk`` and 191 ``ring_clk`` registers. Flat timing
-links each copy to its netlist, and the helper then took the copies'
+links each copy to its netlist, and the procedure then took the copies'
 registers into the mean too, 12,174 and 947 in all, whose clock arrives
 earlier. The budgets thus counted from a register inside a partition, and
 every top input's arrival moved earlier:
