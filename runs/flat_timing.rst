@@ -10,8 +10,8 @@ corner on the top's ``ring_in_data`` input registers and 0.053 ns on its
 the same paths. Only the launch term differed. The top's port budgets
 count from the register clock pin nearest the mean clock arrival of the
 top's registers (``at_mean_arrival``, a procedure of the sign-off's SDC
-library). The
-sign-off times the top with each partition as a macro, so that mean holds
+library). The sign-off times the top with each partition as a macro, so
+that mean holds
 the top's own 1,194 ``clk`` and 191 ``ring_clk`` registers. Flat timing
 links each copy to its netlist, and the procedure then took the copies'
 registers into the mean too, 12,174 and 947 in all, whose clock arrives
