@@ -74,6 +74,9 @@ empty ``build/`` and an empty ``HOME``, on seven pinned cores
 minutes. The changed configuration's checks took 5.5 minutes of it
 (mutants 283 s, 28 of 30 and 14 of 20). ``make eco-sources`` was seen to
 fail on an RTL patch that no longer applied, and stopped make there.
+``.ci/run`` passed again from a clean clone of ``cc72d75`` (main, release
+1.4 with its documents) with an empty ``build/`` and ``HOME`` and the
+default eight cores, in 14.5 minutes.
 
 Failures
 --------
