@@ -1,7 +1,7 @@
 # clocks
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
-set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -setup [expr {0.03 * $ring_period}] [get_clocks ring_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk ring_clk}]
 
@@ -68,10 +68,10 @@ set_output_delay {*}$ring_clock -min 0.0 [get_ports {scan_out[1]}]
 # clock domain crossings
 # Every path between the two asynchronous clocks ends in a two-flop
 # synchroniser or in data held under one, so its delay is bounded to one
-# core period instead of being timed against either clock.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks clk] -to [get_clocks ring_clk]
+# core period of the grade instead of being timed against either clock.
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound for the ring to core direction.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold relation exists in the ring to core direction either.

@@ -71,6 +71,11 @@ proc set_wire_values {} {
 # the same view.
 set flow_mode [env_or MODE func]
 
+# The layout closes at the fast grade's core clock (150 MHz), and the same
+# databases are signed off at both grades. GRADE=standard times a stage at
+# 133.33 MHz instead.
+set flow_grade [env_or GRADE fast]
+
 # Objects that a constraint names but the design lacks are only warnings in
 # the timer, so the output of read_sdc is captured and any such warning ends
 # the run.
@@ -79,6 +84,7 @@ proc read_constraints {sdc} {
   if {$::flow_mode eq "func"} {
     set ::hold_test_inputs 1
   }
+  set ::grade $::flow_grade
   utl::teeStringBegin
   read_sdc $sdc
   set text [utl::teeStringEnd]
