@@ -59,6 +59,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # constraints
+# Synthesis targets the fast grade's core clock, at which the layout closes.
+set grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? $::env(GRADE) : "fast"}]
 read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
 synthesize -stages $out_dir/stages
