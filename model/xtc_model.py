@@ -106,6 +106,9 @@ class Trace:
 
 
 class Simulator:
+    # release 1.3 let the shot after a long shot adapt from its statistics
+    long_shots_adapt = False
+
     def __init__(self, stimulus, num_lags=DEFAULT_NUM_LAGS, timing=NOMINAL):
         self.stim = stimulus
         self.num_lags = num_lags
@@ -456,6 +459,8 @@ class Simulator:
                 else:
                     power, energy = bank.power[q][z], bank.energy[q][z]
                     cancel_on, shot_adapt, complete = bank.cancel[q], bank.adapt, bank.complete
+                    if bank.long and not self.long_shots_adapt:
+                        shot_adapt = 0
                 new = update_coefficient(c, power, energy, shot.step[q], shot.energy_min,
                                          shot.adapt_enable[q], cancel_on, shot_adapt, complete)
                 word = pack_readback(power, energy, c, q % 4, cancel_on, complete)
