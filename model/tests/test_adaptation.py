@@ -2,7 +2,7 @@ import random
 import unittest
 
 import support
-from xtc_arith import (DEFAULT_ENERGY_MIN, NUM_ZONES, SHOT_BINS, SHOT_SPACING, cleaned_sample,
+from xtc_arith import (DEFAULT_ENERGY_MIN, LATENCY, NUM_ZONES, SHOT_BINS, SHOT_SPACING, cleaned_sample,
                        replica8, residual8, unpack_readback, update_coefficient)
 from xtc_model import Simulator, simulate
 from xtc_stimulus import TOP
@@ -353,7 +353,7 @@ class ShotKinds(unittest.TestCase):
         # cleaned with c = 0 throughout, as 16 x
         t0 = zero.shots[0].t0
         for n in range(t0, t0 + SHOT_BINS):
-            line = zero.core[n + 16]
+            line = zero.core[n + LATENCY - 1]
             self.assertEqual(line[1], 1)
             self.assertEqual(line[2], int(n == t0))
 

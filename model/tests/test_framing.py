@@ -2,11 +2,12 @@ import random
 import unittest
 
 import support
-from xtc_arith import SHOT_BINS, SHOT_SPACING
+from xtc_arith import LATENCY, SHOT_BINS, SHOT_SPACING
 from xtc_model import AmbiguityError, expected, simulate
 from xtc_stimulus import TOP, Builder
 
 ROW = [5, -7, 100, -2048, 2047, 0, 1, -1]
+OUT = LATENCY - 1
 
 
 class Stimulus(unittest.TestCase):
@@ -22,14 +23,15 @@ class Stimulus(unittest.TestCase):
 
 
 class Latency(unittest.TestCase):
-    def test_seventeen_registers(self):
+    def test_output_edge(self):
+        self.assertEqual(LATENCY, 18)
         builder = support.new_builder(200)
         builder.samples(50, [ROW])
         builder.invalid(51, 1, [ROW])
         trace = simulate(builder.build())
-        self.assertEqual(trace.core[65], (1, 0, 0, (0,) * 8))
-        self.assertEqual(trace.core[66], (1, 1, 0, tuple(16 * v for v in ROW)))
-        self.assertEqual(trace.core[67], (1, 0, 0, (0,) * 8))
+        self.assertEqual(trace.core[50 + OUT - 1], (1, 0, 0, (0,) * 8))
+        self.assertEqual(trace.core[50 + OUT], (1, 1, 0, tuple(16 * v for v in ROW)))
+        self.assertEqual(trace.core[50 + OUT + 1], (1, 0, 0, (0,) * 8))
 
     def test_first_marks_bin_zero(self):
         builder = support.new_builder(600)
@@ -37,7 +39,7 @@ class Latency(unittest.TestCase):
         builder.shot_strobe(310, 1)
         trace = simulate(builder.build())
         firsts = [n for n, line in enumerate(trace.core) if line[2]]
-        self.assertEqual(firsts, [311 + 16])
+        self.assertEqual(firsts, [311 + OUT])
         self.assertEqual(trace.shots[0].t0, 311)
 
 
@@ -72,7 +74,7 @@ class Cleaning(unittest.TestCase):
             y = stimulus.data[n + 2][3] if stimulus.valid[n + 2] else 0
             acc = shot.coef[5][i // 16] * y
             value = max(-32768, min(32767, 16 * x - ((acc + 64) >> 7)))
-            self.assertEqual(trace.core[n + 16][3][2], value, i)
+            self.assertEqual(trace.core[n + OUT][3][2], value, i)
 
     def test_cancel_off_gives_plain_samples(self):
         stimulus, trace = self.cancel_case(False)
@@ -80,7 +82,7 @@ class Cleaning(unittest.TestCase):
         self.assertTrue(shot.apply)
         self.assertTrue(any(shot.coef[5]))
         for n in range(shot.t0, shot.t0 + SHOT_BINS):
-            self.assertEqual(trace.core[n + 16][3], tuple(16 * v for v in stimulus.data[n]))
+            self.assertEqual(trace.core[n + OUT][3], tuple(16 * v for v in stimulus.data[n]))
 
 
 class Framing(unittest.TestCase):
@@ -133,7 +135,7 @@ class Framing(unittest.TestCase):
         t0 = edges[3]
         inside = outside = 0
         for n in range(t0, t0 + SHOT_BINS):
-            line = trace.core[n + 16]
+            line = trace.core[n + OUT]
             if n == t0 + gap:
                 self.assertEqual(line[1], 0)
                 continue
@@ -157,7 +159,7 @@ class Framing(unittest.TestCase):
         self.assertEqual(shot.end, "complete")
         t0 = edges[3]
         for n in range(t0 + SHOT_BINS, t0 + SHOT_BINS + 20):
-            self.assertEqual(trace.core[n + 16][3], tuple(16 * v for v in stimulus.data[n]))
+            self.assertEqual(trace.core[n + OUT][3], tuple(16 * v for v in stimulus.data[n]))
 
 
     def test_short_shot_then_strobes_too_close(self):
@@ -200,7 +202,7 @@ class Framing(unittest.TestCase):
         self.assertEqual([ring[start + 7] for start in reads],
                          [(1, 1, 5), (1, 1, 1), (1, 1, 0), (1, 1, 1), (1, 1, len(strobes))])
         for n in range(resumed, short + SHOT_BINS):
-            self.assertEqual(core[n + 16][1:], (1, 0, tuple(16 * v for v in rows[n - short])))
+            self.assertEqual(core[n + OUT][1:], (1, 0, tuple(16 * v for v in rows[n - short])))
 
         # the cut shot fetched zones 0 to 20, which alone take the complete
         # shot's statistics; its own statistics move nothing

@@ -2,11 +2,12 @@ import unittest
 from dataclasses import replace
 
 import support
-from xtc_arith import APPLY_EDGES, COPY_EDGES, SHOT_SPACING
+from xtc_arith import APPLY_EDGES, COPY_EDGES, LATENCY, SHOT_SPACING
 from xtc_model import AmbiguityError, Simulator, Timing, expected, simulate
 from xtc_stimulus import CMD_COMMIT, CMD_WRITE, RING_PERIOD_PS, TOP
 
 ROW = [3, 1, -4, 1, 5, -9, 2, 6]
+OUT = LATENCY - 1
 
 
 def out(trace, line):
@@ -20,8 +21,8 @@ class Release(unittest.TestCase):
         builder.core_reset(100, 2)
         trace = simulate(builder.build())
         valid = [n for n, line in enumerate(trace.core) if line[1]]
-        self.assertEqual(valid, list(range(66, 100)) + list(range(120, 166)))
-        self.assertEqual(trace.core[120][3], tuple(16 * v for v in ROW))
+        self.assertEqual(valid, list(range(50 + OUT, 100)) + list(range(104 + OUT, 150 + OUT)))
+        self.assertEqual(trace.core[104 + OUT][3], tuple(16 * v for v in ROW))
 
     def test_strobe_on_first_accepted_edge(self):
         builder = support.new_builder(600)
@@ -253,8 +254,8 @@ class CoreReset(unittest.TestCase):
         builder.core_reset(700, 2)
         trace = simulate(builder.build())
         self.assertEqual(trace.shots[0].end, "reset")
-        self.assertTrue(all(line[1] == 0 for line in trace.core[700:720]))
-        self.assertEqual(trace.core[720][3], tuple(16 * v for v in ROW))
+        self.assertTrue(all(line[1] == 0 for line in trace.core[700:704 + OUT]))
+        self.assertEqual(trace.core[704 + OUT][3], tuple(16 * v for v in ROW))
 
 
 class RingReset(unittest.TestCase):
