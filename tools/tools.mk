@@ -56,19 +56,3 @@ $(EQUIV_DIR)/done: $(STAMPS)/equiv-xtc_partition
 .PHONY: eqcheck
 eqcheck: $(EQUIV_DIR)/done
 
-# synthesis of the patched RTL of release 1.4, which its equivalence check
-# takes as the reference; it runs in the patched copy, whose layout the
-# script reads from its working folder
-$(STAMPS)/synth-eco: $(ECO_SRC)/done $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB) FORCE
-	@$(INPUT_HASH) $@ "$(SYNTH_VERSION) $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB)" $(ECO_SRC)/rtl $(ECO_SRC)/constraints \
-	  $(SYNTH_SCRIPT) $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB)
-
-$(ECO_SYNTH)/done: $(STAMPS)/synth-eco
-	rm -rf $(@D) && mkdir -p $(@D)
-	cd $(ECO_SRC) && BLOCK_LEF=$(abspath $(TOP_BLOCK_LEF)) BLOCK_LIB=$(abspath $(TOP_BLOCK_LIB)) \
-	  $(SYNTH) $(abspath $(SYNTH_SCRIPT)) sorrento_xtc $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	grep '\[FLOW-040\]' $(@D)/synth.log
-	touch $@
-
-$(ECO_NETLIST): $(ECO_SYNTH)/done
