@@ -23,15 +23,6 @@ TOP_SDC := $(SYNTH_DIR)/sorrento_xtc/sorrento_xtc.sdc
 PART_OUT := build/partition
 TOP_OUT := build/top
 
-# the metal-only change of release 1.4: patched sources, their synthesis
-# and the changed top
-ECO_NAME := eco1
-ECO_DIR := build/$(ECO_NAME)
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH := $(ECO_DIR)/synth
-ECO_TOP := $(ECO_DIR)/top
-ECO_NETLIST := $(ECO_SYNTH)/sorrento_xtc.v
-
 # The top is synthesised and placed against the partition's placed views.
 # Empty TOP_BLOCK_LEF and TOP_BLOCK_LIB keep the partition a black box with
 # the ports of its RTL in synthesis. The early checks read each level after
@@ -45,6 +36,7 @@ TOP_EARLY ?= $(TOP_OUT)/2_place_global.def
 SIGNOFF_VERSION := $(shell signoff --version 2>&1 | head -1)
 PYTHON_VERSION := $(shell python3 --version 2>&1)
 SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
+SIGNOFF_FAST_CHECKS := lock,design,bench
 
 .PHONY: all synth equivalence early ci signoff-ci model-tests case-check FORCE
 all: synth
@@ -58,7 +50,6 @@ include scripts/handoff_read.mk
 include tools/xprop.mk
 include tools/scan.mk
 include scripts/spare_checks.mk
-include flow/eco.mk
 -include scripts/flat.mk
 
 synth: $(SYNTH_DIR)/xtc_partition/done $(SYNTH_DIR)/sorrento_xtc/done
@@ -67,7 +58,8 @@ equivalence: $(EQUIV_DIR)/done
 
 early: $(SIGNOFF_CI)/xtc_partition.early.done $(SIGNOFF_CI)/sorrento_xtc.early.done
 
-signoff-ci: $(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done $(SIGNOFF_CI)/sorrento_xtc_$(ECO_NAME).done
+signoff-ci: $(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done $(SIGNOFF_CI)/xtc_partition_150mhz.done \
+  $(SIGNOFF_CI)/sorrento_xtc_150mhz.done
 
 model-tests: $(CHECKS)/model-tests.done
 
@@ -75,14 +67,13 @@ case-check: $(CHECKS)/case-check.done
 
 # The sign-off runs come last, so that a failing bench or mutant run stops
 # CI only after the flow's own steps have run.
-ci: model-tests case-check xprop synth equivalence floorplan-check layout-check layout-timing scan-shift early eco-sources \
-  eco-mutants signoff-ci
+ci: model-tests case-check xprop synth equivalence floorplan-check layout-check layout-timing scan-shift early signoff-ci
 
 # feed points of the static IR drop, against the routed layouts
 .PHONY: power-sources
 power-sources: $(PART_OUT)/6_final.def $(TOP_OUT)/6_final.def
-	python3 scripts/power_sources.py xtc_partition $(PART_OUT)/6_final.def signoff/xtc_partition.toml --check
-	python3 scripts/power_sources.py sorrento_xtc $(TOP_OUT)/6_final.def signoff/sorrento_xtc.toml --check
+	python3 scripts/power_sources.py xtc_partition $(PART_OUT)/6_final.def signoff/xtc_partition.common.toml --check
+	python3 scripts/power_sources.py sorrento_xtc $(TOP_OUT)/6_final.def signoff/sorrento_xtc.common.toml --check
 
 # hand-off views of both levels, each read once as the chip would use it
 # where the power goes, from each level's last sign-off run; POWER_RUN
@@ -131,14 +122,11 @@ frozen-pins: $(BASE_DEFS)
 # run in a new make, whose fragments then pick the routed netlists, and a
 # failed run stops none of them. The verdict is taken over all at the end.
 SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_OUT)/6_final.gds $(PART_FINAL_LEF) \
-  $(PART_FINAL_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS) \
-  $(ECO_SRC)/done $(ECO_NETLIST) $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.gds
-# Release 1.4 is the partition and the changed top, on which the project's
-# own checks run. Release 1.3's top is signed off beside it as the start of
-# the change, and equals release 1.3's by the hand-off's sums.
-SIGNOFF_LEVELS := xtc_partition sorrento_xtc sorrento_xtc_$(ECO_NAME)
-SIGNOFF_SCRIPTS := power-sources eco-power-sources eco-scan-shift eco-xprop \
-  $(if $(wildcard scripts/flat.mk),eco-flat) eco-route-headroom eco-path
+  $(PART_FINAL_LIBS) $(PART_STANDARD_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS)
+# The same layout of each level is signed off at both grades. The project's
+# own checks run once for each grade where the core period enters them.
+SIGNOFF_LEVELS := xtc_partition sorrento_xtc xtc_partition_150mhz sorrento_xtc_150mhz
+SIGNOFF_SCRIPTS := power-sources scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-grades) route-headroom
 # Naming make through a variable of its own keeps make -n from starting
 # the sign-off runs, which it would do for a recipe line that names it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
@@ -176,12 +164,9 @@ $(STAMPS)/equiv-xtc_partition: $(PART_PLACED_NETLIST) $(SYNTH_DIR)/xtc_partition
 	@$(INPUT_HASH) $@ "$(EQUIV_VERSION) $(SYNTH_VERSION)" $(PART_PLACED_NETLIST) $(PART_NETLIST) \
 	  $(RTL_COMMON) $(RTL_PARTITION) $(EQUIV_SCRIPT)
 
-$(STAMPS)/signoff-xtc_partition $(STAMPS)/signoff-sorrento_xtc: FORCE
+$(addprefix $(STAMPS)/signoff-,$(SIGNOFF_LEVELS)): FORCE
 	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_CHECKS)" design.json designs rtl tb tests/cases model signoff \
 	  constraints flow/settings.tcl
-
-$(STAMPS)/signoff-sorrento_xtc_$(ECO_NAME): $(ECO_SRC)/done FORCE
-	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_CHECKS)" eco rtl $(ECO_SRC) signoff constraints flow/settings.tcl
 
 $(STAMPS)/early-xtc_partition: $(PART_PLACED_DEF) FORCE
 	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION)" $(PART_PLACED_DEF) $(SDC_PARTITION) designs signoff
@@ -209,17 +194,22 @@ $(CHECKS)/case-check.done: $(STAMPS)/case-check
 	touch $@
 
 # sign-off checks of CI
-$(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done $(SIGNOFF_CI)/sorrento_xtc_$(ECO_NAME).done: \
-  $(SIGNOFF_CI)/%.done: $(STAMPS)/signoff-%
+$(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done: $(SIGNOFF_CI)/%.done: $(STAMPS)/signoff-%
 	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CHECKS) --out $(SIGNOFF_CI)/$*
 	touch $@
 
+# The fast grade's configurations read the same RTL and bench, so their
+# mutant and coverage runs would repeat the standard grade's.
+$(SIGNOFF_CI)/xtc_partition_150mhz.done $(SIGNOFF_CI)/sorrento_xtc_150mhz.done: $(SIGNOFF_CI)/%.done: $(STAMPS)/signoff-%
+	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_FAST_CHECKS) --out $(SIGNOFF_CI)/$*
+	touch $@
+
 $(SIGNOFF_CI)/xtc_partition.early.done: $(STAMPS)/early-xtc_partition
-	$(PIN) signoff run signoff/xtc_partition.toml -j $(THREADS) --early $(PART_PLACED_DEF) --out $(SIGNOFF_CI)/xtc_partition.early
+	$(PIN) signoff run signoff/xtc_partition_150mhz.toml -j $(THREADS) --early $(PART_PLACED_DEF) --out $(SIGNOFF_CI)/xtc_partition.early
 	touch $@
 
 $(SIGNOFF_CI)/sorrento_xtc.early.done: $(STAMPS)/early-sorrento_xtc
-	$(PIN) signoff run signoff/sorrento_xtc.toml -j $(THREADS) --early $(TOP_EARLY) --out $(SIGNOFF_CI)/sorrento_xtc.early
+	$(PIN) signoff run signoff/sorrento_xtc_150mhz.toml -j $(THREADS) --early $(TOP_EARLY) --out $(SIGNOFF_CI)/sorrento_xtc.early
 	touch $@
 
 FORCE:

@@ -35,7 +35,7 @@ source [file join [file dirname [info script]] xtc_partition.sdc]
 if {!([info exists hold_test_inputs] && $hold_test_inputs)} {
   # test_mode only changes while both clocks are stopped. Launched as a
   # core-clock input, its paths into the ring domain would get the crossing
-  # bound of one core period less its 5.5 ns budget, so they get the ring
+  # bound of one core period less its test budget, so they get the ring
   # period instead. Sign-off holds test_mode constant in both modes.
   set_max_delay -ignore_clock_latency 40.0 -from [get_ports test_mode] -to [get_clocks ring_clk]
 }

@@ -29,23 +29,23 @@ set core_clock [at_mean_arrival clk]
 set ring_clock [at_mean_arrival ring_clk]
 
 # samples from the top
-set_input_delay {*}$core_clock -max 5.5 [get_ports {smp_valid smp_first smp_apply smp_data[*]}]
+set_input_delay {*}$core_clock -max 4.6 [get_ports {smp_valid smp_first smp_apply smp_data[*]}]
 set_input_delay {*}$core_clock -min $early_input [get_ports {smp_valid smp_first smp_apply smp_data[*]}]
 
 # neighbour exchange
-set_input_delay {*}$core_clock -max 5.5 [get_ports {nbr_in_lo[*] nbr_in_hi[*]}]
+set_input_delay {*}$core_clock -max 4.6 [get_ports {nbr_in_lo[*] nbr_in_hi[*]}]
 set_input_delay {*}$core_clock -min $early_input [get_ports {nbr_in_lo[*] nbr_in_hi[*]}]
-set_output_delay {*}$core_clock -max 5.5 [get_ports {nbr_out_lo[*] nbr_out_hi[*]}]
+set_output_delay {*}$core_clock -max 4.6 [get_ports {nbr_out_lo[*] nbr_out_hi[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {nbr_out_lo[*] nbr_out_hi[*]}]
 
 # cleaned samples
-set_output_delay {*}$core_clock -max 5.5 [get_ports {cln_valid cln_first cln_data[*]}]
+set_output_delay {*}$core_clock -max 4.6 [get_ports {cln_valid cln_first cln_data[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {cln_valid cln_first cln_data[*]}]
 
 # readback and coefficient writes
-set_output_delay {*}$core_clock -max 5.5 [get_ports {rb_valid rb_data[*]}]
+set_output_delay {*}$core_clock -max 4.6 [get_ports {rb_valid rb_data[*]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {rb_valid rb_data[*]}]
-set_input_delay {*}$core_clock -max 5.5 [get_ports {cw_valid cw_data[*]}]
+set_input_delay {*}$core_clock -max 4.6 [get_ports {cw_valid cw_data[*]}]
 set_input_delay {*}$core_clock -min $early_input [get_ports {cw_valid cw_data[*]}]
 
 # configuration ring

@@ -15,6 +15,10 @@ VIEW_CORNERS := slow typ fast
 PART_FINAL := $(PART_OUT)/final
 PART_FINAL_LEF := $(PART_FINAL)/xtc_partition.lef
 PART_FINAL_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PART_FINAL)/xtc_partition.$(corner).lib)
+# The layout closes at the fast grade, and final/ holds its views. The
+# standard grade's views come from the same database with its constraints.
+PART_STANDARD := $(PART_OUT)/final_standard
+PART_STANDARD_LIBS := $(foreach corner,$(VIEW_CORNERS),$(PART_STANDARD)/xtc_partition.$(corner).lib)
 PART_ROUTE_ENV = DESIGN=xtc_partition SDC=$(PART_SDC) OUT_DIR=$(PART_OUT) ROUTE_HOOKS=$(ROUTE_HOOKS)
 TOP_ROUTE_ENV = DESIGN=sorrento_xtc SDC=$(TOP_SDC) OUT_DIR=$(TOP_OUT) ROUTE_HOOKS=$(ROUTE_HOOKS) \
   BLOCKS="$(PART_FINAL_LEF) $(PART_FINAL)/xtc_partition.slow.lib" BLOCK_GDS=xtc_partition=$(PART_OUT)/6_final.gds
@@ -91,6 +95,10 @@ $(PART_FINAL_LEF): $(PART_OUT)/7_views.key | $(PART_OUT)/6_final.odb
 $(PART_FINAL_LIBS): $(PART_FINAL)/xtc_partition.%.lib: $(PART_OUT)/7_views.key $(PART_OUT)/6_final.%.spef \
   | $(PART_OUT)/6_final.odb
 	$(call route_run,$(PART_OUT)/7_view_$*.log,$(PART_ROUTE_ENV) VIEW=$* VIEW_DIR=$(PART_FINAL),flow/final_views.tcl)
+$(PART_STANDARD_LIBS): $(PART_STANDARD)/xtc_partition.%.lib: $(PART_OUT)/7_views.key $(PART_OUT)/6_final.%.spef \
+  | $(PART_OUT)/6_final.odb
+	$(call route_run,$(PART_OUT)/7_view_standard_$*.log,$(PART_ROUTE_ENV) GRADE=standard VIEW=$* \
+	  VIEW_DIR=$(PART_STANDARD),flow/final_views.tcl)
 
 # written beside the final database
 $(PART_OUT)/6_final.def $(PART_OUT)/6_final.v $(PART_OUT)/6_final.sdc: $(PART_OUT)/6_final.odb ;
@@ -114,7 +122,7 @@ partition-global-route: $(PART_OUT)/5_1_global_route.odb
 partition-route: $(PART_OUT)/5_2_route.odb
 partition-eco: $(PART_OUT)/5_5_func_eco.odb
 partition-final: $(PART_OUT)/6_final.odb $(PART_OUT)/6_final.gds $(PART_SPEFS)
-partition-views: $(PART_FINAL_LEF) $(PART_FINAL_LIBS)
+partition-views: $(PART_FINAL_LEF) $(PART_FINAL_LIBS) $(PART_STANDARD_LIBS)
 
 # top
 $(TOP_OUT)/4_cts.key: route-keys $(TOP_OUT)/3_place_detail.odb $(PART_OUT)/7_views.key
