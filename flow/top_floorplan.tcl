@@ -129,17 +129,28 @@ foreach {strip pattern} $strip_registers {
     }
     $group addInst $inst
     incr members
-    # the gate that feeds a register alone goes with it
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [$driver getGroup] eq "NULL" && ![[$driver getMaster] isBlock]
-            && [$driver findITerm CLK] eq "NULL"} {
-        $group addInst $driver
-        incr gates
+    # the gate that feeds a register alone goes with it, and so does the
+    # gate that a register feeds alone (the valid mask behind the input
+    # registers), which would otherwise be drawn out towards the partitions
+    foreach pin {D Q} {
+      set term [$inst findITerm $pin]
+      if {$term eq "NULL"} {
+        continue
+      }
+      set net [$term getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {$gate eq $inst || [$gate getGroup] ne "NULL" || [[$gate getMaster] isBlock]
+              || [$gate findITerm CLK] ne "NULL"} {
+          continue
+        }
+        if {($pin eq "D" && [$iterm isOutputSignal]) || ($pin eq "Q" && [$iterm isInputSignal])} {
+          $group addInst $gate
+          incr gates
+        }
       }
     }
   }
