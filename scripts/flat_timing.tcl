@@ -42,6 +42,8 @@ set part_netlist $::env(PART_NETLIST)
 set part_spef $::env(PART_SPEF)
 set parasitics_note [env_or PARASITICS_NOTE "top and partition extracted from their routed layouts"]
 set constraints_dir [env_or CONSTRAINTS_DIR constraints]
+# grade of the core clock, read as the layout reads it (flow/common.tcl)
+set ::grade [env_or GRADE fast]
 sta::set_thread_count [env_or THREADS 8]
 
 foreach file [list $top_netlist $top_spef $part_netlist $part_spef] {
@@ -301,6 +303,7 @@ $budget_interp eval {
     uplevel #0 [list source_file $file]
   }
 }
+$budget_interp eval [list set grade $::grade]
 $budget_interp eval [list source [file join $constraints_dir xtc_partition.$mode.sdc]]
 interp delete $budget_interp
 if {[dict size $::budget_groups] == 0} {
