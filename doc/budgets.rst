@@ -27,17 +27,17 @@ mean arrival, and of every other port 0.0 ns. Flat timing of the first
 routed design found the exchange input of ``u_part1`` changing 5 ps before
 the edge at the fast corner, which a minimum of 0.0 ns did not allow.
 
-=====================================  ========  =====  =========  ======
+=====================================  ========  =====  =========  ===========
 Ports                                  Clock     Way    Max delay  Share
-=====================================  ========  =====  =========  ======
-``smp_valid``, ``smp_first``,          clk       in     5.5        1.775
+=====================================  ========  =====  =========  ===========
+``smp_valid``, ``smp_first``,          clk       in     4.6        1.866/2.675
 ``smp_apply``, ``smp_data``
-``nbr_in_lo``, ``nbr_in_hi``           clk       in     5.5        1.775
-``nbr_out_lo``, ``nbr_out_hi``         clk       out    5.5        1.775
-``cln_valid``, ``cln_first``,          clk       out    5.5        1.775
+``nbr_in_lo``, ``nbr_in_hi``           clk       in     4.6        1.866/2.675
+``nbr_out_lo``, ``nbr_out_hi``         clk       out    4.6        1.866/2.675
+``cln_valid``, ``cln_first``,          clk       out    4.6        1.866/2.675
 ``cln_data``
-``rb_valid``, ``rb_data``              clk       out    5.5        1.775
-``cw_valid``, ``cw_data``              clk       in     5.5        1.775
+``rb_valid``, ``rb_data``              clk       out    4.6        1.866/2.675
+``cw_valid``, ``cw_data``              clk       in     4.6        1.866/2.675
 ``ring_in_valid``, ``ring_in_data``    ring_clk  in     22.0       16.8
 ``ring_out_valid``, ``ring_out_data``  ring_clk  out    22.0       16.8
 ``scan_en``, ``test_mode``,            clk       in     73.33% of  24%
@@ -45,12 +45,16 @@ Ports                                  Clock     Way    Max delay  Share
 ``scan_in[1]``                         ring_clk  in     73.33%     24%
 ``scan_out[0]``                        clk       out    73.33%     24%
 ``scan_out[1]``                        ring_clk  out    73.33%     24%
-=====================================  ========  =====  =========  ======
+=====================================  ========  =====  =========  ===========
 
 The share is the time left to the partition between the pin and its own
 register: the period less the setup uncertainty (3% of the period) and the
-budget. Scan shift runs both clocks at 40 ns and keeps the same budgets in
-ns, which then leave more room.
+budget, given for the fast grade (6.666 ns) and the standard grade (7.5 ns).
+The data budgets are one set in ns for both grades. Up to release 1.4 they
+were 5.5 ns, which at 6.666 ns left the partition 0.966 ns and failed its
+input registers by 0.297 ns (Release 1.4 at the fast grade, in runs/). Scan
+shift runs both clocks at 40 ns and keeps the same budgets in ns, which then
+leave more room.
 
 Figures
 -------
@@ -66,7 +70,8 @@ Register setup, with the scan multiplexer          0.40 ns
 Repeated Metal3 or Metal4 wire                     0.57 ns/mm
 Clock skew between a top and a partition register  0.15 ns
 Late derate on cells and wires                     5%
-Setup uncertainty, clk and ring_clk                0.225 ns, 1.2 ns
+Setup uncertainty, clk (standard, fast)            0.225 ns, 0.2 ns
+Setup uncertainty, ring_clk                        1.2 ns
 =================================================  ==========
 
 The wire figure is the plan's repeated wire, which covers 3.5 mm in about
@@ -92,20 +97,20 @@ derated), or the register's clock to output and an output buffer
 ==================  ==========  ===========  ========  =========
 Interface           Route       Top's need   Budget    Top spare
 ==================  ==========  ===========  ========  =========
-``smp_`` in         2.7 mm      2.35 ns      5.5 ns    3.15 ns
-``cw_`` in          2.7 mm      2.35 ns      5.5 ns    3.15 ns
-``nbr_in_`` in      1.5 mm      1.63 ns      5.5 ns    3.87 ns
-``rb_`` out         2.7 mm      2.19 ns      5.5 ns    3.31 ns
-``nbr_out_`` out    1.5 mm      1.47 ns      5.5 ns    4.03 ns
-``cln_`` out        1.5 mm      1.47 ns      5.5 ns    4.03 ns
+``smp_`` in         2.7 mm      2.35 ns      4.6 ns    2.25 ns
+``cw_`` in          2.7 mm      2.35 ns      4.6 ns    2.25 ns
+``nbr_in_`` in      1.5 mm      1.63 ns      4.6 ns    2.97 ns
+``rb_`` out         2.7 mm      2.19 ns      4.6 ns    2.41 ns
+``nbr_out_`` out    1.5 mm      1.47 ns      4.6 ns    3.13 ns
+``cln_`` out        1.5 mm      1.47 ns      4.6 ns    3.13 ns
 ==================  ==========  ===========  ========  =========
 
-The partition keeps 1.775 ns against its need of at most 0.63 ns, so about
-1.1 ns is spare on its side. The top's side keeps at least 3.15 ns spare,
-because its routes may detour round the SRAM strips, which block Metal1 to
-Metal4. The worst whole path, the input bus to ``u_part3``, needs
-2.35 + 0.63 + 0.225 = 3.2 ns of the 7.5 ns period, far inside the 5% of the
-period (0.375 ns) that every bus must keep in hand.
+The partition keeps 1.866 ns at the fast grade against its need of at most
+0.63 ns, so about 1.2 ns is spare on its side. The top's side keeps at least
+2.25 ns spare, because its routes may detour round the SRAM strips, which
+block Metal1 to Metal4. The worst whole path, the input bus to ``u_part3``,
+needs 2.35 + 0.63 + 0.2 = 3.18 ns of the 6.666 ns period, far inside the 5%
+of the period (0.333 ns) that every bus must keep in hand.
 
 Configuration ring
 ------------------
@@ -123,10 +128,11 @@ Test ports
 
 The scan chains run from the top's ports to the partitions' pins with no
 register between them. The partition's scan and test budgets are 73.33% of
-the clock period, which is 5.5 ns in functional mode like the data ports,
-and the top's own are 20%. In functional mode the chains are still timed,
-so the route from a top port to the farthest partition pin must fit in
-5.5 - 1.5 = 4.0 ns. A budget of 40% (3.0 ns) left 1.5 ns for that route and
+the clock period (5.5 ns at the standard grade and 4.89 ns at the fast
+grade in functional mode), and the top's own are 20%. In functional mode
+the chains are still timed, so the route from a top port to the farthest
+partition pin must fit in 5.5 - 1.5 = 4.0 ns, or 4.89 - 1.33 = 3.56 ns at
+the fast grade. A budget of 40% (3.0 ns) left 1.5 ns for that route and
 was missed in flat timing (4.03 ns at ``u_part3``'s ``scan_in[0]``). In scan
 shift the top keeps 29.3 - 8 = 21.3 ns for the same route.
 
@@ -139,11 +145,12 @@ to a clock. The partition bounds the path from its ``rst_n`` and
 ``ring_rst_n`` pins at 5.0 ns and the top bounds the path from its ports,
 the route to the partition pins included, at 7.5 ns. The whole path to the
 farthest register is then at most 12.5 ns, within the minimum reset length
-of two core cycles (15 ns).
+of two core cycles (15 ns at the standard grade, 13.33 ns at the fast).
 
 Paths between ``clk`` and ``ring_clk`` end in a two-flop synchroniser or in
 data that is held while its qualifier passes one. They are bounded at one
-core period (7.5 ns), with the clock latency left out, and carry no hold
+core period of the grade (7.5 or 6.666 ns), with the clock latency left out,
+and carry no hold
 check. Held data then settles before the first edge at which the
 synchronised qualifier can take it.
 

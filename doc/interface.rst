@@ -12,7 +12,7 @@ Top-level ports
 =====================  =====  =====  ============  ===========================================
 Port                   Dir    Width  Clock         Function
 =====================  =====  =====  ============  ===========================================
-``clk``                in     1                    core clock, 133.33 MHz
+``clk``                in     1                    core clock, 133.33 or 150 MHz
 ``rst_n``              in     1      async         core reset, active low
 ``ring_clk``           in     1                    ring clock, 25 MHz
 ``ring_rst_n``         in     1      async         ring reset, active low
@@ -32,6 +32,21 @@ Port                   Dir    Width  Clock         Function
 ``scan_in``            in     10     shift mode    chain inputs
 ``scan_out``           out    10     shift mode    chain outputs
 =====================  =====  =====  ============  ===========================================
+
+The core clock runs at 133.33 MHz in the standard grade and at 150 MHz in
+the fast grade. Both grades are the same design and the same layout.
+
+A sample taken from ``corr_data`` at rising edge n leaves on ``det_data``
+just after edge n+17, so the detector takes it at edge n+18. The latency is
+18 cycles at both grades (17 up to release 1.4). ``det_valid`` is
+``corr_valid`` delayed by the same 18 cycles, and ``det_first`` marks bin 0
+of an accepted shot on the same edge as that bin's ``det_data``.
+
+The top registers ``corr_valid``, ``strobe_shot`` and ``strobe_adapt`` at
+the pins, beside ``corr_data``. The framing rules of the specification are
+unchanged at the ports: a strobe and the valid edges are judged at the same
+edges as before, and only the internal status counters change one edge
+later.
 
 Scan chains keep to one clock domain. Chain k (0 to 3) is ``u_part<k>``'s core
 chain, chain 4+k its ring chain, chain 8 the top's core chain and chain 9 the

@@ -30,6 +30,9 @@ Clocking
 Clock           Functional  Scan shift    Uncertainty (hold, setup)
 ==============  ==========  ============  ====================================
 ``clk``         7.5 ns      40 ns         50 ps, 3% of the period
+                (standard),
+                6.666 ns
+                (fast)
 ``ring_clk``    40 ns       40 ns         50 ps, 3% of the period
 ==============  ==========  ============  ====================================
 
@@ -42,12 +45,44 @@ test enable on ``scan_en``. ``test_mode`` bypasses the reset synchronisers.
 
 Each level has four reset synchronisers: each reset into its own domain and
 into the other one. The partitions take the raw reset ports, so every level
-releases on the same edge.
+releases on the same edge. The top's south strip has a fifth core
+synchroniser of its own, so that the output registers do not hang at the far
+end of the core reset's tree. It may release one edge apart from the core,
+which the outputs never show, because the partitions' outputs are still
+invalid then.
 
 The only paths between ``clk`` and ``ring_clk`` are two-flop synchronisers
 on request, acknowledge and reset levels, and held staging or status data
 that a synchronised request qualifies. These paths are bounded with a
 maximum delay of one ``clk`` period and have no hold check.
+
+Grades
+------
+
+The block is built once and signed off at two grades of the core clock. The
+standard grade runs ``clk`` at 133.33 MHz (7.5 ns, 0.225 ns of setup
+uncertainty). The fast grade runs it at 150 MHz (6.666 ns, 0.2 ns), for a
+300 MS/s receive ADC decimated by two. The ring clock, scan shift and the
+port budgets of the top (correlator 4.1 ns, strobes 3.4 ns, detector 3.0 ns,
+ring 18 ns) are the same at both, because the world outside sets them.
+
+* Both levels are closed at 6.666 ns. The same netlists, layouts and
+  parasitics are signed off at both grades, so the hand-off has one GDS,
+  LEF, netlist and SPEF per level and Liberty and constraints per grade.
+* The constraints of each mode take the core period from the variable
+  ``grade`` (``standard`` or ``fast``). The layout and synthesis read the
+  fast grade.
+* The partition's data budgets are one set in ns (Budgets) that holds at
+  6.666 ns, and so at 7.5 ns too.
+* The lag select and the replica sum are two register stages, so the
+  latency is 18 cycles at both grades. At 6.666 ns the one-stage replica of
+  release 1.4 missed by 0.17 ns in the partition and flat, and its power
+  headroom at 133.33 MHz (about 4%) ruled out closing it by sizing.
+* Power is held to release 1.3's figures at 133.33 MHz (83.1 mW for the
+  top with its partitions, 18.56 mW for the partition) and to those figures
+  scaled by frequency at 150 MHz (93.5 mW and 20.88 mW), on the bench's
+  workload. Static IR drop is held to 2.0% in the partition and 1.0% at the
+  top at 150 MHz.
 
 Floorplan
 ---------
@@ -144,25 +179,18 @@ Ring                             top region, ``u_part0`` to ``u_part3`` in   non
                                  strip and the west strip
 ===============================  ==========================================  ======================
 
-The correlator's ``corr_valid`` is the one input of the sample path that
-the west strip does not register first. It qualifies the sample of its own
-edge: the input registers take ``corr_data`` and ``smp_valid`` under it,
-and the framing logic (``u_shot_ctrl``) decides at that same edge whether
-the sample is bin 0 of a shot, so that ``smp_first`` and ``smp_apply``
-leave beside it. A register at the pin would put the framing decision one
-edge behind the data, and keeping the two aligned would take a second
-stage on all 96 data bits and ``smp_valid``: 97 more flip-flops and one
-more cycle of latency (18 of the 19 allowed), for a path that meets its
-cycle. The pin sits on the west edge beside the correlator pins of
-channels 2 and 3 (y 763 um). Its buffer tree runs up the west strip to the
-input registers and through c01 to the framing registers, which the
-placer puts at the west end of c01 and of the top region, about 1.1 mm in
-all. Out of the 7.5 ns cycle it has the 3.4 ns left after its 4.1 ns input
-delay. In the sign-off of release 1.1 (func, slow corner) its worst path,
-into the input register of ``smp_data[92]``, keeps 0.198 ns and is the
-top's worst setup path (1.138 ns in release 1.0). The hold repair put two
-delay cells of about 0.62 ns each on that branch of the tree. Which hold
-path they serve was not traced.
+Every input of the sample path is registered in the west strip, and that
+includes ``corr_valid`` and the two strobes. The input registers take
+``corr_data`` unmasked, one copy of ``corr_valid`` for each partition, and a
+copy of ``corr_valid``, ``strobe_shot`` and ``strobe_adapt`` for the framing
+logic (``u_shot_ctrl``). The framing logic and the commit control run one
+edge behind the pins, so ``smp_first`` and ``smp_apply`` come from their
+registers through one gate and leave on the same edge as ``smp_data``, which
+is the registered data masked by its branch's valid copy beside the
+registers. The latency does not change by this. Up to release 1.4
+``corr_valid`` reached the framing logic and the 96-bit mask raw, across
+1 to 2 mm of the top, and set the top's worst path and its spread over
+placement seeds (1.02 to 1.49 ns at 7.5 ns).
 
 A repeated Metal3 or Metal4 wire at the slow corner covers 3.5 mm in about
 2 ns, so cycle counts are set by routing capacity and repeater sites. Along a
@@ -349,7 +377,7 @@ Making a metal-only change
 A fix starts from the routed database of the release that it changes,
 which ``make`` still builds from that release's sources, and changes no
 base layer. The RTL, the reference model and the bench take the fix as
-patches (eco/) applied to a copy in build/, so that the release's own
+patches applied to a copy in build/, so that the release's own
 sources stay as they were, and the patched RTL is synthesized there as the
 reference of the equivalence check. A scripted stage finds the cells of
 the changed logic by their registers, checks them, takes the nearest free
@@ -362,7 +390,9 @@ own, whose frozen check starts from the rebuilt release and keeps ports,
 pins, pin order, outline, base layers and clock tree, with the cells
 added, removed, moved and resized held at 0 and the nets rerouted at the
 count that the fix plans. Release 1.4 was made this way (Sorrento-XTC
-release notes, Release 1.4).
+release notes, Release 1.4). Its patches, stage and configuration stay at
+its own commit (``5ea3dcd``), from which it is built. From release 2.0 its
+change is part of the RTL, the model and the cases.
 
 The spare flops stay off the scan chains. On a chain a spare's output
 would drive the next flop's scan input, so it would no longer be open, and

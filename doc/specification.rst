@@ -78,10 +78,12 @@ is low, ``det_data`` and ``det_first`` are zero.
 Latency
 -------
 
-A sample taken from ``corr_data`` at rising edge n passes 17 registers. Its
-cleaned sample appears on ``det_data`` just after edge n+16, and the detector
-takes it at edge n+17. The latency is 17 cycles. It is the same for every channel and for every value of
-``NUM_LAGS``.
+A sample taken from ``corr_data`` at rising edge n passes 18 registers. Its
+cleaned sample appears on ``det_data`` just after edge n+17, and the detector
+takes it at edge n+18. The latency is 18 cycles at both grades of the core
+clock. It is the same for every channel and for every value of
+``NUM_LAGS``. Releases up to 1.4 had 17, with the lag select and the replica
+sum in one stage.
 
 =================================================  =========
 Stage                                              Registers
@@ -89,12 +91,16 @@ Stage                                              Registers
 Top input register                                 1
 Partition input register (``smp_``)                1
 Lookahead window, 8 bins and 2 exchange cycles     10
-Lag select and replica sum                         1
+Lag select and half sums                           1
+Replica sum                                        1
 Multiply                                           2
 Subtract, round, saturate (``cln_`` register)      1
 Top output register                                1
-Total                                              17
+Total                                              18
 =================================================  =========
+
+The statistics P and E take the replica and the residual of the same bin,
+so they move with the replica, one edge later than in release 1.4.
 
 The figure ``latency_cycles`` of the workload run is this number as measured
 at the ports. The figure ``bins_per_cycle`` is the number of valid cleaned
