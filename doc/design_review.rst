@@ -207,3 +207,178 @@ specification was written, and 14 to 18 by a second review of the plan.
      - model test and bench run framing (part short_shot)
      - done: framing (part short_shot) passes, and the three counter reads
        that it left unchecked are now checked; the design was already right
+
+Fast grade
+----------
+
+The fast grade's plan was reviewed against its budgets, from the
+requirements, the plan, the fast grade's limits and the measured figures of
+release 1.4. Findings 19 and 20 are that review's two findings, and the plan
+carries their fixes (Sorrento-XTC implementation plan, Grades and Bus
+routes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 28 22 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 19
+     - ``corr_valid`` reaches the shot control and the 96-bit valid mask
+       raw, across 1 to 2 mm of the top. After its 4.1 ns input budget it
+       kept about 0.21 ns at 6.666 ns at the worst of four seeds, and its
+       spread over seeds (0.47 ns) was wider than that.
+     - high
+     - ``corr_valid`` and both strobes are registered in the west strip
+       beside ``corr_data``; the shot control and the commit control run
+       from the registered copies one edge behind the pins, and
+       ``smp_first`` and ``smp_apply`` leave on ``smp_data``'s edge.
+     - trace of release 1.4 at 6.666 ns (runs/, Release 1.4 at the fast
+       grade); the top's setup over four placement seeds (runs/, Top
+       routability); bench runs framing (parts framing, short_shot,
+       long_shots) and commit_sweep
+     - done: the bench passes all 16 items with the framing inputs
+       registered; the pin registers keep 0.967 ns (``corr_valid``) and
+       1.836 ns (strobes) in the flow at 6.666 ns, slow corner
+   * - 20
+     - The replica datapath misses 6.666 ns: the period and uncertainty
+       cost 0.809 ns, so the lag select and replica sum would stand at
+       about -0.30 ns in the partition and -0.17 ns flat, and the power
+       headroom at 133.33 MHz (about 4%) rules out sizing.
+     - high
+     - The lag select and the replica sum are two register stages, the
+       statistics delayed with the replica; latency 18 cycles at both
+       grades, exchange still two cycles.
+     - trace of release 1.4 at 6.666 ns; placed trial of 17 cycles (runs/,
+       Placed trial of 17 cycles); flat timing at both grades; bench figure
+       ``latency_cycles``
+     - done: the bench gives ``latency_cycles`` 18 and
+       ``bins_per_cycle`` 1; the trial's partition kept 0.358 ns on its
+       replica, but flat timing and power were not run on it, so 17 cycles
+       was not kept
+
+Review of the two-stage replica and the registered framing inputs
+-----------------------------------------------------------------
+
+The change for findings 19 and 20 was reviewed once more, from the
+requirements, the plan and the change to the RTL alone. Its rows follow.
+Where the reviewer estimated a risk from the floorplan, the covering run
+gives the measured figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 28 22 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 21
+     - ``smp_first`` and ``smp_apply`` leave the top through a gate after
+       the shot and commit controls' registers, so they could run some 5 to
+       7 mm from the west strip through the top region to ``u_part3``
+       within one cycle.
+     - high
+     - None in the RTL: the framing registers are placed beside the west
+       strip, and the paths are timed as every other bus, against 5% of
+       the period.
+     - flat timing and the bus plan at both grades; flow timing of the
+       paths into the partitions' input registers
+     - done in the flow at 6.666 ns, slow corner: ``smp_first`` keeps
+       2.835 ns and ``smp_apply`` 2.090 ns at the worst partition
+   * - 22
+     - The strobes are registered in the west strip, about 2.2 to 2.5 mm
+       from their pins on the notch, so the raw strobe still crosses the
+       top.
+     - medium
+     - None: a single register on each input aligns it with
+       ``corr_valid``, and the route fits the 3.4 ns budget.
+     - flow timing of the strobe pins at 6.666 ns
+     - done: both strobes keep 1.836 ns to their registers
+   * - 23
+     - At 18 cycles one of the two reserve cycles is left, so a station on
+       both the input and the output bus would exceed 19.
+     - medium
+     - None needed: every bus closes in one cycle without a station.
+     - bus plan at both grades
+     - open until the release run's bus plan
+   * - 24
+     - Alignment of the replica, the statistics, the coefficient fetch and
+       use, and the bank write after the extra stage.
+     - note
+     - None: every consumer moves by exactly one edge, and the tap index
+       grows with age.
+     - bench runs lag_edges, workload, step_zero and cancel_off_adapt,
+       which compare cleaned samples and readback words (P, E and c) with
+       the model
+     - done: all pass
+   * - 25
+     - The split is unbalanced: the first stage keeps the select and a
+       three-term sum, the second one add.
+     - low
+     - None: the partition closes at 6.666 ns.
+     - the partition's setup at 6.666 ns
+     - done: 0.377 ns in the flow at the slow corner
+   * - 26
+     - The commit's copy and acknowledge edges at the ports after the
+       ready logic moved one edge back.
+     - note
+     - None: copy and acknowledge fall on the same port edges as in
+       release 1.4.
+     - bench runs commit_sweep, ring_regs (parts cut_commit,
+       cut_refused) and reset_min
+     - done: all pass
+   * - 27
+     - A ring reset that drops the request as the ready flags rise leaves
+       one edge more between the raw request and the ready logic.
+     - low
+     - None: the ready logic, the shot start and the copy all moved by the
+       same edge, so the window before a copy holds as many edges as in
+       release 1.4, and the staging registers hold for three ring edges
+       after a ring reset.
+     - bench runs reset_ring and ring_regs
+     - done: both pass
+   * - 28
+     - The added flip-flops (about 117 a partition) raise the power on the
+       workload.
+     - medium
+     - Measured against the power targets of both grades.
+     - sign-off power at both grades
+     - open until the release run's power
+   * - 29
+     - A cut shot followed by an early shot could overwrite the next
+       coefficients before a partial zone loads them, or write zone 63 to
+       the other bank.
+     - medium
+     - None needed: shots start at least 1,100 edges apart and hold at
+       most 1,024 bins, so the next bin 0 comes at least 76 edges after the
+       last bin, and both hazards lie within 20 edges.
+     - bench run framing (parts short_shot, long_shots)
+     - done: passes
+   * - 30
+     - No raw port is read deep in the top, and the new registers reset and
+       scan correctly.
+     - note
+     - None.
+     - four-state check after reset and scan shift simulation
+     - open until the release run's checks
+   * - 31
+     - Latency and exchange figures.
+     - note
+     - None.
+     - bench figures ``latency_cycles`` and ``bins_per_cycle``
+     - done: 18 and 1
+   * - 32
+     - The documents and a comment still gave 17 cycles and the old fetch
+       offset.
+     - low
+     - The specification, the interface, the plan and the comment in
+       ``xtc_coef_ctrl`` updated.
+     - this review
+     - done
