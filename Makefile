@@ -65,9 +65,14 @@ model-tests: $(CHECKS)/model-tests.done
 
 case-check: $(CHECKS)/case-check.done
 
+# the fast grade's design descriptions, written from the standard grade's
+.PHONY: grade-designs
+grade-designs:
+	python3 scripts/grade_design.py --check
+
 # The sign-off runs come last, so that a failing bench or mutant run stops
 # CI only after the flow's own steps have run.
-ci: model-tests case-check xprop synth equivalence floorplan-check layout-check layout-timing scan-shift early signoff-ci
+ci: model-tests case-check grade-designs xprop synth equivalence floorplan-check layout-check layout-timing scan-shift early signoff-ci
 
 # feed points of the static IR drop, against the routed layouts
 .PHONY: power-sources

@@ -1,4 +1,5 @@
 include = ["signoff/sorrento_xtc.limits.toml", "signoff/sorrento_xtc.common.toml"]
+design = "design.json"
 
 [[macro]]
 name = "xtc_partition"

@@ -1,4 +1,5 @@
 include = ["signoff/sorrento_xtc_150mhz.limits.toml", "signoff/sorrento_xtc.common.toml"]
+design = "designs/sorrento_xtc_150mhz.json"
 
 [[macro]]
 name = "xtc_partition"

@@ -1,4 +1,5 @@
 include = ["signoff/xtc_partition.limits.toml", "signoff/xtc_partition.common.toml"]
+design = "designs/xtc_partition.json"
 
 [[mode]]
 name = "func"

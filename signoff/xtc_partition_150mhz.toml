@@ -1,4 +1,5 @@
 include = ["signoff/xtc_partition_150mhz.limits.toml", "signoff/xtc_partition.common.toml"]
+design = "designs/xtc_partition_150mhz.json"
 
 [[mode]]
 name = "func"
