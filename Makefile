@@ -156,7 +156,7 @@ $(STAMPS)/model-tests: FORCE
 	@$(INPUT_HASH) $@ "$(PYTHON_VERSION)" model
 
 $(STAMPS)/case-check: FORCE
-	@$(INPUT_HASH) $@ "$(PYTHON_VERSION)" model tests/cases
+	@$(INPUT_HASH) $@ "$(PYTHON_VERSION)" model tests/cases tests/cases_fast
 
 $(STAMPS)/synth-xtc_partition: FORCE
 	@$(INPUT_HASH) $@ "$(SYNTH_VERSION)" $(RTL_COMMON) $(RTL_PARTITION) $(SDC_PARTITION) $(SYNTH_SCRIPT)
@@ -170,7 +170,7 @@ $(STAMPS)/equiv-xtc_partition: $(PART_PLACED_NETLIST) $(SYNTH_DIR)/xtc_partition
 	  $(RTL_COMMON) $(RTL_PARTITION) $(EQUIV_SCRIPT)
 
 $(addprefix $(STAMPS)/signoff-,$(SIGNOFF_LEVELS)): FORCE
-	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_CHECKS)" design.json designs rtl tb tests/cases model signoff \
+	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_CHECKS)" design.json designs rtl tb tests/cases tests/cases_fast model signoff \
 	  constraints flow/settings.tcl
 
 $(STAMPS)/early-xtc_partition: $(PART_PLACED_DEF) FORCE
@@ -196,6 +196,9 @@ $(CHECKS)/case-check.done: $(STAMPS)/case-check
 	@mkdir -p $(@D)
 	python3 tests/cases/gen_cases.py --check > $(CHECKS)/case-check.log 2>&1 || { tail -30 $(CHECKS)/case-check.log; exit 1; }
 	grep '^total ' $(CHECKS)/case-check.log
+	python3 tests/cases/gen_cases.py --period-ps 6667 --out tests/cases_fast --check > $(CHECKS)/case-check-fast.log 2>&1 \
+	  || { tail -30 $(CHECKS)/case-check-fast.log; exit 1; }
+	grep '^total ' $(CHECKS)/case-check-fast.log
 	touch $@
 
 # sign-off checks of CI

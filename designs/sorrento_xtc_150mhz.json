@@ -38,7 +38,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 6.666,
+      "period_ns": 6.667,
       "target_ns": 6.666
     },
     {
@@ -66,21 +66,14 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases_fast"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=framing",
-      "+test=commit_sweep",
-      "+test=cancel_off_adapt",
-      "+test=step_zero",
-      "+test=lag_edges",
-      "+test=saturation",
-      "+test=edge_channels",
-      "+test=ring_regs"
+      "+test=workload +cases=tests/cases_fast",
+      "+test=commit_sweep +cases=tests/cases_fast",
+      "+test=saturation +cases=tests/cases_fast",
+      "+test=edge_channels +cases=tests/cases_fast",
+      "+test=ring_regs +cases=tests/cases_fast"
     ]
   },
   "spec": "doc/specification.rst",

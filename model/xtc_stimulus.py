@@ -1,9 +1,13 @@
+import math
 from dataclasses import dataclass
 
 from xtc_arith import NUM_CHANNELS
 
 CLK_PERIOD_PS = 7500
 RING_PERIOD_PS = 40000
+# ring cycles within which the two clocks must line up again for every phase
+# to be checked; a longer repeat drifts, and only a case's own span is checked
+SHORT_REPEAT = 64
 
 MIN_RING_RESET = 4
 ENERGY_MIN_ADDRESS = 0x10
@@ -79,9 +83,25 @@ class Clocks:
         rise = self.ring_edge(header_edge + 5)
         return self.core_edge_after(rise) + 1
 
-    def clear_of_edges(self, margin_ps=500):
-        # ring edges and ring input changes keep margin_ps from clk edges and
-        # from core input changes
+    def repeat_cycles(self):
+        return self.period_ps // math.gcd(self.period_ps, RING_PERIOD_PS)
+
+    def drifts(self):
+        return self.repeat_cycles() > SHORT_REPEAT
+
+    def clear_of_edges(self, margin_ps=500, span_ps=None):
+        # with span_ps, ring edges up to span_ps keep margin_ps from clk edges,
+        # as the bench checks them. Without it, at every phase, ring edges and
+        # ring input changes keep margin_ps from clk edges and from core input
+        # changes.
+        if span_ps is not None:
+            m = 0
+            while self.ring_edge(m) <= span_ps:
+                offset = self.ring_edge(m) % self.period_ps
+                if min(offset, self.period_ps - offset) < margin_ps:
+                    return False
+                m += 1
+            return True
         half = self.period_ps // 2
         for m in range(self.period_ps):
             for mark in (self.ring_edge(m), self.ring_input(m)):
@@ -95,7 +115,8 @@ class Builder:
     def __init__(self, core_cycles, ring_start_ps, period_ps=CLK_PERIOD_PS,
                  random_start=False):
         self.clocks = Clocks(ring_start_ps, period_ps)
-        if not self.clocks.clear_of_edges():
+        # a drifting ring phase is checked in build(), over the case's final span
+        if not self.clocks.drifts() and not self.clocks.clear_of_edges():
             raise ValueError("ring start %d ps lies too close to a clk event" % ring_start_ps)
         last_time = self.clocks.core_edge(core_cycles - 1)
         ring_cycles = self.clocks.ring_edge_after(last_time)
@@ -199,7 +220,17 @@ class Builder:
             line = self.commit(line)
         return line, header
 
+    def check_span(self):
+        # the bench checks ring edges up to one clk period past the last edge
+        span_ps = self.clocks.core_edge(self.core_cycles)
+        if not self.clocks.clear_of_edges(span_ps=span_ps):
+            raise ValueError("ring start %d ps drifts to within 500 ps of a clk edge in %d clk "
+                             "cycles of %d ps" % (self.clocks.ring_start_ps, self.core_cycles,
+                                                  self.clocks.period_ps))
+
     def build(self):
+        if self.clocks.drifts():
+            self.check_span()
         return Stimulus(list(self.rst_n), list(self.strobe), list(self.adapt),
                         list(self.valid), list(self.data), list(self.ring_rst_n),
                         list(self.ring_valid), list(self.ring_data),

@@ -12,11 +12,15 @@ sys.path.insert(0, str(ROOT / "model"))
 from xtc_arith import (COPY_EDGES, DEFAULT_NUM_LAGS as NUM_LAGS, LAG_MAX, LAG_MIN,  # noqa: E402
                        LATENCY, NUM_CHANNELS, NUM_ZONES, SHOT_BINS, SHOT_SPACING,
                        pair_neighbour, unpack_readback)
-from xtc_model import STAGING_RESET_EDGE, Group, Simulator, Trace, expected  # noqa: E402
-from xtc_stimulus import (CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE, RING_PERIOD_PS,  # noqa: E402
-                          TOP, Builder)
+from xtc_model import (STAGING_RESET_EDGE, AmbiguityError, Group, Simulator, Trace,  # noqa: E402
+                       expected)
+from xtc_stimulus import (CLK_PERIOD_PS, CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE,  # noqa: E402
+                          RING_PERIOD_PS, TOP, Builder, Clocks)
 
 CASES_DIR = Path(__file__).resolve().parent
+FOLDERS = {CLK_PERIOD_PS: CASES_DIR, 6667: CASES_DIR.parent / "cases_fast"}
+# clk period of the cases being written, set from --period-ps
+PERIOD_PS = CLK_PERIOD_PS
 RING_RESET_LINES = 4
 # first ring line after the release edge of the opening ring reset
 FIRST_LINE = RING_RESET_LINES + 2
@@ -34,11 +38,17 @@ def require(condition, text):
 # stimulus pieces
 
 def start(core_cycles, ring_start_ps, random_start=False):
-    builder = Builder(core_cycles, ring_start_ps, random_start=random_start)
+    builder = Builder(core_cycles, ring_start_ps, PERIOD_PS, random_start=random_start)
     if not random_start:
         builder.core_reset(0, 4)
         builder.ring_reset(0, RING_RESET_LINES)
     return builder
+
+
+def reserved(cycles):
+    # clk cycles that hold as many ring lines as `cycles` do at the standard
+    # period, for a part that is cut to its length later
+    return -(-cycles * CLK_PERIOD_PS // PERIOD_PS)
 
 
 def pulse_code(rng):
@@ -361,7 +371,7 @@ def reset_ring(ring_start_ps=23125):
 
 def reset_min(ring_start_ps=24375):
     rng = random.Random(404)
-    builder = Builder(30000, ring_start_ps, random_start=True)
+    builder = Builder(reserved(30000), ring_start_ps, PERIOD_PS, random_start=True)
     clocks = builder.clocks
     # both resets together at their minimum length, from a random start
     builder.core_reset(40, 2)
@@ -464,7 +474,7 @@ def transfer_resets(ring_start_ps=20625):
     # the drop of its acknowledge. The nodes are read after every reset, and
     # the next frame finds every node free.
     rng = random.Random(1919)
-    builder = start(90000, ring_start_ps)
+    builder = start(reserved(90000), ring_start_ps)
     clocks = builder.clocks
     line = FIRST_LINE
     aborts = []
@@ -985,7 +995,7 @@ def edge_channels(ring_start_ps=25625):
 
 def ring_regs(ring_start_ps=26875):
     rng = random.Random(1212)
-    builder = start(6400, ring_start_ps)
+    builder = start(reserved(6400), ring_start_ps)
     reads = []
     line = FIRST_LINE
 
@@ -1181,7 +1191,7 @@ def cut_commit(ring_start_ps=21875):
     # each far from any other commit, so that every node takes the header
     # and the cut alone must take each request back
     rng = random.Random(1818)
-    builder = start(4000, ring_start_ps)
+    builder = start(reserved(4000), ring_start_ps)
     reads = []
     line = FIRST_LINE
 
@@ -1269,7 +1279,7 @@ def cut_refused(ring_start_ps=24375):
     # of its own only while the top is busy too (model test), so this is how
     # such a refusal reaches a top that is free.
     rng = random.Random(2020)
-    builder = start(4000, ring_start_ps)
+    builder = start(reserved(4000), ring_start_ps)
     reads = []
     line = FIRST_LINE
 
@@ -1565,7 +1575,7 @@ def commit_core_reset(ring_start_ps=24375):
     rng = random.Random(1515)
     scene = Scene(rng)
     victims = sorted(scene.leaks)
-    builder = start(20000, ring_start_ps)
+    builder = start(reserved(20000), ring_start_ps)
     clocks = builder.clocks
     line, _ = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims,
                                 adapt={q: 2 for q in victims}, energy_min=3, commit=False)
@@ -1962,7 +1972,9 @@ class Part:
 def origin(clocks, edge_from, line_from, wanted_ps):
     # clk edge and ring line at which a later part starts, and the ring start
     # it sees from there. The run's ring phase gives the part the start it
-    # was written for, or one 1.25 ns away.
+    # was written for, or one 1.25 ns away. Where the phase drifts, the run
+    # sets it, and the part takes the nearest start on offer.
+    tolerance_ps = clocks.period_ps // 2 + 1 if clocks.drifts() else 1250
     best = None
     for edge in range(edge_from, edge_from + 48):
         line = round((clocks.period_ps * edge + wanted_ps - clocks.ring_start_ps) / RING_PERIOD_PS)
@@ -1971,24 +1983,28 @@ def origin(clocks, edge_from, line_from, wanted_ps):
         ring_start_ps = clocks.ring_edge(line) - clocks.period_ps * edge
         if best is None or abs(ring_start_ps - wanted_ps) < abs(best[2] - wanted_ps):
             best = (edge, line, ring_start_ps)
-    require(best and abs(best[2] - wanted_ps) <= 1250, "no start near %d ps" % wanted_ps)
+    require(best and abs(best[2] - wanted_ps) <= tolerance_ps, "no start near %d ps" % wanted_ps)
     return best
 
 
-def chain(parts):
+def default_start(part):
+    return inspect.signature(part).parameters["ring_start_ps"].default
+
+
+def chain(parts, ring_start_ps=None):
     # each part after the first follows an idle gap, from its own opening resets
     placed = []
     for part in parts:
         if placed:
             last = placed[-1]
-            wanted_ps = inspect.signature(part).parameters["ring_start_ps"].default
+            wanted_ps = default_start(part)
             edge, line, ring_start_ps = origin(
                 placed[0].builder.clocks, last.first_edge + last.builder.core_cycles + GAP_CYCLES,
                 last.first_line + last.builder.ring_cycles + GAP_LINES, wanted_ps)
             builder, verify = part(ring_start_ps)
         else:
             edge = line = 0
-            builder, verify = part()
+            builder, verify = part(ring_start_ps or default_start(part))
         placed.append(Part(part.__name__, builder, verify, edge, line))
     return placed
 
@@ -2062,9 +2078,101 @@ def as_alone(part, trace, core, ring):
             "%s: commit events differ from the part alone" % part.name)
 
 
+# ring starts where the phase drifts
+
+class LeftOut(CaseError):
+    pass
+
+
+MARGIN_PS = 500
+# a later try keeps this far from every start that failed its checks
+RETRY_STEP_PS = 250
+RETRIES = 4
+
+
+def clear_starts(wanted_ps, cycles):
+    # The ring phase moves by the same step at every ring edge, so the edges
+    # of a run stay clear when its first phase lies far enough inside the
+    # margins for the whole travel. Starts below half a ring period would put
+    # the first ring input change ahead of time zero.
+    low = RING_PERIOD_PS // 2 + MARGIN_PS
+    step = RING_PERIOD_PS % PERIOD_PS
+    if step > PERIOD_PS // 2:
+        step -= PERIOD_PS
+    lines = ((cycles + 1) * PERIOD_PS - low) // RING_PERIOD_PS + 1
+    travel = abs(step) * (lines - 1)
+    if travel > PERIOD_PS - 2 * MARGIN_PS:
+        raise LeftOut("%d clk cycles, over which the ring phase travels %d ps, more than the "
+                      "%d ps between the margins" % (cycles, travel, PERIOD_PS - 2 * MARGIN_PS))
+    first, last = MARGIN_PS, PERIOD_PS - MARGIN_PS
+    if step < 0:
+        first += travel
+    else:
+        last -= travel
+    starts = [start for start in range(max(low, wanted_ps - PERIOD_PS), wanted_ps + PERIOD_PS + 1)
+              if first <= start % PERIOD_PS <= last]
+    starts.sort(key=lambda start: (abs(start - wanted_ps), start))
+    return [start for start in starts
+            if Clocks(start, PERIOD_PS).clear_of_edges(MARGIN_PS, (cycles + 1) * PERIOD_PS)]
+
+
+def checked(parts):
+    # the run's stimulus and expected outputs, with every part's checks passed
+    stimulus = joined(parts)
+    core, ring, trace = expected(stimulus)
+    for part in parts:
+        seen = seen_by(part, core, ring, trace)
+        if len(parts) > 1:
+            as_alone(part, *seen)
+        part.verify(*seen)
+    return stimulus, core, ring, trace
+
+
+def fitted(name):
+    # Where the phase drifts, the first part's start moves to the nearest one
+    # that keeps the run clear. A start that fails the case's own checks is
+    # recorded and a start further off is tried.
+    parts = CASES[name]
+    if not Clocks(0, PERIOD_PS).drifts():
+        placed = chain(parts)
+        return (placed,) + checked(placed)
+    # the run's length, from the first of eight phases at which it builds
+    wanted_ps = default_start(parts[0])
+    cycles = None
+    for eighth in range(8):
+        try:
+            placed = chain(parts, wanted_ps + eighth * PERIOD_PS // 8)
+        except (CaseError, ValueError) as error:
+            reason = str(error)
+            continue
+        cycles = placed[-1].first_edge + placed[-1].builder.core_cycles
+        break
+    if cycles is None:
+        raise LeftOut("builds from no phase: %s" % reason)
+    tried = []
+    for ring_start_ps in clear_starts(wanted_ps, cycles):
+        if any(abs(ring_start_ps - start) < RETRY_STEP_PS for start, _ in tried):
+            continue
+        if len(tried) == RETRIES:
+            break
+        try:
+            placed = chain(parts, ring_start_ps)
+            return (placed,) + checked(placed)
+        except (CaseError, AmbiguityError, ValueError) as error:
+            tried.append((ring_start_ps, str(error)))
+    if not tried:
+        raise LeftOut("no start clear of the clk edges over %d clk cycles" % cycles)
+    raise LeftOut("fails its checks from every start tried: "
+                  + "; ".join("%d ps: %s" % entry for entry in tried))
+
+
 # file writing
 
-HEADER = "// written by tests/cases/gen_cases.py from the reference model; do not edit"
+def header():
+    if PERIOD_PS == CLK_PERIOD_PS:
+        return "// written by tests/cases/gen_cases.py from the reference model; do not edit"
+    return ("// written by tests/cases/gen_cases.py --period-ps %d from the reference model; "
+            "do not edit" % PERIOD_PS)
 
 
 def core_word(stimulus, n):
@@ -2122,7 +2230,7 @@ def case_files(stimulus, core, ring, groups):
         "core_alt.hex": core_alt,
         "ring_alt.hex": ring_alt,
     }
-    return {name: "\n".join([HEADER] + lines) + "\n" for name, lines in files.items()}
+    return {name: "\n".join([header()] + lines) + "\n" for name, lines in files.items()}
 
 
 def unchecked_reads(stimulus, ring, groups, first_line):
@@ -2191,32 +2299,43 @@ def read_lines(stimulus, ring):
 
 
 def main():
+    global PERIOD_PS
     parser = argparse.ArgumentParser(description="Writes the bench cases from the model.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in place instead of writing them")
-    parser.add_argument("--out", type=Path, default=CASES_DIR,
-                        help="folder to write the case folders into (default: tests/cases)")
+    parser.add_argument("--period-ps", type=int, default=CLK_PERIOD_PS,
+                        help="clk period of the cases (default: %d; 6667 for the fast grade)"
+                             % CLK_PERIOD_PS)
+    parser.add_argument("--out", type=Path,
+                        help="folder to write the case folders into (default: tests/cases, "
+                             "or tests/cases_fast at 6667 ps)")
     parser.add_argument("--bad", choices=BAD_INPUTS,
                         help="spoil one open point's expected values, for a bench run that "
                              "must fail; needs --out")
     args = parser.parse_args()
-    if args.bad and (args.check or args.out.resolve() == CASES_DIR):
+    PERIOD_PS = args.period_ps
+    if args.out is None:
+        if PERIOD_PS not in FOLDERS:
+            parser.error("no case folder for %d ps; give --out" % PERIOD_PS)
+        args.out = FOLDERS[PERIOD_PS]
+    if args.bad and (args.check or args.out.resolve() in FOLDERS.values()):
         parser.error("--bad writes only into a folder of its own (--out)")
     unknown = [name for name in args.names if name not in CASES]
     if unknown:
         parser.error("no case named %s" % ", ".join(unknown))
     total = 0
     stale = []
+    left_out = []
     for name in args.names or list(CASES):
-        parts = chain(CASES[name])
-        stimulus = joined(parts)
-        core, ring, trace = expected(stimulus)
-        for part in parts:
-            seen = seen_by(part, core, ring, trace)
-            if len(parts) > 1:
-                as_alone(part, *seen)
-            part.verify(*seen)
+        folder = args.out / name
+        try:
+            parts, stimulus, core, ring, trace = fitted(name)
+        except LeftOut as reason:
+            left_out.append((name, str(reason)))
+            if args.check and folder.exists():
+                stale.append(str(folder))
+            continue
         first_line = 0
         if stimulus.random_start:
             first_line = next(m for m, line in enumerate(ring) if line[0])
@@ -2227,7 +2346,6 @@ def main():
         groups = trace.groups
         if args.bad:
             ring, groups = spoiled(ring, groups, args.bad)
-        folder = args.out / name
         for filename, text in case_files(stimulus, core, ring, groups).items():
             path = folder / filename
             if args.check:
@@ -2247,12 +2365,14 @@ def main():
               % (name, stimulus.core_cycles, stimulus.ring_cycles, len(reads),
                  " ".join("%s %d" % item for item in sorted(kinds.items())) or "none",
                  core_open, ring_open))
-        if len(parts) > 1:
+        if len(parts) > 1 or PERIOD_PS != CLK_PERIOD_PS:
             for part in parts:
                 print("  %-18s from clk %d, ring line %d, ring start %d ps"
                       % (part.name, part.first_edge, part.first_line,
                          part.builder.clocks.ring_start_ps))
-    print("total %d clk cycles" % total)
+    print("total %d clk cycles at %d ps" % (total, PERIOD_PS))
+    for name, reason in left_out:
+        print("left out %s: %s" % (name, reason))
     if stale:
         print("out of date: %s" % ", ".join(stale))
         sys.exit(1)
