@@ -76,6 +76,7 @@ if {$design ne "xtc_partition"} {
 }
 
 # global route
+file delete [report_file 5_1_global_route_congestion.rpt] [report_file 5_1_global_route_first_congestion.rpt]
 utl::teeStringBegin
 global_route -congestion_iterations $congestion_iterations -critical_nets_percentage $critical_nets \
   -congestion_report_file [report_file 5_1_global_route_congestion.rpt] -verbose
@@ -88,6 +89,9 @@ foreach line [split $route_log "\n"] {
 }
 if {$overflow eq ""} {
   flow_fail "the global route printed no congestion table"
+}
+if {[file exists [report_file 5_1_global_route_congestion.rpt]]} {
+  file copy -force [report_file 5_1_global_route_congestion.rpt] [report_file 5_1_global_route_first_congestion.rpt]
 }
 estimate_parasitics -global_routing
 report_corners 5_1_global_route_first
