@@ -74,7 +74,7 @@ if {$design ne "xtc_partition"} {
 if {$design eq "xtc_partition"} {
   set place_density $partition_place_density
 } else {
-  set place_seed $top_place_seed
+  set place_seed [env_or TOP_PLACE_SEED $top_place_seed]
 }
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
