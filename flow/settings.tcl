@@ -101,7 +101,9 @@ set c01_mouth_keepout 36.0
 # c23, so they reach 160 um.
 set channel_end_band 160.0
 set c01_end_band 160.0
-set south_top_band 15.0
+# three gcell rows: with one row under the band the row below it ran a
+# track short at three of four seeds once c12 and c23 had their tracks
+set south_top_band 22.0
 set channel_end_density 40
 set partition_instances {u_part0 u_part1 u_part2 u_part3}
 set partition_halo 2.0
@@ -123,11 +125,11 @@ set place_density 0.60
 # short in the global route, where the partition has room to spread.
 set partition_place_density 0.55
 set place_seed 1
-# c23 stands within a few tracks of its capacity (Sorrento-XTC bus plan), so
-# the top's overflow there comes and goes with its placement. Of the top's
-# seeds 1 to 4 with these settings, 2 and 3 routed with none, and 3 kept
-# the most setup slack (Power recovery in release 1.3).
-set top_place_seed 3
+# The top's overflow comes and goes with its placement, a track or two in
+# the south strip's top row, at the c01 mouth or at the strips' corner. Of
+# seeds 1 to 4 with these settings seed 1 routed with none and kept the
+# most setup slack at the global route (Top routability, in runs/).
+set top_place_seed 1
 # nets of this many loads and more get a buffer tree by place
 set fanout_limit 8
 set fanout_tree_min 64
