@@ -18,6 +18,7 @@ def parse_arguments():
     parser.add_argument("--level", required=True)
     parser.add_argument("--report", required=True, help="the sign-off's report.json of the level")
     parser.add_argument("--configuration", help="the sign-off configuration's name, if not the level's")
+    parser.add_argument("--grade", default="", help="the grade whose folder holds the constraints")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--table", required=True)
     parser.add_argument("sections", nargs="+", help="MODE.CORNER=PATH of each read-back session")
@@ -75,7 +76,7 @@ def signoff_slacks(report, name, faults):
 
 
 # {(kind, mode, corner): ns} and the sessions whose constraints read cleanly
-def readback_slacks(level, sections, faults):
+def readback_slacks(level, prefix, sections, faults):
     slacks = {}
     clean = set()
     for entry in sections:
@@ -87,7 +88,7 @@ def readback_slacks(level, sections, faults):
         except OSError:
             faults.append("no read-back of %s %s (%s)" % (mode, corner, path))
             continue
-        sdc = "%s.%s.%s.sdc" % (level, mode, corner)
+        sdc = "%s%s.%s.%s.sdc" % (prefix, level, mode, corner)
         if re.search(r"^PASS %s$" % re.escape(sdc), text, re.MULTILINE):
             clean.add((mode, corner))
         for line in text.splitlines():
@@ -120,7 +121,8 @@ def main():
     faults = []
     names = corner_names(arguments.settings)
     signoff = signoff_slacks(arguments.report, arguments.configuration or level, faults)
-    readback, clean = readback_slacks(level, arguments.sections, faults)
+    prefix = arguments.grade + "/" if arguments.grade else ""
+    readback, clean = readback_slacks(level, prefix, arguments.sections, faults)
 
     rows = []
     reset_rows = []
@@ -175,7 +177,8 @@ def main():
     reset_header = ["level", "mode", "corner", "check", "sign-off", "read-back", "ps"]
     total = len(MODES) * len(CORNERS)
     verdict = "PASS" if not faults and agreed == total else "FAIL"
-    lines = ["slack of the hand-off constraints read back alone, against the sign-off (%s)" % arguments.report, "",
+    lines = ["slack of the hand-off constraints%s read back alone, against the sign-off (%s)"
+             % (" of the %s grade" % arguments.grade if arguments.grade else "", arguments.report), "",
              "Setup is the worst of setup and output_setup, hold the worst of hold and output_hold, in ns;",
              "ps is read-back less sign-off, and must stay within %.0f ps." % TOLERANCE_PS, ""]
     lines += table(header, rows)
@@ -183,8 +186,8 @@ def main():
     lines += table(reset_header, reset_rows)
     lines.append("")
     lines += ["  fault: %s" % fault for fault in faults]
-    lines.append("%s sdc_slack.txt: %d of %d mode and corner pairs agree within %.0f ps"
-                 % (verdict, agreed, total, TOLERANCE_PS))
+    lines.append("%s %ssdc_slack.txt: %d of %d mode and corner pairs agree within %.0f ps"
+                 % (verdict, prefix, agreed, total, TOLERANCE_PS))
     with open(arguments.table, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -1,7 +1,7 @@
 #!/bin/sh
 # read_views.sh LEVEL VIEWS SCRATCH REPORT [PARTITION_VIEWS]
-# SIGNOFF_REPORT names the sign-off's report.json of the level, and SIGNOFF_NAME
-# its configuration where that is not the level's own.
+# GRADE_CONFIGS pairs each grade to read with its sign-off configuration
+# (grade:configuration), and SIGNOFF_DIR holds each configuration's run.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -18,8 +18,9 @@ pin=${PIN:-}
 sta=${STA:-sta}
 openroad=${OPENROAD:-openroad}
 python_exe=${PYTHON_EXE:-python3}
-signoff_report=${SIGNOFF_REPORT:-build/signoff/$level/report.json}
-signoff_name=${SIGNOFF_NAME:-$level}
+grade_configs=${GRADE_CONFIGS:-standard:$level fast:${level}_150mhz}
+signoff_dir=${SIGNOFF_DIR:-build/signoff}
+grades=$(echo $(for pair in $grade_configs; do echo "${pair%%:*}"; done))
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2
 sram_gds=$kit/libs.ref/sg13g2_sram/gds
 rm -rf "$scratch" && mkdir -p "$scratch"
@@ -46,31 +47,44 @@ $pin "$python_exe" scripts/read_gds.py --level "$level" --gds "$views/$level.gds
   --kit-gds "$sram_gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds" --kit-gds "$sram_gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds" \
   $blocks --out "$scratch/gds.txt" > "$scratch/gds.log" 2>&1
 
-# abstract and timing models in a wrapper
+# abstract and timing models of each grade in a wrapper
 python3 scripts/wrapper_netlist.py "$level" "$views/$level.v" "$scratch/${level}_wrapper.v" > "$scratch/wrapper.log" 2>&1
-env STEP=block LEVEL="$level" VIEW_DIR="$views" WRAPPER="$scratch/${level}_wrapper.v" OUT="$scratch/block.txt" \
-  $pin "$openroad" -no_splash -exit scripts/read_views.tcl < /dev/null > "$scratch/block.log" 2>&1
-
-# netlist and parasitics
-env STEP=parasitics LEVEL="$level" VIEW_DIR="$views" PARTITION_VIEW_DIR="$partition_views" OUT="$scratch/parasitics.txt" \
-  $pin "$sta" -no_splash -exit scripts/read_views.tcl < /dev/null > "$scratch/parasitics.log" 2>&1
-
-# constraints of each mode and corner
-sessions=
-for mode in func shift; do
-  for corner in slow typ fast; do
-    env STEP=constraints MODE=$mode CORNER=$corner LEVEL="$level" VIEW_DIR="$views" PARTITION_VIEW_DIR="$partition_views" \
-      OUT="$scratch/$mode.$corner.txt" $pin "$sta" -no_splash -exit scripts/read_views.tcl < /dev/null \
-      > "$scratch/$mode.$corner.log" 2>&1
-    sessions="$sessions $mode.$corner=$scratch/$mode.$corner.txt"
-  done
+for grade in $grades; do
+  env STEP=block LEVEL="$level" GRADE=$grade VIEW_DIR="$views" WRAPPER="$scratch/${level}_wrapper.v" \
+    OUT="$scratch/$grade.block.txt" $pin "$openroad" -no_splash -exit scripts/read_views.tcl < /dev/null \
+    > "$scratch/$grade.block.log" 2>&1
 done
 
-# slack against the sign-off
-python3 scripts/handoff_sdc_compare.py --level "$level" --report "$signoff_report" --configuration "$signoff_name" \
-  --table "$(dirname "$report")/sdc_slack.txt" $sessions > "$scratch/slack.txt" 2>&1
+# netlist and parasitics, linked at the top to the first grade's partition
+first_grade=${grades%% *}
+env STEP=parasitics LEVEL="$level" VIEW_DIR="$views" PARTITION_VIEW_DIR="$partition_views/$first_grade" \
+  OUT="$scratch/parasitics.txt" $pin "$sta" -no_splash -exit scripts/read_views.tcl < /dev/null \
+  > "$scratch/parasitics.log" 2>&1
 
-python3 scripts/read_views_summary.py --level "$level" --out "$report" \
-  "$scratch/sums.txt" "$scratch/gds.txt" "$scratch/block.txt" "$scratch/parasitics.txt" \
-  $(for mode in func shift; do for corner in slow typ fast; do echo "$scratch/$mode.$corner.txt"; done; done) \
-  "$scratch/slack.txt"
+# constraints of each grade, mode and corner, and their slack against the
+# grade's sign-off
+sections=
+for pair in $grade_configs; do
+  grade=${pair%%:*}
+  config=${pair#*:}
+  sessions=
+  for mode in func shift; do
+    for corner in slow typ fast; do
+      out="$scratch/$grade.$mode.$corner.txt"
+      env STEP=constraints GRADE=$grade MODE=$mode CORNER=$corner LEVEL="$level" VIEW_DIR="$views" \
+        PARTITION_VIEW_DIR="$partition_views/$grade" OUT="$out" $pin "$sta" -no_splash -exit scripts/read_views.tcl \
+        < /dev/null > "$scratch/$grade.$mode.$corner.log" 2>&1
+      sessions="$sessions $mode.$corner=$out"
+      sections="$sections $out"
+    done
+  done
+  mkdir -p "$(dirname "$report")/$grade"
+  python3 scripts/handoff_sdc_compare.py --level "$level" --grade $grade --configuration "$config" \
+    --report "$signoff_dir/$config/report.json" --table "$(dirname "$report")/$grade/sdc_slack.txt" $sessions \
+    > "$scratch/$grade.slack.txt" 2>&1
+  sections="$sections $scratch/$grade.slack.txt"
+done
+
+python3 scripts/read_views_summary.py --level "$level" --grades "$grades" --out "$report" \
+  "$scratch/sums.txt" "$scratch/gds.txt" $(for grade in $grades; do echo "$scratch/$grade.block.txt"; done) \
+  "$scratch/parasitics.txt" $sections

@@ -13,6 +13,15 @@ proc view {suffix} {
   return "$::level.$suffix"
 }
 
+# Liberty views and constraints stand in a folder of their grade.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+proc graded {suffix} {
+  if {$::grade eq ""} {
+    return [view $suffix]
+  }
+  return "$::grade/[view $suffix]"
+}
+
 proc note {text} {
   puts $::section $text
   flush $::section
@@ -176,8 +185,8 @@ set pin_checks {ORD-2001 ORD-2002}
 proc step_block {} {
   global level view_dir corners tech_lef cell_lef
   set lef [view lef]
-  set libs [lmap corner $corners {view $corner.lib}]
-  set sdc [view func.slow.sdc]
+  set libs [lmap corner $corners {graded $corner.lib}]
+  set sdc [graded func.slow.sdc]
   set wrapper $::env(WRAPPER)
   checking $lef {*}$libs
   require [concat [lmap name [list $lef {*}$libs $sdc] {file join $view_dir $name}] [list $wrapper]] [list $lef {*}$libs]
@@ -212,7 +221,7 @@ proc step_block {} {
 
   define_corners {*}$corners
   foreach corner $corners {
-    set lib [view $corner.lib]
+    set lib [graded $corner.lib]
     read_kit_libraries $corner 0
     set before [library_names]
     foreach problem [captured [list read_liberty -corner $corner [file join $view_dir $lib]] $::pin_checks] {
@@ -267,7 +276,7 @@ proc step_block {} {
   # pins and arcs
   compare_pins $lef $lef_pins $ports
   foreach corner $corners {
-    set lib [view $corner.lib]
+    set lib [graded $corner.lib]
     if {![info exists library($corner)]} {
       continue
     }
@@ -301,7 +310,7 @@ proc step_block {} {
   note "  constraints $sdc at the wrapper's ports, clocks propagated from them"
 
   foreach corner $corners {
-    set lib [view $corner.lib]
+    set lib [graded $corner.lib]
     set line [format "  %-4s" $corner]
     foreach {kind delay} {setup max hold min} {
       set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
@@ -513,7 +522,7 @@ proc step_constraints {} {
   set corner $::env(CORNER)
   set netlist [view v]
   set spef [view $corner.spef]
-  set sdc [view $mode.$corner.sdc]
+  set sdc [graded $mode.$corner.sdc]
   checking $sdc
   set files [lmap name [list $netlist $spef $sdc] {file join $view_dir $name}]
   if {$level eq "sorrento_xtc"} {

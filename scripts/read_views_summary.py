@@ -9,6 +9,7 @@ MODES = ("func", "shift")
 def parse_arguments():
     parser = argparse.ArgumentParser(description="Gathers the readings of a level's hand-off views.")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--grades", default="", help="grades whose views stand in folders of their own")
     parser.add_argument("--out", required=True)
     parser.add_argument("sections", nargs="+")
     return parser.parse_args()
@@ -17,10 +18,13 @@ def parse_arguments():
 def main():
     arguments = parse_arguments()
     level = arguments.level
+    grades = arguments.grades.split()
     views = ["%s.%s" % (level, suffix) for suffix in
-             ["gds", "lef"] + ["%s.lib" % corner for corner in CORNERS] + ["v"]
-             + ["%s.spef" % corner for corner in CORNERS]
-             + ["%s.%s.sdc" % (mode, corner) for mode in MODES for corner in CORNERS]] + ["sha256sums.txt", "sdc_slack.txt"]
+             ["gds", "lef", "v"] + ["%s.spef" % corner for corner in CORNERS]] + ["sha256sums.txt"]
+    for prefix in ["%s/" % grade for grade in grades] or [""]:
+        views += ["%s%s.%s.lib" % (prefix, level, corner) for corner in CORNERS]
+        views += ["%s%s.%s.%s.sdc" % (prefix, level, mode, corner) for mode in MODES for corner in CORNERS]
+        views.append("%ssdc_slack.txt" % prefix)
 
     texts = []
     verdicts = {view: [] for view in views}
