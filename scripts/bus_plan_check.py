@@ -590,9 +590,37 @@ def read_slack(path):
     return slack
 
 
-def clock_periods(paths):
+def braced(text, start):
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[start + 1:index]
+    raise SystemExit("bus_plan_check: unbalanced braces in the constraints")
+
+
+# The core period is set in the branch of a switch on the grade, and the
+# other periods at the start of a line. The settings take effect in the
+# order of the text, as they would in Tcl.
+def clock_periods(paths, grade):
     text = "\n".join(open(path).read() for path in paths)
-    values = dict(re.findall(r"^set (\w+) ([\d.]+)\s*$", text, re.M))
+    settings = [(match.start(), match.group(1), match.group(2))
+                for match in re.finditer(r"^set (\w+) ([\d.]+)\s*$", text, re.M)]
+    switch = re.search(r"^switch -- \$grade \{", text, re.M)
+    if not switch:
+        raise SystemExit("bus_plan_check: no switch on the grade in %s" % ", ".join(paths))
+    branches = braced(text, switch.end() - 1)
+    branch = re.search(r"^\s*%s \{" % re.escape(grade), branches, re.M)
+    if not branch:
+        raise SystemExit("bus_plan_check: no branch for grade %s in %s" % (grade, ", ".join(paths)))
+    graded = [(switch.end(), match.group(1), match.group(2)) for match in
+              re.finditer(r"^\s*set (\w+) ([\d.]+)\s*$", braced(branches, branch.end() - 1), re.M)]
+    if "core_period" not in [name for _, name, _ in graded]:
+        raise SystemExit("bus_plan_check: the %s grade's branch sets no core_period" % grade)
+    values = {name: value for _, name, value in sorted(settings + graded)}
     periods = {}
     for name, variable in re.findall(r"create_clock -name (\w+) -period \$(\w+)", text):
         if variable in values:
@@ -757,6 +785,7 @@ def main():
     parser.add_argument("--route-settings", help="the routing settings with the layer adjustments")
     parser.add_argument("--slack", required=True, help="net slack table of the flat timing")
     parser.add_argument("--sdc", action="append", required=True, help="the top's constraints that set the clocks")
+    parser.add_argument("--grade", required=True, choices=["standard", "fast"], help="grade of the core clock")
     parser.add_argument("--timing-source", default="func mode, slow corner")
     parser.add_argument("--report", required=True)
     options = parser.parse_args()
@@ -773,7 +802,7 @@ def main():
     widths = {name: box[2] - box[0] if upright.get(name) else box[3] - box[1] for name, box in regions.items()}
     widths["top region"] = float(settings.get("channel_width", 40.0))
     context = Context(design, macros, layer_order, boxes, regions, upright, widths,
-                      read_slack(options.slack), clock_periods(options.sdc))
+                      read_slack(options.slack), clock_periods(options.sdc, options.grade))
     faults = settings_faults(regions, settings)
     notes = []
 
@@ -789,6 +818,9 @@ def main():
         "wiring: %s" % ("routed" if context.routed else
                         "none routed, so wires are estimated from placement and layers and feedthroughs go unchecked"),
         "slack: %s (%s)" % (options.slack, options.timing_source),
+        "periods: %s, %s grade; each bus keeps %.0f%% of its clock's period" % (
+            ", ".join("%s %g ns" % item for item in sorted(context.periods.items())), options.grade,
+            100 * SLACK_SHARE),
         "",
         "channels and strips (um; tracks run lengthwise on %s, capacity %s)"
         % (", ".join(context.counted), "after the router's adjustments" if adjustments else "with no adjustment read"),

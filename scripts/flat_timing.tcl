@@ -606,7 +606,7 @@ if {$partial > 0} {
 }
 set summary [file join $out_dir summary.txt]
 set handle [open $summary w]
-puts $handle "flat timing $mode $corner"
+puts $handle "flat timing $mode $corner, $::grade grade"
 puts $handle "parasitics: $parasitics_note"
 puts $handle [format "setup wns %s tns %.3f   hold wns %s tns %.3f" \
   [slack_text $setup_wns] $setup_tns [slack_text $hold_wns] $hold_tns]
@@ -636,9 +636,9 @@ foreach name $partition_instances {
 }
 puts $handle ""
 if {[llength $faults] == 0} {
-  puts $handle "PASS flat timing $mode $corner"
+  puts $handle "PASS flat timing $::grade $mode $corner"
 } else {
-  puts $handle "FAIL flat timing $mode $corner: [join $faults {, }]"
+  puts $handle "FAIL flat timing $::grade $mode $corner: [join $faults {, }]"
 }
 close $handle
 set handle [open $summary]

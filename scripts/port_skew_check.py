@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-"""usage: port_skew_check.py [--shift COPY:NS] --report FILE SESSION=port_skew.tsv ..."""
+"""usage: port_skew_check.py [--shift COPY:NS] --grade GRADE --sdc FILE ... --report FILE SESSION=port_skew.tsv ..."""
 
 import argparse
 import sys
 from collections import defaultdict
 
-# periods of the two clocks, and the skew that the port budgets allow
-# between a top register and a partition register: 2% of the period
-# (Partition port budgets, Figures)
-PERIODS = {"clk": 7.5, "ring_clk": 40.0}
+from bus_plan_check import clock_periods
+
+# the skew that the port budgets allow between a top register and a
+# partition register: 2% of the period (Partition port budgets, Figures)
 SKEW_SHARE = 0.02
 INTERFACES = ["smp_", "nbr_in_", "nbr_out_", "cln_", "rb_", "cw_", "ring_in_", "ring_out_"]
 
@@ -49,10 +49,16 @@ def read_pairs(path, shifts):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--report", required=True)
+    parser.add_argument("--grade", required=True, choices=["standard", "fast"], help="grade of the core clock")
+    parser.add_argument("--sdc", action="append", required=True, help="the top's constraints that set the clocks")
     parser.add_argument("--shift", action="append", default=[],
                         help="COPY:NS, added to every register arrival inside that copy")
     parser.add_argument("sessions", nargs="+", help="NAME=port_skew.tsv")
     options = parser.parse_args()
+    periods = clock_periods(options.sdc, options.grade)
+    for clock in ("clk", "ring_clk"):
+        if clock not in periods:
+            sys.exit(f"port_skew_check: no period for {clock} in {', '.join(options.sdc)}")
     shifts = {}
     for item in options.shift:
         copy, _, value = item.partition(":")
@@ -81,7 +87,7 @@ def main():
         for key in sorted(worst):
             copy, interface, way, clock = key
             skew, pin, inside, outside = worst[key]
-            limit = SKEW_SHARE * PERIODS[clock]
+            limit = SKEW_SHARE * periods[clock]
             status = "held" if abs(skew) <= limit else "MISSED"
             if status != "held":
                 faults.append(f"{name}: {copy} {pin} {way} skew {skew:+.3f} ns, limit {limit:.3f} ns")
@@ -102,7 +108,8 @@ def main():
 
     verdict = "PASS port skew" if not faults else "FAIL port skew"
     lines += [f"  {fault}" for fault in faults]
-    lines.append(f"{verdict}: {len(options.sessions)} sessions, limit 2% of the period")
+    lines.append(f"{verdict}: {len(options.sessions)} sessions at the {options.grade} grade, limit 2% of the period "
+                 f"({SKEW_SHARE * periods['clk']:.3f} ns on clk)")
     with open(options.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
