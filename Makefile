@@ -91,8 +91,16 @@ power-trace:
 	    --out runs/power_1.3_$$level.rst || exit 1; \
 	done
 
-.PHONY: handoff signoff
+.PHONY: handoff signoff flat-grades
 handoff: $(HANDOFF_FILES) handoff-read
+
+# flat timing, bus plan and port skew at both grades of the core clock
+# One make with -k runs every check, so that each session is timed once
+# and a failed check stops none of the others.
+FLAT_GRADE_CHECKS := $(foreach grade,standard fast,flat-timing-$(grade) bus-plan-$(grade) port-skew-$(grade))
+flat-grades:
+	@$(MAKE) --no-print-directory -k $(FLAT_GRADE_CHECKS) || { echo "flat-grades: a check failed, see above"; exit 1; }
+	@echo "flat-grades: $(FLAT_GRADE_CHECKS) passed"
 
 # release 1.0's layout
 # The frozen check of each level compares the new layout's ports, pin
