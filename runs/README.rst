@@ -75,6 +75,18 @@ R9    2026-12-24  ``d8c0d14``     ``sorrento_xtc``   routed, clock    1.469     
 E1    2026-12-24  ``5ea3dcd``     ``sorrento_xtc``   metal-only       1.467      0          0.087      0, 0      0    5,575,579     71.9%
                                                      change of R9,
                                                      GDS
+T1    2026-12-24  ``5ea3dcd``     ``xtc_partition``  R9 timed at      -0.297     n/a        0.077      0, 0      0    966,525       55.3%
+                                                     6.666 ns
+T1    2026-12-24  ``5ea3dcd``     ``sorrento_xtc``   E1 timed at      0.658      0          0.083      0, 0      0    5,575,579     71.9%
+                                                     6.666 ns
+P7    2026-12-24  ``e15d042``     ``xtc_partition``  routed, no ECO   0.028      0          n/a        n/a, 2    0    966,525       n/a
+                                                     (trial of 17
+                                                     cycles)
+R10   2026-12-24  ``9234f16``     ``xtc_partition``  routed, mode     0.375      0          0.081      0, 0      0    966,525       55.7%
+                                                     ECOs, GDS
+R10   2026-12-24  ``9234f16``     ``sorrento_xtc``   routed, clock    1.084      0          0.078      0, 0      0    5,575,579     71.9%
+                                                     and mode ECOs,
+                                                     GDS
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -167,3 +179,22 @@ moved or resized. Its figures are the sign-off's, since the stage times
 nothing itself: setup at the slow corner and hold at the fast one. Its
 overflow is that of R9's global route with the change's wires counted
 (``scripts/eco_gcells.py``).
+
+T1 is release 1.4's routed partition (R9) and changed top (E1) timed at
+the fast grade's 6.666 ns with the flow's final timing, before any change
+(Release 1.4 at the fast grade). Its figures are at the slow corner in
+func mode; the flat design missed by 0.169 ns on the replica.
+
+P7 is the placed and routed trial of the one-stage replica (17 cycles) at
+6.666 ns, the partition alone with the budgets of release 1.4 (Trial of 17
+cycles at the fast grade). Its worst path is a port input, and its replica
+path kept 0.358 ns. Hold was not repaired, and its overflow is that of the
+global route after repair.
+
+R10 is the layout of release 2.0, closed at the fast grade (Closure at the
+fast grade): the two-stage replica, the registered framing inputs, the
+partition's budgets of 4.6 ns, the south strip's own reset synchroniser,
+the mask gates in the west strip, one mesh stack per crossing in c12 and
+c23, a south band of three gcell rows and the top's placement seed 1. Its
+figures are the flow's ``6_final_func`` at 6.666 ns. The seeds of the top
+are in Tracks across c12 and c23.

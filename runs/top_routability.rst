@@ -124,12 +124,49 @@ under ``u_part3`` (six and one tracks), and none of the three sweeps
 overflows in c12 or c23. The partition ends its global route with none at
 its seed.
 
+South strip band and the chosen seed
+------------------------------------
+
+The south strip's top row under ``u_part2`` and ``u_part3`` held its cells
+at the channel ends' density in a band of 15 um, one gcell row. With c12
+and c23 freed, the router moved the readback, write and detector wires
+into that row and the one below it. The band now spans 22 um, three gcell
+rows (commit ``9234f16``), and the four seeds were routed globally again on
+that commit:
+
+=====  ===========  ============  ===========  =====================================
+Seed   Overflow     Setup, slow   Hold, fast   Place of the overflow
+       (first /     at global     at global
+       repair)      route (ns)    route (ns)
+=====  ===========  ============  ===========  =====================================
+1      0 / 0        1.004         0.224        none
+2      1 / 1        0.977         0.144        south and east strips' corner by
+                                               ``u_part3`` (x 3268.8, y 64.8 um)
+3      13 / 1       0.716         0.126        c01 (x 352.8, y 1015.2 um)
+4      3 / 2        0.775         0.170        c01 (x 223.2 and 288.0, y 1022.4
+                                               and 1029.6 um)
+=====  ===========  ============  ===========  =====================================
+
+Seed 1 is now the top's seed. Its layout (run R10) routes globally with 0
+and 0 tracks, ends detailed routing with no violation, and keeps 1.084 ns
+of func setup at the slow corner and 0.078 ns of hold at the fast corner
+at 6.666 ns. Every remaining overflow of the other seeds is a single
+gcell edge over the adjusted capacity with free tracks in it.
+
+Three further changes were tried and taken back. A gcell grid shifted so
+that c23's west edge and the partitions' south or c01's south side fall on
+gcell edges (``global_route -grid_origin``) gave the same overflow at every
+seed. A region adjustment for the south band cut that band's capacity to
+7 tracks instead of raising it, and seed 3 ended with 36. A c01 end band
+of 240 um in place of 160 um moved the overflow between seeds (seeds 1, 3
+and 4 at 9, 4 and 21 tracks) and was taken back.
+
 Open
 ----
 
-- The top's global route is free of overflow at seed 1 only, one of four.
-  The south strip's top row under ``u_part3`` is now the tightest place at
-  seeds 2 to 4 and was not followed further. The
+- The top's global route is free of overflow at seed 1 only, one of four,
+  short of three of four. The other seeds end one or two edges over at
+  the c01 mouth or the strips' corner. The
   two causes that the router's counting makes (share per gcell, partition
   edges) and the pair's VDD strap off the track grid were measured and not
   changed.
