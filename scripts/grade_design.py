@@ -3,7 +3,9 @@
 The two differ in the core clock and in the bench's cases. The timing target
 is 6.666 ns, while the bench and the sign-off's workload run at 6.667 ns, the
 period of the cases in tests/cases_fast, which the sign-off accepts within 1%.
-Runs whose case has no fast version are dropped.
+A run whose case is too long for the fast grade is replaced by the runs of
+its pieces (name_1, name_2 and so on), each with the run's own plusargs, and a
+run with neither is dropped.
 """
 import argparse
 import json
@@ -33,6 +35,15 @@ def fast_text(path):
     return json.dumps(design, indent=2) + "\n"
 
 
+def pieces(name):
+    found = []
+    for folder in Path(FAST_CASES).glob(f"{name}_*"):
+        suffix = folder.name[len(name) + 1:]
+        if suffix.isdigit():
+            found.append((int(suffix), folder.name))
+    return [piece for _, piece in sorted(found)]
+
+
 def fast_runs(runs):
     kept = []
     for run in runs:
@@ -42,6 +53,9 @@ def fast_runs(runs):
             sys.exit(f"grade_design: run {run!r} names no single +test")
         if (Path(FAST_CASES) / names[0] / "meta.hex").is_file():
             kept.append(" ".join(words + [f"+cases={FAST_CASES}"]))
+        for name in pieces(names[0]):
+            test = [f"+test={name}" if word.startswith("+test=") else word for word in words]
+            kept.append(" ".join(test + [f"+cases={FAST_CASES}"]))
     if not kept:
         sys.exit(f"grade_design: no case of the bench's runs is in {FAST_CASES}")
     return kept

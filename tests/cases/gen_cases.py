@@ -369,7 +369,7 @@ def reset_ring(ring_start_ps=23125):
     return builder, verify
 
 
-def reset_min(ring_start_ps=24375):
+def reset_min(ring_start_ps=24375, offsets=range(-32, 61), first_to_refuse=(0, 1, 2, 3, TOP)):
     rng = random.Random(404)
     builder = Builder(reserved(30000), ring_start_ps, PERIOD_PS, random_start=True)
     clocks = builder.clocks
@@ -409,12 +409,10 @@ def reset_min(ring_start_ps=24375):
     # first ring edge on, so that each node in turn is the first to refuse.
     # The next header waits for the top's abort of a refused commit.
     sweep = []
-    offset = -32
-    while offset <= 60:
+    for offset in offsets:
         header = line + 2
         apply_edge = clocks.apply_edge(header)
         reset_at = apply_edge + offset
-        offset += 1
         if clocks.core_input(reset_at) < clocks.ring_edge(header):
             continue
         line = builder.commit(header)
@@ -458,13 +456,14 @@ def reset_min(ring_start_ps=24375):
             # the commit applies only when the reset comes after its copy edge
             require((t0 in applied) == (reset_at > t0 + COPY_EDGES),
                     "commit at ring line %d with the reset on edge %d" % (header, reset_at))
-        require(first_refusals == {0, 1, 2, 3, TOP}, "nodes first to refuse %s" % first_refusals)
+        require(first_refusals == set(first_to_refuse), "nodes first to refuse %s" % first_refusals)
         require(all(ring[m + 7][:2] == (1, 1) for m in counts), "refused counts checked")
         require(sum(1 for line in core if line[0] and line[1]) > 100, "reset_min checks samples")
     return builder, verify
 
 
-def transfer_resets(ring_start_ps=20625):
+def transfer_resets(ring_start_ps=20625, resets=("core", "ring", "both"),
+                    offsets=range(-32, 61), applied_outcomes=(True, False)):
     # resets at their minimum length across a ring-to-core transfer. The
     # abort of a frame that enters refused meets a core reset, a ring reset
     # or both in every clk cycle from its request's rise to past the drop of
@@ -488,9 +487,12 @@ def transfer_resets(ring_start_ps=20625):
             line = builder.read(line, node, address)
         return line + 4, status
 
-    positions = [("core", offset, 0) for offset in range(-4, 57)]
-    positions += [("ring", offset, phase) for offset in range(-1, 12) for phase in range(3)]
-    positions += [("both", offset, 0) for offset in range(-4, 57)]
+    positions = []
+    for kind in resets:
+        if kind == "ring":
+            positions += [(kind, offset, phase) for offset in range(-1, 12) for phase in range(3)]
+        else:
+            positions += [(kind, offset, 0) for offset in range(-4, 57)]
     for kind, offset, phase in positions:
         header = line + (phase - line) % 3
         builder.frame(header, CMD_COMMIT, 0, 0, 0, low_bits=2)
@@ -514,7 +516,7 @@ def transfer_resets(ring_start_ps=20625):
         line, status = reads_after(resumed)
         aborts.append((kind, offset, phase, header, reset_at, status))
 
-    for offset in range(-32, 61):
+    for offset in offsets:
         header = line + 2
         apply_edge = clocks.apply_edge(header)
         reset_at = apply_edge + offset
@@ -551,7 +553,7 @@ def transfer_resets(ring_start_ps=20625):
             done = [edge for edge, _ in events.get("abort", [])
                     if span[0] < clocks.core_edge(edge) < span[1]]
             outcomes.add((kind, bool(done)))
-        require(outcomes == {(kind, done) for kind in ("core", "ring", "both") for done in (0, 1)},
+        require(outcomes == {(kind, done) for kind in resets for done in (0, 1)},
                 "aborts both completed and dropped under each reset %s" % outcomes)
         by_t0 = {shot.t0: shot for shot in trace.shots}
         applied = set()
@@ -566,7 +568,7 @@ def transfer_resets(ring_start_ps=20625):
             values = [ring[m + 7][2] for m in status]
             require(values[:3] == [0, 0, 0] and values[3] == 0 and values[5] == 4,
                     "%s: nodes released and counts cleared %s" % (where, values))
-        require(applied == {True, False}, "commits applied and dropped %s" % applied)
+        require(applied == set(applied_outcomes), "commits applied and dropped %s" % applied)
         lines, unchecked = commit_headers_checked(ring, builder)
         require(not unchecked, "transfer_resets leaves commit headers unchecked")
     return builder, verify
@@ -575,7 +577,7 @@ def transfer_resets(ring_start_ps=20625):
 def framing(ring_start_ps=25625):
     rng = random.Random(505)
     scene = Scene(rng)
-    first = 1000
+    first = reserved(1000)
     cycles = first + 7 * SHOT_SPACING + 600
     builder = start(cycles, ring_start_ps)
     line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=list(scene.leaks),
@@ -814,7 +816,7 @@ def step_zero(ring_start_ps=21875):
     return builder, verify
 
 
-def lag_edges(ring_start_ps=23125):
+def lag_edges(ring_start_ps=23125, shots=4, configs=range(LAG_MAX - LAG_MIN + 1)):
     rng = random.Random(909)
     slots = {
         1: [-8, 8, -8, 8], 2: [8, 8, 8, 8], 3: [-8, -8, -8, -8], 4: [0, 0, -8, 8],
@@ -826,26 +828,26 @@ def lag_edges(ring_start_ps=23125):
     victims = [1, 4, 5, 8, 9, 12, 14]
     leaks = {q: 0.04 for q in victims}
     codes = [pulse_code(rng) for _ in range(NUM_CHANNELS)]
-    first = 1200
-    shots = 4
+    first = reserved(1200)
     margin = 12
-    configs = LAG_MAX - LAG_MIN + 1
-    cycles = first + SHOT_SPACING * shots + 1800 * (configs + 1)
+    cycles = first + SHOT_SPACING * shots + 1800 * (len(configs) + 1)
     builder = start(cycles, ring_start_ps)
     line = FIRST_LINE
-    for q, values in slots.items():
-        partition, pair = divmod(q, 4)
-        for slot, lag in enumerate(values):
-            line = builder.write(line, partition, 8 * pair + slot, 0x80 | (lag & 0x1F))
-    line, header = builder.configure(line, cancel=victims, adapt={q: 1 for q in victims})
     reads = []
-    for q in (5, 6):
-        partition, pair = divmod(q, 4)
-        for slot in range(8):
-            reads.append((line, q, slot))
-            line = builder.read(line, partition, 8 * pair + slot)
-    require(apply_shot(builder, header) <= first - margin, "lag_edges configuration is late")
-    edges = [first + SHOT_SPACING * k for k in range(shots)]
+    edges = []
+    if shots:
+        for q, values in slots.items():
+            partition, pair = divmod(q, 4)
+            for slot, lag in enumerate(values):
+                line = builder.write(line, partition, 8 * pair + slot, 0x80 | (lag & 0x1F))
+        line, header = builder.configure(line, cancel=victims, adapt={q: 1 for q in victims})
+        for q in (5, 6):
+            partition, pair = divmod(q, 4)
+            for slot in range(8):
+                reads.append((line, q, slot))
+                line = builder.read(line, partition, 8 * pair + slot)
+        require(apply_shot(builder, header) <= first - margin, "lag_edges configuration is late")
+        edges = [first + SHOT_SPACING * k for k in range(shots)]
     for t0 in edges:
         length = SHOT_BINS + 2 * margin + 16
         streams = [own_stream(rng, codes[c], length, rng.randint(14, 20))
@@ -858,15 +860,20 @@ def lag_edges(ring_start_ps=23125):
     # then every slot of every pair, with cancellation and adaptation on
     # everywhere. Each commit moves every slot on by one lag, so each slot
     # takes all 17 lags in turn and no two slots of a pair share one.
+    lag_count = LAG_MAX - LAG_MIN + 1
     sweep = []
-    line = after_core(builder, edges[-1] + 20)
-    for config in range(configs):
-        slot_lags = {q: [(config + 3 * slot + 5 * q) % configs + LAG_MIN
+    if edges:
+        line = after_core(builder, edges[-1] + 20)
+    for config in configs:
+        slot_lags = {q: [(config + 3 * slot + 5 * q) % lag_count + LAG_MIN
                          for slot in range(NUM_LAGS)] for q in range(16)}
+        opening = config == configs[0]
         line, header = builder.configure(line, lags=slot_lags,
-                                         cancel=range(16) if config == 0 else (),
-                                         adapt={q: 1 for q in range(16)} if config == 0 else None)
-        t0 = max(edges[-1] + SHOT_SPACING, apply_shot(builder, header))
+                                         cancel=range(16) if opening else (),
+                                         adapt={q: 1 for q in range(16)} if opening else None)
+        t0 = apply_shot(builder, header)
+        if edges:
+            t0 = max(edges[-1] + SHOT_SPACING, t0)
         builder.samples(t0 - margin, burst_rows(rng, SHOT_BINS + 2 * margin + 16))
         builder.invalid(t0 + SHOT_BINS, 1)
         builder.shot_strobe(t0 - 1, 1)
@@ -874,21 +881,26 @@ def lag_edges(ring_start_ps=23125):
         sweep.append(slot_lags)
         line = after_core(builder, t0 + 40)
     builder.truncate(edges[-1] + SHOT_BINS + 2 * margin + 40)
-    poll(builder, reads[-1][0] + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
+    if reads:
+        poll(builder, reads[-1][0] + 10, builder.ring_cycles - 8, STATUS_READS, spacing=30)
 
     def verify(trace, core, ring):
         shots_seen = trace.shots
         require([s.t0 for s in shots_seen] == edges, "lag_edges shots")
-        for q, values in lags.items():
-            require(shots_seen[0].lags[q] == tuple(values), "pair %d lags" % q)
-        values = [ring[m + 7] for m, _, _ in reads]
-        require(all(check for check, _, _ in values), "slot reads checked")
-        expected_values = [0x80 | (lags[q][slot] & 0x1F) if slot < 4 else 0 for _, q, slot in reads]
-        require([value for _, _, value in values] == expected_values, "slot read values")
-        require(all(any(shots_seen[shots - 1].coef[q]) for q in victims), "victims adapt")
         require(not any(s.long for s in shots_seen)
                 and all(builder.valid[t0 + SHOT_BINS + 1] for t0 in edges),
                 "samples resume one edge after every shot")
+        if shots:
+            for q, values in lags.items():
+                require(shots_seen[0].lags[q] == tuple(values), "pair %d lags" % q)
+            values = [ring[m + 7] for m, _, _ in reads]
+            require(all(check for check, _, _ in values), "slot reads checked")
+            expected_values = [0x80 | (lags[q][slot] & 0x1F) if slot < 4 else 0
+                               for _, q, slot in reads]
+            require([value for _, _, value in values] == expected_values, "slot read values")
+            require(all(any(shots_seen[shots - 1].coef[q]) for q in victims), "victims adapt")
+        if not configs:
+            return
         taken = {(q, slot): set() for q in range(16) for slot in range(NUM_LAGS)}
         for shot, slot_lags in zip(shots_seen[shots:], sweep):
             require(shot.apply and shot.cancel == [1] * 16, "sweep shot at %d applies" % shot.t0)
@@ -896,10 +908,11 @@ def lag_edges(ring_start_ps=23125):
                     "sweep shot at %d lags" % shot.t0)
             for (q, slot), seen in taken.items():
                 seen.add(slot_lags[q][slot])
-        require(all(len(seen) == configs for seen in taken.values()), "every slot takes every lag")
+        require(all(len(seen) == len(configs) for seen in taken.values()),
+                "every slot takes every lag of the sweep")
         inner = range(1, 15)
-        require(all(sum(1 for shot in shots_seen[shots + 2:] if any(shot.coef[q])) > configs // 2
-                    for q in inner), "inner pairs cancel with coefficients")
+        require(all(sum(1 for shot in shots_seen[shots + 2:] if any(shot.coef[q]))
+                    > len(configs) // 2 for q in inner), "inner pairs cancel with coefficients")
         for q in inner:
             neighbour = pair_neighbour(q)
             replicas = [sum(builder.data[n + lag][neighbour] for lag in slot_lags[q])
@@ -1416,7 +1429,7 @@ def step_joint(ring_start_ps=20625):
     return builder, verify
 
 
-def commit_ring_reset(ring_start_ps=23125):
+def commit_ring_reset(ring_start_ps=23125, chunk=slice(None), outcomes=(True, False)):
     rng = random.Random(1414)
     scene = Scene(rng)
     victims = sorted(scene.leaks)
@@ -1433,7 +1446,18 @@ def commit_ring_reset(ring_start_ps=23125):
     probed = [-13, -12, -11, -10, -9, -8, -7, -6, -1, 0, 5, 6]
     steps = sorted(set(probed) | {3 * (cycle - 1) + cycle % 3 for cycle in range(-16, 25)})
     entries = [("gap", step) for step in steps] + [("rise", line) for line in range(5)]
-    require(ring_start_ps % 2500 == 625,
+    left_out = ("gap", -9)
+    # Where the phase drifts, the reset's phase against clk is the run's, and
+    # each entry puts it in one clk cycle, counted from t0 as the cycle that
+    # ends on edge t0 + step.
+    drifts = Clocks(0, PERIOD_PS).drifts()
+    if drifts:
+        probed = range(-4, 4)
+        entries = ([("cycle", step) for step in range(-16, 25)]
+                   + [("rise", line) for line in range(5)])
+        left_out = ("cycle", -2)
+    entries = entries[chunk]
+    require(drifts or ring_start_ps % 2500 == 625,
             "commit_ring_reset is written for a ring start of 625 ps modulo 2.5 ns")
     cycles = first + (warm + len(entries)) * SHOT_SPACING + 20 * len(entries) + 64
     builder = start(cycles, ring_start_ps)
@@ -1469,6 +1493,14 @@ def commit_ring_reset(ring_start_ps=23125):
         if kind == "rise":
             reset_line = header + 6 + step
             gap_ps = clocks.ring_input(reset_line) - clocks.core_edge(t0)
+        elif kind == "cycle":
+            while True:
+                reset_line = max(line + 8, -(-(clocks.core_edge(t0 + step - 1)
+                                               - clocks.ring_input(0)) // RING_PERIOD_PS))
+                gap_ps = clocks.ring_input(reset_line) - clocks.core_edge(t0)
+                if gap_ps < period_ps * step:
+                    break
+                t0 += 1
         else:
             gap_ps = 625 + 2500 * step
             while ((clocks.core_edge(t0) + gap_ps - clocks.ring_input(0)) % RING_PERIOD_PS
@@ -1487,7 +1519,7 @@ def commit_ring_reset(ring_start_ps=23125):
             checks.append(line)
             line = builder.read(line, node, address)
         sweep.append((gap_ps, t0, header, reset_line, staged, chosen, applied, checks, written,
-                      kind == "gap" and step in probed))
+                      kind != "rise" and step in probed))
         line += 12
         t0 += SHOT_SPACING
     end = sweep[-1][1] + SHOT_BINS + 40
@@ -1511,7 +1543,7 @@ def commit_ring_reset(ring_start_ps=23125):
         edges = [entry[1] for entry in sweep]
         resets = [m for kind, m, _ in trace.commits if kind == "staging_reset"]
         require(resets == [entry[3] + 2 for entry in sweep], "staging resets three edges late")
-        outcomes = set()
+        seen_outcomes = set()
         for index, entry in enumerate(sweep):
             gap_ps, t0, header, reset_line, staged, chosen, applied, checks = entry[:8]
             shot = by_t0.get(t0)
@@ -1537,7 +1569,7 @@ def commit_ring_reset(ring_start_ps=23125):
             else:
                 require(config == (before.lags, before.cancel, before.step, before.adapt_enable,
                                    before.energy_min), "%s: configuration kept" % where)
-            outcomes.add(applied)
+            seen_outcomes.add(applied)
 
             # the other outcome of the same commit must show at the ports
             if not entry[9]:
@@ -1554,11 +1586,13 @@ def commit_ring_reset(ring_start_ps=23125):
             require(changed[0] > 0, "%s: the lags do not show" % where)
             if len(changed) > 1 and sweep[index + 1][6]:
                 require(changed[1] > 0, "%s: the step codes do not show" % where)
-        require(outcomes == {True, False}, "commit_ring_reset outcomes")
+        require(seen_outcomes == set(outcomes), "commit_ring_reset outcomes")
+        if left_out not in entries:
+            return
 
         # a commit left out in any one partition shows in its own channels
-        gap_ps, t0, header = sweep[entries.index(("gap", -9))][:3]
-        written = sweep[entries.index(("gap", -9))][8]
+        gap_ps, t0, header = sweep[entries.index(left_out)][:3]
+        written = sweep[entries.index(left_out)][8]
         for partition in range(4):
             data = list(stimulus.ring_data)
             for m in range(written, header, 3):
@@ -1811,7 +1845,7 @@ class Release13(Simulator):
     long_shots_adapt = True
 
 
-def long_shots(ring_start_ps=20625):
+def long_shots(ring_start_ps=20625, block=14, reset=True):
     # shots 2, 6, 8, 11, 13 and 16 are long, shot 2 by one sample and shot 6
     # with strobe_adapt low. Shot 4 drops valid for the edge after its bin
     # 1,023 alone, shot 9 is cut short and shot 12 applies a commit of step
@@ -1826,7 +1860,7 @@ def long_shots(ring_start_ps=20625):
     line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims,
                                      adapt={q: 2 for q in victims})
     require(apply_shot(builder, header) <= first, "long_shots configuration is late")
-    edges = [first + SHOT_SPACING * k for k in range(14)]
+    edges = [first + SHOT_SPACING * k for k in range(block)]
     for k, t0 in enumerate(edges):
         bins = cut_bin if k == 9 else SHOT_BINS + extra.get(k, 0)
         scene.shot(builder, t0, adapt=int(k != 6), bins=bins)
@@ -1838,21 +1872,25 @@ def long_shots(ring_start_ps=20625):
 
     # long-shot counter, well clear of its changes and of the reset
     reads = []
-    for k in (2, 6, 13):
+    counts = []
+    for k in (2, 6, block - 1):
         reads.append(after_core(builder, edges[k] + SHOT_BINS + 120))
         builder.read(reads[-1], TOP, 0x22)
-    reset_at = edges[13] + SHOT_BINS + 300
-    builder.core_reset(reset_at, 4)
-    reads.append(after_core(builder, reset_at + 140))
-    builder.read(reads[-1], TOP, 0x22)
-    recommit = reads[-1] + 4
-    builder.commit(recommit)
-    later = max(apply_shot(builder, recommit), reset_at + 400)
-    for k in range(3):
-        edges.append(later + SHOT_SPACING * k)
-        scene.shot(builder, edges[-1], bins=SHOT_BINS + extra.get(len(edges) - 1, 0))
-    reads.append(after_core(builder, edges[-1] + SHOT_BINS + 120))
-    builder.read(reads[-1], TOP, 0x22)
+        counts.append(sum(1 for j in extra if j <= k))
+    reset_at = edges[-1] + SHOT_BINS + 300
+    if reset:
+        builder.core_reset(reset_at, 4)
+        reads.append(after_core(builder, reset_at + 140))
+        builder.read(reads[-1], TOP, 0x22)
+        recommit = reads[-1] + 4
+        builder.commit(recommit)
+        later = max(apply_shot(builder, recommit), reset_at + 400)
+        for k in range(3):
+            edges.append(later + SHOT_SPACING * k)
+            scene.shot(builder, edges[-1], bins=SHOT_BINS + extra.get(len(edges) - 1, 0))
+        reads.append(after_core(builder, edges[-1] + SHOT_BINS + 120))
+        builder.read(reads[-1], TOP, 0x22)
+        counts += [0, 1]
     builder.truncate(after_ring(builder, reads[-1] + 10))
 
     def shortened(stimulus, k):
@@ -1877,7 +1915,8 @@ def long_shots(ring_start_ps=20625):
     def verify(trace, core, ring):
         shots = trace.shots
         require([s.t0 for s in shots] == edges, "long_shots bin 0 edges")
-        require([k for k, s in enumerate(shots) if s.long] == sorted(extra), "long shots")
+        require([k for k, s in enumerate(shots) if s.long] == [k for k in sorted(extra)
+                                                              if k < len(shots)], "long shots")
         require([k for k, s in enumerate(shots) if not s.complete] == [9]
                 and shots[9].cut_bin == cut_bin, "every shot complete but the cut one")
         require(builder.valid[edges[2] + SHOT_BINS] and not builder.valid[edges[2] + SHOT_BINS + 1],
@@ -1888,14 +1927,16 @@ def long_shots(ring_start_ps=20625):
                 "adaptation flags")
         require(shots[12].apply and shots[11].step[victims[0]] == 2
                 and shots[12].step[victims[0]] == 3, "shot 12 applies step code 3")
-        require(shots[14].apply and not shots[14].zero_coef and shots[14].t0 > reset_at,
-                "shot 14 follows the reset and applies the staging again")
+        require(not reset or shots[14].apply and not shots[14].zero_coef
+                and shots[14].t0 > reset_at, "shot 14 follows the reset and applies the staging again")
         require(adapted(shots[1], shots[2]) > 100 and adapted(shots[2], shots[3]) > 100,
                 "coefficients move before the first long shot")
 
         # after a long shot every write carries c unchanged, the shot after
         # that adapts again, and a drop of valid at bin 1,024 is no long shot
         for k in (2, 6, 8, 11):
+            if k + 2 >= len(shots):
+                continue
             writes = shots[k + 1].readbacks
             require(writes and unchanged(shots[k + 1]),
                     "shot %d after a long shot writes" % (k + 1))
@@ -1906,7 +1947,8 @@ def long_shots(ring_start_ps=20625):
         require(len(shots[9].readbacks) == 16 * 20, "the cut shot fetches zones 0 to 19")
         require(shots[11].coef == shots[9].coef, "no update from the cut shot")
         for k in (4, 5, 6, 8, 11, 15):
-            require(adapted(shots[k], shots[k + 1]) > 100, "shot %d adapts" % k)
+            if k + 1 < len(shots):
+                require(adapted(shots[k], shots[k + 1]) > 100, "shot %d adapts" % k)
 
         # each long shot shows in the outputs two shots on
         stimulus = builder.build()
@@ -1914,6 +1956,8 @@ def long_shots(ring_start_ps=20625):
         require(base.core[:edges[4] + LATENCY - 1] == core[:edges[4] + LATENCY - 1]
                 and moved(base, core, 4) > 50, "the rule of release 1.3 shows first in shot 4")
         for k, shown in ((2, 4), (8, 10), (11, 13)):
+            if shown >= len(shots):
+                continue
             other = Simulator(shortened(stimulus, k)).run()
             require(moved(other, core, shown) > 50,
                     "shot %d made complete does not show in shot %d" % (k, shown))
@@ -1923,16 +1967,75 @@ def long_shots(ring_start_ps=20625):
                 "the flag of shot 6 does not show in shot 8 under release 1.3")
 
         # the reset clears the coefficients and both banks
-        require(all(c == 0 for s in shots[14:16] for row in s.coef for c in row),
-                "coefficients cleared by the reset")
-        require(unchanged(shots[14]) and not any(unpack_readback(word)["complete"]
-                                                  for _, _, _, word, _ in shots[14].readbacks),
-                "no complete bank after the reset")
+        if reset:
+            require(all(c == 0 for s in shots[14:16] for row in s.coef for c in row),
+                    "coefficients cleared by the reset")
+            require(unchanged(shots[14]) and not any(unpack_readback(word)["complete"]
+                                                      for _, _, _, word, _ in shots[14].readbacks),
+                    "no complete bank after the reset")
 
         values = [ring[m + 7] for m in reads]
-        require(values == [(1, 1, count) for count in (1, 2, 5, 0, 1)],
-                "long-shot counter %s" % values)
+        require(values == [(1, 1, count) for count in counts], "long-shot counter %s" % values)
         require(all(line[0] for line in core), "long_shots leaves clk cycles unchecked")
+    return builder, verify
+
+
+def long_shot_reset(ring_start_ps=20625):
+    # the end of long_shots on its own: a long shot, a core reset after it,
+    # and three shots from the staging committed again, the last one long
+    rng = random.Random(2323)
+    scene = Scene(rng)
+    victims = sorted(scene.leaks)
+    first = reserved(1000)
+    builder = start(first + 7 * SHOT_SPACING + 1000, ring_start_ps)
+    line, header = builder.configure(FIRST_LINE, lags=scene.lags, cancel=victims,
+                                     adapt={q: 2 for q in victims})
+    require(apply_shot(builder, header) <= first, "long_shot_reset configuration is late")
+    edges = [first + SHOT_SPACING * k for k in range(4)]
+    for k, t0 in enumerate(edges):
+        scene.shot(builder, t0, bins=SHOT_BINS + (30 if k == 3 else 0))
+
+    reads = [after_core(builder, edges[-1] + SHOT_BINS + 120)]
+    builder.read(reads[-1], TOP, 0x22)
+    reset_at = edges[-1] + SHOT_BINS + 300
+    builder.core_reset(reset_at, 4)
+    reads.append(after_core(builder, reset_at + 140))
+    builder.read(reads[-1], TOP, 0x22)
+    recommit = reads[-1] + 4
+    builder.commit(recommit)
+    later = max(apply_shot(builder, recommit), reset_at + 400)
+    for k in range(3):
+        edges.append(later + SHOT_SPACING * k)
+        scene.shot(builder, edges[-1], bins=SHOT_BINS + (30 if k == 2 else 0))
+    reads.append(after_core(builder, edges[-1] + SHOT_BINS + 120))
+    builder.read(reads[-1], TOP, 0x22)
+    builder.truncate(after_ring(builder, reads[-1] + 10))
+
+    def unchanged(shot):
+        return all(new == unpack_readback(word)["coefficient"]
+                   for _, _, _, word, new in shot.readbacks)
+
+    def adapted(before, after):
+        return sum(1 for q in victims for z in range(NUM_ZONES)
+                   if before.coef[q][z] != after.coef[q][z])
+
+    def verify(trace, core, ring):
+        shots = trace.shots
+        require([s.t0 for s in shots] == edges, "long_shot_reset bin 0 edges")
+        require([k for k, s in enumerate(shots) if s.long] == [3, 6], "long shots")
+        require(adapted(shots[1], shots[2]) > 100 and adapted(shots[2], shots[3]) > 100,
+                "coefficients move before the long shot")
+        require(shots[4].apply and not shots[4].zero_coef and shots[4].t0 > reset_at,
+                "shot 4 follows the reset and applies the staging again")
+        require(all(c == 0 for s in shots[4:6] for row in s.coef for c in row),
+                "coefficients cleared by the reset")
+        require(unchanged(shots[4]) and not any(unpack_readback(word)["complete"]
+                                                 for _, _, _, word, _ in shots[4].readbacks),
+                "no complete bank after the reset")
+        require(adapted(shots[5], shots[6]) > 100, "shot 5 adapts")
+        values = [ring[m + 7] for m in reads]
+        require(values == [(1, 1, count) for count in (1, 0, 1)], "long-shot counter %s" % values)
+        require(all(line[0] for line in core), "long_shot_reset leaves clk cycles unchecked")
     return builder, verify
 
 
@@ -1951,6 +2054,114 @@ CASES = {
     "saturation": (saturation,),
     "edge_channels": (edge_channels,),
     "ring_regs": (ring_regs, cut_commit, cut_refused),
+}
+
+
+# pieces of the long runs, for periods at which a run drifts out of the ring
+# phase window before its end
+
+def lag_slots(ring_start_ps=23125):
+    return lag_edges(ring_start_ps, configs=())
+
+
+def lag_sweep_low(ring_start_ps=23125):
+    return lag_edges(ring_start_ps, shots=0, configs=range(0, 6))
+
+
+def lag_sweep_middle(ring_start_ps=23125):
+    return lag_edges(ring_start_ps, shots=0, configs=range(6, 12))
+
+
+def lag_sweep_high(ring_start_ps=23125):
+    return lag_edges(ring_start_ps, shots=0, configs=range(12, 17))
+
+
+# a ring reset more than three clk cycles ahead of t0 drops the commit and a
+# later one leaves it applied, so only the pieces across that edge and at the
+# request's rise see both outcomes
+def ring_reset_early(ring_start_ps=23125):
+    return commit_ring_reset(ring_start_ps, chunk=slice(0, 10), outcomes=(False,))
+
+
+def ring_reset_across(ring_start_ps=23125):
+    return commit_ring_reset(ring_start_ps, chunk=slice(10, 20))
+
+
+def ring_reset_after(ring_start_ps=23125):
+    return commit_ring_reset(ring_start_ps, chunk=slice(20, 30), outcomes=(True,))
+
+
+def ring_reset_late(ring_start_ps=23125):
+    return commit_ring_reset(ring_start_ps, chunk=slice(30, 40), outcomes=(True,))
+
+
+def ring_reset_rise(ring_start_ps=23125):
+    return commit_ring_reset(ring_start_ps, chunk=slice(40, None))
+
+
+def reset_min_early(ring_start_ps=24375):
+    return reset_min(ring_start_ps, offsets=range(-32, 14))
+
+
+# every commit of the later offsets is taken, so no node refuses
+def reset_min_late(ring_start_ps=24375):
+    return reset_min(ring_start_ps, offsets=range(14, 61), first_to_refuse=())
+
+
+def transfer_core(ring_start_ps=20625):
+    return transfer_resets(ring_start_ps, resets=("core",), offsets=(), applied_outcomes=())
+
+
+def transfer_ring(ring_start_ps=20625):
+    return transfer_resets(ring_start_ps, resets=("ring",), offsets=(), applied_outcomes=())
+
+
+def transfer_both(ring_start_ps=20625):
+    return transfer_resets(ring_start_ps, resets=("both",), offsets=(), applied_outcomes=())
+
+
+# both resets before the copy edge drop every commit of the early offsets
+def transfer_commit_early(ring_start_ps=20625):
+    return transfer_resets(ring_start_ps, resets=(), offsets=range(-32, 14),
+                           applied_outcomes=(False,))
+
+
+def transfer_commit_late(ring_start_ps=20625):
+    return transfer_resets(ring_start_ps, resets=(), offsets=range(14, 61))
+
+
+def long_shots_before_reset(ring_start_ps=20625):
+    return long_shots(ring_start_ps, block=13, reset=False)
+
+
+SPLIT_CASES = {
+    "reset_core_1": (reset_core,),
+    "reset_core_2": (commit_core_reset,),
+    "reset_ring_1": (reset_ring,),
+    "reset_ring_2": (ring_reset_early,),
+    "reset_ring_3": (ring_reset_across,),
+    "reset_ring_4": (ring_reset_after,),
+    "reset_ring_5": (ring_reset_late,),
+    "reset_ring_6": (ring_reset_rise,),
+    "reset_min_1": (reset_min_early,),
+    "reset_min_2": (reset_min_late,),
+    "reset_min_3": (transfer_core,),
+    "reset_min_4": (transfer_ring,),
+    "reset_min_5": (transfer_both,),
+    "reset_min_6": (transfer_commit_early,),
+    "reset_min_7": (transfer_commit_late,),
+    "framing_1": (framing,),
+    "framing_2": (short_shot,),
+    "framing_3": (long_shots_before_reset,),
+    "framing_4": (long_shot_reset,),
+    "cancel_off_adapt_1": (cancel_off_adapt,),
+    "cancel_off_adapt_2": (energy_floor,),
+    "step_zero_1": (step_zero,),
+    "step_zero_2": (step_joint,),
+    "lag_edges_1": (lag_slots,),
+    "lag_edges_2": (lag_sweep_low,),
+    "lag_edges_3": (lag_sweep_middle,),
+    "lag_edges_4": (lag_sweep_high,),
 }
 
 # idle time ahead of a later part, more than the eight ring lines over which
@@ -2132,7 +2343,7 @@ def fitted(name):
     # Where the phase drifts, the first part's start moves to the nearest one
     # that keeps the run clear. A start that fails the case's own checks is
     # recorded and a start further off is tried.
-    parts = CASES[name]
+    parts = CASES.get(name) or SPLIT_CASES[name]
     if not Clocks(0, PERIOD_PS).drifts():
         placed = chain(parts)
         return (placed,) + checked(placed)
@@ -2321,13 +2532,16 @@ def main():
         args.out = FOLDERS[PERIOD_PS]
     if args.bad and (args.check or args.out.resolve() in FOLDERS.values()):
         parser.error("--bad writes only into a folder of its own (--out)")
-    unknown = [name for name in args.names if name not in CASES]
+    names = list(CASES)
+    if PERIOD_PS != CLK_PERIOD_PS:
+        names += list(SPLIT_CASES)
+    unknown = [name for name in args.names if name not in names]
     if unknown:
         parser.error("no case named %s" % ", ".join(unknown))
     total = 0
     stale = []
     left_out = []
-    for name in args.names or list(CASES):
+    for name in args.names or names:
         folder = args.out / name
         try:
             parts, stimulus, core, ring, trace = fitted(name)
