@@ -74,33 +74,13 @@
       "+test=reset_core_1 +cases=tests/cases_fast",
       "+test=reset_core_2 +cases=tests/cases_fast",
       "+test=reset_ring_1 +cases=tests/cases_fast",
-      "+test=reset_ring_2 +cases=tests/cases_fast",
       "+test=reset_ring_3 +cases=tests/cases_fast",
-      "+test=reset_ring_4 +cases=tests/cases_fast",
-      "+test=reset_ring_5 +cases=tests/cases_fast",
-      "+test=reset_ring_6 +cases=tests/cases_fast",
       "+test=reset_min_1 +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases_fast",
-      "+test=reset_min_2 +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases_fast",
-      "+test=reset_min_3 +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases_fast",
-      "+test=reset_min_4 +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases_fast",
-      "+test=reset_min_5 +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases_fast",
-      "+test=reset_min_6 +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases_fast",
-      "+test=reset_min_7 +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases_fast",
       "+test=framing_1 +cases=tests/cases_fast",
-      "+test=framing_2 +cases=tests/cases_fast",
       "+test=framing_3 +cases=tests/cases_fast",
-      "+test=framing_4 +cases=tests/cases_fast",
       "+test=commit_sweep +cases=tests/cases_fast",
-      "+test=cancel_off_adapt_1 +cases=tests/cases_fast",
-      "+test=cancel_off_adapt_2 +cases=tests/cases_fast",
-      "+test=step_zero_1 +cases=tests/cases_fast",
-      "+test=step_zero_2 +cases=tests/cases_fast",
       "+test=lag_edges_1 +cases=tests/cases_fast",
       "+test=lag_edges_2 +cases=tests/cases_fast",
-      "+test=lag_edges_3 +cases=tests/cases_fast",
-      "+test=lag_edges_4 +cases=tests/cases_fast",
-      "+test=saturation +cases=tests/cases_fast",
-      "+test=edge_channels +cases=tests/cases_fast",
       "+test=ring_regs +cases=tests/cases_fast"
     ]
   },

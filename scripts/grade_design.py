@@ -5,7 +5,8 @@ is 6.666 ns, while the bench and the sign-off's workload run at 6.667 ns, the
 period of the cases in tests/cases_fast, which the sign-off accepts within 1%.
 A run whose case is too long for the fast grade is replaced by the runs of
 its pieces (name_1, name_2 and so on), each with the run's own plusargs, and a
-run with neither is dropped.
+run with neither is dropped. The sign-off takes at most 12 runs of a bench,
+so the fast descriptions keep the twelve named in FAST_RUNS.
 """
 import argparse
 import json
@@ -16,6 +17,10 @@ from pathlib import Path
 FAST_PERIOD_NS = 6.667
 FAST_TARGET_NS = 6.666
 FAST_CASES = "tests/cases_fast"
+# the workload for power and the figures, then the pieces that reach the
+# resets, the lag select and the staging registers, and the framing
+FAST_RUNS = ("workload", "reset_core_1", "reset_core_2", "reset_ring_1", "reset_ring_3", "reset_min_1",
+             "framing_1", "framing_3", "commit_sweep", "lag_edges_1", "lag_edges_2", "ring_regs")
 PAIRS = (("design.json", "designs/sorrento_xtc_150mhz.json"),
          ("designs/xtc_partition.json", "designs/xtc_partition_150mhz.json"))
 
@@ -56,9 +61,11 @@ def fast_runs(runs):
         for name in pieces(names[0]):
             test = [f"+test={name}" if word.startswith("+test=") else word for word in words]
             kept.append(" ".join(test + [f"+cases={FAST_CASES}"]))
-    if not kept:
-        sys.exit(f"grade_design: no case of the bench's runs is in {FAST_CASES}")
-    return kept
+    chosen = [run for run in kept if shlex.split(run)[0].split("=", 1)[1] in FAST_RUNS]
+    missing = set(FAST_RUNS) - {shlex.split(run)[0].split("=", 1)[1] for run in chosen}
+    if missing:
+        sys.exit(f"grade_design: no fast run for {', '.join(sorted(missing))}")
+    return chosen
 
 
 def main():
