@@ -19,7 +19,16 @@ reading is described in the record Hand-off views read back.
 Hand-off files
 --------------
 
-Every file name starts with the level's name (``LEVEL``).
+The block has two grades of the core clock on one layout: the standard
+grade at 133.33 MHz (7.5 ns) and the fast grade at 150 MHz (6.666 ns). The
+layout's views (GDS, LEF, netlist and parasitics) stand once in each
+level's folder. The timing models and the constraints depend on the grade
+and stand in the level's subfolders ``standard/`` and ``fast/``. A chip of
+either grade takes the level's folder and the subfolder of its grade, and
+the top's models of a grade already assume the partition's of the same
+grade. Every file name starts with the level's name (``LEVEL``), and
+``sha256sums.txt`` in the level's folder lists every file, those of the
+subfolders included.
 
 =========================  ======================================================
 File                       Contents
@@ -28,18 +37,19 @@ File                       Contents
                            partition's cell once, placed four times.
 ``LEVEL.lef``              Abstract with the outline, the signal and supply
                            pins and the obstructions.
-``LEVEL.slow.lib``,        Timing model of one corner, with the level's clock
-``LEVEL.typ.lib``,         tree in every arc.
-``LEVEL.fast.lib``
+``GRADE/LEVEL.slow.lib``,  Timing model of one corner at the grade's core
+``GRADE/LEVEL.typ.lib``,   period, with the level's clock tree in every arc.
+``GRADE/LEVEL.fast.lib``
 ``LEVEL.v``                Final netlist. The top's netlist instantiates
                            ``xtc_partition``, whose module is the partition's
                            netlist. Supplies are not ports.
 ``LEVEL.slow.spef``,       Parasitics extracted from the final layout.
 ``LEVEL.typ.spef``,
 ``LEVEL.fast.spef``
-``LEVEL.MODE.CORNER.sdc``  Constraints of one sign-off mode (``func``,
-                           ``shift``) at one corner (``slow``, ``typ``,
-                           ``fast``), in plain SDC. Six files for each level.
+``GRADE/LEVEL.MODE.``      Constraints of one sign-off mode (``func``,
+``CORNER.sdc``             ``shift``) at one corner (``slow``, ``typ``,
+                           ``fast``) at the grade, in plain SDC. Six files for
+                           each level and grade.
 =========================  ======================================================
 
 The corners are those of the kit's libraries.
@@ -442,29 +452,30 @@ into the next region there and the global route closes the notch floor
 above the east strip. The gcells at a channel's edges lie partly over a
 partition, whose part counts as used.
 
-The figures below are those of the layout of release 1.3, whose global
-routes end with no overflow at both levels. A new layout changes them, so
-the report of that layout is the reference.
+The figures below are those of the layout of release 2.0 (run R10),
+whose global routes end with no overflow at both levels. A new layout
+changes them, so the report of that layout is the reference.
 
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 Region       Runs         Tightest gcell (um)               Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Along  Across  At        Overflow
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
-west strip   north-south  72.0, 72.0 to 79.2, 79.2          0       0       0       0       0       0          0      99      y 72.0    0
-south strip  east-west    172.8, 50.4 to 180.0, 57.6        0       9       3       9       0       1          3      108     x 482.4   0
-north strip  east-west    597.6, 1980.0 to 604.8, 1987.2    2       13      6       13      4       1          12     81      x 597.6   0
-c01          east-west    288.0, 1015.2 to 295.2, 1022.4    0       8       0       12      0       1          0      19      x 266.4   0
-c12          north-south  1123.2, 928.8 to 1130.4, 936.0    2       1       10      1       11      0          2      41      y 972.0   0
-c23          north-south  2196.0, 338.4 to 2203.2, 345.6    0       0       11      0       11      0          0      17      y 972.0   0
-east strip   north-south  3276.0, 972.0 to 3283.2, 979.2    6       3       12      3       13      1          7      233     y 972.0   0
-top region   east-west    2181.6, 993.6 to 2188.8, 1000.8   0       9       0       13      2       1          2      3226    x 1440.0  0
-top region   north-south  1116.0, 1022.4 to 1123.2, 1029.6  4       3       7       1       5       0          4      3332    y 1137.6  0
+west strip   north-south  72.0, 972.0 to 79.2, 979.2        0       0       0       0       0       0          0      105     y 93.6    0
+south strip  east-west    86.4, 50.4 to 93.6, 57.6          0       0       2       0       3       0          5      116     x 100.8   0
+north strip  east-west    597.6, 1980.0 to 604.8, 1987.2    2       13      7       13      7       1          16     88      x 597.6   0
+c01          east-west    288.0, 993.6 to 295.2, 1000.8     0       12      0       13      0       1          0      1       x 295.2   0
+c12          north-south  1130.4, 72.0 to 1137.6, 79.2      0       0       9       1       10      0          1      26      y 72.0    0
+c23          north-south  2203.2, 792.0 to 2210.4, 799.2    0       1       11      0       12      0          1      23      y 820.8   0
+east strip   north-south  3290.4, 885.6 to 3297.6, 892.8    3       4       13      5       9       0          9      230     y 885.6   0
+top region   east-west    2174.4, 993.6 to 2181.6, 1000.8   0       10      3       11      0       1          3      3408    x 1332.0  0
+top region   north-south  1123.2, 1044.0 to 1130.4, 1051.2  3       1       12      1       13      0          2      3318    y 1137.6  0
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 
-c23 and c01 are the tightest, as in the earlier releases. A fix that runs
-along c23 has 17 free tracks across it at its tightest place, and one
-along c01 has 19. Single gcells with no free track on the layers along a
-region occur in the west strip, c01 and c23, so a fix may have to step
-aside by a gcell or change layer there.
+c01 is the tightest: a fix that runs along it has a single free track
+across it at its tightest place (x 295.2 um), against 23 along c23 and 26
+along c12. A fix along c01 must leave it for the top region or the west
+strip there. Single gcells with no free track on the layers along a
+region mean that a fix may have to step aside by a gcell or change layer
+there.
 
 Spare groups
 ^^^^^^^^^^^^
@@ -479,60 +490,53 @@ that some gcell beside the group has no free track on it, so a fix there
 must change layer or pass that gcell on another side.
 
 Every group has free tracks beside it, at its tightest gcell, on at least
-one layer: Metal5 alone for the partition's groups ``active``, ``grid00``
-and ``ring`` (1 to 3 tracks), two or more layers for every other group. So
+two layers: Metal4 and Metal5 alone for the partition's groups ``active``,
+``grid00`` and ``ring`` (1 to 2 tracks), more for every other group. So
 none needed to be moved. In the partition, Metal1 to Metal3 show no free
 track beside most groups, since the flow holds back 0.5 to 0.65 of them. A
 fix there takes Metal4 and Metal5 beyond its pins, and the share held back
 on the lower layers.
 
-The tables are those of release 1.4. Its metal-only change of the top
-(Sorrento-XTC release notes, Release 1.4) took ``spare_commit_6``, a
-``sg13g2_nor2_1`` of the ``commit`` group, which the spare list marks as
-used, and rerouted five nets between the group and the shot control,
-about 120 um to the south. Its wires are counted into the top's global
-route by ``scripts/eco_gcells.py``, one track of the layer in every gcell
-that a wire runs through, so Metal3 beside the group has 7 free tracks,
-one less than on release 1.3's layout. The other groups, the channels and
-the strips are unchanged. The ``commit`` group keeps 17 free spares,
-among them one more ``sg13g2_nor2_1``.
+The tables are those of release 2.0 (run R10). Every spare of both levels
+is free, and release 1.4's used spare returned to the pool with the new
+layout.
 
 ``sorrento_xtc``:
 
-===========  ===========  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
-Group        Cells        Box (um)                          Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Overflow
-===========  ===========  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
-c01          10           876.5, 1013.0 to 906.2, 1020.6    28 (0 blocked)  0       9       3       9       1       0          0
-c12          10           1117.4, 419.6 to 1144.3, 434.7    25 (5 blocked)  0       3       9       3       7       0          0
-c23          10           2192.6, 370.4 to 2215.2, 389.3    30 (6 blocked)  0       0       7       0       7       0          0
-commit       18 (1 used)  1282.6, 1368.4 to 1322.4, 1383.5  40 (0 blocked)  0       4       7       4       7       0          0
-east         10           3293.8, 525.4 to 3324.0, 533.0    35 (0 blocked)  0       9       10      8       8       0          0
-north        10           584.2, 1976.9 to 614.4, 1984.5    28 (0 blocked)  0       9       6       9       4       0          0
-ring         18           1359.4, 1432.6 to 1405.4, 1459.1  70 (0 blocked)  0       3       5       2       7       0          0
-south_c12    10           1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)  1       9       6       7       4       0          0
-south_c23    10           2196.5, 26.5 to 2228.2, 37.8      35 (0 blocked)  0       6       7       3       6       0          0
-update       18           1462.6, 1152.9 to 1508.2, 1168.0  45 (0 blocked)  0       6       5       5       6       0          0
-west         10           28.3, 525.4 to 59.5, 533.0        40 (0 blocked)  0       1       6       1       8       0          0
-west_corner  10           8.6, 60.5 to 46.6, 94.5           64 (0 blocked)  0       0       7       0       5       0          0
-===========  ===========  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
+===========  =====  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
+Group        Cells  Box (um)                          Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Overflow
+===========  =====  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
+c01          10     701.8, 997.9 to 734.4, 1020.6     35 (7 blocked)  0       8       4       9       2       0          0
+c12          10     1117.4, 400.7 to 1143.4, 415.8    25 (5 blocked)  0       5       10      4       8       0          0
+c23          10     2192.6, 374.2 to 2213.3, 396.9    35 (7 blocked)  1       2       10      1       8       0          0
+commit       18     1270.1, 1413.7 to 1312.8, 1432.6  45 (0 blocked)  0       0       7       1       8       0          0
+east         10     3293.8, 525.4 to 3324.0, 533.0    35 (0 blocked)  0       9       11      8       9       0          0
+north        10     584.2, 1976.9 to 614.4, 1984.5    28 (0 blocked)  0       9       7       9       6       0          0
+ring         18     1303.2, 1462.9 to 1350.2, 1474.2  36 (0 blocked)  0       3       7       1       8       0          0
+south_c12    10     1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)  0       7       9       4       7       0          0
+south_c23    10     2196.5, 26.5 to 2232.5, 37.8      40 (0 blocked)  0       6       9       3       7       0          0
+update       18     1388.2, 1152.9 to 1441.4, 1171.8  55 (0 blocked)  0       5       8       4       5       0          0
+west         10     28.8, 525.4 to 59.0, 533.0        35 (0 blocked)  0       2       10      2       9       0          0
+west_corner  10     23.5, 64.3 to 52.8, 79.4          42 (0 blocked)  0       3       7       0       6       0          0
+===========  =====  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
 
 Spare groups of ``xtc_partition`` (shares held back: Metal1 0.5, Metal2 0.65, Metal3 0.5, Metal4 0.15, Metal5 0.15).
 
 ========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
 Group     Cells  Box (um)                      Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  Overflow
 ========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
-active    24     383.0, 249.5 to 453.1, 268.4  72 (0 blocked)  0       0       0       0       1       0
-banks     24     498.2, 510.3 to 561.6, 529.2  66 (0 blocked)  0       0       1       2       4       0
-coef      24     664.3, 585.9 to 720.5, 593.5  44 (0 blocked)  0       0       3       4       7       0
-grid00    24     148.3, 155.0 to 209.8, 170.1  60 (0 blocked)  0       0       0       0       3       0
-grid01    24     151.2, 461.2 to 204.5, 472.5  40 (0 blocked)  0       0       1       0       7       0
-grid02    24     129.1, 748.4 to 208.8, 767.3  84 (0 blocked)  0       0       1       5       3       0
-grid11    24     486.2, 461.2 to 549.1, 476.3  60 (0 blocked)  0       0       2       2       6       0
-grid20    24     825.6, 166.3 to 894.2, 181.4  65 (0 blocked)  0       0       4       5       6       0
-grid21    24     827.0, 461.2 to 889.4, 476.3  60 (0 blocked)  0       0       0       0       7       0
-readback  24     861.6, 672.8 to 926.4, 688.0  60 (0 blocked)  0       0       2       4       5       0
-ring      24     379.7, 257.0 to 448.3, 275.9  78 (0 blocked)  0       0       0       0       1       0
-shot      24     630.7, 657.7 to 696.5, 669.1  48 (0 blocked)  0       0       2       3       4       0
+active    24     380.6, 238.1 to 439.2, 253.3  55 (0 blocked)  0       0       0       1       1       0
+banks     24     494.9, 499.0 to 553.9, 514.1  55 (0 blocked)  0       0       2       4       5       0
+coef      24     658.1, 585.9 to 714.2, 593.5  44 (0 blocked)  0       0       4       3       7       0
+grid00    24     147.4, 155.0 to 210.2, 170.1  60 (0 blocked)  0       0       0       1       1       0
+grid01    24     151.7, 461.2 to 206.9, 476.3  50 (0 blocked)  0       0       1       3       7       0
+grid02    24     137.3, 752.2 to 210.2, 767.3  65 (0 blocked)  0       0       1       2       3       0
+grid11    24     492.0, 461.2 to 544.8, 476.3  50 (0 blocked)  0       0       2       5       7       0
+grid20    24     824.6, 166.3 to 885.6, 181.4  55 (0 blocked)  0       0       2       5       5       0
+grid21    24     829.0, 464.9 to 889.4, 476.3  55 (0 blocked)  0       0       0       2       4       0
+readback  24     865.9, 676.6 to 926.9, 695.5  66 (0 blocked)  0       0       2       6       6       0
+ring      24     360.5, 223.0 to 415.2, 241.9  60 (0 blocked)  0       0       0       1       2       0
+shot      24     679.7, 657.7 to 744.5, 672.8  60 (0 blocked)  0       0       2       4       6       0
 ========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
 
 Not covered

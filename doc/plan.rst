@@ -26,15 +26,13 @@ The measured counts of each synthesis are kept in runs/ (Synthesis record).
 Clocking
 --------
 
-==============  ==========  ============  ====================================
-Clock           Functional  Scan shift    Uncertainty (hold, setup)
-==============  ==========  ============  ====================================
-``clk``         7.5 ns      40 ns         50 ps, 3% of the period
-                (standard),
-                6.666 ns
-                (fast)
-``ring_clk``    40 ns       40 ns         50 ps, 3% of the period
-==============  ==========  ============  ====================================
+==============  ==================  ============  ====================================
+Clock           Functional          Scan shift    Uncertainty (hold, setup)
+==============  ==================  ============  ====================================
+``clk``         7.5 ns (standard),  40 ns         50 ps, 3% of the period
+                6.666 ns (fast)
+``ring_clk``    40 ns               40 ns         50 ps, 3% of the period
+==============  ==================  ============  ====================================
 
 The sign-off modes are ``func`` and ``shift``. Every flip-flop is a scan
 flip-flop after the scan swap, which follows the floorplan. Chains stay within

@@ -1,5 +1,121 @@
-Sorrento-XTC release 1.4
+Sorrento-XTC release 2.0
 ========================
+
+Release 2.0 adds a fast grade with the core clock at 150 MHz, for a
+300 MS/s receive ADC decimated by two, beside the standard grade at
+133.33 MHz. It is one design: one RTL and one layout of each level, closed
+at 6.666 ns and signed off at both grades with the same netlists, layouts
+and parasitics. Both levels were laid out again, with release 1.0's
+outline, partition rectangle, ports, pins and pin order. Release 1.4's
+long-shot rule is now part of the RTL, the reference model and the cases.
+
+Changes against release 1.4
+---------------------------
+
+* The replica datapath. The lag select and the replica sum are two
+  register stages: the select and two half sums, then the sum. The
+  statistics, the coefficient fetch and use, the bank write and the shot
+  tags move one edge with the replica, so P and E still pair each residual
+  with its own replica. The latency is 18 cycles at both grades, against 17
+  in release 1.4, and the neighbour exchange stays at two cycles. At
+  6.666 ns the one-stage replica missed by 0.170 ns in the partition and
+  by 0.169 ns flat (Release 1.4 at the fast grade, in runs/).
+* The framing inputs. ``corr_valid``, ``strobe_shot`` and ``strobe_adapt``
+  are registered at the pins in the west strip beside ``corr_data``. The
+  shot control and the commit control run one edge behind the pins, and
+  ``smp_first`` and ``smp_apply`` leave through one gate on ``smp_data``'s
+  edge, so the ports see the same cycles as before. The status counters
+  change one edge later inside the top.
+* Resets. The south strip's output registers take the raw ``rst_n`` into a
+  synchroniser of their own, and the input data registers, which the valid
+  mask clears, have no reset. Every reset synchroniser's test bypass is the
+  kit's multiplexer, so that holding ``test_mode`` low cuts the raw reset
+  off in the netlist as in the RTL.
+* Constraints. One set of func and shift constraints for each level takes
+  the core period from the variable ``grade``: 7.5 ns and 0.225 ns of setup
+  uncertainty for the standard grade, 6.666 ns and 0.2 ns for the fast
+  grade. The clock crossings are bounded at the grade's period. Synthesis
+  and the layout read the fast grade.
+* Partition budgets. The data ports' budgets are 4.6 ns at both grades
+  (5.5 ns before), which leave the partition 1.866 ns at 6.666 ns.
+* The long-shot rule. The shot control clears a long shot's adaptation
+  flag in the RTL, the model follows it, and the framing run's
+  ``long_shots`` part checks it. eco/ and the ``sorrento_xtc_eco1``
+  configuration have left main. Release 1.4 stays buildable from its own
+  commit, ``5ea3dcd``.
+* Layout. The 96 gates of the valid mask stand in the west strip with
+  their registers. c12 and c23 take one mesh stack at each crossing with
+  their TopMetal1 straps in place of one every 20 um, which gives the
+  global route its tracks across them back. The south strip's lighter band
+  under ``u_part2`` and ``u_part3`` spans three gcell rows, and the top's
+  placement seed is 1 (Closure at the fast grade, Tracks across c12 and
+  c23).
+* Sign-off. Four configurations: ``xtc_partition`` and ``sorrento_xtc`` at
+  the standard grade, ``xtc_partition_150mhz`` and ``sorrento_xtc_150mhz``
+  at the fast grade, each with its own locked limits, its own design
+  description and its own record. The implementation's part of each level
+  is shared (``signoff/LEVEL.common.toml``). The fast configurations read
+  the partition's fast-grade Liberty at the top.
+* The bench at the fast grade. At 6.667 ns the ring edges drift 2 ps a ring
+  cycle through the clk edges, so the fast grade's bench runs the five
+  cases whose span keeps its ring edges clear (``workload`` with its eight
+  shots, ``commit_sweep``, ``saturation``, ``edge_channels`` and
+  ``ring_regs``), written by the model into tests/cases_fast. The other
+  seven runs are longer than that drift allows, and run at the standard
+  grade, since the design's function does not depend on the period.
+* Hand-off. One GDS, LEF, netlist and SPEF per level, and Liberty and the
+  stand-alone constraints of each mode and corner for each grade.
+* Project checks. Flat timing, the bus plan and port skew run at both
+  grades (``make flat-grades``).
+
+Figures that moved
+------------------
+
+Release 1.4's figures are those of its release run at 7.5 ns. The fast
+grade's column of release 1.4 is its layout timed at 6.666 ns before any
+change (Release 1.4 at the fast grade). Release 2.0's are the sign-off's
+and the project's scripts on run R10.
+
+==================================  ===============  ===============  ===============  ==========================================
+Figure (sign-off unless named)      Release 1.4      Release 2.0      Release 2.0      Cause
+                                    7.5 / 6.666 ns   7.5 ns           6.666 ns
+==================================  ===============  ===============  ===============  ==========================================
+Latency (bench)                     17 cycles        18 cycles        18 cycles        replica in two stages
+Partition setup, func slow          0.512 / -0.297   0.572            0.375            budgets of 4.6 ns, replica in two stages
+Top setup, func slow                1.467 / 0.658    1.925            1.116            framing inputs registered at the pins
+Flat setup, func slow               0.640 / -0.169   1.235            0.426            as both above
+Hold, fast, partition/top/flat      0.077, 0.087,    0.081, 0.093,    the same         new layout
+                                    0.087            0.093
+Least bus margin                    2.078 / 1.269    2.514            1.705            strobes, now the least
+Skew at partition pins, slow        0.122            0.126            0.126            new layout
+Power, partition                    17.76 mW         18.49 mW         20.79 mW         about 117 flip-flops more a partition
+Power, top with partitions          79.90 mW         82.78 mW         93.03 mW         as above
+Static IR drop, partition / top     0.174% / 0.402%  0.175% / 0.269%  0.197% / 0.303%  new layout, one stack a crossing in c12
+                                                                                        and c23
+Partition cells, synthesized        16,935           16,983           16,983           replica stage, shot tags
+Top cells, synthesized              3,426            3,407            3,407            port registers, reset synchroniser,
+                                                                                        commit control
+Spares used                         1                0                0                new layout
+Fast partition mutants              n/a              n/a              96.7%, 90%       fast bench in pieces
+==================================  ===============  ===============  ===============  ==========================================
+
+Known limitations
+-----------------
+
+* The top's global route is free of overflow at its chosen seed only, one
+  of four (Tracks across c12 and c23).
+* The power headroom is under 0.5% at all four power targets.
+* The fast grade's bench runs twelve of its 36 cases, the sign-off's limit
+  for one bench. All 36 are generated from the model and checked in CI.
+* The placed trial of 17 cycles was run on the partition alone, without
+  flat timing or power.
+* The integration notes' clock insertion and arrival figures are renewed
+  from the hand-off constraints of release 2.0 where stated, and the
+  others are those of release 1.3's layout.
+* Metal fill is not added, and DRC does not check density.
+
+Release 1.4
+-----------
 
 Release 1.4 keeps a long shot's statistics from updating a coefficient. It
 is made from commit ``5ea3dcd`` as a metal-only change of release
@@ -14,7 +130,7 @@ top, and its hand-off views were built and read back by ``make handoff``
 buildable from their commits, and release 1.3 also from main.
 
 Changes against release 1.3
----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * The rule. A long shot (``corr_valid`` still high at edge t0+1,024) is
   complete, and from this release on its statistics never update a
@@ -58,7 +174,7 @@ Changes against release 1.3
   bench, coverage and mutants.
 
 Figures that moved
-------------------
+^^^^^^^^^^^^^^^^^^
 
 Every other figure of the sign-off, the flat timing, the bus plan and the
 skew at the partitions' pins is release 1.3's to the last digit given.
@@ -84,7 +200,7 @@ spare into the long-shot flag, meet setup with 5.819 ns at the slow corner
 and hold with 0.331 ns at the fast one (Metal-only change of release 1.4).
 
 Contents
---------
+^^^^^^^^
 
 ==============================  ===================================================
 Item                            Where
@@ -102,7 +218,7 @@ Sign-off configuration          signoff/, locked limits included unchanged
 ==============================  ===================================================
 
 Hand-off views
---------------
+^^^^^^^^^^^^^^
 
 ``make handoff`` writes one folder for each level under build/handoff,
 with a sha256sums.txt, and reads every view back (runs/handoff_views.rst).
@@ -133,7 +249,7 @@ The partition's port budgets (doc/budgets.rst) and the bus plan
 (doc/bus_plan.rst) go with the views.
 
 Figures
--------
+^^^^^^^
 
 The sign-off figures of all three configurations, flat timing, the bus
 margins and the skew at the partitions' pins are in the README's table and
@@ -141,7 +257,7 @@ in the release run's record (Release 1.4 sign-off). All three give SIGNOFF
 PASS with nothing pending.
 
 Known limitations
------------------
+^^^^^^^^^^^^^^^^^
 
 * Release 1.4's change is judged on its own configuration, whose sign-off
   compares the changed top with release 1.3's rebuilt one. A further
@@ -180,7 +296,7 @@ Known limitations
   new one.
 
 Not checked
------------
+^^^^^^^^^^^
 
 * The views were read around one instance of each level, not in a chip,
   and the GDS was not compared cell by cell with the netlist.

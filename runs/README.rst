@@ -82,9 +82,9 @@ T1    2026-12-24  ``5ea3dcd``     ``sorrento_xtc``   E1 timed at      0.658     
 P7    2026-12-24  ``e15d042``     ``xtc_partition``  routed, no ECO   0.028      0          n/a        n/a, 2    0    966,525       n/a
                                                      (trial of 17
                                                      cycles)
-R10   2026-12-24  ``9234f16``     ``xtc_partition``  routed, mode     0.375      0          0.081      0, 0      0    966,525       55.7%
+R10   2026-12-24  ``dbda546``     ``xtc_partition``  routed, mode     0.375      0          0.081      0, 0      0    966,525       55.7%
                                                      ECOs, GDS
-R10   2026-12-24  ``9234f16``     ``sorrento_xtc``   routed, clock    1.084      0          0.078      0, 0      0    5,575,579     71.9%
+R10   2026-12-24  ``dbda546``     ``sorrento_xtc``   routed, clock    1.115      0          0.081      0, 0      0    5,575,579     71.9%
                                                      and mode ECOs,
                                                      GDS
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
@@ -195,6 +195,8 @@ R10 is the layout of release 2.0, closed at the fast grade (Closure at the
 fast grade): the two-stage replica, the registered framing inputs, the
 partition's budgets of 4.6 ns, the south strip's own reset synchroniser,
 the mask gates in the west strip, one mesh stack per crossing in c12 and
-c23, a south band of three gcell rows and the top's placement seed 1. Its
+c23, a south band of three gcell rows, the core reset in the ring domain
+kept as a net of its own, 10% of every upper layer held back in the top's
+global route and the top's placement seed 1. Its
 figures are the flow's ``6_final_func`` at 6.666 ns. The seeds of the top
 are in Tracks across c12 and c23.

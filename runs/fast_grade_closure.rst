@@ -51,24 +51,25 @@ Top
 The top was laid out from the new netlists in the order below. Each row is
 one layout of seed 3 unless a seed is named.
 
-=====  ======================================  =========  =========  ==========
-Step   Change                                  Overflow   Setup      Worst path
-                                                           (ns)
-=====  ======================================  =========  =========  ==========
-1      framing inputs registered, mask after   521, 634   -3.221     core reset
-       the data registers (``f87d157``)                              to
-                                                                     ``det_data``
-2      mask gates kept in the west strip       0, 0       +0.083     core reset
-       (``6fff390``)                                                 to
-                                                                     ``det_data``
-3      south strip on its own reset            15, 2      +0.968     ``corr_valid``
-       synchroniser, data registers without                          to
-       reset (``7294e03``)                                           ``smp_valid``
-4      mesh stacks in c12 and c23 (``1d7abbd``) 5, 5      +0.812     ``corr_valid``
-5      south strip band of three gcell rows,   0, 0       +1.084     ``corr_valid``
-       seed 1 (``9234f16``)                                          to
-                                                                     ``smp_valid``
-=====  ======================================  =========  =========  ==========
+=====  ========================================  =========  =========  ================
+Step   Change                                    Overflow   Setup      Worst path
+                                                            (ns)
+=====  ========================================  =========  =========  ================
+1      framing inputs registered, mask after     521, 634   -3.221     core reset to
+       the data registers (``f87d157``)                                ``det_data``
+2      mask gates kept in the west strip         0, 0       +0.083     core reset to
+       (``6fff390``)                                                   ``det_data``
+3      south strip on its own reset              15, 2      +0.968     ``corr_valid``
+       synchroniser, data registers without                            to ``smp_valid``
+       reset (``7294e03``)
+4      mesh stacks in c12 and c23 (``1d7abbd``)  5, 5       +0.812     ``corr_valid``
+5      south strip band of three gcell rows,     0, 0       +1.084     ``corr_valid``
+       seed 1 (``9234f16``)                                            to ``smp_valid``
+6      core reset in the ring domain kept as a   183, 58    +1.011     ``corr_valid``
+       net of its own (``42b637f``)                                    to ``smp_valid``
+7      Metal3 and Metal5 keep 10% back, as the   0, 0       +1.115     ``corr_valid``
+       north-south layers (``dbda546``)                                to ``smp_valid``
+=====  ========================================  =========  =========  ================
 
 Step 1. With ``corr_valid`` registered, the 96 gates of the valid mask
 stand after the data registers. The strips took only registers and the
@@ -93,6 +94,25 @@ The top's worst path is now ``corr_valid`` into its own pin registers
 and ``smp_apply`` 2.090 ns to the partitions' input registers, the strobes
 1.836 ns to their pin registers.
 
+Step 6. The sign-off's crossings check failed on the top after step 5:
+synthesis at the fast grade had folded the raw ``rst_n`` into the ring
+node's and the status crossing's logic, which read the core reset in the
+ring domain as data, past the test bypass of its synchroniser, so that
+holding ``test_mode`` low no longer cut the raw reset off in the netlist.
+The net ``core_rst_ring_n`` is now kept, and the check passes (12 of 12).
+The kit's multiplexer as the bypass of every synchroniser was tried first
+and taken back: it changed the partition's layout too, and the top's raw
+reset then ran 9.4 ns through a chain of buffers. The kept net moved the
+top's placement enough that seed 1 overflowed by 58 tracks at the c01
+mouth and the other seeds by 1 to 14.
+
+Step 7. The top's global route held back 15% of Metal3 and Metal5 against
+10% of Metal2 and Metal4. The overflow of step 6 lay on east-west edges
+with free tracks in them, and the detailed router has ended every top
+with no violation, so the east-west layers now keep 10% back too. Seed 1
+routes with 0 and 0 and no router violation, seeds 2 to 4 end with 4, 3
+and 1 tracks (Tracks across c12 and c23).
+
 Steps 4 and 5 answer the top's routability (Tracks across c12 and c23).
 The mesh stacks in c12 and c23 gave those channels their tracks back, and
 the south strip's top row under ``u_part3`` then became the shortest place
@@ -104,8 +124,8 @@ record.
 Top, func                   Release 1.4    Release 2.0
                             at 6.666 ns    (run R10)
 ==========================  =============  ==============
-Setup, slow                 +0.658         +1.084
-Hold, fast                  +0.083         +0.078
+Setup, slow                 +0.658         +1.115
+Hold, fast                  +0.083         +0.081
 Global route overflow       0, 0           0, 0 (seed 1)
 Router violations           0              0
 ==========================  =============  ==============
@@ -113,7 +133,7 @@ Router violations           0              0
 What failed or went unchecked
 -----------------------------
 
-* The top's overflow is zero at seed 1 only. Seeds 2 to 4 end one to a few
+* The top's overflow is zero at seed 1 only. Seeds 2 to 4 end one to four
   tracks over the adjusted capacity, with free tracks left, at the south
   strip's east corner and at the c01 mouth (Tracks across c12 and c23).
 * Two further changes were tried and taken back: a shifted gcell grid

@@ -147,10 +147,27 @@ Seed   Overflow     Setup, slow   Hold, fast   Place of the overflow
                                                and 1029.6 um)
 =====  ===========  ============  ===========  =====================================
 
-Seed 1 is now the top's seed. Its layout (run R10) routes globally with 0
-and 0 tracks, ends detailed routing with no violation, and keeps 1.084 ns
-of func setup at the slow corner and 0.078 ns of hold at the fast corner
-at 6.666 ns. Every remaining overflow of the other seeds is a single
+Seed 1 is now the top's seed. Two later changes moved the placement
+again (Closure at the fast grade, steps 6 and 7): the core reset in the
+ring domain kept as a net of its own, and 10% of Metal3 and Metal5 held
+back in place of 15%. On that commit (``dbda546``) the four seeds give:
+
+=====  ===========  ============  ===========
+Seed   Overflow     Setup, slow   Hold, fast
+       (first /     at global     at global
+       repair)      route (ns)    route (ns)
+=====  ===========  ============  ===========
+1      0 / 0        0.957         0.168
+2      4 / 4        1.171         0.157
+3      3 / 3        1.022         0.119
+4      1 / 1        0.812         0.130
+=====  ===========  ============  ===========
+
+The overflow of seeds 2 to 4 lies at the north end of c23 (north-south
+edges at x 2188.8 to 2217.6 um), in the south strip's top row and at the
+c01 mouth. Seed 1's layout (run R10) routes globally with 0 and 0 tracks,
+ends detailed routing with no violation, and keeps 1.115 ns of func setup
+at the slow corner and 0.081 ns of hold at the fast corner at 6.666 ns. Every remaining overflow of the other seeds is a single
 gcell edge over the adjusted capacity with free tracks in it.
 
 Three further changes were tried and taken back. A gcell grid shifted so
