@@ -307,7 +307,8 @@ gives the measured figure.
      - medium
      - None needed: every bus closes in one cycle without a station.
      - bus plan at both grades
-     - open until the release run's bus plan
+     - done: all 33 buses in one cycle, the least with 1.705 ns against
+       0.333 ns at 6.666 ns (strobes)
    * - 24
      - Alignment of the replica, the statistics, the coefficient fetch and
        use, and the bank write after the extra stage.
@@ -350,7 +351,9 @@ gives the measured figure.
      - medium
      - Measured against the power targets of both grades.
      - sign-off power at both grades
-     - open until the release run's power
+     - done: partition 18.493 and 20.791 mW, top with its partitions
+       82.78 and 93.03 mW, within 18.56, 20.88, 83.1 and 93.5 mW; the
+       headroom is under 0.5%
    * - 29
      - A cut shot followed by an early shot could overwrite the next
        coefficients before a partial zone loads them, or write zone 63 to
@@ -367,7 +370,8 @@ gives the measured figure.
      - note
      - None.
      - four-state check after reset and scan shift simulation
-     - open until the release run's checks
+     - done: no unknown output in four runs, all ten chains shift
+       intact
    * - 31
      - Latency and exchange figures.
      - note
