@@ -106,18 +106,19 @@ that each delay counts from the clock's edge at its source port. The
 arrival changes with the corner, and a file that counted from one arrival
 would be wrong at the other corners, so each corner has a file of its own.
 The first lines of each file name the reference pins and their arrivals.
-The arrivals are the same in both modes.
+The arrivals are the same in both modes and at both grades, and those below
+are the release 2.0 layout's (run R10).
 
 =================  ======  ====================  ====================
 Level              Corner  ``clk`` (ns)          ``ring_clk`` (ns)
                            early, late           early, late
 =================  ======  ====================  ====================
-``xtc_partition``  slow    0.905186, 1.000469    0.614473, 0.679154
-``xtc_partition``  typ     0.577651, 0.638456    0.384661, 0.425152
-``xtc_partition``  fast    0.389277, 0.430254    0.254666, 0.281473
-``sorrento_xtc``   slow    1.892159, 2.091333    1.851240, 2.046108
-``sorrento_xtc``   typ     1.192426, 1.317944    1.157481, 1.279321
-``sorrento_xtc``   fast    0.800371, 0.884620    0.765006, 0.845533
+``xtc_partition``  slow    1.088100, 1.202636    0.585772, 0.647432
+``xtc_partition``  typ     0.689199, 0.761746    0.376160, 0.415755
+``xtc_partition``  fast    0.461471, 0.510046    0.256856, 0.283894
+``sorrento_xtc``   slow    2.047985, 2.263562    1.683840, 1.861086
+``sorrento_xtc``   typ     1.298678, 1.435381    1.087757, 1.202257
+``sorrento_xtc``   fast    0.883918, 0.976962    0.739517, 0.817360
 =================  ======  ====================  ====================
 
 For example, the partition's ``smp_data`` budget of 5.5 ns at the slow

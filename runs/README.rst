@@ -197,6 +197,8 @@ partition's budgets of 4.6 ns, the south strip's own reset synchroniser,
 the mask gates in the west strip, one mesh stack per crossing in c12 and
 c23, a south band of three gcell rows, the core reset in the ring domain
 kept as a net of its own, 10% of every upper layer held back in the top's
-global route and the top's placement seed 1. Its
+global route and the top's placement seed 1. The release run of commit
+``10a32d5`` rebuilt it byte for byte and signed it off at both grades
+(Release 2.0 sign-off). Its
 figures are the flow's ``6_final_func`` at 6.666 ns. The seeds of the top
 are in Tracks across c12 and c23.
