@@ -88,6 +88,22 @@ so CI also requires its count of tests), and the case check with a changed
 case file. Each stopped CI with an error. A missing input of a stage stops
 the digest itself.
 
+Release 2.0
+-----------
+
+CI drops the patches of release 1.4, checks the fast grade's cases and
+design descriptions beside the standard ones (``make case-check``, ``make
+grade-designs``), takes the partition through global placement and the
+early checks at the fast grade's constraints, and runs the sign-off
+command's lock, design and bench checks on the two fast configurations
+beside the standard ones' lock, design, bench, mutant and coverage checks.
+``.ci/run`` ran from clean clones with an empty ``HOME``: on commit
+``04211cf`` on cores 8 to 14 in 10.9 minutes, and on ``25ad1b9`` (main
+with the release 2.0 documents) on cores 0 to 7 in 10.5 minutes. Both
+passed. An earlier clone failed at the fast partition's design check,
+which allows at most 12 runs of a bench, when the fast descriptions listed
+32; they now list twelve.
+
 Not checked
 -----------
 
