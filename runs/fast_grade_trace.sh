@@ -173,7 +173,7 @@ for grade in $GRADES; do
     link_level $folder $PART $corner
     for mode in $MODES; do
       env DESIGN=xtc_partition OUT_DIR=$folder ROUTE_HOOKS=$TRACE/corners.tcl CORNERS=$corner MODE=$mode GRADE=$grade \
-        $PIN laypnr -exit -threads $THREADS $TRACE/final_paths.tcl < /dev/null > $folder/6_final_$mode.log 2>&1 \
+        $PIN tools/pnr.sh $THREADS $TRACE/final_paths.tcl < /dev/null > $folder/6_final_$mode.log 2>&1 \
         || echo "FAIL partition $grade $mode $corner, see $folder/6_final_$mode.log"
       grep -h "^6_final_$mode " $folder/6_final_$mode.log | sed "s/^/$grade xtc_partition /"
     done
@@ -184,7 +184,7 @@ for grade in $GRADES; do
     for mode in $MODES; do
       env DESIGN=sorrento_xtc OUT_DIR=$folder ROUTE_HOOKS=$TRACE/corners.tcl CORNERS=$corner MODE=$mode GRADE=$grade \
         BLOCKS="$PART_LEF $PART/final/xtc_partition.slow.lib" \
-        $PIN laypnr -exit -threads $THREADS $TRACE/final_paths.tcl < /dev/null > $folder/6_final_$mode.log 2>&1 \
+        $PIN tools/pnr.sh $THREADS $TRACE/final_paths.tcl < /dev/null > $folder/6_final_$mode.log 2>&1 \
         || echo "FAIL top $grade $mode $corner, see $folder/6_final_$mode.log"
       grep -h "^6_final_$mode " $folder/6_final_$mode.log | sed "s/^/$grade sorrento_xtc /"
     done
