@@ -23,6 +23,13 @@ TOP_SDC := $(SYNTH_DIR)/sorrento_xtc/sorrento_xtc.sdc
 PART_OUT := build/partition
 TOP_OUT := build/top
 
+# release 2.1's functional change of the partition, on release 2.0's layout
+ECO_NAME := eco2
+ECO_DIR := build/$(ECO_NAME)
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_PART := $(ECO_DIR)/partition
+
 # The top is synthesised and placed against the partition's placed views.
 # Empty TOP_BLOCK_LEF and TOP_BLOCK_LIB keep the partition a black box with
 # the ports of its RTL in synthesis. The early checks read each level after
@@ -46,10 +53,13 @@ include flow/layout.mk
 include flow/route.mk
 include flow/headroom.mk
 include flow/handoff.mk
+include flow/eco.mk
+include flow/eco_handoff.mk
 include scripts/handoff_read.mk
 include tools/xprop.mk
 include tools/scan.mk
 include scripts/spare_checks.mk
+-include scripts/eco_checks.mk
 -include scripts/flat.mk
 
 synth: $(SYNTH_DIR)/xtc_partition/done $(SYNTH_DIR)/sorrento_xtc/done

@@ -1,0 +1,1 @@
+# hand-off of release 2.1

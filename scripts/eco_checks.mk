@@ -1,0 +1,1 @@
+# project checks of release 2.1
