@@ -1,6 +1,17 @@
 include = ["signoff/sorrento_xtc.limits.toml", "signoff/sorrento_xtc.common.toml"]
 design = "design.json"
 
+[files]
+synth = "build/synth/sorrento_xtc/sorrento_xtc.v"
+def = "build/top/6_final.def"
+gds = "build/top/6_final.gds"
+
+# interface of release 1.0
+[frozen]
+start = "build/release_1.0/sorrento_xtc.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "releases after 1.0 change the logic, the spare cells, the clock tree and the power, but nothing that the chip sees: ports, pin shapes, pin order and outline stay those of release 1.0, whose layout is rebuilt from its commit"
+
 [[macro]]
 name = "xtc_partition"
 lef = "build/partition/final/xtc_partition.lef"
