@@ -29,6 +29,8 @@ ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_PART := $(ECO_DIR)/partition
+ECO_LEVELS := xtc_partition_$(ECO_NAME) xtc_partition_150mhz_$(ECO_NAME) sorrento_xtc_$(ECO_NAME) \
+  sorrento_xtc_150mhz_$(ECO_NAME)
 
 # The top is synthesised and placed against the partition's placed views.
 # Empty TOP_BLOCK_LEF and TOP_BLOCK_LIB keep the partition a black box with
@@ -69,7 +71,7 @@ equivalence: $(EQUIV_DIR)/done
 early: $(SIGNOFF_CI)/xtc_partition.early.done $(SIGNOFF_CI)/sorrento_xtc.early.done
 
 signoff-ci: $(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done $(SIGNOFF_CI)/xtc_partition_150mhz.done \
-  $(SIGNOFF_CI)/sorrento_xtc_150mhz.done
+  $(SIGNOFF_CI)/sorrento_xtc_150mhz.done $(addprefix $(SIGNOFF_CI)/,$(ECO_LEVELS:=.done))
 
 model-tests: $(CHECKS)/model-tests.done
 
@@ -145,11 +147,16 @@ frozen-pins: $(BASE_DEFS)
 # run in a new make, whose fragments then pick the routed netlists, and a
 # failed run stops none of them. The verdict is taken over all at the end.
 SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_OUT)/6_final.gds $(PART_FINAL_LEF) \
-  $(PART_FINAL_LIBS) $(PART_STANDARD_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS)
+  $(PART_FINAL_LIBS) $(PART_STANDARD_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS) \
+  $(ECO_SRC)/done $(ECO_SYNTH_PART) $(ECO_SYNTH_TOP) $(ECO_PART)/6_final.def $(ECO_PART)/6_final.gds $(ECO_PART_LEF) \
+  $(ECO_PART_LIBS) $(ECO_PART_STANDARD_LIBS) $(ECO_TOP)/6_final.gds
 # The same layout of each level is signed off at both grades. The project's
 # own checks run once for each grade where the core period enters them.
-SIGNOFF_LEVELS := xtc_partition sorrento_xtc xtc_partition_150mhz sorrento_xtc_150mhz
-SIGNOFF_SCRIPTS := power-sources scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-grades) route-headroom
+# Release 2.1's change is signed off beside them, the partition ahead of
+# the top, with its own checks.
+SIGNOFF_LEVELS := xtc_partition sorrento_xtc xtc_partition_150mhz sorrento_xtc_150mhz $(ECO_LEVELS)
+SIGNOFF_SCRIPTS := power-sources scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-grades) route-headroom \
+  eco-mutants eco-paths eco-power-estimate eco-checks
 # Naming make through a variable of its own keeps make -n from starting
 # the sign-off runs, which it would do for a recipe line that names it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
@@ -227,6 +234,12 @@ $(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done: $(SIGNOFF_CI)/
 # The fast grade's configurations read the same RTL and bench, so their
 # mutant and coverage runs would repeat the standard grade's.
 $(SIGNOFF_CI)/xtc_partition_150mhz.done $(SIGNOFF_CI)/sorrento_xtc_150mhz.done: $(SIGNOFF_CI)/%.done: $(STAMPS)/signoff-%
+	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_FAST_CHECKS) --out $(SIGNOFF_CI)/$*
+	touch $@
+
+# The change's configurations read the patched RTL, bench and cases, whose
+# mutant and coverage runs the release run makes.
+$(addprefix $(SIGNOFF_CI)/,$(ECO_LEVELS:=.done)): $(SIGNOFF_CI)/%.done: $(STAMPS)/signoff-%
 	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_FAST_CHECKS) --out $(SIGNOFF_CI)/$*
 	touch $@
 

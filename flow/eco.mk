@@ -94,3 +94,40 @@ $(ECO_TOP)/6_final.gds: $(TOP_OUT)/6_final.odb $(ECO_PART)/6_final.gds $(ECO_PAR
 eco-partition: $(ECO_PART)/6_final.odb $(ECO_PART)/6_final.gds $(ECO_PART_SPEFS)
 eco-views: $(ECO_PART_LEF) $(ECO_PART_LIBS) $(ECO_PART_STANDARD_LIBS)
 eco-final: eco-partition eco-views $(ECO_TOP)/6_final.gds
+
+# the change's paths at each grade, mode and corner, timed by the hand-off
+# constraints of the changed partition
+ECO_HANDOFF_SDC_DIR ?= $(HANDOFF_SDC_DIR)/$(ECO_NAME)
+ECO_PATHS := $(ECO_PART)/paths
+ECO_PATH_REPORTS :=
+# eco_path_rule: grade, mode, corner
+define eco_path_rule
+$(ECO_PATHS)/$(1).$(2).$(3).txt: $(ECO_PART)/6_final.v $(ECO_PART)/6_final.$(3).spef \
+  $(ECO_HANDOFF_SDC_DIR)/xtc_partition/$(1)/xtc_partition.$(2).$(3).sdc scripts/eco_paths.tcl flow/common.tcl
+	@mkdir -p $$(@D)
+	env CORNER=$(3) MODE=$(2) GRADE=$(1) NETLIST=$(ECO_PART)/6_final.v SPEF=$(ECO_PART)/6_final.$(3).spef \
+	  SDC=$(ECO_HANDOFF_SDC_DIR)/xtc_partition/$(1)/xtc_partition.$(2).$(3).sdc \
+	  CELLS=$(ECO_PART)/reports/6_final_cells.csv OUT=$$@.part \
+	  $(PIN) $(STA) -no_splash -exit scripts/eco_paths.tcl < /dev/null > $$(@:.txt=.log) 2>&1 \
+	  || { grep -h 'ECO PATHS FAIL' $$(@:.txt=.log); tail -3 $$(@:.txt=.log); cat $$@.part 2>/dev/null; rm -f $$@.part; exit 1; }
+	mv $$@.part $$@
+ECO_PATH_REPORTS += $(ECO_PATHS)/$(1).$(2).$(3).txt
+endef
+$(foreach grade,standard fast,$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS), \
+  $(eval $(call eco_path_rule,$(grade),$(mode),$(corner))))))
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATH_REPORTS)
+	@cat $(ECO_PATH_REPORTS) > $(ECO_PATHS)/paths.txt
+	@cat $(ECO_PATHS)/paths.txt
+
+# power of the change, estimated from its cells and release 2.0's workload
+# The headroom is release 2.0's at each grade: 18.56 - 18.493 mW and
+# 20.88 - 20.791 mW.
+ECO_POWER_HEADROOM_MW := 0.067 0.089
+ECO_POWER_TABLE ?= $(SIGNOFF_DIR)/xtc_partition/power/instances.tsv
+.PHONY: eco-power-estimate
+eco-power-estimate: $(ECO_PART)/reports/6_final_cells.csv scripts/eco_power_estimate.py
+	python3 scripts/eco_power_estimate.py --instances $(ECO_POWER_TABLE) --cells $(ECO_PART)/reports/6_final_cells.csv \
+	  --headroom-mw $(ECO_POWER_HEADROOM_MW) --report $(ECO_PART)/reports/power_estimate.txt
+$(ECO_PART)/reports/6_final_cells.csv: $(ECO_PART)/6_final.odb ;
