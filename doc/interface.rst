@@ -119,6 +119,11 @@ Bits       Field
 63:55      zero
 =========  =======================================================
 
+From release 2.1 on, P and E leave out the clipped bins of the pair's
+channel, those whose own sample is -2,048 or 2,047 (Sorrento-XTC
+specification, Zone statistics). Releases up to 2.0 count them. The format
+of the readback is the same in both.
+
 Coefficient write
 -----------------
 

@@ -211,6 +211,23 @@ Both are taken at the same scale (1/32 of a sample), so P/E estimates the
 residual leakage in coefficient units. Both scalings round to nearest, half
 up, so a replica or residual within half a step of zero counts as zero.
 
+A bin whose own sample x(n) of the channel is at either full-scale code of
+the correlators, -2,048 or 2,047, is a clipped bin. It adds nothing to P or
+E of either pair of its channel, because its residual carries the clipping
+error, which no neighbour replica predicts. Codes -2,047 and 2,046 count as
+any other. The rule changes the statistics alone: the cleaned sample, the
+replica, the fetches and the readbacks are those of any other bin. A zone
+whose every bin clipped has E = 0 and keeps its coefficient, and the energy
+floor below applies to the reduced E.
+
+A clipped neighbour sample still counts, so it still biases the replica of
+the pair that reads it. This is open. Catching it needs a flag carried
+through the 17-bin window and the lag select of every slot, about 4% of the
+partition's cells and a new layout, so it is left for the next full
+release.
+
+Releases up to 2.0 count clipped bins. This rule holds from release 2.1 on.
+
 Shot k writes {P, E} of every pair and zone to accumulator bank k mod 2, where
 k counts the shots that the partition has started since its reset. A bank
 holds a complete shot only when the shot that wrote it ran through bin 1,023
