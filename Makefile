@@ -104,7 +104,16 @@ power-trace:
 	done
 
 .PHONY: handoff signoff flat-grades
-handoff: $(HANDOFF_FILES) handoff-read
+handoff: $(HANDOFF_FILES) handoff-read release-2.0-check
+
+# Release 2.0's hand-off, rebuilt from main's unchanged sources, must equal
+# that of its release run, dates left out.
+.PHONY: release-2.0-check
+release-2.0-check: $(HANDOFF_FILES)
+	python3 scripts/handoff_sums.py $(HANDOFF_DIR)/xtc_partition $(HANDOFF_DIR)/sorrento_xtc \
+	  --check runs/handoff_2.0_dateless_sums.txt > $(HANDOFF_DIR)/release_2.0_check.txt \
+	  || { grep FAIL $(HANDOFF_DIR)/release_2.0_check.txt; exit 1; }
+	@tail -1 $(HANDOFF_DIR)/release_2.0_check.txt
 
 # flat timing, bus plan and port skew at both grades of the core clock
 # One make with -k runs every check, so that each session is timed once
