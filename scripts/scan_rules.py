@@ -452,14 +452,19 @@ def trace_chain(level, scan_in, scan_out):
     return list(reversed(flops)), faults, inversions
 
 
-def check_level(name, level, chains, sync_names, report, record):
+def check_level(name, level, chains, sync_names, report, record, used=frozenset(), taken=None):
     sequential = level.instances_of("scan_flop", "flop", "latch")
     scan_flops = level.instances_of("scan_flop")
     report.verdict("%s parse" % name, level.faults, "%d instances" % len(level.cell_of))
 
     # Spare flops stay off the chains, with every input but the clock tied
-    # and the output open, until a fix takes one into use.
-    spares = [inst for inst in scan_flops if inst.startswith(SPARE_PREFIX)]
+    # and the output open, until a fix takes one into use. A used spare is
+    # named, and is then held to every rule of a chain flop.
+    spare_flops = [inst for inst in scan_flops if inst.startswith(SPARE_PREFIX)]
+    spares = [inst for inst in spare_flops if inst not in used]
+    used_here = sorted(inst for inst in spare_flops if inst in used)
+    if taken is not None:
+        taken.update(used_here)
     faults = []
     for instance in spares:
         pins = level.pins[instance]
@@ -522,6 +527,11 @@ def check_level(name, level, chains, sync_names, report, record):
         if len(membership[instance]) != 1:
             faults.append("%s on %d chains" % (instance, len(membership[instance])))
     report.verdict("%s membership" % name, faults, "every scan flop is on exactly one chain")
+
+    if used_here:
+        faults = ["%s on %d chains" % (inst, len(membership[inst])) for inst in used_here if len(membership[inst]) != 1]
+        report.verdict("%s used spare flops" % name, faults, ", ".join(
+            "%s on %s" % (inst, membership[inst][0]) for inst in used_here))
     return counts
 
 
@@ -564,7 +574,11 @@ def main():
                         help="placement logs whose chain record must agree")
     parser.add_argument("--lengths", help="plusargs file of the expected lengths at the top's ports")
     parser.add_argument("--record", help="chain order, one flop a line")
+    parser.add_argument("--used-spare", action="append", default=[], metavar="NAME",
+                        help="a spare flop that a fix has taken into use, checked as a chain flop; repeatable, "
+                             "and SCAN_USED_SPARES in the environment may list more")
     args = parser.parse_args()
+    used = set(args.used_spare) | set(os.environ.get("SCAN_USED_SPARES", "").split())
 
     cells = read_cell_models(CELL_MODELS)
     report = Report()
@@ -584,10 +598,15 @@ def main():
     block.width = {port: partition.range.get(port) for port in partition.ports}
     cells[PARTITION] = block
 
-    partition_counts = check_level(PARTITION, Level(partition, cells), PARTITION_CHAINS, sync_names, report, record)
+    taken = set()
+    partition_counts = check_level(PARTITION, Level(partition, cells), PARTITION_CHAINS, sync_names, report, record,
+                                   used, taken)
     top_level = Level(top_modules[TOP], cells)
-    top_counts = check_level(TOP, top_level, TOP_CHAINS, sync_names, report, record)
+    top_counts = check_level(TOP, top_level, TOP_CHAINS, sync_names, report, record, used, taken)
     check_joins(top_level, report)
+    if used:
+        report.verdict("used spares", ["%s is no spare flop of either netlist" % inst for inst in sorted(used - taken)],
+                       "%d named, all found" % len(used))
 
     expected = {}
     for index in range(4):

@@ -8,10 +8,13 @@ FILL_CELL = "sg13g2_fill_"
 SPARE = re.compile(r"^spare_(.+)_(\d+)$")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+TIE_PINS = ("L_HI", "L_LO")
 
 
 def used_spares(path):
-    """Spares with a pin on a signal net that is no spare's own tie net."""
+    """Spares with a pin on a signal net that is no spare's own net and no
+    tie cell's output. A spare group's clock gate enable keeps its tie when
+    a change opens the gate and hands the tie to a spare that stays free."""
     used = set()
     inside = False
     name = None
@@ -36,8 +39,10 @@ def used_spares(path):
                 joined = " ".join(text)
                 pins = joined.split(" + ")[0]
                 kind = re.search(r"\+ USE (\w+)", joined)
-                if not name.startswith("spare_") and (kind is None or kind.group(1) == "SIGNAL"):
-                    for instance, _ in PIN.findall(pins):
+                connections = PIN.findall(pins)
+                tied = any(pin in TIE_PINS for _, pin in connections)
+                if not name.startswith("spare_") and not tied and (kind is None or kind.group(1) == "SIGNAL"):
+                    for instance, _ in connections:
                         if SPARE.match(instance):
                             used.add(instance)
                 name = None
