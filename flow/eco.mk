@@ -108,7 +108,7 @@ $(ECO_PATHS)/$(1).$(2).$(3).txt: $(ECO_PART)/6_final.v $(ECO_PART)/6_final.$(3).
 	env CORNER=$(3) MODE=$(2) GRADE=$(1) NETLIST=$(ECO_PART)/6_final.v SPEF=$(ECO_PART)/6_final.$(3).spef \
 	  SDC=$(ECO_HANDOFF_SDC_DIR)/xtc_partition/$(1)/xtc_partition.$(2).$(3).sdc \
 	  CELLS=$(ECO_PART)/reports/6_final_cells.csv OUT=$$@.part \
-	  $(PIN) $(STA) -no_splash -exit scripts/eco_paths.tcl < /dev/null > $$(@:.txt=.log) 2>&1 \
+	  $$(PIN) $$(STA) -no_splash -exit scripts/eco_paths.tcl < /dev/null > $$(@:.txt=.log) 2>&1 \
 	  || { grep -h 'ECO PATHS FAIL' $$(@:.txt=.log); tail -3 $$(@:.txt=.log); cat $$@.part 2>/dev/null; rm -f $$@.part; exit 1; }
 	mv $$@.part $$@
 ECO_PATH_REPORTS += $(ECO_PATHS)/$(1).$(2).$(3).txt
