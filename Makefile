@@ -158,7 +158,7 @@ frozen-pins: $(BASE_DEFS)
 SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_OUT)/6_final.gds $(PART_FINAL_LEF) \
   $(PART_FINAL_LIBS) $(PART_STANDARD_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS) \
   $(ECO_SRC)/done $(ECO_SYNTH_PART) $(ECO_SYNTH_TOP) $(ECO_PART)/6_final.def $(ECO_PART)/6_final.gds $(ECO_PART_LEF) \
-  $(ECO_PART_LIBS) $(ECO_PART_STANDARD_LIBS) $(ECO_TOP)/6_final.gds
+  $(ECO_PART_LIBS) $(ECO_PART_STANDARD_LIBS) $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.def
 # The same layout of each level is signed off at both grades. The project's
 # own checks run once for each grade where the core period enters them.
 # Release 2.1's change is signed off beside them, the partition ahead of

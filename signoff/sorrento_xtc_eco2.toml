@@ -3,14 +3,14 @@ design = "build/eco2/designs/sorrento_xtc.json"
 
 [files]
 synth = "build/eco2/synth/sorrento_xtc/sorrento_xtc.v"
-def = "build/top/6_final.def"
+def = "build/eco2/top/6_final.def"
 gds = "build/eco2/top/6_final.gds"
 
 # release 2.0's routed top, rebuilt from this commit
 [frozen]
 start = "build/top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "netlist", "placement", "clock_tree", "base_layers"]
-reason = "release 2.1 changes the partition alone, whose abstract keeps its pins and obstructions, so the top's database is release 2.0's and only its merged layout takes the changed partition"
+reason = "release 2.1 changes the partition alone, whose abstract keeps its pins and obstructions, so the top's layout is a copy of release 2.0's rebuilt database and only its merged GDS takes the changed partition"
 
 # the top itself is not touched
 [[goal]]
