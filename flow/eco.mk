@@ -131,3 +131,13 @@ eco-power-estimate: $(ECO_PART)/reports/6_final_cells.csv scripts/eco_power_esti
 	python3 scripts/eco_power_estimate.py --instances $(ECO_POWER_TABLE) --cells $(ECO_PART)/reports/6_final_cells.csv \
 	  --headroom-mw $(ECO_POWER_HEADROOM_MW) --report $(ECO_PART)/reports/power_estimate.txt
 $(ECO_PART)/reports/6_final_cells.csv: $(ECO_PART)/6_final.odb ;
+
+# picture of the changed partition
+$(ECO_PART)/xtc_partition_routed.png: $(ECO_PART)/6_final.def flow/picture.tcl
+	env DEF=$< IMAGE=$@ IMAGE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl < /dev/null > $(ECO_PART)/picture_routed.log 2>&1
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PART)/xtc_partition_routed.png
+	mkdir -p $(LAYOUT_IMAGES)
+	magick $< -colors 16 PNG8:$(LAYOUT_IMAGES)/xtc_partition_routed.png
