@@ -106,23 +106,25 @@ that each delay counts from the clock's edge at its source port. The
 arrival changes with the corner, and a file that counted from one arrival
 would be wrong at the other corners, so each corner has a file of its own.
 The first lines of each file name the reference pins and their arrivals.
-The arrivals are the same in both modes and at both grades, and those below
-are the release 2.0 layout's (run R10).
+The arrivals are the same in both modes and at both grades. Those below are
+release 2.1's (run E2): the partition's moved by under 1 ps against release
+2.0's layout R10, because the two used spare flops now count among its
+registers, and the top's are R10's.
 
 =================  ======  ====================  ====================
 Level              Corner  ``clk`` (ns)          ``ring_clk`` (ns)
                            early, late           early, late
 =================  ======  ====================  ====================
-``xtc_partition``  slow    1.088100, 1.202636    0.585772, 0.647432
-``xtc_partition``  typ     0.689199, 0.761746    0.376160, 0.415755
-``xtc_partition``  fast    0.461471, 0.510046    0.256856, 0.283894
+``xtc_partition``  slow    1.088972, 1.203601    0.585849, 0.647518
+``xtc_partition``  typ     0.689733, 0.762336    0.376201, 0.415801
+``xtc_partition``  fast    0.461767, 0.510374    0.256882, 0.283922
 ``sorrento_xtc``   slow    2.047985, 2.263562    1.683840, 1.861086
 ``sorrento_xtc``   typ     1.298678, 1.435381    1.087757, 1.202257
 ``sorrento_xtc``   fast    0.883918, 0.976962    0.739517, 0.817360
 =================  ======  ====================  ====================
 
-For example, the partition's ``smp_data`` budget of 5.5 ns at the slow
-corner becomes an input delay of 6.500469 ns (``-max``) and 0.805186 ns
+For example, the partition's ``smp_data`` budget of 4.6 ns at the slow
+corner becomes an input delay of 5.803601 ns (``-max``) and 0.988972 ns
 (``-min``, from the budget of -0.1 ns). These numbers belong to the routed
 layout of the release, and ``make handoff`` writes the files again for a
 new layout.
@@ -241,16 +243,19 @@ The timing models carry the clock tree of each level as its earliest and
 latest arrival at a register (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin). The figures below are the
 rising edge at an input transition of 0.0966 ns, the tables' fourth point,
-read from the views of the layout of commit ``3db7102``. A new layout
-changes them, so the views themselves are the reference.
+read by scripts/clock_insertion.py from the fast grade's views of release
+2.1's hand-off (run E2, the partition changed on release 2.0's layout R10,
+and the top of R10 with the changed partition's views). Release 2.0's
+views give the same figures, since the change moved no clock tree cell. A
+new layout changes them, so the views themselves are the reference.
 
 =============  ============  ============  ============  ============
 Level          Clock         slow (ns)     typ (ns)      fast (ns)
 =============  ============  ============  ============  ============
-sorrento_xtc   ``clk``       2.09 to 2.38  1.37 to 1.56  0.93 to 1.06
-sorrento_xtc   ``ring_clk``  1.80 to 1.97  1.18 to 1.29  0.81 to 0.89
-xtc_partition  ``clk``       0.76 to 0.91  0.50 to 0.61  0.35 to 0.42
-xtc_partition  ``ring_clk``  0.53 to 0.60  0.36 to 0.41  0.26 to 0.30
+sorrento_xtc   ``clk``       1.85 to 3.02  1.18 to 1.95  0.81 to 1.35
+sorrento_xtc   ``ring_clk``  1.33 to 1.93  0.89 to 1.27  0.63 to 0.88
+xtc_partition  ``clk``       1.06 to 1.29  0.67 to 0.83  0.45 to 0.56
+xtc_partition  ``ring_clk``  0.49 to 0.83  0.33 to 0.55  0.24 to 0.39
 =============  ============  ============  ============  ============
 
 The top's port delays count from the mean clock arrival at its registers,
@@ -260,37 +265,39 @@ port. A chip clock tree that takes the insertion delay from the models
 balances them so.
 
 Inside the top, the tree delivers ``clk`` to the four partitions' clock
-pins as below, from flat timing on the layout of release 1.3 (run R9),
-early and late. The clock stage after routing puts one or two buffers in
-front of each pin, so that every copy's port registers meet the top's
-within the budgets' 0.15 ns. The worst skew between a top register and a
-partition register across a partition pin is 0.122 ns at the slow corner
-and 0.116 ns at the fast one (Sorrento-XTC partition budgets, Measured
-skew).
+pins as below, from flat timing of run E2 (``make eco-checks``), early and
+late, the same at both grades. The clock stage after routing puts one or
+two buffers in front of each pin, so that every copy's port registers meet
+the top's within the budgets. The worst skew between a top register and a
+partition register across a partition pin is 0.126 ns (``u_part0``,
+``rb_data[4]``) at both grades, against 0.150 ns at 7.5 ns and 0.133 ns at
+6.666 ns, as in release 2.0.
 
 ===========  =================  =================  =================
 Pin          slow (ns)          typ (ns)           fast (ns)
 ===========  =================  =================  =================
-``u_part0``  1.077 to 1.191     0.691 to 0.764     0.472 to 0.522
-``u_part1``  1.028 to 1.136     0.652 to 0.721     0.441 to 0.487
-``u_part2``  1.029 to 1.138     0.666 to 0.736     0.456 to 0.504
-``u_part3``  1.070 to 1.182     0.704 to 0.778     0.489 to 0.541
+``u_part0``  0.966 to 1.068     0.625 to 0.691     0.436 to 0.482
+``u_part1``  1.023 to 1.130     0.665 to 0.735     0.467 to 0.516
+``u_part2``  0.942 to 1.041     0.606 to 0.669     0.425 to 0.470
+``u_part3``  0.958 to 1.058     0.643 to 0.711     0.470 to 0.520
 ===========  =================  =================  =================
 
 Release 1.0 had 1.08 to 1.22 ns at the slow corner, release 1.1 1.72 to
-1.92 ns, where the spare flops had set the tree's insertion, and release
-1.2 1.22 to 1.42 ns. Before the clock stage's buffers the pins arrive at
+1.92 ns, where the spare flops had set the tree's insertion, release 1.2
+1.22 to 1.42 ns and release 1.3 1.03 to 1.19 ns. Before the clock stage's buffers the pins arrive at
 0.98 to 1.04 ns by the stage's estimate, and the buffers add 0.12 to
 0.20 ns to follow the top's registers.
 
-The spare flops arrive outside the tree's balancing, and since release 1.3
-behind a gate that a tie cell holds shut in functional mode, so the
-sign-off's timing sees no clock at them. In release 1.2 they arrived
-between 2.04 and 2.53 ns at the slow corner against 2.16 to 2.40 ns at the
-top's registers (Timing margin from release 1.0 to release 1.2, run C12).
-The gate adds about 0.15 ns to that, and the arrivals of release 1.3 were
-not measured. A fix that uses a spare flop ties its group's gate enable
-high and is timed with the flop's own arrival.
+The spare flops arrive outside the tree's balancing, behind a gate per
+group that a tie cell holds shut in functional mode, so the sign-off's
+timing sees no clock at them. Release 2.1 uses two spare flops of the
+``banks`` group as its flag registers and ties that group's gate enable
+high. Their clock passes the gate and two buffers and arrives at 1.287 ns
+at the slow corner (early edge, partition alone), 0.07 ns after their
+chain neighbour (``u_coef.coef_next[13]``) and 0.2 ns after the
+``own_delay2`` registers that feed them. Their hold and scan hops are in
+the record of release 2.1's change (Release 2.1 change of the partition,
+in runs/).
 
 Resets and test mode
 --------------------
