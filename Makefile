@@ -104,7 +104,7 @@ power-trace:
 	done
 
 .PHONY: handoff signoff flat-grades
-handoff: $(HANDOFF_FILES) handoff-read release-2.0-check
+handoff: $(HANDOFF_FILES) handoff-read release-2.0-check eco-handoff eco-handoff-read eco-handoff-sums
 
 # Release 2.0's hand-off, rebuilt from main's unchanged sources, must equal
 # that of its release run, dates left out.
