@@ -29,7 +29,7 @@ ECO_DIR := build/$(ECO_NAME)
 ECO_SRC := $(ECO_DIR)/src
 ECO_SYNTH := $(ECO_DIR)/synth
 ECO_PART := $(ECO_DIR)/partition
-ECO_LEVELS := xtc_partition_$(ECO_NAME) xtc_partition_150mhz_$(ECO_NAME) sorrento_xtc_$(ECO_NAME) \
+ECO_LEVELS := xtc_partition_$(ECO_NAME) sorrento_xtc_$(ECO_NAME) xtc_partition_150mhz_$(ECO_NAME) \
   sorrento_xtc_150mhz_$(ECO_NAME)
 
 # The top is synthesised and placed against the partition's placed views.

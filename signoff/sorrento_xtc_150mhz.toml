@@ -17,6 +17,8 @@ name = "xtc_partition"
 lef = "build/partition/final/xtc_partition.lef"
 gds = "build/partition/6_final.gds"
 lib = { slow = "build/partition/final/xtc_partition.slow.lib", typical = "build/partition/final/xtc_partition.typ.lib", fast = "build/partition/final/xtc_partition.fast.lib" }
+# the partition's run of the same grade, since both grades' runs read one GDS and RTL
+report = "build/signoff/xtc_partition_150mhz/report.json"
 
 [[mode]]
 name = "func"

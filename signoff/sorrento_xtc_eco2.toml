@@ -38,6 +38,8 @@ name = "xtc_partition"
 lef = "build/eco2/partition/final/xtc_partition.lef"
 gds = "build/eco2/partition/6_final.gds"
 lib = { slow = "build/eco2/partition/final_standard/xtc_partition.slow.lib", typical = "build/eco2/partition/final_standard/xtc_partition.typ.lib", fast = "build/eco2/partition/final_standard/xtc_partition.fast.lib" }
+# the partition's run of the same grade, since both grades' runs read one GDS and RTL
+report = "build/signoff/xtc_partition_eco2/report.json"
 
 [[mode]]
 name = "func"
