@@ -203,9 +203,13 @@ $(STAMPS)/equiv-xtc_partition: $(PART_PLACED_NETLIST) $(SYNTH_DIR)/xtc_partition
 	@$(INPUT_HASH) $@ "$(EQUIV_VERSION) $(SYNTH_VERSION)" $(PART_PLACED_NETLIST) $(PART_NETLIST) \
 	  $(RTL_COMMON) $(RTL_PARTITION) $(EQUIV_SCRIPT)
 
-$(addprefix $(STAMPS)/signoff-,$(SIGNOFF_LEVELS)): FORCE
+$(addprefix $(STAMPS)/signoff-,$(filter-out $(ECO_LEVELS),$(SIGNOFF_LEVELS))): FORCE
 	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_CHECKS)" design.json designs rtl tb tests/cases tests/cases_fast model signoff \
 	  constraints flow/settings.tcl
+
+$(addprefix $(STAMPS)/signoff-,$(ECO_LEVELS)): $(ECO_SRC)/done FORCE
+	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_FAST_CHECKS)" $(ECO_SRC) build/$(ECO_NAME)/designs signoff constraints \
+	  flow/settings.tcl
 
 $(STAMPS)/early-xtc_partition: $(PART_PLACED_DEF) FORCE
 	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION)" $(PART_PLACED_DEF) $(SDC_PARTITION) designs signoff
