@@ -386,3 +386,78 @@ gives the measured figure.
        ``xtc_coef_ctrl`` updated.
      - this review
      - done
+
+Clipped bins (release 2.1)
+--------------------------
+
+The plan of the partition's functional change was reviewed from the
+requirements, the plan, the specification, the released RTL and release
+2.0's record. The rule itself held in every case worked: the flag's bin
+alignment with ``r8`` and ``y8``, the mapping of a channel to its two
+pairs, the zone edges, the framing errors and the energy rules. The four
+findings below lie in the change's mechanics and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 28 22 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 33
+     - The partition's common sign-off file already held a frozen table
+       against release 1.0. A configuration of the change that included it
+       and added its own against release 2.0 would hold the table twice,
+       and none of the four configurations of the change could be read.
+     - medium
+     - The frozen table against release 1.0 left the common files for each
+       base configuration. Each configuration of the change has one frozen
+       table, against release 2.0's database rebuilt from main, keeping
+       ports, pins, pin order, outline, placement and clock tree (the top
+       also its netlist and base layers).
+     - the four configurations read, and their frozen check passes in the
+       release run
+     - done: one frozen table in each of the four configurations; their
+       frozen checks pass on run E2 (52 cells added, none moved or removed
+       in the partition, no change at the top)
+   * - 34
+     - The headroom was quoted at the grade that does not bind. The
+       partition has 0.067 mW left at 133.33 MHz (0.089 mW at 150 MHz), and
+       two spare groups opened for two flag flops cost about 0.066 mW.
+     - medium
+     - Both flags are spare flops of one group (``banks``), the gating acts
+       on the load of ``y8_delay3``, and the change's power is estimated
+       from its cells and release 2.0's workload before it is signed off.
+     - power at both grades on the changed layout, against both targets
+     - done: estimated 0.054 mW at 133.33 MHz and 0.061 mW at 150 MHz;
+       measured 18.546 and 20.850 mW against 18.56 and 20.88 mW (run E2)
+   * - 35
+     - A used spare flop meets the scan rules' spare-only pre-check, which
+       wants it tied and off the chains, and its clock arrives behind its
+       group's gate, about 0.15 ns late, against a least partition hold of
+       0.081 ns.
+     - medium
+     - The used spares are named as exceptions to the pre-check and taken
+       into the chain checks. Each takes its reset from the statistics'
+       core reset, and its scan hop and data path are timed for hold at the
+       fast corner in both modes.
+     - scan shift simulation through every chain; hold of the changed
+       paths at the fast corner in both modes
+     - done: the scan rules pass with the two used spares named and fail
+       with either left out; all ten chains shift intact; least hold of the
+       changed paths 0.136 ns (scan hop into a flag, fast corner, run E2)
+   * - 36
+     - Port skew has 7 ps left at 6.666 ns (0.126 against 0.133 ns). A flop
+       added on a leaf net of the ``cln_`` port registers moves their
+       arrival by a few ps, and the frozen tree cannot rebalance it.
+     - medium
+     - No new flop hangs on any leaf net. The flags are spare flops that
+       were sinks of the tree already, and the change's stage checks the
+       port registers' clock arrivals before the detailed route and stops
+       if their spread grows by more than 7 ps.
+     - port skew check at both grades on the changed layout
+     - done: no port register's arrival moved before the detailed route;
+       port skew 0.126 ns at both grades on run E2, as in release 2.0

@@ -1,5 +1,99 @@
-Sorrento-XTC release 2.0
+Sorrento-XTC release 2.1
 ========================
+
+Release 2.1 keeps clipped bins out of the zone statistics. A bin whose own
+sample is at either full-scale code of the correlators, -2,048 or 2,047,
+adds nothing to P or E of its channel's two pairs, because its residual
+carries the clipping error, which no neighbour replica predicts
+(Sorrento-XTC specification, Zone statistics). It is a functional change
+of the partition, made on release 2.0's routed partition with its pins,
+outline, cells and clock tree kept. The top's layout is release 2.0's,
+and the four copies carry the change through the partition's new views.
+
+Changes against release 2.0
+---------------------------
+
+* The rule. Codes -2,047 and 2,046 count as before. The cleaned samples,
+  the replicas, the fetches, the readbacks and the update rule are
+  unchanged, so a zone whose every bin clipped has E = 0 and keeps its
+  coefficient, and the energy floor applies to the reduced E. A clipped
+  neighbour sample still counts, which the specification lists as open.
+* The RTL, as a patch. ``xtc_cancel`` flags a bin whose ``own_delay2`` is
+  at full scale, one edge ahead of ``r8``, and ``xtc_zone_stats`` loads
+  zero into ``y8_delay3`` on a flagged bin. Release 2.0's rtl/, tb/,
+  model/, cases and layout scripts stay as they are, and ``make`` applies
+  the patches in eco/ to a copy (Release 2.1 change of the partition, in
+  runs/).
+* The layout. A scripted stage adds 52 cells beside the registers they
+  serve and uses four spares: two buffers, and two flops of the ``banks``
+  group as the flag registers, whose group's clock gate is opened. No
+  start cell moves or goes, and the router rewires the touched nets.
+* The bench. A part ``clipped_bins`` of the ``framing`` run and of its
+  fast piece holds every case of the rule, and the expected outputs of the
+  runs whose samples reach full scale moved with the rule. ``make
+  eco-mutants`` catches release 2.0's files and every one of ten
+  hand-made mutants of the change.
+* Sign-off. Four configurations of the change, ``xtc_partition_eco2``,
+  ``sorrento_xtc_eco2``, ``xtc_partition_150mhz_eco2`` and
+  ``sorrento_xtc_150mhz_eco2``, with the limits of their base
+  configurations and one frozen table each against release 2.0's rebuilt
+  database. The base configurations take their frozen table against
+  release 1.0 out of the common file, and every top configuration names the
+  partition run of its own grade.
+* Project checks. The used spare flops are named as exceptions to the scan
+  rules' spare check, and the change has its own timing of the changed
+  paths, power estimate, flat timing, bus plan, port skew, scan shift,
+  four-state check and routing headroom (``make eco-checks``).
+* Hand-off. The partition's GDS, netlist, SPEF, Liberty and stand-alone
+  constraints of both grades, its LEF equal to release 2.0's, the top's
+  merged GDS and the top's constraints and views with the changed
+  partition (``make eco-handoff``). ``make handoff`` also checks release
+  2.0 rebuilt from main against its release run.
+* The top's spare list in runs/ was written again from release 2.0's
+  routed top, whose spare places it had not followed.
+
+Figures that moved
+------------------
+
+Release 2.0's figures are those of its release run, release 2.1's those of
+run E2 and its sign-off. Pairs are 7.5 / 6.666 ns.
+
+==================================  ===================  ===================  ==========================================
+Figure (sign-off unless named)      Release 2.0          Release 2.1          Cause
+==================================  ===================  ===================  ==========================================
+Partition setup, func slow          0.572 / 0.375        0.571 / 0.374        the flags load the core reset tree
+Top setup, func slow                1.925 / 1.116        1.925 / 1.116        none, the top is release 2.0's
+Flat setup, shift slow              1.014                1.003                the flags load the core reset tree
+Partition hold, fast                0.081                0.082                within 1 ps
+Partition clock skew                0.117                0.133                the opened spare branch
+Partition power                     18.493 / 20.791 mW   18.546 / 20.850 mW   the change's cells and the opened branch
+Top with partitions, power          82.78 / 93.03 mW     82.99 / 93.27 mW     the partitions' power
+Partition cells, synthesized        16,983               17,095               detect, flag and gates
+Spares used                         0                    4 (partition)        flags and two buffers
+==================================  ===================  ===================  ==========================================
+
+Flat func timing, hold, the bus margins, the port skew of 0.126 ns and the
+IR drop did not move by more than 1 ps or 0.001%.
+
+Known limitations
+-----------------
+
+* A clipped neighbour sample still biases the replica of the pair that
+  reads it, which needs a flag through the window and the lag select and a
+  new layout.
+* The power headroom is under 0.1 mW at every target.
+* The routing headroom of the changed partition is estimated from release
+  2.0's global route with the rerouted nets moved, and that estimate shows
+  87 gcells over capacity, which the detailed route does not confirm.
+* The top's global route is free of overflow at its chosen seed only, one
+  of four. Seeds 2 to 4 route in detail without violations (Routed seeds of
+  the top's placement).
+* The fast grade's bench runs twelve of its 36 cases.
+* Metal fill is not added, and DRC does not check density.
+
+Release 2.0
+-----------
+
 
 Release 2.0 adds a fast grade with the core clock at 150 MHz, for a
 300 MS/s receive ADC decimated by two, beside the standard grade at
@@ -10,7 +104,7 @@ outline, partition rectangle, ports, pins and pin order. Release 1.4's
 long-shot rule is now part of the RTL, the reference model and the cases.
 
 Changes against release 1.4
----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * The replica datapath. The lag select and the replica sum are two
   register stages: the select and two half sums, then the sum. The
@@ -69,7 +163,7 @@ Changes against release 1.4
   grades (``make flat-grades``).
 
 Figures that moved
-------------------
+^^^^^^^^^^^^^^^^^^
 
 Release 1.4's figures are those of its release run at 7.5 ns. The fast
 grade's column of release 1.4 is its layout timed at 6.666 ns before any
@@ -100,7 +194,7 @@ Fast partition mutants              n/a              n/a              96.7%, 90%
 ==================================  ===============  ===============  ===============  ==========================================
 
 Known limitations
------------------
+^^^^^^^^^^^^^^^^^
 
 * The top's global route is free of overflow at its chosen seed only, one
   of four (Tracks across c12 and c23).
@@ -190,7 +284,7 @@ Top synthesized cells               3,414             3,426             the patc
                                                                         equivalence check reads
 Top wire length                     985,994 um        986,381 um        the five rerouted nets
 Top power with the partitions       79.8954 mW        79.8958 mW        the spare gate and its wires
-Spares used                         none              ``spare_commit_6``  the metal-only change
+Spares used                         none              spare_commit_6    the metal-only change
 Top mutants, control survivors      96, 100, 102,     96, 101, 103,     the draw moved with the patched RTL; none fell
                                     103, 104          104, 105          on the changed lines
 ==================================  ================  ================  ==================================================

@@ -87,6 +87,9 @@ R10   2026-12-24  ``dbda546``     ``xtc_partition``  routed, mode     0.375     
 R10   2026-12-24  ``dbda546``     ``sorrento_xtc``   routed, clock    1.115      0          0.081      0, 0      0    5,575,579     71.9%
                                                      and mode ECOs,
                                                      GDS
+E2    2026-12-24  ``94704df``     ``xtc_partition``  change of R10,   0.374      0          0.082      0, 0      0    966,525       55.8%
+                                                     GDS (sign-off
+                                                     at 6.666 ns)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -202,3 +205,12 @@ global route and the top's placement seed 1. The release run of commit
 (Release 2.0 sign-off). Its
 figures are the flow's ``6_final_func`` at 6.666 ns. The seeds of the top
 are in Tracks across c12 and c23.
+The top's seeds 2 to 4 were taken through detailed routing on R10's
+settings in Routed seeds of the top's placement.
+E2 is release 2.1's change of the partition on R10's routed partition
+(Release 2.1 change of the partition): 52 cells added and four spares
+used, no start cell moved, 137 nets rerouted. Its figures are the
+sign-off's at 6.666 ns, since the flow times no final stage after the
+change, and its overflow is R10's global route, which the change's
+incremental route left as it was. The top of release 2.1 is R10's top
+with E2's partition.
