@@ -27,7 +27,9 @@ ECO_TOP_LEF := $(ECO_TOP_FINAL)/sorrento_xtc.lef
 ECO_TOP_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_FINAL)/sorrento_xtc.$(corner).lib)
 ECO_TOP_STANDARD_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP_STANDARD)/sorrento_xtc.$(corner).lib)
 
-$(STAMPS)/$(ECO_NAME)-top-base: FORCE
+# Order-only, so that a clean build makes release 2.0's top first and a
+# later one never remakes it by date.
+$(STAMPS)/$(ECO_NAME)-top-base: FORCE | $(patsubst $(ECO_TOP)/%,$(TOP_OUT)/%,$(ECO_TOP_BASE)) $(TOP_FINAL_LEF) $(TOP_SDC)
 	@sh $(INPUT_HASH) $@ "$(VIEW_CORNERS)" $(patsubst $(ECO_TOP)/%,$(TOP_OUT)/%,$(ECO_TOP_BASE)) $(TOP_FINAL_LEF) $(TOP_SDC)
 
 # The sign-off refuses a final layout that is byte for byte its frozen

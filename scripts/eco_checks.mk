@@ -117,7 +117,7 @@ ECO_HEADROOM_DIR := $(ECO_DIR)/headroom
 ECO_GCELLS := $(ECO_HEADROOM_DIR)/xtc_partition/5_1_global_route_gcells.txt
 ECO_GCELLS_SCRIPT := scripts/eco_gcells.py
 
-$(STAMPS)/$(ECO_NAME)-gcells-base: FORCE
+$(STAMPS)/$(ECO_NAME)-gcells-base: FORCE | $(PART_GCELLS) $(PART_OUT)/6_final.def
 	@sh $(INPUT_HASH) $@ "" $(ECO_GCELLS_SCRIPT) $(PART_GCELLS) $(PART_OUT)/reports/5_1_global_route_route.txt \
 	  $(PART_OUT)/6_final.def
 
@@ -129,7 +129,7 @@ $(ECO_GCELLS): $(STAMPS)/$(ECO_NAME)-gcells-base $(ECO_PART)/6_final.def
 	@sed 's/ (.*)//' $(ECO_HEADROOM_DIR)/eco_gcells.log
 
 .PHONY: eco-route-headroom
-eco-route-headroom: $(ECO_GCELLS) $(ECO_SPARES) $(ECO_TOP_SPARES)
+eco-route-headroom: $(ECO_GCELLS) $(ECO_SPARES) $(ECO_TOP_SPARES) $(TOP_GCELLS)
 	python3 scripts/route_headroom.py --dump xtc_partition=$(ECO_GCELLS) --dump sorrento_xtc=$(TOP_GCELLS) \
 	  --spares xtc_partition=$(ECO_SPARES) --spares sorrento_xtc=$(ECO_TOP_SPARES) \
 	  --report $(ECO_HEADROOM_DIR)/route_headroom.rst > $(ECO_HEADROOM_DIR)/route_headroom.log 2>&1 \
