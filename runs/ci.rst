@@ -104,6 +104,19 @@ passed. An earlier clone failed at the fast partition's design check,
 which allows at most 12 runs of a bench, when the fast descriptions listed
 32; they now list twelve.
 
+Release 2.1
+-----------
+
+CI also applies release 2.1's patches (``make eco-sources``: the model's
+tests, both grades' cases from the patched generator and the four design
+descriptions of the change) and runs the sign-off command's lock, design
+and bench checks on all four configurations of the change. ``.ci/run`` ran
+from a clean clone of commit ``8e0fa4c`` with an empty ``HOME`` on cores 8
+to 14, beside the release run on cores 0 to 7, and passed in 13.4 minutes.
+An earlier clone of ``94704df`` stopped at the design check of
+``xtc_partition_eco2``, whose design description did not exist, because the
+change's sign-off stamps did not wait for the patched sources; they now do.
+
 Not checked
 -----------
 
