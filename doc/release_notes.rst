@@ -31,7 +31,7 @@ Changes against release 2.0
 * The bench. A part ``clipped_bins`` of the ``framing`` run and of its
   fast piece holds every case of the rule, and the expected outputs of the
   runs whose samples reach full scale moved with the rule. ``make
-  eco-mutants`` catches release 2.0's files and every one of ten
+  eco-mutants`` catches release 2.0's files and every one of eleven
   hand-made mutants of the change.
 * Sign-off. Four configurations of the change, ``xtc_partition_eco2``,
   ``sorrento_xtc_eco2``, ``xtc_partition_150mhz_eco2`` and

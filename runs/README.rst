@@ -202,7 +202,8 @@ c23, a south band of three gcell rows, the core reset in the ring domain
 kept as a net of its own, 10% of every upper layer held back in the top's
 global route and the top's placement seed 1. The release run of commit
 ``10a32d5`` rebuilt it byte for byte and signed it off at both grades
-(Release 2.0 sign-off). Its
+(Release 2.0 sign-off), and the release run of commit ``8e0fa4c`` rebuilt
+it byte for byte once more (Release 2.1 sign-off). Its
 figures are the flow's ``6_final_func`` at 6.666 ns. The seeds of the top
 are in Tracks across c12 and c23.
 The top's seeds 2 to 4 were taken through detailed routing on R10's

@@ -62,7 +62,7 @@ scale also sit in older runs, whose expected outputs moved with the rule
 The patched bench passes all 12 runs on the patched RTL at both grades, in
 the sign-off's own bench runs of the four configurations of the change.
 ``make eco-mutants`` runs it, standard and fast runs, on release 2.0's
-files and on ten hand-made mutants, and fails unless each one fails a run
+files and on eleven hand-made mutants, and fails unless each one fails a run
 (``build/eco2/mutants/summary.log``):
 
 ================  ==============================================  ===================
