@@ -112,7 +112,9 @@ tests, both grades' cases from the patched generator and the four design
 descriptions of the change) and runs the sign-off command's lock, design
 and bench checks on all four configurations of the change. ``.ci/run`` ran
 from a clean clone of commit ``8e0fa4c`` with an empty ``HOME`` on cores 8
-to 14, beside the release run on cores 0 to 7, and passed in 13.4 minutes.
+to 14, beside the release run on cores 0 to 7, and passed in 13.4 minutes,
+and from a clean clone of ``2b144ff`` (main with the release 2.1 record) on
+cores 0 to 7 in 13.9 minutes.
 An earlier clone of ``59188c2`` stopped at the design check of
 ``xtc_partition_eco2``, whose design description did not exist, because the
 change's sign-off stamps did not wait for the patched sources; they now do.
