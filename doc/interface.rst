@@ -119,10 +119,12 @@ Bits       Field
 63:55      zero
 =========  =======================================================
 
-From release 2.1 on, P and E leave out the clipped bins of the pair's
-channel, those whose own sample is -2,048 or 2,047 (Sorrento-XTC
-specification, Zone statistics). Releases up to 2.0 count them. The format
-of the readback is the same in both.
+P and E leave out the clipped bins of the pair's channel (Sorrento-XTC
+specification, Zone statistics). A bin is clipped when its own sample, or a
+neighbour sample that an enabled slot of either pair of the channel reads,
+is -2,048 or 2,047. Release 2.1 leaves out only the bins whose own sample is
+at full scale, and releases up to 2.0 count every bin. The format of the
+readback is the same in all of them.
 
 Coefficient write
 -----------------

@@ -211,22 +211,39 @@ Both are taken at the same scale (1/32 of a sample), so P/E estimates the
 residual leakage in coefficient units. Both scalings round to nearest, half
 up, so a replica or residual within half a step of zero counts as zero.
 
-A bin whose own sample x(n) of the channel is at either full-scale code of
-the correlators, -2,048 or 2,047, is a clipped bin. It adds nothing to P or
-E of either pair of its channel, because its residual carries the clipping
-error, which no neighbour replica predicts. Codes -2,047 and 2,046 count as
-any other. The rule changes the statistics alone: the cleaned sample, the
-replica, the fetches and the readbacks are those of any other bin. A zone
-whose every bin clipped has E = 0 and keeps its coefficient, and the energy
-floor below applies to the reduced E.
+Bin n of channel c is a clipped bin when its own sample x(n) is at either
+full-scale code of the correlators, -2,048 or 2,047, or when an enabled slot
+of either pair of the channel reads a neighbour sample x_nbr(n + lag_i) at
+one of those codes. A clipped bin adds nothing to P or E of either pair of
+the channel. A clipped own sample carries its clipping error into the
+residual and a clipped neighbour sample carries it into the replica, and no
+coefficient predicts it in either. Both pairs lose the bin because they
+adapt from one residual.
 
-A clipped neighbour sample still counts, so it still biases the replica of
-the pair that reads it. This is open. Catching it needs a flag carried
-through the 17-bin window and the lag select of every slot, about 4% of the
-partition's cells and a new layout, so it is left for the next full
-release.
+A slot reads the neighbour sample exactly as the replica does, whatever shot
+the sample belongs to. Bins 0 to 7 of a shot read samples ahead of bin 0 at
+negative lags, such as a valid sample on the strobe's own edge, and bins
+1,016 to 1,023 read samples after the shot at positive lags. A sample whose
+valid is low enters the window as zero and never clips a bin. Neither does a disabled slot, whatever lag it holds,
+nor the missing neighbour of channel 0 or 7. The cancel enables do not enter
+the rule: a pair with cancellation off still selects its slots, and a bin
+that it clips is lost to the other pair of the channel as well. Codes -2,047
+and 2,046 count as any other.
 
-Releases up to 2.0 count clipped bins. This rule holds from release 2.1 on.
+The rule changes the statistics alone. The cleaned sample, the replica, the
+fetches, the readbacks in number and order, the bank writes and the update
+rule are those of any other bin. A zone whose every bin is clipped has E = 0
+and keeps its coefficient, and the energy floor below applies to the reduced
+E.
+
+==============  ==============================================================
+Release         Bins left out of P and E
+==============  ==============================================================
+Up to 2.0       none
+2.1             own sample at full scale
+3.0             own sample at full scale, or a neighbour sample at full scale
+                read by an enabled slot of either pair of the channel
+==============  ==============================================================
 
 Shot k writes {P, E} of every pair and zone to accumulator bank k mod 2, where
 k counts the shots that the partition has started since its reset. A bank

@@ -15,6 +15,8 @@ DEFAULT_STEP = 4
 MIN_STEP = 2
 DEFAULT_ENERGY_MIN = 4
 DEFAULT_NUM_LAGS = 6
+# full-scale codes of the correlators; a bin that reads one adds nothing to P or E
+CLIPPED_CODES = (-2048, 2047)
 
 
 def saturate(value, bits):

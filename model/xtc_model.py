@@ -4,10 +4,10 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from xtc_arith import (APPLY_EDGES, CLEAR_CYCLES, COPY_EDGES, DEFAULT_NUM_LAGS,  # noqa: E402
-                       LATENCY, NUM_CHANNELS, NUM_PAIRS, NUM_PARTITIONS, NUM_ZONES, SHOT_BINS,
-                       SHOT_SPACING, cleaned_sample, fetched_zones, pack_readback,
-                       replica8, residual8, update_coefficient)
+from xtc_arith import (APPLY_EDGES, CLEAR_CYCLES, CLIPPED_CODES, COPY_EDGES,  # noqa: E402
+                       DEFAULT_NUM_LAGS, LATENCY, NUM_CHANNELS, NUM_PAIRS, NUM_PARTITIONS,
+                       NUM_ZONES, SHOT_BINS, SHOT_SPACING, cleaned_sample, fetched_zones,
+                       pack_readback, replica8, residual8, update_coefficient)
 from xtc_ring import PartitionConfig, RingNode, TopConfig, snapshot_address  # noqa: E402
 from xtc_stimulus import (CMD_COMMIT, CMD_READ, CMD_WRITE, MIN_RING_RESET,  # noqa: E402
                           RING_PERIOD_PS, TOP, ZERO_SAMPLES, Clocks)
@@ -62,6 +62,8 @@ class Shot:
     cut_bin: int = None
     long: bool = False
     readbacks: list = field(default_factory=list)
+    # bins left out of P and E, as (channel, bin)
+    clipped: set = field(default_factory=set)
 
     @property
     def complete(self):
@@ -108,6 +110,10 @@ class Trace:
 class Simulator:
     # release 1.3 let the shot after a long shot adapt from its statistics
     long_shots_adapt = False
+    # releases up to 2.0 count every bin of a shot, clipped or not
+    clipped_codes = CLIPPED_CODES
+    # release 2.1 looks at the own sample alone
+    clipped_neighbours = True
 
     def __init__(self, stimulus, num_lags=DEFAULT_NUM_LAGS, timing=NOMINAL):
         self.stim = stimulus
@@ -500,6 +506,9 @@ class Simulator:
                 coefs.append(shot.coef[q][zone] if use else 0)
             r = cleaned_sample(x[channel], coefs[0], replicas[0], coefs[1], replicas[1])
             cleaned.append(r)
+            if self._clipped(shot, window, channel):
+                shot.clipped.add((channel, bin_index))
+                continue
             r8 = residual8(r)
             for side in (0, 1):
                 q = 2 * channel + side
@@ -507,6 +516,23 @@ class Simulator:
                 shot.power[q][zone] += r8 * y8
                 shot.energy[q][zone] += y8 * y8
         self.core_out[n] = (1, 1, int(bin_index == 0), tuple(cleaned))
+
+    def _slot_reads(self, shot, channel):
+        # (neighbour, lag) of every enabled slot of both pairs of the channel
+        reads = []
+        for side, neighbour in ((0, channel - 1), (1, channel + 1)):
+            if 0 <= neighbour < NUM_CHANNELS:
+                reads += [(neighbour, lag) for lag in shot.lags[2 * channel + side]]
+        return reads
+
+    def _clipped(self, shot, window, channel):
+        # window[8] is the bin's own row
+        if window[8][channel] in self.clipped_codes:
+            return True
+        if not self.clipped_neighbours:
+            return False
+        return any(window[lag + 8][neighbour] in self.clipped_codes
+                   for neighbour, lag in self._slot_reads(shot, channel))
 
     # ring domain
 

@@ -9,9 +9,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
-from xtc_arith import (COPY_EDGES, DEFAULT_NUM_LAGS as NUM_LAGS, LAG_MAX, LAG_MIN,  # noqa: E402
-                       LATENCY, NUM_CHANNELS, NUM_ZONES, SHOT_BINS, SHOT_SPACING,
-                       pair_neighbour, unpack_readback)
+from xtc_arith import (CLIPPED_CODES, COPY_EDGES, DEFAULT_NUM_LAGS as NUM_LAGS,  # noqa: E402
+                       LAG_MAX, LAG_MIN, LATENCY, NUM_CHANNELS, NUM_ZONES, SHOT_BINS,
+                       SHOT_SPACING, cleaned_sample, pair_neighbour, replica8, residual8,
+                       unpack_readback)
 from xtc_model import (STAGING_RESET_EDGE, AmbiguityError, Group, Simulator, Trace,  # noqa: E402
                        expected)
 from xtc_stimulus import (CLK_PERIOD_PS, CMD_COMMIT, CMD_NONE, CMD_READ, CMD_WRITE,  # noqa: E402
@@ -2039,6 +2040,430 @@ def long_shot_reset(ring_start_ps=20625):
     return builder, verify
 
 
+class Release20(Simulator):
+    clipped_codes = ()
+
+
+def clipped_rule(codes):
+    return type("Clipped", (Simulator,), {"clipped_codes": tuple(codes)})
+
+
+def clipped_bins(ring_start_ps=23125):
+    # Shot 0 is a zero-coefficient shot and shot 1, which applies the
+    # configuration, is cut short. Shot 2's statistics set the coefficients
+    # that shot 4 uses, so each loaded zone shows there, in shot 4 alone.
+    # Channels 2 to 5 are the victims, each zone loading one of them.
+    rng = random.Random(2121)
+    victims = (2, 3, 4, 5)
+    pairs = [2 * channel + side for channel in victims for side in (0, 1)]
+    builder = start(5 * SHOT_SPACING + 400, ring_start_ps)
+    line, header = builder.configure(FIRST_LINE, lags={q: [0] for q in pairs}, cancel=pairs,
+                                     adapt={q: 2 for q in pairs})
+    edges = [200 + SHOT_SPACING * k for k in range(5)]
+    require(apply_shot(builder, header) <= edges[1], "clipped_bins configuration is late")
+
+    rows = [[0] * NUM_CHANNELS for _ in range(SHOT_BINS)]
+
+    def load(zone, channel, offset, own, low=None, high=None):
+        row = rows[16 * zone + offset]
+        row[channel] = own
+        for neighbour, value in ((channel - 1, low), (channel + 1, high)):
+            if value is None:
+                value = rng.choice((-1, 1)) * rng.randint(300, 800)
+            row[neighbour] = value
+
+    def counted(zone, channel, offsets):
+        for offset in offsets:
+            load(zone, channel, offset, rng.choice((-1, 1)) * rng.randint(300, 900))
+
+    # one full-scale bin beside counted ones: each code on each victim, and
+    # the codes one step inside full scale, which still count
+    shown = []
+    inside = []
+    for number, (code, channel) in enumerate([(code, channel) for code in (2047, -2048, 2046, -2047)
+                                               for channel in victims]):
+        zone = 1 + 2 * number
+        offset = rng.randrange(1, 15)
+        counted(zone, channel, [offset - 1, offset + 1]
+                + rng.sample([k for k in range(16) if abs(k - offset) > 1], 2))
+        load(zone, channel, offset, code)
+        (shown if code in (2047, -2048) else inside).append((zone, channel, {code}))
+
+    # every bin of the zone clipped, one sign throughout
+    for zone, channel, code in ((33, 3, 2047), (35, 4, -2048)):
+        for offset in range(16):
+            load(zone, channel, offset, code, rng.randint(300, 800), rng.randint(300, 800))
+        shown.append((zone, channel, {code}))
+    whole = [33, 35]
+
+    # full-scale bins on the first bin, the last and both, with counted bins
+    # on the far side of the zone's edge
+    for zone, channel, ends in ((37, 2, {0: 2047}), (40, 5, {15: -2048}),
+                                (43, 4, {0: -2048, 15: 2047})):
+        counted(zone, channel, rng.sample(range(1, 15), 4))
+        for offset, code in ends.items():
+            load(zone, channel, offset, code)
+            if offset:
+                counted(zone + 1, channel, [0])
+            else:
+                counted(zone - 1, channel, [15])
+        shown.append((zone, channel, set(ends.values())))
+
+    # y8 = 4 on three counted bins gives E = 48, below the default floor's
+    # 64, and the full-scale bin would bring it to 64
+    floor = []
+    for zone, channel, code in ((47, 3, 2047), (49, 4, -2048)):
+        offsets = rng.sample(range(16), 4)
+        for offset in offsets[:3]:
+            load(zone, channel, offset, rng.choice((-1, 1)) * rng.randint(300, 900),
+                 rng.choice((-128, 128)), rng.choice((-128, 128)))
+        load(zone, channel, offsets[3], code, 128, -128)
+        shown.append((zone, channel, {code}))
+        floor.append((zone, channel))
+
+    # zone 0 opens on counted bins of channels 3 and 4, next to full-scale
+    # samples ahead of shot 2's bin 0
+    counted(0, 3, [5, 11])
+    counted(0, 4, [8, 14])
+    rows[0][2:6] = [450, -600, 700, 350]
+    ahead = [[0, 0, 500, 2047, 600, 0, 0, 0], [0, 0, -400, 2047, -2048, 400, 0, 0]]
+
+    cut_bin = 16 * 20 + 5
+    for k, t0 in enumerate(edges):
+        builder.shot_strobe(t0 - 1, 1)
+        builder.samples(t0, rows[:cut_bin] if k == 1 else rows)
+    # outside any shot: after the cut, ahead of shot 2 and past its end
+    builder.samples(edges[1] + cut_bin + 10, rows[16:64])
+    builder.samples(edges[2] - len(ahead), ahead)
+    builder.samples(edges[2] + SHOT_BINS + 1, rows[16 * 33:16 * 33 + 8])
+    outside = [n for n in range(builder.core_cycles) if builder.valid[n]
+               and not any(t0 <= n < t0 + (cut_bin if k == 1 else SHOT_BINS)
+                           for k, t0 in enumerate(edges))]
+
+    reads = []
+    line = after_core(builder, edges[-1] + SHOT_BINS + 120)
+    for address in (0x20, 0x21, 0x22):
+        reads.append(line)
+        line = builder.read(line, TOP, address)
+    builder.truncate(after_ring(builder, line + 10))
+
+    def readback(shot, q, zone):
+        for partition, pair, where, word, new in shot.readbacks:
+            if 4 * partition + pair == q and where == zone:
+                fields = unpack_readback(word)
+                return fields["power"], fields["energy"], fields["coefficient"], new
+        raise CaseError("no readback of pair %d zone %d" % (q, zone))
+
+    def zone_lines(zone):
+        start = edges[4] + 16 * zone + LATENCY - 1
+        return range(start, start + 16)
+
+    def shows(trace, other, zone, channel):
+        # each pair's coefficient alone moves a cleaned sample of the zone
+        used = [trace.shots[4].coef[2 * channel + side][zone] for side in (0, 1)]
+        for side in (0, 1):
+            moved = list(used)
+            moved[side] = other.shots[4].coef[2 * channel + side][zone]
+            if moved == used:
+                return False
+            zone_rows = rows[16 * zone:16 * zone + 16]
+            if all(cleaned_sample(row[channel], used[0], row[channel - 1], used[1], row[channel + 1])
+                   == cleaned_sample(row[channel], moved[0], row[channel - 1], moved[1],
+                                     row[channel + 1]) for row in zone_rows):
+                return False
+        return True
+
+    def verify(trace, core, ring):
+        shots = trace.shots
+        require([s.t0 for s in shots] == edges, "clipped_bins bin 0 edges")
+        require(shots[0].zero_coef and not shots[0].apply, "shot 0 is a zero-coefficient shot")
+        require(shots[1].apply and (shots[1].end, shots[1].cut_bin) == ("cut", cut_bin),
+                "shot 1 applies and is cut short")
+        require(all(s.complete and not s.long for s in shots[2:]), "shots 2 to 4 complete")
+        require(all(s.cancel[q] and s.adapt_enable[q] for s in shots[1:] for q in pairs),
+                "victim pairs cancel and adapt")
+        require([ring[m + 7] for m in reads] == [(1, 1, 5), (1, 1, 1), (1, 1, 0)],
+                "shot counters %s" % [ring[m + 7] for m in reads])
+        require(all(line[0] for line in core), "clipped_bins leaves clk cycles unchecked")
+        require({channel for _, channel, codes in shown[:8]} == set(victims),
+                "each code on each victim")
+
+        # release 2.0 gives the same outputs up to shot 4, so the clipped
+        # bins of the zero-coefficient shot, the cut shot and outside any
+        # shot change nothing, and in shot 4 it differs in every loaded zone
+        stimulus = builder.build()
+        first = edges[4] + LATENCY - 1
+        old = Release20(stimulus).run()
+        require(old.core[:first] == core[:first], "release 2.0 differs ahead of shot 4")
+        for zone, channel, _ in shown:
+            require(shows(trace, old, zone, channel),
+                    "zone %d of channel %d does not show release 2.0's rule" % (zone, channel))
+            require(any(old.core[n] != core[n] for n in zone_lines(zone)),
+                    "zone %d is the same in release 2.0" % zone)
+        for zone, channel, _ in inside:
+            require(all(old.shots[4].coef[2 * channel + side][zone]
+                        == shots[4].coef[2 * channel + side][zone] for side in (0, 1)),
+                    "zone %d moves with release 2.0's rule" % zone)
+            require(all(old.core[n] == core[n] for n in zone_lines(zone)),
+                    "zone %d differs in release 2.0" % zone)
+
+        # each full-scale code alone, and the codes inside it, show
+        for codes in ((2047,), (-2048,), (-2048, -2047, 2046, 2047)):
+            other = clipped_rule(codes)(stimulus).run()
+            for zone, channel, loaded in shown + inside:
+                if loaded & set(CLIPPED_CODES) != loaded & set(codes):
+                    require(shows(trace, other, zone, channel),
+                            "zone %d of channel %d does not tell %s" % (zone, channel, codes))
+
+        # a fully clipped zone reads back nothing and keeps its coefficient;
+        # the floor takes the reduced E
+        for zone in whole:
+            channel = next(c for z, c, _ in shown if z == zone)
+            for q in (2 * channel, 2 * channel + 1):
+                power, energy, fetched, new = readback(shots[3], q, zone)
+                require((power, energy, new) == (0, 0, fetched), "zone %d of pair %d" % (zone, q))
+                require(readback(old.shots[3], q, zone)[3] != fetched,
+                        "zone %d keeps pair %d in release 2.0" % (zone, q))
+        for zone, channel in floor:
+            for q in (2 * channel, 2 * channel + 1):
+                _, energy, fetched, new = readback(shots[3], q, zone)
+                _, energy_old, _, new_old = readback(old.shots[3], q, zone)
+                require((energy, energy_old) == (48, 64) and new == fetched and new_old != fetched,
+                        "floor zone %d of pair %d: E %d and %d" % (zone, q, energy, energy_old))
+
+        # samples outside any shot add to no statistics, and those ahead of
+        # shot 2 sit next to its counted bin 0
+        require(len(outside) == 48 + len(ahead) + 8, "samples outside any shot")
+        quiet = list(stimulus.data)
+        for n in outside:
+            quiet[n] = (0,) * NUM_CHANNELS
+        plain = Simulator(replace(stimulus, data=quiet)).run()
+        require(all((a.power, a.energy, a.coef) == (b.power, b.energy, b.coef)
+                    for a, b in zip(plain.shots, shots)), "samples outside any shot count")
+        for channel in (3, 4):
+            row = rows[0]
+            require(all(residual8(16 * row[channel]) * replica8(row[neighbour])
+                        for neighbour in (channel - 1, channel + 1)),
+                    "bin 0 of channel %d adds nothing" % channel)
+    return builder, verify
+
+
+
+class Release21(Simulator):
+    clipped_neighbours = False
+
+
+class DisabledEnds(Simulator):
+    # the first and last slots of every pair flag whether enabled or not
+    def _take_config(self, shot):
+        super()._take_config(shot)
+        shot.held = [config.slots[p] for config in self.part_active for p in range(4)]
+
+    def _slot_reads(self, shot, channel):
+        reads = super()._slot_reads(shot, channel)
+        for side, neighbour in ((0, channel - 1), (1, channel + 1)):
+            if 0 <= neighbour < NUM_CHANNELS:
+                slots = shot.held[2 * channel + side]
+                reads += [(neighbour, slots[0][1]), (neighbour, slots[-1][1])]
+        return reads
+
+
+class WrappedChain(Simulator):
+    # the tied exchange inputs read the far end of the chain
+    def _slot_reads(self, shot, channel):
+        return [(neighbour % NUM_CHANNELS, lag)
+                for side, neighbour in ((0, channel - 1), (1, channel + 1))
+                for lag in shot.lags[2 * channel + side]]
+
+
+class CancelGated(Simulator):
+    # a pair with cancellation off flags nothing
+    def _slot_reads(self, shot, channel):
+        return [(neighbour, lag) for neighbour, lag in super()._slot_reads(shot, channel)
+                if shot.cancel[2 * channel + int(neighbour > channel)]]
+
+
+def slot_writes(builder, line, slots):
+    for q, table in sorted(slots.items()):
+        partition, pair = divmod(q, 4)
+        for slot, (enable, lag) in sorted(table.items()):
+            line = builder.write(line, partition, 8 * pair + slot, enable << 7 | (lag & 0x1F))
+    return line
+
+
+# lags of slots 0 and 5, enabled in shot 0, and of slots 1 and 4, enabled
+# from shot 1 on
+FIRST_LAGS = ((-3, -8, -1, -5, -2, -7, -4, -6, -1, -3, -8, -2, -5, -4, -7, -6),
+              (2, 8, 1, 6, 3, 5, 7, 4, 8, 2, 1, 6, 4, 3, 5, 7))
+SECOND_LAGS = ((-6, -4, -3, -8, -7, -2, -1, -5, -6, -2, -4, -7, -3, -8, -1, -5),
+               (5, 1, 4, 7, 2, 8, 6, 2, 3, 5, 8, 4, 7, 1, 6, 3))
+
+
+def clipped_neighbours(ring_start_ps=21875):
+    # Every channel clips once in shot 0, at the start of a zone, where
+    # slots 0 and 5 of both pairs that read it are enabled. A commit during
+    # shot 0 disables those slots, lags kept, and enables slots 1 and 4 from
+    # shot 1 on, whose clips lie in zones of their own. Shots 2 and 3 repeat
+    # the samples of shots 0 and 1 and use the coefficients that their
+    # statistics set. Pair 9 has cancellation off.
+    rng = random.Random(3030)
+    low, high = FIRST_LAGS
+    early, late = SECOND_LAGS
+    first = {q: {0: (1, low[q]), 5: (1, high[q])} for q in range(16)}
+    second = {q: {0: (0, low[q]), 1: (1, early[q]), 4: (1, late[q]), 5: (0, high[q])}
+              for q in range(16)}
+    gated = 9
+    builder = start(reserved(3000) + 4 * SHOT_SPACING + 400, ring_start_ps)
+    line = slot_writes(builder, FIRST_LINE, first)
+    line, header = builder.configure(line, cancel=[q for q in range(16) if q != gated],
+                                     adapt={q: 2 for q in range(1, 15)})
+    edges = [apply_shot(builder, header)]
+    line = slot_writes(builder, after_core(builder, edges[0] + 60), second)
+    builder.commit(line)
+    edges.append(max(edges[0] + SHOT_SPACING, apply_shot(builder, line)))
+    edges += [edges[1] + SHOT_SPACING, edges[1] + 2 * SHOT_SPACING]
+
+    def noise(rows, zones):
+        for zone in zones:
+            for n in range(16 * zone, 16 * zone + 16):
+                rows[n] = [rng.choice((-1, 1)) * rng.randint(200, 900) for _ in range(NUM_CHANNELS)]
+
+    # shot 0: one clip a channel at the start of zones 2 to 16, codes 2,046
+    # and -2,047 where pairs 7, 10, 5 and 8 read them, and bin 420 of
+    # channel 2 clipped beside the clip that it reads through slot 5
+    rows_first = [[0] * NUM_CHANNELS for _ in range(SHOT_BINS)]
+    noise(rows_first, list(range(1, 17)) + list(range(19, 23)) + list(range(25, 28)))
+    clips_first = [(channel, 32 + 32 * channel) for channel in range(NUM_CHANNELS)]
+    for channel, n in clips_first:
+        rows_first[n][channel] = (2047, -2048)[channel % 2]
+    inside = [(4, 320, 2046), (3, 352, -2047)]
+    for channel, n, code in inside:
+        rows_first[n][channel] = code
+    both = (2, 420)
+    clips_first += [both, (3, 420 + high[5])]
+    rows_first[420][2] = 2047
+    rows_first[420 + high[5]][3] = -2048
+
+    # shot 1: one clip a channel at the start of zones 34 to 48; channel 2
+    # clips on the strobe's edge and channel 4 two edges after bin 1,023,
+    # and channels 5 and 1 carry full-scale data with valid low on the edges
+    # beside those
+    rows_second = [[0] * NUM_CHANNELS for _ in range(SHOT_BINS)]
+    noise(rows_second, [0] + list(range(33, 49)) + [63])
+    clips_second = [(channel, 544 + 32 * channel) for channel in range(NUM_CHANNELS)]
+    for channel, n in clips_second:
+        rows_second[n][channel] = (-2048, 2047)[channel % 2]
+    clips_second += [(2, -1), (4, SHOT_BINS + 1)]
+
+    def edge_row(channel, code):
+        row = [0] * NUM_CHANNELS
+        row[channel] = code
+        return [row]
+
+    for k, t0 in enumerate(edges):
+        builder.shot_strobe(t0 - 1, 1)
+        builder.samples(t0, rows_second if k % 2 else rows_first)
+        if k % 2:
+            builder.samples(t0 - 1, edge_row(2, 2047))
+            builder.invalid(t0 - 2, 1, edge_row(5, -2048))
+            builder.invalid(t0 + SHOT_BINS, 1, edge_row(1, 2047))
+            builder.samples(t0 + SHOT_BINS + 1, edge_row(4, -2048))
+    builder.truncate(edges[-1] + SHOT_BINS + 60)
+
+    def by_hand(clips, slots):
+        # own bins of the clips inside the shot, and the bins that read a
+        # clip through an enabled slot
+        own, read = set(), set()
+        for channel, n in clips:
+            if 0 <= n < SHOT_BINS:
+                own.add((channel, n))
+            for reader, q in ((channel - 1, 2 * channel - 1), (channel + 1, 2 * channel + 2)):
+                if 0 <= reader < NUM_CHANNELS:
+                    read |= {(reader, n - lag) for enable, lag in slots[q].values()
+                             if enable and 0 <= n - lag < SHOT_BINS}
+        return own, read
+
+    def lags_of(slots):
+        return [tuple(lag for _, (enable, lag) in sorted(slots[q].items()) if enable)
+                for q in range(16)]
+
+    def verify(trace, core, ring):
+        shots = trace.shots
+        require([s.t0 for s in shots] == edges, "clipped_neighbours bin 0 edges")
+        require(shots[0].apply and shots[1].apply, "both commits apply")
+        require(all(s.complete and not s.long for s in shots), "complete shots")
+        require([s.lags for s in shots] == [lags_of(first)] + [lags_of(second)] * 3,
+                "slots of the two commits")
+        require(all(s.cancel == [int(q != gated) for q in range(16)] for s in shots),
+                "cancellation")
+        require(all(line[0] for line in core), "clipped_neighbours leaves clk cycles unchecked")
+
+        stimulus = builder.build()
+        old = Release21(stimulus).run()
+        use = edges[2] + LATENCY - 1
+        require(old.core[:use] == core[:use], "release 2.1 differs ahead of shot 2")
+
+        def shows(other, shot, zone, channel):
+            # a coefficient of the channel and its cleaned samples in the zone
+            if all(shots[shot].coef[q][zone] == other.shots[shot].coef[q][zone]
+                   for q in (2 * channel, 2 * channel + 1)):
+                return False
+            begin = shots[shot].t0 + 16 * zone + LATENCY - 1
+            return any(core[n][3][channel] != other.core[n][3][channel]
+                       for n in range(begin, begin + 16))
+
+        found = []
+        for shot, clips, slots in ((0, clips_first, first), (1, clips_second, second)):
+            own, read = by_hand(clips, slots)
+            require(shots[shot].clipped == own | read, "shot %d flags %s" % (
+                shot, sorted(shots[shot].clipped ^ (own | read))))
+            require(old.shots[shot].clipped == own, "shot %d flags of release 2.1" % shot)
+            for channel, n in read - own:
+                require(shows(old, shot + 2, n // 16, channel),
+                        "shot %d: bin %d of channel %d does not show" % (shot, n, channel))
+            found.append(read - own)
+        require({(3, 0), (1, 7), (3, SHOT_BINS - 1), (5, SHOT_BINS - 7)} <= found[1],
+                "first and last bins of shot 1")
+        require(not {(4, 0), (6, 1), (0, SHOT_BINS - 1), (2, SHOT_BINS - 2)}
+                & shots[1].clipped, "samples with valid low flag")
+        require(both in shots[0].clipped and both in old.shots[0].clipped, "bin 420 of channel 2")
+        require(all(any(channel == reader for reader, _ in flags)
+                    for flags in found for channel in (0, 7)), "channels 0 and 7")
+
+        # the disabled slots 0 and 5 of shot 1, the tied exchange inputs, the
+        # pair with cancellation off and the codes inside full scale would
+        # each move the outcome if they flagged
+        ends = DisabledEnds(stimulus).run()
+        for channel, n in clips_second[:NUM_CHANNELS]:
+            for reader, q in ((channel - 1, 2 * channel - 1), (channel + 1, 2 * channel + 2)):
+                if 0 <= reader < NUM_CHANNELS:
+                    for lag in (low[q], high[q]):
+                        require(shows(ends, 3, (n - lag) // 16, reader),
+                                "disabled slot of pair %d at bin %d" % (q, n - lag))
+        wrapped = WrappedChain(stimulus).run()
+        for shot, clips, lags in ((0, clips_first, (low, high)), (1, clips_second, (early, late))):
+            for channel, n in clips[:NUM_CHANNELS]:
+                if channel in (0, 7):
+                    reader, q = (7, 15) if channel == 0 else (0, 0)
+                    for lag in (lags[0][q], lags[1][q]):
+                        require(shows(wrapped, shot + 2, (n - lag) // 16, reader),
+                                "tied input of pair %d at bin %d" % (q, n - lag))
+        ungated = CancelGated(stimulus).run()
+        for shot, clips, lags in ((0, clips_first, (low, high)), (1, clips_second, (early, late))):
+            n = dict(clips[:NUM_CHANNELS])[5]
+            for lag in (lags[0][gated], lags[1][gated]):
+                require(shows(ungated, shot + 2, (n - lag) // 16, 4),
+                        "pair %d at bin %d of shot %d" % (gated, n - lag, shot))
+        wide = clipped_rule((-2048, -2047, 2046, 2047))(stimulus).run()
+        for channel, n, _ in inside:
+            for reader, q in ((channel - 1, 2 * channel - 1), (channel + 1, 2 * channel + 2)):
+                for lag in (low[q], high[q]):
+                    require((reader, n - lag) not in shots[0].clipped, "code inside full scale")
+                    require(shows(wide, 2, (n - lag) // 16, reader),
+                            "code inside full scale read by pair %d" % q)
+    return builder, verify
+
+
 # runs
 
 CASES = {
@@ -2046,7 +2471,7 @@ CASES = {
     "reset_core": (reset_core, commit_core_reset),
     "reset_ring": (reset_ring, commit_ring_reset),
     "reset_min": (reset_min, transfer_resets),
-    "framing": (framing, short_shot, long_shots),
+    "framing": (framing, short_shot, long_shots, clipped_bins, clipped_neighbours),
     "commit_sweep": (commit_sweep,),
     "cancel_off_adapt": (cancel_off_adapt, energy_floor),
     "step_zero": (step_zero, step_joint),
@@ -2150,7 +2575,7 @@ SPLIT_CASES = {
     "reset_min_5": (transfer_both,),
     "reset_min_6": (transfer_commit_early,),
     "reset_min_7": (transfer_commit_late,),
-    "framing_1": (framing,),
+    "framing_1": (framing, clipped_bins),
     "framing_2": (short_shot,),
     "framing_3": (long_shots_before_reset,),
     "framing_4": (long_shot_reset,),
@@ -2158,7 +2583,9 @@ SPLIT_CASES = {
     "cancel_off_adapt_2": (energy_floor,),
     "step_zero_1": (step_zero,),
     "step_zero_2": (step_joint,),
-    "lag_edges_1": (lag_slots,),
+    # framing_1 has no room left for clipped_neighbours inside the ring phase
+    # window, so it runs after the lag slots, in a piece of the fast bench
+    "lag_edges_1": (lag_slots, clipped_neighbours),
     "lag_edges_2": (lag_sweep_low,),
     "lag_edges_3": (lag_sweep_middle,),
     "lag_edges_4": (lag_sweep_high,),
