@@ -23,15 +23,6 @@ TOP_SDC := $(SYNTH_DIR)/sorrento_xtc/sorrento_xtc.sdc
 PART_OUT := build/partition
 TOP_OUT := build/top
 
-# release 2.1's functional change of the partition, on release 2.0's layout
-ECO_NAME := eco2
-ECO_DIR := build/$(ECO_NAME)
-ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH := $(ECO_DIR)/synth
-ECO_PART := $(ECO_DIR)/partition
-ECO_LEVELS := xtc_partition_$(ECO_NAME) sorrento_xtc_$(ECO_NAME) xtc_partition_150mhz_$(ECO_NAME) \
-  sorrento_xtc_150mhz_$(ECO_NAME)
-
 # The top is synthesised and placed against the partition's placed views.
 # Empty TOP_BLOCK_LEF and TOP_BLOCK_LIB keep the partition a black box with
 # the ports of its RTL in synthesis. The early checks read each level after
@@ -55,13 +46,12 @@ include flow/layout.mk
 include flow/route.mk
 include flow/headroom.mk
 include flow/handoff.mk
-include flow/eco.mk
-include flow/eco_handoff.mk
 include scripts/handoff_read.mk
 include tools/xprop.mk
 include tools/scan.mk
 include scripts/spare_checks.mk
--include scripts/eco_checks.mk
+include scripts/clip_checks.mk
+-include scripts/clip_mutants.mk
 -include scripts/flat.mk
 
 synth: $(SYNTH_DIR)/xtc_partition/done $(SYNTH_DIR)/sorrento_xtc/done
@@ -71,7 +61,7 @@ equivalence: $(EQUIV_DIR)/done
 early: $(SIGNOFF_CI)/xtc_partition.early.done $(SIGNOFF_CI)/sorrento_xtc.early.done
 
 signoff-ci: $(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done $(SIGNOFF_CI)/xtc_partition_150mhz.done \
-  $(SIGNOFF_CI)/sorrento_xtc_150mhz.done $(addprefix $(SIGNOFF_CI)/,$(ECO_LEVELS:=.done))
+  $(SIGNOFF_CI)/sorrento_xtc_150mhz.done
 
 model-tests: $(CHECKS)/model-tests.done
 
@@ -104,16 +94,7 @@ power-trace:
 	done
 
 .PHONY: handoff signoff flat-grades
-handoff: $(HANDOFF_FILES) handoff-read release-2.0-check eco-handoff eco-handoff-read eco-handoff-sums
-
-# Release 2.0's hand-off, rebuilt from main's unchanged sources, must equal
-# that of its release run, dates left out.
-.PHONY: release-2.0-check
-release-2.0-check: $(HANDOFF_FILES)
-	python3 scripts/handoff_sums.py $(HANDOFF_DIR)/xtc_partition $(HANDOFF_DIR)/sorrento_xtc \
-	  --check runs/handoff_2.0_dateless_sums.txt > $(HANDOFF_DIR)/release_2.0_check.txt \
-	  || { grep FAIL $(HANDOFF_DIR)/release_2.0_check.txt; exit 1; }
-	@tail -1 $(HANDOFF_DIR)/release_2.0_check.txt
+handoff: $(HANDOFF_FILES) handoff-read lef-compare handoff-sums
 
 # flat timing, bus plan and port skew at both grades of the core clock
 # One make with -k runs every check, so that each session is timed once
@@ -156,16 +137,12 @@ frozen-pins: $(BASE_DEFS)
 # run in a new make, whose fragments then pick the routed netlists, and a
 # failed run stops none of them. The verdict is taken over all at the end.
 SIGNOFF_INPUTS = $(PART_NETLIST) $(TOP_NETLIST) $(PART_OUT)/6_final.def $(PART_OUT)/6_final.gds $(PART_FINAL_LEF) \
-  $(PART_FINAL_LIBS) $(PART_STANDARD_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS) \
-  $(ECO_SRC)/done $(ECO_SYNTH_PART) $(ECO_SYNTH_TOP) $(ECO_PART)/6_final.def $(ECO_PART)/6_final.gds $(ECO_PART_LEF) \
-  $(ECO_PART_LIBS) $(ECO_PART_STANDARD_LIBS) $(ECO_TOP)/6_final.gds $(ECO_TOP)/6_final.def
+  $(PART_FINAL_LIBS) $(PART_STANDARD_LIBS) $(TOP_OUT)/6_final.def $(TOP_OUT)/6_final.gds $(BASE_DEFS)
 # The same layout of each level is signed off at both grades. The project's
 # own checks run once for each grade where the core period enters them.
-# Release 2.1's change is signed off beside them, the partition ahead of
-# the top, with its own checks.
-SIGNOFF_LEVELS := xtc_partition sorrento_xtc xtc_partition_150mhz sorrento_xtc_150mhz $(ECO_LEVELS)
+SIGNOFF_LEVELS := xtc_partition sorrento_xtc xtc_partition_150mhz sorrento_xtc_150mhz
 SIGNOFF_SCRIPTS := power-sources scan-shift xprop $(if $(wildcard scripts/flat.mk),flat-grades) route-headroom \
-  eco-mutants eco-paths eco-power-estimate eco-checks
+  clip-mutants clip-paths clip-power-estimate spare-lists-check
 # Naming make through a variable of its own keeps make -n from starting
 # the sign-off runs, which it would do for a recipe line that names it.
 SIGNOFF_MAKE = $(MAKE) --no-print-directory
@@ -203,13 +180,9 @@ $(STAMPS)/equiv-xtc_partition: $(PART_PLACED_NETLIST) $(SYNTH_DIR)/xtc_partition
 	@$(INPUT_HASH) $@ "$(EQUIV_VERSION) $(SYNTH_VERSION)" $(PART_PLACED_NETLIST) $(PART_NETLIST) \
 	  $(RTL_COMMON) $(RTL_PARTITION) $(EQUIV_SCRIPT)
 
-$(addprefix $(STAMPS)/signoff-,$(filter-out $(ECO_LEVELS),$(SIGNOFF_LEVELS))): FORCE
+$(addprefix $(STAMPS)/signoff-,$(SIGNOFF_LEVELS)): FORCE
 	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_CHECKS)" design.json designs rtl tb tests/cases tests/cases_fast model signoff \
 	  constraints flow/settings.tcl
-
-$(addprefix $(STAMPS)/signoff-,$(ECO_LEVELS)): $(ECO_SRC)/done FORCE
-	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION) $(SIGNOFF_FAST_CHECKS)" $(ECO_SRC) build/$(ECO_NAME)/designs signoff constraints \
-	  flow/settings.tcl
 
 $(STAMPS)/early-xtc_partition: $(PART_PLACED_DEF) FORCE
 	@$(INPUT_HASH) $@ "$(SIGNOFF_VERSION)" $(PART_PLACED_DEF) $(SDC_PARTITION) designs signoff
@@ -247,12 +220,6 @@ $(SIGNOFF_CI)/xtc_partition.done $(SIGNOFF_CI)/sorrento_xtc.done: $(SIGNOFF_CI)/
 # The fast grade's configurations read the same RTL and bench, so their
 # mutant and coverage runs would repeat the standard grade's.
 $(SIGNOFF_CI)/xtc_partition_150mhz.done $(SIGNOFF_CI)/sorrento_xtc_150mhz.done: $(SIGNOFF_CI)/%.done: $(STAMPS)/signoff-%
-	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_FAST_CHECKS) --out $(SIGNOFF_CI)/$*
-	touch $@
-
-# The change's configurations read the patched RTL, bench and cases, whose
-# mutant and coverage runs the release run makes.
-$(addprefix $(SIGNOFF_CI)/,$(ECO_LEVELS:=.done)): $(SIGNOFF_CI)/%.done: $(STAMPS)/signoff-%
 	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_FAST_CHECKS) --out $(SIGNOFF_CI)/$*
 	touch $@
 
