@@ -55,34 +55,3 @@ $(EQUIV_DIR)/done: $(STAMPS)/equiv-xtc_partition
 
 .PHONY: eqcheck
 eqcheck: $(EQUIV_DIR)/done
-
-
-# synthesis of the patched sources of release 2.1's change, in their copy;
-# the top is synthesised against the partition's placed views, as above
-ECO_SYNTH_PART := $(ECO_SYNTH)/xtc_partition/xtc_partition.v
-ECO_SYNTH_TOP := $(ECO_SYNTH)/sorrento_xtc/sorrento_xtc.v
-
-$(STAMPS)/eco-synth-xtc_partition: $(ECO_SRC)/done FORCE
-	@$(INPUT_HASH) $@ "$(SYNTH_VERSION)" $(ECO_SRC)/rtl $(SDC_PARTITION) $(SYNTH_SCRIPT)
-$(STAMPS)/eco-synth-sorrento_xtc: $(ECO_SRC)/done $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB) FORCE
-	@$(INPUT_HASH) $@ "$(SYNTH_VERSION) $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB)" $(ECO_SRC)/rtl $(SDC_TOP) $(SYNTH_SCRIPT) \
-	  $(TOP_BLOCK_LEF) $(TOP_BLOCK_LIB)
-
-$(ECO_SYNTH)/xtc_partition/done: $(STAMPS)/eco-synth-xtc_partition
-	rm -rf $(@D) && mkdir -p $(@D)
-	cd $(ECO_SRC) && $(SYNTH) $(abspath $(SYNTH_SCRIPT)) xtc_partition $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	grep '\[FLOW-040\]' $(@D)/synth.log
-	touch $@
-$(ECO_SYNTH)/sorrento_xtc/done: $(STAMPS)/eco-synth-sorrento_xtc
-	rm -rf $(@D) && mkdir -p $(@D)
-	cd $(ECO_SRC) && BLOCK_LEF=$(abspath $(TOP_BLOCK_LEF)) BLOCK_LIB=$(abspath $(TOP_BLOCK_LIB)) \
-	  $(SYNTH) $(abspath $(SYNTH_SCRIPT)) sorrento_xtc $(abspath $(@D)) > $(abspath $(@D))/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	grep '\[FLOW-040\]' $(@D)/synth.log
-	touch $@
-$(ECO_SYNTH_PART): $(ECO_SYNTH)/xtc_partition/done ;
-$(ECO_SYNTH_TOP): $(ECO_SYNTH)/sorrento_xtc/done ;
-
-.PHONY: eco-synth
-eco-synth: $(ECO_SYNTH)/xtc_partition/done $(ECO_SYNTH)/sorrento_xtc/done
