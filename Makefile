@@ -51,7 +51,7 @@ include tools/xprop.mk
 include tools/scan.mk
 include scripts/spare_checks.mk
 include scripts/clip_checks.mk
--include scripts/clip_mutants.mk
+include scripts/clip_mutants.mk
 -include scripts/flat.mk
 
 synth: $(SYNTH_DIR)/xtc_partition/done $(SYNTH_DIR)/sorrento_xtc/done
