@@ -11,7 +11,14 @@ set mesh_via_cuts 5
 # larger, and the root is repeated at the given distance.
 set cts_cluster_size $fanout_limit
 set cts_buffer_distance 160
-set cts_options {}
+# The tree builder picks buffers and inverters unasked, but on release 3.0's
+# partition it kept to buffers alone (CTS-0934), which put 0.17 ns on the
+# partition's insertion delay and 0.16 mW on its clock network, and left the
+# top's partition pins 0.14 ns apart from its registers. Naming the cells
+# that it had picked up to release 2.1 restores that tree, and at the top,
+# whose tree took them anyway, it changes nothing.
+set cts_options {-buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}}
 set sram_clock_pin A_CLK
 set sram_clock clk
 set clock_root_buffer sg13g2_buf_8

@@ -127,10 +127,10 @@ set partition_place_density 0.55
 set place_seed 1
 # The top's overflow comes and goes with its placement, a track or two in
 # the south strip's top row, at the c01 mouth or at the strips' corner. With
-# release 3.0's partition views, seeds 1 and 4 of seeds 1 to 4 routed with
-# none, and seed 4 kept the more setup slack at the global route (1.402
-# against 0.865 ns, Top seeds of release 3.0, in runs/).
-set top_place_seed 4
+# release 3.0's partition views, seeds 1, 2 and 3 of seeds 1 to 4 routed
+# with none. Seed 3 alone of them kept its setup bar and the port skew of
+# 6.666 ns after routing (Top seeds of release 3.0, in runs/).
+set top_place_seed 3
 # nets of this many loads and more get a buffer tree by place
 set fanout_limit 8
 set fanout_tree_min 64
