@@ -32,15 +32,18 @@ set spare_clock_reach 200.0
 
 # partition clock pins, aligned after routing
 # Buffers that can stand in front of a partition's clock pin, with the
-# delay that each adds there at the slow corner (its pin takes 48 fF).
+# delay that each adds there at the slow corner, as the clock stage's logs
+# give them. Release 3.0's partition reaches its port registers some 0.09 ns
+# sooner than release 2.0's, and its copies then needed about 0.39 ns in
+# front of their pins, more than two buffers give.
 set partition_clock_pin clk
 set partition_test_pins {rst_n ring_rst_n scan_en test_mode scan_in* scan_out*}
 set partition_clock_buffers {
   sg13g2_buf_16 0.10
-  sg13g2_buf_8 0.11
-  sg13g2_buf_4 0.165
+  sg13g2_buf_8 0.10
+  sg13g2_buf_4 0.13
 }
-set partition_clock_buffers_max 2
+set partition_clock_buffers_max 3
 # the port budgets' skew between a top and a partition register, and the
 # least gain that is worth a buffer, which is also kept in hand below the
 # limit, since the estimate came within 0.005 ns of flat timing
