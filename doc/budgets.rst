@@ -238,3 +238,25 @@ Every interface holds 0.15 ns at both corners. At the slow corner the
 partitions' clock pins arrive between 1.028 and 1.191 ns, early to late,
 after the stage's buffers, and between 0.98 and 1.04 ns before them by
 the stage's estimate.
+
+Release 3.0's partition reaches its port registers about 0.09 ns sooner
+than release 2.0's (1.01 to 1.07 ns at the slow corner), and its copies
+needed about 0.39 ns in front of their clock pins, more than two buffers
+gave. The stage now puts up to three buffers in front of a pin, each taken
+at the delay that the stage's own logs show (0.10 ns for sg13g2_buf_16 and
+buf_8, 0.13 ns for buf_4), and on release 3.0's layout (run R13) it put
+three sg13g2_buf_4 in front of every copy:
+
+===========  ==================  ==================  ==================
+Copy         Stage's estimate    Flat timing, slow   Flat timing, fast
+             (slow corner, ns)   corner (ns)         corner (ns)
+===========  ==================  ==================  ==================
+``u_part0``  +0.412              +0.107              +0.099
+``u_part1``  +0.407              +0.108              +0.115
+``u_part2``  +0.407              +0.111              +0.121
+``u_part3``  -0.423              +0.077              +0.115
+===========  ==================  ==================  ==================
+
+Every interface holds 0.133 ns at both corners. At the slow corner the
+partitions' clock pins arrive between 1.458 and 1.646 ns after the stage's
+buffers, and between 1.21 and 1.24 ns before them by the stage's estimate.

@@ -461,3 +461,74 @@ findings below lie in the change's mechanics and budgets.
      - port skew check at both grades on the changed layout
      - done: no port register's arrival moved before the detailed route;
        port skew 0.126 ns at both grades on run E2, as in release 2.0
+
+Clipped neighbour samples (release 3.0)
+---------------------------------------
+
+The plan of release 3.0 was reviewed from the requirements, the plan, the
+specification and the released RTL and records. The rule held in every
+ordinary case worked: the flag's alignment with ``r8`` and ``y8_delay3``
+with one spare edge, the mapping of a channel to its pairs, the exchange,
+the edge channels, disabled slots, a commit between shots, cut, long and
+zero-coefficient shots, resets, the cancel enables, and the depth of the
+replica's first stage at 6.666 ns. The three findings below lie in the
+rule's text, the abstract and the cell count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 28 22 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 37
+     - A valid sample outside the shot was said to be zero. With
+       ``corr_valid`` high on the strobe's own edge, channel 3's sample
+       2,047 on that edge is valid and enters the windows, and bin 0 of
+       channel 2 reads it at lag -1. A rule written from the plan's
+       sentence would not flag bin 0, and cases that keep ``corr_valid`` low
+       before bin 0 would not show it.
+     - medium
+     - The rule flags any sample that an enabled slot reads, whatever shot
+       it belongs to, exactly as the replica reads it.
+     - a case with a valid full-scale sample on the strobe's own edge read
+       by bin 0; a hand-made mutant that masks the detect outside the shot
+     - done: part ``clipped_neighbours`` holds the case at both grades;
+       mutant ``nbr_outside_shot`` fails ``framing`` and ``lag_edges`` at
+       the standard grade and ``lag_edges_1`` at the fast grade
+   * - 38
+     - The partition's abstract was taken to be byte for byte the same
+       after a rebuild. It is written with the occupied layers blocked,
+       and release 2.0's rebuild had already changed its bytes against
+       release 1.3's with the same ports and scripts, so a check copied from
+       release 2.1 (LEF equal to release 2.0's) can fail, and the claim that
+       the top changes only through the timing views had no support.
+     - medium
+     - The rebuilt LEF is compared with a digest of release 2.0's. Where
+       the bytes differ, its size, pins, pin order, pin shapes and
+       obstruction layers are compared and the cause is recorded. The top
+       reads the rebuilt abstract in every case.
+     - ``make lef-compare`` in the hand-off of the release run; the top's
+       frozen check against release 1.0
+     - done: the bytes differ; size, pins, pin order, pin shapes and
+       obstruction layers are equal, and the antenna figures of 86 of 169
+       pins differ, because the writer records the metal and gate area that
+       each pin's net reaches inside the block, which the new routing
+       changed (run R13); the top reads the rebuilt LEF, and its frozen
+       check against release 1.0 passes
+   * - 39
+     - The slot count was understated. ``NUM_LAGS`` is 6, so a partition has
+       24 slots, not 16, and the detects cost about 240 cells, not 150. No
+       budget breaks (about 17,300 cells against a ceiling of 36,000).
+     - low
+     - Figures corrected, and the power estimate before layout counts the
+       24 detects.
+     - the cells of the new synthesis; the power estimate against the
+       layout's figure
+     - done: 17,321 cells at synthesis, 223 more than release 2.1's
+       patched sources, 220 of them detects and ORs; the estimate prices
+       those and the 10 flag registers at 0.045 mW, and the partition
+       measured 18.634 mW against the estimate's 18.552 mW (run R13)

@@ -1,5 +1,106 @@
-Sorrento-XTC release 2.1
+Sorrento-XTC release 3.0
 ========================
+
+Release 3.0 completes the rule of clipped bins. A bin adds nothing to P or
+E of either pair of its channel when its own sample is at either
+full-scale code of the correlators, -2,048 or 2,047, as in release 2.1, or
+when an enabled slot of either pair of the channel reads a neighbour
+sample at one of those codes, whatever shot that sample belongs to
+(Sorrento-XTC specification, Zone statistics). The rule is part of rtl/,
+and both levels were laid out again from RTL, closed at 6.666 ns and
+signed off at both grades, with release 2.0's floorplans, pins, pin order,
+outlines and grids.
+
+Changes against release 2.1
+---------------------------
+
+* The rule. A clipped neighbour sample leaves the bin out of both pairs'
+  statistics, because both adapt from the one residual that carries the
+  clipping error. A disabled slot and a sample whose valid was low never
+  flag a bin, the cancel enables do not enter the rule, and codes -2,047
+  and 2,046 count as any other. The cleaned samples, the replicas, the
+  fetches, the readbacks, the bank writes and the update rule are
+  unchanged.
+* The RTL. Release 2.1's patch is part of rtl/. Each of a pair's six slots
+  has a full-scale detect on the sample that it selects, in the replica's
+  first stage. The pair's flag is registered with the half sums, the two
+  pairs of a channel are ORed beside the replica and delayed one edge to
+  meet the own-sample detect on ``own_delay2``, and one flag register a
+  channel acts on the load of ``y8_delay3``. There is no new port and no
+  flag in the windows. The partition has 223 cells and 8 registers more at
+  synthesis than release 2.1's patched sources.
+* Model and cases. The model has the rule and ten tests of the neighbour
+  rule. Release 2.1's part ``clipped_bins`` of ``framing`` is a case of
+  main, and a new part ``clipped_neighbours`` covers the neighbour rule at
+  both grades (in ``framing`` at the standard grade and in ``lag_edges_1``
+  at the fast grade, both in the fast bench's set). The runs whose samples
+  reach full scale carry new expected outputs.
+* Hand-made mutants. ``make clip-mutants`` runs release 2.1's eleven
+  mutants on main's RTL and thirteen of the neighbour rule, and the script
+  fails unless each of the 24 fails a run.
+* Layout. Both levels were rebuilt by the flow. The clock tree names its
+  cells, buffers and inverters, because on the new partition the builder
+  had kept to buffers alone, which cost 0.16 mW and 0.17 ns of insertion
+  delay; the top's tree is unchanged by the setting. The top's clock stage
+  puts up to three buffers in front of each partition's clock pin, with
+  the delays that its logs give, and the top's placement seed is 3, one of
+  three seeds with no overflow and the only one to keep its setup bar and
+  the port skew (Release 3.0 layout and Top seeds of release 3.0, in
+  runs/).
+* Spares. The four spares that release 2.1 used are free again, so the
+  partition has its 288 and the top its 144 free, and the lists in runs/
+  are those of the new layouts.
+* Checks. ``make clip-paths`` times the flag paths at both grades, modes
+  and corners, ``make clip-power-estimate`` estimates the rule's power
+  before layout, ``make spare-lists-check`` checks that every spare is
+  free, and ``make lef-compare`` compares the partition's abstract with
+  release 2.0's.
+* Retired from main: the patches in eco/, the four ``_eco2``
+  configurations and their limits, their make targets and CI steps, and the
+  build of release 2.0 beside the current one. Release 2.1 stays buildable
+  from its own commit, ``8e0fa4c``.
+
+Figures that moved
+------------------
+
+Release 2.1's figures are those of its release run, release 3.0's those of
+run R13 and its sign-off. Pairs are 7.5 / 6.666 ns.
+
+==================================  ===================  ===================  ==========================================
+Figure (sign-off unless named)      Release 2.1          Release 3.0          Cause
+==================================  ===================  ===================  ==========================================
+Partition setup, func               0.571 / 0.374        0.580 / 0.336        new placement; ``nbr_out_hi`` binds
+Top setup, func                     1.925 / 1.116        1.893 / 1.084        new placement; ``corr_data`` inputs bind
+Flat setup, func (project's)        1.235 / 0.426        1.168 / 0.359        new placement of both levels
+Flat setup, shift (project's)       1.003                1.017                new placement
+Hold, partition / top / flat        0.082 / 0.093 /      0.085 / 0.083 /      new trees
+                                    0.093                0.083
+Least bus margin (project's)        2.514 / 1.705        2.413 / 1.604        readback and writes of ``u_part3``
+Port skew (project's)               0.126                0.121                three buffers at each partition pin
+Partition insertion delay, slow     1.13 to 1.21         1.08 to 1.16         new tree
+Partition power                     18.546 / 20.850 mW   18.634 / 20.949 mW   the rule, the new tree
+Top with partitions, power          82.99 / 93.27 mW     83.19 / 93.50 mW     the partitions' power
+Static IR drop at 150 MHz           0.197% / 0.303%      0.198% / 0.398%      the partitions' new trees
+(partition / top)
+Partition cells, synthesized        17,095               17,318               the detects and flags
+Spares used                         4 (partition)        0                    none needed
+==================================  ===================  ===================  ==========================================
+
+The partition's published port budgets are unchanged, and flat timing of
+all four copies meets them at both grades.
+
+Known limitations
+-----------------
+
+* The partition's global route ends with one gcell edge one track over its
+  adjusted capacity, where release 2.0's ended with none. The router
+  reports free tracks there and the detailed route has no violation.
+* The power headroom is under 0.2 mW a partition at both grades.
+* The fast grade's bench runs twelve of its 36 cases.
+* Metal fill is not added, and DRC does not check density.
+
+Release 2.1
+-----------
 
 Release 2.1 keeps clipped bins out of the zone statistics. A bin whose own
 sample is at either full-scale code of the correlators, -2,048 or 2,047,
@@ -11,7 +112,7 @@ outline, cells and clock tree kept. The top's layout is release 2.0's,
 and the four copies carry the change through the partition's new views.
 
 Changes against release 2.0
----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * The rule. Codes -2,047 and 2,046 count as before. The cleaned samples,
   the replicas, the fetches, the readbacks and the update rule are
@@ -53,7 +154,7 @@ Changes against release 2.0
   routed top, whose spare places it had not followed.
 
 Figures that moved
-------------------
+^^^^^^^^^^^^^^^^^^
 
 Release 2.0's figures are those of its release run, release 2.1's those of
 run E2 and its sign-off. Pairs are 7.5 / 6.666 ns.
@@ -76,7 +177,7 @@ Flat func timing, hold, the bus margins, the port skew of 0.126 ns and the
 IR drop did not move by more than 1 ps or 0.001%.
 
 Known limitations
------------------
+^^^^^^^^^^^^^^^^^
 
 * A clipped neighbour sample still biases the replica of the pair that
   reads it, which needs a flag through the window and the lag select and a

@@ -90,6 +90,20 @@ R10   2026-12-24  ``dbda546``     ``sorrento_xtc``   routed, clock    1.115     
 E2    2026-12-24  ``94704df``     ``xtc_partition``  change of R10,   0.374      0          0.082      0, 0      0    966,525       55.8%
                                                      GDS (sign-off
                                                      at 6.666 ns)
+S3    2026-12-25  ``61f7ad9``     ``xtc_partition``  synthesis        +0.12      n/a        n/a        n/a       n/a  459,191       n/a
+R11   2026-12-25  on ``61f7ad9``  ``xtc_partition``  routed, mode     0.261      0          0.086      3, 3      0    966,525       56.3%
+                                                     ECOs, GDS
+R11   2026-12-25  on ``61f7ad9``  ``sorrento_xtc``   routed, clock    0.892      0          0.076      0, 0      0    5,575,579     71.9%
+                                                     and mode ECOs,
+                                                     GDS (seed 4)
+R12   2026-12-25  ``e268bd1``     ``xtc_partition``  routed, mode     0.262      0          0.084      5, 1      0    966,525       56.1%
+                                                     ECOs, GDS
+R12   2026-12-25  ``e268bd1``     ``sorrento_xtc``   routed, clock    1.084      0          0.082      0, 0      0    5,575,579     71.9%
+                                                     and mode ECOs,
+                                                     GDS (seed 3)
+R13   2026-12-25  ``7399dcb``     ``sorrento_xtc``   routed, clock    1.085      0          0.083      0, 0      0    5,575,579     71.9%
+                                                     and mode ECOs,
+                                                     GDS (seed 3)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -215,3 +229,11 @@ sign-off's at 6.666 ns, since the flow times no final stage after the
 change, and its overflow is R10's global route, which the change's
 incremental route left as it was. The top of release 2.1 is R10's top
 with E2's partition.
+
+S3 is the synthesis of release 3.0's RTL, with the neighbour rule, R11 its
+first layout with the flow of release 2.1, R12 the layout with the clock
+tree's cells named, and R13 the top with up to three buffers at each
+partition clock pin, on R12's partition, which stays byte for byte as it
+was (Release 3.0 layout). R13 is the layout of release 3.0. The top's
+seeds on R11's and R12's partitions are runs G1 and G2 (Top seeds of
+release 3.0); R11's top row is seed 4, R12's and R13's seed 3.

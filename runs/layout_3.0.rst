@@ -124,24 +124,26 @@ Flag paths
 
 ``make clip-paths`` times the flag paths with the partition's stand-alone
 constraints at each grade, mode and corner
-(``build/clip/paths.txt``). Setup is the worst of the three corners, hold
-the fast corner, in ns, worse of the two channels:
+(``build/clip/paths.txt``, run R13). Setup is the worst of the three
+corners in func mode (the scan hops in shift mode, at 40 ns), hold the
+worst of both modes at the fast corner, in ns, worse of the two channels:
 
 ==========================  ===============  ===============  ============
 Path                        Setup, 7.5 ns    Setup, 6.666 ns  Hold, fast
 ==========================  ===============  ===============  ============
-Detect into pair flag       CLIP_D_S         CLIP_D_F         CLIP_D_H
-Pair flags to channel flag  CLIP_P_S         CLIP_P_F         CLIP_P_H
-Channel flag delay          CLIP_C_S         CLIP_C_F         CLIP_C_H
-Own detect to bin flag      CLIP_O_S         CLIP_O_F         CLIP_O_H
-Delayed flag to bin flag    CLIP_B_S         CLIP_B_F         CLIP_B_H
-Bin flag to ``y8_delay3``   CLIP_Y_S         CLIP_Y_F         CLIP_Y_H
-Scan hops into the flags    CLIP_S_S         CLIP_S_F         CLIP_S_H
+Detect into pair flag       2.061            1.252            0.546
+Pair flags to channel flag  6.184            5.375            0.242
+Channel flag delay          6.496            5.687            0.179
+Own detect to bin flag      5.294            4.485            0.341
+Delayed flag to bin flag    6.090            5.281            0.230
+Bin flag to ``y8_delay3``   5.428            4.619            0.269
+Scan hops into the flags    37.750 (shift)   37.750 (shift)   0.177
 ==========================  ===============  ===============  ============
 
 The detect's path through the lag select is the deepest, and it keeps over
-1 ns at 6.666 ns beside the half sums, whose paths set the partition's
-0.336 ns.
+1.2 ns at 6.666 ns, where the half sums beside it keep 0.359 ns (from
+``u_active.slot_enable`` into ``lower_half``). The partition's 0.336 ns is
+its exchange output ``nbr_out_hi[8]``.
 
 Power estimate
 --------------
@@ -169,6 +171,27 @@ must (``make clip-mutants-comment``). The narrowest catches are
 ``nbr_outside_shot``, ``only_high``, ``nbr_any_slot``, ``nbr_cancel_gated``
 and ``nbr_last_slot``, each caught by three or four runs, all within the
 parts ``clipped_bins`` and ``clipped_neighbours``.
+
+The partition's abstract
+------------------------
+
+``make lef-compare`` compares the rebuilt LEF with a digest of release
+2.0's (runs/lef_2.0_xtc_partition.json, written from release 2.0's
+hand-off rebuilt from commit ``8e0fa4c``, equal to its release run):
+
+* bytes: differ (sha256 ``1e7666ab9f47`` against ``3790ba97d019``);
+* size 1035.2 by 933.66 um, class and origin: equal;
+* pins: 169, names and order equal, directions and uses equal, shapes
+  equal;
+* obstructions: the whole outline on Metal1 to TopMetal1, equal;
+* antenna figures: 86 of the 169 pins differ.
+
+The cause is the antenna figures alone. The writer records for each pin
+the metal area, side area and gate area that its net reaches inside the
+block, and those follow the block's routing, which is new. The top reads
+the rebuilt abstract and views, and the top's frozen check against release
+1.0 finds no change in its ports, pins, pin order or outline. A moved pin
+makes the comparison fail (``make lef-compare-bad-input``).
 
 Not checked
 -----------
