@@ -119,6 +119,17 @@ An earlier clone of ``59188c2`` stopped at the design check of
 ``xtc_partition_eco2``, whose design description did not exist, because the
 change's sign-off stamps did not wait for the patched sources; they now do.
 
+Release 3.0
+-----------
+
+Release 2.1's patches and the four configurations of its change have left
+main, so CI runs the sign-off command's lock, design, bench, mutant and
+coverage checks on the two standard configurations and its lock, design
+and bench checks on the two fast ones, on main's own RTL, cases and bench.
+``.ci/run`` ran from a clean clone of commit ``dc88360`` (the release's
+layout and documents) with an empty ``HOME`` on cores 0 to 7, beside the
+release run on cores 8 to 14, and passed in 11.2 minutes.
+
 Not checked
 -----------
 
