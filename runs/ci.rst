@@ -128,7 +128,9 @@ coverage checks on the two standard configurations and its lock, design
 and bench checks on the two fast ones, on main's own RTL, cases and bench.
 ``.ci/run`` ran from a clean clone of commit ``dc88360`` (the release's
 layout and documents) with an empty ``HOME`` on cores 0 to 7, beside the
-release run on cores 8 to 14, and passed in 11.2 minutes.
+release run on cores 8 to 14, and passed in 11.2 minutes, and from a
+clean clone of ``2e8de54`` (main with the release 3.0 record) on cores 0
+to 7 in 11.0 minutes.
 
 Not checked
 -----------
