@@ -71,6 +71,50 @@ proc build_fanout_tree {net loads} {
   }
 }
 
+# Loads in a strip's placement group get a branch of their own, with its
+# buffers in the strip. Grouped with loads outside it, the top's reset had a
+# buffer centred over a partition, which legalisation put into the nearest
+# channel, and each repair after it strung more repeaters from there to the
+# west strip (44 buffers and 5.6 ns at one seed).
+proc build_grouped_tree {net loads} {
+  global fanout_limit fanout_tree_buffer fanout_tree_count
+  set block [ord::get_db_block]
+  set by_group [dict create]
+  foreach item $loads {
+    set group [[[lindex $item 0] getInst] getGroup]
+    dict lappend by_group [expr {$group eq "NULL" ? "" : [$group getName]}] $item
+  }
+  set top_loads [expr {[dict exists $by_group ""] ? [dict get $by_group ""] : {}}]
+  dict for {name items} $by_group {
+    if {$name eq ""} {
+      continue
+    }
+    if {[llength $items] <= $fanout_limit} {
+      lappend top_loads {*}$items
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach item $items {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set x [expr {$sum_x / [llength $items]}]
+    set y [expr {$sum_y / [llength $items]}]
+    set branch fanout_tree_$fanout_tree_count
+    incr fanout_tree_count
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $fanout_tree_buffer] ${branch}_buffer]
+    set output [odb::dbNet_create $block $branch]
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$block findGroup $name] addInst $buffer
+    build_fanout_tree $output $items
+    lappend top_loads [list [$buffer findITerm A] $x $y]
+  }
+  build_fanout_tree $net $top_loads
+}
+
 # Synthesis has already buffered such nets, without regard to place, so
 # each net that no buffer drives is followed through its buffers to its
 # last loads, and those buffers are taken out first.
@@ -93,8 +137,62 @@ proc clock_load {iterm} {
   return [expr {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in $clock_pin_names}]
 }
 
+# Reset trees kept as built
+# The repairs size every cell for area on paths that meet, and buffer
+# reset nets against crosstalk in each round. They took the partition's
+# ring reset tree down to single-drive buffers strung in chains of up to
+# seven, which its timing view carried into the top as the ring_rst_n arc,
+# and at the top they strung 20 to 40 repeaters on the core reset to the
+# shot control and the west strip, one round after another. The trees
+# behind the listed ports are therefore kept as built, from a strong buffer
+# beside the reset's driver, and their buffers and nets are left to no
+# repair.
+proc combinational {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in $::clock_pin_names} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc nets_behind_ports {ports} {
+  set block [ord::get_db_block]
+  set reached {}
+  set pending {}
+  foreach name $ports {
+    lappend pending [[$block findBTerm $name] getNet]
+  }
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $reached [$net getName]]} {
+      continue
+    }
+    dict set reached [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![combinational $inst]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $reached
+}
+
 set block [ord::get_db_block]
+set kept_ports [expr {[info exists fanout_tree_kept($design)] ? $fanout_tree_kept($design) : {}}]
+set kept_nets [nets_behind_ports $kept_ports]
 set fanout_tree_count 0
+set kept 0
 set roots {}
 foreach net [$block getNets] {
   set driver [net_driver_inst $net]
@@ -140,9 +238,36 @@ foreach net $roots {
     }
   }
   set before $fanout_tree_count
-  build_fanout_tree $net [lmap iterm $loads {concat [list $iterm] [load_location $iterm]}]
-  puts "fanout tree: [$net getName], [llength $loads] loads, [llength $buffers] buffers out, [expr {$fanout_tree_count - $before}] in"
+  set keep [dict exists $kept_nets [$net getName]]
+  set tree_net $net
+  if {$keep} {
+    set name fanout_tree_$fanout_tree_count
+    incr fanout_tree_count
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $fanout_tree_root_buffer] ${name}_buffer]
+    set tree_net [odb::dbNet_create $block $name]
+    [$root findITerm A] connect $net
+    [$root findITerm X] connect $tree_net
+    set driver [net_driver_inst $net]
+    if {$driver ne ""} {
+      lassign [$driver getLocation] x y
+    } else {
+      lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+    }
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+  }
+  build_grouped_tree $tree_net [lmap iterm $loads {concat [list $iterm] [load_location $iterm]}]
+  if {$keep} {
+    for {set index $before} {$index < $fanout_tree_count} {incr index} {
+      set buffer [$block findInst fanout_tree_${index}_buffer]
+      $buffer setDoNotTouch 1
+      [[$buffer findITerm X] getNet] setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "fanout tree: [$net getName], [llength $loads] loads, [llength $buffers] buffers out, [expr {$fanout_tree_count - $before}] in[expr {$keep ? ", kept" : ""}]"
 }
+puts "fanout trees kept: $kept buffers behind [join $kept_ports {, }]"
 
 # repair
 # The scan enable reaches every flop and gets its buffer tree here, under
@@ -169,6 +294,11 @@ foreach region [$block getRegions] {
       }
     }
   }
+}
+# The lag selects' AND-OR cells stand in columns whose wires all run north
+# and south, so each keeps a site of room on either side.
+if {[info exists padded_masters($design)]} {
+  set_placement_padding -masters $padded_masters($design) -left 1 -right 1
 }
 detailed_placement
 optimize_mirroring

@@ -124,6 +124,7 @@ set place_density 0.60
 # The partition's lag-select logic packed to that density ran Metal2 a track
 # short in the global route, where the partition has room to spread.
 set partition_place_density 0.55
+set padded_masters(xtc_partition) {sg13g2_a22oi_1 sg13g2_nand4_1 sg13g2_and4_1}
 set place_seed 1
 # The top's overflow comes and goes with its placement, a track or two in
 # the south strip's top row, at the c01 mouth or at the strips' corner. With
@@ -135,6 +136,10 @@ set top_place_seed 3
 set fanout_limit 8
 set fanout_tree_min 64
 set fanout_tree_buffer sg13g2_buf_8
+# resets whose trees no repair changes, each from a root buffer of its own
+set fanout_tree_kept(xtc_partition) {ring_rst_n}
+set fanout_tree_kept(sorrento_xtc) {rst_n ring_rst_n}
+set fanout_tree_root_buffer sg13g2_buf_16
 set clock_pin_names {CLK A_CLK GATE clk ring_clk}
 set ring_waypoint_cell sg13g2_buf_4
 set ring_waypoint_offset 12.0
