@@ -134,7 +134,7 @@ proc copy_pairs {name} {
     }
     foreach outer $outers {
       foreach inner [dict get $register_latency $port] {
-        lappend pairs [list $sign [clock_arrival $outer] $inner]
+        lappend pairs [list $sign [clock_arrival $outer] $inner $port [get_full_name $outer]]
       }
     }
   }
@@ -150,6 +150,23 @@ proc worst_skew {pairs arrival} {
     }
   }
   return $worst
+}
+
+# the pairs that bound a copy's skew from each side
+proc skew_bounds {pairs arrival} {
+  set low ""
+  set high ""
+  foreach pair $pairs {
+    lassign $pair sign outer inner port register
+    set skew [expr {$sign * ($arrival + $inner - $outer)}]
+    if {$low eq "" || $skew < [lindex $low 0]} {
+      set low [list $skew $port $register]
+    }
+    if {$high eq "" || $skew > [lindex $high 0]} {
+      set high [list $skew $port $register]
+    }
+  }
+  return [format "from %+.3f ns (%s, %s) to %+.3f ns (%s, %s)" {*}$low {*}$high]
 }
 
 # buffers for each copy, chosen for the least worst skew at a step each
@@ -168,7 +185,7 @@ foreach name $partition_instances {
   set before [worst_skew $pairs $arrival]
   set best_worst $before
   # A copy within the budgets' skew, less the least gain, is left alone.
-  if {abs($before) <= $partition_skew_limit - $partition_skew_gain} {
+  if {abs($before) <= $partition_skew_limit($flow_grade) - $partition_skew_gain} {
     set partition_clock_candidates {}
   } else {
     set partition_clock_candidates $partition_clock_buffers
@@ -184,6 +201,7 @@ foreach name $partition_instances {
     }
   }
   dict set plan $name [list $best_cell $best_count]
+  puts "$name: skew before the buffers [skew_bounds $pairs $arrival]"
   puts [format "%s: pin at %.3f ns, its edge adds %.3f ns, worst skew %+.3f ns, %d of %s for %+.3f ns" \
     $name [clock_arrival $pin] $edge $before $best_count [expr {$best_cell eq "" ? "none" : $best_cell}] $best_worst]
 }

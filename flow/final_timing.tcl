@@ -13,4 +13,5 @@ foreach corner $route_corners {
   lappend parasitics "read_spef -corner $corner [stage_path 6_final.$corner spef]"
 }
 read_constraints_after_tree constraints/$design.$mode.sdc [join $parasitics "; "]
-report_corners 6_final_$mode
+# GRADE=standard times the layout at 133.33 MHz, under a name of its own
+report_corners 6_final_$mode[expr {$flow_grade eq "fast" ? "" : "_$flow_grade"}]

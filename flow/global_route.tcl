@@ -107,15 +107,76 @@ detailed_placement
 # The congestion report is written anew after the incremental route, with
 # one entry for each gcell edge over its adjusted capacity, and not at all
 # where there is none.
-file delete [report_file 5_1_global_route_congestion.rpt]
-global_route -end_incremental
-set final_overflow 0
-if {[file exists [report_file 5_1_global_route_congestion.rpt]]} {
-  set handle [open [report_file 5_1_global_route_congestion.rpt]]
-  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $handle]] {
-    incr final_overflow $tracks
+# An incremental route that ends with no overflow writes the markers of
+# the route before it into the report (GRT-1279), so those are dropped.
+proc end_incremental_route {} {
+  set report [report_file 5_1_global_route_congestion.rpt]
+  file delete $report
+  utl::teeStringBegin
+  global_route -end_incremental
+  set log [utl::teeStringEnd]
+  if {[string match {*GRT-1279*} $log]} {
+    file delete $report
   }
-  close $handle
+  set overflow 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read $handle]] {
+      incr overflow $tracks
+    }
+    close $handle
+  }
+  return $overflow
+}
+set final_overflow [end_incremental_route]
+
+# local room
+# The lag selects' AND-OR trees run their wires north and south, and beside
+# the strap columns' via stacks the global route left one track over on a
+# few gcell edges, which moved from place to place with any change of the
+# global placement. Spreading the whole block clears them but lengthens
+# the clock tree by 0.2 mW. The cells around each edge over its capacity get
+# a site of room on each side instead, and are legalised and routed again.
+proc congestion_boxes {report} {
+  set boxes {}
+  if {[file exists $report]} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  return $boxes
+}
+set spread_cells 0
+for {set round 1} {$final_overflow > 0 && $round <= $spread_rounds} {incr round} {
+  set padded {}
+  foreach box [congestion_boxes [report_file 5_1_global_route_congestion.rpt]] {
+    lassign $box x1 y1 x2 y2
+    set x1 [ord::microns_to_dbu [expr {$x1 - $spread_margin}]]
+    set y1 [ord::microns_to_dbu [expr {$y1 - $spread_margin}]]
+    set x2 [ord::microns_to_dbu [expr {$x2 + $spread_margin}]]
+    set y2 [ord::microns_to_dbu [expr {$y2 + $spread_margin}]]
+    foreach inst [$block getInsts] {
+      set bounds [$inst getBBox]
+      if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
+            && [$bounds xMax] > $x1 && [$bounds xMin] < $x2 && [$bounds yMax] > $y1 && [$bounds yMin] < $y2} {
+        lappend padded [$inst getName]
+      }
+    }
+  }
+  set padded [lsort -unique $padded]
+  if {[llength $padded] == 0} {
+    break
+  }
+  incr spread_cells [llength $padded]
+  set_placement_padding -instances [get_cells $padded] -left 1 -right 1
+  global_route -start_incremental
+  join_strip_groups
+  detailed_placement
+  set final_overflow [end_incremental_route]
+  puts "local room, round $round: [llength $padded] cells padded, overflow $final_overflow"
 }
 
 # antennas
@@ -135,5 +196,5 @@ foreach blockage $notch_blockages {
 estimate_parasitics -global_routing
 report_corners 5_1_global_route
 report_area 5_1_global_route
-report_line 5_1_global_route route "overflow_first $overflow overflow $final_overflow antennas $antennas"
+report_line 5_1_global_route route "overflow_first $overflow overflow $final_overflow antennas $antennas spread_cells $spread_cells"
 save_stage 5_1_global_route

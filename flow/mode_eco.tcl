@@ -43,9 +43,11 @@ if {$design ne "xtc_partition"} {
 }
 if {$mode eq "shift"} {
   repair_timing -setup -setup_margin [expr {max($setup_margin, $shift_setup_margin)}]
+} elseif {[info exists func_eco_setup_margin($design)]} {
+  repair_timing -setup -setup_margin $func_eco_setup_margin($design)
 }
 pad_sram_hold $sram_hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # The hold repair pads in whole delay cells, and on the partition's input
 # paths it put 0.77 ns where 0.6 ns less would have kept the margin, with

@@ -80,6 +80,49 @@ proc pad_sram_hold {margin} {
   }
 }
 
+# hold repair
+# Hold repair took the top's buffer of corr_valid, which drives five input
+# registers, down to sg13g2_buf_1 for the hold of some of them, and all five
+# lost 0.3 to 1.3 ns of setup. The buffers of the design's input ports keep
+# their size through it, so the padding goes in front of the registers that
+# need it.
+proc repair_hold {margin} {
+  global hold_kept_port_buffers
+  set block [ord::get_db_block]
+  set kept {}
+  if {[env_or DESIGN ""] in $hold_kept_port_buffers} {
+    # the port buffer may stand behind hold cells of an earlier round
+    set pending {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+        lappend pending [$bterm getNet]
+      }
+    }
+    while {[llength $pending] > 0} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst isDoNotTouch] || ![regexp {^(input|hold)\d+$} [$inst getName]]} {
+          continue
+        }
+        $inst setDoNotTouch 1
+        lappend kept $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  repair_timing -hold -hold_margin $margin
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  puts "hold repair: [llength $kept] port buffers and hold cells before them kept"
+}
+
 # New clock, repair and diode cells join no placement group, and the
 # legaliser keeps cells that are no members out of a strip, far from the
 # registers they serve. Each one that lies in a strip joins its group

@@ -44,10 +44,13 @@ set partition_clock_buffers {
   sg13g2_buf_4 0.13
 }
 set partition_clock_buffers_max 3
-# the port budgets' skew between a top and a partition register, and the
-# least gain that is worth a buffer, which is also kept in hand below the
-# limit, since the estimate came within 0.005 ns of flat timing
-set partition_skew_limit 0.15
+# the port budgets' skew between a top and a partition register at each
+# grade, and the least gain that is worth a buffer, which is also kept in
+# hand below the limit. The layout closes at the fast grade, so its limit
+# decides: at the standard grade's 0.15 ns, two copies at 0.139 ns got no
+# buffer.
+set partition_skew_limit(standard) 0.15
+set partition_skew_limit(fast) 0.133
 set partition_skew_gain 0.01
 set partition_clock_offset 5.0
 
@@ -74,7 +77,16 @@ set top_setup_margin 1.3
 # Repair after the global route reroutes what it touches, so there it keeps
 # to the margin that the global route was reached with before.
 set global_route_setup_margin 0.5
+# The partition's lag-select decode into the replicas' half sums came out
+# 0.07 ns slower than in release 3.0, once the lag selects' cells kept room
+# beside them, at 0.287 ns on routed wires against a bar of 0.309 ns flat.
+# The func round repairs setup on the routed layout up to this margin.
+set func_eco_setup_margin(xtc_partition) 0.40
 set hold_margin 0.08
+# designs whose input port buffers hold repair leaves at their size, and
+# designs whose hold is left to the routed layout's rounds
+set hold_kept_port_buffers {sorrento_xtc}
+set hold_after_route {sorrento_xtc}
 # The shift round's setup repair keeps this much in hand, since its reset
 # bypass had come out 0.03 ns over the limit after the func round.
 set shift_setup_margin 0.2
@@ -88,12 +100,16 @@ set sram_hold_margin 0.1
 
 # global route
 # Crowding Metal2 slows the detailed router most, so it keeps the largest
-# share of its tracks back.
+# share of its tracks back. The lag selects' columns run their wires north
+# and south across the Metal5 straps, whose via stacks take vertical tracks
+# every 20 um, and with 65% of Metal2 and 15% of Metal4 kept back the route
+# ended a track over at one or two such crossings, at places that moved
+# with every change of placement (Robust closure, in runs/).
 set route_adjustments {
   Metal1 0.5
-  Metal2 0.65
+  Metal2 0.60
   Metal3 0.5
-  Metal4 0.15
+  Metal4 0.10
   Metal5 0.15
   TopMetal1 0.15
 }
@@ -112,6 +128,9 @@ set top_route_adjustments {
   TopMetal1 0.1
 }
 set congestion_iterations 100
+# rounds of room around edges left over capacity, and how far around, in um
+set spread_rounds 3
+set spread_margin 7.2
 # nets are weighted by their slack
 set critical_nets 10
 set diode_cell sg13g2_antennanp
