@@ -299,14 +299,9 @@ estimate_parasitics -placement
 report_corners 4_cts_tree
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 repair_timing -setup -setup_margin $setup_margin
-# The top's hold is repaired on routed wires alone. On the estimates here
-# its input registers came out clocked later than routed, and the padding
-# put in front of corr_valid's registers cost them 0.3 to 0.6 ns of setup.
-if {$design ni $hold_after_route} {
-  pad_sram_hold $sram_hold_margin
-  repair_hold $hold_margin
-  pad_sram_hold 0.0
-}
+pad_sram_hold $sram_hold_margin
+repair_hold $hold_margin
+pad_sram_hold 0.0
 
 # legalisation
 join_strip_groups

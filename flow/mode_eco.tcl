@@ -56,6 +56,8 @@ repair_hold $hold_margin
 # stays over the margin and its setup slack grows. This takes in the hold
 # cells of earlier stages and the port buffers that hold repair resized.
 set trimmed 0
+set removed {}
+set removed_nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set step [lsearch $hold_cell_steps [[$inst getMaster] getName]]
@@ -75,8 +77,21 @@ foreach inst [$block getInsts] {
     incr step
     incr trimmed
   }
+
+  # A hold cell that the smallest buffer does not make worth keeping goes,
+  # when its path keeps the margin without it.
+  if {$design in $hold_cell_removal && $step == [llength $hold_cell_steps] - 1 && [regexp {^hold\d+$} $name]
+        && [get_property $output slack_max] < $hold_setup_guard} {
+    set input [lindex [get_pins -of_objects [get_cells $name] -filter "direction == input"] 0]
+    set delay [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    if {[get_property $output slack_min] - $delay >= $hold_margin} {
+      lappend removed_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
+      remove_buffers [get_cells $name]
+      lappend removed $name
+    }
+  }
 }
-puts "hold cells stepped down: $trimmed"
+puts "hold cells stepped down: $trimmed, removed: [llength $removed]"
 pad_sram_hold 0.0
 if {$design ne "xtc_partition" && $block_input_diodes} {
   add_block_diodes
@@ -113,6 +128,13 @@ foreach inst $changed {
       odb::dbWire_destroy [$net getWire]
       incr touched
     }
+  }
+}
+foreach name $removed_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
   }
 }
 global_route -end_incremental

@@ -83,10 +83,8 @@ set global_route_setup_margin 0.5
 # The func round repairs setup on the routed layout up to this margin.
 set func_eco_setup_margin(xtc_partition) 0.40
 set hold_margin 0.08
-# designs whose input port buffers hold repair leaves at their size, and
-# designs whose hold is left to the routed layout's rounds
+# designs whose input port buffers hold repair leaves at their size
 set hold_kept_port_buffers {sorrento_xtc}
-set hold_after_route {sorrento_xtc}
 # The shift round's setup repair keeps this much in hand, since its reset
 # bypass had come out 0.03 ns over the limit after the func round.
 set shift_setup_margin 0.2
@@ -94,6 +92,10 @@ set shift_setup_margin 0.2
 # largest first, on paths with less setup slack than the guard.
 set hold_cell_steps {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_1}
 set hold_setup_guard 1.3
+# Designs whose hold cells may go altogether. The top's clock stage pads
+# its input registers on estimated wires, and at one seed a buf_1 left in
+# front of three of corr_valid's registers cost them 0.3 ns of setup.
+set hold_cell_removal {sorrento_xtc}
 # Hold into the kit's SRAMs needs 0.1 ns more margin than other paths, so
 # the paths into them are padded by that much.
 set sram_hold_margin 0.1
