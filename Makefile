@@ -51,6 +51,8 @@ include tools/xprop.mk
 include tools/scan.mk
 include scripts/spare_checks.mk
 include scripts/clip_checks.mk
+include scripts/top_seeds.mk
+include scripts/stage_power.mk
 include scripts/clip_mutants.mk
 -include scripts/flat.mk
 
