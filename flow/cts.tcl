@@ -21,22 +21,19 @@ check_supply placed
 # many outputs driven straight from their registers.
 # Hold repair slowed such a buffer down to the smallest size, which then
 # took 0.5 ns at the slow corner, so the inputs' buffers are kept as placed
-# and hold is padded behind them.
-if {$design eq "xtc_partition"} {
-  buffer_ports -inputs -buffer_cell $partition_input_buffer
-  buffer_ports -outputs
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $partition_input_buffer]} {
-        [$iterm getInst] setDoNotTouch true
-      }
+# and hold is padded behind them. At the top, the smallest buffer that the
+# repairs left on corr_valid drove its five registers 0.5 to 0.7 ns late.
+buffer_ports -inputs -buffer_cell $input_port_buffer
+buffer_ports -outputs
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $input_port_buffer]} {
+      [$iterm getInst] setDoNotTouch true
     }
   }
-} else {
-  buffer_ports
 }
 
 # SRAM clock pins

@@ -191,6 +191,15 @@ proc nets_behind_ports {ports} {
 set block [ord::get_db_block]
 set kept_ports [expr {[info exists fanout_tree_kept($design)] ? $fanout_tree_kept($design) : {}}]
 set kept_nets [nets_behind_ports $kept_ports]
+# The top's raw resets run across the die to the partitions' reset pins,
+# and the repairs strung 20 to 40 repeaters on them (2.7 ns into u_part2 at
+# one seed), so those port nets get a kept tree however few their loads.
+set kept_port_nets {}
+if {[info exists fanout_tree_port_nets($design)]} {
+  foreach name $fanout_tree_port_nets($design) {
+    lappend kept_port_nets [[[$block findBTerm $name] getNet] getName]
+  }
+}
 set fanout_tree_count 0
 set kept 0
 set roots {}
@@ -224,7 +233,8 @@ foreach net $roots {
       }
     }
   }
-  if {$clocked || [llength $loads] < $fanout_tree_min} {
+  set port_tree [expr {[$net getName] in $kept_port_nets && [llength $loads] > 1}]
+  if {$clocked || ([llength $loads] < $fanout_tree_min && !$port_tree)} {
     continue
   }
   foreach iterm $loads {

@@ -545,8 +545,12 @@ proc add_block_diodes {} {
         while {[$block findInst ${name}_diode_$index] ne "NULL"} {
           incr index
         }
+        # a kept reset net takes its diode too
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         set diode [odb::dbInst_create $block $diode_master ${name}_diode_$index]
         [$diode findITerm A] connect $net
+        $net setDoNotTouch $kept
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
         incr diodes

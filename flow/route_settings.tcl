@@ -59,7 +59,7 @@ set partition_clock_offset 5.0
 # edge too, so they stand some 500 um from their input pins. Repair leaves
 # port buffers as they are, and the smallest one took 0.55 ns to drive that
 # wire at the slow corner, so the inputs get a stronger one.
-set partition_input_buffer sg13g2_buf_4
+set input_port_buffer sg13g2_buf_4
 
 # repair
 # Sign-off times the slow corner with 1.12 times the extracted capacitance,

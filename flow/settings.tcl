@@ -126,12 +126,11 @@ set place_density 0.60
 set partition_place_density 0.55
 set padded_masters(xtc_partition) {sg13g2_a22oi_1 sg13g2_nand4_1 sg13g2_and4_1}
 set place_seed 1
-# The top's overflow comes and goes with its placement, a track or two in
-# the south strip's top row, at the c01 mouth or at the strips' corner. With
-# release 3.0's partition views, seeds 1, 2 and 3 of seeds 1 to 4 routed
-# with none. Seed 3 alone of them kept its setup bar and the port skew of
-# 6.666 ns after routing (Top seeds of release 3.0, in runs/).
-set top_place_seed 3
+# Of seeds 1 to 4, seeds 2 and 4 meet every bar of release 3.1 at both
+# grades, and seed 2 keeps the more setup. Seed 1 ends two tracks over at
+# the c01 mouth, and seed 3 misses its setup and port skew by a hold cell
+# shared by corr_valid's registers (Robust closure of release 3.1, in runs/).
+set top_place_seed 2
 # nets of this many loads and more get a buffer tree by place
 set fanout_limit 8
 set fanout_tree_min 64
@@ -140,6 +139,8 @@ set fanout_tree_buffer sg13g2_buf_8
 set fanout_tree_kept(xtc_partition) {ring_rst_n}
 set fanout_tree_kept(sorrento_xtc) {rst_n ring_rst_n}
 set fanout_tree_root_buffer sg13g2_buf_16
+# reset ports whose own nets get such a tree, whatever their fanout
+set fanout_tree_port_nets(sorrento_xtc) {rst_n ring_rst_n}
 set clock_pin_names {CLK A_CLK GATE clk ring_clk}
 set ring_waypoint_cell sg13g2_buf_4
 set ring_waypoint_offset 12.0

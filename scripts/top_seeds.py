@@ -46,6 +46,14 @@ def flat_slack(folder, grade):
     return float(setup.group(1)), float(hold.group(1))
 
 
+def flat_faults(folder, grade):
+    faults = []
+    for session in ("func_slow", "func_typ", "func_fast", "shift_slow", "shift_typ", "shift_fast"):
+        text = read(os.path.join(folder, grade, session, "summary.txt"))
+        faults += [line.strip() for line in text.splitlines() if line.startswith("FAIL")]
+    return faults
+
+
 def port_skew(folder, grade):
     path = os.path.join(folder, grade, "port_skew.txt")
     rows = re.findall(r"^\s+u_part\d\s+\S+\s+(?:in|out)\s+clk\s+([-+][\d.]+)\s", read(path), re.M)
@@ -98,6 +106,8 @@ def main():
                     misses.append("hold")
                 if skew > bar["skew"]:
                     misses.append("port skew")
+                if flat_faults(os.path.join(folder, "flat"), grade):
+                    misses.append("flat: " + "; ".join(flat_faults(os.path.join(folder, "flat"), grade)))
                 rows.append((grade, setup, hold, flat_setup, flat_hold, skew, misses))
         except Missing as fault:
             print("%-5s FAIL: %s" % (seed, fault))
