@@ -82,7 +82,7 @@ lef-compare-bad-input: $(PART_FINAL_LEF) $(LEF_REFERENCE) scripts/lef_compare.py
 	@echo "lef-compare-bad-input: the moved pin failed the comparison, as expected"
 
 # sums of the hand-off
-HANDOFF_SUMS := runs/handoff_3.0_sums.txt
+HANDOFF_SUMS := runs/handoff_3.1_sums.txt
 
 .PHONY: handoff-sums
 handoff-sums: $(HANDOFF_FILES)
