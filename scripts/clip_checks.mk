@@ -82,7 +82,8 @@ lef-compare-bad-input: $(PART_FINAL_LEF) $(LEF_REFERENCE) scripts/lef_compare.py
 	@echo "lef-compare-bad-input: the moved pin failed the comparison, as expected"
 
 # sums of the hand-off
-HANDOFF_SUMS := runs/handoff_3.1_sums.txt
+HANDOFF_RELEASE := 3.1
+HANDOFF_SUMS := runs/handoff_$(HANDOFF_RELEASE)_sums.txt
 
 .PHONY: handoff-sums
 handoff-sums: $(HANDOFF_FILES)
@@ -91,7 +92,7 @@ handoff-sums: $(HANDOFF_FILES)
 	done
 	@commit=$$(git rev-parse --short HEAD); \
 	if [ -n "$$(git status --porcelain --untracked-files=no)" ]; then commit="$$commit with uncommitted changes"; fi; \
-	{ echo "# SHA-256 sums of the release 3.0 hand-off, from make handoff at commit $$commit"; \
+	{ echo "# SHA-256 sums of the release $(HANDOFF_RELEASE) hand-off, from make handoff at commit $$commit"; \
 	  for level in xtc_partition sorrento_xtc; do sed "s|  |  $$level/|" $(HANDOFF_DIR)/$$level/sha256sums.txt; done; \
 	} > $(HANDOFF_SUMS)
 	@echo "handoff-sums: $$(grep -vc '^#' $(HANDOFF_SUMS)) files written to $(HANDOFF_SUMS)"
