@@ -532,3 +532,105 @@ rule's text, the abstract and the cell count.
        patched sources, 220 of them detects and ORs; the estimate prices
        those and the 10 flag registers at 0.045 mW, and the partition
        measured 18.634 mW against the estimate's 18.552 mW (run R13)
+
+Robust closure (release 3.1)
+----------------------------
+
+The plan of release 3.1 was reviewed against its budgets from the
+requirements, the plan and the release 3.0 record, flow and RTL. These
+held: the bar of 1.825 ns at 7.5 ns is met by an arc of 4.26 ns or less
+(7.5 - 1.41 - 4.26), the reset bound holds at both grades and keeps
+1.76 ns at 6.666 ns, the top's clock paths at 7.5 ns keep 1.893 ns, and the
+bars recompute to 0.530 / 0.286 ns (partition), 1.118 / 0.309 ns (flat) and
+1.034 ns (top at 6.666 ns).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 8 28 22 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 40
+     - The clock stage could not hold port skew to 0.133 ns. It left a copy
+       alone while its estimate lay within 0.15 ns less 0.01 ns, the 7.5 ns
+       grade's figure, though the layout closes at 6.666 ns. Seeds 1 and 2
+       ended at 0.139 ns by that estimate with no buffer, and the estimate
+       read 0.075 ns where flat timing gave 0.121 ns.
+     - high
+     - The stage's limit is the closing grade's port skew, each seed is
+       judged on flat port skew, and the buffers at a pin follow from the
+       delays measured in the stage.
+     - flat port skew at each of seeds 1 to 4 at 6.666 ns; the released
+       run's skew at both grades
+     - done: the stage's limit is 0.133 ns at the fast grade; flat port skew
+       at seeds 1 to 4 was 0.101, 0.100, 0.148 and 0.112 ns, with the
+       stage's estimate within 0.011 ns of it at each; seed 3 is over,
+       because its copies' registers spread wider than one delay at each pin
+       can balance, and stays an open item; the released seed 2 has 0.100 ns
+   * - 41
+     - The ``corr_valid`` loss was put on placement. Seed 2 kept 1.180 ns
+       at the global route and ended at 0.844 ns, and run R11 traced the same
+       paths to hold repair turning the port buffer into a delay cell. The
+       mask gates hang on ``smp_valid``'s output, so a placement box would
+       not act on the loss.
+     - high
+     - The paths are reported stage by stage at each seed, and the fix acts
+       on the stage that loses the slack.
+     - the stage-by-stage table of seeds 1 and 2 (Robust closure of release
+       3.1, in runs/); final setup and hold at each seed
+     - done: the loss came in the clock stage at seed 1 and in the shift round
+       at seed 2, where hold repair took the port buffer to buf_1; every
+       input now gets a buf_4 that no repair resizes, and hold cells not
+       worth keeping go; ``corr_valid`` no longer sets the top's setup at
+       seeds 1, 2 and 4 (1.308, 1.300 and 1.231 ns at 6.666 ns); at seed 3 a
+       hold cell before all five registers keeps it at 1.008 ns, an open
+       item
+   * - 42
+     - A ring-node region by the ring pins would land on the partition's
+       only overflow. ``ring_rst_n`` is at y 309.5 um and the ring pins at y
+       288.5 to 333.1 um, 56 to 87 um below the overflowing gcell, and about
+       190 ring registers, 25 clock gates and 148 staging outputs to
+       ``u_active`` would load the same gcells.
+     - medium
+     - A region only if the path report calls for one, clear of y 340 to
+       450 um by the west edge and of the staging route, with its gcells'
+       headroom checked at the global route.
+     - the partition's global route with no overflow; the routing headroom
+       near the ring pins
+     - done: no region was needed; the path report traced the arc to the
+       staging reset's tree, which repair had strung into single buffers,
+       and the kept tree takes the arc from 4.33 to 2.27 ns; the partition's
+       global route ends with no overflow
+   * - 43
+     - Power had no room for the swing that the plan quoted. The partition
+       had 0.116 mW in hand at 133.33 MHz and 0.141 mW at 150 MHz, and
+       release 3.0's new placement and tree had moved it by up to 0.12 mW.
+       A comparison by component at sign-off finds a miss but does not
+       prevent it.
+     - medium
+     - Power is estimated after the partition's clock stage, a layout above
+       18.70 mW is not routed until the rise is traced, and the fixes touch
+       as little of the placement as they can.
+     - ``make stage-power`` after the clock stage; power at both grades in
+       the release run
+     - done: ``make stage-power`` estimated 18.566 and 20.872 mW after the
+       clock stage, under 18.70 and 21.04 mW; a global spread that cleared
+       the overflow was refused at +0.22 mW of clock power; the release run
+       measured 18.603 and 20.914 mW (run R14)
+   * - 44
+     - Seed 4 had no cause and no fix. It overflowed by 4 tracks outside
+       the west strip and ended at 0.860 ns against 1.034 ns, and neither
+       fix at the top acted on it.
+     - medium
+     - Seed 4's overflow and worst path are traced before the fixes are
+       settled, and a seed that still misses after a fix at its cause is
+       recorded with its figure and cause.
+     - the table of seeds 1 to 4 at both grades
+     - done: R13's seed 4 overflowed by one track on four edges of the south
+       strip's top row under ``u_part3`` and lost its setup on the same
+       ``corr_valid`` buffer; on R14's partition it meets every bar at both
+       grades (0 overflow, 1.231 / 2.040 ns)

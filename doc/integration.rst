@@ -107,22 +107,22 @@ arrival changes with the corner, and a file that counted from one arrival
 would be wrong at the other corners, so each corner has a file of its own.
 The first lines of each file name the reference pins and their arrivals.
 The arrivals are the same in both modes and at both grades. Those below are
-release 3.0's (run R13).
+release 3.1's (run R14).
 
 =================  ======  ====================  ====================
 Level              Corner  ``clk`` (ns)          ``ring_clk`` (ns)
                            early, late           early, late
 =================  ======  ====================  ====================
-``xtc_partition``  slow    1.027866, 1.136062    0.626791, 0.692769
-``xtc_partition``  typ     0.665443, 0.735489    0.392359, 0.433660
-``xtc_partition``  fast    0.461779, 0.510388    0.260315, 0.287716
-``sorrento_xtc``   slow    2.401136, 2.653887    1.521910, 1.682111
-``sorrento_xtc``   typ     1.515438, 1.674958    0.992360, 1.096818
-``sorrento_xtc``   fast    1.024055, 1.131850    0.686601, 0.758875
+``xtc_partition``  slow    1.022362, 1.129979    0.573323, 0.633673
+``xtc_partition``  typ     0.652142, 0.720789    0.362545, 0.400707
+``xtc_partition``  fast    0.441312, 0.487765    0.241412, 0.266824
+``sorrento_xtc``   slow    1.836254, 2.029544    1.635018, 1.807125
+``sorrento_xtc``   typ     1.192868, 1.318432    1.067801, 1.180201
+``sorrento_xtc``   fast    0.826088, 0.913045    0.745865, 0.824377
 =================  ======  ====================  ====================
 
 For example, the partition's ``smp_data`` budget of 4.6 ns at the slow
-corner becomes an input delay of 5.736062 ns (``-max``) and 0.927866 ns
+corner becomes an input delay of 5.729979 ns (``-max``) and 0.922362 ns
 (``-min``, from the budget of -0.1 ns). These numbers belong to the routed
 layout of the release, and ``make handoff`` writes the files again for a
 new layout.
@@ -242,16 +242,16 @@ latest arrival at a register (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin). The figures below are the
 rising edge at an input transition of 0.0966 ns, the tables' fourth point,
 read by scripts/clock_insertion.py from the fast grade's views of release
-3.0's hand-off (run R13). A new layout changes them, so the views
+3.1's hand-off (run R14). A new layout changes them, so the views
 themselves are the reference.
 
 =============  ============  ============  ============  ============
 Level          Clock         slow (ns)     typ (ns)      fast (ns)
 =============  ============  ============  ============  ============
-sorrento_xtc   ``clk``       2.17 to 2.95  1.38 to 1.90  0.96 to 1.32
-sorrento_xtc   ``ring_clk``  1.45 to 1.71  0.96 to 1.12  0.68 to 0.78
-xtc_partition  ``clk``       0.99 to 1.38  0.65 to 0.90  0.45 to 0.63
-xtc_partition  ``ring_clk``  0.55 to 0.69  0.37 to 0.46  0.26 to 0.32
+sorrento_xtc   ``clk``       1.68 to 2.24  1.11 to 1.45  0.78 to 0.99
+sorrento_xtc   ``ring_clk``  1.42 to 1.67  0.94 to 1.10  0.66 to 0.78
+xtc_partition  ``clk``       0.99 to 1.20  0.65 to 0.78  0.44 to 0.53
+xtc_partition  ``ring_clk``  0.48 to 0.69  0.32 to 0.45  0.22 to 0.30
 =============  ============  ============  ============  ============
 
 The top's port delays count from the mean clock arrival at its registers,
@@ -261,30 +261,31 @@ port. A chip clock tree that takes the insertion delay from the models
 balances them so.
 
 Inside the top, the tree delivers ``clk`` to the four partitions' clock
-pins as below, from flat timing of run R13 (``make flat-grades``), early
+pins as below, from flat timing of run R14 (``make flat-grades``), early
 and late, the same at both grades. The clock stage after routing puts up
 to three buffers in front of each pin, so that every copy's port registers
 meet the top's within the budgets. The worst skew between a top register
-and a partition register across a partition pin is 0.121 ns (``u_part2``,
-``smp_data[19]``) at both grades, against 0.150 ns at 7.5 ns and 0.133 ns
+and a partition register across a partition pin is 0.100 ns (``u_part2``,
+``nbr_out_lo[8]``) at both grades, against 0.150 ns at 7.5 ns and 0.133 ns
 at 6.666 ns.
 
 ===========  =================  =================  =================
 Pin          slow (ns)          typ (ns)           fast (ns)
 ===========  =================  =================  =================
-``u_part0``  1.481 to 1.637     0.936 to 1.034     0.643 to 0.710
-``u_part1``  1.482 to 1.639     0.938 to 1.036     0.644 to 0.712
-``u_part2``  1.490 to 1.646     0.948 to 1.047     0.650 to 0.719
-``u_part3``  1.458 to 1.611     0.934 to 1.032     0.645 to 0.712
+``u_part0``  0.885 to 0.978     0.588 to 0.650     0.420 to 0.464
+``u_part1``  0.863 to 0.953     0.570 to 0.630     0.404 to 0.447
+``u_part2``  0.878 to 0.970     0.595 to 0.657     0.431 to 0.477
+``u_part3``  0.882 to 0.975     0.597 to 0.660     0.430 to 0.476
 ===========  =================  =================  =================
 
 Release 1.0 had 1.08 to 1.22 ns at the slow corner, release 1.1 1.72 to
 1.92 ns, where the spare flops had set the tree's insertion, release 1.2
 1.22 to 1.42 ns, release 1.3 1.03 to 1.19 ns and releases 2.0 and 2.1
-0.94 to 1.13 ns. Release 3.0's partition reaches its port registers about
-0.09 ns sooner than release 2.0's, so the pins are later: before the clock
-stage's buffers they arrive at 1.21 to 1.24 ns by the stage's estimate,
-and its three buf_4 add 0.39 to 0.40 ns to follow the top's registers.
+0.94 to 1.13 ns, and release 3.0 1.46 to 1.65 ns behind three buf_4 at
+each pin. Release 3.1's top tree is about 0.4 ns shorter, and the clock
+stage puts one buffer in front of each pin (buf_4 at ``u_part0`` to
+``u_part2``, adding 0.13 to 0.14 ns, and buf_16 at ``u_part3``, adding
+0.10 ns).
 
 The spare flops arrive outside the tree's balancing, behind a gate per
 group that a tie cell holds shut in functional mode, so the sign-off's
@@ -404,10 +405,10 @@ Layer      Direction    Share held back,    Share held back,
                         ``xtc_partition``   ``sorrento_xtc``
 =========  ===========  ==================  =================
 Metal1     east-west    0.5                 0.5
-Metal2     north-south  0.65                0.1
-Metal3     east-west    0.5                 0.15
-Metal4     north-south  0.15                0.1
-Metal5     east-west    0.15                0.15
+Metal2     north-south  0.60                0.1
+Metal3     east-west    0.5                 0.1
+Metal4     north-south  0.10                0.1
+Metal5     east-west    0.15                0.1
 TopMetal1  north-south  not routed          0.1
 =========  ===========  ==================  =================
 
@@ -451,30 +452,28 @@ into the next region there and the global route closes the notch floor
 above the east strip. The gcells at a channel's edges lie partly over a
 partition, whose part counts as used.
 
-The figures below are those of the layout of release 3.0 (run R13),
-from each level's own global route (``make route-headroom``). The top's
-route ends with no overflow, and the partition's with one gcell edge one
-track over its adjusted capacity, at (72.0, 388.8) to (79.2, 396.0) um
-beside the ``nbr_in_lo`` pins, where the router reports free tracks. A new
-layout changes them, so the report of that layout is the reference.
+The figures below are those of the layout of release 3.1 (run R14),
+from each level's own global route (``make route-headroom``). Both routes
+end with no overflow. A new layout changes them, so the report of that
+layout is the reference.
 
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 Region       Runs         Tightest gcell (um)               Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Along  Across  At        Overflow
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
-west strip   north-south  50.4, 72.0 to 57.6, 79.2          0       0       12      0       10      0          0      118     y 72.0    0
-south strip  east-west    72.0, 50.4 to 79.2, 57.6          0       2       2       0       3       1          5      128     x 100.8   0
-north strip  east-west    597.6, 1980.0 to 604.8, 1987.2    2       13      7       13      5       1          14     91      x 597.6   0
-c01          east-west    266.4, 1008.0 to 273.6, 1015.2    0       12      0       11      1       1          1      16      x 288.0   0
-c12          north-south  1130.4, 64.8 to 1137.6, 72.0      3       3       8       3       15      0          6      58      y 972.0   0
-c23          north-south  2217.6, 367.2 to 2224.8, 374.4    1       0       14      1       12      0          1      30      y 799.2   0
-east strip   north-south  3290.4, 842.4 to 3297.6, 849.6    5       5       14      4       8       0          9      226     y 885.6   0
-top region   east-west    2174.4, 993.6 to 2181.6, 1000.8   0       10      5       12      1       1          6      3436    x 1324.8  0
-top region   north-south  1123.2, 1137.6 to 1130.4, 1144.8  0       1       11      0       11      1          2      3301    y 1137.6  0
+west strip   north-south  72.0, 64.8 to 79.2, 72.0          0       0       0       0       0       0          0      106     y 72.0    0
+south strip  east-west    72.0, 50.4 to 79.2, 57.6          0       2       1       0       2       1          3      116     x 86.4    0
+north strip  east-west    597.6, 1980.0 to 604.8, 1987.2    2       13      8       13      5       1          15     92      x 597.6   0
+c01          east-west    100.8, 993.6 to 108.0, 1000.8     0       12      0       12      0       0          0      20      x 266.4   0
+c12          north-south  1130.4, 972.0 to 1137.6, 979.2    3       4       15      0       15      0          4      56      y 957.6   0
+c23          north-south  2203.2, 792.0 to 2210.4, 799.2    0       0       7       0       11      0          0      21      y 799.2   0
+east strip   north-south  3290.4, 972.0 to 3297.6, 979.2    6       5       13      4       10      0          9      227     y 972.0   0
+top region   east-west    2174.4, 993.6 to 2181.6, 1000.8   0       9       5       11      2       1          7      3480    x 1332.0  0
+top region   north-south  1303.2, 1504.8 to 1310.4, 1512.0  0       1       7       0       9       1          2      3312    y 1137.6  0
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 
-c01 is the tightest: a fix that runs along it has 16 free tracks across
-it at its tightest place (x 288.0 um), against 30 along c23 and 58 along
-c12, and a single track along its whole length. Single gcells with no free track on the layers along a
+c01 is the tightest: a fix that runs along it has 20 free tracks across
+it at its tightest place (x 266.4 um), against 21 along c23 and 56 along
+c12, and its tightest gcell has none along it. Single gcells with no free track on the layers along a
 region mean that a fix may have to step aside by a gcell or change layer
 there.
 
@@ -490,15 +489,16 @@ and the overflow of the congestion report in them. A 0 on a layer means
 that some gcell beside the group has no free track on it, so a fix there
 must change layer or pass that gcell on another side.
 
-Every group has free tracks beside it, at its tightest gcell: on Metal5
-alone for the partition's group ``grid01`` (6 tracks), on Metal4 and
-Metal5 alone for ``grid00`` and ``ring`` (1 to 3 tracks), and on more
-layers for every other group. So none needed to be moved. In the partition, Metal1 to Metal3 show no free
-track beside most groups, since the flow holds back 0.5 to 0.65 of them. A
+Every group has free tracks beside it, at its tightest gcell: on Metal3
+and Metal5 alone for the partition's group ``grid01`` (1 and 5 tracks), on
+Metal4 and Metal5 alone for ``grid00``, ``grid21`` and ``ring`` (1 to 5
+tracks), and on more layers for every other group. So none needed to be
+moved. In the partition, Metal1 to Metal3 show no free track beside most
+groups, since the flow holds back 0.5 to 0.6 of them. A
 fix there takes Metal4 and Metal5 beyond its pins, and the share held back
 on the lower layers.
 
-The tables are those of release 3.0 (run R13). Every spare of both
+The tables are those of release 3.1 (run R14). Every spare of both
 levels is free, and the four spares that release 2.1 used returned to the
 pool with the new layout.
 
@@ -507,38 +507,38 @@ pool with the new layout.
 ===========  =====  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
 Group        Cells  Box (um)                          Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Overflow
 ===========  =====  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
-c01          10     814.6, 1001.7 to 850.6, 1028.2    40 (8 blocked)  0       7       4       5       3       0          0
-c12          10     1117.4, 438.5 to 1141.9, 453.6    25 (5 blocked)  0       6       12      5       9       0          0
-c23          10     2192.6, 419.6 to 2216.6, 434.7    25 (5 blocked)  0       2       11      2       8       0          0
-commit       18     1259.0, 1387.3 to 1299.8, 1402.4  45 (0 blocked)  0       3       8       2       8       0          0
+c01          10     724.8, 1009.3 to 755.0, 1016.8    28 (0 blocked)  0       9       5       9       3       0          0
+c12          10     1117.4, 430.9 to 1143.8, 446.0    25 (5 blocked)  0       4       10      5       8       0          0
+c23          10     2192.6, 404.5 to 2219.0, 419.6    30 (5 blocked)  0       1       0       1       0       0          0
+commit       18     1279.2, 1349.5 to 1322.9, 1368.4  54 (0 blocked)  0       3       8       2       8       0          0
 east         10     3293.8, 525.4 to 3324.0, 533.0    35 (0 blocked)  0       9       11      8       9       0          0
-north        10     584.2, 1973.2 to 614.9, 1984.5    28 (0 blocked)  2       9       7       9       5       0          0
-ring         18     1298.9, 1432.6 to 1344.5, 1455.3  63 (0 blocked)  0       3       7       1       5       0          0
-south_c12    10     1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)  1       7       9       5       6       0          0
-south_c23    10     2196.0, 30.2 to 2232.5, 37.8      32 (0 blocked)  0       7       8       5       7       0          0
-update       18     1390.6, 1145.3 to 1436.6, 1168.0  54 (0 blocked)  0       4       5       4       6       0          0
-west         10     27.8, 521.6 to 60.0, 533.0        40 (0 blocked)  0       1       8       2       9       0          0
-west_corner  10     26.4, 68.0 to 69.1, 90.7          54 (0 blocked)  0       0       0       0       0       0          0
+north        10     584.2, 1976.9 to 614.4, 1984.5    28 (0 blocked)  2       9       8       9       5       0          0
+ring         18     1310.4, 1406.2 to 1353.6, 1436.4  56 (0 blocked)  0       3       6       3       6       0          0
+south_c12    10     1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)  1       5       7       4       6       0          0
+south_c23    10     2194.6, 26.5 to 2230.1, 37.8      40 (0 blocked)  0       5       8       5       6       0          0
+update       18     1433.3, 1156.7 to 1477.9, 1168.0  45 (0 blocked)  0       6       7       3       6       0          0
+west         10     28.3, 525.4 to 59.5, 533.0        40 (0 blocked)  0       2       9       1       7       0          0
+west_corner  10     17.8, 60.5 to 77.8, 86.9          71 (6 blocked)  0       0       0       0       0       0          0
 ===========  =====  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
 
 Spare groups of ``xtc_partition`` (shares held back: Metal1 0.5, Metal2 0.65, Metal3 0.5, Metal4 0.15, Metal5 0.15).
 
-========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
-Group     Cells  Box (um)                      Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  Overflow
-========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
-active    24     360.0, 257.0 to 421.4, 272.2  55 (0 blocked)  0       0       2       3       3       0
-banks     24     496.8, 502.7 to 553.9, 514.1  50 (0 blocked)  0       0       4       6       5       0
-coef      24     651.8, 589.7 to 711.8, 604.8  55 (0 blocked)  0       0       3       4       6       0
-grid00    24     151.7, 151.2 to 205.9, 170.1  50 (0 blocked)  0       0       0       1       2       0
-grid01    24     146.4, 461.2 to 210.7, 476.3  60 (0 blocked)  0       0       0       0       6       0
-grid02    24     108.5, 748.4 to 206.4, 767.3  96 (0 blocked)  0       0       2       5       5       0
-grid11    24     483.8, 461.2 to 548.6, 476.3  60 (0 blocked)  0       0       1       5       7       0
-grid20    24     821.8, 166.3 to 894.7, 181.4  65 (0 blocked)  0       0       3       5       5       0
-grid21    24     820.8, 461.2 to 889.0, 472.5  48 (0 blocked)  0       0       1       0       8       0
-readback  24     877.9, 680.4 to 938.4, 691.7  60 (0 blocked)  0       0       2       5       5       0
-ring      24     315.8, 260.8 to 379.7, 275.9  60 (0 blocked)  0       0       0       2       3       0
-shot      24     668.2, 672.8 to 725.8, 688.0  55 (0 blocked)  0       0       1       4       5       0
-========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
+========  =====  ============================  ===============  ======  ======  ======  ======  ======  ========
+Group     Cells  Box (um)                      Gcells           Metal1  Metal2  Metal3  Metal4  Metal5  Overflow
+========  =====  ============================  ===============  ======  ======  ======  ======  ======  ========
+active    24     359.0, 257.0 to 422.9, 272.2  60 (0 blocked)   0       1       1       2       2       0
+banks     24     496.8, 502.7 to 553.9, 514.1  50 (0 blocked)   0       1       3       8       5       0
+coef      24     651.4, 589.7 to 711.8, 604.8  55 (0 blocked)   0       1       4       4       6       0
+grid00    24     148.3, 155.0 to 208.8, 170.1  55 (0 blocked)   0       0       0       2       1       0
+grid01    24     147.4, 461.2 to 209.3, 476.3  60 (0 blocked)   0       0       1       0       5       0
+grid02    24     111.8, 748.4 to 226.1, 767.3  114 (0 blocked)  0       1       1       6       5       0
+grid11    24     481.9, 461.2 to 549.1, 476.3  65 (0 blocked)   0       1       1       4       6       0
+grid20    24     815.0, 162.5 to 897.1, 177.7  70 (0 blocked)   0       0       2       7       5       0
+grid21    24     830.9, 461.2 to 889.0, 476.3  55 (0 blocked)   0       0       0       4       5       0
+readback  24     873.6, 680.4 to 938.9, 695.5  60 (0 blocked)   0       0       1       6       5       0
+ring      24     319.7, 260.8 to 378.7, 275.9  55 (0 blocked)   0       0       0       4       2       0
+shot      24     668.6, 672.8 to 725.8, 688.0  55 (0 blocked)   0       1       1       4       4       0
+========  =====  ============================  ===============  ======  ======  ======  ======  ======  ========
 
 Not covered
 -----------

@@ -54,6 +54,33 @@ on request, acknowledge and reset levels, and held staging or status data
 that a synchronised request qualifies. These paths are bounded with a
 maximum delay of one ``clk`` period and have no hold check.
 
+Clock trees and reset trees
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder takes the kit's buffers and inverters of drive 1 to 16 by
+name. Left to pick unasked, it kept to buffers alone on release 3.0's
+partition (CTS-0934), which put 0.17 ns on the partition's insertion delay
+and 0.16 mW on its clock network, while the named cells give release 2.0's
+mix of buffers and inverters and leave the top's tree as it was.
+
+The top aligns each partition copy with its own registers by buffers in
+front of the copy's clock pin, chosen on the routed wires for the least skew
+between the copy's port registers and the top's registers across its pins.
+The copies' port registers arrive 0.2 to 0.3 ns before the top's at the
+slow corner, and one buffer adds 0.09 to 0.10 ns (buf_16, buf_8) or 0.13
+to 0.20 ns (buf_4) there, as the stage's logs measure them, so up to three
+buffers stand in front of a pin. A copy whose skew already lies within the
+closing grade's port skew (0.133 ns) less 0.01 ns is left alone.
+
+The trees of the partition's ring reset and of the top's two resets are
+built by placement from a buf_16 beside the reset's driver, split by place
+into groups of eight, and no later repair resizes, removes or buffers them. The repairs otherwise size cells for area on paths that meet
+and buffer reset nets against crosstalk in every round, which strung the
+partition's staging reset and the top's core reset into chains of single
+buffers and repeaters. At the top, the raw reset ports' own nets get such a
+tree too, and a strip's registers get a branch whose buffers stand in the
+strip.
+
 Grades
 ------
 

@@ -1,5 +1,90 @@
-Sorrento-XTC release 3.0
+Sorrento-XTC release 3.1
 ========================
+
+Release 3.1 changes no function, port, pin, pin order, outline, SRAM
+place, grid, limit, bench or case of release 3.0. It fixes at their causes
+the two bars that release 3.0 missed, the top's func setup at 7.5 ns and
+the partition's global route, and the top's dependence on its placement
+seed. Both levels were rebuilt from RTL, closed at 6.666 ns and signed off
+at both grades. The causes, the trials and the figures before and after
+are in Robust closure of release 3.1, in runs/.
+
+Changes against release 3.0
+---------------------------
+
+* Reset trees. The trees behind the partition's ``ring_rst_n`` and the
+  top's ``rst_n`` and ``ring_rst_n`` are built from a buf_16 beside the
+  reset's driver, and no repair resizes, removes or buffers them; the top's
+  raw reset port nets get such a tree too, and a strip's registers a branch
+  of their own inside the strip. The repairs had strung these trees into
+  chains of single buffers and crosstalk repeaters. The partition view's
+  ``ring_rst_n`` arc falls from 4.33 to 2.27 ns.
+* Port buffers and hold. Every input port gets a buf_4 that no repair
+  resizes, at the top as at the partition, the top's input port buffers
+  keep their size through hold repair, and a hold cell of the top's that
+  the smallest buffer does not make worth keeping is removed in the routed
+  rounds when its path keeps the margin without it.
+* Clock stage. It leaves a copy alone only within the closing grade's port
+  skew, 0.133 ns, and reports the pairs that bound each copy. The named
+  tree cells and up to three buffers in front of a partition's clock pin
+  are now the plan's settings (doc/plan.rst, Clock trees and reset trees).
+* Partition routing. The lag selects' AND-OR cells keep a site of room on
+  each side, the global route keeps 60% of Metal2 and 10% of Metal4 back
+  (65% and 15% before), cells around an edge that a route leaves over
+  capacity get room and are routed again, and the func round repairs setup
+  up to 0.40 ns.
+* Top seed. Seed 2; seeds 2 and 4 of seeds 1 to 4 meet every bar at both
+  grades.
+* Checks. ``make stage-power`` estimates the partition's power after its
+  clock stage from a sign-off run's activity, and ``make top-seeds`` takes
+  the top through the final stage at seeds 1 to 4 and times each by the
+  flow and flat at both grades.
+
+Figures that moved
+------------------
+
+Release 3.0's figures are those of run R13 and its sign-off, release
+3.1's those of run R14. Pairs are 7.5 / 6.666 ns.
+
+==================================  ===================  ===================  ==========================================
+Figure (sign-off unless named)      Release 3.0          Release 3.1          Cause
+==================================  ===================  ===================  ==========================================
+``ring_rst_n`` arc of the view      4.33                 2.27                 staging reset's tree kept as built
+Partition setup, func               0.580 / 0.336        0.575 / 0.377        setup repaired to 0.40 ns on routed wires
+Top setup, func                     1.761 / 1.084        2.109 / 1.300        reset trees and port buffers; the reset
+                                                                              bound no longer binds
+Flat setup, func (project's)        1.168 / 0.359        1.214 / 0.405        the partition's repair
+Hold, partition / top               0.085 / 0.083        0.072 / 0.101        new trees and hold cells
+Partition global route overflow     5, 1                 0, 0                 padded lag selects, Metal2 and Metal4
+                                                                              reserve
+Top's seeds meeting every bar       1 of 4 (seed 3)      2 of 4 (seeds 2, 4)  fixes above
+Port skew (project's)               0.121                0.100                new seed and trees
+Partition power                     18.634 / 20.949 mW   18.603 / 20.914 mW   the clock tree, 0.05 mW less
+Top with partitions, power          83.19 / 93.50 mW     82.89 / 93.16 mW     the partitions' and the top's own trees
+Partition cell area                 372,513 um2          373,580 um2          kept reset trees, port buffers
+Top cell area                       141,073 um2          145,083 um2          kept reset trees, port buffers
+Flat setup, shift (project's)       1.017                1.917                the top's kept reset trees
+Hold, flat (project's)              0.083                0.101                new trees and hold cells
+Least bus margin (project's)        2.413 / 1.604        2.445 / 1.636        the strobes bind now
+Static IR drop at 150 MHz           0.198% / 0.398%      0.194% / 0.441%      the top's new repairs and trees
+(partition / top)
+==================================  ===================  ===================  ==========================================
+
+The partition's published port budgets are unchanged, and flat timing of
+all four copies meets them at both grades.
+
+Known limitations
+-----------------
+
+* Seeds 1 and 3 of the top miss a bar (README, Open items).
+* The partition's route has no overflow only with both of its fixes.
+* The kept reset trees are not buffered against crosstalk.
+* The power headroom is under 0.2 mW a partition at both grades.
+* The fast grade's bench runs twelve of its 36 cases.
+* Metal fill is not added, and DRC does not check density.
+
+Release 3.0
+-----------
 
 Release 3.0 completes the rule of clipped bins. A bin adds nothing to P or
 E of either pair of its channel when its own sample is at either
@@ -12,7 +97,7 @@ signed off at both grades, with release 2.0's floorplans, pins, pin order,
 outlines and grids.
 
 Changes against release 2.1
----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * The rule. A clipped neighbour sample leaves the bin out of both pairs'
   statistics, because both adapt from the one residual that carries the
@@ -61,7 +146,7 @@ Changes against release 2.1
   from its own commit, ``8e0fa4c``.
 
 Figures that moved
-------------------
+^^^^^^^^^^^^^^^^^^
 
 Release 2.1's figures are those of its release run, release 3.0's those of
 run R13 and its sign-off. Pairs are 7.5 / 6.666 ns.
@@ -90,7 +175,7 @@ The partition's published port budgets are unchanged, and flat timing of
 all four copies meets them at both grades.
 
 Known limitations
------------------
+^^^^^^^^^^^^^^^^^
 
 * The partition's global route ends with one gcell edge one track over its
   adjusted capacity, where release 2.0's ended with none. The router

@@ -104,6 +104,11 @@ R12   2026-12-25  ``e268bd1``     ``sorrento_xtc``   routed, clock    1.084     
 R13   2026-12-25  ``7399dcb``     ``sorrento_xtc``   routed, clock    1.085      0          0.083      0, 0      0    5,575,579     71.9%
                                                      and mode ECOs,
                                                      GDS (seed 3)
+R14   2026-12-25  ``37c2544``     ``xtc_partition``  routed, mode     0.378      0          0.073      0, 0      0    966,525       56.2%
+                                                     ECOs, GDS
+R14   2026-12-25  ``37c2544``     ``sorrento_xtc``   routed, clock    1.300      0          0.085      0, 0      0    5,575,579     71.9%
+                                                     and mode ECOs,
+                                                     GDS (seed 2)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -237,3 +242,12 @@ partition clock pin, on R12's partition, which stays byte for byte as it
 was (Release 3.0 layout). R13 is the layout of release 3.0. The top's
 seeds on R11's and R12's partitions are runs G1 and G2 (Top seeds of
 release 3.0); R11's top row is seed 4, R12's and R13's seed 3.
+
+R14 is the layout of release 3.1, the same RTL and floorplans as R13 with
+the fixes of Robust closure of release 3.1: the reset trees kept as built,
+the strips' own reset branches, a buf_4 at every input port that no repair
+resizes, the lag selects' cells padded, 60% of Metal2 and 10% of Metal4
+held back in the partition's global route, and setup repaired to 0.40 ns in
+the partition's func round. The trials of the partition's global route on
+the way there, and the top's seeds 1 to 4 on R14's partition (G3), are in
+that record; R14's top is seed 2.
