@@ -132,6 +132,12 @@ release run on cores 8 to 14, and passed in 11.2 minutes, and from a
 clean clone of ``2e8de54`` (main with the release 3.0 record) on cores 0
 to 7 in 11.0 minutes.
 
+Release 3.1 changes the layout scripts that CI runs through detailed
+placement (the kept reset trees, the input port buffers and the padded lag
+selects) and no RTL. ``.ci/run`` ran from a clean clone of commit
+``7e79ae7`` (main with the release 3.1 record and documents) with an
+empty ``HOME`` and passed in 11.0 minutes (662 s).
+
 Not checked
 -----------
 
