@@ -55,8 +55,12 @@ set_output_delay {*}$ring_clock -min 0.0 $ring_chain_outputs
 
 # clock domain crossings
 # Every path between the two asynchronous clocks ends in a two-flop
-# synchroniser or in data held under one, so its delay is bounded to one
-# core period of the grade instead of being timed against either clock.
+# synchroniser or in data that a synchronised request qualifies, so its
+# delay is bounded to one core period of the grade instead of being timed
+# against either clock. The staging data can take one write up to two
+# ring_clk edges (80 ns) after the request rises, and the core copies it at
+# least 18 clk edges after the rise, because ring_clk runs at 40 ns while a
+# frame is in the ring.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks ring_clk]
 # The same bound for the ring to core direction.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks ring_clk] -to [get_clocks clk]
