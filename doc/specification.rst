@@ -199,7 +199,7 @@ Zone statistics
 For every bin of a shot and every pair p, with r the channel's cleaned sample
 and y the pair's replica,
 
-    r8 = sat7((r + 256) >>> 9)       (clamped to -64 .. 63)
+    r8 = (r + 256) >>> 9             (-64 .. 64, 8 bits)
     y8 = sat8((y + 16) >>> 5)        (clamped to -128 .. 127)
 
 and over the 16 bins of zone z

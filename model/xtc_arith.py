@@ -54,7 +54,8 @@ def cleaned_sample(x, c_low, y_low, c_high, y_high):
 
 
 def residual8(cleaned):
-    return saturate((cleaned + 256) >> 9, 7)
+    # -64 to 64 over the 16-bit cleaned range, so no clamp
+    return (cleaned + 256) >> 9
 
 
 def replica8(replica):

@@ -7,7 +7,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from xtc_arith import (APPLY_EDGES, CLEAR_CYCLES, CLIPPED_CODES, COPY_EDGES,  # noqa: E402
                        DEFAULT_NUM_LAGS, LATENCY, NUM_CHANNELS, NUM_PAIRS, NUM_PARTITIONS,
                        NUM_ZONES, SHOT_BINS, SHOT_SPACING, cleaned_sample, fetched_zones,
-                       pack_readback, replica8, residual8, update_coefficient)
+                       pack_readback, replica8, residual8, saturate, update_coefficient)
 from xtc_ring import PartitionConfig, RingNode, TopConfig, snapshot_address  # noqa: E402
 from xtc_stimulus import (CMD_COMMIT, CMD_READ, CMD_WRITE, MIN_RING_RESET,  # noqa: E402
                           RING_PERIOD_PS, TOP, ZERO_SAMPLES, Clocks)
@@ -114,6 +114,8 @@ class Simulator:
     clipped_codes = CLIPPED_CODES
     # release 2.1 looks at the own sample alone
     clipped_neighbours = True
+    # releases up to 3.1 hold r8 in 7 bits, so a residual of 64 counts as 63
+    residual_bits = 8
 
     def __init__(self, stimulus, num_lags=DEFAULT_NUM_LAGS, timing=NOMINAL):
         self.stim = stimulus
@@ -509,7 +511,7 @@ class Simulator:
             if self._clipped(shot, window, channel):
                 shot.clipped.add((channel, bin_index))
                 continue
-            r8 = residual8(r)
+            r8 = saturate(residual8(r), self.residual_bits)
             for side in (0, 1):
                 q = 2 * channel + side
                 y8 = replica8(replicas[side])

@@ -89,11 +89,16 @@ class Saturation(unittest.TestCase):
                 self.assertEqual(replica8(replica), expected)
 
     def test_residual8(self):
-        self.assertEqual(residual8(32767), 63)
+        self.assertEqual(residual8(32767), 64)
+        self.assertEqual(residual8(32512), 64)
         self.assertEqual(residual8(32511), 63)
         self.assertEqual(residual8(-32768), -64)
         self.assertEqual(residual8(-1), 0)
         self.assertEqual(residual8(511), 1)
+
+    def test_residual8_spans_eight_bits(self):
+        values = [residual8(cleaned) for cleaned in range(-32768, 32768)]
+        self.assertEqual((min(values), max(values)), (-64, 64))
 
     def test_residual8_rounds_half_up(self):
         for cleaned, expected in ((255, 0), (256, 1), (767, 1), (768, 2), (-256, 0), (-257, -1),

@@ -975,6 +975,66 @@ def saturation(ring_start_ps=24375):
     return builder, verify
 
 
+class Release31(Simulator):
+    residual_bits = 7
+
+
+def full_scale_r8(ring_start_ps=24375):
+    # Channel 3 at 2,046 against its low neighbour at 1,000 over zone 0. With
+    # c = 0 the cleaned sample is 32,736, so r8 = 64, y8 = 31 and E = 15,376.
+    # Shot 0 applies and its statistics set the coefficient of shot 2.
+    first = 600
+    shots = 3
+    q = 6
+    edges = [first + SHOT_SPACING * k for k in range(shots)]
+    builder = start(edges[-1] + SHOT_BINS + 200, ring_start_ps)
+    line, header = builder.configure(FIRST_LINE, lags={q: [0]}, cancel=[q], adapt={q: 2},
+                                     energy_min=0)
+    require(apply_shot(builder, header) <= first, "full_scale_r8 configuration is late")
+    rows = [[0] * NUM_CHANNELS for _ in range(SHOT_BINS)]
+    for row in rows[:16]:
+        row[2:4] = [1000, 2046]
+    for t0 in edges:
+        builder.shot_strobe(t0 - 1, 1)
+        builder.samples(t0, rows)
+    reads = [after_core(builder, edges[-1] + SHOT_BINS + 40)]
+    builder.read(reads[0], TOP, 0x20)
+    builder.truncate(after_ring(builder, reads[0] + 16))
+
+    def readback(shot, zone):
+        for partition, pair, where, word, new in shot.readbacks:
+            if 4 * partition + pair == q and where == zone:
+                fields = unpack_readback(word)
+                return fields["power"], fields["energy"], fields["coefficient"], new
+        raise CaseError("no readback of pair %d zone %d" % (q, zone))
+
+    def verify(trace, core, ring):
+        shots_seen = trace.shots
+        require([shot.t0 for shot in shots_seen] == edges, "full_scale_r8 bin 0 edges")
+        require(shots_seen[0].apply and not shots_seen[0].zero_coef, "shot 0 applies")
+        require(all(shot.complete and shot.adapt and shot.cancel[q] and shot.adapt_enable[q]
+                    and shot.energy_min == 0 for shot in shots_seen), "pair 6 cancels and adapts")
+        require(not any(shot.clipped for shot in shots_seen), "no clipped bin")
+        require([ring[m + 7] for m in reads] == [(1, 1, 3)], "shot count")
+        require(all(line[0] for line in core), "full_scale_r8 leaves clk cycles unchecked")
+
+        bin0 = edges[2] + LATENCY - 1
+        require(core[bin0][1:3] == (1, 1), "bin 0 of shot 2 at clk line %d" % bin0)
+        require(core[edges[1] + LATENCY - 1][3][3] == 32736, "cleaned sample at c = 0")
+        require(readback(shots_seen[1], 0) == (31744, 15376, 0, 992),
+                "readback of zone 0: %s" % (readback(shots_seen[1], 0),))
+        require(shots_seen[2].coef[q][0] == 992, "coefficient of shot 2")
+        require(all(core[bin0 + n][3][3] == 24986 for n in range(16)), "zone 0 of shot 2")
+
+        # with r8 held in 7 bits P is 31,248 and the write carries 977
+        old = Release31(builder.build()).run()
+        require(readback(old.shots[1], 0) == (31248, 15376, 0, 977),
+                "release 3.1 readback of zone 0: %s" % (readback(old.shots[1], 0),))
+        require(old.core[:bin0] == core[:bin0], "release 3.1 differs ahead of shot 2")
+        require(old.core[bin0][3][3] == 25103, "release 3.1 at bin 0 of shot 2")
+    return builder, verify
+
+
 def edge_channels(ring_start_ps=25625):
     rng = random.Random(1111)
     codes = [pulse_code(rng) for _ in range(NUM_CHANNELS)]
@@ -2476,7 +2536,7 @@ CASES = {
     "cancel_off_adapt": (cancel_off_adapt, energy_floor),
     "step_zero": (step_zero, step_joint),
     "lag_edges": (lag_edges,),
-    "saturation": (saturation,),
+    "saturation": (saturation, full_scale_r8),
     "edge_channels": (edge_channels,),
     "ring_regs": (ring_regs, cut_commit, cut_refused),
 }
