@@ -306,8 +306,11 @@ Port            In operation                    In scan test
                 any time
 ``ring_rst_n``  low for at least 160 ns (four   held high while shifting
                 ``ring_clk`` cycles), asserted
-                at any time, ``ring_clk``
-                running
+                at any time
+``ring_clk``    runs during a ring reset, and   40 ns
+                at 40 ns while any frame is
+                in the ring, and may stop
+                only when the ring holds none
 ``test_mode``   low, static                     high, which bypasses every reset
                                                 synchroniser
 ``scan_en``     low                             high to shift, which also opens every

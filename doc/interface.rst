@@ -43,10 +43,11 @@ just after edge n+17, so the detector takes it at edge n+18. The latency is
 of an accepted shot on the same edge as that bin's ``det_data``.
 
 The top registers ``corr_valid``, ``strobe_shot`` and ``strobe_adapt`` at
-the pins, beside ``corr_data``. The framing rules of the specification are
-unchanged at the ports: a strobe and the valid edges are judged at the same
-edges as before, and only the internal status counters change one edge
-later.
+the pins, beside ``corr_data``. Every edge that samples ``strobe_shot``
+high is one strobe, with ``strobe_adapt`` sampled at that edge. The
+framing rules of the specification are unchanged at the ports: a strobe
+and the valid edges are judged at the same edges as before, and only the
+internal status counters change one edge later.
 
 Scan chains keep to one clock domain. Chain k (0 to 3) is ``u_part<k>``'s core
 chain, chain 4+k its ring chain, chain 8 the top's core chain and chain 9 the
@@ -147,8 +148,9 @@ Configuration ring
 The ring carries frames of exactly three bytes on consecutive ``ring_clk``
 cycles with valid high: a header, an address and a data byte. A frame starts
 at the first valid byte after a cycle with valid low, or after the third byte
-of the previous frame. A frame cut short by valid low is forwarded as it is
-and acted on by no node.
+of the previous frame. A frame cut short by valid low is forwarded with the
+hop count and flags that the nodes set on its header, and no node writes or
+counts it.
 
 Header byte:
 
@@ -166,17 +168,19 @@ Nodes are passed in the order top (entry), ``u_part0``, ``u_part1``,
 ``u_part2``, ``u_part3``, top (return). Every node but the top's return
 stage decrements the hop count, modulo 8, as it forwards the header. A node
 that receives a write or read with hop count zero serves it. So hop 0
-addresses the top node and hop 1 + k addresses ``u_part<k>``.
+addresses the top node and hop 1 + k addresses ``u_part<k>``. The return
+stage serves no read or write, so hop counts 5 to 7 address no node.
 
 * Write: the node writes the data byte to its staging register at the address
   and sets done, or sets refused while locked.
 * Read: the node replaces the data byte with the register's value and sets
   done.
 * Commit: each partition node accepts or refuses it as it passes, and
-  passes it on untouched once the refused flag is set. The top's entry stage
-  forwards it, and its return stage accepts or refuses it for the top node
-  and then sets done if it accepted. A commit that returns with done clear
-  was not applied anywhere, and the top aborts it.
+  passes it on, with its hop count decremented, once the refused flag is
+  set. The top's entry stage forwards it, and its return stage accepts or
+  refuses it for the top node and then sets done if it accepted. A commit
+  that returns with done clear was not applied anywhere, and the top aborts
+  it.
 
 Every byte spends one ``ring_clk`` cycle in each of the six stages, so a byte
 on ``ring_in`` at edge m leaves on ``ring_out`` after edge m+5.
@@ -189,8 +193,8 @@ Address      Access  Contents
 ===========  ======  ====================================================
 8p + i       R/W     lag slot i of pair p (i < 8): bit 7 enable, bits 4:0
                      lag, two's complement; a written lag outside -8..+8
-                     is clamped; slots at or above ``NUM_LAGS`` read 0
-                     and ignore writes
+                     is stored clamped; slots at or above ``NUM_LAGS``
+                     read 0 and ignore writes
 0x20         R/W     bits 3:0 cancel enable of pairs 0 to 3
 0x21         R       bits 2:0 ``NUM_LAGS``
 0x22         R       refused count, modulo 256
@@ -199,6 +203,10 @@ other        R       zero
 ===========  ======  ====================================================
 
 Defaults: every slot 0x00, cancel enables 0.
+
+Bits that the map does not name read as zero. A write to a read-only or
+unmapped address sets done and changes nothing, and while the node is
+locked it is refused and counted like any write.
 
 Top node registers
 ------------------
@@ -217,7 +225,8 @@ q (0-15)     R/W     global pair q: bit 7 adaptation enable, bits 3:0
 0x24         R       strobes refused for spacing, modulo 256
 0x25         R       refused count of the top node, modulo 256
 0x26         R       bit 0 locked, bit 1 synchronised acknowledge, bit 2
-                     abort pending, bit 3 the request is an abort
+                     abort pending, bit 3 set while the request is up as
+                     an abort
 other        R       zero
 ===========  ======  ====================================================
 
@@ -225,6 +234,10 @@ Defaults: every pair 0x04 (adaptation off, step 4), energy floor 0x04.
 Registers 0x20 to 0x24
 are the ring copy of the core-domain counters (see Status crossing in the
 specification).
+
+The top is locked, and refuses writes, while its request is up, an abort's
+included. Unnamed bits and writes to read-only or unmapped addresses behave
+as in a partition node.
 
 Where requests meet
 -------------------

@@ -41,18 +41,27 @@ and ring) and two in the top, ten in all at the top's ports. Clock gates are
 the kit's scan-enabled latch gate, sg13g2_slgcp_1, behind a wrapper, with its
 test enable on ``scan_en``. ``test_mode`` bypasses the reset synchronisers.
 
-Each level has four reset synchronisers: each reset into its own domain and
-into the other one. The partitions take the raw reset ports, so every level
-releases on the same edge. The top's south strip has a fifth core
+The top has four reset synchronisers, each reset into its own domain and
+into the other one. The partition has three, for the core, the ring and the
+core reset in the ring domain. Both levels also have the delayed staging
+reset. The partitions take the raw reset ports, and each level's
+synchronisers resolve a release near a clock edge independently, so levels
+can release one edge apart. The top's south strip has a fifth core
 synchroniser of its own, so that the output registers do not hang at the far
-end of the core reset's tree. It may release one edge apart from the core,
-which the outputs never show, because the partitions' outputs are still
+end of the core reset's tree. It too may release one edge apart from the
+core, which the outputs never show, because the partitions' outputs are still
 invalid then.
 
 The only paths between ``clk`` and ``ring_clk`` are two-flop synchronisers
-on request, acknowledge and reset levels, and held staging or status data
-that a synchronised request qualifies. These paths are bounded with a
-maximum delay of one ``clk`` period and have no hold check.
+on request, acknowledge and reset levels, and staging or status data that a
+synchronised request qualifies. The partitions' staging and the status
+snapshot hold while their request is up. The top's staging can take one
+write, admitted before the lock, up to two ``ring_clk`` edges (80 ns) after
+the top's request rises. The copy comes at least 18 ``clk`` edges after
+that rise, which keeps the write ahead of it as long as ``ring_clk`` runs at
+40 ns while a frame is in the ring (Sorrento-XTC specification, Clocks and
+resets). These paths are bounded with a maximum delay of one ``clk`` period
+and have no hold check.
 
 Clock trees and reset trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,10 +53,11 @@ soon as the port falls.
 Minimum reset length. ``rst_n`` must be held low for at least two ``clk``
 cycles (15 ns) and ``ring_rst_n`` for at least four ``ring_clk`` cycles
 (160 ns), which covers the three edges of the delayed staging reset with
-margin. ``ring_clk`` must run during a ring reset. Because assertion is
-asynchronous, every other register of the domain, its synchronisers and the
-cross-domain synchroniser in the other domain are cleared as soon as the port
-falls.
+margin. ``ring_clk`` must run during a ring reset. It must also run, at its
+40 ns period, while any frame is in the ring, and may stop only when the
+ring holds none. Because assertion is asynchronous, every other register
+of the domain, its synchronisers and the cross-domain synchroniser in the
+other domain are cleared as soon as the port falls.
 
 Sample stream
 -------------
@@ -150,7 +151,9 @@ where >>> is an arithmetic shift right and sat16 clamps to -32,768 .. 32,767.
 Shot framing
 ------------
 
-A shot is framed by ``strobe_shot``. The top keeps three states.
+A shot is framed by ``strobe_shot``. Every edge that samples ``strobe_shot``
+high is one strobe, with ``strobe_adapt`` sampled at that edge. The top
+keeps three states.
 
 ===========  =================================================================
 State        Meaning
@@ -390,11 +393,12 @@ follows once the first has completed.
 
 A node accepts no commit while its request or its synchronised
 acknowledge is high. While locked, a node refuses writes and counts them.
-Reads are always served. A commit frame cut short takes back the requests
-of the nodes that accepted it and is never applied. Its header leaves each
-node before the cut arrives, so it carries the done and refused flags that
-the nodes set as it passed. If the top refused its header, the abort that
-this marked goes ahead all the same, and releases nothing.
+The top is locked, and refuses writes, while its request is up, an abort's
+included. Reads are always served. A commit frame cut short takes back the
+requests of the nodes that accepted it and is never applied. Its header
+leaves each node before the cut arrives, so it carries the done and refused
+flags that the nodes set as it passed. If the top refused its header, the
+abort that this marked goes ahead all the same, and releases nothing.
 
 Resets and the commit protocol:
 
@@ -402,9 +406,10 @@ Resets and the commit protocol:
 Event                   Outcome
 ======================  =======================================================
 Ring reset alone        Requests, locks, the abort marks and refused counts
-                        clear at once. The staging registers return to their
-                        defaults at the third ``ring_clk`` edge after
-                        assertion. The core side sees the request fall
+                        clear at once. The ring side's view of the core
+                        reset does not change. The staging registers return
+                        to their defaults at the third ``ring_clk`` edge
+                        after assertion. The core side sees the request fall
                         through its synchroniser and drops its acknowledge
                         and any armed apply or abort. A commit whose apply
                         shot the top marked under step 3 is applied in
@@ -462,7 +467,7 @@ The model and the testbench use these exact relations.
   edge after its synchronised acknowledge rises, and the core side drops
   its acknowledge at the edge after its synchronised request falls.
 
-Three relations are left open, each with exactly two outcomes. The design
+Six relations are left open, each with exactly two outcomes. The design
 may take either outcome at each occurrence, but every later read and sample
 must follow from the outcome taken.
 
@@ -487,15 +492,32 @@ A read of the top's counters  The value from before the     The value from after
 16 ``ring_clk`` cycles of a   a reset.
 change of the counter or of
 a reset port.
+A strobe is sampled at the    The strobe is ignored and     The strobe is ignored and
+edge at which ``corr_valid``  counted as inside a shot      counted as refused for
+low cuts a running shot       (0x23).                       spacing (0x24).
+short.
+The node of a write locks or  The write is refused, so it   The write is done, so the
+unlocks at the ring edge      is not written and is         byte is written. Where the
+that takes the write's        counted.                      node locks, an apply of the
+header, or at a later edge                                  commit that locked it copies
+up to the one that takes its                                the byte.
+data byte.
+The edge at which an apply    The node raises no            The node raises its
+or abort acknowledges falls   acknowledge.                  acknowledge as if it had
+while a cut commit frame                                    accepted the frame.
+holds a node's lock, or
+within four ``clk`` cycles
+after the cut takes it back.
 ============================  ============================  ============================
 
 The first relation arises because the ring side clears the abort mark on
 every edge at which its synchroniser of the core reset still holds the
 reset, and that synchroniser can release on the very edge at which the
-return stage takes the header. A read changes nothing, so the other two
-decide only the value read. A counter that changed more than once within
-the 16 cycles gives a read more than two outcomes, and the bench places no
-read there.
+return stage takes the header. A read changes nothing, so the second and
+third decide only the value read. A counter that changed more than once
+within the 16 cycles gives a read more than two outcomes, and the bench
+places no read there. The copy has no condition of its own, so the last
+relation changes the acknowledge alone and never the active configuration.
 
 RTL freeze
 ----------
