@@ -321,10 +321,10 @@ A reset takes effect at once when its port falls and is released on the
 second rising edge of its own clock after the port rises. The ring
 configuration's staging registers are the exception: they return to their
 defaults at the third ``ring_clk`` edge after ``ring_rst_n`` falls, so that
-a commit being copied never sees them change. Each reset is
-also synchronised into the other clock's domain, so a reset of one domain
-alone drops a pending commit (Sorrento-XTC specification, Clocks and
-resets). The assertion paths are not timed to a clock. The top bounds them
+a commit being copied never sees them change. The core reset is also
+synchronised into the ring domain, and the core side sees a ring reset as
+its request falling, so a reset of one domain alone drops a pending commit
+(Sorrento-XTC specification, Clocks and resets). The assertion paths are not timed to a clock. The top bounds them
 at 7.5 ns from its ports, the partition at 5.0 ns from its pins, and
 neither has a hold check.
 

@@ -34,10 +34,13 @@ that edge is the release edge. Registers sampled at or before the release edge
 stay in reset, so the first edge that accepts an input is the one after it.
 ``test_mode`` bypasses every reset synchroniser.
 
-Each domain's reset is also synchronised into the other domain by a reset
-synchroniser of the same kind (asserted asynchronously, released on the second
-edge of the other clock). This is how a reset of one domain alone drops a
-pending commit (see Configuration commit).
+The core reset is also synchronised into the ring domain at every level, and
+the top synchronises the ring reset into its core domain for the status
+crossing, each by a reset synchroniser of the same kind (asserted
+asynchronously, released on the second edge of the other clock). A reset of
+one domain alone drops a pending commit. The ring side sees a core reset
+through its synchroniser, and the core side sees a ring reset as its request
+falling (see Configuration commit).
 
 Every flip-flop has an asynchronous reset, with two exceptions per node: the
 staging registers of the configuration ring are reset by a delayed ring reset
@@ -56,8 +59,8 @@ cycles (15 ns) and ``ring_rst_n`` for at least four ``ring_clk`` cycles
 margin. ``ring_clk`` must run during a ring reset. It must also run, at its
 40 ns period, while any frame is in the ring, and may stop only when the
 ring holds none. Because assertion is asynchronous, every other register
-of the domain, its synchronisers and the cross-domain synchroniser in the
-other domain are cleared as soon as the port falls.
+of the domain, its synchronisers and its synchronisers in the other domain
+are cleared as soon as the port falls.
 
 Sample stream
 -------------
@@ -405,11 +408,12 @@ Resets and the commit protocol:
 ======================  =======================================================
 Event                   Outcome
 ======================  =======================================================
-Ring reset alone        Requests, locks, the abort marks and refused counts
+Ring reset alone        Requests, locks, pending aborts and refused counts
                         clear at once. The ring side's view of the core
-                        reset does not change. The staging registers return
+                        reset does not change. The staging registers and
+                        the kind of the top's request (0x26 bit 3) return
                         to their defaults at the third ``ring_clk`` edge
-                        after assertion. The core side sees the request fall
+                        after assertion, when that request is already low. The core side sees the request fall
                         through its synchroniser and drops its acknowledge
                         and any armed apply or abort. A commit whose apply
                         shot the top marked under step 3 is applied in

@@ -750,7 +750,7 @@ class Simulator:
 
     def _check_cut_lock(self, node, n):
         # the lock of a cut commit frame must not meet an apply: seen through
-        # the synchroniser it would make the node copy
+        # the synchroniser it would make the node acknowledge
         now = self.clocks.core_edge(n)
         margin = 4 * self.clocks.period_ps
         for start, end in self.cut_locks[node]:
