@@ -56,6 +56,7 @@ repair_hold $hold_margin
 # stays over the margin and its setup slack grows. This takes in the hold
 # cells of earlier stages and the port buffers that hold repair resized.
 set trimmed 0
+set sized_up 0
 set removed {}
 set removed_nets {}
 foreach inst [$block getInsts] {
@@ -88,10 +89,31 @@ foreach inst [$block getInsts] {
       lappend removed_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm X] getNet] getName]
       remove_buffers [get_cells $name]
       lappend removed $name
+      continue
+    }
+  }
+
+  # A kept hold cell at the smallest buffer takes a larger one while its
+  # hold margin stays and its setup slack grows.
+  if {$design in $hold_cell_removal && $step == [llength $hold_cell_steps] - 1 && [regexp {^hold\d+$} $name]} {
+    foreach larger $hold_cell_sizes_up {
+      set setup [get_property $output slack_max]
+      if {$setup >= $hold_setup_guard} {
+        break
+      }
+      set before [[$inst getMaster] getName]
+      replace_cell [get_cells $name] $larger
+      set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+      if {[get_property $output slack_min] < $hold_margin || [get_property $output slack_max] <= $setup} {
+        replace_cell [get_cells $name] $before
+        set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+        break
+      }
+      incr sized_up
     }
   }
 }
-puts "hold cells stepped down: $trimmed, removed: [llength $removed]"
+puts "hold cells stepped down: $trimmed, removed: [llength $removed], sized up: $sized_up"
 pad_sram_hold 0.0
 if {$design ne "xtc_partition" && $block_input_diodes} {
   add_block_diodes

@@ -96,6 +96,10 @@ set hold_setup_guard 1.3
 # its input registers on estimated wires, and at one seed a buf_1 left in
 # front of three of corr_valid's registers cost them 0.3 ns of setup.
 set hold_cell_removal {sorrento_xtc}
+# A hold cell that stays at the smallest buffer in front of several loads is
+# slow on their setup paths (a buf_1 took 0.55 ns into corr_valid's five
+# registers), so at these designs it is tried larger in this order.
+set hold_cell_sizes_up {sg13g2_buf_2 sg13g2_buf_4}
 # Hold into the kit's SRAMs needs 0.1 ns more margin than other paths, so
 # the paths into them are padded by that much.
 set sram_hold_margin 0.1
