@@ -82,7 +82,7 @@ lef-compare-bad-input: $(PART_FINAL_LEF) $(LEF_REFERENCE) scripts/lef_compare.py
 	@echo "lef-compare-bad-input: the moved pin failed the comparison, as expected"
 
 # sums of the hand-off
-HANDOFF_RELEASE := 3.1
+HANDOFF_RELEASE := 3.2
 HANDOFF_SUMS := runs/handoff_$(HANDOFF_RELEASE)_sums.txt
 
 .PHONY: handoff-sums
