@@ -22,6 +22,12 @@ set cts_options {-buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 
 set sram_clock_pin A_CLK
 set sram_clock clk
 set clock_root_buffer sg13g2_buf_8
+# The tree builder stands a tree's first cell at the centre of its sinks.
+# With the 8-bit residual it put the partition's clk root, a buf_16, 560 um
+# from the pin, so the pin took 0.086 pF where release 3.1 had 0.023, and
+# the top's tree reached every copy 0.24 ns later. At these designs the
+# first cell behind each clock port is moved beside its pin.
+set clock_roots_at_pins {xtc_partition}
 # spare groups hang on the tree by a buffer each, some of them 1.1 mm from
 # the nearest leaf
 set spare_clock_buffer sg13g2_buf_8
