@@ -70,34 +70,23 @@ if {$cts_buffer_distance ne ""} {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_options
 mend_clock_roots
 
-# clock roots beside their pins
-if {$design in $clock_roots_at_pins} {
+# clock pins buffered
+if {$design in $clock_pin_buffered} {
   set core [$block getCoreArea]
   foreach clock [all_clocks] {
+    set name [get_name $clock]
     foreach source [get_property $clock sources] {
       set bterm [$block findBTerm [get_full_name $source]]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         continue
       }
-      set loads {}
-      foreach iterm [[$bterm getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend loads $iterm
-        }
-      }
-      set root [[lindex $loads 0] getInst]
-      if {[llength $loads] != 1 || ![regexp {^sg13g2_(buf|inv)_} [[$root getMaster] getName]]} {
-        flow_fail "clock [get_name $clock]: the port drives [llength $loads] pins, not one tree root"
-      }
       lassign [$bterm getFirstPinLocation] found pin_x pin_y
-      set width [[$root getMaster] getWidth]
-      set x [expr {max([$core xMin], min($pin_x, [$core xMax] - $width))}]
+      set x [expr {max([$core xMin], min($pin_x, [$core xMax]))}]
       set y [expr {max([$core yMin], min($pin_y, [$core yMax]))}]
-      lassign [$root getLocation] old_x old_y
-      $root setLocation $x $y
-      $root setPlacementStatus PLACED
-      puts [format "clock %s: root %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, beside its pin" \
-        [get_name $clock] [$root getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
+      insert_buffer -net [[$bterm getNet] getName] -buffer_cell $clock_pin_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name ${name}_pin -net_name ${name}_pin
+      puts [format "clock %s: %s beside the pin at (%.1f, %.1f) um" $name $clock_pin_buffer \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     }
   }

@@ -25,9 +25,11 @@ set clock_root_buffer sg13g2_buf_8
 # The tree builder stands a tree's first cell at the centre of its sinks.
 # With the 8-bit residual it put the partition's clk root, a buf_16, 560 um
 # from the pin, so the pin took 0.086 pF where release 3.1 had 0.023, and
-# the top's tree reached every copy 0.24 ns later. At these designs the
-# first cell behind each clock port is moved beside its pin.
-set clock_roots_at_pins {xtc_partition}
+# the top's tree reached every copy 0.24 ns later. Moving the root to the
+# pin spread the port registers from 0.06 to 0.16 ns, so at these designs a
+# buffer beside each clock pin drives the tree's root where it stands.
+set clock_pin_buffered {xtc_partition}
+set clock_pin_buffer sg13g2_buf_8
 # spare groups hang on the tree by a buffer each, some of them 1.1 mm from
 # the nearest leaf
 set spare_clock_buffer sg13g2_buf_8
