@@ -126,11 +126,12 @@ set place_density 0.60
 set partition_place_density 0.55
 set padded_masters(xtc_partition) {sg13g2_a22oi_1 sg13g2_nand4_1 sg13g2_and4_1}
 set place_seed 1
-# Of seeds 1 to 4, seeds 2 and 4 meet every bar of release 3.1 at both
-# grades, and seed 2 keeps the more setup. Seed 1 ends two tracks over at
-# the c01 mouth, and seed 3 misses its setup and port skew by a hold cell
-# shared by corr_valid's registers (Robust closure of release 3.1, in runs/).
-set top_place_seed 2
+# Of seeds 1 to 4, seeds 1 and 3 meet every bar of release 3.2 at both
+# grades, and seed 3 keeps the more setup and the less port skew. Seeds 2
+# and 4 miss the fast grade's port skew by 4 and 8 ps, where the clock
+# stage's steps are too coarse for their copies' spread (Eight-bit residual
+# of release 3.2, in runs/).
+set top_place_seed 3
 # nets of this many loads and more get a buffer tree by place
 set fanout_limit 8
 set fanout_tree_min 64
