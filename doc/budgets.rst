@@ -261,22 +261,33 @@ Every interface holds 0.133 ns at both corners. At the slow corner the
 partitions' clock pins arrive between 1.458 and 1.646 ns after the stage's
 buffers, and between 1.21 and 1.24 ns before them by the stage's estimate.
 
-On release 3.1's layout (run R14, the top's seed 2) the stage takes the
-closing grade's port skew, 0.133 ns, as its limit, and put one buffer in
-front of each copy (sg13g2_buf_4 before ``u_part0`` to ``u_part2`` and
-sg13g2_buf_16 before ``u_part3``). Before the buffers the copies spanned
--0.24 to +0.21 ns by the stage's estimate, bounded by ``smp_apply`` from
-``u_input_regs.framing_valid`` on one side and by the exchange and output
-registers on the other:
+Since release 3.1 the stage takes the closing grade's port skew,
+0.133 ns, as its limit. On release 3.1's layout (run R14, the top's seed 2)
+it put one buffer in front of each copy (sg13g2_buf_4 before ``u_part0``
+to ``u_part2`` and sg13g2_buf_16 before ``u_part3``), and every interface
+held 0.133 ns at both corners, the worst at 0.100 ns.
+
+On release 3.2's layout (run R18, the top's seed 3) it again put one buffer
+in front of each copy, sg13g2_buf_16 before ``u_part0`` and ``u_part3``
+and sg13g2_buf_4 before ``u_part1`` and ``u_part2``. Before the buffers
+the copies spanned -0.213 to +0.225 ns by the stage's estimate, both
+bounds at ``u_part2``, with ``smp_data[19]`` from ``u_input_regs.data[67]``
+on one side and ``rb_data[13]`` into the top's readback queue on the
+other. By the same estimate the buffers left at most 0.095 ns. The table
+gives the worst skew of each copy on ``clk`` before the buffers (the
+stage's estimate) and after them (flat timing).
 
 ===========  ==================  ==================  ==================
 Copy         Stage's estimate    Flat timing, slow   Flat timing, fast
              (slow corner, ns)   corner (ns)         corner (ns)
 ===========  ==================  ==================  ==================
-``u_part0``  -0.091              +0.069              -0.041
-``u_part1``  -0.110              -0.097              -0.029
-``u_part2``  -0.098              -0.100              +0.060
-``u_part3``  -0.079              -0.079              +0.055
+``u_part0``  +0.161              -0.062              +0.057
+``u_part1``  +0.184              +0.063              +0.031
+``u_part2``  +0.225              +0.082              +0.082
+``u_part3``  -0.161              -0.076              +0.069
 ===========  ==================  ==================  ==================
 
-Every interface holds 0.133 ns at both corners, the worst at 0.100 ns.
+Every interface on ``clk`` holds 0.133 ns at both corners, the worst at
+0.082 ns. At the slow corner the partitions' clock pins arrive between
+1.154 and 1.322 ns after the stage's buffers, and between 1.14 and
+1.18 ns before them by the stage's estimate.

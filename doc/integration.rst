@@ -107,22 +107,22 @@ arrival changes with the corner, and a file that counted from one arrival
 would be wrong at the other corners, so each corner has a file of its own.
 The first lines of each file name the reference pins and their arrivals.
 The arrivals are the same in both modes and at both grades. Those below are
-release 3.1's (run R14).
+release 3.2's (run R18).
 
 =================  ======  ====================  ====================
 Level              Corner  ``clk`` (ns)          ``ring_clk`` (ns)
                            early, late           early, late
 =================  ======  ====================  ====================
-``xtc_partition``  slow    1.022362, 1.129979    0.573323, 0.633673
-``xtc_partition``  typ     0.652142, 0.720789    0.362545, 0.400707
-``xtc_partition``  fast    0.441312, 0.487765    0.241412, 0.266824
-``sorrento_xtc``   slow    1.836254, 2.029544    1.635018, 1.807125
-``sorrento_xtc``   typ     1.192868, 1.318432    1.067801, 1.180201
-``sorrento_xtc``   fast    0.826088, 0.913045    0.745865, 0.824377
+``xtc_partition``  slow    1.020733, 1.128179    0.709152, 0.783799
+``xtc_partition``  typ     0.650670, 0.719161    0.452015, 0.499596
+``xtc_partition``  fast    0.440103, 0.486430    0.309525, 0.342107
+``sorrento_xtc``   slow    2.144824, 2.370595    1.539433, 1.701479
+``sorrento_xtc``   typ     1.378238, 1.523316    0.965491, 1.067121
+``sorrento_xtc``   fast    0.941427, 1.040525    0.641260, 0.708760
 =================  ======  ====================  ====================
 
 For example, the partition's ``smp_data`` budget of 4.6 ns at the slow
-corner becomes an input delay of 5.729979 ns (``-max``) and 0.922362 ns
+corner becomes an input delay of 5.728179 ns (``-max``) and 0.920733 ns
 (``-min``, from the budget of -0.1 ns). These numbers belong to the routed
 layout of the release, and ``make handoff`` writes the files again for a
 new layout.
@@ -242,16 +242,16 @@ latest arrival at a register (``min_clock_tree_path`` and
 ``max_clock_tree_path`` on each clock pin). The figures below are the
 rising edge at an input transition of 0.0966 ns, the tables' fourth point,
 read by scripts/clock_insertion.py from the fast grade's views of release
-3.1's hand-off (run R14). A new layout changes them, so the views
+3.2's hand-off (run R18). A new layout changes them, so the views
 themselves are the reference.
 
 =============  ============  ============  ============  ============
 Level          Clock         slow (ns)     typ (ns)      fast (ns)
 =============  ============  ============  ============  ============
-sorrento_xtc   ``clk``       1.68 to 2.24  1.11 to 1.45  0.78 to 0.99
-sorrento_xtc   ``ring_clk``  1.42 to 1.67  0.94 to 1.10  0.66 to 0.78
-xtc_partition  ``clk``       0.99 to 1.20  0.65 to 0.78  0.44 to 0.53
-xtc_partition  ``ring_clk``  0.48 to 0.69  0.32 to 0.45  0.22 to 0.30
+sorrento_xtc   ``clk``       2.15 to 3.07  1.39 to 1.96  0.94 to 1.33
+sorrento_xtc   ``ring_clk``  1.44 to 1.72  0.94 to 1.09  0.65 to 0.73
+xtc_partition  ``clk``       1.02 to 1.22  0.65 to 0.79  0.44 to 0.55
+xtc_partition  ``ring_clk``  0.76 to 0.88  0.50 to 0.58  0.34 to 0.40
 =============  ============  ============  ============  ============
 
 The top's port delays count from the mean clock arrival at its registers,
@@ -261,31 +261,33 @@ port. A chip clock tree that takes the insertion delay from the models
 balances them so.
 
 Inside the top, the tree delivers ``clk`` to the four partitions' clock
-pins as below, from flat timing of run R14 (``make flat-grades``), early
+pins as below, from flat timing of run R18 (``make flat-grades``), early
 and late, the same at both grades. The clock stage after routing puts up
 to three buffers in front of each pin, so that every copy's port registers
-meet the top's within the budgets. The worst skew between a top register
-and a partition register across a partition pin is 0.100 ns (``u_part2``,
-``nbr_out_lo[8]``) at both grades, against 0.150 ns at 7.5 ns and 0.133 ns
-at 6.666 ns.
+meet the top's within the budgets. The worst skew on ``clk`` between a top
+register and a partition register across a partition pin is 0.082 ns
+(``u_part2``, ``rb_data[13]``) at both grades, against 0.150 ns at 7.5 ns
+and 0.133 ns at 6.666 ns.
 
 ===========  =================  =================  =================
 Pin          slow (ns)          typ (ns)           fast (ns)
 ===========  =================  =================  =================
-``u_part0``  0.885 to 0.978     0.588 to 0.650     0.420 to 0.464
-``u_part1``  0.863 to 0.953     0.570 to 0.630     0.404 to 0.447
-``u_part2``  0.878 to 0.970     0.595 to 0.657     0.431 to 0.477
-``u_part3``  0.882 to 0.975     0.597 to 0.660     0.430 to 0.476
+``u_part0``  1.196 to 1.322     0.787 to 0.870     0.549 to 0.607
+``u_part1``  1.155 to 1.276     0.750 to 0.829     0.519 to 0.574
+``u_part2``  1.154 to 1.275     0.765 to 0.846     0.544 to 0.602
+``u_part3``  1.176 to 1.299     0.767 to 0.848     0.535 to 0.592
 ===========  =================  =================  =================
 
 Release 1.0 had 1.08 to 1.22 ns at the slow corner, release 1.1 1.72 to
 1.92 ns, where the spare flops had set the tree's insertion, release 1.2
 1.22 to 1.42 ns, release 1.3 1.03 to 1.19 ns and releases 2.0 and 2.1
 0.94 to 1.13 ns, and release 3.0 1.46 to 1.65 ns behind three buf_4 at
-each pin. Release 3.1's top tree is about 0.4 ns shorter, and the clock
-stage puts one buffer in front of each pin (buf_4 at ``u_part0`` to
+each pin. Release 3.1's top tree was about 0.4 ns shorter, and its pins had
+0.86 to 0.98 ns behind one buffer each (buf_4 at ``u_part0`` to
 ``u_part2``, adding 0.13 to 0.14 ns, and buf_16 at ``u_part3``, adding
-0.10 ns).
+0.10 ns). In release 3.2 the clock stage again puts one buffer in front of
+each pin, a buf_16 at ``u_part0`` and ``u_part3`` (0.139 ns each) and a
+buf_4 at ``u_part1`` and ``u_part2`` (0.120 and 0.131 ns).
 
 The spare flops arrive outside the tree's balancing, behind a gate per
 group that a tie cell holds shut in functional mode, so the sign-off's
@@ -385,8 +387,8 @@ nearest chain of its clock and keep the scan shift simulation passing.
 =============  ======  ==========  ===================================
 Level          Groups  Spares      Share of placed standard cells
 =============  ======  ==========  ===================================
-xtc_partition  12      288         1.34% of 21,460 (in each copy)
-sorrento_xtc   12      144         2.10% of 6,866
+xtc_partition  12      288         1.34% of 21,549 (in each copy)
+sorrento_xtc   12      144         2.15% of 6,706
 =============  ======  ==========  ===================================
 
 A fix can only take tracks that the routed layout leaves free, and those
@@ -455,7 +457,7 @@ into the next region there and the global route closes the notch floor
 above the east strip. The gcells at a channel's edges lie partly over a
 partition, whose part counts as used.
 
-The figures below are those of the layout of release 3.1 (run R14),
+The figures below are those of the layout of release 3.2 (run R18),
 from each level's own global route (``make route-headroom``). Both routes
 end with no overflow. A new layout changes them, so the report of that
 layout is the reference.
@@ -463,19 +465,19 @@ layout is the reference.
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 Region       Runs         Tightest gcell (um)               Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Along  Across  At        Overflow
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
-west strip   north-south  72.0, 64.8 to 79.2, 72.0          0       0       0       0       0       0          0      106     y 72.0    0
-south strip  east-west    72.0, 50.4 to 79.2, 57.6          0       2       1       0       2       1          3      116     x 86.4    0
-north strip  east-west    597.6, 1980.0 to 604.8, 1987.2    2       13      8       13      5       1          15     92      x 597.6   0
-c01          east-west    100.8, 993.6 to 108.0, 1000.8     0       12      0       12      0       0          0      20      x 266.4   0
-c12          north-south  1130.4, 972.0 to 1137.6, 979.2    3       4       15      0       15      0          4      56      y 957.6   0
-c23          north-south  2203.2, 792.0 to 2210.4, 799.2    0       0       7       0       11      0          0      21      y 799.2   0
-east strip   north-south  3290.4, 972.0 to 3297.6, 979.2    6       5       13      4       10      0          9      227     y 972.0   0
-top region   east-west    2174.4, 993.6 to 2181.6, 1000.8   0       9       5       11      2       1          7      3480    x 1332.0  0
-top region   north-south  1303.2, 1504.8 to 1310.4, 1512.0  0       1       7       0       9       1          2      3312    y 1137.6  0
+west strip   north-south  72.0, 432.0 to 79.2, 439.2        4       0       15      0       11      0          0      112     y 93.6    0
+south strip  east-west    100.8, 50.4 to 108.0, 57.6        0       0       2       0       0       0          2      116     x 100.8   0
+north strip  east-west    86.4, 1965.6 to 93.6, 1972.8      2       13      11      13      5       1          18     89      x 597.6   0
+c01          east-west    172.8, 993.6 to 180.0, 1000.8     0       13      2       12      0       1          2      29      x 266.4   0
+c12          north-south  1130.4, 972.0 to 1137.6, 979.2    1       2       14      1       15      0          3      56      y 64.8    0
+c23          north-south  2203.2, 792.0 to 2210.4, 799.2    0       0       11      0       10      0          0      23      y 820.8   0
+east strip   north-south  3276.0, 972.0 to 3283.2, 979.2    5       5       14      3       13      1          9      223     y 972.0   0
+top region   east-west    2181.6, 993.6 to 2188.8, 1000.8   1       7       1       10      2       1          4      3320    x 1332.0  0
+top region   north-south  1123.2, 1044.0 to 1130.4, 1051.2  0       1       12      0       13      0          1      3307    y 1137.6  0
 ===========  ===========  ================================  ======  ======  ======  ======  ======  =========  =====  ======  ========  ========
 
-c01 is the tightest: a fix that runs along it has 20 free tracks across
-it at its tightest place (x 266.4 um), against 21 along c23 and 56 along
+c23 is the tightest: a fix that runs along it has 23 free tracks across
+it at its tightest place (y 820.8 um), against 29 along c01 and 56 along
 c12, and its tightest gcell has none along it. Single gcells with no free track on the layers along a
 region mean that a fix may have to step aside by a gcell or change layer
 there.
@@ -492,16 +494,18 @@ and the overflow of the congestion report in them. A 0 on a layer means
 that some gcell beside the group has no free track on it, so a fix there
 must change layer or pass that gcell on another side.
 
-Every group has free tracks beside it, at its tightest gcell: on Metal3
-and Metal5 alone for the partition's group ``grid01`` (1 and 5 tracks), on
-Metal4 and Metal5 alone for ``grid00``, ``grid21`` and ``ring`` (1 to 5
-tracks), and on more layers for every other group. So none needed to be
-moved. In the partition, Metal1 to Metal3 show no free track beside most
-groups, since the flow holds back 0.5 to 0.6 of them. A
+Every group of the partition has free tracks beside it, at its tightest
+gcell: on Metal5 alone for ``active`` and ``grid00`` (3 tracks), on Metal4
+and Metal5 alone for ``banks``, ``grid21`` and ``shot`` (2 to 6 tracks),
+and on more layers for every other group. So none needed to be moved. At
+the top, ``c23`` keeps a single track on Metal2 and on Metal4, and beside
+``west_corner`` every layer has some gcell with no free track, as in
+release 3.1. In the partition, Metal1 to Metal3 show at most two free
+tracks beside any group, since the flow holds back 0.5 to 0.6 of them. A
 fix there takes Metal4 and Metal5 beyond its pins, and the share held back
 on the lower layers.
 
-The tables are those of release 3.1 (run R14). Every spare of both
+The tables are those of release 3.2 (run R18). Every spare of both
 levels is free, and the four spares that release 2.1 used returned to the
 pool with the new layout.
 
@@ -510,38 +514,38 @@ pool with the new layout.
 ===========  =====  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
 Group        Cells  Box (um)                          Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  TopMetal1  Overflow
 ===========  =====  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
-c01          10     724.8, 1009.3 to 755.0, 1016.8    28 (0 blocked)  0       9       5       9       3       0          0
-c12          10     1117.4, 430.9 to 1143.8, 446.0    25 (5 blocked)  0       4       10      5       8       0          0
-c23          10     2192.6, 404.5 to 2219.0, 419.6    30 (5 blocked)  0       1       0       1       0       0          0
-commit       18     1279.2, 1349.5 to 1322.9, 1368.4  54 (0 blocked)  0       3       8       2       8       0          0
-east         10     3293.8, 525.4 to 3324.0, 533.0    35 (0 blocked)  0       9       11      8       9       0          0
-north        10     584.2, 1976.9 to 614.4, 1984.5    28 (0 blocked)  2       9       8       9       5       0          0
-ring         18     1310.4, 1406.2 to 1353.6, 1436.4  56 (0 blocked)  0       3       6       3       6       0          0
-south_c12    10     1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)  1       5       7       4       6       0          0
-south_c23    10     2194.6, 26.5 to 2230.1, 37.8      40 (0 blocked)  0       5       8       5       6       0          0
-update       18     1433.3, 1156.7 to 1477.9, 1168.0  45 (0 blocked)  0       6       7       3       6       0          0
-west         10     28.3, 525.4 to 59.5, 533.0        40 (0 blocked)  0       2       9       1       7       0          0
-west_corner  10     17.8, 60.5 to 77.8, 86.9          71 (6 blocked)  0       0       0       0       0       0          0
+c01          10     776.2, 1001.7 to 813.1, 1024.4    40 (8 blocked)  0       5       4       6       1       0          0
+c12          10     1117.4, 408.2 to 1141.9, 427.1    30 (6 blocked)  0       6       10      4       8       0          0
+c23          10     2192.6, 419.6 to 2219.0, 438.5    30 (5 blocked)  0       1       0       1       0       0          0
+commit       18     1273.0, 1409.9 to 1327.2, 1428.8  66 (0 blocked)  0       3       6       2       6       0          0
+east         10     3293.8, 525.4 to 3324.0, 533.0    35 (0 blocked)  0       9       11      7       9       0          0
+north        10     584.2, 1976.9 to 614.4, 1984.5    28 (0 blocked)  0       9       9       9       6       0          0
+ring         18     1309.4, 1459.1 to 1357.4, 1478.0  60 (0 blocked)  0       3       8       1       8       0          0
+south_c12    10     1122.2, 30.2 to 1152.0, 37.8      28 (0 blocked)  1       6       8       6       6       0          0
+south_c23    10     2193.6, 26.5 to 2233.0, 37.8      45 (0 blocked)  0       7       9       5       4       0          0
+update       18     1379.5, 1156.7 to 1441.9, 1171.8  60 (0 blocked)  0       4       7       4       5       0          0
+west         10     27.8, 525.4 to 59.5, 536.8        40 (0 blocked)  0       2       11      0       9       0          0
+west_corner  10     20.2, 64.3 to 67.2, 86.9          70 (0 blocked)  0       0       0       0       0       0          0
 ===========  =====  ================================  ==============  ======  ======  ======  ======  ======  =========  ========
 
-Spare groups of ``xtc_partition`` (shares held back: Metal1 0.5, Metal2 0.65, Metal3 0.5, Metal4 0.15, Metal5 0.15).
+Spare groups of ``xtc_partition`` (shares held back: Metal1 0.5, Metal2 0.6, Metal3 0.5, Metal4 0.1, Metal5 0.15).
 
-========  =====  ============================  ===============  ======  ======  ======  ======  ======  ========
-Group     Cells  Box (um)                      Gcells           Metal1  Metal2  Metal3  Metal4  Metal5  Overflow
-========  =====  ============================  ===============  ======  ======  ======  ======  ======  ========
-active    24     359.0, 257.0 to 422.9, 272.2  60 (0 blocked)   0       1       1       2       2       0
-banks     24     496.8, 502.7 to 553.9, 514.1  50 (0 blocked)   0       1       3       8       5       0
-coef      24     651.4, 589.7 to 711.8, 604.8  55 (0 blocked)   0       1       4       4       6       0
-grid00    24     148.3, 155.0 to 208.8, 170.1  55 (0 blocked)   0       0       0       2       1       0
-grid01    24     147.4, 461.2 to 209.3, 476.3  60 (0 blocked)   0       0       1       0       5       0
-grid02    24     111.8, 748.4 to 226.1, 767.3  114 (0 blocked)  0       1       1       6       5       0
-grid11    24     481.9, 461.2 to 549.1, 476.3  65 (0 blocked)   0       1       1       4       6       0
-grid20    24     815.0, 162.5 to 897.1, 177.7  70 (0 blocked)   0       0       2       7       5       0
-grid21    24     830.9, 461.2 to 889.0, 476.3  55 (0 blocked)   0       0       0       4       5       0
-readback  24     873.6, 680.4 to 938.9, 695.5  60 (0 blocked)   0       0       1       6       5       0
-ring      24     319.7, 260.8 to 378.7, 275.9  55 (0 blocked)   0       0       0       4       2       0
-shot      24     668.6, 672.8 to 725.8, 688.0  55 (0 blocked)   0       1       1       4       4       0
-========  =====  ============================  ===============  ======  ======  ======  ======  ======  ========
+========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
+Group     Cells  Box (um)                      Gcells          Metal1  Metal2  Metal3  Metal4  Metal5  Overflow
+========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
+active    24     367.7, 253.3 to 424.3, 268.4  50 (0 blocked)  0       0       0       0       3       0
+banks     24     495.4, 502.7 to 558.7, 517.9  60 (0 blocked)  0       0       0       4       3       0
+coef      24     659.5, 585.9 to 715.7, 601.0  55 (0 blocked)  0       0       1       5       7       0
+grid00    24     151.2, 155.0 to 212.2, 170.1  55 (0 blocked)  0       0       0       0       3       0
+grid01    24     151.2, 461.2 to 208.3, 476.3  50 (0 blocked)  0       0       1       4       6       0
+grid02    24     123.8, 752.2 to 205.9, 767.3  70 (0 blocked)  0       0       1       5       5       0
+grid11    24     491.5, 461.2 to 548.2, 472.5  44 (0 blocked)  0       2       2       6       8       0
+grid20    24     823.2, 162.5 to 896.2, 181.4  78 (0 blocked)  0       0       1       4       5       0
+grid21    24     828.0, 461.2 to 889.0, 476.3  55 (0 blocked)  0       0       0       2       6       0
+readback  24     877.9, 672.8 to 937.4, 691.7  72 (0 blocked)  0       0       1       6       5       0
+ring      24     328.8, 249.5 to 383.5, 268.4  66 (0 blocked)  0       0       1       5       4       0
+shot      24     690.7, 665.3 to 754.1, 680.4  60 (0 blocked)  0       0       0       2       2       0
+========  =====  ============================  ==============  ======  ======  ======  ======  ======  ========
 
 Not covered
 -----------

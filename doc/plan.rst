@@ -72,14 +72,23 @@ partition (CTS-0934), which put 0.17 ns on the partition's insertion delay
 and 0.16 mW on its clock network, while the named cells give release 2.0's
 mix of buffers and inverters and leave the top's tree as it was.
 
+The tree builder stands a tree's first cell at the centre of its sinks, so
+in the partition a sg13g2_buf_8 beside each clock pin drives that root. The
+pins then take 0.011 pF (``clk``) and 0.010 pF (``ring_clk``) whatever the
+tree, and the buffers that the top puts in front of them add the delays
+below. Without it, one layout's root stood 560 um from the pin and the pin
+took 0.086 pF.
+
 The top aligns each partition copy with its own registers by buffers in
 front of the copy's clock pin, chosen on the routed wires for the least skew
 between the copy's port registers and the top's registers across its pins.
 The copies' port registers arrive 0.2 to 0.3 ns before the top's at the
-slow corner, and one buffer adds 0.09 to 0.10 ns (buf_16, buf_8) or 0.13
-to 0.20 ns (buf_4) there, as the stage's logs measure them, so up to three
+slow corner, and one buffer adds 0.09 to 0.14 ns (buf_16, buf_8) or 0.12
+to 0.14 ns (buf_4) there, as the stage's logs measure them, so up to three
 buffers stand in front of a pin. A copy whose skew already lies within the
-closing grade's port skew (0.133 ns) less 0.01 ns is left alone.
+closing grade's port skew (0.133 ns) less 0.01 ns is left alone. The stage
+judges the slow corner alone and plans with the fixed delays of the flow's
+settings.
 
 The trees of the partition's ring reset and of the top's two resets are
 built by placement from a buf_16 beside the reset's driver, split by place
@@ -89,6 +98,12 @@ partition's staging reset and the top's core reset into chains of single
 buffers and repeaters. At the top, the raw reset ports' own nets get such a
 tree too, and a strip's registers get a branch whose buffers stand in the
 strip.
+
+Hold cells of the top that stay at the smallest buffer are tried as buf_2
+and then buf_4 in the routed rounds, and each keeps the larger cell while
+its hold margin stays and its setup slack grows. A buf_1 that hold repair
+had put in front of all five of ``corr_valid``'s registers took 0.55 ns of
+their setup.
 
 Grades
 ------

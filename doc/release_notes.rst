@@ -1,5 +1,90 @@
-Sorrento-XTC release 3.1
+Sorrento-XTC release 3.2
 ========================
+
+Release 3.2 takes the residual of the zone statistics at 8 bits, as the
+requirements ask: r8 = (r + 256) >>> 9 of the 16-bit cleaned sample spans
+-64 to 64, and the product with y8 is 8 x 8 (Sorrento-XTC specification,
+Zone statistics). Release 3.1 held r8 in 7 bits, so every cleaned sample
+of 32,512 or more counted one step low in P. The ports, pins, pin order,
+outlines, SRAM places, grids, limits and the widths of P and E are those of
+release 3.1. Both levels were laid out again from RTL, closed at 6.666 ns
+and signed off at both grades. The record is Eight-bit residual of release
+3.2, in runs/.
+
+Changes against release 3.1
+---------------------------
+
+* The residual. ``xtc_cancel`` registers r8 at 8 bits, taken from the
+  difference before saturation and clamped to -64 and 64, and
+  ``xtc_zone_stats`` multiplies it by y8 at 8 x 8. The reference model and
+  the bench cases follow, and the ``saturation`` case gained a part whose
+  cleaned sample of 32,736 gives r8 = 64, which release 3.1's RTL fails.
+* The ring clock. ``ring_clk`` must run at its 40 ns period while any frame
+  is in the ring. The top's staging can take one write, admitted before
+  the lock, up to two ``ring_clk`` edges after its request rises, at least
+  18 ``clk`` edges ahead of the copy. The crossing reasons of the
+  constraints and the sign-off configuration say so.
+* Documents. The specification, the interface description and the plan
+  state a strobe held high, the stored lag clamp, the top's lock during an
+  abort, the hop counts that address no node, unnamed bits and writes that
+  store nothing, cut and refused frames, the reset synchronisers of each
+  level, and all six open races with their outcomes.
+* Partition clock pins. A sg13g2_buf_8 beside each clock pin drives the
+  tree's root, which the tree builder had put 560 um away. The views' clock
+  pins take 0.011 pF (``clk``) and 0.010 pF (``ring_clk``).
+* Top hold cells. A hold cell that stays at the smallest buffer takes
+  buf_2, then buf_4, while its hold margin stays and its setup slack grows.
+* Top seed. Seed 3; seeds 1 and 3 of seeds 1 to 4 meet every bar at both
+  grades.
+
+Figures that moved
+------------------
+
+Release 3.1's figures are those of run R14 and its sign-off, release 3.2's
+those of run R18. Pairs are 7.5 / 6.666 ns.
+
+==================================  ===================  ===================  ==========================================
+Figure (sign-off unless named)      Release 3.1          Release 3.2          Cause
+==================================  ===================  ===================  ==========================================
+Partition setup, func               0.575 / 0.377        0.594 / 0.397        new placement with the wider product
+Partition setup, shift              0.652                0.564                new placement
+Top setup, func                     2.109 / 1.300        2.063 / 1.254        seed 3, a longer top tree
+Flat setup, func (project's)        1.214 / 0.405        1.215 / 0.406        the partition's repair
+Hold, partition / top               0.072 / 0.101        0.068 / 0.098        new trees and hold cells
+Partition global route overflow     0, 0                 0, 0
+Top's seeds meeting every bar       2 of 4 (seeds 2, 4)  2 of 4 (seeds 1, 3)  new partition views and clock pins
+Port skew (project's)               0.100                0.082                seed 3
+Partition clock pin load            0.023 pF             0.011 pF             buffer beside the pin
+``ring_rst_n`` arc of the view      2.27                 1.99                 new placement
+``rst_n`` arc of the view           3.41                 3.94                 new placement
+Partition power                     18.603 / 20.914 mW   18.603 / 20.913 mW
+Top with partitions, power          82.89 / 93.16 mW     83.20 / 93.51 mW     the top's tree, 0.3 ns longer
+Partition cell area                 373,580 um2          374,329 um2          the wider product, pin buffers
+Top cell area                       145,083 um2          146,438 um2          the top's tree
+Flat setup, shift (project's)       1.917                1.921
+Hold, flat (project's)              0.101                0.098                new trees and hold cells
+Least bus margin (project's)        2.445 / 1.636        2.410 / 1.601        strobes and ``u_part3``'s readback
+Static IR drop at 150 MHz           0.194% / 0.441%      0.200% / 0.346%      new placement and trees
+(partition / top)
+==================================  ===================  ===================  ==========================================
+
+The partition's published port budgets are unchanged, and flat timing of
+all four copies meets them at both grades.
+
+Known limitations
+-----------------
+
+* Seeds 2 and 4 of the top miss the fast grade's port skew by 4 and 8 ps
+  (README, Open items).
+* The partition's route has no overflow only with both of its fixes.
+* The kept reset trees are not buffered against crosstalk.
+* The power headroom is under 0.2 mW a partition at both grades.
+* The fast grade's bench runs twelve of its 36 cases, and not the new part
+  of ``saturation``.
+* Metal fill is not added, and DRC does not check density.
+
+Release 3.1
+-----------
 
 Release 3.1 changes no function, port, pin, pin order, outline, SRAM
 place, grid, limit, bench or case of release 3.0. It fixes at their causes
@@ -10,7 +95,7 @@ at both grades. The causes, the trials and the figures before and after
 are in Robust closure of release 3.1, in runs/.
 
 Changes against release 3.0
----------------------------
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * Reset trees. The trees behind the partition's ``ring_rst_n`` and the
   top's ``rst_n`` and ``ring_rst_n`` are built from a buf_16 beside the
@@ -41,7 +126,7 @@ Changes against release 3.0
   flow and flat at both grades.
 
 Figures that moved
-------------------
+^^^^^^^^^^^^^^^^^^
 
 Release 3.0's figures are those of run R13 and its sign-off, release
 3.1's those of run R14. Pairs are 7.5 / 6.666 ns.
@@ -74,7 +159,7 @@ The partition's published port budgets are unchanged, and flat timing of
 all four copies meets them at both grades.
 
 Known limitations
------------------
+^^^^^^^^^^^^^^^^^
 
 * Seeds 1 and 3 of the top miss a bar (README, Open items).
 * The partition's route has no overflow only with both of its fixes.

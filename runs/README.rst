@@ -109,6 +109,24 @@ R14   2026-12-25  ``37c2544``     ``xtc_partition``  routed, mode     0.378     
 R14   2026-12-25  ``37c2544``     ``sorrento_xtc``   routed, clock    1.300      0          0.085      0, 0      0    5,575,579     71.9%
                                                      and mode ECOs,
                                                      GDS (seed 2)
+R15   2026-12-25  ``6d258ae``     ``xtc_partition``  routed, mode     0.399      0          0.070      0, 0      0    966,525       56.3%
+                                                     ECOs, GDS
+R15   2026-12-25  ``6d258ae``     ``sorrento_xtc``   routed, clock    0.856      0          0.084      8, 0      0    5,575,579     71.9%
+                                                     and mode ECOs,
+                                                     GDS (seed 2)
+R16   2026-12-25  ``ed61dfc``     ``sorrento_xtc``   routed, clock    1.245      0          0.084      8, 0      0    5,575,579     71.9%
+                                                     and mode ECOs,
+                                                     GDS (seed 2)
+R17   2026-12-25  ``137f6a0``     ``xtc_partition``  routed, mode     0.382      0          0.076      1, 0      0    966,525       56.4%
+                                                     ECOs, GDS
+R17   2026-12-25  ``137f6a0``     ``sorrento_xtc``   routed, clock    1.192      0          0.084      2, 0      0    5,575,579     71.9%
+                                                     and mode ECOs,
+                                                     GDS (seed 2)
+R18   2026-12-25  ``47cb27e``     ``xtc_partition``  routed, mode     0.397      0          0.068      0, 0      0    966,525       56.3%
+                                                     ECOs, GDS
+R18   2026-12-25  ``47cb27e``     ``sorrento_xtc``   routed, clock    1.255      0          0.081      0, 0      0    5,575,579     72.0%
+                                                     and mode ECOs,
+                                                     GDS (seed 3)
 ====  ==========  ==============  =================  ===============  =========  =========  =========  ========  ===  ============  ===========
 
 S1 is the first synthesis at ``NUM_LAGS`` = 4 and S2 the synthesis at 6
@@ -251,3 +269,12 @@ held back in the partition's global route, and setup repaired to 0.40 ns in
 the partition's func round. The trials of the partition's global route on
 the way there, and the top's seeds 1 to 4 on R14's partition (G3), are in
 that record; R14's top is seed 2.
+
+R15 to R18 carry the 8-bit residual of release 3.2 (Eight-bit residual of
+release 3.2). R15 is its first layout. R16 sizes up the top's hold cells on
+R15's partition, and the top's seeds on it are run G4. R17 moves the
+partition's clock roots to their pins, and its seeds (G5) were stopped after
+seed 1. R18 drives the roots from a buffer beside each clock pin, and its
+seeds are run G6. The partition was built at ``b9daea5`` and again at
+``47cb27e``, which only sets the top's seed, with the same figures. R18 is
+the layout of release 3.2, with its top at seed 3.
