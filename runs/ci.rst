@@ -142,7 +142,10 @@ Release 3.2 changes the RTL, the model and the cases (the 8-bit residual
 and the new part of ``saturation``), which CI checks with the rest.
 ``.ci/run`` ran from a clean clone of the release commit ``4463265`` with
 an empty ``HOME`` on cores 8 to 14 (``CPUS=8-14 THREADS=7``), beside the
-release run on cores 0 to 7, and passed in 9.4 minutes (565 s).
+release run on cores 0 to 7, and passed in 9.4 minutes (565 s). It
+passed again from a clean clone of ``792b4f7`` (main with the release 3.2
+record and documents) with an empty ``HOME`` and the default eight cores,
+in 9.4 minutes (562 s).
 
 Not checked
 -----------
